@@ -1,0 +1,463 @@
+txdfe specification
+===================
+
+txdfe is the f-OFDM transmit synthesizer of one antenna path. Frequency-domain
+subcarriers for up to six subbands enter at the west edge and are steered to six
+identical hardened partitions (``subband``). Each partition turns its symbols into
+time-domain samples with an inverse FFT and a cyclic prefix, filters them with a
+symmetric windowed-sinc FIR, interpolates them to 491.52 Msps and shifts them to
+their carrier offset with an NCO. The top level (``txdfe``) sums the six streams and
+sends one 16-bit I/Q sample every third ``clk`` cycle out of the east edge.
+
+The top also computes each partition's filter coefficients and the twiddle table,
+keeps the common symbol timing and holds the AHB-Lite register file. Ports and
+registers are specified in :doc:`interface`. The floorplan, the bus plan and the
+clock and power plans are in :doc:`floorplan`.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - top level
+     - ``txdfe``
+     - one instance of the block
+   * - partition
+     - ``subband``
+     - six instances ``u_subband0`` to ``u_subband5``, one layout
+   * - main clock
+     - ``clk``
+     - 1,474.56 MHz (678 ps in the constraints)
+   * - register clock
+     - ``hclk``
+     - 500 MHz, asynchronous to ``clk``
+   * - main reset
+     - ``rst_n``
+     - active low, asynchronous assertion
+   * - register reset
+     - ``hresetn``
+     - active low, asynchronous assertion
+   * - functional mode
+     - ``func``
+     - both clocks at speed
+   * - scan shift mode
+     - ``scan_shift``
+     - every clock at 5 ns, ``scan_en`` high
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and at FF for hold. Clock
+uncertainty is 20 ps for setup and 8 ps for hold in every mode.
+
+Rates and symbol timing
+-----------------------
+
+The output rate is the clock over three, 491.52 Msps. A subband of ``N`` points at
+spacing 15·2^μ kHz runs at ``N``·15·2^μ ksps, which is one subband sample every
+``S`` = 98,304 / (``N``·2^μ) cycles. Only the six combinations below are supported.
+A partition programmed with another combination stays idle and flags a
+configuration error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing (μ)
+     - N = 256
+     - N = 512
+     - N = 1,024
+   * - 15 kHz (0)
+     - not supported
+     - S = 192
+     - S = 96
+   * - 30 kHz (1)
+     - S = 192
+     - S = 96
+     - S = 48
+   * - 60 kHz (2)
+     - S = 96
+     - S = 48
+     - not supported
+
+The interpolation factor is ``R`` = ``S``/3, that is 64, 32 or 16.
+
+The cyclic prefix follows the NR normal prefix. Every symbol carries 9N/128 prefix
+samples, and the first symbol of each half subframe carries N·2^μ/128 more. In
+cycles a symbol lasts 105,216/2^μ, the first of a half subframe 768 more, and a
+half subframe of 7·2^μ symbols lasts exactly 737,280 cycles for every spacing. The
+symbol starts of all spacings therefore coincide at every half-subframe boundary.
+
+.. list-table:: Symbol slots
+   :header-rows: 1
+
+   * - μ
+     - slots per half subframe
+     - slot 0 (cycles)
+     - other slots (cycles)
+   * - 0
+     - 7
+     - 105,984
+     - 105,216
+   * - 1
+     - 14
+     - 53,376
+     - 52,608
+   * - 2
+     - 28
+     - 27,072
+     - 26,304
+
+Every slot length is a multiple of 3 cycles and of ``S``, so every slot starts on a
+subband sample and on an output sample.
+
+Common timing
+-------------
+
+``timing_gen`` in the top counts ``clk`` cycles modulo 737,280. It is armed by
+``CTRL.run`` and started by the first ``sym_sync`` pulse after that; the cycle that
+samples ``sym_sync`` high is cycle 0 of half subframe 0. Each later ``sym_sync``
+pulse restarts the count at 0 and the half-subframe number at 0, so several txdfe
+instances that share the pulse stay aligned to the cycle. Clearing ``CTRL.run``
+stops the count and the strobes; partitions keep their own count running.
+
+At cycle 0 of every half subframe the generator sends ``tim_strobe`` to all six
+partitions, with ``tim_subframe`` set when the half-subframe number is even. Both
+reach every partition in the same cycle (see :doc:`floorplan`). A partition
+restarts its own half-subframe count on every strobe and free-runs between them.
+
+Alignment rule
+^^^^^^^^^^^^^^
+
+Let ``x[i]`` be the sequence of prefix and body samples that a partition feeds to
+its FIR at the subband rate, with ``i`` = 0 the first prefix sample of slot 0 of a
+half subframe, and ``y[n]`` the partition's output samples at 491.52 Msps. The
+output sample ``n`` = 0 is the sample whose interpolation position is exactly the
+position of ``x[0]`` after the FIR's fixed group delay (see Interpolator). This
+sample leaves the partition's ``smp_`` register with ``smp_mark`` set exactly
+``T_ALIGN`` = 99,300 cycles after the cycle in which the partition samples
+``tim_strobe``. The value covers the longest case, 7.68 Msps, with margin.
+
+Because the FIR's group delay does not depend on its length and every slot starts
+on an output sample, the first sample of every symbol in every subband lies at an
+output sample that is a whole number of cycles after ``smp_mark``, the same for all
+six partitions. ``smp_first`` marks the output sample at the position of a played
+symbol's first prefix sample.
+
+A partition therefore feeds ``x[0]`` to its FIR ``E(S)`` cycles after the strobe,
+where ``E(S)`` is fixed by the pipeline latencies below and listed in
+:doc:`interface`. A symbol must be in its buffer and transformed before its slot's
+first prefix sample is read.
+
+Partition data path
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``sb_input``
+     - accepts the words that the top steers to this partition and writes the
+       filling symbol buffer
+   * - ``symbol_buffer``
+     - two 1,024-point buffers in ping-pong, each of two 256x64 macros with two
+       samples a word
+   * - ``ifft``
+     - radix-2 inverse FFT in place in the buffer, with the quarter-wave twiddle
+       macro
+   * - ``cp_insert``
+     - plays a transformed buffer in its slot, prefix first, at the subband rate
+   * - ``fir``
+     - symmetric FIR with ``FIR_MULTS`` real multipliers behind pre-adds, history
+       and coefficient macros beside the array
+   * - ``interp``
+     - cubic polyphase interpolator by ``R`` in Farrow form
+   * - ``nco``
+     - 32-bit phase, sine and cosine from logic, complex mixer
+   * - ``sb_regs``
+     - configuration written over the ``cw_`` bus, status back to the top
+   * - ``sb_timing``
+     - half-subframe count from the strobe, slot starts, sample and output ticks,
+       ``smp_mark`` and ``smp_first``
+
+All arithmetic is two's complement. ``>>`` is an arithmetic shift (floor),
+``sat16(v)`` clamps to [-32768, 32767] and ``round_k(v)`` is ``(v + 2^(k-1)) >> k``.
+
+Symbols and buffers
+^^^^^^^^^^^^^^^^^^^
+
+A symbol is exactly ``N`` words, each one subcarrier with I in bits 31:16 and Q in
+bits 15:0, in FFT bin order (bin 0, the centre, first; bins ``N``/2 to ``N``-1 are the
+negative frequencies). The first word has the start bit of ``sym_tag`` set, and the
+first two words carry the symbol's slot (see :doc:`interface`). Unused bins carry
+zeros.
+
+Each buffer is EMPTY, FILLING, TRANSFORM, READY or PLAYING. A start word takes an
+EMPTY buffer to FILLING; the ``N``-th word takes it to TRANSFORM; the IFFT's end
+takes it to READY. At each slot start ``cp_insert`` looks at every READY buffer and
+compares its slot with the current one:
+
+* the same slot: the buffer becomes PLAYING and is played in this slot;
+* a later slot: the buffer waits;
+* an earlier slot: the buffer is discarded (EMPTY) and ``sts_late`` pulses.
+
+With a one-bit half-subframe parity, a tag whose parity differs from the current
+half subframe's is taken as the next half subframe when its slot number is at most
+the current slot number, and as the previous one otherwise. A slot with no matching
+buffer is played as zeros. A PLAYING buffer becomes EMPTY after its last sample.
+
+The partition reports ``sts_free`` while at least one buffer is EMPTY and the
+partition is able to take symbols (enabled, twiddles loaded and a written bank
+swapped in).
+
+Inverse FFT
+^^^^^^^^^^^
+
+The transform is a radix-2 decimation-in-frequency transform of ``N`` = 2^K points,
+in K stages, with input in natural order and output in bit-reversed order.
+``cp_insert`` therefore reads body sample ``n`` from buffer location
+``bitrev_K(n)``. Stage ``s`` (0 to K-1) has span ``h`` = N/2^(s+1). For each group
+``g`` and each ``i`` from 0 to h-1, with ``a`` at location g·2h + i and ``b`` at
+g·2h + i + h:
+
+.. code-block:: text
+
+   u  = a + b                            (17-bit I and Q)
+   v  = a - b
+   t  = i * 2^s * (1024 / N)             (0 to 511)
+   (c, sn) = W(t)                        (cosine and sine, 16 bits)
+   pr = v.i * c  - v.q * sn
+   pq = v.i * sn + v.q * c
+   a' = sat16(round_sc(u))               (I and Q; sc = 1 if the stage scales, else no shift)
+   b' = sat16(round_(15+sc)(pr, pq))
+
+``sc`` is bit ``s`` of the partition's ``SCALE`` register (1 after reset). With
+every stage scaled the transform computes x[n] = (1/N) Σ X[k]·e^(+j2πkn/N).
+
+``W(t)`` comes from the quarter-wave table ``T[k]`` = (C[k], S[k]) for k = 0 to 255:
+for t < 256 it is (C[t], S[t]), and for 256 ≤ t < 512 it is (-S[t-256], C[t-256]).
+The table holds C[k] = COS16(64·k) and S[k] = SIN16(64·k), defined below, and is
+written by the top after reset.
+
+Sine and cosine
+^^^^^^^^^^^^^^^
+
+The same fixed-point sine serves the NCO, the twiddle table and the coefficient
+synthesizer. For a 16-bit phase θ (2^16 is a full turn), with quadrant
+q = θ[15:14] and x = θ[13:0]:
+
+.. code-block:: text
+
+   P(t):  t2 = (t*t) >> 14
+          p  = -143
+          p  = 2604   + ((p*t2) >> 14)
+          p  = -21164 + ((p*t2) >> 14)
+          p  = 51470  + ((p*t2) >> 14)
+          P  = clamp((p*t + 8192) >> 14, 0, 32767)
+
+   sa = P(x), ca = P(16384 - x)
+   q = 0: SIN16 =  sa, COS16 =  ca
+   q = 1: SIN16 =  ca, COS16 = -sa
+   q = 2: SIN16 = -sa, COS16 = -ca
+   q = 3: SIN16 = -ca, COS16 =  sa
+
+The result is within 2.5 LSB of 32767·sin.
+
+Cyclic prefix
+^^^^^^^^^^^^^
+
+In slot ``l`` of a half subframe the partition plays ``cp`` = 9N/128 samples (plus
+N·2^μ/128 when ``l`` = 0) from body positions N-cp to N-1, then the ``N`` body
+samples 0 to N-1. In a slot with no symbol it plays the same number of zeros.
+
+Subband FIR
+^^^^^^^^^^^
+
+The FIR holds ``M`` = 16·LEN unique coefficients ``c[j]`` (LEN from 1 to 32, the
+length register of the active bank), that is an even filter of 2M taps, and its
+output for input sample ``k`` is
+
+.. code-block:: text
+
+   acc  = Σ_{j=0}^{M-1} c[j] * (x[k-513-j] + x[k-512+j])    (I and Q alike)
+   z[k] = sat16(round_15(acc))
+
+The centre lies half-way between x[k-513] and x[k-512] whatever the length, so the
+group delay is 512.5 input samples for every filter. The newer history macro
+serves ages 1 to 512 and the older one ages 513 to 1,024. Samples before reset, and
+zeros played in empty slots, count as zero. The filter needs ``M`` ≤ ``FIR_MULTS``/2
+· ``S``; a longer length register is taken as that maximum. ``z[k]`` is valid a
+fixed number of cycles after ``x[k]`` enters the FIR, the same for every length.
+
+Coefficients are signed 16-bit with 15 fractional bits. Bank ``b`` is words 32·b
+to 32·b+31 of the 64x256 macro; coefficient ``c[j]`` is bits 16·(j mod 16)+15 to
+16·(j mod 16) of word 32·b + j/16.
+
+Interpolator
+^^^^^^^^^^^^
+
+Output sample ``n`` lies at FIR position ``m`` + ``p``/``R`` with
+
+.. code-block:: text
+
+   m = 512 + floor((n + R/2) / R)
+   p = (n + R/2) mod R,   u = p * 64 / R      (0 to 63)
+
+so that n = 0 sits exactly at x[0] after the FIR's group delay. With
+x0..x3 = z[m-1], z[m], z[m+1], z[m+2] (I and Q alike):
+
+.. code-block:: text
+
+   d1 = x2 - x0
+   d2 = 2*x0 - 5*x1 + 4*x2 - x3
+   d3 = x3 - x0 + 3*(x1 - x2)
+   t2 = d2 + round_6(u * d3)
+   t1 = d1 + round_6(u * t2)
+   y  = sat16(x1 + round_7(u * t1))
+
+This is the Catmull-Rom cubic, y = x1 at u = 0.
+
+NCO
+^^^
+
+The frequency register holds a signed 15-bit ``k``, the offset in 15 kHz steps
+(±245.76 MHz). The phase of output sample ``n`` is φ = k·2^17·n' mod 2^32, where
+``n'`` counts output samples from the last subframe mark (the ``smp_mark`` sample of
+an even half subframe). Every offset on the 15 kHz raster completes whole turns in
+a subframe, so the phase runs on without a step, and it is the same in every
+instance that shares ``sym_sync``. A new frequency takes effect at the next
+subframe mark. With θ = φ[31:16], C = COS16(θ) and S = SIN16(θ):
+
+.. code-block:: text
+
+   smp_i = round_15(y.i*C - y.q*S)        (17 bits, no saturation needed)
+   smp_q = round_15(y.i*S + y.q*C)
+
+Coefficient banks
+^^^^^^^^^^^^^^^^^
+
+One bank is active and the other idle. After reset neither holds a written
+filter. Coefficient writes from the top always go to the idle bank. A swap request
+makes the idle bank active, together with its length register. The swap is taken
+at the next slot start while a symbol is playing, and at the next subband sample
+otherwise. A swap request can be withdrawn until it is taken. While a swap is
+pending, coefficient writes are dropped and flagged, so a bank can never be
+changed while it is about to become active.
+
+After reset both history macros are written with zeros (128 words, before the
+first strobe can be served), and ``sts_bank_ok`` stays low until the first swap.
+
+Top data path
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``steer``
+     - west edge; decodes the subband of each input word, drives the broadcast
+       symbol bus, drives ``sym_free``
+   * - ``bus_station``
+     - one register stage of a partition-to-top bus in the south band, with a
+       skid buffer where the bus has a ready
+   * - ``coef_synth``
+     - computes a partition's filter from its FILTER register and writes it into
+       the idle bank, then requests the swap; computes the twiddle table after
+       reset
+   * - ``timing_gen``
+     - common timing count, ``tim_strobe`` and ``tim_subframe``
+   * - ``sum6``
+     - adds the six 17-bit streams, scales, rounds, saturates, and registers the
+       output
+   * - ``ahb_slave``, ``reg_bank``
+     - AHB-Lite slave in the ``hclk`` domain and the register bank in the ``clk``
+       domain, joined by a four-phase request and acknowledge through two-flop
+       synchronizers
+
+Steering and symbol flow control
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The source sends a symbol for subband ``k`` only while ``sym_free[k]`` is set. A
+set flag means that partition ``k`` can take the whole symbol without stalling.
+``steer`` clears ``sym_free[k]`` when it accepts a start word for ``k``, and keeps
+it clear for the round trip of the stations (32 cycles) before it follows the
+partition's ``sts_free`` again, so a stale flag cannot admit a second symbol.
+``sym_ready`` is the word handshake. A word for a partition that cannot take it
+holds the input. A word whose subband index is 6 or 7 is accepted and dropped, and
+flagged in ``ERROR``.
+
+Summation
+^^^^^^^^^
+
+Every third cycle the six partition samples of one output instant arrive at the
+hub together. ``sum6`` forms the 20-bit sums of I and Q and
+``smp = sat16(round_sh(sum))`` with ``sh`` = ``SUM_SHIFT`` (0 to 3; no rounding
+when 0). ``smp_mark`` at the east edge is the partitions' ``smp_mark``.
+
+Coefficient synthesizer
+^^^^^^^^^^^^^^^^^^^^^^^
+
+For a partition with bandwidth ``BW`` (16 bits, the passband edge as a fraction of
+the subband Nyquist rate) and ``M`` = 16·LEN, coefficient ``c[j]`` for j = 0 to M-1
+is computed as follows.
+
+.. code-block:: text
+
+   inc = floor(2^22 / M)
+   s   = SIN16((BW * (2j+1)) >> 2)                  (mod 2^16)
+   w   = (32768 + COS16(((2j+1) * inc) >> 8)) >> 1  (Hann taper, mod 2^16 phase)
+   pr  = (w * s) >> 15
+   num = pr * 41722                                (2/π with 16 fractional bits)
+   q   = floor(|num| / (2j+1))
+   c   = sign(num) * ((q + 32768) >> 16), clamped to [-32768, 32767]
+
+This is the sinc of cut-off ``BW``/65536 of the subband Nyquist rate, tapered by a
+Hann window over the filter length, with a DC gain near 1. The twiddle table is
+(COS16(64·k), SIN16(64·k)) for k = 0 to 255.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously. Each partition and each top
+region has its own ``reset_sync``; logic behind it uses synchronous resets. The
+minimum assertion lengths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every ``clk`` register, station, buffer state and partition, the
+       ``clk`` half of the register handshake; the register bank returns to its
+       reset values
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - the AHB-Lite slave and the ``hclk`` half of the handshake
+
+A ``clk`` reset alone leaves the AHB-Lite slave running. While the ``clk`` domain
+is in reset, and for the handshake's settling time after, the slave answers every
+transfer with an ERROR response; a transfer that was waiting on the handshake when
+the reset came ends with ERROR. An ``hresetn`` reset alone leaves all ``clk`` logic
+running; a register write whose request had reached the ``clk`` domain completes,
+and no other is started. ``sym_ready`` and ``sym_free`` are held low while
+``rst_n`` is low and until the stations behind them are out of reset.
+
+After ``rst_n`` the top computes and broadcasts the twiddle table (about 2,000
+cycles), and each partition zeros its history. Nothing is played before the first
+strobe.
+
+Scan and clock gating
+---------------------
+
+Every flop except the reset and clock-crossing synchronizers' flops is a scan flop.
+Clock gates are ICG cells behind ``clock_gate`` with ``scan_en`` on their test
+enable, and are enabled while their domain's reset is asserted. A partition has 4
+scan chains and the top 4 of its own; the top's ports ``scan_in[27:0]`` and
+``scan_out[27:0]`` carry partition ``p``'s chain ``c`` at index 4·p + c and the top's
+chains at 24 to 27. The chains are stitched after placement, and no chain ends on
+a synchronizer's first stage. In scan shift every clock runs at 5 ns.
