@@ -417,6 +417,13 @@ This is the sinc of cut-off ``BW``/65536 of the subband Nyquist rate, tapered by
 Hann window over the filter length, with a DC gain near 1. The twiddle table is
 (COS16(64·k), SIN16(64·k)) for k = 0 to 255.
 
+The synthesizer takes at most 1,000 cycles plus 24 cycles a coefficient from
+reading ``FILTER`` to writing the swap request, so a filter of 576 taps is
+requested within 7,912 cycles, well inside the shortest slot. It first writes the
+length of the idle bank and sets COEF_PTR to 0, then the ``M``/2 coefficient pairs
+in order, then the swap request. Before that, if the partition's swap is still
+pending, it withdraws it and waits 64 cycles for the status to settle.
+
 Resets
 ------
 

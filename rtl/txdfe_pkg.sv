@@ -14,4 +14,40 @@ package txdfe_pkg;
   localparam int HALF_SUBFRAME_CYCLES = 737280;
   localparam int T_ALIGN = 99300;
 
+  // partition latencies
+  localparam int CP_LAT = 4;
+  localparam int FIR_LAT_EXTRA = 32;
+
+  function automatic int cycles_per_sample(input logic [1:0] rate);
+    return 48 << rate;
+  endfunction
+
+  function automatic int fir_latency(input logic [1:0] rate);
+    return cycles_per_sample(rate) + FIR_LAT_EXTRA;
+  endfunction
+
+  // sine and cosine pipeline
+  localparam int SINCOS_LAT = 9;
+
+  // top
+  localparam logic [31:0] BLOCK_ID = 32'h7D5E0601;
+  localparam int FREE_HOLD_CYCLES = 32;
+  localparam int CW_SPACING = 4;
+  localparam int SETTLE_CYCLES = 64;
+
+  // output path latencies: y_tick to y_valid, y_valid to the mixer output,
+  // and y_tick to the partition's smp_ register
+  localparam int INTERP_LAT = 4;
+  localparam int NCO_LAT = 3;
+  localparam int TICK_TO_OUTPUT = INTERP_LAT + NCO_LAT + 1;
+
+  // E(S): cycle after the strobe sample in which x_tick carries x[0]. z[j] is
+  // first used by output (j - 514)R - R/2 and enters the interpolator window
+  // two cycles before that output's y_tick.
+  function automatic int sample_offset(input logic [1:0] rate);
+    int factor;
+    factor = cycles_per_sample(rate) / 3;
+    return T_ALIGN - TICK_TO_OUTPUT - 3093 * factor / 2 - CP_LAT - FIR_LAT_EXTRA - 2;
+  endfunction
+
 endpackage

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work against the statement of work alone.
+Each finding below has its failing case, the fix taken into the plan or the
+specification, and the test or run that covers it. A second set of cases (R2-1 to
+R2-5) came from a later reading of the plan. The last column names the test or
+run; its state is given in :doc:`verification` and in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A long prefix of N/128 samples in every spacing gives a 30 kHz half
+       subframe of 736,896 cycles, so subbands drift apart after the first symbol.
+     - Extra prefix of N·2^μ/128 samples, 768 cycles in every spacing; every half
+       subframe is 737,280 cycles.
+     - Model tests of the slot lengths; bench run ``align`` at the end of the
+       first 15 kHz symbol and at the second half-subframe boundary.
+   * - DR-2
+     - high
+     - With one ready, a 15 kHz symbol at the head of the input holds it while a
+       60 kHz subband misses two symbol deadlines.
+     - ``sym_free[5:0]``; the source starts a symbol only while its flag is set;
+       ``steer`` clears the flag on a start word and holds it for the station
+       round trip.
+     - Bench run ``mix_free``: 15 and 60 kHz subbands, no gap in any subband.
+   * - DR-3
+     - high
+     - History never cleared and no bank valid after reset, so the first outputs
+       use random memory.
+     - History zeroed whenever the partition is not running; no bank valid at
+       reset; symbols taken only after twiddles are loaded and a written bank is
+       swapped in.
+     - Bench runs from a random start state; bench run ``late_filter``.
+   * - DR-4
+     - medium
+     - A clock gate closed by its enable during a synchronous reset leaves its
+       flops at their power-up state.
+     - ``clock_gate`` enabled while its domain's reset is asserted.
+     - Four-state simulation after reset; resets at minimum length from a random
+       start.
+   * - DR-5
+     - medium
+     - A port takes a word on the edge at which reset clears its station, and an
+       AHB transfer waits forever on a ``clk`` domain in reset.
+     - ``sym_ready`` and ``sym_free`` low in reset; AHB ERROR response while the
+       ``clk`` domain is in reset.
+     - Bench runs ``reset_clk``, ``reset_hclk``, ``reset_both``.
+   * - DR-6
+     - medium
+     - One reset synchronizer at the corner cannot release flops 800 um away in
+       one cycle.
+     - Raw ``rst_n`` distributed; a ``reset_sync`` in each partition and each top
+       region; every ready and valid resets low.
+     - Crossings check (reset scheme) and timing of each synchronizer's fanout.
+   * - DR-7
+     - medium
+     - A coefficient bus per partition brings about 540 wires to the band's east
+       end against about 517 tracks.
+     - One shared 40-bit write bus with a valid per partition, about 320 wires; a
+       band of about 25 um.
+     - Global route of the top: overflow and congestion of the band.
+   * - DR-8
+     - medium
+     - A 1% and 2% IR split with point bumps lets the top alone exceed 3%.
+     - Split of 0.75% in the partition and 2.25% in the top; bumps as pad
+       footprints at a 50 um pitch; M8 and M9 sized from the power figure.
+     - IR drop analysis at both levels.
+   * - DR-9
+     - medium
+     - The outline example did not add up, and 62% of the synthesized area
+       becomes 67 to 72% after scan, tree and repair.
+     - 62% applies to the final partition; first outline from 1.3 times the
+       synthesized area; fixed at RTL freeze from the routed partition.
+     - Utilization check on the routed partition.
+   * - DR-10
+     - medium
+     - A stock partition tree with the top trunk gives 715 ps of insertion.
+     - Partition tree at most 300 ps, top at most 350 ps; trunk on M6 and M7 with
+       a double-width rule and the layer's RC given to the tree builder.
+     - Insertion and skew script across both levels.
+   * - DR-11
+     - medium
+     - A ``clk`` register bank at the hub's north end is 805 um from the clock
+       root.
+     - Only the ``hclk`` slave at the north end; all ``clk`` hub logic in the south
+       half; the handshake's held data gets a maximum delay.
+     - Insertion script; crossings and maximum-delay check.
+   * - DR-12
+     - medium
+     - Three 64x256 macros do not fit in one column of a 135 um partition.
+     - History macros on the east edge; coefficient macro at the east end of the
+       north edge facing west, with one more register stage; symbol buffers on
+       the west and north-west.
+     - Partition placement: macro orientation check and placed timing of the
+       coefficient and history reads.
+   * - DR-13
+     - medium
+     - With RVT tree buffers the farthest partition pin is about 660 ps from the
+       clock port with derate.
+     - LVT tree and trunk buffers of the BUFx12f class on M6 and M7.
+     - Insertion script across both levels.
+   * - R2-1
+     - high
+     - Aligning the first output of a symbol ignores the FIR's group delay, which
+       depends on length, so subbands can be 57 us apart.
+     - Every filter is centred at a fixed history age, a group delay of 512.5
+       input samples for every length; the alignment rule places each symbol's
+       first prefix sample after that delay.
+     - Model tests of the group delay for several lengths; bench runs ``align``
+       and ``workload`` by bit-exact comparison.
+   * - R2-2
+     - medium
+     - Nothing aligns symbol timing or NCO phase between the chip's eight
+       instances.
+     - ``sym_sync`` input starts and restarts the timing; the NCO phase is the
+       frequency times the sample count from the subframe mark, on the 15 kHz
+       raster.
+     - Model test of phase continuity; bench run ``sync``.
+   * - R2-3
+     - medium
+     - A late symbol shifts a subband by a slot for good.
+     - Slot number and half-subframe parity in the first two words' tags; a
+       symbol plays only in its slot, a late one is discarded and flagged; the
+       ``TIME`` register shows the current position.
+     - Bench run ``late_symbol``.
+   * - R2-4
+     - medium
+     - A second filter update before the pending swap writes the bank that is
+       about to become active.
+     - The synthesizer withdraws a pending swap and waits before writing; the
+       partition drops coefficient writes while a swap is pending; a partition
+       with no symbol playing swaps at the next sample; the length switches with
+       the bank.
+     - Bench run ``late_filter``; FIR unit test.
+   * - R2-5
+     - medium
+     - A change of FIR length leaves history samples in the wrong macro.
+     - The split between the macros is fixed at age 512 and every filter is
+       centred on it.
+     - FIR unit test with length changes; model tests.
