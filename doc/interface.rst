@@ -311,7 +311,9 @@ when it serves a request.
      - only a write that clears enable takes effect; the partition stops at
        once, discards its buffers and outputs zeros
    * - ``MODE`` enable set
-     - takes effect at the next strobe; the partition zeros its history first
+     - takes effect once the partition has zeroed its history (under 200
+       cycles); symbols can then be loaded, and samples follow the current
+       position of the half subframe from the first strobe on
    * - ``SCALE`` written mid-symbol
      - used from the next transform that starts
    * - ``NCO`` written mid-subframe

@@ -29,13 +29,17 @@ output from a register. Its logic is reset by the synchronous ``rst`` of its own
 Run state
 ^^^^^^^^^
 
-``sb_timing`` holds ``run``. It is set at a strobe when ``MODE`` enables a supported
-combination and the FIR reports its history zeroed, and cleared at once when
-``MODE`` clears enable. ``μ`` and the size are taken from ``MODE`` when ``run`` is set
-and held while it stays set. While ``run`` is clear the partition gives no sample
-ticks, the symbol path holds every buffer EMPTY and the FIR zeros its history. The
-partition takes symbols (``accept``) while ``run`` is set, the twiddles are loaded
-and a bank has been swapped in.
+``sb_timing`` holds ``run`` and ``ticking``. ``run`` is set as soon as ``MODE``
+enables a supported combination and the FIR reports its history zeroed, and is
+cleared at once when ``MODE`` clears enable. ``μ`` and the size are taken from
+``MODE`` when ``run`` is set and held while it stays set. ``ticking`` is ``run`` once
+the partition has seen a strobe since reset. Sample ticks come only while
+``ticking`` is set, and the FIR, the interpolator and the NCO take ``ticking`` as their
+run input, so the FIR zeros its history and takes a swap at once until the
+first strobe. The symbol path takes ``run``: while it is clear every buffer is
+EMPTY. The partition takes symbols (``accept``) while ``run`` is set, the twiddles
+are loaded and a bank has been swapped in, so symbols for the first slots can be
+loaded before the first strobe.
 
 Ticks and latencies
 ^^^^^^^^^^^^^^^^^^^
@@ -50,8 +54,8 @@ All latencies are fixed, so the alignment rule holds by construction.
      - timing
    * - ``x_tick``
      - ``sb_timing``
-     - every ``S`` cycles while ``run``, at E(S) + i·S cycles after the strobe for
-       subband sample i
+     - every ``S`` cycles while ``ticking``, at E(S) + i·S cycles after the strobe
+       for subband sample i
    * - ``x_valid``
      - ``symbol_path``
      - exactly ``CP_LAT`` = 4 cycles after ``x_tick``
@@ -77,7 +81,7 @@ Signals between the groups
      - from
      - to
      - meaning
-   * - ``run``, ``mu``, ``nsize``, ``rate``
+   * - ``run``, ``ticking``, ``mu``, ``nsize``, ``rate``
      - ``sb_timing``
      - all
      - run state, held spacing and size; ``rate`` is 0, 1, 2 for S = 48, 96, 192

@@ -1,0 +1,143 @@
+Reference model
+===============
+
+The reference model computes the output of txdfe to the bit from its register
+settings and symbols. It is written in Python 3 with numpy and nothing else, and
+follows :doc:`specification` step by step in integers, so that the top-level
+testbench can compare every output sample exactly. ``FIR_MULTS`` is read from the
+RTL package, and the model fails if it cannot find it.
+
+Organization
+------------
+
+``model/txdfe_model.py`` holds one function for each step. Every function works
+on numpy ``int64`` arrays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - functions
+   * - sine and cosine
+     - ``sincos16``, ``quarter_sine``
+   * - twiddle table
+     - ``twiddle_table``, ``twiddle``, ``twiddle_words``
+   * - coefficient synthesizer
+     - ``synth_coefficients``, ``coefficient_pairs``
+   * - inverse FFT
+     - ``ifft_buffer`` (bit-reversed buffer), ``ifft_body`` (time order)
+   * - slots and cyclic prefix
+     - ``prefix_length``, ``slot_length``, ``slot_start``, ``slot_outcome``
+   * - subband FIR
+     - ``fir_kernel``, ``fir_accumulate``, ``fir``, ``fir_limit``
+   * - interpolator
+     - ``interp_position``, ``catmull_rom``, ``interpolate``
+   * - NCO and mixer
+     - ``subframe_marks``, ``samples_since_mark``, ``nco_phase``, ``mix``
+   * - summation
+     - ``sum6``
+
+``block_output`` gives the top output for any set of output sample numbers. It
+takes one ``Partition`` per subband, the played symbols and ``SUM_SHIFT``. A
+partition carries its enable, μ, size, ``SCALE``, its NCO words with the subframe
+mark from which each applies, and its filter banks with the slot at which each is
+swapped in. A ``Symbol`` carries its partition, half subframe, slot and its ``N``
+subcarrier words. Output sample 0 is the first ``smp_mark`` at the top, and
+``smp_mark`` follows at every multiple of 245,760. A disabled partition, or one
+programmed with an unsupported combination, contributes zeros.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``python3 model/test_model.py``
+     - model self-tests, closing with ``N passed, N failed``; the exit code is
+       non-zero on a failure
+   * - ``python3 model/gen_cases.py``
+     - writes every case into ``tests/cases`` in about two seconds
+   * - ``python3 model/gen_cases.py --check``
+     - compares the committed cases with a fresh generation
+   * - ``python3 model/gen_cases.py NAME ...``
+     - writes the named cases only
+
+The test functions also run under pytest. The self-tests check the sine against
+32767·sin within 2.5 LSB, the transform against ``numpy.fft.ifft`` within half an
+LSB a stage, the FIR impulse response and its 512.5-sample group delay for
+several lengths, the slot lengths and the half subframe of 737,280 cycles in
+every numerology, the alignment of slot starts at output samples 0, 35,328 and
+245,760, and the NCO phase across a subframe mark. They also check that the
+committed cases match a fresh generation and that their counts and record widths
+agree with their headers. Each of these checks is also run once on a
+deliberately wrong constant or a damaged file and must fail there.
+
+The case files, their formats and the testbench procedure are described in the
+test cases document beside them.
+
+Case generation
+---------------
+
+The testbench sends the symbol words in order under ``sym_free`` and
+``sym_ready``, so the cycle in which a symbol arrives is not known. The generator
+sorts the symbols by the cycle at which their slot is read and then runs a coarse
+schedule of the input, the buffers and the transform at four corners of the
+assumptions below. A case is written only if every symbol plays in its tagged
+slot, or is discarded where the case wants it, at all four corners, and if every
+timed register write takes effect in the same slot or subframe at all of them.
+
+.. list-table:: Timing assumptions of the schedule check
+   :header-rows: 1
+
+   * - item
+     - range
+   * - ``tim_strobe`` after ``sym_sync``
+     - 4 cycles
+   * - first read of ``x[0]`` after the strobe
+     - ``T_ALIGN`` − 515·S − 40 cycles, ±150
+   * - first bank swapped in, for a filter requested before ``sym_sync``
+     - S to S + 500 cycles after the strobe
+   * - symbol input
+     - 1 to 2 cycles a word, 4 to 40 cycles to the buffer, 32 cycles between
+       start words of one subband
+   * - transform
+     - N/2·log2 N to N·log2 N + 2,000 cycles, one at a time per partition
+   * - filter request after the sample that releases the writes
+     - 100 to 25,000 cycles
+   * - NCO word in the partition after that sample
+     - 20 to 3,000 cycles
+
+The generator prints the smallest margin between a transformed symbol and its
+slot for each case. It is at least 7,800 cycles in the committed cases.
+
+Settled rules
+-------------
+
+Where the specification leaves a choice, the model takes the narrowest reading
+below, and the cases do not depend on anything wider.
+
+* A bank swapped in at a slot start is used for the filter output of that slot's
+  first prefix sample and every later one. If ``x[i0]`` is that sample, ``z[k]``
+  uses the new coefficients and length for ``k`` ≥ ``i0`` and the old ones before.
+* A bank swapped in before the partition has played any symbol is modelled as
+  active from ``x[0]``. The history then holds only zeros, so the output is the
+  same whenever the swap was taken.
+* The synthesizer computes the taper over ``M`` = 16·LEN from the register. When
+  ``M`` exceeds ``FIR_MULTS``/2·S, the FIR uses the first ``FIR_MULTS``/2·S of
+  those coefficients. LEN 0 is taken as 1, and LEN above 32 is not modelled. No
+  case programs a length over the limit.
+* ``x[i]`` is zero for ``i`` < 0, and the top emits output samples from ``n`` = 0
+  on.
+* A subband at 7.68 Msps reads ``x[0]`` about 380 cycles after the first strobe,
+  before any symbol can have been taken and transformed. Its first symbol is
+  therefore placed in slot 1 or later.
+* A new NCO word is used from the first subframe mark that passes the NCO after
+  the word has reached the partition.
+* A second ``sym_sync`` exactly one half subframe after the first leaves the
+  cycle count unchanged and restarts the half-subframe number. The tags' parity
+  and the subframe marks, and with them the NCO phase, follow the new numbering.
+  No other restart point is modelled.
+* ``SCALE`` bits for stages at or above log2 N are ignored.
+* A discarded symbol plays nowhere, and its slot plays zeros.

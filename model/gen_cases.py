@@ -1,0 +1,604 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench cases into tests/cases from the reference model."""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import txdfe_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+GENERATOR = "model/gen_cases.py"
+FORMAT_VERSION = 1
+SETUP = 0xFFFFFFFF
+
+# register map
+SUM_SHIFT_ADDRESS = 0x014
+SYNTH_ADDRESS = 0x018
+
+
+def mode_address(k):
+    return 0x100 + 0x20 * k
+
+
+def nco_address(k):
+    return 0x104 + 0x20 * k
+
+
+def filter_address(k):
+    return 0x108 + 0x20 * k
+
+
+def scale_address(k):
+    return 0x10C + 0x20 * k
+
+
+def filter_word(bandwidth, length):
+    return (length & 0x3F) << 16 | (bandwidth & 0xFFFF)
+
+
+# assumptions of the schedule check, in cycles from the sym_sync cycle
+STROBE = 4
+ALIGN_SLACK = 150
+SYNTH_WINDOW = (100, 25000)
+NCO_WINDOW = (20, 3000)
+OUTPUT_PIPELINE = 60
+EDGE_MARGIN = 1000
+
+OCCUPIED = {256: 132, 512: 288, 1024: 612}
+
+
+def first_read(mu, size):
+    """Nominal cycle after the strobe at which x[0] is read."""
+    cycles = model.cycles_per_sample(mu, size)
+    return model.T_ALIGN - 515 * cycles - 40
+
+
+@dataclass
+class FilterUpdate:
+    partition: int
+    when: list
+    bandwidth: list
+    length: list
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    partitions: list
+    sum_shift: int = 1
+    symbols: list = field(default_factory=list)
+    setup_filters: dict = field(default_factory=dict)
+    filter_updates: list = field(default_factory=list)
+    nco_updates: list = field(default_factory=list)
+    windows: list = field(default_factory=list)
+    resync_half: int = 0
+    noisy_tags: bool = False
+    seed: int = 1
+    slack: int = 0
+
+    @property
+    def syncs(self):
+        return (0, self.resync_half) if self.resync_half else (0,)
+
+
+# symbols
+
+def constellation(rng, count, order, rms=8000):
+    if order == 4:
+        levels = np.array([-1, 1]) * rms / np.sqrt(2)
+    else:
+        levels = np.array([-3, -1, 1, 3]) * rms / np.sqrt(10)
+    real = rng.choice(levels, count)
+    imag = rng.choice(levels, count)
+    return np.round(real).astype(np.int64), np.round(imag).astype(np.int64)
+
+
+def random_symbol(rng, size, order=None, rms=8000):
+    occupied = OCCUPIED[size]
+    bins = np.arange(-occupied // 2, occupied // 2) % size
+    order = order or rng.choice([4, 16])
+    real = np.zeros(size, dtype=np.int64)
+    imag = np.zeros(size, dtype=np.int64)
+    real[bins], imag[bins] = constellation(rng, occupied, order, rms)
+    return model.join_words(real, imag)
+
+
+def scale_for(size, unscaled):
+    stages = size.bit_length() - 1
+    return ((1 << (stages - unscaled)) - 1) | (0x3FF & ~((1 << stages) - 1))
+
+
+def fill_slots(case, rng, partition, slots, late_after=None, rms=8000):
+    """Append symbols for (half, slot) pairs; late_after inserts a late symbol."""
+    config = case.partitions[partition]
+    for half, slot in slots:
+        case.symbols.append(model.Symbol(partition, half, slot, random_symbol(rng, config.size, rms=rms)))
+        if late_after == (half, slot):
+            late = model.Symbol(partition, half, max(slot - 2, 0), random_symbol(rng, config.size, rms=rms), True)
+            case.symbols.append(late)
+
+
+def slots_between(mu, size, first, last_output):
+    """Every (half, slot) from first whose samples reach the outputs up to last_output."""
+    factor = model.interpolation_factor(mu, size)
+    horizon = last_output // factor + model.FIR_CENTRE + 3
+    half, slot = first
+    result = []
+    while model.slot_start(mu, size, half, slot) < horizon:
+        result.append((half, slot))
+        slot += 1
+        if slot == model.slots_per_half(mu):
+            half, slot = half + 1, 0
+    return result
+
+
+# send order and schedule check
+
+def read_cycle(config, half, slot, offset=0):
+    cycles = model.cycles_per_sample(config.mu, config.size)
+    start = model.slot_start(config.mu, config.size, half, slot)
+    return STROBE + first_read(config.mu, config.size) + offset + start * cycles
+
+
+def send_order(case):
+    keyed = []
+    previous = {}
+    for position, symbol in enumerate(case.symbols):
+        config = case.partitions[symbol.partition]
+        if symbol.discarded:
+            key = previous[symbol.partition] + 0.5
+        else:
+            key = read_cycle(config, symbol.half, symbol.slot)
+        previous[symbol.partition] = key
+        keyed.append((key, position, symbol))
+    keyed.sort(key=lambda item: (item[0], item[1]))
+    return [symbol for _, _, symbol in keyed]
+
+
+def accept_cycle(case, partition, slow):
+    config = case.partitions[partition]
+    cycles = model.cycles_per_sample(config.mu, config.size)
+    if partition in case.setup_filters:
+        return STROBE + cycles + (500 if slow else 0)
+    for update in case.filter_updates:
+        if update.partition == partition:
+            released = model.T_OUT + 3 * update.when[0]
+            return released + (SYNTH_WINDOW[1] if slow else SYNTH_WINDOW[0]) + cycles
+    raise ValueError(f"partition {partition} gets symbols but no filter")
+
+
+def transform_cycles(size, slow):
+    butterflies = size // 2 * (size.bit_length() - 1)
+    return 2 * butterflies + 2000 if slow else butterflies
+
+
+def schedule(case, slow_input, late_reads):
+    """Slot outcome of every symbol for one corner of the timing assumptions."""
+    offset = ALIGN_SLACK if late_reads else -ALIGN_SLACK
+    rate = 2 if slow_input else 1
+    latency = 40 if slow_input else 4
+    buffers = {}
+    transform_free = {}
+    last_start = {}
+    cursor = 1
+    outcomes = {}
+    plays = {}
+    slack = None
+    for symbol in send_order(case):
+        p = symbol.partition
+        config = case.partitions[p]
+        buffers.setdefault(p, [0, 0])
+        index = int(np.argmin(buffers[p]))
+        start = max(cursor, accept_cycle(case, p, slow_input), buffers[p][index] + latency,
+                    last_start.get(p, -100) + 32 + latency)
+        last_start[p] = start
+        cursor = start + config.size * rate
+        ready = max(cursor + latency, transform_free.get(p, 0)) + transform_cycles(config.size, slow_input)
+        transform_free[p] = ready
+
+        tag_half = model.half_number(symbol.half, case.syncs)
+        half, slot = 0, 0
+        while read_cycle(config, half, slot, offset) <= ready:
+            half, slot = next_slot(config, half, slot)
+        while True:
+            verdict = model.slot_outcome(symbol.slot, tag_half % 2, model.half_number(half, case.syncs), slot)
+            if verdict != "wait":
+                break
+            half, slot = next_slot(config, half, slot)
+        if verdict == "play":
+            buffers[p][index] = read_cycle(config, *next_slot(config, half, slot), offset)
+            plays.setdefault(p, []).append((half, slot))
+            margin = read_cycle(config, half, slot, offset) - ready
+            slack = margin if slack is None else min(slack, margin)
+        else:
+            buffers[p][index] = read_cycle(config, half, slot, offset)
+        outcomes[id(symbol)] = (verdict, half, slot)
+    return outcomes, plays, slack
+
+
+def next_slot(config, half, slot):
+    slot += 1
+    if slot == model.slots_per_half(config.mu):
+        return half + 1, 0
+    return half, slot
+
+
+def check_schedule(case):
+    corners = [schedule(case, slow, late) for slow in (False, True) for late in (False, True)]
+    first, plays, _ = corners[0]
+    for outcomes, _, _ in corners[1:]:
+        if outcomes != first:
+            raise RuntimeError(f"{case.name}: symbol outcome depends on the input timing")
+    case.slack = min(slack for _, _, slack in corners)
+    for symbol in case.symbols:
+        verdict, half, slot = first[id(symbol)]
+        expected = "discard" if symbol.discarded else "play"
+        if verdict != expected or (expected == "play" and (half, slot) != (symbol.half, symbol.slot)):
+            raise RuntimeError(f"{case.name}: symbol for partition {symbol.partition} slot "
+                               f"{symbol.half}.{symbol.slot} gives {verdict} at {half}.{slot}")
+    return plays
+
+
+def swap_slot(case, update, plays):
+    """Slot at which the last of a group of filter requests is swapped in.
+
+    None means that the partition has played nothing yet, so the bank is in
+    place before its first symbol.
+    """
+    config = case.partitions[update.partition]
+    earliest = model.T_OUT + 3 * update.when[0] + SYNTH_WINDOW[0]
+    latest = model.T_OUT + 3 * update.when[-1] + SYNTH_WINDOW[1]
+    played = sorted(plays.get(update.partition, []))
+    taken = set()
+    for offset in (-ALIGN_SLACK, ALIGN_SLACK):
+        if not played or read_cycle(config, *played[0], offset) > latest + EDGE_MARGIN:
+            taken.add(None)
+            continue
+        half, slot = 0, 0
+        while read_cycle(config, *next_slot(config, half, slot), offset) <= earliest:
+            half, slot = next_slot(config, half, slot)
+        following = next_slot(config, half, slot)
+        if earliest - read_cycle(config, half, slot, offset) < EDGE_MARGIN:
+            raise RuntimeError(f"{case.name}: filter request too close to a slot start")
+        if read_cycle(config, *following, offset) - latest < EDGE_MARGIN:
+            raise RuntimeError(f"{case.name}: filter request window spans a slot start")
+        if (half, slot) not in played:
+            raise RuntimeError(f"{case.name}: filter request for partition {update.partition} "
+                               f"while slot {half}.{slot} plays zeros")
+        taken.add(following)
+    if len(taken) != 1:
+        raise RuntimeError(f"{case.name}: filter swap slot depends on timing")
+    return taken.pop()
+
+
+def nco_mark(case, update):
+    partition, when, word = update
+    earliest = model.T_OUT + 3 * when + NCO_WINDOW[0]
+    latest = model.T_OUT + 3 * when + NCO_WINDOW[1]
+    for mark in model.subframe_marks(when + 2 * model.SUBFRAME_OUTPUTS, case.syncs):
+        taken = model.T_OUT + 3 * mark - OUTPUT_PIPELINE
+        if taken > earliest:
+            if taken - latest < EDGE_MARGIN:
+                raise RuntimeError(f"{case.name}: NCO write too close to a subframe mark")
+            return mark
+    raise RuntimeError(f"{case.name}: no subframe mark after the NCO write")
+
+
+# cases
+
+def base_partitions(specs, bandwidth=40000):
+    partitions = []
+    filters = {}
+    for k, spec in enumerate(specs):
+        if spec is None:
+            partitions.append(model.Partition(False, 1, 1024))
+            continue
+        mu, size, length, frequency, unscaled = spec
+        config = model.Partition(True, mu, size, scale_for(size, unscaled), [(0, frequency)])
+        partitions.append(config)
+        if length:
+            filters[k] = (bandwidth, length)
+            config.filters.append(model.Filter(0, 0, bandwidth, length))
+    return partitions, filters
+
+
+def longest(mu, size):
+    return min(32, model.fir_limit(mu, size) // 16)
+
+
+def case_workload():
+    specs = []
+    for k, frequency in enumerate([-13333, -8000, -2667, 2667, 8000, 13333]):
+        mu, size = ((1, 1024), (2, 512))[k % 2]
+        specs.append((mu, size, longest(mu, size), frequency, 4 if size == 1024 else 3))
+    partitions, filters = base_partitions(specs)
+    case = Case("workload", "six subbands at 30.72 Msps, every slot filled", partitions, 1,
+                setup_filters=filters, seed=11)
+    last = 60000
+    rng = np.random.default_rng(case.seed)
+    for k, config in enumerate(partitions):
+        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), last))
+    case.windows = [(0, last + 1)]
+    return case
+
+
+def case_align():
+    numerologies = [(0, 1024), (1, 1024), (2, 512), (1, 512), (2, 256), (0, 1024)]
+    lengths = [32, 18, 18, 9, 4, 1]
+    frequencies = [-12000, -7000, -2000, 3000, 8000, 13000]
+    specs = [(mu, size, lengths[k], frequencies[k], 3) for k, (mu, size) in enumerate(numerologies)]
+    partitions, filters = base_partitions(specs)
+    case = Case("align", "first symbols of 15, 30 and 60 kHz subbands in slot 0, "
+                "end of the first 15 kHz symbol, second half subframe", partitions, 2,
+                setup_filters=filters, seed=12)
+    rng = np.random.default_rng(case.seed)
+    end_15khz = 35328
+    boundary = model.HALF_SUBFRAME_OUTPUTS
+    for k, config in enumerate(partitions):
+        last_slot = model.slots_per_half(config.mu) - 1
+        slots = [(0, slot) for slot in range((1 << config.mu) + 1)]
+        slots += [(0, last_slot), (1, 0)]
+        fill_slots(case, rng, k, slots)
+    case.windows = [(0, 3000), (end_15khz - 1500, 3000), (boundary - 1500, 3000)]
+    return case
+
+
+def case_mix_free():
+    specs = [(0, 1024, 32, -11000, 4), (2, 512, 18, -6000, 3), (0, 512, 32, -1500, 3),
+             (2, 256, 20, 3000, 3), (2, 512, 12, 7500, 3), (0, 1024, 24, 12500, 4)]
+    partitions, filters = base_partitions(specs)
+    case = Case("mix_free", "15 and 60 kHz subbands under sym_free, every slot filled",
+                partitions, 1, setup_filters=filters, noisy_tags=True, seed=13)
+    rng = np.random.default_rng(case.seed)
+    last = 80000
+    for k, config in enumerate(partitions):
+        # x[0] of a 7.68 Msps subband is read a few hundred cycles after the strobe
+        first = (0, 1) if model.cycles_per_sample(config.mu, config.size) == 192 else (0, 0)
+        fill_slots(case, rng, k, slots_between(config.mu, config.size, first, last))
+    case.windows = [(0, last + 1)]
+    return case
+
+
+def case_late_filter():
+    specs = [(1, 1024, 18, -5000, 4), (2, 512, 0, 6000, 3), None, None, (0, 1024, 32, 0, 4), None]
+    partitions, filters = base_partitions(specs)
+    case = Case("late_filter", "filter programmed late, second update while the first swap "
+                "is pending, disabled partitions", partitions, 1, setup_filters=filters, seed=14)
+    rng = np.random.default_rng(case.seed)
+    last = 75000
+    fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last))
+    fill_slots(case, rng, 1, slots_between(2, 512, (0, 7), last))
+    fill_slots(case, rng, 4, [(0, 0)])
+    case.filter_updates = [
+        FilterUpdate(0, [28000, 31000], [30000, 25000], [10, 6]),
+        FilterUpdate(1, [28000], [36000], [18]),
+    ]
+    case.windows = [(0, last + 1)]
+    return case
+
+
+def case_late_symbol():
+    specs = [(2, 512, 18, -4000, 3), (2, 256, 16, 5000, 3), None, None, None, None]
+    partitions, filters = base_partitions(specs)
+    case = Case("late_symbol", "a symbol tagged for a passed slot is discarded and zeros play",
+                partitions, 1, setup_filters=filters, seed=15)
+    rng = np.random.default_rng(case.seed)
+    fill_slots(case, rng, 0, [(0, 0), (0, 1), (0, 2), (0, 3), (0, 6), (0, 7)], late_after=(0, 3))
+    fill_slots(case, rng, 1, [(0, 0), (0, 1), (0, 2), (0, 5), (0, 6)], late_after=(0, 2))
+    case.windows = [(0, 65001)]
+    return case
+
+
+def case_saturate():
+    specs = [(1, 1024, 18, 16383, 10), (2, 512, 18, -16384, 0), (0, 512, 32, 1, 9),
+             None, None, None]
+    partitions, filters = base_partitions(specs, bandwidth=65535)
+    case = Case("saturate", "full-scale symbols, unscaled transforms and no output shift",
+                partitions, 0, setup_filters=filters, seed=16)
+    rng = np.random.default_rng(case.seed)
+    last = 30000
+    fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last), rms=16000)
+    fill_slots(case, rng, 1, slots_between(2, 512, (0, 0), last), rms=23000)
+    fill_slots(case, rng, 2, slots_between(0, 512, (0, 1), 75000), rms=12000)
+    case.windows = [(0, last + 1), (35328 - 1000, 2000)]
+    return case
+
+
+def case_nco_subframe():
+    specs = [(2, 256, 20, 4321, 3), (0, 1024, 32, -9876, 4), None, None, None, None]
+    partitions, filters = base_partitions(specs)
+    case = Case("nco_subframe", "NCO written mid-subframe takes effect at the next subframe mark",
+                partitions, 1, setup_filters=filters, seed=17)
+    rng = np.random.default_rng(case.seed)
+    mark = model.SUBFRAME_OUTPUTS
+    for k, config in enumerate(partitions[:2]):
+        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), mark + 2000))
+    case.nco_updates = [(0, 250000, 0x7FFF & -7777), (1, 250000, 1234)]
+    case.windows = [(0, 2000), (mark // 2 - 1000, 2000), (mark - 2000, 4001)]
+    return case
+
+
+def case_sync():
+    specs = [(1, 512, 24, 3333, 3), (2, 256, 12, -5555, 3), None, None, None, None]
+    partitions, filters = base_partitions(specs)
+    case = Case("sync", "second sym_sync at the first half-subframe boundary restarts the "
+                "half-subframe number and the subframe mark", partitions, 1,
+                setup_filters=filters, resync_half=1, seed=18)
+    rng = np.random.default_rng(case.seed)
+    boundary = model.HALF_SUBFRAME_OUTPUTS
+    for k, config in enumerate(partitions[:2]):
+        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), boundary + 2000))
+    case.windows = [(0, 2000), (boundary - 2000, 4001)]
+    return case
+
+
+CASES = [case_workload, case_align, case_mix_free, case_late_filter, case_late_symbol,
+         case_saturate, case_nco_subframe, case_sync]
+
+
+# output
+
+def register_writes(case):
+    writes = [(SETUP, SUM_SHIFT_ADDRESS, case.sum_shift)]
+    for k, config in enumerate(case.partitions):
+        writes.append((SETUP, mode_address(k), config.mode_word() if config.enable else 0))
+        if not config.enable:
+            continue
+        writes.append((SETUP, nco_address(k), config.nco[0][1] & 0x7FFF))
+        writes.append((SETUP, scale_address(k), config.scale))
+        if k in case.setup_filters:
+            writes.append((SETUP, filter_address(k), filter_word(*case.setup_filters[k])))
+    synth = sum(1 << k for k in case.setup_filters)
+    if synth:
+        writes.append((SETUP, SYNTH_ADDRESS, synth))
+
+    timed = []
+    for update in case.filter_updates:
+        for when, bandwidth, length in zip(update.when, update.bandwidth, update.length):
+            timed.append((when, filter_address(update.partition), filter_word(bandwidth, length)))
+            timed.append((when, SYNTH_ADDRESS, 1 << update.partition))
+    for partition, when, word in case.nco_updates:
+        timed.append((when, nco_address(partition), word & 0x7FFF))
+    timed.sort(key=lambda write: write[0])
+    return writes + timed
+
+
+def symbol_records(case, rng):
+    records = []
+    for symbol in send_order(case):
+        config = case.partitions[symbol.partition]
+        tag_half = model.half_number(symbol.half, case.syncs)
+        tags = model.symbol_tags(symbol.partition, tag_half, symbol.slot, config.size)
+        if case.noisy_tags:
+            tags[2:] |= rng.integers(0, 16, config.size - 2) << 4
+        records.extend(zip(tags, symbol.words))
+    return [(int(tag) << 32) | (int(word) & 0xFFFFFFFF) for tag, word in records]
+
+
+def hex_text(case, records, digits):
+    lines = [f"// generated by {GENERATOR}, case {case.name}"]
+    lines += [f"{value:0{digits}x}" for value in records]
+    return "\n".join(lines) + "\n"
+
+
+def build(case):
+    plays = check_schedule(case)
+    for update in case.filter_updates:
+        slot = swap_slot(case, update, plays)
+        config = case.partitions[update.partition]
+        if slot is None:
+            config.filters = [model.Filter(0, 0, update.bandwidth[-1], update.length[-1])]
+        else:
+            config.filters.append(model.Filter(*slot, update.bandwidth[-1], update.length[-1]))
+    for update in case.nco_updates:
+        case.partitions[update[0]].nco.append((nco_mark(case, update), update[2]))
+
+    n = np.concatenate([np.arange(first, first + count) for first, count in case.windows])
+    if np.any(np.diff(n) <= 0):
+        raise RuntimeError(f"{case.name}: windows overlap or are out of order")
+    played = [s for s in case.symbols if not s.discarded]
+    real, imag = model.block_output(case.partitions, played, n, case.sum_shift, case.syncs)
+    last = int(n[-1])
+    return {
+        "regs": register_writes(case),
+        "symbols": symbol_records(case, np.random.default_rng(case.seed + 1000)),
+        "windows": [(first << 32) | count for first, count in case.windows],
+        "expect": list(((real & 0xFFFF) << 16) | (imag & 0xFFFF)),
+        "marks": model.mark_positions(last),
+        "last": last,
+        "saturated": int(np.sum((np.abs(real) >= 32767) | (np.abs(imag) >= 32767))),
+    }
+
+
+LIMITS = {"regs": 256, "symbols": 65536, "windows": 16, "expect": 131072, "marks": 16}
+
+
+def case_files(case, data):
+    for key, limit in LIMITS.items():
+        if len(data[key]) > limit:
+            raise RuntimeError(f"{case.name}: {len(data[key])} records in {key}, more than {limit}")
+    cycles = model.T_OUT + 3 * data["last"]
+    resync = case.resync_half * model.HALF_SUBFRAME_CYCLES
+    late = sum(1 << s.partition for s in case.symbols if s.discarded)
+    header = [FORMAT_VERSION, len(data["regs"]), len(data["symbols"]), len(data["windows"]),
+              len(data["expect"]), len(data["marks"]), data["last"], cycles]
+    regs = [(when << 48) | (addr << 32) | value for when, addr, value in data["regs"]]
+    return cycles, {
+        "header.hex": hex_text(case, header, 8),
+        "regs.hex": hex_text(case, regs, 20),
+        "symbols.hex": hex_text(case, data["symbols"], 10),
+        "windows.hex": hex_text(case, data["windows"], 16),
+        "expect.hex": hex_text(case, [int(v) for v in data["expect"]], 8),
+        "marks.hex": hex_text(case, data["marks"], 8),
+        "events.hex": hex_text(case, [resync, late], 8),
+    }
+
+
+def table_text(rows):
+    lines = [
+        f".. generated by {GENERATOR}",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - content",
+        "     - symbol words",
+        "     - checked samples",
+        "     - ``n_last``",
+        "     - cycles",
+    ]
+    for name, summary, words, checked, last, cycles in rows:
+        lines += [f"   * - ``{name}``", f"     - {summary}", f"     - {words:,}",
+                  f"     - {checked:,}", f"     - {last:,}", f"     - {cycles:,}"]
+    return "\n".join(lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names (all when none)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files on disk instead of writing them")
+    parser.add_argument("--into", type=Path, default=CASES_DIR, help="case folder")
+    args = parser.parse_args(argv)
+    builders = [b for b in CASES if not args.cases or b.__name__[5:] in args.cases]
+    if len(builders) != len(set(args.cases)) and args.cases:
+        parser.error("unknown case name")
+    outputs = {}
+    rows = []
+    for builder in builders:
+        case = builder()
+        data = build(case)
+        cycles, files = case_files(case, data)
+        for name, text in files.items():
+            outputs[args.into / case.name / name] = text
+        rows.append((case.name, case.summary, len(data["symbols"]), len(data["expect"]),
+                     data["last"], cycles))
+        print(f"{case.name}: {len(data['symbols'])} symbol words, {len(data['expect'])} samples, "
+              f"n_last {data['last']}, {cycles} cycles, {data['saturated']} saturated, "
+              f"slack {case.slack} cycles")
+    if not args.cases:
+        outputs[args.into / "cases.inc"] = table_text(rows)
+
+    stale = []
+    for path, text in outputs.items():
+        if args.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(path)
+        else:
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+    for path in stale:
+        print(f"out of date: {path}")
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

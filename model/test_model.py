@@ -1,0 +1,461 @@
+import math
+import sys
+import traceback
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import txdfe_model as model
+
+NUMEROLOGIES = sorted(model.SUPPORTED)
+SPACINGS = [(0, 1024), (1, 1024), (2, 512), (0, 512), (1, 256), (2, 256)]
+
+
+# checks, each taking the constant that a bad design would get wrong
+
+def sine_error(poly=model.SINE_POLY):
+    theta = np.arange(65536)
+    sine, cosine = model.sincos16(theta, poly)
+    angle = 2 * np.pi * theta / 65536
+    return max(np.abs(sine - 32767 * np.sin(angle)).max(), np.abs(cosine - 32767 * np.cos(angle)).max())
+
+
+def ifft_error(size, table=None, seed=1):
+    rng = np.random.default_rng(seed)
+    real = rng.integers(-20000, 20000, size)
+    imag = rng.integers(-20000, 20000, size)
+    body_real, body_imag = model.ifft_body(real, imag, 0x3FF, table)
+    reference = np.fft.ifft(real + 1j * imag)
+    return np.abs(body_real + 1j * body_imag - reference).max()
+
+
+def ifft_bound(size):
+    # half an LSB of rounding on I and Q per stage; twiddle error is far below
+    return math.sqrt(2) / 2 * (size.bit_length() - 1) + 1
+
+
+def group_delay(length, centre_of=lambda taps: model.FIR_CENTRE):
+    coefficients = model.synth_coefficients(30000, length)
+    impulse = np.zeros(1200, dtype=np.int64)
+    impulse[0] = 1
+    response = model.fir_accumulate(impulse, coefficients, centre_of(len(coefficients)))
+    ages = np.arange(len(response))
+    return (ages * response).sum() / response.sum(), response, coefficients
+
+
+def half_subframe_cycles(mu, size, extra_divisor=128):
+    cycles = model.cycles_per_sample(mu, size)
+    return model.half_subframe_samples(mu, size, extra_divisor) * cycles
+
+
+def slot_start_cycles(mu, size, half, slot, extra_divisor=128):
+    cycles = model.cycles_per_sample(mu, size)
+    return model.slot_start(mu, size, half, slot, extra_divisor) * cycles
+
+
+def impulse_peak(mu, size, half, slot, centre=model.FIR_CENTRE):
+    """Output sample of the peak for an impulse on the first prefix sample of a slot."""
+    factor = model.interpolation_factor(mu, size)
+    start = model.slot_start(mu, size, half, slot)
+    n0 = start * factor
+    n = np.arange(n0 - 3 * factor, n0 + 3 * factor + 1)
+    m, _ = model.interp_position(n, factor)
+    x = np.zeros(int(m.max()) + 3, dtype=np.int64)
+    x[start] = 32767
+    coefficients = model.synth_coefficients(60000, 4)
+    z = model.fir(x, coefficients, centre)
+    y = model.interpolate(z, n, factor)
+    return int(n[np.argmax(y)]), n0, y
+
+
+def phase_step_at_mark(frequency, step_shift=17, syncs=(0,)):
+    mark = model.SUBFRAME_OUTPUTS
+    since = model.samples_since_mark(np.array([mark - 2, mark - 1, mark]), syncs)
+    phases = model.nco_phase(since, frequency, step_shift)
+    steps = np.diff(phases) & 0xFFFFFFFF
+    return int(steps[0]), int(steps[1])
+
+
+def coefficient_error(bandwidth, length, gain=model.TWO_OVER_PI):
+    taps = model.filter_taps(length)
+    saved = model.TWO_OVER_PI
+    model.TWO_OVER_PI = gain
+    try:
+        coefficients = model.synth_coefficients(bandwidth, length)
+    finally:
+        model.TWO_OVER_PI = saved
+    t = np.arange(taps) + 0.5
+    cutoff = bandwidth / 65536
+    window = 0.5 * (1 + np.cos(np.pi * t / taps))
+    reference = 32768 * window * np.sin(np.pi * cutoff * t) / (np.pi * t)
+    return np.abs(coefficients - reference).max()
+
+
+# sine, twiddles and coefficients
+
+def test_sine_within_tolerance():
+    assert sine_error() <= 2.5
+
+
+def test_sine_check_detects_bad_polynomial():
+    assert sine_error((-143, 2604, -21064, 51470)) > 2.5
+
+
+def test_twiddle_table():
+    cosine, sine = model.twiddle(np.arange(512))
+    angle = 2 * np.pi * np.arange(512) / 1024
+    assert np.abs(cosine - 32767 * np.cos(angle)).max() <= 2.5
+    assert np.abs(sine - 32767 * np.sin(angle)).max() <= 2.5
+    words = model.twiddle_words()
+    assert words[0] == 32767 and words[128] >> 16 == model.sincos16(8192)[0]
+
+
+def test_coefficients_follow_windowed_sinc():
+    for bandwidth, length in [(40000, 18), (20000, 32), (65535, 1), (9000, 7)]:
+        assert coefficient_error(bandwidth, length) <= 2.0
+
+
+def test_coefficient_check_detects_bad_gain():
+    assert coefficient_error(40000, 18, gain=41000) > 2.0
+
+
+def test_coefficient_dc_gain():
+    for length in (4, 18, 32):
+        coefficients = model.synth_coefficients(40000, length)
+        assert abs(2 * coefficients.sum() - 32768) < 200
+
+
+def test_coefficient_words():
+    pairs = model.coefficient_pairs(np.array([1, -1, 300, -300]))
+    assert list(pairs) == [0xFFFF0001, 0xFED4012C]
+
+
+# inverse FFT
+
+def test_ifft_matches_numpy():
+    for size in (256, 512, 1024):
+        assert ifft_error(size) <= ifft_bound(size)
+
+
+def test_ifft_check_detects_bad_twiddles():
+    cosine, sine = model.twiddle_table()
+    assert ifft_error(512, (cosine, -sine)) > ifft_bound(512)
+
+
+def test_ifft_unscaled_stages():
+    size = 256
+    real = np.zeros(size, dtype=np.int64)
+    imag = np.zeros(size, dtype=np.int64)
+    real[3] = 100
+    body_real, body_imag = model.ifft_body(real, imag, 0)
+    angle = 2 * np.pi * 3 * np.arange(size) / size
+    assert np.abs(body_real - 100 * np.cos(angle)).max() <= 8
+    assert np.abs(body_imag - 100 * np.sin(angle)).max() <= 8
+
+
+def test_ifft_saturates():
+    size = 256
+    real = np.full(size, 32767, dtype=np.int64)
+    body_real, _ = model.ifft_body(real, np.zeros(size, dtype=np.int64), 0)
+    assert body_real[0] == 32767
+
+
+# FIR
+
+def test_fir_impulse_response_and_group_delay():
+    delays = set()
+    for length in (1, 5, 18, 32):
+        delay, response, coefficients = group_delay(length)
+        taps = len(coefficients)
+        assert np.array_equal(response[513:513 + taps], coefficients)
+        assert np.array_equal(response[512 - taps + 1:513][::-1], coefficients)
+        assert response[:512 - taps + 1].sum() == 0 and response[513 + taps:].sum() == 0
+        delays.add(round(delay, 9))
+    assert delays == {512.5}
+
+
+def test_fir_check_detects_length_dependent_delay():
+    delays = {round(group_delay(length, lambda taps: taps - 1)[0], 9) for length in (1, 5, 18, 32)}
+    assert len(delays) > 1
+
+
+def test_fir_matches_direct_sum():
+    rng = np.random.default_rng(2)
+    x = rng.integers(-32768, 32768, 1500)
+    coefficients = model.synth_coefficients(33000, 32)
+    z = model.fir(x, coefficients)
+
+    def sample(i):
+        return int(x[i]) if i >= 0 else 0
+
+    for k in (0, 300, 700, 1024, 1499):
+        acc = sum(int(c) * (sample(k - 513 - j) + sample(k - 512 + j)) for j, c in enumerate(coefficients))
+        assert z[k] == max(-32768, min(32767, (acc + (1 << 14)) >> 15))
+
+
+def test_package_constants():
+    assert model.package_constant("HALF_SUBFRAME_CYCLES") == model.HALF_SUBFRAME_CYCLES == 737280
+    assert model.package_constant("T_ALIGN") == model.T_ALIGN == 99300
+    assert model.T_OUT == model.T_ALIGN + 4 + 6
+
+
+def test_fir_length_limit():
+    assert model.fir_limit(1, 1024, 12) == 288
+    assert model.fir_limit(0, 1024, 12) == 576
+
+
+# slots and alignment
+
+def test_half_subframe_length():
+    for mu, size in NUMEROLOGIES:
+        assert half_subframe_cycles(mu, size) == model.HALF_SUBFRAME_CYCLES
+        for slot in range(model.slots_per_half(mu)):
+            assert model.slot_length(mu, size, slot) * model.cycles_per_sample(mu, size) % 3 == 0
+
+
+def test_slot_starts_coincide():
+    # the end of the first 15 kHz symbol and the second half-subframe boundary
+    for mu, size in NUMEROLOGIES:
+        assert slot_start_cycles(mu, size, 0, 1 << mu) == 105984
+        assert slot_start_cycles(mu, size, 1, 0) == model.HALF_SUBFRAME_CYCLES
+        assert slot_start_cycles(mu, size, 2, 0) == 2 * model.HALF_SUBFRAME_CYCLES
+
+
+def test_slot_check_detects_short_prefix():
+    # an extra prefix of N/128 at 30 kHz
+    assert half_subframe_cycles(1, 1024, extra_divisor=256) == 736896
+    assert slot_start_cycles(1, 1024, 1, 0, extra_divisor=256) != model.HALF_SUBFRAME_CYCLES
+
+
+def test_alignment_of_slot_starts():
+    points = [(0, 0, 0), (0, 1, 35328), (1, 0, 245760)]
+    for mu, size in SPACINGS:
+        for half, slot_15khz, expected in points:
+            slot = slot_15khz << mu
+            peak, n0, y = impulse_peak(mu, size, half, slot)
+            assert n0 == expected and peak == expected
+            assert np.abs(y - y[::-1]).max() <= 1
+
+
+def test_alignment_check_detects_shifted_centre():
+    peak, n0, _ = impulse_peak(1, 1024, 0, 0, centre=model.FIR_CENTRE + 1)
+    assert peak != n0
+
+
+def test_alignment_through_block():
+    partitions = []
+    symbols = []
+    for index, (mu, size) in enumerate(SPACINGS):
+        partitions.append(model.Partition(True, mu, size, filters=[model.Filter(0, 0, 60000, 4)]))
+        prefix = model.prefix_length(mu, size, 0)
+        bins = np.arange(size)
+        spectrum = 30000 * np.exp(-2j * np.pi * bins * (size - prefix) / size)
+        words = model.join_words(np.round(spectrum.real), np.round(spectrum.imag))
+        symbols.append(model.Symbol(index, 0, 0, words))
+    n = np.arange(-200, 201)
+    for index, config in enumerate(partitions):
+        real, _ = model.partition_output(config, [symbols[index]], n)
+        assert n[np.argmax(real)] == 0
+    real, _ = model.block_output(partitions, symbols, n, sum_shift=3)
+    assert n[np.argmax(real)] == 0
+
+
+# interpolator, NCO, mixer and sum
+
+def test_catmull_rom():
+    assert model.catmull_rom(5, -7, 100, 3, 0) == -7
+    line = np.array([0, 640, 1280, 1920])
+    u = np.arange(64)
+    assert np.array_equal(model.catmull_rom(*line, u), 640 + 10 * u)
+
+
+def test_interp_position():
+    for factor in (16, 32, 64):
+        m, u = model.interp_position(np.array([0, factor // 2, factor]), factor)
+        assert list(m) == [512, 513, 513] and list(u) == [32, 0, 32]
+
+
+def test_nco_phase_continuity():
+    for frequency in (1, 3, -16384, 16383, 12345):
+        before, across = phase_step_at_mark(frequency)
+        assert before == across == (frequency << 17) & 0xFFFFFFFF
+
+
+def test_nco_check_detects_off_raster_step():
+    before, across = phase_step_at_mark(12345, step_shift=16)
+    assert before != across
+
+
+def test_subframe_marks_follow_restart():
+    half = model.HALF_SUBFRAME_OUTPUTS
+    assert model.subframe_marks(5 * half) == [0, 2 * half, 4 * half]
+    assert model.subframe_marks(5 * half, syncs=(0, 1)) == [0, half, 3 * half, 5 * half]
+    assert model.half_number(3, (0, 1)) == 2
+
+
+def test_mixer_range():
+    y = np.array([-32768, 32767, -32768, 32767])
+    phase = np.array([0x20000000, 0x60000000, 0xA0000000, 0xE0000000])
+    for sign in (1, -1):
+        real, imag = model.mix(y, sign * y[::-1], phase)
+        assert np.abs(real).max() < 65536 and np.abs(imag).max() < 65536
+
+
+def test_sum6():
+    parts = np.array([[65535, -65536, 3]] * 6)
+    real, _ = model.sum6(parts, parts, 1)
+    assert list(real) == [32767, -32768, 9]
+    real, _ = model.sum6(parts, parts, 3)
+    assert list(real) == [32767, -32768, 2]
+    real, _ = model.sum6(parts // 128, parts // 128, 0)
+    assert list(real) == [3066, -3072, 0]
+
+
+def test_slot_outcome():
+    assert model.slot_outcome(5, 0, 0, 5) == "play"
+    assert model.slot_outcome(6, 0, 0, 5) == "wait"
+    assert model.slot_outcome(4, 0, 0, 5) == "discard"
+    assert model.slot_outcome(0, 1, 0, 13) == "wait"
+    assert model.slot_outcome(0, 1, 1, 0) == "play"
+    assert model.slot_outcome(13, 0, 1, 0) == "discard"
+    assert model.slot_outcome(6, 1, 2, 5) == "discard"
+
+
+def test_partition_output_matches_scalar_path():
+    rng = np.random.default_rng(3)
+    config = model.Partition(True, 2, 512, 0x3F, [(0, 1234)],
+                             [model.Filter(0, 0, 40000, 18), model.Filter(0, 2, 25000, 5)])
+    symbols = []
+    for slot in range(3):
+        words = model.join_words(rng.integers(-3000, 3000, 512), rng.integers(-3000, 3000, 512))
+        symbols.append(model.Symbol(0, 0, slot, words))
+    factor = 16
+    swap = model.slot_start(2, 512, 0, 2)
+    n = np.array([0, 7, swap * factor - 8300, (swap - 512) * factor + 5, swap * factor + 3, 20000])
+    real, imag = model.partition_output(config, symbols, n)
+    x_real, x_imag = model.partition_input(config, symbols, 2000)
+    banks = [model.synth_coefficients(40000, 18), model.synth_coefficients(25000, 5)]
+
+    def filtered(x, k):
+        c = banks[1] if k >= swap else banks[0]
+        acc = sum(int(c[j]) * (int(x[k - 513 - j] if k - 513 - j >= 0 else 0) + int(x[k - 512 + j]))
+                  for j in range(len(c)))
+        return max(-32768, min(32767, (acc + (1 << 14)) >> 15))
+
+    for index, sample in enumerate(n):
+        m = 512 + (sample + factor // 2) // factor
+        u = (sample + factor // 2) % factor * 64 // factor
+        y = []
+        for x in (x_real, x_imag):
+            points = [filtered(x, k) for k in range(m - 1, m + 3)]
+            y.append(int(model.catmull_rom(*points, u)))
+        theta = (1234 * 2 * int(sample)) & 0xFFFF
+        sine, cosine = (int(v) for v in model.sincos16(theta))
+        assert real[index] == (y[0] * cosine - y[1] * sine + (1 << 14)) >> 15
+        assert imag[index] == (y[0] * sine + y[1] * cosine + (1 << 14)) >> 15
+
+
+def test_disabled_partition_is_silent():
+    words = np.full(1024, 0x10001000, dtype=np.int64)
+    config = model.Partition(False, 1, 1024, filters=[model.Filter(0, 0, 40000, 18)])
+    real, imag = model.partition_output(config, [model.Symbol(0, 0, 0, words)], np.arange(100))
+    assert not real.any() and not imag.any()
+
+
+def test_tags():
+    tags = model.symbol_tags(3, 1, 21, 256)
+    assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
+
+
+# committed cases
+
+def test_cases_are_current():
+    import gen_cases
+    assert gen_cases.main(["--check"]) == 0
+
+
+def case_file_errors(folder):
+    widths = {"header.hex": 8, "regs.hex": 20, "symbols.hex": 10, "windows.hex": 16,
+              "expect.hex": 8, "marks.hex": 8, "events.hex": 8}
+    records = {}
+    errors = []
+    for name, digits in widths.items():
+        lines = (folder / name).read_text().splitlines()
+        if not lines[0].startswith("// generated by model/gen_cases.py"):
+            errors.append(f"{name}: no generator line")
+        values = lines[1:]
+        if any(len(line) != digits or int(line, 16) < 0 for line in values):
+            errors.append(f"{name}: record width")
+        records[name] = [int(line, 16) for line in values]
+    header = records["header.hex"]
+    counts = [len(records[name]) for name in ("regs.hex", "symbols.hex", "windows.hex", "expect.hex", "marks.hex")]
+    if header[0] != 1 or header[1:6] != counts:
+        errors.append("header counts")
+    windows = [(w >> 32, w & 0xFFFFFFFF) for w in records["windows.hex"]]
+    if sum(count for _, count in windows) != header[4] or windows[-1][0] + windows[-1][1] - 1 != header[6]:
+        errors.append("windows")
+    if header[7] != model.T_OUT + 3 * header[6]:
+        errors.append("cycles")
+    if records["marks.hex"] != model.mark_positions(header[6]):
+        errors.append("marks")
+    if len(header) != 8 or len(records["events.hex"]) != 2:
+        errors.append("header or events length")
+    starts = [(word >> 32) & 0xFF for word in records["symbols.hex"]]
+    sizes = {0: 256, 1: 512, 2: 1024}
+    modes = {(r >> 32) & 0xFFFF: r & 0xFFFFFFFF for r in records["regs.hex"] if r >> 48 == 0xFFFFFFFF}
+    position = 0
+    while position < len(starts):
+        tag = starts[position]
+        mode = modes.get(0x100 + 0x20 * (tag & 7), 0)
+        if not tag & 8 or not mode & 0x10:
+            errors.append(f"symbols: no start word for an enabled subband at {position}")
+            break
+        position += sizes[(mode >> 2) & 3]
+    return errors
+
+
+def test_case_files_consistent():
+    folders = [p for p in (Path(__file__).resolve().parent.parent / "tests" / "cases").iterdir() if p.is_dir()]
+    assert len(folders) >= 5
+    for folder in folders:
+        assert case_file_errors(folder) == [], folder.name
+
+
+def test_case_file_check_detects_short_file():
+    import shutil
+    import tempfile
+    source = Path(__file__).resolve().parent.parent / "tests" / "cases" / "late_symbol"
+    with tempfile.TemporaryDirectory() as folder:
+        copy = Path(folder) / "late_symbol"
+        shutil.copytree(source, copy)
+        lines = (copy / "expect.hex").read_text().splitlines()
+        (copy / "expect.hex").write_text("\n".join(lines[:-1]) + "\n")
+        assert case_file_errors(copy) != []
+
+
+def test_case_check_detects_missing_files():
+    import tempfile
+    import gen_cases
+    with tempfile.TemporaryDirectory() as folder:
+        assert gen_cases.main(["--check", "--into", folder, "late_symbol"]) == 1
+
+
+def main():
+    tests = [(name, func) for name, func in globals().items() if name.startswith("test_") and callable(func)]
+    passed = failed = 0
+    for name, func in tests:
+        try:
+            func()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+        else:
+            passed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

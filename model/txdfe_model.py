@@ -1,0 +1,497 @@
+"""Bit-exact reference model of txdfe.
+
+Every function follows one step of the specification, in integers. Arrays are
+numpy int64 and two's complement throughout.
+"""
+
+import re
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+# common timing
+HALF_SUBFRAME_CYCLES = 737280
+CYCLES_PER_OUTPUT = 3
+HALF_SUBFRAME_OUTPUTS = HALF_SUBFRAME_CYCLES // CYCLES_PER_OUTPUT
+SUBFRAME_OUTPUTS = 2 * HALF_SUBFRAME_OUTPUTS
+T_ALIGN = 99300
+T_OUT = 99310
+
+# subband numerologies: (mu, N) -> cycles per subband sample
+SUPPORTED = {
+    (0, 512): 192,
+    (0, 1024): 96,
+    (1, 256): 192,
+    (1, 512): 96,
+    (1, 1024): 48,
+    (2, 256): 96,
+    (2, 512): 48,
+}
+SIZE_CODES = {256: 0, 512: 1, 1024: 2}
+
+FIR_CENTRE = 512
+HISTORY = 1024
+SINE_POLY = (-143, 2604, -21164, 51470)
+TWO_OVER_PI = 41722
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "txdfe_pkg.sv"
+
+
+def package_constant(name, path=PACKAGE):
+    text = Path(path).read_text()
+    found = re.search(r"localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", text)
+    if found is None:
+        raise RuntimeError(f"{name} not found in {path}")
+    return int(found.group(1))
+
+
+FIR_MULTS = package_constant("FIR_MULTS")
+
+
+# arithmetic primitives
+
+def as_array(value):
+    return np.asarray(value, dtype=np.int64)
+
+
+def sat16(value):
+    return np.clip(as_array(value), -32768, 32767)
+
+
+def round_shift(value, k):
+    value = as_array(value)
+    if k == 0:
+        return value
+    return (value + (1 << (k - 1))) >> k
+
+
+def signed(value, bits):
+    value = as_array(value) & ((1 << bits) - 1)
+    return np.where(value >= 1 << (bits - 1), value - (1 << bits), value)
+
+
+def cycles_per_sample(mu, size):
+    if (mu, size) not in SUPPORTED:
+        raise ValueError(f"unsupported numerology mu={mu} N={size}")
+    return SUPPORTED[(mu, size)]
+
+
+def interpolation_factor(mu, size):
+    return cycles_per_sample(mu, size) // CYCLES_PER_OUTPUT
+
+
+# sine and cosine
+
+def quarter_sine(t, poly=SINE_POLY):
+    t = as_array(t)
+    t2 = (t * t) >> 14
+    p = np.full_like(t, poly[0])
+    for coefficient in poly[1:]:
+        p = coefficient + ((p * t2) >> 14)
+    return np.clip((p * t + 8192) >> 14, 0, 32767)
+
+
+def sincos16(theta, poly=SINE_POLY):
+    """Return (SIN16, COS16) of a 16-bit phase."""
+    theta = as_array(theta) & 0xFFFF
+    quadrant = theta >> 14
+    x = theta & 0x3FFF
+    sa = quarter_sine(x, poly)
+    ca = quarter_sine(16384 - x, poly)
+    conditions = [quadrant == 0, quadrant == 1, quadrant == 2]
+    sine = np.select(conditions, [sa, ca, -sa], -ca)
+    cosine = np.select(conditions, [ca, -sa, -ca], sa)
+    return sine, cosine
+
+
+def twiddle_table(poly=SINE_POLY):
+    """Quarter-wave table as (C[k], S[k]) for k = 0 to 255."""
+    sine, cosine = sincos16(64 * np.arange(256), poly)
+    return cosine, sine
+
+
+def twiddle_words(table=None):
+    cosine, sine = twiddle_table() if table is None else table
+    return ((sine & 0xFFFF) << 16) | (cosine & 0xFFFF)
+
+
+def twiddle(t, table=None):
+    """W(t) for t from 0 to 511 as (cosine, sine)."""
+    cosine, sine = twiddle_table() if table is None else table
+    t = as_array(t)
+    low = t < 256
+    k = np.where(low, t, t - 256)
+    return np.where(low, cosine[k], -sine[k]), np.where(low, sine[k], cosine[k])
+
+
+# coefficient synthesizer
+
+def filter_taps(length):
+    length = int(length)
+    if length == 0:
+        length = 1
+    if not 1 <= length <= 32:
+        raise ValueError(f"filter length {length} outside 1 to 32")
+    return 16 * length
+
+
+def synth_coefficients(bandwidth, length, poly=SINE_POLY):
+    """Coefficients c[0..M-1] that the synthesizer writes for FILTER (BW, LEN)."""
+    taps = filter_taps(length)
+    increment = (1 << 22) // taps
+    odd = 2 * np.arange(taps, dtype=np.int64) + 1
+    sine, _ = sincos16((int(bandwidth) * odd) >> 2, poly)
+    _, cosine = sincos16((odd * increment) >> 8, poly)
+    window = (32768 + cosine) >> 1
+    product = (window * sine) >> 15
+    numerator = product * TWO_OVER_PI
+    quotient = np.abs(numerator) // odd
+    coefficients = np.sign(numerator) * ((quotient + 32768) >> 16)
+    return np.clip(coefficients, -32768, 32767)
+
+
+def coefficient_pairs(coefficients):
+    c = as_array(coefficients) & 0xFFFF
+    return (c[1::2] << 16) | c[0::2]
+
+
+# inverse FFT
+
+def bit_reverse(values, bits):
+    values = as_array(values)
+    result = np.zeros_like(values)
+    for b in range(bits):
+        result |= ((values >> b) & 1) << (bits - 1 - b)
+    return result
+
+
+def ifft_buffer(real, imag, scale, table=None):
+    """Radix-2 DIF transform in place; returns the buffer in bit-reversed order."""
+    real = as_array(real).copy()
+    imag = as_array(imag).copy()
+    size = len(real)
+    stages = size.bit_length() - 1
+    if 1 << stages != size or not 256 <= size <= 1024:
+        raise ValueError(f"transform size {size}")
+    for stage in range(stages):
+        span = size >> (stage + 1)
+        shift = (scale >> stage) & 1
+        groups = size // (2 * span)
+        ar = real.reshape(groups, 2, span)
+        ai = imag.reshape(groups, 2, span)
+        ur = ar[:, 0, :] + ar[:, 1, :]
+        ui = ai[:, 0, :] + ai[:, 1, :]
+        vr = ar[:, 0, :] - ar[:, 1, :]
+        vi = ai[:, 0, :] - ai[:, 1, :]
+        t = np.arange(span) * (1 << stage) * (1024 // size)
+        cosine, sine = twiddle(t, table)
+        pr = vr * cosine - vi * sine
+        pq = vr * sine + vi * cosine
+        ar[:, 0, :] = sat16(round_shift(ur, shift))
+        ai[:, 0, :] = sat16(round_shift(ui, shift))
+        ar[:, 1, :] = sat16(round_shift(pr, 15 + shift))
+        ai[:, 1, :] = sat16(round_shift(pq, 15 + shift))
+        real = ar.reshape(size)
+        imag = ai.reshape(size)
+    return real, imag
+
+
+def ifft_body(real, imag, scale, table=None):
+    """Body samples 0 to N-1 in time order."""
+    real, imag = ifft_buffer(real, imag, scale, table)
+    size = len(real)
+    order = bit_reverse(np.arange(size), size.bit_length() - 1)
+    return real[order], imag[order]
+
+
+def split_words(words):
+    words = as_array(words)
+    return signed(words >> 16, 16), signed(words, 16)
+
+
+def join_words(real, imag):
+    return ((as_array(real) & 0xFFFF) << 16) | (as_array(imag) & 0xFFFF)
+
+
+# slots and cyclic prefix
+
+def slots_per_half(mu):
+    return 7 << mu
+
+
+def prefix_length(mu, size, slot, extra_divisor=128):
+    prefix = 9 * size // 128
+    if slot == 0:
+        prefix += (size << mu) // extra_divisor
+    return prefix
+
+
+def slot_length(mu, size, slot, extra_divisor=128):
+    return prefix_length(mu, size, slot, extra_divisor) + size
+
+
+def half_subframe_samples(mu, size, extra_divisor=128):
+    return sum(slot_length(mu, size, slot, extra_divisor) for slot in range(slots_per_half(mu)))
+
+
+def slot_start(mu, size, half, slot, extra_divisor=128):
+    """Subband sample index of the first prefix sample of a slot."""
+    offset = sum(slot_length(mu, size, l, extra_divisor) for l in range(slot))
+    return half * half_subframe_samples(mu, size, extra_divisor) + offset
+
+
+def slot_at(mu, size, sample):
+    """(half subframe, slot) that holds a subband sample index."""
+    per_half = half_subframe_samples(mu, size)
+    half, offset = divmod(sample, per_half)
+    slot = 0
+    while offset >= slot_length(mu, size, slot):
+        offset -= slot_length(mu, size, slot)
+        slot += 1
+    return half, slot
+
+
+def slot_outcome(tag_slot, tag_parity, half, slot):
+    """What cp_insert does with a READY buffer at the start of (half, slot)."""
+    if tag_parity == half % 2:
+        target = half
+    elif tag_slot <= slot:
+        target = half + 1
+    else:
+        target = half - 1
+    if (target, tag_slot) == (half, slot):
+        return "play"
+    if (target, tag_slot) > (half, slot):
+        return "wait"
+    return "discard"
+
+
+def with_prefix(body_real, body_imag, prefix):
+    real = np.concatenate([body_real[len(body_real) - prefix:], body_real])
+    imag = np.concatenate([body_imag[len(body_imag) - prefix:], body_imag])
+    return real, imag
+
+
+# subband FIR
+
+def fir_kernel(coefficients, centre=FIR_CENTRE):
+    """Weights by history age 0 to 1,024; c[j] sits at ages centre+1+j and centre-j."""
+    coefficients = as_array(coefficients)
+    kernel = np.zeros(HISTORY + 1, dtype=np.int64)
+    ages = np.arange(len(coefficients))
+    kernel[centre + 1 + ages] = coefficients
+    kernel[centre - ages] = coefficients
+    return kernel
+
+
+def fir_accumulate(x, coefficients, centre=FIR_CENTRE):
+    """acc[k] for k = 0 to len(x)-1, with x[k] = 0 for k < 0."""
+    x = as_array(x)
+    return np.convolve(x, fir_kernel(coefficients, centre))[: len(x)]
+
+
+def fir(x, coefficients, centre=FIR_CENTRE):
+    return sat16(round_shift(fir_accumulate(x, coefficients, centre), 15))
+
+
+def fir_limit(mu, size, fir_mults=FIR_MULTS):
+    return fir_mults // 2 * cycles_per_sample(mu, size)
+
+
+# interpolator
+
+def interp_position(n, factor):
+    n = as_array(n)
+    shifted = n + factor // 2
+    m = FIR_CENTRE + shifted // factor
+    u = (shifted % factor) * 64 // factor
+    return m, u
+
+
+def catmull_rom(x0, x1, x2, x3, u):
+    d1 = x2 - x0
+    d2 = 2 * x0 - 5 * x1 + 4 * x2 - x3
+    d3 = x3 - x0 + 3 * (x1 - x2)
+    t2 = d2 + round_shift(u * d3, 6)
+    t1 = d1 + round_shift(u * t2, 6)
+    return sat16(x1 + round_shift(u * t1, 7))
+
+
+def interpolate(z, n, factor):
+    m, u = interp_position(n, factor)
+    if np.any(m - 1 < 0) or np.any(m + 2 >= len(z)):
+        raise IndexError("interpolator reads outside the filtered samples")
+    return catmull_rom(z[m - 1], z[m], z[m + 1], z[m + 2], u)
+
+
+# NCO and mixer
+
+def samples_since_mark(n, syncs=(0,)):
+    n = as_array(n)
+    marks = np.array(subframe_marks(int(n.max()), syncs))
+    index = np.maximum(np.searchsorted(marks, n, side="right") - 1, 0)
+    return n - marks[index]
+
+
+def nco_phase(since_mark, frequency, step_shift=17):
+    """32-bit phase after since_mark output samples from the last subframe mark."""
+    return (as_array(frequency) * (1 << step_shift) * as_array(since_mark)) & 0xFFFFFFFF
+
+
+def mix(y_real, y_imag, phase):
+    sine, cosine = sincos16(as_array(phase) >> 16)
+    out_real = round_shift(y_real * cosine - y_imag * sine, 15)
+    out_imag = round_shift(y_real * sine + y_imag * cosine, 15)
+    if np.any(np.abs(out_real + 0.5) > 65536) or np.any(np.abs(out_imag + 0.5) > 65536):
+        raise OverflowError("mixer output exceeds 17 bits")
+    return out_real, out_imag
+
+
+# summation
+
+def sum6(real_parts, imag_parts, shift):
+    total_real = np.sum(real_parts, axis=0)
+    total_imag = np.sum(imag_parts, axis=0)
+    return sat16(round_shift(total_real, shift)), sat16(round_shift(total_imag, shift))
+
+
+# whole block
+
+@dataclass
+class Filter:
+    """A bank swapped in at the first sample of (half, slot)."""
+
+    half: int
+    slot: int
+    bandwidth: int
+    length: int
+
+
+@dataclass
+class Partition:
+    enable: bool = False
+    mu: int = 1
+    size: int = 1024
+    scale: int = 0x3FF
+    # (subframe mark sample, frequency word) in the order they take effect
+    nco: list = field(default_factory=lambda: [(0, 0)])
+    filters: list = field(default_factory=list)
+
+    def supported(self):
+        return (self.mu, self.size) in SUPPORTED
+
+    def mode_word(self):
+        return (1 << 4) * int(self.enable) | SIZE_CODES[self.size] << 2 | self.mu
+
+
+@dataclass
+class Symbol:
+    partition: int
+    half: int
+    slot: int
+    words: np.ndarray
+    discarded: bool = False
+
+
+def partition_input(config, symbols, length):
+    """Subband samples x[0..length-1] that cp_insert feeds to the FIR."""
+    real = np.zeros(length, dtype=np.int64)
+    imag = np.zeros(length, dtype=np.int64)
+    for symbol in symbols:
+        if symbol.discarded:
+            continue
+        if len(symbol.words) != config.size:
+            raise ValueError("symbol length does not match the partition size")
+        body_real, body_imag = ifft_body(*split_words(symbol.words), config.scale)
+        prefix = prefix_length(config.mu, config.size, symbol.slot)
+        sample_real, sample_imag = with_prefix(body_real, body_imag, prefix)
+        start = slot_start(config.mu, config.size, symbol.half, symbol.slot)
+        stop = min(start + len(sample_real), length)
+        if start < length:
+            real[start:stop] = sample_real[: stop - start]
+            imag[start:stop] = sample_imag[: stop - start]
+    return real, imag
+
+
+def partition_filtered(config, x_real, x_imag, fir_mults=FIR_MULTS):
+    """z[k] with each bank applied from the first sample of its slot on."""
+    z_real = np.zeros_like(x_real)
+    z_imag = np.zeros_like(x_imag)
+    limit = fir_limit(config.mu, config.size, fir_mults)
+    bounds = [slot_start(config.mu, config.size, f.half, f.slot) for f in config.filters]
+    bounds.append(len(x_real))
+    for index, bank in enumerate(config.filters):
+        first, last = bounds[index], min(bounds[index + 1], len(x_real))
+        if first >= last:
+            continue
+        coefficients = synth_coefficients(bank.bandwidth, bank.length)
+        coefficients = coefficients[: min(len(coefficients), limit)]
+        z_real[first:last] = fir(x_real[:last], coefficients)[first:last]
+        z_imag[first:last] = fir(x_imag[:last], coefficients)[first:last]
+    return z_real, z_imag
+
+
+def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
+    """17-bit partition samples for output sample numbers n (array)."""
+    n = as_array(n)
+    zeros = np.zeros(len(n), dtype=np.int64)
+    if not config.enable or not config.supported():
+        return zeros, zeros.copy()
+    if not config.filters:
+        if any(not s.discarded for s in symbols):
+            raise ValueError("symbols played without a filter")
+        return zeros, zeros.copy()
+    factor = interpolation_factor(config.mu, config.size)
+    m, _ = interp_position(n, factor)
+    length = int(m.max()) + 3
+    x_real, x_imag = partition_input(config, symbols, length)
+    z_real, z_imag = partition_filtered(config, x_real, x_imag, fir_mults)
+    y_real = interpolate(z_real, n, factor)
+    y_imag = interpolate(z_imag, n, factor)
+    frequency = np.zeros(len(n), dtype=np.int64)
+    for first, word in config.nco:
+        frequency = np.where(n >= first, int(signed(word, 15)), frequency)
+    phase = nco_phase(samples_since_mark(n, syncs), frequency)
+    return mix(y_real, y_imag, phase)
+
+
+def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
+    """Top output (smp_i, smp_q) for output sample numbers n (array).
+
+    syncs lists the half subframes, counted from the first sym_sync, at which a
+    sym_sync restarts the half-subframe number.
+    """
+    n = as_array(n)
+    real_parts = []
+    imag_parts = []
+    for index, config in enumerate(partitions):
+        own = [s for s in symbols if s.partition == index]
+        real, imag = partition_output(config, own, n, syncs, fir_mults)
+        real_parts.append(real)
+        imag_parts.append(imag)
+    return sum6(np.array(real_parts), np.array(imag_parts), sum_shift)
+
+
+def mark_positions(last):
+    """Output sample numbers that carry smp_mark, up to and including last."""
+    return list(range(0, last + 1, HALF_SUBFRAME_OUTPUTS))
+
+
+def half_number(half, syncs=(0,)):
+    """Half-subframe number of an absolute half subframe after the restarts."""
+    return half - max(s for s in syncs if s <= half)
+
+
+def subframe_marks(last, syncs=(0,)):
+    """Output samples of the subframe marks (even half subframes) up to last."""
+    halves = range(max(last, 0) // HALF_SUBFRAME_OUTPUTS + 1)
+    return [h * HALF_SUBFRAME_OUTPUTS for h in halves if half_number(h, syncs) % 2 == 0]
+
+
+def symbol_tags(partition, half, slot, size):
+    """sym_tag of every word of a symbol; ignored tag bits are zero."""
+    tags = np.full(size, partition, dtype=np.int64)
+    tags[0] = (slot & 0xF) << 4 | 1 << 3 | partition
+    tags[1] = ((slot >> 4) & 1) << 5 | (half & 1) << 4 | partition
+    return tags
