@@ -1,0 +1,132 @@
+module sum6 (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [5:0]  in_valid,
+  input  logic [5:0]  in_mark,
+  input  logic [16:0] in_i [6],
+  input  logic [16:0] in_q [6],
+  input  logic [1:0]  sum_shift,
+  output logic        smp_valid,
+  output logic        smp_mark,
+  output logic [15:0] smp_i,
+  output logic [15:0] smp_q
+);
+
+  // hub input register; a partition counts only with its valid
+  logic [5:0]         valid_q;
+  logic [5:0]         mark_q;
+  logic signed [16:0] i_q [6];
+  logic signed [16:0] q_q [6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      mark_q <= '0;
+    end else begin
+      valid_q <= in_valid;
+      mark_q <= in_valid & in_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 6; p++) begin
+      i_q[p] <= in_valid[p] ? in_i[p] : '0;
+      q_q[p] <= in_valid[p] ? in_q[p] : '0;
+    end
+  end
+
+  // pair sums
+  logic               valid_1;
+  logic               mark_1;
+  logic signed [17:0] i_pair [3];
+  logic signed [17:0] q_pair [3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_1 <= 1'b0;
+      mark_1 <= 1'b0;
+    end else begin
+      valid_1 <= |valid_q;
+      mark_1 <= |mark_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      i_pair[k] <= 18'(i_q[2 * k]) + 18'(i_q[2 * k + 1]);
+      q_pair[k] <= 18'(q_q[2 * k]) + 18'(q_q[2 * k + 1]);
+    end
+  end
+
+  // four and two, the rounding constant joins the two
+  logic               valid_2;
+  logic               mark_2;
+  logic [1:0]         shift_2;
+  logic signed [18:0] round_const;
+  logic signed [18:0] i_four;
+  logic signed [18:0] i_two;
+  logic signed [18:0] q_four;
+  logic signed [18:0] q_two;
+
+  always_comb begin
+    case (sum_shift)
+      2'd1: round_const = 19'sd1;
+      2'd2: round_const = 19'sd2;
+      2'd3: round_const = 19'sd4;
+      default: round_const = 19'sd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_2 <= 1'b0;
+      mark_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+      mark_2 <= mark_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shift_2 <= sum_shift;
+    i_four <= 19'(i_pair[0]) + 19'(i_pair[1]);
+    q_four <= 19'(q_pair[0]) + 19'(q_pair[1]);
+    i_two <= 19'(i_pair[2]) + round_const;
+    q_two <= 19'(q_pair[2]) + round_const;
+  end
+
+  // full sum, shift, saturate and output register
+  logic signed [19:0] i_sum;
+  logic signed [19:0] q_sum;
+  logic signed [19:0] i_shifted;
+  logic signed [19:0] q_shifted;
+
+  assign i_sum = 20'(i_four) + 20'(i_two);
+  assign q_sum = 20'(q_four) + 20'(q_two);
+  assign i_shifted = i_sum >>> shift_2;
+  assign q_shifted = q_sum >>> shift_2;
+
+  function automatic logic [15:0] sat16(input logic signed [19:0] value);
+    if (value > 20'sd32767)
+      return 16'h7FFF;
+    else if (value < -20'sd32768)
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || !valid_2) begin
+      smp_valid <= 1'b0;
+      smp_mark <= 1'b0;
+      smp_i <= '0;
+      smp_q <= '0;
+    end else begin
+      smp_valid <= 1'b1;
+      smp_mark <= mark_2;
+      smp_i <= sat16(i_shifted);
+      smp_q <= sat16(q_shifted);
+    end
+  end
+
+endmodule
