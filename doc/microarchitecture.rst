@@ -442,3 +442,417 @@ rises. ``ahb_hreadyout`` is low while the slave's own reset
 is asserted, so no address phase is taken then. The held request has no reset, so
 a write that ``reg_bank`` saw before an ``hresetn`` reset completes with the value
 that was written.
+
+Symbol path
+-----------
+
+``symbol_path`` takes the subcarriers of a symbol from the symbol bus, writes them
+into one of two buffers, transforms the buffer in place and plays it with its
+cyclic prefix in the slot that its tag names. It contains ``sb_input``,
+``symbol_buffer`` with the four 256x64 macros, ``ifft`` with the twiddle macro and
+``ifft_butterfly``, and ``cp_insert``. Its ports are those listed in the table of
+signals between the groups, with ``clk`` and ``rst``. ``sym_ready``, ``free``,
+``late``, ``error`` and the ``x_`` outputs come from registers, ``late`` and
+``error`` are one-cycle pulses, and ``x_i`` and ``x_q`` are zero whenever
+``x_play`` is low. ``rate`` is not used, because ``x_tick`` alone paces the
+output.
+
+Buffers
+^^^^^^^
+
+Location ``n`` of a buffer (0 to N-1) is held in word ``w`` = ``n``/2, in bits 31:0
+for even ``n`` and bits 63:32 for odd ``n``, with I in the upper 16 bits of each
+half. Even words are in the buffer's ``u_even`` macro and odd words in ``u_odd``,
+at address ``w``/2 (rounded down). Before the transform location ``n`` holds bin
+``n``, and after it the body sample ``bitrev_K(n)``.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - instance
+     - contents
+   * - ``u_buffer.g_buffer[b].u_even``
+     - even words of buffer ``b``
+   * - ``u_buffer.g_buffer[b].u_odd``
+     - odd words of buffer ``b``
+   * - ``u_ifft.u_twiddle``
+     - T[k] at address k, C[k] in bits 15:0 and S[k] in bits 31:16
+
+The state of each buffer is held one-hot in ``symbol_buffer`` and selects the one
+unit that drives the buffer's two macros.
+
+.. list-table:: Buffer owner
+   :header-rows: 1
+
+   * - state
+     - owner
+     - left by
+   * - EMPTY
+     - none
+     - a start word from ``sb_input``
+   * - FILLING
+     - ``sb_input``, writes only
+     - the N-th word
+   * - TRANSFORM
+     - ``ifft``
+     - the transform's ``done`` pulse, one cycle after its last write request
+   * - READY
+     - ``cp_insert``, reads only
+     - a slot start that plays or discards it
+   * - PLAYING
+     - ``cp_insert``, reads only
+     - the stop pulse after its last sample is read
+
+Every event is a one-cycle pulse and the state changes at the following edge.
+``cp_insert`` raises its start, stop and discard pulses one cycle after the tick,
+so the read of that tick still finds the buffer in its own hands. The read data of
+each macro is registered in ``symbol_buffer`` in the cycle after the read and held
+until the macro is read again. A unit sees the registered word of the macro of its
+buffer that was read last. While ``run`` is low every buffer is EMPTY, the
+transform is stopped and the output pipeline is cleared. The twiddle count is kept.
+
+Symbol input
+^^^^^^^^^^^^
+
+``sym_ready`` is registered and looks one cycle ahead. It is set for the next cycle
+when ``accept`` is high and, after the current cycle's word, a buffer is still
+FILLING or one is EMPTY. A closing word that leaves no such buffer therefore clears
+it in time. ``sym_valid`` is the partition's own valid from the steering, so the
+subband index bits of ``sym_tag`` are not checked.
+
+A start word takes the lowest-numbered EMPTY buffer and starts the word count. The
+even bin of each pair is held in a register and written together with the odd bin,
+because the macros have no write mask. The first word sets the slot bits 3:0 of the
+buffer's tag and clears the rest, and the second word sets the parity and slot bit
+4.
+
+Inverse FFT
+^^^^^^^^^^^
+
+A transform starts when the IFFT is idle, a buffer is in TRANSFORM and all 256
+twiddle entries have been written. ``ifft`` counts the writes on ``tw_we`` itself
+after reset and ignores any after the 256th. It samples ``nsize`` and ``scale`` at
+the start, and stage ``s`` uses bit ``s`` of the sampled scale.
+
+Butterflies are done in pairs that share two words, so every word is read once and
+written back whole in each stage. In a stage of span ``h``, let ``q`` = log2(h) - 1,
+or 0 when ``h`` = 1. Pair ``p`` (0 to N/4-1) reads word X, which is ``p`` with a zero
+inserted at bit ``q``, and word Y, which is X with bit ``q`` set. For ``h`` of 2 or
+more the lower halves of X and Y form the first butterfly and the upper halves the
+second, with ``i`` and ``i`` + 1. For ``h`` = 1 each word holds one butterfly. The
+first butterfly's angle is ``t`` = (p·2^(10-log2 h)) mod 512 and the second's is 2^(9-log2 h)
+more, both 0 in the last stage.
+
+.. list-table:: Schedule of pair p, in cycles from the start of its stage
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 4p + 1, 4p + 2
+     - X and Y are read
+   * - 4p + 3, 4p + 5
+     - the twiddle table is read for the first and the second butterfly
+   * - 4p + 5, 4p + 7
+     - sum and difference of the first and the second butterfly
+   * - 4p + 6 to 4p + 11
+     - products of the first butterfly, ``pr`` and ``pq`` in alternate cycles
+   * - 4p + 15, 4p + 16
+     - X and Y are written back
+
+Reads fall in cycles 1 and 2 modulo 4 and writes in cycles 3 and 0, so they never
+meet on a macro. A stage lasts N + 12 cycles, which lets its last write land before
+the next stage reads. The transform takes K·(N + 12) cycles, and a symbol's buffer
+is READY K·(N + 12) + 3 cycles after its last word is taken.
+
+.. list-table:: Last word to READY
+   :header-rows: 1
+
+   * - N
+     - cycles
+   * - 256
+     - 2,147
+   * - 512
+     - 4,719
+   * - 1,024
+     - 10,363
+
+Two 17 x 16 multipliers serve both products of a butterfly, ``pr`` in one cycle
+and ``pq`` in the next. For ``t`` of 256 or more, where W(t) = (-S, C), the table's
+columns are swapped and ``pr`` is negated exactly before rounding, that is
+``pr`` = -(v.i·S + v.q·C) and ``pq`` = v.i·C - v.q·S. The result equals the
+specification's for every table entry with S[k] above -32768, which a table of
+SIN16 values always has. Each product is formed as two 17 x 8 partial products in
+one stage and summed with its partner in the next. Rounding and saturation take one
+stage each.
+
+Cyclic prefix
+^^^^^^^^^^^^^
+
+At a tick with ``slot_first``, ``cp_insert`` compares the tag of every READY buffer
+with ``slot_num`` and ``slot_parity`` and plays, keeps or discards it. It then reads
+one sample a tick, from body position N - cp for the first and on modulo N, until
+body position N-1 has been read after the wrap. The first position is 119N/128 in
+every slot but slot 0, where it is (119 - 2^μ)N/128.
+
+.. list-table:: Sample pipeline, from the tick in cycle c
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - c
+     - slot decision, location ``bitrev_K(n)`` registered
+   * - c + 1
+     - macro read
+   * - c + 2
+     - read data registered
+   * - c + 3
+     - half selected into the ``x_`` registers
+   * - c + 4
+     - ``x_valid``, ``CP_LAT`` = 4
+
+.. list-table:: Cases settled in the symbol path
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - word transferred in the first cycle in which ``run`` is low
+     - dropped without a flag
+   * - start word while a buffer is FILLING
+     - that buffer restarts with the new symbol, ``error`` pulses
+   * - two READY buffers tagged with the current slot
+     - the lower-numbered plays, the other is discarded with ``late`` at the next
+       slot start
+   * - slot start while a buffer is still PLAYING
+     - that buffer is released without a flag
+   * - twiddle write after the 256th
+     - ignored
+
+Subband FIR
+-----------
+
+``fir`` runs one computation for each input sample. When ``x_valid`` brings sample
+``k``, the unit reads the history and the active bank and streams ``P`` =
+``FIR_PAIRS`` taps a cycle through the pairs, so that tap cycle ``t`` handles taps
+``j`` = P·t to P·t + P − 1. A computation takes ceil(M/P) tap cycles, at most ``S``,
+and the next one starts ``S`` cycles later. Each pair adds its near sample
+x[k−512+j] and far sample x[k−513−j], multiplies the 17-bit sum by c[j] and passes
+the I and Q products on to the sums over the pairs and the two accumulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``fir_bank``
+     - ``bank``, ``pending``, ``bank_ok``, ``coef_drop``, the swap point and the
+       length limit
+   * - ``fir_schedule``
+     - sample count, step machine, macro controls, history clear, output timing
+   * - ``fir_history``
+     - assembly word, newer and older macros with their read registers, boundary
+       word, near and far windows
+   * - ``fir_coef``
+     - write queue, coefficient macro with two read registers, current word,
+       coefficient window and zero mask
+   * - ``fir_shift``
+     - lane selector of the three windows
+   * - ``fir_mac``
+     - operand registers, pre-adders, products, sums, accumulators, result
+
+History
+^^^^^^^
+
+Samples are counted from 0 when ``run`` rises. Sample ``n`` is lane ``n`` mod 8 (I in
+bits 31:16) of group ``n``/8, and a group lives at address (group mod 64) of a
+macro. While sample ``k`` = 8q + r is computed, the storage holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - contents
+   * - assembly register
+     - group q as far as it has arrived, x[k] included
+   * - newer macro
+     - groups q−63 to q−1, and at address q mod 64 the assembly word of an earlier
+       sample of group q (group q−64 until the first such write)
+   * - boundary register
+     - group q−64, the first word of the near stream and, for r > 0, of the far
+       stream
+   * - older macro
+     - groups q−128 to q−65
+
+The newer and older macros are written only in slots that the reads leave free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - access
+     - purpose
+   * - every sample
+     - newer[q mod 64] ← assembly register
+     - keeps group q in the macro, where the near stream finds it at LEN = 32
+   * - r = 7
+     - older[q mod 64] ← boundary register
+     - group q−64 moves to the older half
+   * - r = 7, after the older write
+     - boundary register ← newer[(q+1) mod 64]
+     - group q−63 is the boundary word of the next eight samples
+
+At LEN = 32 the older write waits for the last far read, which takes group q−128
+from the same address. Every move is finished before the next ``x_valid``. The
+design relies neither on the read data of a write cycle nor on ``rd_out`` holding
+while ``ce_in`` is low.
+
+Windows
+^^^^^^^
+
+Each of the three streams (near samples, far samples, coefficients) has a current
+word in a register and takes its following word straight from the macro's read
+register. A stream moves into its next word when its lane position plus P reaches
+the word size (8 samples or 16 coefficients), and the read of that word is issued
+so that it arrives in that cycle. ``fir_shift`` picks P consecutive lanes out of the
+two words in log2 stages. The far stream runs down through its words, so its lanes
+are taken in reverse order. At r = 0 the boundary word holds none of the far
+samples, so the far stream starts at lane position 8 and takes its first tap cycle
+from the read register alone.
+
+The current words are loaded from the boundary register and from coefficient word
+0 in the cycle before the first tap cycle. When a computation takes all ``S``
+cycles, that cycle is also the previous computation's last tap cycle, which may
+still read the newer read register. The boundary word is therefore held in its
+own register and fetched during the previous computations. The coefficient stream
+always ends on a word boundary and needs no such register.
+
+Schedule
+^^^^^^^^
+
+A history read issued in cycle ``c`` arrives in its read register in cycle c + 3
+(control register, macro, read register). The coefficient macro stands at the far
+end of the north edge, and its read data passes a second register near the array,
+so its reads arrive in c + 4. The step machine runs four cycles ahead of the
+windows and its control bits pass a four-stage delay line to them. With ``x_valid``
+in cycle X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - X
+     - sample written into the assembly register, swap point, bank and length taken
+   * - X + 1
+     - read of coefficient word 0 issued, step machine loaded
+   * - X + 2 + t
+     - step t, coefficient read for tap cycle t issued
+   * - X + 3 + t
+     - history reads for tap cycle t issued
+   * - X + 5
+     - current words loaded
+   * - X + 6 + t
+     - tap cycle t, lanes selected and registered
+   * - X + 7 + t to X + 10 + t
+     - pre-add, products, sums over the pairs, accumulation
+   * - X + S + 10
+     - ``z_i`` and ``z_q`` loaded
+   * - X + S + 32
+     - ``z_valid``
+
+The accumulator keeps a computation's final value until the first tap of the next
+computation reaches it, 10 cycles after the next ``x_valid``. The result is taken in
+that cycle whatever the length and is held until ``z_valid``. A sample whose
+successor does not arrive, because ``run`` fell, gives no output.
+
+In the densest case (``FIR_MULTS`` = 14, S = 48, M = 336) each history macro is
+read in 42 of the 48 cycles, the newer one also takes the assembly write and at
+r = 7 the boundary read, and the older one the boundary write. The coefficient
+macro is read in at most one cycle of two, plus the read of word 0.
+
+Arithmetic
+^^^^^^^^^^
+
+The coefficient is split into its signed upper byte and unsigned lower byte, so
+each pair forms four 17 by 8 products (I and Q, upper and lower) and no multiplier
+is deeper than 17 by 8. The four sums over the pairs are 28 bits wide. Each
+accumulator (42 bits) adds the upper sum shifted by 8 and the lower sum. The first
+tap cycle of a computation adds to 2^14 in place of the old value, which is the
+rounding constant of round_15, so the result needs only saturation. When bits 41
+to 30 are equal the result is bits 30 to 15, otherwise the limit of the sign.
+
+Pairs past tap M − 1 get a zero coefficient, and so does every pair before the
+first swap, so ``z`` is 0 while ``bank_ok`` is low. After the last tap cycle the
+pairs keep adding zeros until the next computation starts.
+
+Banks
+^^^^^
+
+The length in use is LEN of the active bank, limited to 32 words and to
+3·P·2^rate words (P·S taps), and is taken at each ``x_valid``, so LEN = 0 gives
+z = 0. ``swap_req`` sets ``pending`` and ``swap_cancel`` clears it (the withdrawal wins
+when both come in one cycle). A pending swap is taken at an ``x_valid`` with
+``x_first`` or without ``x_play``, and in the next cycle while ``run`` is low. The
+sample that takes it is computed with the new bank and its length.
+
+A coefficient word that arrives while no swap is pending is copied into the queue
+register, together with the idle bank and ``coef_word``, and written in the next
+cycle in which the coefficient macro is not read. A word that arrives while a swap
+is pending is dropped and ``coef_drop`` pulses. The queue empties within three
+cycles, well inside the 32-cycle spacing of the words.
+
+History clear
+^^^^^^^^^^^^^
+
+While ``run`` is low the assembly register is held at zero. The clear writes it
+into the 64 newer words, reads newer words into the boundary register, and writes
+that register into the 64 older words, 132 cycles in all. ``hist_done`` rises in the
+next cycle and stays high until ``run`` falls. ``run`` falling stops a computation
+in progress. After reset ``hist_done`` is high 133 cycles after ``rst`` falls.
+
+Macro timing
+^^^^^^^^^^^^
+
+The macros' Liberty is a typical view only, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Liberty
+     - with 10% derate
+   * - clock to ``rd_out``
+     - 218 ps
+     - 240 ps
+   * - setup of ``addr_in``, ``ce_in``, ``we_in``, ``wd_in``
+     - 50 ps
+     - 55 ps
+
+Every macro input is driven from a register and every ``rd_out`` goes straight into
+a register, so a macro path has the rest of the 678 ps cycle for wire.
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+The unit alone was synthesized at SS 0.63 V with the RVT, LVT and SLVT libraries,
+678 ps, 20 ps uncertainty and 100 ps on the ports. The figures rest on the
+synthesis estimate of the layout and on the typical macro views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIR_MULTS``
+     - cells
+     - registers
+     - worst path
+   * - 4
+     - 11,624
+     - 3,461
+     - met
+   * - 12
+     - 20,201
+     - 4,389
+     - met, the 17 by 8 product (some 610 ps when pushed)
+   * - 14
+     - 23,025
+     - 4,625
+     - met

@@ -191,7 +191,8 @@ A symbol is exactly ``N`` words, each one subcarrier with I in bits 31:16 and Q 
 bits 15:0, in FFT bin order (bin 0, the centre, first; bins ``N``/2 to ``N``-1 are the
 negative frequencies). The first word has the start bit of ``sym_tag`` set, and the
 first two words carry the symbol's slot (see :doc:`interface`). Unused bins carry
-zeros.
+zeros. A bin's complex magnitude must stay within 32,767; a corner of the I/Q
+square (up to 46,341) can saturate the first stage even with every stage scaled.
 
 Each buffer is EMPTY, FILLING, TRANSFORM, READY or PLAYING. A start word takes an
 EMPTY buffer to FILLING; the ``N``-th word takes it to TRANSFORM; the IFFT's end
