@@ -1,0 +1,547 @@
+txdfe bus plan
+==============
+
+Every partition exchanges its buses with the top in the band, the 25.92 um strip
+of top-level rows under the south row. The south row's pins face the band, and
+the north row's pins face the 9.72 um channel between the rows, from which their
+wires cross the south-row partition below on M7. Partitions route only M1 to M6,
+so M7 over them belongs to the top, and no partition carries a feedthrough or a
+station. Between the partitions and the hub the buses stop at registers in three
+places in the band (its west end, station a and station b) and in the hub. The outline, regions and pins are given in
+:doc:`floorplan`, section Top level.
+
+Stations
+--------
+
+A station is a placement region that holds the ``bus_station`` instances of its
+prefix, with the logic that synthesis leaves between them. Stations a and b stand
+under the channels between the partition columns, so each sits beside the pins of
+the two columns that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - station
+     - units
+     - region (um)
+     - serves
+   * - west end
+     - ``u_steer`` (its port register is the symbol bus's first station),
+       ``u_reset_west``
+     - x 1.08 to 31.08, band
+     - symbol bus and ``sts_free`` of partitions 0 and 3
+   * - a
+     - ``u_sta_a_*``
+     - x 177.87 to 197.87, band
+     - partitions 0 and 3; symbol bus of 1 and 4
+   * - b
+     - ``u_sta_b_*``
+     - x 370.54 to 390.54, band
+     - partitions 1 and 4; symbol bus of 2 and 5
+   * - hub
+     - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
+       ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
+     - x 569.48 to 607.18, y 1.08 to 170.64
+     - partitions 2 and 5, and the far end of every bus
+
+Station a is centred on the channel between columns 0 and 1 (x 187.87 um) and
+station b on the channel between columns 1 and 2 (x 380.54 um), one column pitch
+(192.67 um) apart. The hub region starts at the channel east of the partitions.
+The longest east-west band segment is therefore one column pitch, and a north-row
+pin adds the 145 um from the row channel down to the middle of the band.
+
+.. code-block:: text
+
+   station a:  (183.06 + 192.672) / 2         = 187.87 um
+   station b:  187.87 + 192.672               = 380.54 um
+   hub entry:  385.344 + 183.06 + 1.08 (halo) = 569.48 um
+   north-row drop: 170.64 - 25.92 / 2         = 157.7 um, of which 145 over the south row
+
+Every path from a partition's ``smp_`` register to the top's ``smp_`` register has
+6 registers, whichever column the partition stands in: two band or hub stations,
+then the input register, two summation stages and the output register of
+``sum6``.
+
+Layers and repeaters
+--------------------
+
+Wires run east-west in the band on M4 and M6, M2 takes hops within a station or
+the hub, and the vertical layers (M3, M5 and M7) join the pins. A south-row pin
+is on M5 at the partition's south edge and is reached straight up from the band.
+A north-row pin is on M5 at the edge of the row channel. Its wire climbs to M7 in
+the channel and runs down over the south row. The clock trunk and ``rst_n`` run
+east-west on M6, and the trunk's taps to the north row on M7.
+
+Repeaters follow from the repeated-wire delays of the slow corner with the 5%
+late derate, from a chain of equal stages on the kit's wire values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - repeater
+     - stage
+     - delay per 100 um (ps)
+   * - M4
+     - BUFx6f
+     - 150 um
+     - 76
+   * - M6
+     - BUFx6f
+     - 150 um
+     - 61
+   * - M7
+     - BUFx6f
+     - 150 um
+     - 55
+   * - M6, 0.16 um trunk rule
+     - BUFx12f LVT
+     - 150 um
+     - 33
+
+A segment of one column pitch with one repeater takes about 140 ps on M6 and 160
+ps on M4. This leaves over 400 ps of the 658 ps after uncertainty for clock to
+output, setup and skew, so no segment needs a second station. A segment of over
+150 um gets one repeater, which the placement's repair puts in for slew. A
+segment into a partition input must also meet the partition's port budget: 450 ps
+from the top's mean clock arrival (see :doc:`floorplan`, section Port budgets).
+
+Track budget
+------------
+
+The band is widest in use at its east end, where every hub-bound bus has joined.
+Counted from the RTL, the wires that cross into the hub through the band are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wires
+   * - samples, 36 bits from each of six partitions
+     - 216
+   * - status, 7 bits from each of six partitions
+     - 42
+   * - write bus, shared 40 bits and 6 valids
+     - 46
+   * - timing strobes to stations and to partitions 2 and 5
+     - 6
+   * - ``sym_sync`` and bad-index events
+     - 2
+   * - ``rst_n``, ``scan_en``
+     - 2
+   * - sum
+     - 314
+
+The 25.92 um band offers these tracks. The band's M6 straps (a VDD and VSS pair
+every 5.4 um, 0.288 um wide) take 10 straps of about 6 tracks each, and the
+router keeps 25% of every layer free.
+
+.. code-block:: text
+
+   M4: 25.92 / 0.048 = 540 tracks, x 0.75             = 405
+   M6: 25.92 / 0.064 = 405 tracks, less 60 for straps = 345, x 0.75 = 259
+   M4 and M6 after straps and adjustment                = 664
+   314 hub-bound wires / 664                            = 47%, within 60%
+
+The first global route of the top (preliminary partition view, first placement)
+counts the nets that cross each cut through the band, by layer:
+
+.. list-table:: Band use at global route (estimate, preliminary partition view)
+   :header-rows: 1
+
+   * - cut
+     - x (um)
+     - M2
+     - M4
+     - M6
+     - M4 and M6 of 945 tracks
+   * - column 0
+     - 91.5
+     - 26
+     - 44
+     - 30
+     - 8%
+   * - west of station a
+     - 176.9
+     - 81
+     - 105
+     - 52
+     - 17%
+   * - east of station a
+     - 198.9
+     - 177
+     - 160
+     - 76
+     - 25%
+   * - column 1
+     - 284.2
+     - 74
+     - 91
+     - 52
+     - 15%
+   * - west of station b
+     - 369.5
+     - 176
+     - 194
+     - 105
+     - 32%
+   * - east of station b
+     - 391.5
+     - 107
+     - 149
+     - 94
+     - 26%
+   * - column 2
+     - 476.9
+     - 81
+     - 102
+     - 58
+     - 17%
+   * - hub entry
+     - 567.4
+     - 177
+     - 177
+     - 100
+     - 29%
+
+At the hub entry the router puts 277 wires on M4 and M6, 42% of the 664 usable
+tracks, and 177 on M2. The cuts beside the stations also carry the stations' own
+wiring to the pins of the next column. Global routing left 5 gcell edges over
+their adjusted capacity by one track each, all with free tracks.
+
+Segments
+--------
+
+Each row is one segment of one bus, for the partitions named (the worse of the
+two). The length runs from the centre of one station or pin group to the next,
+with the planned partition pin groups (symbol bus 20 to 57 um, write bus 58 to 94
+um, timing and status 105 to 113 um, samples 114 to 146 um from the partition's
+west edge). The first slack is that of the first placement of the top alone, after its
+setup repair, with ideal clocks, estimated wires and a preliminary partition view
+that takes 228 ps of each port path, so it is an estimate. The flat slack is that of both levels
+extracted, once the top is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 18 8 10 10 12
+
+   * - bus
+     - segment
+     - length (um)
+     - layers
+     - repeaters
+     - placed setup (ps)
+     - placed hold (ps)
+     - flat setup and hold (ps)
+   * - symbol
+     - steer to p3, p0
+     - 36, 181
+     - M4; M7 for p0
+     - 0, 1
+     - 46.7
+     - 93.2
+     - not yet timed
+   * - symbol
+     - steer to station a
+     - 172
+     - M4, M6
+     - 1
+     - 41.7
+     - 235.9
+     - not yet timed
+   * - symbol
+     - station a to p4, p1
+     - 57, 202
+     - M4; M7 for p1
+     - 0, 1
+     - -31.6
+     - 94.6
+     - not yet timed
+   * - symbol
+     - station a to station b
+     - 193
+     - M4, M6
+     - 1
+     - 118.0
+     - 246.7
+     - not yet timed
+   * - symbol
+     - station b to p5, p2
+     - 57, 202
+     - M4; M7 for p2
+     - 0, 1
+     - -8.5
+     - 98.5
+     - not yet timed
+   * - ready
+     - p3, p0 to steer
+     - 36, 181
+     - M4; M7 for p0
+     - 0, 1
+     - 77.1
+     - 289.2
+     - not yet timed
+   * - ready
+     - p4, p1 to station a
+     - 57, 202
+     - M4; M7 for p1
+     - 0, 1
+     - 66.3
+     - 283.7
+     - not yet timed
+   * - ready
+     - p5, p2 to station b
+     - 57, 202
+     - M4; M7 for p2
+     - 0, 1
+     - 73.3
+     - 276.1
+     - not yet timed
+   * - write
+     - hub to p5, p2
+     - 127, 272
+     - M4, M6; M7 for p2
+     - 1, 2
+     - 14.2
+     - 138.2
+     - not yet timed
+   * - write
+     - hub to station b
+     - 195
+     - M4, M6
+     - 1
+     - 30.3
+     - 333.4
+     - not yet timed
+   * - write
+     - station b to p4, p1
+     - 125, 270
+     - M4; M7 for p1
+     - 1, 2
+     - 47.9
+     - 180.9
+     - not yet timed
+   * - write
+     - station b to station a
+     - 193
+     - M4, M6
+     - 1
+     - 203.0
+     - 204.6
+     - not yet timed
+   * - write
+     - station a to p3, p0
+     - 125, 270
+     - M4; M7 for p0
+     - 1, 2
+     - 82.1
+     - 171.2
+     - not yet timed
+   * - timing
+     - hub to station b
+     - 195
+     - M6
+     - 1
+     - 38.4
+     - 375.8
+     - not yet timed
+   * - timing
+     - station b to station a
+     - 193
+     - M6
+     - 1
+     - 233.3
+     - 268.1
+     - not yet timed
+   * - timing
+     - station a to p3, p0
+     - 96, 241
+     - M6; M7 for p0
+     - 0, 1
+     - 141.6
+     - 154.5
+     - not yet timed
+   * - timing
+     - station b to p4, p1
+     - 96, 241
+     - M6; M7 for p1
+     - 0, 1
+     - 157.0
+     - 151.4
+     - not yet timed
+   * - timing
+     - hub to p5, p2
+     - 98, 243
+     - M6; M7 for p2
+     - 0, 1
+     - 124.4
+     - 122.1
+     - not yet timed
+   * - samples
+     - p3, p0 to station a
+     - 71, 216
+     - M4; M7 for p0
+     - 0, 1
+     - 158.9
+     - 210.1
+     - not yet timed
+   * - samples
+     - station a to station b
+     - 193
+     - M4, M6
+     - 1
+     - 173.9
+     - 231.3
+     - not yet timed
+   * - samples
+     - station b to hub, for p3 and p0
+     - 195
+     - M4, M6
+     - 1
+     - 68.3
+     - 255.9
+     - not yet timed
+   * - samples
+     - p4, p1 to station b
+     - 71, 216
+     - M4; M7 for p1
+     - 0, 1
+     - 156.5
+     - 210.4
+     - not yet timed
+   * - samples
+     - station b to hub, for p4 and p1
+     - 195
+     - M4, M6
+     - 1
+     - 174.9
+     - 269.3
+     - not yet timed
+   * - samples
+     - p5, p2 to hub
+     - 68, 213
+     - M4; M7 for p2
+     - 0, 1
+     - 144.7
+     - 210.2
+     - not yet timed
+   * - status
+     - p3, p0 to station a
+     - 91, 236
+     - M4; M7 for p0
+     - 0, 1
+     - 141.4
+     - 217.0
+     - not yet timed
+   * - status
+     - station a to station b
+     - 193
+     - M4, M6
+     - 1
+     - 131.2
+     - 282.5
+     - not yet timed
+   * - status
+     - station b to hub
+     - 195
+     - M4, M6
+     - 1
+     - 106.9
+     - 320.3
+     - not yet timed
+   * - status
+     - p4, p1 to station b
+     - 91, 236
+     - M4; M7 for p1
+     - 0, 1
+     - 145.4
+     - 219.3
+     - not yet timed
+   * - status
+     - p5, p2 to hub
+     - 88, 233
+     - M4; M7 for p2
+     - 0, 1
+     - 140.3
+     - 218.5
+     - not yet timed
+   * - free
+     - p3, p0 to steer
+     - 102, 247
+     - M6; M7 for p0
+     - 0, 1
+     - 91.7
+     - 294.7
+     - not yet timed
+   * - free
+     - p4, p1 to station a
+     - 96, 241
+     - M6; M7 for p1
+     - 0, 1
+     - 137.4
+     - 302.7
+     - not yet timed
+   * - free
+     - p5, p2 to station b
+     - 96, 241
+     - M6; M7 for p2
+     - 0, 1
+     - 160.6
+     - 290.4
+     - not yet timed
+   * - free
+     - station b to station a
+     - 193
+     - M6
+     - 1
+     - 211.7
+     - 263.2
+     - not yet timed
+   * - free
+     - station a to steer
+     - 172
+     - M6
+     - 1
+     - 128.3
+     - 260.9
+     - not yet timed
+   * - events
+     - steer to station a
+     - 172
+     - M6
+     - 1
+     - 138.8
+     - 247.3
+     - not yet timed
+   * - events
+     - station a to station b
+     - 193
+     - M6
+     - 1
+     - 144.6
+     - 260.9
+     - not yet timed
+   * - events
+     - station b to hub
+     - 195
+     - M6
+     - 1
+     - -242.0
+     - 352.8
+     - not yet timed
+
+Three segments miss at placement. The sync event from station b enters
+``u_timing_gen``'s restart logic with no register in the hub: about 135 ps of
+repeated wire from station b, then nine gates. It needs a hub register ahead of
+the logic, as the other buses have, or shorter logic behind it; a register
+changes the cycle count from ``sym_sync`` to the strobe. The symbol word leaves
+station a and station b from x1 skid registers through x1 and x2 inverters onto
+nets that load two partitions and the next station, and misses the partitions'
+budget by up to 32 ps. That one closes with the repeaters of the table above,
+which the timing repair after the clock tree puts in.
+
+``rst_n`` is no bus but runs the length of the band to every partition and to
+``u_reset_hub``, under a maximum delay of one period. In one placement it reached
+``u_reset_hub`` in 780 ps behind small buffers, and in another in 600 ps. It needs the repeaters of a
+band segment, BUFx6f every 150 um on M6 (about 61 ps per 100 um, 420 ps to the
+hub), which it gets from a planned route like the clock trunk's.

@@ -1,0 +1,98 @@
+# placement regions of the top's own logic, found by the unit names of its cells;
+# logic that synthesis left without a unit name follows its registers
+
+set block [ord::get_db_block]
+set halo $::env(MACRO_PLACE_HALO)
+proc edge {name side} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  ord::dbu_to_microns [$box $side]
+}
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# the band under the south row, its west end and its two stations under the
+# channels between the partition columns
+set band_top [expr {[edge u_subband3 yMin] - $halo}]
+set station_width 20.0
+set station_a [expr {([edge u_subband3 xMax] + [edge u_subband4 xMin]) / 2}]
+set station_b [expr {([edge u_subband4 xMax] + [edge u_subband5 xMin]) / 2}]
+
+# the hub: clk logic in its south part, up to the north row, and the AHB-Lite
+# slave at its north end; both take the channel east of the partitions too,
+# because the logic that synthesis leaves without a unit name crowds the hub's
+# west edge otherwise
+set hub_left [expr {[edge u_subband5 xMax] + $halo}]
+set hub_middle [edge u_subband2 yMin]
+set hub_north 40.0
+
+set regions [list \
+  west [list $core_left $core_bottom [expr {$core_left + 30.0}] $band_top] {u_steer.* u_reset_west.*} \
+  station_a [list [expr {$station_a - $station_width / 2}] $core_bottom [expr {$station_a + $station_width / 2}] $band_top] {u_sta_a_*} \
+  station_b [list [expr {$station_b - $station_width / 2}] $core_bottom [expr {$station_b + $station_width / 2}] $band_top] {u_sta_b_*} \
+  hub_south [list $hub_left $core_bottom $core_right $hub_middle] \
+    {u_sum6.* u_timing_gen.* u_reg_bank.* u_coef_synth.* u_cw_arbiter.* u_reset_hub.* u_hub_*} \
+  hub_north [list $hub_left [expr {$core_top - $hub_north}] $core_right $core_top] {u_ahb_slave.* u_reset_ahb.*}]
+
+# registers join their region by name
+set members {}
+foreach {name box patterns} $regions {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] $name
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} { error "region $name: no cell matches $patterns" }
+}
+
+# logic without a unit name joins the region of all the cells that it shares a
+# net with, round by round; nets of over 16 pins (clock, resets, scan enable and
+# the broadcast buses) are not followed, and logic between two regions stays free
+set neighbours {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 16 || [$net getSigType] ne "SIGNAL"} continue
+  set names [lsort -unique [lmap iterm $iterms { [$iterm getInst] getName }]]
+  foreach name $names { dict lappend neighbours $name {*}$names }
+}
+for {set round 0} {$round < 40} {incr round} {
+  set joined {}
+  dict for {name others} $neighbours {
+    if {[dict exists $members $name]} continue
+    set found {}
+    foreach other $others {
+      if {[dict exists $members $other]} { lappend found [dict get $members $other] }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} { lappend joined $name [lindex $found 0] }
+  }
+  if {![llength $joined]} break
+  foreach {name region} $joined { dict set members $name $region }
+}
+
+set out [open $build/reports/5_place_regions.txt w]
+foreach {name box patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType INCLUSIVE
+  set count 0
+  dict for {inst_name member} $members {
+    if {$member ne $name} continue
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] isBlock]} continue
+    $region addInst $inst
+    incr count
+  }
+  puts $out [format "%-10s %8.3f %8.3f %8.3f %8.3f %6d cells" $name {*}$box $count]
+}
+puts $out "logic joined in $round rounds"
+close $out
