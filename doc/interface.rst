@@ -445,6 +445,6 @@ Timing figures
    * - partition ``smp_`` register to top ``smp_`` register
      - 6
    * - ``sym_sync`` sampled to ``tim_strobe`` sampled at every partition
-     - 6
+     - 7
    * - ``T_OUT``: ``sym_sync`` sampled to top ``smp_mark``
-     - 99,312
+     - 99,313

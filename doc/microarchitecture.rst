@@ -261,11 +261,11 @@ and ``u_sta_b_event`` to ``u_timing_gen``, together with the bad-index pulse.
      - 6
      - two stations or delays, hub input, pair sums, four and two sums, output
    * - ``sym_sync`` sampled to ``tim_strobe`` sampled at every partition
-     - 6
-     - port, A, B, strobe register, two stations or delays, partition input
+     - 7
+     - port, A, B, hub, strobe register, two stations or delays, partition input
    * - ``T_OUT``: ``sym_sync`` sampled to top ``smp_mark``
-     - 99,312
-     - 6 + ``T_ALIGN`` + 6
+     - 99,313
+     - 7 + ``T_ALIGN`` + 6
    * - word accepted at ``sym_ready`` to partition input register
      - 1, 2, 3
      - for partitions 0 and 3, 1 and 4, 2 and 5, without stalls
@@ -308,10 +308,10 @@ updates ``sts_free`` within 25 cycles of its input register.
 Common timing
 ^^^^^^^^^^^^^
 
-``timing_gen`` counts from the ``sym_sync`` that reaches it from ``u_sta_b_event``,
-3 cycles after the port sampled it, so it loads the count with 3. It raises
-``tim_strobe`` on that edge and then every 737,280 cycles, on the edge at which the
-count reaches 3. ``TIME`` reads the count and the half-subframe number as they
+``timing_gen`` registers the ``sym_sync`` that reaches it from ``u_sta_b_event`` in
+the hub, 4 cycles after the port sampled it, so it loads the count with 4. It
+raises ``tim_strobe`` on that edge and then every 737,280 cycles, on the edge at
+which the count reaches 4. ``TIME`` reads the count and the half-subframe number as they
 stand in the cycle of the register access, so it gives the cycle counted from the
 port's sampling edge. Clearing ``CTRL.run`` clears ``running`` and holds the count.
 

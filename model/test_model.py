@@ -197,7 +197,7 @@ def test_fir_matches_direct_sum():
 def test_package_constants():
     assert model.package_constant("HALF_SUBFRAME_CYCLES") == model.HALF_SUBFRAME_CYCLES == 737280
     assert model.package_constant("T_ALIGN") == model.T_ALIGN == 99300
-    assert model.T_OUT == model.T_ALIGN + 6 + 6
+    assert model.T_OUT == model.T_ALIGN + 7 + 6
 
 
 def test_fir_length_limit():

@@ -11,11 +11,21 @@ module timing_gen
   output logic [27:0] time_value
 );
 
-  // the port sampled sync three edges before it arrives here
-  localparam int SYNC_AGE = 3;
+  // the port sampled sync four edges before sync_hub holds it
+  localparam int SYNC_AGE = 4;
 
   logic [19:0] count;
   logic [7:0]  number;
+  logic        sync_hub;
+
+  // hub register, so the long band wire ends in a flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_hub <= 1'b0;
+    end else begin
+      sync_hub <= sync;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -28,7 +38,7 @@ module timing_gen
       tim_strobe <= 1'b0;
       if (!run) begin
         running <= 1'b0;
-      end else if (sync) begin
+      end else if (sync_hub) begin
         running <= 1'b1;
         count <= 20'(SYNC_AGE);
         number <= '0;

@@ -1,0 +1,577 @@
+txdfe floorplan
+===============
+
+The block is a 2:1 rectangle, long side east-west. Six copies of one hardened
+partition (``subband``) stand in two rows of three, all in orientation R0, with
+``u_subband0`` to ``u_subband2`` in the north row and ``u_subband3`` to
+``u_subband5`` in the south row, west to east. A top-level band about 25 um high
+runs under the south row along the whole south edge, and the hub, a top-level
+column about 30 um wide, stands at the east end over the full height. Channels
+between partitions are plain and at most 10 um wide.
+
+Partition outline
+-----------------
+
+The first outline follows from the planned cell area. Synthesis gives the cell
+area, scan flops add 11 to 13% of it and the clock tree and repairs another 8 to
+24%, so the synthesized area is grown by 1.3 before the SRAMs are added and the
+sum is divided by the utilization of the final partition:
+
+.. code-block:: text
+
+   (5,800 um2 x 1.3 + 7,828 um2) / 0.62 = 24,790 um2, about 183 um x 135 um
+
+The outline is fixed at RTL freeze from the cell area of the first routed
+partition at 62%. The first synthesis gave 5,815 um2 of cells (42,621 cells), close
+to the plan. After the scan swap and placement repair the cells take 6,701 um2, and
+the partition fills 60.8% of its core with taps and SRAMs, before the clock tree
+and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 183.06 um x 135.00 um (3,390 sites by 500 rows)
+   * - core
+     - 1.08 um inside the die on every side, 180.90 um x 132.84 um
+   * - rows
+     - ``asap7sc7p5t``, 0.054 um x 0.270 um
+   * - routing
+     - M2 to M6 for signals, M1 to M6 for the grid; M7 is left to the top
+   * - SRAM area
+     - 7,828 um2 (four 16.72 x 42.0, three 33.25 x 46.8, one 8.36 x 42.0)
+
+The core stands 1.08 um (four rows) inside the die, so that the M1 and M2 rails and
+the M5 straps end short of the edge and only the M6 straps reach it as supply pins.
+The margin also keeps the M5 signal pins on the south edge clear of the M5 straps.
+
+Macros
+------
+
+The macros stand on the partition's edges with their pin edges toward the logic.
+Their pins are on M4 along one short edge, so no macro is turned by 90 degrees
+(M4 runs east-west). Every macro origin lies on a multiple of 2.16 um in y, the
+least common multiple of the row height and the M4 pitch, so that every pin lies
+on an M4 track. The script finds each macro by its master and instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - found by
+     - place
+     - orientation, pins
+   * - three symbol buffers
+     - ``fakeram_256x64``, first three by name
+     - west edge, stacked from the south
+     - MY, east
+   * - fourth symbol buffer
+     - ``fakeram_256x64``, last by name
+     - north edge, 14 um east of the west column
+     - MY, east
+   * - twiddles
+     - ``fakeram7_256x32``
+     - north edge, 14 um east of the fourth buffer
+     - MY, east
+   * - filter history (two)
+     - ``fakeram7_64x256``, name ``*hist*``
+     - east edge, stacked from the south
+     - R0, west
+   * - coefficients
+     - ``fakeram7_64x256``, name ``*coef*``
+     - north edge, 14 um west of the history column
+     - R0, west
+
+A 64x256 macro is 46.8 um high, so the history and coefficient macros take 140.4
+um and do not fit one column in 132.84 um of core. The history macros therefore
+take the east edge beside the multiplier array, and the coefficient macro stands
+on the north edge west of them with its pins toward the array. Its read path has
+one more register stage, which its read schedule of 18 in 48 cycles allows. The
+14 um channel east of it joins the logic above the history column (about 33 um by
+36 um) to the rest of the core.
+
+The three symbol buffers stacked on the west edge reach 128.4 um. The fourth
+buffer and the twiddle macro on the north edge each keep a 14 um channel of logic
+on their west side, because the pins of the macro to the west of them face that
+channel. Channels of 14 um are the narrowest whose rows still take a tap.
+
+Every macro has a keep-out of 2.16 um on each side, in which the rows are cut, so
+no cell stands against a macro. Taps stand every 24 um along each row, within the
+kit's 30 um. Rows left without a tap are removed.
+
+Pins
+----
+
+Every port is on the south edge, on M5 tracks, between the halos of the two macros
+that stand on that edge. The 141 ports are spread evenly, 0.91 um apart, in the
+order of the band's buses, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+     - x from the west edge (um)
+   * - symbol bus
+     - ``sym_valid``, ``sym_tag``, ``sym_data``, ``sym_ready``
+     - 42
+     - 20.41 to 57.23
+   * - coefficient write bus
+     - ``cw_valid``, ``cw_addr``, ``cw_data``
+     - 41
+     - 58.14 to 94.04
+   * - clock, reset and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 11
+     - 94.91 to 103.93
+   * - timing and status
+     - ``tim_strobe``, ``tim_subframe``, ``sts_*``
+     - 10
+     - 104.80 to 112.91
+   * - samples
+     - ``smp_valid``, ``smp_first``, ``smp_mark``, ``smp_i``, ``smp_q``
+     - 37
+     - 113.77 to 146.12
+
+The symbol bus comes along the band from its west end, so its pins are furthest
+west. The sample output goes east to the hub, beside the interpolator and NCO.
+``clk`` lands 94.91 um from the west edge, near the middle of the edge, which
+keeps the partition's own tree short in both directions.
+
+Port budgets
+------------
+
+Every partition input is registered at the boundary, and every output comes from
+a register. The top's side of each port path is one band station and at most one
+band segment. A port budget therefore splits the period between the top's station,
+segment and skew and the partition's own short path from pin to register.
+
+.. code-block:: text
+
+   top side:        station clock to output      60 ps
+                    band segment, 225 um        137 ps (130 ps, 5% derate)
+                    north row crossing on M7     80 ps (135 um of the south row)
+                    skew across the levels      120 ps (specification's bound)
+                    sum                         397 ps, budget 450 ps
+   partition side:  678 - 20 (uncertainty) - 450 = 208 ps from pin to register
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay (ns, min and max)
+     - output delay (ns, min and max)
+   * - ``sym_*``, ``cw_*``, ``tim_*``
+     - func
+     - 0, 0.450
+     - 0, 0.450
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 0, 0.200
+     - 0, 0.200
+   * - ``smp_*``, ``sts_*``
+     - func
+     - 
+     - 0, 0.450
+   * - every port
+     - scan_shift
+     - 0, 2.0
+     - 0, 2.0
+
+The scan ports carry no data in functional mode, and a chain's first and last
+flops may stand anywhere in the partition, so there they get 200 ps, which leaves
+458 ps inside. Delays count from the mean clock arrival at the partition's
+registers. Every
+input is driven by a BUFx4 and every output loads 5 fF, the top's repeater and
+its wire. ``rst_n`` only clears the partition's ``reset_sync`` and is bounded by a
+maximum delay of one period instead of a budget.
+
+Bus plan
+--------
+
+The buses between the partitions and the top, with their stations, layers,
+repeaters and track budget, are given in :doc:`busplan`. Their latency from every
+partition's ``smp_`` register to the block's ``smp_`` register is 6 cycles.
+
+Clock plan
+----------
+
+``clk`` enters at the southwest corner. Its trunk runs east along the band to the
+south half of the hub, with a tap to each partition's clock pin on the south
+edge. The north row's clock pins are reached on M7 over the south row. The
+insertion delay from the ``clk`` port to any register or macro clock pin is at
+most 650 ps, and the skew between any two such pins across both levels is at most
+120 ps. Of the 650 ps, a partition's own tree takes at most 300 ps and the top at
+most 350 ps to any partition pin or top register.
+
+Inside a partition, the tree is built from its south-edge pin with LVT buffers of
+the BUFx12f class, with the clock wire RC of M5 (19 ohm/um) given to the tree
+builder in place of the platform's 51 ohm/um estimate.
+
+Power plan
+----------
+
+A partition has M1 and M2 rails on every row and straps on M5 and M6, with its
+supply pins on M6. The top joins them from M7 straps, fed by its M8 and M9 mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54 (a pair every row pair)
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps and supply pins, VDD and VSS 0.096 um apart
+     - 0.288
+     - 5.4
+
+The SRAM rails are M4 stripes across each macro, and the M5 straps that cross a
+macro land on them by vias. The statement's 3% static drop per rail is shared out
+as 0.75% inside a partition and 2.25% in the top, because the two drops add. With
+SRAM power taken as 1.5 mW for each 256x64 or 256x32 and 3 mW for each 64x256,
+a partition's SRAMs draw 16.5 mW (an estimate), and its logic and clock about 30
+to 50 mW.
+
+Scan
+----
+
+A partition has 4 scan chains. After the floorplan every plain flip-flop is
+swapped for its scan twin of the same edge, drive and threshold (ASAP7's SDFH has
+only QN, so each chain inverts at every stage). The flops of ``reset_sync`` have
+an asynchronous set and stay off the chains. After the first global placement the
+flops are cut into four vertical strips of equal count, one chain each, and each
+strip is walked up and down in an even number of columns, so that every chain
+starts and ends near its ports on the south edge.
+
+Top level
+---------
+
+The top's die is 608.256 um by 305.64 um (11,264 sites by 1,132 rows), 1.99:1.
+Its core stands four rows inside the die, as in the partition. The six partitions
+are placed as fixed blocks, all R0, the west column and the north row flush with
+the die's west and north edges. The band under the south row and the hub east of
+the partitions hold the top's own logic, which synthesis of the top alone (the
+partitions as black boxes) gives as 14,460 cells, 3,194 of them registers, in
+2,086 um2. That is less than half of the 32,000-cell estimate, so the band and
+the hub are sized by the buses and the clock trunk, not by area.
+
+Outline
+^^^^^^^
+
+The partition columns stand on a 0.432 um grid, a common multiple of the site
+width (0.054 um) and the M5 pitch (0.048 um), so that every partition pin lies on
+one of the top's M5 tracks. The column pitch is the largest such step within a
+partition and a 10 um channel.
+
+.. code-block:: text
+
+   column pitch:  floor((183.06 + 10) / 0.432) x 0.432   = 192.672 um, channel 9.612 um
+   width:         3 x 183.06 + 2 x 9.612 + 9.852 + 30.0 = 608.256 um
+   height:        25.92 (band) + 135.0 + 9.72 + 135.0   = 305.64 um
+
+The band height is a multiple of 2.16 um (rows and M4 tracks) and is set by the
+track budget in :doc:`busplan`. The channel between the rows (9.72 um) follows
+from the north row standing flush with the north edge. The channel east of the
+partitions (9.852 um) leaves the hub its 30 um. Every channel is under 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - instance
+     - origin (um)
+   * - ``u_subband0``
+     - 0, 170.64
+     - ``u_subband3``
+     - 0, 25.92
+   * - ``u_subband1``
+     - 192.672, 170.64
+     - ``u_subband4``
+     - 192.672, 25.92
+   * - ``u_subband2``
+     - 385.344, 170.64
+     - ``u_subband5``
+     - 385.344, 25.92
+
+Each partition has a keep-out of 1.08 um (four rows), in which the rows are cut.
+The band keeps 23.76 um of rows and each column channel 7.45 um.
+
+Regions
+^^^^^^^
+
+The top's logic is placed in five inclusive regions. A register joins its region
+by its unit's instance name. Logic that synthesis leaves without a unit name
+joins the region of every cell it shares a net with, round by round, where these
+all lie in one region. Nets of more than 16 pins are not followed, so the clock,
+the resets, the scan enable and the broadcast buses join nothing, and logic
+between two regions (the band's repeaters) stays free. Five rounds settle it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - units
+     - used at first placement
+   * - west end
+     - 1.08 to 31.08, 1.08 to 24.84
+     - ``u_steer``, ``u_reset_west``
+     - 12.1%
+   * - station a
+     - 177.87 to 197.87, 1.08 to 24.84
+     - ``u_sta_a_*``
+     - 22.7%
+   * - station b
+     - 370.54 to 390.54, 1.08 to 24.84
+     - ``u_sta_b_*``
+     - 29.6%
+   * - hub south
+     - 569.48 to 607.18, 1.08 to 170.64
+     - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
+       ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
+     - 31.6%
+   * - hub north
+     - 569.48 to 607.18, 264.56 to 304.56
+     - ``u_ahb_slave``, ``u_reset_ahb``
+     - 3.7%
+
+The hub regions take the channel east of the partitions as well as the 30 um hub.
+With the hub alone, the logic without a unit name settled in that channel and
+crowded the hub's west edge, where global routing ran short by 135 tracks. The
+south hub region reaches up to the north row, so that ``u_subband2``'s buses can
+enter it from the row channel. Utilization counts every cell whose centre lies in
+the region against the region's rows, and is held below 70%.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place
+   * - west
+     - ``clk``, ``rst_n``
+     - M4
+     - 2.16 and 3.12 um from the southwest corner
+   * - west
+     - ``sym_*`` (49)
+     - M4
+     - evenly from 4.3 to 24.8 um, within the band
+   * - east
+     - ``smp_*`` (34)
+     - M4
+     - from 2.16 um up, 0.48 um apart, beside ``sum6``
+   * - north
+     - ``ahb_*``, ``hclk``, ``hresetn`` (95)
+     - M5
+     - across the hub, 0.31 um apart
+   * - south
+     - ``scan_in``, ``scan_out`` 0 to 23
+     - M5
+     - beside each partition's own scan pins, the south row's 0.24 um west of
+       them and the north row's 0.24 um east
+   * - south
+     - ``scan_en``
+     - M5
+     - middle of the edge
+   * - south
+     - ``scan_in``, ``scan_out`` 24 to 27
+     - M5
+     - under the hub, 2.4 um apart
+
+The partitions cover the west and north edges everywhere but in the band and over
+the hub, so the symbol input fits the band's 23.8 um of the west edge, and the
+AHB-Lite pins the hub's 30 um of the north edge. The top's own chains are
+``scan_in`` and ``scan_out`` 24 to 27; the chains of partition p are 4p to 4p + 3.
+
+Power grid
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a pair (um)
+   * - M1, M2
+     - rails on the top's rows
+     - 0.018
+     - 0.54
+   * - M5, M6
+     - straps in the band, the hub and the channels, as in the partition
+     - 0.12, 0.288
+     - 5.4
+   * - M7
+     - straps over the whole die, joined to the partitions' M6 supply pins
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh over the whole die; the M9 straps are the supply pins
+     - 1.6
+     - 10.8
+
+The M7 straps take the widest width of M7's width table and stand under the M9
+straps. They cross every M6 supply pin of a partition (a pair every 5.4 um), and
+leave seven in eight M7 tracks over the partitions to the north row's buses and
+the clock taps. Vias between M6 and M7 and between M7 and M8 stand 0.078 um apart
+and between M8 and M9 0.114 um apart, so that the arrays keep the deck's cut
+spacing.
+
+The static drop limit per rail is 3%, 2.25% of it in the top. The top's analysis
+feeds M9 at the unit's bumps. The bumps are an assumption of this plan: one rail's
+bumps stand on a square grid of 50 um, the other rail's grid is offset by 25 um in
+both directions, both are centred on the die, and each bump is its 16 um square
+pad on the M9 straps of its rail beneath it. The die then has 72 bumps a rail.
+
+The M8 and M9 straps are sized from the first power figure, which is an estimate
+until the partitions are routed. M9 and M8 have about 0.4 ohm a square in
+sign-off, and a mesh of equal straps acts as a sheet of 0.4 x pitch / width per
+square in each direction.
+
+.. code-block:: text
+
+   partition:     16.5 mW SRAM + 50 mW logic and clock = 66.5 mW / 24,713 um2 = 2.7 W/mm2
+   current:       2.7 W/mm2 / 0.7 V = 3.85 A/mm2, 9.6 mA a bump (2,500 um2 a rail)
+   mesh:          0.4 x 10.8 / 1.6 = 2.7 ohm a square in each direction
+   drop:          3.2 mV from a 16 um pad to the edge of its 50 um cell, 0.46% of 0.7 V
+
+The drop is that of a numerical solution of one bump's 50 um cell, with the pad
+held at the supply and a uniform load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 strap width (um), pair every 10.8 um
+     - drop in the mesh
+   * - 0.544
+     - 1.35%
+   * - 1.0
+     - 0.74%
+   * - 1.6
+     - 0.46%
+   * - 2.0
+     - 0.37%
+
+At 1.6 um the mesh takes a fifth of the top's 2.25%, which leaves the rest to the
+M7 straps, the vias down to the partitions' pins and the band's own grid, and
+allows the power figure to double. The sign-off analysis of the top, with the
+bumps as its sources, covers the estimate.
+
+Clock trunk
+^^^^^^^^^^^
+
+``clk`` enters at the southwest corner and drives a root buffer there. A chain of
+LVT BUFx12f stages runs east along the middle of the band on M6, one stage under
+each column's clock pins and one at the hub's entry. Each column stage feeds two
+taps: one in the band under the south-row pin, and one in the row channel under
+the north-row pin, reached on M7 over the south row. The top's registers hang on
+one net a region behind the nearest stage: the west end behind the root, each
+station behind the stage west of it, and the hub behind the hub stage. The tree
+builder then builds trees on those nets alone and leaves the trunk as it is. The
+trunk and taps take a rule of 0.16 um width and 0.064 um spacing on M6 and M7,
+because M6's and M7's width table has no width between 0.032 and 0.16 um.
+
+The trunk was built on the first placement, and the arrival at each partition's
+clock pin estimated from the placement with M6's wire values (these are an
+estimate, with the preliminary partition view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - arrival (ps)
+     - pin
+     - arrival (ps)
+   * - ``u_subband3/clk``
+     - 131
+     - ``u_subband0/clk``
+     - 145
+   * - ``u_subband4/clk``
+     - 213
+     - ``u_subband1/clk``
+     - 227
+   * - ``u_subband5/clk``
+     - 284
+     - ``u_subband2/clk``
+     - 300
+
+The farthest pin (``u_subband2``, 494 um along the band and 158 um up) takes 300
+ps, root 41 ps, three stages of 53 to 80 ps and its tap 46 ps. That is within the
+top's 350 ps to a partition pin. The nearer pins are delayed to the same 300 ps by
+delay cells on their taps, so that the six partitions' trees start together.
+
+.. code-block:: text
+
+   partition pins, balanced                          300 ps
+   partition's own tree                           <= 300 ps
+   partition registers                            <= 600 ps, 630 ps with the 5% late derate
+   limit                                             650 ps
+
+The skew limit of 120 ps holds between any two register clock pins across both
+levels. The top's own registers are therefore clocked at the partitions' mean
+register latency, about 300 ps plus the partition's tree, and not at 350 ps; the
+stages that feed the region nets carry the delay. Their insertion delay stays
+within 650 ps like the partitions'. The partitions' latency is taken from their
+routed timing views when the tree is balanced.
+
+First run
+^^^^^^^^^
+
+The floorplan, grid, scan swap and a first global and detailed placement ran on
+the top alone, synthesized with each partition as a black box, and with a
+preliminary partition view: the partition's own floorplan scripts run on a netlist
+of its ports and SRAMs, written as an abstract (outline 183.06 um by 135 um, pins
+on M5 on the south edge, M1 to M6 blocked), and a timing view that takes 228 ps of
+every port path inside the partition. A global route followed. All figures are
+estimates until the partition's own views replace these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, channels
+     - 608.256 x 305.64 um; 9.612, 9.72 and 9.852 um
+   * - band, hub
+     - 25.92 um; 30.0 um, hub regions 37.69 um with the channel
+   * - top cells after placement
+     - 17,427, 2,531 um2, SLVT 7.6% of the cells
+   * - region utilization
+     - 3.7% to 31.6% (table above)
+   * - band at the hub entry
+     - 277 wires on M4 and M6, 42% of the usable tracks
+   * - global route
+     - 5 gcell edges over their adjusted capacity by one track
+   * - placed setup, hold (ideal clocks)
+     - -242 ps, +23.7 ps
+   * - after global route
+     - -214 ps, +18.0 ps
+   * - farthest partition clock pin
+     - 300 ps
+
+The placement ran the flow's setup repair. Its misses are three, none of them from
+the floorplan: the sync event into ``u_timing_gen`` (-242 ps, see :doc:`busplan`),
+a path inside ``u_coef_synth``'s sine pipeline (-48 ps) and the symbol word from
+stations a and b into the partitions (-32 ps). ``rst_n`` met its 678 ps bound in
+this placement and missed it by 98 ps in another, behind small buffers. The top's
+chains 24 to 27 were stitched by position alone, so the ``hclk`` registers at the
+hub's north end share a chain with ``clk`` registers, while the scan mode's
+constraints take each chain to keep to one clock.
