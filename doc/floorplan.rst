@@ -232,7 +232,7 @@ supply pins on M6. The top joins them from M7 straps, fed by its M8 and M9 mesh.
    * - M5
      - vertical straps, VDD and VSS 0.072 um apart
      - 0.12
-     - 5.4
+     - 2.7
    * - M6
      - horizontal straps and supply pins, VDD and VSS 0.096 um apart
      - 0.288
@@ -244,6 +244,15 @@ as 0.75% inside a partition and 2.25% in the top, because the two drops add. Wit
 SRAM power taken as 1.5 mW for each 256x64 or 256x32 and 3 mW for each 64x256,
 a partition's SRAMs draw 16.5 mW (an estimate), and its logic and clock about 30
 to 50 mW.
+
+The M5 pitch is set by the partition's share of the drop. Most of the drop is in
+the M1 and M2 rails between two M5 straps, where it grows with the square of the
+distance between them. On the first placement, with every input toggling at 0.2 a
+cycle (233 mW, about four times the plan), the worst drop was 45.2 mV with M5
+straps every 5.4 um and 16.1 mV every 2.7 um. Scaled to 60 mW that is 1.8% and
+0.66% of the supply, so the straps stand every 2.7 um. They take about 14% of the
+M5 tracks. The drop with the testbench's workload at the typical corner is for the
+sign-off run to measure.
 
 Scan
 ----

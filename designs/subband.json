@@ -1,0 +1,99 @@
+{
+  "top": "subband",
+  "files": [
+    "rtl/txdfe_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sincos.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/top/bus_station.sv",
+    "rtl/subband/cp_insert.sv",
+    "rtl/subband/fir.sv",
+    "rtl/subband/fir_bank.sv",
+    "rtl/subband/fir_coef.sv",
+    "rtl/subband/fir_history.sv",
+    "rtl/subband/fir_mac.sv",
+    "rtl/subband/fir_schedule.sv",
+    "rtl/subband/fir_shift.sv",
+    "rtl/subband/ifft.sv",
+    "rtl/subband/ifft_butterfly.sv",
+    "rtl/subband/interp.sv",
+    "rtl/subband/nco.sv",
+    "rtl/subband/sb_input.sv",
+    "rtl/subband/sb_regs.sv",
+    "rtl/subband/sb_timing.sv",
+    "rtl/subband/symbol_buffer.sv",
+    "rtl/subband/symbol_path.sv",
+    "rtl/subband/subband.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "txdfe_tb",
+    "files": [
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/coef_synth.sv",
+      "rtl/top/cw_arbiter.sv",
+      "rtl/top/reg_bank.sv",
+      "rtl/top/steer.sv",
+      "rtl/top/sum6.sv",
+      "rtl/top/timing_gen.sv",
+      "rtl/top/txdfe.sv",
+      "tb/ahb_master.sv",
+      "tb/sample_checker.sv",
+      "tb/symbol_source.sv",
+      "tb/txdfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=mix_free",
+      "+test=late_filter",
+      "+test=late_symbol",
+      "+test=regs",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=sync"
+    ],
+    "instance": "dut.u_subband0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txdfe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/subband/config.mk",
+    "sdc": [
+      "constraints/subband_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,88 @@
+# stages of one level, each redone when the content of its inputs changes
+LEVEL ?= subband
+
+include flow/common/platform.mk
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+DESIGN_JSON ?= designs/$(LEVEL).json
+DESIGN_TOP := $(shell jq -r .top $(DESIGN_JSON))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+BUILD_DIR ?= build/$(LEVEL)
+FLOW_LEVEL_DIR := flow/$(LEVEL)
+STAMPS := $(BUILD_DIR)/stamps
+
+export
+
+.PHONY: synth floorplan grid scan place FORCE
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+grid: $(BUILD_DIR)/3_grid.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+
+# $(call stage_stamp,stage,files,variables): a stamp that changes only with the
+# content of the files and the values of the variables
+define stage_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@{ sha256sum $(2); echo '$$(foreach v,$(3),$$(v)=$$($$(v)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LOAD := flow/common/load.tcl
+CONFIG := flow/common/platform.mk $(FLOW_LEVEL_DIR)/config.mk
+LEVEL_SCRIPTS := $(wildcard $(FLOW_LEVEL_DIR)/*.tcl)
+
+$(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(MACRO_LIB_FILES),\
+  TOOL_VERSIONS DESIGN_TOP LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES))
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	$(call synth_run,$(BUILD_DIR)/logs/1_synth.log)
+	scripts/slvt_share $@ > $(BUILD_DIR)/reports/1_synth_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/1_synth_slvt.txt
+
+$(eval $(call stage_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(LOAD) flow/common/floorplan.tcl $(LEVEL_SCRIPTS) \
+  $(CONFIG) $(SDC_FILE) $(MACRO_LEFS),TOOL_VERSIONS))
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call pnr_run,flow/common/floorplan.tcl,$(BUILD_DIR)/logs/2_floorplan.log)
+
+$(eval $(call stage_stamp,grid,$(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/grid.tcl $(PDN_TCL) $(CONFIG),TOOL_VERSIONS))
+$(BUILD_DIR)/3_grid.odb: $(STAMPS)/grid.sha
+	$(call pnr_run,flow/common/grid.tcl,$(BUILD_DIR)/logs/3_grid.log)
+
+$(eval $(call stage_stamp,scan,$(BUILD_DIR)/3_grid.odb $(LOAD) flow/common/scan_swap.tcl $(CONFIG),TOOL_VERSIONS))
+$(BUILD_DIR)/4_scan.odb: $(STAMPS)/scan.sha
+	$(call pnr_run,flow/common/scan_swap.tcl,$(BUILD_DIR)/logs/4_scan.log)
+
+$(eval $(call stage_stamp,place,$(BUILD_DIR)/4_scan.odb $(LOAD) flow/common/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/report_timing.tcl $(LEVEL_SCRIPTS) $(CONFIG) $(SDC_FILE),TOOL_VERSIONS))
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
+	$(call pnr_run,flow/common/place.tcl,$(BUILD_DIR)/logs/5_place.log)
+	scripts/slvt_share $(BUILD_DIR)/5_place.v > $(BUILD_DIR)/reports/5_place_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/5_place_slvt.txt
+$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
+
+# floorplan and scan targets on the placed design
+OPENROAD ?= openroad -no_splash -exit
+CHECK_DEF ?= $(BUILD_DIR)/5_place.def
+.PHONY: check-floorplan
+check-floorplan: $(CHECK_DEF)
+	DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+
+# share of SLVT cells in the placed netlist
+.PHONY: check-slvt
+check-slvt: $(BUILD_DIR)/5_place.odb
+	scripts/slvt_share $(BUILD_DIR)/5_place.v
+
+# constraints and taps of the placed design, by the sign-off command
+.PHONY: early
+early: $(BUILD_DIR)/5_place.def
+	signoff run signoff/$(LEVEL).toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
+
+# a script of one's own in a stage's setting: make -f flow/common/level.mk run SCRIPT=x.tcl
+.PHONY: run
+run:
+	$(PNR) $(SCRIPT)
+
+FORCE:
+
+.DELETE_ON_ERROR:

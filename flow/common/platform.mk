@@ -1,0 +1,36 @@
+# ASAP7 kit files, read in place from the installed flow
+PLATFORM := asap7
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# threshold flavours; the share of SLVT cells is held by scripts/slvt_share
+VT_LIST := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_LIST),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_FILES := $(call corner_libs,SS)
+FAST_LIB_FILES := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
+
+# SRAM macros: one typical view each
+MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# cells kept out of every netlist: the platform's congested small drives, the
+# flip-flops and latches that have no scan twin, and scan flops, which only
+# the scan swap places
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
+
+PLACE_SITE := asap7sc7p5t
+TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

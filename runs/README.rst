@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the
+first column. Slack is in ps at the slow corner (SS, 0.63 V, 100 C) with the 5%
+derates and the clock uncertainty, with ideal clocks before the clock tree. Area
+is the standard-cell area without taps, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - :doc:`subband-01-placement`
+     - subband
+     - placement, before timing repair
+     - -74.9
+     - -1,990.2
+     - 9.3
+     - not routed
+     - not routed
+     - 6,705.0
+   * - :doc:`subband-01-placement`
+     - subband
+     - placement, with timing repair
+     - 11.7
+     - 0.0
+     - 20.6
+     - not routed
+     - not routed
+     - 6,700.6
+   * - :doc:`subband-02-slvt`
+     - subband
+     - synthesis, default leakage price
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,614 (19.0% SLVT)
+   * - :doc:`subband-03-pins`
+     - subband
+     - placement, floorplan check
+     - 11.7
+     - 0.0
+     - 20.6
+     - not routed
+     - not routed
+     - 6,700.6
+   * - :doc:`subband-04-grid`
+     - subband
+     - placement, drop analysis
+     - 11.7
+     - 0.0
+     - 20.6
+     - not routed
+     - not routed
+     - 6,700.6

@@ -1,0 +1,290 @@
+# holds a placed or routed level to its floorplan and scan targets; exits 1 on a miss
+# environment: DEF_FILE, the kit's LEFs, and the level's settings (flow/<level>/config.mk)
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL: $text"
+  incr failures
+}
+proc pass {text} { puts "pass: $text" }
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] { read_lef $lef }
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um {value} { ord::dbu_to_microns $value }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set halo $::env(MACRO_PLACE_HALO)
+
+# utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+if {$utilization > $::env(UTILIZATION_MAX)} {
+  fail [format "utilization %.1f%% over %s%%" $utilization $::env(UTILIZATION_MAX)]
+} else {
+  pass [format "utilization %.1f%% (limit %s%%)" $utilization $::env(UTILIZATION_MAX)]
+}
+
+# keep-outs: no row and no standard cell within the halo of a macro
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set margin [ord::microns_to_dbu [expr {$halo - 0.01}]]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x1 && [$rbox xMax] > $x0 && [$rbox yMin] < $y1 && [$rbox yMax] > $y0} {
+      fail "row [$row getName] lies within the keep-out of [$macro getName]"
+      incr intruders
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set ibox [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin] && [$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin]} {
+      fail "[$inst getName] overlaps [$macro getName]"
+      incr intruders
+    }
+  }
+}
+if {!$intruders} { pass "no row or cell within [expr {$halo}] um of [llength $macros] macros" }
+
+# macro orientation: never turned by 90 degrees, so the M4 pins stay on horizontal
+# tracks, and the pin edge faces placeable rows just beyond its halo
+foreach macro $macros {
+  set orient [$macro getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fail "[$macro getName] is turned ($orient)"
+    continue
+  }
+  set pin_box {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      set box [lindex $geometry 1]
+      if {$pin_box eq ""} {
+        set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $pin_box a b c d
+        set pin_box [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] [expr {max($c, [$box xMax])}] [expr {max($d, [$box yMax])}]]
+      }
+    }
+  }
+  set box [$macro getBBox]
+  lassign $pin_box a b c d
+  set reach [ord::microns_to_dbu [expr {$halo + 1.0}]]
+  set middle_y [expr {($b + $d) / 2}]
+  if {$c - $a > $d - $b} {
+    fail "[$macro getName] has its pins along a horizontal edge"
+    continue
+  }
+  if {abs($a - [$box xMin]) < abs([$box xMax] - $c)} {
+    set side west
+    set probe_x [expr {[$box xMin] - $reach}]
+  } else {
+    set side east
+    set probe_x [expr {[$box xMax] + $reach}]
+  }
+  set in_row 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {$probe_x >= [$rbox xMin] && $probe_x <= [$rbox xMax] && $middle_y >= [$rbox yMin] && $middle_y <= [$rbox yMax]} { set in_row 1 }
+  }
+  if {$in_row} {
+    pass "[$macro getName] ($orient) has its pins on its $side edge, facing the logic"
+  } else {
+    fail "[$macro getName] ($orient) has its pins on its $side edge, facing no rows"
+  }
+}
+
+# pin sides and layers
+set min_layer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set max_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set supply [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$supply} {
+        if {[[$box getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} {
+          fail "supply pin $name on [[$box getTechLayer] getName], not $::env(SUPPLY_PIN_LAYER)"
+          incr misplaced
+        }
+        continue
+      }
+      if {$level < $min_layer || $level > $max_layer} {
+        fail "pin $name on [[$box getTechLayer] getName], outside the routing layers"
+        incr misplaced
+      }
+      set edges {}
+      if {[$box xMin] <= [$die xMin]} { lappend edges west }
+      if {[$box xMax] >= [$die xMax]} { lappend edges east }
+      if {[$box yMin] <= [$die yMin]} { lappend edges south }
+      if {[$box yMax] >= [$die yMax]} { lappend edges north }
+      set wanted ""
+      foreach rule $::env(PIN_SIDES) {
+        lassign [split $rule =] pattern side
+        if {[string match $pattern $name]} { set wanted $side; break }
+      }
+      if {$wanted ni $edges} {
+        fail "pin $name on [expr {[llength $edges] ? $edges : {no edge}}], not $wanted"
+        incr misplaced
+      }
+      # no pin behind a macro that stands on its edge
+      set reach [ord::microns_to_dbu [expr {3 * $halo}]]
+      set keep [ord::microns_to_dbu $halo]
+      foreach macro $macros {
+        set mbox [$macro getBBox]
+        set behind 0
+        if {"south" in $edges && [$mbox yMin] - [$die yMin] < $reach} { set behind [expr {[$box xMax] > [$mbox xMin] - $keep && [$box xMin] < [$mbox xMax] + $keep}] }
+        if {"north" in $edges && [$die yMax] - [$mbox yMax] < $reach} { set behind [expr {[$box xMax] > [$mbox xMin] - $keep && [$box xMin] < [$mbox xMax] + $keep}] }
+        if {"west" in $edges && [$mbox xMin] - [$die xMin] < $reach} { set behind [expr {[$box yMax] > [$mbox yMin] - $keep && [$box yMin] < [$mbox yMax] + $keep}] }
+        if {"east" in $edges && [$die xMax] - [$mbox xMax] < $reach} { set behind [expr {[$box yMax] > [$mbox yMin] - $keep && [$box yMin] < [$mbox yMax] + $keep}] }
+        if {$behind} {
+          fail "pin $name stands behind [$macro getName]"
+          incr misplaced
+        }
+      }
+    }
+  }
+}
+if {!$misplaced} { pass "[llength [$block getBTerms]] pins on their edges and layers" }
+
+# supply wires stay on the level's own layers
+set top_supply [[$tech findLayer $::env(SUPPLY_PIN_LAYER)] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_supply} { incr high }
+    }
+  }
+}
+if {$high} { fail "$high supply shapes above $::env(SUPPLY_PIN_LAYER)" } else { pass "supply grid within $::env(SUPPLY_PIN_LAYER)" }
+
+# signal wires, once routed, stay within the routing layers
+set in [open $::env(DEF_FILE)]
+set text [read $in]
+close $in
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+set used {}
+if {$nets_start >= 0} {
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} [string range $text $nets_start $nets_end]] {
+    dict incr used $layer
+  }
+}
+set outside {}
+dict for {layer count} $used {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level < [[$tech findLayer M1] getRoutingLevel] || $level > $max_layer} { lappend outside "$layer ($count)" }
+}
+if {[llength $outside]} {
+  fail "signal wires outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER): $outside"
+} elseif {[dict size $used]} {
+  pass "signal wires on [lsort [dict keys $used]]"
+} else {
+  pass "no signal wires yet"
+}
+
+# scan chains, once stitched: each runs from its scan_in port to its scan_out port
+# through SI and QN, and together they hold every scan flop once
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    set excluded [regexp {^DFFASR} $master]
+    foreach pattern $::env(SCAN_EXCLUDE) { if {[string match $pattern [$inst getName]]} { set excluded 1 } }
+    if {!$excluded} { lappend plain_flops [$inst getName] }
+  }
+}
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] flops left off the scan swap, such as [lindex $plain_flops 0]"
+}
+# the next flop on a chain: the SI pin behind the net, through any buffers or
+# inverters that repair put in; or the port if the chain ends there
+proc next_on_chain {net port} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return end } }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set lengths {}
+set first_port [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+for {set port $first_port} {$port < $first_port + $::env(SCAN_CHAINS)} {incr port} {
+  set chain $port
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set length 0
+  set ended 0
+  while {$net ne "NULL"} {
+    set next [next_on_chain $net "scan_out\[$chain\]"]
+    if {$next eq "end"} { set ended 1; break }
+    if {$next eq "NULL"} break
+    set name [$next getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      fail "chain $chain meets $name twice or outside the scan flops"
+      break
+    }
+    dict set scan_flops $name 1
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {!$ended} { fail "chain $chain does not end at scan_out\[$chain\] (after $length flops)" }
+  lappend lengths $length
+}
+set unchained [llength [lmap {name used} $scan_flops { if {$used} continue; set name }]]
+if {$unchained} { fail "$unchained scan flops are on no chain" }
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chain lengths differ by more than one: $lengths"
+}
+if {!$unchained && ![llength $plain_flops]} { pass "[dict size $scan_flops] scan flops on $::env(SCAN_CHAINS) chains of $lengths" }
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
