@@ -1,7 +1,7 @@
 package txdfe_pkg;
 
   // sizing
-  localparam int FIR_MULTS = 12;
+  localparam int FIR_MULTS = 14;
   localparam int FIR_PAIRS = FIR_MULTS / 2;
 
   // partitions and scan
