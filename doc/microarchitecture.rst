@@ -150,10 +150,16 @@ Signals between the groups
      - ``sb_regs``
      - ``nco``
      - frequency, taken at each subframe mark
-   * - ``mark``, ``subframe_mark``, ``first``
+   * - ``mark``, ``first``, ``smp_tick``
      - ``sb_timing``
      - ``subband``
-     - output flags, aligned with the ``nco`` output
+     - output flags and the output register's load, aligned with the ``nco``
+       output
+   * - ``phase_restart``
+     - ``sb_timing``
+     - ``nco``
+     - the subframe mark, at which the phase restarts and a new frequency is
+       taken
 
 Top
 ---
@@ -856,3 +862,286 @@ synthesis estimate of the layout and on the typical macro views.
      - 23,025
      - 4,625
      - met
+
+Partition control and output
+----------------------------
+
+This section covers the partition's boundary, its control units ``sb_regs`` and
+``sb_timing``, and its output units ``interp`` and ``nco`` with ``sincos``, together
+with the common wrappers ``reset_sync``, ``sync_2ff`` and ``clock_gate``.
+
+Boundary and reset
+^^^^^^^^^^^^^^^^^^
+
+``reset_sync`` holds two flops that the raw ``rst_n`` sets at once and that release
+``rst`` on the second rising edge after ``rst_n`` rises. They have no scan bypass,
+because ``rst_n`` is a primary input that sets ``rst`` directly in test as well,
+and the synchronous resets behind it act through the functional data path, so
+they do not disturb a shift. The two flops stay off the scan chains. ``sync_2ff``
+is a plain two-flop synchronizer whose flops are named ``stage1`` and ``stage2``.
+``clock_gate`` instantiates the kit's ``ICGx1_ASAP7_75t_R``; its pins are ``CLK``,
+``ENA``, ``SE`` and ``GCLK``. The simulation model of that cell is in
+``sim/cells``. It is a latch that is open while ``CLK`` is low, followed by an AND
+with ``CLK``, so that the RTL simulates with the same cell that synthesis keeps.
+
+The ``cw_`` and ``tim_`` inputs are registered as they are. The symbol input goes
+through a skid station of two entries, because a word is transferred in the
+cycle in which the port itself sees ``sym_valid`` and ``sym_ready``. The port's
+``sym_ready`` is a register that is set when the skid entry is free and the
+symbol path's own ready was high in the cycle before, so a partition that does
+not take words holds the input, and the one word that can arrive as the symbol
+path's ready falls waits in the skid entry. The station is emptied while ``run``
+is clear, with the buffers.
+
+.. list-table:: Output registers
+   :header-rows: 1
+
+   * - port
+     - loaded from
+   * - ``sym_ready``
+     - the skid station
+   * - ``smp_valid``, ``smp_mark``, ``smp_first``
+     - ``sb_timing`` flags, aligned with the mixer output
+   * - ``smp_i``, ``smp_q``
+     - mixer output while ``smp_valid`` is loaded, else zero
+   * - ``sts_free``
+     - ``free`` and ``accept``
+   * - ``sts_loaded``, ``sts_bank``, ``sts_pending``, ``sts_bank_ok``
+     - ``sb_regs`` and ``fir`` status
+   * - ``sts_late``, ``sts_error``
+     - ``symbol_path`` pulses
+   * - ``sts_cfg_error``
+     - ``coef_drop`` or the unsupported-mode pulse of ``sb_regs``
+
+``scan_out`` is tied low until the chains are stitched.
+
+Write bus decoding
+^^^^^^^^^^^^^^^^^^
+
+``sb_regs`` decodes the registered ``cw_`` bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - action
+   * - MODE
+     - taken while enable is clear, or when the write clears enable; a taken
+       write that sets enable with an unsupported pair of μ and size pulses the
+       configuration error
+   * - NCO, SCALE, LEN0, LEN1
+     - taken as written; SCALE resets to 0x3FF, the others to 0
+   * - BANK_CTRL
+     - bit 0 pulses ``swap_req`` and bit 1 pulses ``swap_cancel`` for one cycle
+   * - COEF_PTR
+     - sets the pair index
+   * - COEF_DATA
+     - stores the pair in its 32-bit lane (index modulo 8) of the word register and
+       steps the index; a pair with index 7 modulo 8 gives ``coef_we`` in the next
+       cycle with ``coef_word`` = index / 8
+   * - TWIDDLE_DATA
+     - writes entry ``tw_addr`` = k for k counted from 0 after reset, in the cycle
+       after the bus register; after the 256th write ``loaded`` is set and further
+       writes are ignored
+
+The word register has a clock gate for each lane, so it loads only on the pair
+that belongs to it.
+
+Cycle reference
+^^^^^^^^^^^^^^^
+
+Cycle 0 is the cycle in which the boundary register holds ``tim_strobe``, and
+``smp_mark`` is in the ``smp_`` register in cycle ``T_ALIGN``, so ``T_ALIGN`` counts
+the clock edges from the one that samples the strobe to the one that loads the
+mark, as the other figures of the timing table do. ``sb_timing`` counts the half
+subframe in ``count``, which equals the cycle number and wraps at 737,280. Every
+strobe restarts it, and between strobes it runs free, toggling the half-subframe
+parity at each wrap. A strobe sets the parity from ``tim_subframe``. All outputs of
+``sb_timing`` are registers loaded in the cycle before their event.
+
+Sample ticks and slots
+^^^^^^^^^^^^^^^^^^^^^^
+
+``x_tick`` for subband sample x[i] of a half subframe comes in cycle E(S) + i·S.
+The ticks follow ``count`` directly: a tick is due when ``count`` agrees with the
+tick of x[0] modulo 3 and modulo S/3, which are ``count`` modulo 3 and its low bits.
+A register holds the position in the subband half subframe, ``count`` − E(S)
+modulo 737,280, and slot starts are found by comparing it with the end of the
+current slot. The tick of x[0] starts slot 0 with the parity of the half subframe
+in which it falls.
+
+When ``ticking`` rises, and in the cycle after a strobe that moved ``count``, the
+slot is found by stepping from slot 0 over one slot end a cycle, with no ticks in
+the meantime (at most 29 cycles). Ticks then continue from the current position,
+so a partition that is enabled in the middle of a half subframe plays from the
+next slot on. A slot that would start during those cycles is not played.
+
+Output ticks and flags
+^^^^^^^^^^^^^^^^^^^^^^
+
+``y_tick`` comes every third cycle from the first strobe on. Output sample n of a
+half subframe has its tick in cycle Y0 + 3n with Y0 = ``T_ALIGN`` − 8 = 99,292,
+because its ``smp_`` register holds it 8 cycles later. A counter of n modulo 64,
+preset by every strobe so that it reads 0 at n = 0, gives
+u = ((n + R/2) mod R)·64/R for the rate held since ``run`` rose.
+
+``smp_tick`` loads ``smp_valid`` every third cycle from the first ``smp_mark`` on,
+and ``mark`` loads ``smp_mark`` in cycle ``T_ALIGN`` − 1 of every half subframe. For
+``first``, the first output sample of a slot lies a fixed number of cycles after
+the slot's first subband sample, T_ALIGN − 1 − E(S) cycles after its ``x_tick``.
+When the symbol path reports a played slot (``x_valid`` with ``x_first`` and
+``played``), ``sb_timing`` queues the ``count`` at which that sample is due and
+raises ``first`` when ``count`` reaches it. The queue holds four entries, since
+the delay is less than four of the shortest slots, and is emptied while
+``ticking`` is clear and after a strobe that moved ``count``.
+
+Alignment and E(S)
+^^^^^^^^^^^^^^^^^^
+
+Output n needs z[m − 1] to z[m + 2] with m + 2 = 514 + floor((n + R/2)/R), so the
+first output that uses z[j] is n_j = (j − 514)·R − R/2, whose tick is in cycle
+Y0 + 3n_j = Y0 + j·S − 1,543.5·R. x[j] is ticked in cycle E + j·S, ``x_valid``
+follows ``CP_LAT`` = 4 cycles later and ``z_valid`` ``FIR_LAT`` = S + 32 cycles
+after that, so z[j] enters the interpolator window at the end of cycle
+E + j·S + S + 36. The window is read in the cycle of each ``y_tick``, so z[j]
+must enter in one of the three cycles before the tick of n_j, after the tick of
+n_j − 1. Taking the middle one, two cycles before, gives
+
+.. code-block:: text
+
+   E(S) = Y0 − 1,546.5·R − 38 = T_ALIGN − 8 − 1,546.5·R − 38
+
+The condition does not depend on j, so it holds for every sample. The package
+function ``sample_offset`` returns these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - R
+     - E(S)
+   * - 48
+     - 16
+     - 74,510
+   * - 96
+     - 32
+     - 49,766
+   * - 192
+     - 64
+     - 278
+
+Interpolator
+^^^^^^^^^^^^
+
+``interp`` keeps the four newest z samples of I and Q in a window that moves on
+``z_valid`` and is cleared while ``run`` (the partition's ``ticking``) is clear. A
+``y_tick`` reads the window and u into the first stage, which forms d1, d2 and d3.
+The three Horner steps each take one stage, every one a product of u with a
+running sum plus the shifted addend and the rounding constant, and the last stage
+saturates. ``y_valid`` follows ``y_tick`` by ``INTERP_LAT`` = 4 cycles, and y stays
+in its register until the next sample.
+
+NCO
+^^^
+
+The phase register holds the 15 bits k·n' modulo 2^15, so θ = {phase, 0}. It
+steps on ``y_tick`` and is loaded with 0 on ``phase_restart``, which also takes the
+frequency register into the step. The phase of a sample must reach ``sincos`` one
+cycle plus ``SINCOS_LAT`` before its ``y_valid``, which is
+``SINCOS_LAT`` + 1 − ``INTERP_LAT`` = 6 cycles before its ``y_tick``, that is with
+the tick two samples earlier. ``phase_restart`` therefore comes in cycle Y0 − 6 of
+each even half subframe. The phase runs from the first strobe whether or not the
+partition is enabled, so its value is right from any point at which the
+partition starts.
+
+The mixer uses two multipliers for the four products. In the ``y_valid`` cycle
+they form y.i·C and y.q·S, in the next cycle y.i·S and y.q·C, each product in two
+halves of the sine or cosine byte by byte. One cycle later each pair is summed,
+rounded and loaded into ``out_i`` and then ``out_q``. Both hold the sample in the
+third cycle after ``y_valid`` (``NCO_LAT`` = 3), in which the ``smp_`` register takes
+them. The outputs are zero while ``ticking`` is clear.
+
+Sine and cosine
+^^^^^^^^^^^^^^^
+
+``sincos`` evaluates P(x) and P(16384 − x) side by side and takes one angle a cycle.
+(16384 − x)² >> 14 is formed as 16384 − 2x + (x² >> 14), so one square serves
+both. Each coefficient product is formed in two halves in one stage and summed
+with its constant in the next, and the second coefficient is held negated, so
+every term is positive. The coefficients that stay within a range keep only
+their varying bits. The angle presented in cycle c gives its sine and cosine in
+cycle c + ``SINCOS_LAT`` with ``SINCOS_LAT`` = 9. The unit has no reset.
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate has ``scan_en`` on its test enable and is enabled while ``rst`` is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - ``interp`` window
+     - ``z_valid``, or ``ticking`` clear while the window holds data
+     - 128
+   * - ``interp`` stages 1 to 3 and output
+     - ``y_tick`` delayed to the stage
+     - 32 to 150 each
+   * - ``nco`` products
+     - ``y_valid`` and the cycle after
+     - 97
+   * - ``nco`` sums
+     - the two cycles after the products, or ``ticking`` clear
+     - 34
+   * - ``sb_regs`` coefficient lanes
+     - a COEF_DATA write to the lane
+     - 32 each
+
+Signals of the control and output groups
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Besides the signals between the groups listed above, these connect the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``mode_enable``, ``mode_mu``, ``mode_size``, ``mode_supported``
+     - ``sb_regs``
+     - ``sb_timing``
+     - the MODE register and whether its pair is supported
+   * - ``phase_restart``
+     - ``sb_timing``
+     - ``nco``
+     - with ``y_tick``: the tick is the subframe mark's phase step
+   * - ``smp_tick``
+     - ``sb_timing``
+     - ``subband``
+     - loads ``smp_valid``
+
+The subframe mark reaches the NCO as ``phase_restart``, so ``sb_timing`` gives no
+separate ``subframe_mark``. ``fir``, ``interp`` and ``nco`` take ``ticking`` as their
+``run`` input.
+
+Latencies
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+   * - ``SINCOS_LAT``, angle to sine and cosine
+     - 9
+   * - ``INTERP_LAT``, ``y_tick`` to ``y_valid``
+     - 4
+   * - ``NCO_LAT``, ``y_valid`` to the mixer output
+     - 3
+   * - ``TICK_TO_OUTPUT``, ``y_tick`` to the ``smp_`` register
+     - 8

@@ -134,9 +134,9 @@ its FIR at the subband rate, with ``i`` = 0 the first prefix sample of slot 0 of
 half subframe, and ``y[n]`` the partition's output samples at 491.52 Msps. The
 output sample ``n`` = 0 is the sample whose interpolation position is exactly the
 position of ``x[0]`` after the FIR's fixed group delay (see Interpolator). This
-sample leaves the partition's ``smp_`` register with ``smp_mark`` set exactly
-``T_ALIGN`` = 99,300 cycles after the cycle in which the partition samples
-``tim_strobe``. The value covers the longest case, 7.68 Msps, with margin.
+sample is loaded into the partition's ``smp_`` register with ``smp_mark`` set
+exactly ``T_ALIGN`` = 99,300 clock edges after the edge that loads ``tim_strobe``
+into the partition's boundary register. The value covers the longest case, 7.68 Msps, with margin.
 
 Because the FIR's group delay does not depend on its length and every slot starts
 on an output sample, the first sample of every symbol in every subband lies at an

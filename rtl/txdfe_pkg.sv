@@ -41,9 +41,10 @@ package txdfe_pkg;
   localparam int NCO_LAT = 3;
   localparam int TICK_TO_OUTPUT = INTERP_LAT + NCO_LAT + 1;
 
-  // E(S): cycle after the strobe sample in which x_tick carries x[0]. z[j] is
-  // first used by output (j - 514)R - R/2 and enters the interpolator window
-  // two cycles before that output's y_tick.
+  // E(S): cycle in which x_tick carries x[0], counted from the cycle in which
+  // the partition's strobe register holds the strobe. z[j] is first used by
+  // output (j - 514)R - R/2 and enters the interpolator window two cycles
+  // before that output's y_tick.
   function automatic int sample_offset(input logic [1:0] rate);
     int factor;
     factor = cycles_per_sample(rate) / 3;

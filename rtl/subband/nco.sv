@@ -1,0 +1,113 @@
+module nco (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        run,
+  input  logic        phase_tick,
+  input  logic        phase_restart,
+  input  logic [14:0] freq,
+  input  logic        y_valid,
+  input  logic [15:0] y_i,
+  input  logic [15:0] y_q,
+  output logic [16:0] out_i,
+  output logic [16:0] out_q
+);
+
+  // phase of the coming sample; each step adds k * 2^17, so only bits 31:17
+  // move and theta = phase[31:16] has a zero LSB
+  logic [14:0] phase;
+  logic [14:0] step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+      step <= '0;
+    end else if (phase_tick) begin
+      if (phase_restart) begin
+        phase <= '0;
+        step <= freq;
+      end else begin
+        phase <= phase + step;
+      end
+    end
+  end
+
+  logic signed [15:0] sine;
+  logic signed [15:0] cosine;
+
+  sincos u_sincos (
+    .clk(clk),
+    .theta({phase, 1'b0}),
+    .sin_out(sine),
+    .cos_out(cosine)
+  );
+
+  // the mixer forms the products of I in the y_valid cycle and those of Q in
+  // the next, two at a time, each in two halves that are summed a cycle later
+  logic [1:0] mix_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mix_valid <= '0;
+    end else begin
+      mix_valid <= {mix_valid[0], y_valid};
+    end
+  end
+
+  // products: I takes y.i*C and y.q*S, Q takes y.i*S and y.q*C
+  logic               product_clk;
+  logic               product_second;
+  logic signed [15:0] first_factor;
+  logic signed [15:0] second_factor;
+  logic signed [23:0] first_low;
+  logic signed [23:0] first_high;
+  logic signed [23:0] second_low;
+  logic signed [23:0] second_high;
+
+  assign first_factor = y_valid ? cosine : sine;
+  assign second_factor = y_valid ? sine : cosine;
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(rst || y_valid || mix_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_second <= !y_valid;
+    first_low <= $signed(y_i) * $signed({1'b0, first_factor[7:0]});
+    first_high <= $signed(y_i) * $signed(first_factor[15:8]);
+    second_low <= $signed(y_q) * $signed({1'b0, second_factor[7:0]});
+    second_high <= $signed(y_q) * $signed(second_factor[15:8]);
+  end
+
+  // sums with round_15; |result| stays within 17 bits, so no saturation
+  logic signed [32:0] first_product;
+  logic signed [32:0] second_product;
+  logic signed [32:0] mix_sum;
+  logic               sum_clk;
+
+  assign first_product = 33'(first_low) + (33'(first_high) <<< 8);
+  assign second_product = 33'(second_low) + (33'(second_high) <<< 8);
+  assign mix_sum = (product_second ? first_product + second_product : first_product - second_product) + 33'sd16384;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(rst || mix_valid[0] || mix_valid[1] || !run),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (rst || !run) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else if (mix_valid[0]) begin
+      out_i <= mix_sum[31:15];
+    end else begin
+      out_q <= mix_sum[31:15];
+    end
+  end
+
+endmodule
