@@ -4,9 +4,9 @@ txdfe verification
 The top-level testbench ``txdfe_tb`` drives one ``txdfe`` through its ports only.
 It was written from :doc:`specification` and :doc:`interface`, and compares the
 output sample by sample with the reference model, whose cases and their
-procedure are described in the document "Test cases" (``tests/cases``). The
-simulator builds the bench once and runs it once per run below, from the
-project root, with the clock period added as ``+period_ns``.
+procedure are described in the document "Test cases". The simulator builds the
+bench once and runs it once for each run below, from the project root, with the
+clock period added as ``+period_ns``.
 
 Testbench
 ---------
@@ -19,26 +19,28 @@ Testbench
    * - ``txdfe_tb``
      - clocks, resets, the case flow, the port checks and the runs
    * - ``ahb_master``
-     - AHB-Lite master with a request queue; issues transfers back to back and
-       checks the protocol of the slave's answers
+     - AHB-Lite master with a request queue, which issues transfers back to back
+       and checks the protocol of the slave's answers
    * - ``symbol_source``
-     - sends symbol words in file order, or from one queue per subband; offers a
-       start word only while its ``sym_free`` bit is set and holds every word
+     - sends symbol words in file order or from one queue per subband, offers a
+       start word only while its ``sym_free`` bit is set, and holds every word
        until ``sym_ready`` takes it
    * - ``sample_checker``
      - output grid, ``smp_mark``, bit-exact comparison in the case's windows, and
        the count of valid samples for the throughput figure
 
 ``clk`` runs at the period given by ``+period_ns`` (0.678 ns). ``hclk`` runs at
-2.002 ns, whose ratio to 0.678 ns is 1,001/339, so the phase between the clocks
-moves by 2 ps a cycle and the crossings are taken at every phase. The run's
-``+seed`` places the first ``hclk`` edge and draws the reset phases and sweep
-offsets. Runs with ``+verilator+rand+reset+2`` start every register and memory of
-the design from random values.
+2.002 ns. The ratio of the two periods is 1,001/339, so the phase between the
+clocks moves by 2 ps a cycle and the crossings are taken at every phase in 2 ps
+steps. The run's ``+seed`` places the first ``hclk`` edge and draws the reset
+phases and the sweep offsets. Runs with ``+verilator+rand+reset+2`` start every
+register and memory of the design from random values.
 
-Every run begins with both resets at their minimum length: ``rst_n`` low over 16
+Every run begins with both resets at their minimum length, ``rst_n`` low over 16
 rising ``clk`` edges and ``hresetn`` low over 8 rising ``hclk`` edges, each released
-at a random phase.
+at a random phase. Inputs change 1 ps after the clock edge, so that a flop on a
+gated clock, whose edge comes a delta later, samples the value from before the
+edge in every simulator.
 
 Case flow
 ---------
@@ -54,9 +56,10 @@ back.
 
 If the dut samples ``sym_sync`` at edge *e*, the top's output register must be
 loaded with sample *n* at edge *e* + 99,313 + 3\ *n*, with ``smp_mark`` at sample
-0. ``+last=N`` stops a case at sample *N*, before its own last sample. The
-comparison then covers every window up to *N* and the late flags at that point,
-which for the shortened runs below are the case's own.
+0. The bench finds edge *e* by sampling ``sym_sync`` itself, as the dut does.
+``+last=N`` stops a case at sample *N*, before its own last sample. The
+comparison then covers every window up to *N*, and the late flags must still be
+the case's own, which holds for every shortened run below.
 
 Checks in every run
 -------------------
@@ -91,17 +94,18 @@ Checks in every run
        partition *k* has not been enabled since the last ``rst_n``
    * - AHB-Lite
      - ERROR in two cycles, an idle slave ready with OKAY, at most 256 wait
-       states, no X in a data phase
+       states, and no X in a data phase
    * - watchdog
-     - a cycle limit derived from the case length; the run also stops after 40
-       failures
+     - a cycle limit derived from the case length, and a stop after 40 failures
 
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. The cycles are counted from
-time 0 and include the reset, the twiddle load, the filter synthesis and
-``T_OUT``. The figures in the last columns are given under Results.
+Each run is one entry of the bench's plusargs. Some runs stop their case early
+by default, so that the whole set stays within its time budget. ``+last=N`` sets
+another last sample, and ``+last=-1`` runs the whole case. The cycles are
+counted from time 0 and include the reset, the twiddle load, the filter
+synthesis and ``T_OUT``.
 
 .. list-table::
    :header-rows: 1
@@ -109,108 +113,204 @@ time 0 and include the reset, the twiddle load, the filter synthesis and
    * - plusargs
      - what it checks
      - design review
-   * - ``+test=workload +last=3000``
-     - six subbands at 30.72 Msps (30 kHz of 1,024 points and 60 kHz of 512
-       points, 576 taps), every slot filled; bit-exact from sample 0 to 3,000;
-       prints ``FIGURE output_msps`` over those 3,001 samples, that is valid
-       samples per ``clk`` cycle times 1,474.56
+   * - ``+test=workload``
+     - Six subbands at 30.72 Msps (30 kHz of 1,024 points and 60 kHz of 512
+       points) with filters at their longest and every slot filled. Bit-exact
+       from sample 0 to 3,000, where the run stops. ``FIGURE output_msps`` is
+       counted over those 3,001 samples as valid samples per ``clk`` cycle times
+       1,474.56.
      - R2-1
    * - ``+test=align``
-     - first symbols of six subbands at 15, 30 and 60 kHz, with filters of 32 to
-       576 taps, in slot 0; bit-exact around sample 0, around the end of the
-       first 15 kHz symbol (sample 35,328) and around the second half-subframe
-       boundary (sample 245,760), with ``smp_mark`` there; the bench also confirms
-       from the case's modes and tags that every enabled subband starts a symbol
-       at each of the three samples and that each lies inside a compared window
+     - First symbols of six subbands at 15, 30 and 60 kHz in slot 0, with
+       filters of 32 to 1,024 taps. Bit-exact around sample 0, around the end of
+       the first 15 kHz symbol (sample 35,328) and around the second
+       half-subframe boundary (sample 245,760), with ``smp_mark`` there. The bench
+       also confirms from the case's modes and tags that every enabled subband
+       starts a symbol at each of the three samples and that each lies inside a
+       compared window. The whole case runs.
      - DR-1, R2-1
-   * - ``+test=mix_free +last=20000``
+   * - ``+test=mix_free``
      - 15 and 60 kHz subbands with every slot filled, sent from one queue per
-       subband so that a start word waiting on its ``sym_free`` bit holds back no
-       other subband; no late flag, no word held more than 64 cycles by
-       ``sym_ready``, and a start word must have waited on ``sym_free`` for at
-       least 1,000 cycles so that the case did exercise the flow control
+       subband, so that a start word waiting on its ``sym_free`` bit holds back
+       no other subband. Stops at sample 20,000. No late flag may be set and no
+       word may be held more than 64 cycles by ``sym_ready``. Some start word
+       must have waited on ``sym_free`` for at least 1,000 cycles, or the case
+       did not exercise the flow control.
      - DR-2
-   * - ``+test=late_filter +last=56000``
-     - a filter requested while symbols play, and a second request for the same
-       partition while the first swap is pending, which the synthesizer must
-       withdraw; a partition first programmed in traffic; three partitions
-       disabled; bit-exact through the swaps at samples 44,096 and 52,864, and no
-       configuration error flag (no dropped coefficient write)
+   * - ``+test=late_filter``
+     - A filter requested while symbols play, and a second request for the same
+       partition while its first swap is pending, which the synthesizer must
+       withdraw. One partition is first programmed in traffic and three are
+       disabled. Stops at sample 56,000, past both swaps. No configuration error
+       (dropped coefficient write) may be flagged.
      - DR-3, R2-4
-   * - ``+test=late_symbol +last=40000``
-     - symbols tagged for a slot that has passed are discarded, zeros play in
-       their place, and ``ERROR`` flags exactly those partitions, then clears on
-       write-back
+   * - ``+test=late_symbol``
+     - Symbols tagged for a slot that has passed are discarded and zeros play in
+       their place. Stops at sample 40,000, after both discards. ``ERROR`` flags
+       exactly those partitions and clears when written back.
      - R2-3
    * - ``+test=regs``
-     - reset value of every register, writable bits, distinct values in all six
-       partitions against aliasing, read-only registers, ten unmapped addresses
-       (read 0, write ignored), byte and halfword transfers answered ERROR with
-       no effect, back-to-back transfers with an ERROR among them, the
-       write-one-to-clear ``ERROR`` (subband index 6 and 7 taken and flagged),
-       ``SYNTH`` requests and ``STATUS``, ``CTRL.run`` without ``sym_sync``, and a
-       start word for a disabled partition that must hold the input
+     - Reset value of every register, writable bits, distinct values in all six
+       partitions against aliasing, ``MODE`` written while enabled, read-only
+       registers, ten unmapped addresses (read 0, write ignored), byte and
+       halfword transfers answered ERROR with no effect, back-to-back transfers
+       with an ERROR among them, the write-one-to-clear ``ERROR`` with words of
+       subband index 6 and 7, ``SYNTH`` and ``STATUS``, and ``CTRL.run`` without
+       ``sym_sync``. No ``sym_free`` may rise between a ``MODE`` enable and the
+       next strobe. In a running partition, a symbol cut short by a new start
+       word and a word with no symbol open must flag a protocol error, beside an
+       enabled unsupported mode that must flag a configuration error. A start
+       word for a disabled partition must hold the input.
      - DR-5
-   * - ``+test=reset_clk +case=late_symbol +last=600``
-     - ``rst_n`` alone at 16 cycles from a random start, in the middle of a symbol
-       and of a stream of register reads: no word taken, reads ERROR, the first
-       access after the reset ERROR or correct, OKAY within 64 ``hclk`` cycles,
-       every register at its reset value; then its start swept over the cycles of
-       one register write, one ``clk`` cycle a step, each ending with the
-       register at its reset value; then the case again, bit-exact
+   * - ``+test=reset_clk +verilator+rand+reset+2``
+     - On the ``sync`` case to sample 600, from a random start. ``rst_n`` alone at
+       16 cycles in the middle of a symbol and of a stream of register reads,
+       then its start swept over one register write in steps of one ``clk``
+       cycle. Each time no word may be taken, reads in the reset must get ERROR,
+       a read whose address phase is the first ``hclk`` edge after the reset must
+       get ERROR or the right data, reads must get OKAY again within 64 ``hclk``
+       cycles, and every register must be back at its reset value. The case then
+       runs again, bit-exact.
      - DR-4, DR-5
-   * - ``+test=reset_hclk +case=late_symbol +last=600``
-     - ``hresetn`` alone at 8 cycles while the case runs, its start swept in half
-       ``hclk`` cycles over one register write, with a read issued in the first
-       cycle after each reset: OKAY with the old or the new value, and the same
-       value 64 cycles later; the case output stays bit-exact throughout
+   * - ``+test=reset_hclk``
+     - On the ``sync`` case to sample 600. ``hresetn`` alone at 8 cycles while the
+       case runs, its start swept in half ``hclk`` cycles over one register
+       write, with a read driven in the first cycle after each reset. The read
+       must get OKAY with the old or the new value, and the same value 64 cycles
+       later. The output stays bit-exact throughout.
      - DR-5
-   * - ``+test=reset_both +case=workload +last=600``
-     - both resets together at their minimum lengths from a random start, in
-       traffic, then their start swept over one register write with a read in
-       the first ``hclk`` cycle after ``hresetn``; then the six-subband case
-       again, bit-exact
+   * - ``+test=reset_both +verilator+rand+reset+2``
+     - On the ``workload`` case to sample 600, from a random start. Both resets
+       together at their minimum lengths in traffic, then their start swept over
+       one register write, with a read driven in the first ``hclk`` cycle after
+       ``hresetn``. In every other step ``rst_n`` is held past the end of
+       ``hresetn``, so that the read meets a ``clk`` side still in reset and must
+       get ERROR. The six-subband case then runs again, bit-exact.
      - DR-3, DR-4, DR-5
    * - ``+test=sync``
-     - a second ``sym_sync`` at the first half-subframe boundary restarts the
-       half-subframe number and the subframe mark; bit-exact around both
-       boundaries
+     - A second ``sym_sync`` at the first half-subframe boundary restarts the
+       half-subframe number and the subframe mark. Bit-exact around both
+       boundaries. The whole case runs.
      - R2-2
 
 Rules the bench assumes
 -----------------------
 
-The specification leaves these open. The bench holds the design to the rule
-given.
+The specification leaves these points open. The bench holds the design to the
+rule given.
 
 .. list-table::
    :header-rows: 1
 
    * - question
      - rule of the bench
+   * - edge at which the top's output register holds sample 0
+     - edge *e* + ``T_OUT`` when ``sym_sync`` is sampled at edge *e*
    * - settling time after ``rst_n`` during which the slave may answer ERROR
-     - at most 64 ``hclk`` cycles
+     - at most 64 ``hclk`` cycles from the release
    * - a transfer whose address phase falls just after ``rst_n`` goes low
-     - ERROR required from 3 ``hclk`` cycles after the fall; before that ERROR or
-       a correct OKAY
-   * - an access in the first ``hclk`` cycle after ``hresetn`` alone ends
-     - OKAY with the correct data; the slave may add wait states
+     - ERROR from 3 ``hclk`` cycles after the fall, and before that ERROR or a
+       correct OKAY
    * - a transfer in flight when ``rst_n`` falls
-     - ERROR or OKAY, never lost; a write must not land after the reset
+     - ERROR or OKAY, never lost, and a write must not land after the reset
+   * - an access in the first ``hclk`` cycle after ``hresetn`` alone
+     - OKAY with the correct data, after any number of wait states
    * - ``MODE`` written while enabled, with enable still set
-     - the register keeps its value (the write does not take effect)
+     - the register keeps its value, as the write does not take effect
+   * - ``sym_free`` of a partition enabled before the first strobe
+     - clear until the strobe, as the enable takes effect there
    * - ``STATUS`` bit 25 while the twiddles are computed after reset
      - not checked
    * - edge at which ``sym_free[k]`` falls after a start word
      - the edge that takes the start word
    * - outputs in reset
      - ``smp_valid`` low from the second ``clk`` edge with ``rst_n`` low
-   * - symbol words from a source that knows the partitions
-     - in ``mix_free`` each subband has its own queue; the other runs send in
-       file order as the procedure states
+   * - order of the symbol words
+     - file order, as the procedure states, except in ``mix_free``
 
 Results
 -------
 
-The results are those of the last run against the RTL, on one core. They are
-recorded in the run records.
+The table gives the last run of every entry against the RTL, in the simulator
+that signs off the bench, one run at a time on one core of a shared machine
+(load average about 4), and the same runs in the four-state simulator, which
+starts every register unknown. Times are user seconds and vary by about a
+quarter with the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - two-state
+     - four-state
+   * - ``workload``
+     - 151,949
+     - 2.6
+     - pass, ``FIGURE output_msps 491.520000``
+     - pass
+   * - ``align``
+     - 870,647
+     - 9.4
+     - pass
+     - pass
+   * - ``mix_free``
+     - 206,777
+     - 2.3
+     - pass, a start word waited 153,708 cycles on ``sym_free`` and no word
+       stalled
+     - pass
+   * - ``late_filter``
+     - 286,027
+     - 3.6
+     - pass
+     - pass
+   * - ``late_symbol``
+     - 232,900
+     - 2.5
+     - pass
+     - pass
+   * - ``regs``
+     - 8,638
+     - 0.1
+     - fail, 2 checks
+     - fail, the same 2 checks
+   * - ``reset_clk``
+     - 132,381
+     - 1.4
+     - pass, 21 of 21 first accesses in the first ``hclk`` cycle, all ERROR
+     - pass
+   * - ``reset_hclk``
+     - 115,292
+     - 1.2
+     - pass
+     - pass
+   * - ``reset_both``
+     - 191,759
+     - 2.1
+     - pass, first accesses 10 OKAY and 10 ERROR (``rst_n`` still low)
+     - pass
+   * - ``sync``
+     - 856,772
+     - 10.3
+     - pass
+     - pass
+   * - all ten
+     - 3,053,142
+     - 35.3
+     -
+     -
+
+Both failures of ``regs`` concern points that the specification leaves open
+(see the rules above). A ``MODE`` write with enable still set changes the
+register (``MODE3`` reads 0x19 after 0x15 and then 0x19 were written), and
+``sym_free[0]`` rises a few cycles after ``MODE0`` is enabled, before any
+``sym_sync`` has produced a strobe.
+
+The ten runs take 3.05 million cycles. ``align`` and ``sync`` take 1.73 million of
+them, because each must reach the second half-subframe boundary (737,280 cycles
+plus ``T_OUT``). At about 35 seconds on a loaded machine the set is within the
+40-second budget, with little margin. The other runs stop early as given under
+Runs, because the first 99,313 cycles after each ``sym_sync`` pass before any
+sample can be compared.

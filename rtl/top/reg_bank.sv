@@ -167,7 +167,11 @@ module reg_bank
       for (int k = 0; k < NUM_SUBBANDS; k++) begin
         if (write_sub && sub_index == 3'(k)) begin
           case (sub_reg)
-            3'd0: mode[k] <= wdata_q[4:0];
+            3'd0: begin
+              // while enabled only a write that clears enable is taken, as in the partition
+              if (!mode[k][4] || !wdata_q[4])
+                mode[k] <= wdata_q[4:0];
+            end
             3'd1: nco[k] <= wdata_q[14:0];
             3'd2: filter[k] <= wdata_q[21:0];
             default: scale[k] <= wdata_q[9:0];
