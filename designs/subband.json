@@ -70,9 +70,9 @@
       "+test=late_filter",
       "+test=late_symbol",
       "+test=regs",
-      "+test=reset_clk",
+      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=reset_hclk",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
       "+test=sync"
     ],
     "instance": "dut.u_subband0"

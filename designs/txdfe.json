@@ -82,9 +82,9 @@
       "+test=late_filter",
       "+test=late_symbol",
       "+test=regs",
-      "+test=reset_clk",
+      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=reset_hclk",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
       "+test=sync"
     ]
   },
@@ -93,7 +93,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "subband"
   ],
   "platform": "asap7",
   "flow": {
