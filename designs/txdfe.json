@@ -84,8 +84,7 @@
       "+test=regs",
       "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=reset_hclk",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
-      "+test=sync"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9 +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -124,7 +124,8 @@ run; its state is given in :doc:`verification` and in the run records.
      - ``sym_sync`` input starts and restarts the timing; the NCO phase is the
        frequency times the sample count from the subframe mark, on the 15 kHz
        raster.
-     - Model test of phase continuity; bench run ``sync``.
+     - Model test of phase continuity; bench run ``align`` with a second
+       ``sym_sync`` one half subframe after the first.
    * - R2-3
      - medium
      - A late symbol shifts a subband by a slot for good.

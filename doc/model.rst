@@ -70,6 +70,7 @@ LSB a stage, the FIR impulse response and its 512.5-sample group delay for
 several lengths, the slot lengths and the half subframe of 737,280 cycles in
 every numerology, the alignment of slot starts at output samples 0, 35,328 and
 245,760, and the NCO phase across a subframe mark. They also check that the
+restart in the ``align`` case changes its output after the boundary, that the
 committed cases match a fresh generation and that their counts and record widths
 agree with their headers. Each of these checks is also run once on a
 deliberately wrong constant or a damaged file and must fail there.
@@ -138,6 +139,8 @@ below, and the cases do not depend on anything wider.
 * A second ``sym_sync`` exactly one half subframe after the first leaves the
   cycle count unchanged and restarts the half-subframe number. The tags' parity
   and the subframe marks, and with them the NCO phase, follow the new numbering.
-  No other restart point is modelled.
+  A symbol for the first slot after the restart therefore has the parity of the
+  half subframe before it, and is discarded if its buffer is ready at a slot
+  start before the restart. No other restart point is modelled.
 * ``SCALE`` bits for stages at or above log2 N are ignored.
 * A discarded symbol plays nowhere, and its slot plays zeros.

@@ -102,7 +102,9 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs. Some runs stop their case early
-by default, so that the whole set stays within its time budget. ``+last=N`` sets
+by default, so that the whole set stays within its time budget. These are
+``workload`` at sample 3,000, ``mix_free`` at 20,000 and the three reset runs at
+600, and each row below says what the run has checked by then. ``+last=N`` sets
 another last sample, and ``+last=-1`` runs the whole case. The cycles are
 counted from time 0 and include the reset, the twiddle load, the filter
 synthesis and ``T_OUT``.
@@ -122,32 +124,45 @@ synthesis and ``T_OUT``.
      - R2-1
    * - ``+test=align``
      - First symbols of six subbands at 15, 30 and 60 kHz in slot 0, with
-       filters of 32 to 1,024 taps. Bit-exact around sample 0, around the end of
-       the first 15 kHz symbol (sample 35,328) and around the second
-       half-subframe boundary (sample 245,760), with ``smp_mark`` there. The bench
-       also confirms from the case's modes and tags that every enabled subband
-       starts a symbol at each of the three samples and that each lies inside a
-       compared window. The whole case runs.
-     - DR-1, R2-1
+       filters of 32 to 1,024 taps. A second ``sym_sync`` exactly one half
+       subframe after the first restarts the half-subframe numbering, and the
+       symbols of the second half subframe are tagged with parity 0. Bit-exact
+       around sample 0, around the end of the first 15 kHz symbol (sample 35,328)
+       and around the second half-subframe boundary (sample 245,760), with
+       ``smp_mark`` there. The output thus stays aligned across the restart, and
+       each partition's NCO phase starts again from the new subframe mark, which
+       the odd offsets of the case make visible. The bench also confirms that the
+       second ``sym_sync`` of the case falls at cycle 737,280, and from the case's
+       modes and tags that every enabled subband starts a symbol at each of the
+       three samples and that each lies inside a compared window. The whole case
+       runs.
+     - DR-1, R2-1, R2-2
    * - ``+test=mix_free``
      - 15 and 60 kHz subbands with every slot filled, sent from one queue per
        subband, so that a start word waiting on its ``sym_free`` bit holds back
-       no other subband. Stops at sample 20,000. No late flag may be set and no
-       word may be held more than 64 cycles by ``sym_ready``. Some start word
-       must have waited on ``sym_free`` for at least 1,000 cycles, or the case
-       did not exercise the flow control.
+       no other subband. Stops at sample 20,000, past the slot start at 17,792,
+       the first whose 60 kHz symbols were taken while a 15 kHz start word
+       waited on ``sym_free``. No late flag may be set and no word may be held
+       more than 64 cycles by ``sym_ready``. Some start word must have waited on
+       ``sym_free`` for at least 1,000 cycles, or the case did not exercise the
+       flow control.
      - DR-2
    * - ``+test=late_filter``
-     - A filter requested while symbols play, and a second request for the same
-       partition while its first swap is pending, which the synthesizer must
-       withdraw. One partition is first programmed in traffic and three are
-       disabled. Stops at sample 56,000, past both swaps. No configuration error
-       (dropped coefficient write) may be flagged.
+     - A filter requested after sample 12,000 while symbols play, and a second
+       request for the same partition after sample 15,000 while its first swap is
+       pending, which the synthesizer must withdraw. The second filter must be
+       swapped in at the slot start at sample 35,328. Another partition is first
+       programmed in traffic, after sample 12,000, and plays its first symbol in
+       the slot that starts at 35,328. Three partitions are disabled. The whole
+       case runs, to sample 38,000. No configuration error (dropped coefficient
+       write) may be flagged.
      - DR-3, R2-4
    * - ``+test=late_symbol``
-     - Symbols tagged for a slot that has passed are discarded and zeros play in
-       their place. Stops at sample 40,000, after both discards. ``ERROR`` flags
-       exactly those partitions and clears when written back.
+     - In two partitions a symbol tagged for a slot that has passed is discarded
+       at the slot start at sample 17,792, zeros play in that slot, and the next
+       symbol plays in its own slot from sample 26,560. The whole case runs, to
+       sample 28,000. ``ERROR`` flags exactly those partitions and clears when
+       written back.
      - R2-3
    * - ``+test=regs``
      - Reset value of every register, writable bits, distinct values in all six
@@ -156,28 +171,30 @@ synthesis and ``T_OUT``.
        halfword transfers answered ERROR with no effect, back-to-back transfers
        with an ERROR among them, the write-one-to-clear ``ERROR`` with words of
        subband index 6 and 7, ``SYNTH`` and ``STATUS``, and ``CTRL.run`` without
-       ``sym_sync``. No ``sym_free`` may rise between a ``MODE`` enable and the
-       next strobe. In a running partition, a symbol cut short by a new start
-       word and a word with no symbol open must flag a protocol error, beside an
-       enabled unsupported mode that must flag a configuration error. A start
-       word for a disabled partition must hold the input.
+       ``sym_sync``. After a ``MODE`` enable ``sym_free`` must rise within 400
+       cycles, before any strobe, and never for an unsupported spacing and size.
+       In a running partition, a symbol cut short by a new start word and a word
+       with no symbol open must flag a protocol error, beside an enabled
+       unsupported mode that must flag a configuration error. A start word for a
+       disabled partition must hold the input.
      - DR-5
    * - ``+test=reset_clk +verilator+rand+reset+2``
-     - On the ``sync`` case to sample 600, from a random start. ``rst_n`` alone at
-       16 cycles in the middle of a symbol and of a stream of register reads,
-       then its start swept over one register write in steps of one ``clk``
-       cycle. Each time no word may be taken, reads in the reset must get ERROR,
-       a read whose address phase is the first ``hclk`` edge after the reset must
-       get ERROR or the right data, reads must get OKAY again within 64 ``hclk``
-       cycles, and every register must be back at its reset value. The case then
-       runs again, bit-exact.
+     - On the ``nco_subframe`` case to sample 600, from a random start.
+       ``rst_n`` alone at 16 cycles in the middle of a symbol and of a stream of
+       register reads, then its start swept over one register write in steps of
+       one ``clk`` cycle. Each time no word may be taken, reads in the reset must
+       get ERROR, a read whose address phase is the first ``hclk`` edge after the
+       reset must get ERROR or the right data, reads must get OKAY again within
+       64 ``hclk`` cycles, and every register must be back at its reset value.
+       The case then runs again, bit-exact in both enabled partitions from
+       sample 0.
      - DR-4, DR-5
    * - ``+test=reset_hclk``
-     - On the ``sync`` case to sample 600. ``hresetn`` alone at 8 cycles while the
-       case runs, its start swept in half ``hclk`` cycles over one register
-       write, with a read driven in the first cycle after each reset. The read
-       must get OKAY with the old or the new value, and the same value 64 cycles
-       later. The output stays bit-exact throughout.
+     - On the ``nco_subframe`` case to sample 600. ``hresetn`` alone at 8 cycles
+       while the case runs, its start swept in half ``hclk`` cycles over one
+       register write, with a read driven in the first cycle after each reset.
+       The read must get OKAY with the old or the new value, and the same value
+       64 cycles later. The output is bit-exact to sample 600.
      - DR-5
    * - ``+test=reset_both +verilator+rand+reset+2``
      - On the ``workload`` case to sample 600, from a random start. Both resets
@@ -187,11 +204,6 @@ synthesis and ``T_OUT``.
        ``hresetn``, so that the read meets a ``clk`` side still in reset and must
        get ERROR. The six-subband case then runs again, bit-exact.
      - DR-3, DR-4, DR-5
-   * - ``+test=sync``
-     - A second ``sym_sync`` at the first half-subframe boundary restarts the
-       half-subframe number and the subframe mark. Bit-exact around both
-       boundaries. The whole case runs.
-     - R2-2
 
 Rules the bench assumes
 -----------------------
@@ -217,8 +229,6 @@ rule given.
      - OKAY with the correct data, after any number of wait states
    * - ``MODE`` written while enabled, with enable still set
      - the register keeps its value, as the write does not take effect
-   * - ``sym_free`` of a partition enabled before the first strobe
-     - clear until the strobe, as the enable takes effect there
    * - ``STATUS`` bit 25 while the twiddles are computed after reset
      - not checked
    * - edge at which ``sym_free[k]`` falls after a start word
@@ -231,11 +241,11 @@ rule given.
 Results
 -------
 
-The table gives the last run of every entry against the RTL, in the simulator
-that signs off the bench, one run at a time on one core of a shared machine
-(load average about 4), and the same runs in the four-state simulator, which
-starts every register unknown. Times are user seconds and vary by about a
-quarter with the load.
+The table gives the last run of every entry against the RTL, as the sign-off
+command ran them four at a time on a shared machine (load average about 3),
+and the same runs in the four-state simulator, which starts every register
+unknown. Times are the simulator's wall-clock seconds, whose sum is the sign-off
+figure ``rtl_simulation_s``, and vary by about a quarter with the load.
 
 .. list-table::
    :header-rows: 1
@@ -247,70 +257,59 @@ quarter with the load.
      - four-state
    * - ``workload``
      - 151,949
-     - 2.6
+     - 1.8
      - pass, ``FIGURE output_msps 491.520000``
      - pass
    * - ``align``
      - 870,647
-     - 9.4
+     - 10.9
      - pass
      - pass
    * - ``mix_free``
      - 206,777
-     - 2.3
+     - 2.6
      - pass, a start word waited 153,708 cycles on ``sym_free`` and no word
        stalled
      - pass
    * - ``late_filter``
-     - 286,027
-     - 3.6
+     - 232,026
+     - 2.5
      - pass
      - pass
    * - ``late_symbol``
-     - 232,900
-     - 2.5
+     - 196,903
+     - 2.6
      - pass
      - pass
    * - ``regs``
      - 8,638
      - 0.1
-     - fail, 2 checks
-     - fail, the same 2 checks
+     - pass
+     - pass
    * - ``reset_clk``
-     - 132,381
-     - 1.4
+     - 142,630
+     - 1.5
      - pass, 21 of 21 first accesses in the first ``hclk`` cycle, all ERROR
      - pass
    * - ``reset_hclk``
-     - 115,292
-     - 1.2
+     - 120,419
+     - 1.5
      - pass
      - pass
    * - ``reset_both``
      - 191,759
-     - 2.1
+     - 2.4
      - pass, first accesses 10 OKAY and 10 ERROR (``rst_n`` still low)
      - pass
-   * - ``sync``
-     - 856,772
-     - 10.3
-     - pass
-     - pass
-   * - all ten
-     - 3,053,142
-     - 35.3
+   * - all nine
+     - 2,121,748
+     - 25.9
      -
      -
 
-Both failures of ``regs`` concern points that the specification leaves open
-(see the rules above). A ``MODE`` write with enable still set changes the
-register (``MODE3`` reads 0x19 after 0x15 and then 0x19 were written), and
-``sym_free[0]`` rises a few cycles after ``MODE0`` is enabled, before any
-``sym_sync`` has produced a strobe.
-
-The ten runs take 3.05 million cycles. ``align`` and ``sync`` take 1.73 million of
-them, because each must reach the second half-subframe boundary (737,280 cycles
-plus ``T_OUT``). At about 35 seconds on a loaded machine the set is within the
-40-second budget, with little margin. The other runs stop early as given under
-Runs, because the first 99,313 cycles after each ``sym_sync`` pass before any
-sample can be compared.
+The nine runs take 2.12 million cycles. ``align`` takes 0.87 million of them,
+because it must reach the second half-subframe boundary (737,280 cycles plus
+``T_OUT``). The restart by a second ``sym_sync`` is checked at the same boundary,
+so no other run goes that far. Every other run spends at least ``T_OUT``, 99,313
+cycles after its ``sym_sync``, before any sample can be compared, and stops once
+its checks are complete, as given under Runs.

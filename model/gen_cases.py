@@ -332,19 +332,22 @@ def case_workload():
 def case_align():
     numerologies = [(0, 1024), (1, 1024), (2, 512), (1, 512), (2, 256), (0, 1024)]
     lengths = [32, 18, 18, 9, 4, 1]
-    frequencies = [-12000, -7000, -2000, 3000, 8000, 13000]
+    frequencies = [-12001, -6999, -2001, 3001, 7999, 13001]
     specs = [(mu, size, lengths[k], frequencies[k], 3) for k, (mu, size) in enumerate(numerologies)]
     partitions, filters = base_partitions(specs)
     case = Case("align", "first symbols of 15, 30 and 60 kHz subbands in slot 0, "
-                "end of the first 15 kHz symbol, second half subframe", partitions, 2,
-                setup_filters=filters, seed=12)
+                "end of the first 15 kHz symbol, second half subframe started by a second "
+                "sym_sync", partitions, 2,
+                setup_filters=filters, resync_half=1, seed=12)
     rng = np.random.default_rng(case.seed)
     end_15khz = 35328
     boundary = model.HALF_SUBFRAME_OUTPUTS
     for k, config in enumerate(partitions):
         last_slot = model.slots_per_half(config.mu) - 1
         slots = [(0, slot) for slot in range((1 << config.mu) + 1)]
-        slots += [(0, last_slot), (1, 0)]
+        # the restart gives slot 1.0 the parity of half 0, where a ready buffer with it would be
+        # discarded as late, so both buffers stay busy until the last slot of half 0 starts
+        slots += [(0, last_slot - 1), (0, last_slot), (1, 0)]
         fill_slots(case, rng, k, slots)
     case.windows = [(0, 3000), (end_15khz - 1500, 3000), (boundary - 1500, 3000)]
     return case
@@ -372,13 +375,13 @@ def case_late_filter():
     case = Case("late_filter", "filter programmed late, second update while the first swap "
                 "is pending, disabled partitions", partitions, 1, setup_filters=filters, seed=14)
     rng = np.random.default_rng(case.seed)
-    last = 75000
+    last = 38000
     fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last))
-    fill_slots(case, rng, 1, slots_between(2, 512, (0, 7), last))
+    fill_slots(case, rng, 1, slots_between(2, 512, (0, 4), last))
     fill_slots(case, rng, 4, [(0, 0)])
     case.filter_updates = [
-        FilterUpdate(0, [28000, 31000], [30000, 25000], [10, 6]),
-        FilterUpdate(1, [28000], [36000], [18]),
+        FilterUpdate(0, [12000, 15000], [30000, 25000], [10, 6]),
+        FilterUpdate(1, [12000], [36000], [18]),
     ]
     case.windows = [(0, last + 1)]
     return case
@@ -387,12 +390,13 @@ def case_late_filter():
 def case_late_symbol():
     specs = [(2, 512, 18, -4000, 3), (2, 256, 16, 5000, 3), None, None, None, None]
     partitions, filters = base_partitions(specs)
-    case = Case("late_symbol", "a symbol tagged for a passed slot is discarded and zeros play",
+    case = Case("late_symbol", "a symbol tagged for a passed slot is discarded, zeros play "
+                "and the next symbol plays in its own slot",
                 partitions, 1, setup_filters=filters, seed=15)
     rng = np.random.default_rng(case.seed)
-    fill_slots(case, rng, 0, [(0, 0), (0, 1), (0, 2), (0, 3), (0, 6), (0, 7)], late_after=(0, 3))
-    fill_slots(case, rng, 1, [(0, 0), (0, 1), (0, 2), (0, 5), (0, 6)], late_after=(0, 2))
-    case.windows = [(0, 65001)]
+    fill_slots(case, rng, 0, [(0, 0), (0, 1), (0, 3)], late_after=(0, 1))
+    fill_slots(case, rng, 1, [(0, 0), (0, 1), (0, 3)], late_after=(0, 1))
+    case.windows = [(0, 28001)]
     return case
 
 
@@ -425,22 +429,8 @@ def case_nco_subframe():
     return case
 
 
-def case_sync():
-    specs = [(1, 512, 24, 3333, 3), (2, 256, 12, -5555, 3), None, None, None, None]
-    partitions, filters = base_partitions(specs)
-    case = Case("sync", "second sym_sync at the first half-subframe boundary restarts the "
-                "half-subframe number and the subframe mark", partitions, 1,
-                setup_filters=filters, resync_half=1, seed=18)
-    rng = np.random.default_rng(case.seed)
-    boundary = model.HALF_SUBFRAME_OUTPUTS
-    for k, config in enumerate(partitions[:2]):
-        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), boundary + 2000))
-    case.windows = [(0, 2000), (boundary - 2000, 4001)]
-    return case
-
-
 CASES = [case_workload, case_align, case_mix_free, case_late_filter, case_late_symbol,
-         case_saturate, case_nco_subframe, case_sync]
+         case_saturate, case_nco_subframe]
 
 
 # output

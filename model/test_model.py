@@ -294,6 +294,15 @@ def test_subframe_marks_follow_restart():
     assert model.half_number(3, (0, 1)) == 2
 
 
+def test_align_case_shows_the_restart():
+    import gen_cases
+    case = gen_cases.case_align()
+    assert case.syncs == (0, 1)
+    n = np.arange(model.HALF_SUBFRAME_OUTPUTS, model.HALF_SUBFRAME_OUTPUTS + 1500)
+    restarted = model.block_output(case.partitions, case.symbols, n, case.sum_shift, case.syncs)
+    running = model.block_output(case.partitions, case.symbols, n, case.sum_shift)
+    assert np.any(restarted[0] != running[0]) and np.any(restarted[1] != running[1])
+
 def test_mixer_range():
     y = np.array([-32768, 32767, -32768, 32767])
     phase = np.array([0x20000000, 0x60000000, 0xA0000000, 0xE0000000])
