@@ -2,13 +2,18 @@
 LEVELS := subband txdfe
 STAGES := synth floorplan grid scan place
 CHECKS := check-floorplan check-slvt early
+VIEWS := views
+
+# levels run one at a time, each with its own thread limit
+.NOTPARALLEL:
 
 .PHONY: all help
 all: place-subband
 
 help:
 	@echo "targets: <stage>-<level> for stage in $(STAGES) and level in $(LEVELS)"
-	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>"
+	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
+	@echo "         flow-ci: every level through placement, its checks and the gate"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -16,4 +21,15 @@ define level_stage
 $(1)-$(2):
 	+$$(MAKE) --no-print-directory -f flow/common/level.mk LEVEL=$(2) $(1)
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) $(CHECKS),$(eval $(call level_stage,$(stage),$(level)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) $(CHECKS) $(VIEWS),$(eval $(call level_stage,$(stage),$(level)))))
+
+# the top reads the partition's abstract and timing views
+$(foreach stage,$(STAGES) $(CHECKS),$(stage)-txdfe): views-subband
+
+# CI: each level in turn at full size through placement, then its floorplan,
+# SLVT and early sign-off checks; -k lets every level report before the gate
+# fails the run on what signoff/pending does not list
+CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,place check-floorplan check-slvt early,$(step)-$(level)))
+.PHONY: flow-ci
+flow-ci:
+	+$(MAKE) -k $(CI_TARGETS); status=$$?; scripts/flow_gate $(LEVELS) && exit $$status

@@ -55,6 +55,13 @@ set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$main -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
 
+# chain 27 holds the hclk registers alone, so its ports count from hclk; set
+# without -add_delay, these delays take the place of the ones above
+set_input_delay {*}$bus -max 200 [get_ports {scan_in[27]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$bus -max 200 [get_ports {scan_out[27]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[27]}]
+
 # raw resets
 # rst_n and hresetn only set the region and partition reset synchronizers
 # asynchronously, and each release is resynchronized there, so both get a wire

@@ -30,6 +30,13 @@ set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$main -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
 
+# chain 27 holds the hclk registers alone, so its ports count from hclk; set
+# without -add_delay, these delays take the place of the ones above
+set_input_delay {*}$bus -max 2000 [get_ports {scan_in[27]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$bus -max 2000 [get_ports {scan_out[27]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[27]}]
+
 # functional inputs, held by the tester
 set main_inputs [get_ports {sym_valid sym_data[*] sym_tag[*] sym_sync}]
 set_input_delay {*}$main -max 2000 $main_inputs

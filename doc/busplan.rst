@@ -216,10 +216,10 @@ Each row is one segment of one bus, for the partitions named (the worse of the
 two). The length runs from the centre of one station or pin group to the next,
 with the planned partition pin groups (symbol bus 20 to 57 um, write bus 58 to 94
 um, timing and status 105 to 113 um, samples 114 to 146 um from the partition's
-west edge). The first slack is that of the first placement of the top alone, after its
-setup repair, with ideal clocks, estimated wires and a preliminary partition view
-that takes 228 ps of each port path, so it is an estimate. The flat slack is that of both levels
-extracted, once the top is routed.
+west edge). The placed slack is that of the top's placement after its setup
+repair, with ideal clocks and estimated wires, and with the partition timed by
+its own slow-corner view of its placed layout, so it is an estimate. The flat
+slack is that of both levels extracted, once the top is routed.
 
 .. list-table::
    :header-rows: 1
@@ -238,310 +238,310 @@ extracted, once the top is routed.
      - 36, 181
      - M4; M7 for p0
      - 0, 1
-     - 46.7
-     - 93.2
+     - 16.0
+     - 170.5
      - not yet timed
    * - symbol
      - steer to station a
      - 172
      - M4, M6
      - 1
-     - 41.7
-     - 235.9
+     - 101.7
+     - 181.3
      - not yet timed
    * - symbol
      - station a to p4, p1
      - 57, 202
      - M4; M7 for p1
      - 0, 1
-     - -31.6
-     - 94.6
+     - 88.4
+     - 224.8
      - not yet timed
    * - symbol
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 118.0
-     - 246.7
+     - 152.9
+     - 225.7
      - not yet timed
    * - symbol
      - station b to p5, p2
      - 57, 202
      - M4; M7 for p2
      - 0, 1
-     - -8.5
-     - 98.5
+     - 62.8
+     - 190.2
      - not yet timed
    * - ready
      - p3, p0 to steer
      - 36, 181
      - M4; M7 for p0
      - 0, 1
-     - 77.1
-     - 289.2
+     - 163.0
+     - 241.3
      - not yet timed
    * - ready
      - p4, p1 to station a
      - 57, 202
      - M4; M7 for p1
      - 0, 1
-     - 66.3
-     - 283.7
+     - 111.5
+     - 222.3
      - not yet timed
    * - ready
      - p5, p2 to station b
      - 57, 202
      - M4; M7 for p2
      - 0, 1
-     - 73.3
-     - 276.1
+     - 93.1
+     - 199.9
      - not yet timed
    * - write
      - hub to p5, p2
      - 127, 272
      - M4, M6; M7 for p2
      - 1, 2
-     - 14.2
-     - 138.2
+     - 40.9
+     - 312.8
      - not yet timed
    * - write
      - hub to station b
      - 195
      - M4, M6
      - 1
-     - 30.3
-     - 333.4
+     - 118.2
+     - 225.1
      - not yet timed
    * - write
      - station b to p4, p1
      - 125, 270
      - M4; M7 for p1
      - 1, 2
-     - 47.9
-     - 180.9
+     - 50.6
+     - 282.5
      - not yet timed
    * - write
      - station b to station a
      - 193
      - M4, M6
      - 1
-     - 203.0
-     - 204.6
+     - 261.1
+     - 199.6
      - not yet timed
    * - write
      - station a to p3, p0
      - 125, 270
      - M4; M7 for p0
      - 1, 2
-     - 82.1
-     - 171.2
+     - 83.3
+     - 226.6
      - not yet timed
    * - timing
      - hub to station b
      - 195
      - M6
      - 1
-     - 38.4
-     - 375.8
+     - 246.7
+     - 286.9
      - not yet timed
    * - timing
      - station b to station a
      - 193
      - M6
      - 1
-     - 233.3
-     - 268.1
+     - 279.6
+     - 284.3
      - not yet timed
    * - timing
      - station a to p3, p0
      - 96, 241
      - M6; M7 for p0
      - 0, 1
-     - 141.6
-     - 154.5
+     - 178.9
+     - 248.5
      - not yet timed
    * - timing
      - station b to p4, p1
      - 96, 241
      - M6; M7 for p1
      - 0, 1
-     - 157.0
-     - 151.4
+     - 148.4
+     - 251.7
      - not yet timed
    * - timing
      - hub to p5, p2
      - 98, 243
      - M6; M7 for p2
      - 0, 1
-     - 124.4
-     - 122.1
+     - 122.2
+     - 259.5
      - not yet timed
    * - samples
      - p3, p0 to station a
      - 71, 216
      - M4; M7 for p0
      - 0, 1
-     - 158.9
-     - 210.1
+     - 190.5
+     - 109.5
      - not yet timed
    * - samples
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 173.9
-     - 231.3
+     - 230.2
+     - 262.3
      - not yet timed
    * - samples
      - station b to hub, for p3 and p0
      - 195
      - M4, M6
      - 1
-     - 68.3
-     - 255.9
+     - 193.4
+     - 275.1
      - not yet timed
    * - samples
      - p4, p1 to station b
      - 71, 216
      - M4; M7 for p1
      - 0, 1
-     - 156.5
-     - 210.4
+     - 207.4
+     - 109.0
      - not yet timed
    * - samples
      - station b to hub, for p4 and p1
      - 195
      - M4, M6
      - 1
-     - 174.9
-     - 269.3
+     - 251.7
+     - 258.5
      - not yet timed
    * - samples
      - p5, p2 to hub
      - 68, 213
      - M4; M7 for p2
      - 0, 1
-     - 144.7
-     - 210.2
+     - 201.3
+     - 113.2
      - not yet timed
    * - status
      - p3, p0 to station a
      - 91, 236
      - M4; M7 for p0
      - 0, 1
-     - 141.4
-     - 217.0
+     - 192.4
+     - 164.9
      - not yet timed
    * - status
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 131.2
-     - 282.5
+     - 233.4
+     - 265.7
      - not yet timed
    * - status
      - station b to hub
      - 195
      - M4, M6
      - 1
-     - 106.9
-     - 320.3
+     - 154.9
+     - 319.9
      - not yet timed
    * - status
      - p4, p1 to station b
      - 91, 236
      - M4; M7 for p1
      - 0, 1
-     - 145.4
-     - 219.3
+     - 191.9
+     - 165.7
      - not yet timed
    * - status
      - p5, p2 to hub
      - 88, 233
      - M4; M7 for p2
      - 0, 1
-     - 140.3
-     - 218.5
+     - 225.4
+     - 169.6
      - not yet timed
    * - free
      - p3, p0 to steer
      - 102, 247
      - M6; M7 for p0
      - 0, 1
-     - 91.7
-     - 294.7
+     - 191.4
+     - 224.7
      - not yet timed
    * - free
      - p4, p1 to station a
      - 96, 241
      - M6; M7 for p1
      - 0, 1
-     - 137.4
-     - 302.7
+     - 154.7
+     - 283.7
      - not yet timed
    * - free
      - p5, p2 to station b
      - 96, 241
      - M6; M7 for p2
      - 0, 1
-     - 160.6
-     - 290.4
+     - 195.4
+     - 263.8
      - not yet timed
    * - free
      - station b to station a
      - 193
      - M6
      - 1
-     - 211.7
-     - 263.2
+     - 233.7
+     - 319.6
      - not yet timed
    * - free
      - station a to steer
      - 172
      - M6
      - 1
-     - 128.3
-     - 260.9
+     - 289.0
+     - 238.6
      - not yet timed
    * - events
      - steer to station a
      - 172
      - M6
      - 1
-     - 138.8
-     - 247.3
+     - 268.0
+     - 286.1
      - not yet timed
    * - events
      - station a to station b
      - 193
      - M6
      - 1
-     - 144.6
-     - 260.9
+     - 248.2
+     - 279.4
      - not yet timed
    * - events
      - station b to hub
      - 195
      - M6
      - 1
-     - -242.0
-     - 352.8
+     - 140.7
+     - 360.0
      - not yet timed
 
-Three segments miss at placement. The sync event from station b enters
-``u_timing_gen``'s restart logic with no register in the hub: about 135 ps of
-repeated wire from station b, then nine gates. It needs a hub register ahead of
-the logic, as the other buses have, or shorter logic behind it; a register
-changes the cycle count from ``sym_sync`` to the strobe. The symbol word leaves
-station a and station b from x1 skid registers through x1 and x2 inverters onto
-nets that load two partitions and the next station, and misses the partitions'
-budget by up to 32 ps. That one closes with the repeaters of the table above,
-which the timing repair after the clock tree puts in.
+Every segment meets at placement. The least slack is on the symbol word from
+the west end to partitions 0 and 3 (16.0 ps), whose port budget in the
+partition leaves the top 450 ps. The ready of partitions 0 and 3 into the
+steering logic met only once the logic without a unit name was placed with the
+registers that it drives. While it followed all its neighbours, part of that
+logic stood in station a, and the path ran 150 um there and back and missed by
+25 ps. The sync event enters the hub through a register ahead of
+``u_timing_gen`` and has 140 ps in hand.
 
 ``rst_n`` is no bus but runs the length of the band to every partition and to
 ``u_reset_hub``, under a maximum delay of one period. In one placement it reached
-``u_reset_hub`` in 780 ps behind small buffers, and in another in 600 ps. It needs the repeaters of a
-band segment, BUFx6f every 150 um on M6 (about 61 ps per 100 um, 420 ps to the
+``u_reset_hub`` in 780 ps behind small buffers, and in the placement with the
+partition's own views in 607 ps, with 14 ps in hand at ``u_subband2``. It needs
+the repeaters of a band segment, BUFx6f every 150 um on M6 (about 61 ps per 100 um, 420 ps to the
 hub), which it gets from a planned route like the clock trunk's.

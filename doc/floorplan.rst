@@ -23,9 +23,16 @@ sum is divided by the utilization of the final partition:
 
 The outline is fixed at RTL freeze from the cell area of the first routed
 partition at 62%. The first synthesis gave 5,815 um2 of cells (42,621 cells), close
-to the plan. After the scan swap and placement repair the cells take 6,701 um2, and
-the partition fills 60.8% of its core with taps and SRAMs, before the clock tree
+to the plan. After the scan swap and placement repair the cells took 6,701 um2, and
+the partition filled 60.8% of its core with taps and SRAMs, before the clock tree
 and hold repair.
+
+With ``FIR_MULTS`` at 14, synthesis gives 44,982 cells in 6,190 um2, and after
+placement the cells take 7,110 um2 and fill 62.5% of the core, over the target
+before the clock tree and hold repair are counted. With 5% more cell area for
+those, 62% needs a core of about 24,800 um2, about 6 um wider at the same height,
+which makes the top about 18 um longer. These figures are estimates until the
+partition is routed.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +280,8 @@ Its core stands four rows inside the die, as in the partition. The six partition
 are placed as fixed blocks, all R0, the west column and the north row flush with
 the die's west and north edges. The band under the south row and the hub east of
 the partitions hold the top's own logic, which synthesis of the top alone (the
-partitions as black boxes) gives as 14,460 cells, 3,194 of them registers, in
-2,086 um2. That is less than half of the 32,000-cell estimate, so the band and
+partitions as black boxes) gives as 14,490 cells, 3,195 of them registers, in
+2,095 um2. That is less than half of the 32,000-cell estimate, so the band and
 the hub are sized by the buses and the clock trunk, not by area.
 
 Outline
@@ -324,10 +331,17 @@ Regions
 
 The top's logic is placed in five inclusive regions. A register joins its region
 by its unit's instance name. Logic that synthesis leaves without a unit name
-joins the region of every cell it shares a net with, round by round, where these
-all lie in one region. Nets of more than 16 pins are not followed, so the clock,
-the resets, the scan enable and the broadcast buses join nothing, and logic
-between two regions (the band's repeaters) stays free. Five rounds settle it.
+joins the region of the cells that it drives, round by round back from the
+registers, where these all lie in one region, so that a cone of logic stands with
+the register that takes its result. Nets of more than 16 pins are not followed,
+so the clock, the resets, the scan enable and the broadcast buses join nothing,
+and logic that drives two regions (the band's repeaters) stays free. Twelve
+rounds settle it.
+
+An inclusive region keeps out every cell that is not its own. Buffers and sized
+cells that the placement's repair leaves inside a region therefore join it
+before legalization; left out, they were pushed to the nearest free rows, up to
+100 um away.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +349,7 @@ between two regions (the band's repeaters) stays free. Five rounds settle it.
    * - region
      - box (um)
      - units
-     - used at first placement
+     - used at placement
    * - west end
      - 1.08 to 31.08, 1.08 to 24.84
      - ``u_steer``, ``u_reset_west``
@@ -343,20 +357,20 @@ between two regions (the band's repeaters) stays free. Five rounds settle it.
    * - station a
      - 177.87 to 197.87, 1.08 to 24.84
      - ``u_sta_a_*``
-     - 22.7%
+     - 25.5%
    * - station b
      - 370.54 to 390.54, 1.08 to 24.84
      - ``u_sta_b_*``
-     - 29.6%
+     - 32.8%
    * - hub south
      - 569.48 to 607.18, 1.08 to 170.64
      - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
        ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
-     - 31.6%
+     - 31.9%
    * - hub north
      - 569.48 to 607.18, 264.56 to 304.56
      - ``u_ahb_slave``, ``u_reset_ahb``
-     - 3.7%
+     - 4.0%
 
 The hub regions take the channel east of the partitions as well as the 30 um hub.
 With the hub alone, the logic without a unit name settled in that channel and
@@ -401,14 +415,45 @@ Pins
      - M5
      - middle of the edge
    * - south
-     - ``scan_in``, ``scan_out`` 24 to 27
+     - ``scan_in[24]``
+     - M5
+     - 20 um from the southwest corner, at the band's west end
+   * - south
+     - ``scan_out[24]``, ``scan_in``, ``scan_out`` 25 to 27
      - M5
      - under the hub, 2.4 um apart
 
 The partitions cover the west and north edges everywhere but in the band and over
 the hub, so the symbol input fits the band's 23.8 um of the west edge, and the
-AHB-Lite pins the hub's 30 um of the north edge. The top's own chains are
-``scan_in`` and ``scan_out`` 24 to 27; the chains of partition p are 4p to 4p + 3.
+AHB-Lite pins the hub's 30 um of the north edge.
+
+Scan
+^^^^
+
+The top's own chains are ``scan_in`` and ``scan_out`` 24 to 27. The ``hclk``
+registers (``u_ahb_slave``) take chain 27 alone, so that every chain keeps to one
+clock. The ``clk`` registers are cut into three strips of equal count from west
+to east, chains 24 to 26, each walked up and down in columns as in the partition,
+so chain 24 starts at the band's west end. The chains of partition p are ``scan_in``
+and ``scan_out`` 4p to 4p + 3: the RTL joins each ``scan_in`` to the partition's
+pin, and the stitch joins the partition's ``scan_out`` pins to the ports. The
+reset and handshake synchronizers stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - flops at placement
+   * - 24 to 26
+     - ``clk``, west to east
+     - 1,037, 1,038, 1,038
+   * - 27
+     - ``hclk``
+     - 70
+   * - 0 to 23
+     - inside partitions 0 to 5
+     - 1,934 each
 
 Power grid
 ^^^^^^^^^^
@@ -541,16 +586,31 @@ stages that feed the region nets carry the delay. Their insertion delay stays
 within 650 ps like the partitions'. The partitions' latency is taken from their
 routed timing views when the tree is balanced.
 
-First run
+Partition views
+^^^^^^^^^^^^^^^
+
+The top reads the partition through views written from the partition's last
+database (now its placement): an abstract that blocks every layer up to M6 over
+the whole outline and keeps the M5 signal pins on the south edge and the M6
+supply pins, and one timing model for each corner (slow, typical and fast). Each
+model is written in a session with that corner's libraries alone, because with
+several loaded every model takes the slow corner's clock-to-output. The models
+are written from the functional constraints without their boundary drivers, which
+would count the clock port's driver into every arc, and with the scan enable left
+free, so that the shift paths through the ports have arcs too. Their derates stay
+in, so that the partition's side of each port path is derated as in the partition
+itself. Until the partition has a clock tree, the models have ideal clocks and the
+clock pin loads the unbuffered clock net.
+
+Placement
 ^^^^^^^^^
 
-The floorplan, grid, scan swap and a first global and detailed placement ran on
-the top alone, synthesized with each partition as a black box, and with a
-preliminary partition view: the partition's own floorplan scripts run on a netlist
-of its ports and SRAMs, written as an abstract (outline 183.06 um by 135 um, pins
-on M5 on the south edge, M1 to M6 blocked), and a timing view that takes 228 ps of
-every port path inside the partition. A global route followed. All figures are
-estimates until the partition's own views replace these.
+The top went from synthesis through floorplan, grid, scan swap, global placement,
+scan stitch, repair and legalization with the partition's own views of its
+placement. The setup repair runs a second time on the legal placement, because
+legalization took back a few ps of the first. Timing is at the slow corner with
+the 5% derates, the uncertainty and ideal clocks, so the figures are estimates
+until the clock tree is built and the levels are routed.
 
 .. list-table::
    :header-rows: 1
@@ -561,26 +621,23 @@ estimates until the partition's own views replace these.
      - 608.256 x 305.64 um; 9.612, 9.72 and 9.852 um
    * - band, hub
      - 25.92 um; 30.0 um, hub regions 37.69 um with the channel
-   * - top cells after placement
-     - 17,427, 2,531 um2, SLVT 7.6% of the cells
+   * - top cells after synthesis, after placement
+     - 14,490; 17,705 in 2,613 um2, SLVT 10.3% of the cells
+   * - utilization, partitions included
+     - 82.2%
    * - region utilization
-     - 3.7% to 31.6% (table above)
-   * - band at the hub entry
-     - 277 wires on M4 and M6, 42% of the usable tracks
-   * - global route
-     - 5 gcell edges over their adjusted capacity by one track
-   * - placed setup, hold (ideal clocks)
-     - -242 ps, +23.7 ps
-   * - after global route
-     - -214 ps, +18.0 ps
-   * - farthest partition clock pin
+     - 4.0% to 32.8% (table above)
+   * - placed setup WNS and TNS, hold WNS
+     - -1.8 ps and -1.8 ps, +19.2 ps
+   * - least bus segment slack
+     - 16.0 ps, symbol word to partitions 0 and 3 (:doc:`busplan`)
+   * - farthest partition clock pin, trunk on the first placement
      - 300 ps
 
-The placement ran the flow's setup repair. Its misses are three, none of them from
-the floorplan: the sync event into ``u_timing_gen`` (-242 ps, see :doc:`busplan`),
-a path inside ``u_coef_synth``'s sine pipeline (-48 ps) and the symbol word from
-stations a and b into the partitions (-32 ps). ``rst_n`` met its 678 ps bound in
-this placement and missed it by 98 ps in another, behind small buffers. The top's
-chains 24 to 27 were stitched by position alone, so the ``hclk`` registers at the
-hub's north end share a chain with ``clk`` registers, while the scan mode's
-constraints take each chain to keep to one clock.
+The one setup miss is inside ``u_coef_synth``'s sine pipeline, where a 12-bit by
+8-bit product is formed in one stage (``p2b_low_s3``), with no wire of note on the
+path. The repair closes it in some placements and leaves it a few ps
+short in others, so it is a matter for the pipeline, not the floorplan. The
+first global route (5 gcell edges over their adjusted capacity by one track, 277
+wires on M4 and M6 at the hub entry) ran with the preliminary partition view and
+has not been repeated.

@@ -63,3 +63,39 @@ is the standard-cell area without taps, in um2.
      - not routed
      - not routed
      - 6,700.6
+   * - :doc:`subband-05-fir14`
+     - subband
+     - placement, 14 filter multipliers
+     - 10.1
+     - 0.0
+     - 23.2
+     - not routed
+     - not routed
+     - 7,109.7
+   * - :doc:`txdfe-01-placement`
+     - txdfe
+     - placement, before the region fixes
+     - -165.3
+     - -6,099.5
+     - 29.0
+     - not routed
+     - not routed
+     - 2,586.3
+   * - :doc:`txdfe-01-placement`
+     - txdfe
+     - placement, with the partition's own views
+     - -1.8
+     - -1.8
+     - 19.2
+     - not routed
+     - not routed
+     - 2,612.7
+   * - :doc:`txdfe-02-checks`
+     - txdfe
+     - floorplan check and flow gate on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

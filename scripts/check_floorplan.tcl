@@ -1,9 +1,21 @@
-# holds a placed or routed level to its floorplan and scan targets; exits 1 on a miss
-# environment: DEF_FILE, the kit's LEFs, and the level's settings (flow/<level>/config.mk)
+# holds a placed or routed level to its floorplan and scan targets; exits 1 on a
+# miss that signoff/pending does not list under LEVEL:CHECK
+# environment: DEF_FILE, LEVEL, the kit's LEFs, and the level's settings (flow/<level>/config.mk)
+
+set pending {}
+if {[file exists signoff/pending]} {
+  set in [open signoff/pending]
+  foreach line [split [read $in] \n] { lappend pending [lindex [regexp -inline {^\S+} $line] 0] }
+  close $in
+}
 
 set failures 0
-proc fail {text} {
+proc fail {check text} {
   global failures
+  if {"$::env(LEVEL):$check" in $::pending} {
+    puts "pending: $text ($::env(LEVEL):$check)"
+    return
+  }
   puts "FAIL: $text"
   incr failures
 }
@@ -36,9 +48,23 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$utilization > $::env(UTILIZATION_MAX)} {
-  fail [format "utilization %.1f%% over %s%%" $utilization $::env(UTILIZATION_MAX)]
+  fail utilization [format "utilization %.1f%% over %s%%" $utilization $::env(UTILIZATION_MAX)]
 } else {
   pass [format "utilization %.1f%% (limit %s%%)" $utilization $::env(UTILIZATION_MAX)]
+}
+
+# placement regions of the level's own logic, each within its utilization limit
+if {[file exists $::env(FLOW_LEVEL_DIR)/regions.tcl]} {
+  set build $::env(BUILD_DIR)
+  if {![llength [$block getRegions]]} {
+    fail regions "no placement regions in $::env(DEF_FILE)"
+  } else {
+    source $::env(FLOW_LEVEL_DIR)/report_regions.tcl
+    foreach entry $regions_over { fail regions "region $entry (limit $::env(REGION_UTILIZATION_MAX)%)" }
+    if {![llength $regions_over]} {
+      pass "[llength [$block getRegions]] regions within $::env(REGION_UTILIZATION_MAX)%"
+    }
+  }
 }
 
 # keep-outs: no row and no standard cell within the halo of a macro
@@ -53,7 +79,7 @@ foreach macro $macros {
   foreach row [$block getRows] {
     set rbox [$row getBBox]
     if {[$rbox xMin] < $x1 && [$rbox xMax] > $x0 && [$rbox yMin] < $y1 && [$rbox yMax] > $y0} {
-      fail "row [$row getName] lies within the keep-out of [$macro getName]"
+      fail keepouts "row [$row getName] lies within the keep-out of [$macro getName]"
       incr intruders
     }
   }
@@ -64,19 +90,36 @@ foreach inst [$block getInsts] {
   foreach macro $macros {
     set box [$macro getBBox]
     if {[$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin] && [$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin]} {
-      fail "[$inst getName] overlaps [$macro getName]"
+      fail keepouts "[$inst getName] overlaps [$macro getName]"
       incr intruders
     }
   }
 }
 if {!$intruders} { pass "no row or cell within [expr {$halo}] um of [llength $macros] macros" }
 
+# partitions: one layout serves every instance, so all stand in R0 like the
+# layout's own view; they carry their pins on the south edge and are exempt from
+# the SRAM rule below
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : ""}]
+set sram_macros {}
+set upright 0
+foreach macro $macros {
+  if {[[$macro getMaster] getName] ne $partition} {
+    lappend sram_macros $macro
+  } elseif {[$macro getOrient] ne "R0"} {
+    fail partition_orient "[$macro getName] stands in [$macro getOrient], not R0"
+  } else {
+    incr upright
+  }
+}
+if {$upright} { pass "$upright partitions in R0" }
+
 # macro orientation: never turned by 90 degrees, so the M4 pins stay on horizontal
 # tracks, and the pin edge faces placeable rows just beyond its halo
-foreach macro $macros {
+foreach macro $sram_macros {
   set orient [$macro getOrient]
   if {$orient ni {R0 MY MX R180}} {
-    fail "[$macro getName] is turned ($orient)"
+    fail macro_orient "[$macro getName] is turned ($orient)"
     continue
   }
   set pin_box {}
@@ -97,7 +140,7 @@ foreach macro $macros {
   set reach [ord::microns_to_dbu [expr {$halo + 1.0}]]
   set middle_y [expr {($b + $d) / 2}]
   if {$c - $a > $d - $b} {
-    fail "[$macro getName] has its pins along a horizontal edge"
+    fail macro_orient "[$macro getName] has its pins along a horizontal edge"
     continue
   }
   if {abs($a - [$box xMin]) < abs([$box xMax] - $c)} {
@@ -115,7 +158,7 @@ foreach macro $macros {
   if {$in_row} {
     pass "[$macro getName] ($orient) has its pins on its $side edge, facing the logic"
   } else {
-    fail "[$macro getName] ($orient) has its pins on its $side edge, facing no rows"
+    fail macro_orient "[$macro getName] ($orient) has its pins on its $side edge, facing no rows"
   }
 }
 
@@ -132,13 +175,13 @@ foreach bterm [$block getBTerms] {
       set level [[$box getTechLayer] getRoutingLevel]
       if {$supply} {
         if {[[$box getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} {
-          fail "supply pin $name on [[$box getTechLayer] getName], not $::env(SUPPLY_PIN_LAYER)"
+          fail pin_sides "supply pin $name on [[$box getTechLayer] getName], not $::env(SUPPLY_PIN_LAYER)"
           incr misplaced
         }
         continue
       }
       if {$level < $min_layer || $level > $max_layer} {
-        fail "pin $name on [[$box getTechLayer] getName], outside the routing layers"
+        fail pin_sides "pin $name on [[$box getTechLayer] getName], outside the routing layers"
         incr misplaced
       }
       set edges {}
@@ -152,7 +195,7 @@ foreach bterm [$block getBTerms] {
         if {[string match $pattern $name]} { set wanted $side; break }
       }
       if {$wanted ni $edges} {
-        fail "pin $name on [expr {[llength $edges] ? $edges : {no edge}}], not $wanted"
+        fail pin_sides "pin $name on [expr {[llength $edges] ? $edges : {no edge}}], not $wanted"
         incr misplaced
       }
       # no pin behind a macro that stands on its edge
@@ -166,7 +209,7 @@ foreach bterm [$block getBTerms] {
         if {"west" in $edges && [$mbox xMin] - [$die xMin] < $reach} { set behind [expr {[$box yMax] > [$mbox yMin] - $keep && [$box yMin] < [$mbox yMax] + $keep}] }
         if {"east" in $edges && [$die xMax] - [$mbox xMax] < $reach} { set behind [expr {[$box yMax] > [$mbox yMin] - $keep && [$box yMin] < [$mbox yMax] + $keep}] }
         if {$behind} {
-          fail "pin $name stands behind [$macro getName]"
+          fail pin_sides "pin $name stands behind [$macro getName]"
           incr misplaced
         }
       }
@@ -187,7 +230,7 @@ foreach net [$block getNets] {
     }
   }
 }
-if {$high} { fail "$high supply shapes above $::env(SUPPLY_PIN_LAYER)" } else { pass "supply grid within $::env(SUPPLY_PIN_LAYER)" }
+if {$high} { fail supply_layer "$high supply shapes above $::env(SUPPLY_PIN_LAYER)" } else { pass "supply grid within $::env(SUPPLY_PIN_LAYER)" }
 
 # signal wires, once routed, stay within the routing layers
 set in [open $::env(DEF_FILE)]
@@ -207,7 +250,7 @@ dict for {layer count} $used {
   if {$level < [[$tech findLayer M1] getRoutingLevel] || $level > $max_layer} { lappend outside "$layer ($count)" }
 }
 if {[llength $outside]} {
-  fail "signal wires outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER): $outside"
+  fail wire_layers "signal wires outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER): $outside"
 } elseif {[dict size $used]} {
   pass "signal wires on [lsort [dict keys $used]]"
 } else {
@@ -229,10 +272,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $plain_flops]} {
-  fail "[llength $plain_flops] flops left off the scan swap, such as [lindex $plain_flops 0]"
+  fail scan_swap "[llength $plain_flops] flops left off the scan swap, such as [lindex $plain_flops 0]"
 }
-# the next flop on a chain: the SI pin behind the net, through any buffers or
-# inverters that repair put in; or the port if the chain ends there
+# what a net leads to along a chain, through any buffers or inverters that repair
+# put in: a scan flop's SI, a partition's scan input, the named port, or NULL
 proc next_on_chain {net port} {
   set queue [list $net]
   while {[llength $queue]} {
@@ -241,9 +284,11 @@ proc next_on_chain {net port} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      set master [$inst getMaster]
+      set term [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $term eq "SI"} { return $inst }
+      if {[$master isBlock] && [string match scan_in* $term]} { return "[$inst getName]/$term" }
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
@@ -253,35 +298,82 @@ proc next_on_chain {net port} {
   return NULL
 }
 
+# flops of another clock may have a chain of their own (SCAN_OWN_CHAINS,
+# PATTERN=PORT); the other chains hold the rest, in lengths one apart at most
+set own {}
+foreach rule [expr {[info exists ::env(SCAN_OWN_CHAINS)] ? $::env(SCAN_OWN_CHAINS) : ""}] {
+  lassign [split $rule =] pattern port
+  dict lappend own $port $pattern
+}
+proc own_chain {name} {
+  dict for {port patterns} $::own {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return $port } }
+  }
+  return ""
+}
+
 set lengths {}
+set shared_lengths {}
 set first_port [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 for {set port $first_port} {$port < $first_port + $::env(SCAN_CHAINS)} {incr port} {
   set chain $port
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]
   set length 0
   set ended 0
+  set strangers 0
   while {$net ne "NULL"} {
     set next [next_on_chain $net "scan_out\[$chain\]"]
     if {$next eq "end"} { set ended 1; break }
-    if {$next eq "NULL"} break
+    if {$next eq "NULL" || [string match */* $next]} break
     set name [$next getName]
     if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
-      fail "chain $chain meets $name twice or outside the scan flops"
+      fail scan_chains "chain $chain meets $name twice or outside the scan flops"
       break
     }
+    if {[own_chain $name] ne [expr {[dict exists $own $chain] ? $chain : ""}]} { incr strangers }
     dict set scan_flops $name 1
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  if {!$ended} { fail "chain $chain does not end at scan_out\[$chain\] (after $length flops)" }
+  if {!$ended} { fail scan_chains "chain $chain does not end at scan_out\[$chain\] (after $length flops)" }
+  if {$strangers} { fail scan_chains "chain $chain holds $strangers flops that belong on another chain" }
   lappend lengths $length
+  if {![dict exists $own $chain]} { lappend shared_lengths $length }
 }
 set unchained [llength [lmap {name used} $scan_flops { if {$used} continue; set name }]]
-if {$unchained} { fail "$unchained scan flops are on no chain" }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "chain lengths differ by more than one: $lengths"
+if {$unchained} { fail scan_chains "$unchained scan flops are on no chain" }
+if {[llength $shared_lengths] && [tcl::mathfunc::max {*}$shared_lengths] - [tcl::mathfunc::min {*}$shared_lengths] > 1} {
+  fail scan_chains "chain lengths differ by more than one: $shared_lengths"
 }
 if {!$unchained && ![llength $plain_flops]} { pass "[dict size $scan_flops] scan flops on $::env(SCAN_CHAINS) chains of $lengths" }
+
+# partition chains: chain c of the p-th partition by name runs from scan_in[n p + c]
+# through its scan_in[c] and scan_out[c] to scan_out[n p + c]
+if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
+  set count $::env(SCAN_BLOCK_CHAINS)
+  set partitions [lsort -dictionary [lmap macro $macros {
+    if {[[$macro getMaster] getName] ne $partition} continue
+    $macro getName
+  }]]
+  set broken 0
+  foreach name $partitions index [lsearch -all $partitions *] {
+    set inst [$block findInst $name]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set port [expr {$index * $count + $chain}]
+      set in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+      if {$in_net eq "NULL" || [next_on_chain $in_net ""] ne "$name/scan_in\[$chain\]"} {
+        fail scan_chains "scan_in\[$port\] does not reach $name/scan_in\[$chain\]"
+        incr broken
+      }
+      set out_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+      if {$out_net eq "NULL" || [next_on_chain $out_net "scan_out\[$port\]"] ne "end"} {
+        fail scan_chains "$name/scan_out\[$chain\] does not reach scan_out\[$port\]"
+        incr broken
+      }
+    }
+  }
+  if {!$broken} { pass "[llength $partitions] partitions on chains 0 to [expr {[llength $partitions] * $count - 1}]" }
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failures"

@@ -4,6 +4,7 @@ design = "designs/subband.json"
 [files]
 synth = "build/subband/1_synth.v"
 def = "build/subband/5_place.def"
+gds = "build/subband/subband.gds"
 
 # functional mode, scan enable held low
 [[mode]]

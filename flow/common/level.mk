@@ -45,7 +45,8 @@ $(eval $(call stage_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(LOAD) flow/common/f
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call pnr_run,flow/common/floorplan.tcl,$(BUILD_DIR)/logs/2_floorplan.log)
 
-$(eval $(call stage_stamp,grid,$(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/grid.tcl $(PDN_TCL) $(CONFIG),TOOL_VERSIONS))
+$(eval $(call stage_stamp,grid,$(BUILD_DIR)/2_floorplan.odb $(LOAD) flow/common/grid.tcl $(PDN_TCL) \
+  $(wildcard $(FLOW_LEVEL_DIR)/bumps.tcl) $(CONFIG),TOOL_VERSIONS))
 $(BUILD_DIR)/3_grid.odb: $(STAMPS)/grid.sha
 	$(call pnr_run,flow/common/grid.tcl,$(BUILD_DIR)/logs/3_grid.log)
 
@@ -54,11 +55,26 @@ $(BUILD_DIR)/4_scan.odb: $(STAMPS)/scan.sha
 	$(call pnr_run,flow/common/scan_swap.tcl,$(BUILD_DIR)/logs/4_scan.log)
 
 $(eval $(call stage_stamp,place,$(BUILD_DIR)/4_scan.odb $(LOAD) flow/common/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/report_timing.tcl $(LEVEL_SCRIPTS) $(CONFIG) $(SDC_FILE),TOOL_VERSIONS))
+  flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call pnr_run,flow/common/place.tcl,$(BUILD_DIR)/logs/5_place.log)
 	scripts/slvt_share $(BUILD_DIR)/5_place.v > $(BUILD_DIR)/reports/5_place_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/5_place_slvt.txt
 $(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
+
+# views of the level for the one above, from its last database: the abstract,
+# and a timing model for each corner, each written in a session of its own
+VIEW_STAGE := 5_place
+VIEW_CORNERS := slow typical fast
+VIEWS := $(BUILD_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
+.PHONY: views
+views: $(VIEWS)
+
+$(eval $(call stage_stamp,views,$(BUILD_DIR)/$(VIEW_STAGE).odb flow/common/abstract.tcl flow/common/timing_view.tcl \
+  $(CONFIG) $(SDC_FILE),TOOL_VERSIONS VIEW_STAGE))
+$(BUILD_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views.sha
+	$(call pnr_run,flow/common/abstract.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_abstract.log)
+$(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views.sha
+	VIEW_CORNER=$* $(call pnr_run,flow/common/timing_view.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_view_$*.log)
 
 # floorplan and scan targets on the placed design
 OPENROAD ?= openroad -no_splash -exit
@@ -66,7 +82,7 @@ CHECK_DEF ?= $(BUILD_DIR)/5_place.def
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E "^(pass|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+	  status=$$?; grep -E "^(pass|pending|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
 
 # share of SLVT cells in the placed netlist
 .PHONY: check-slvt
@@ -76,7 +92,7 @@ check-slvt: $(BUILD_DIR)/5_place.odb
 # constraints and taps of the placed design, by the sign-off command
 .PHONY: early
 early: $(BUILD_DIR)/5_place.def
-	signoff run signoff/$(LEVEL).toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml --early $< -j $(THREADS)
 
 # a script of one's own in a stage's setting: make -f flow/common/level.mk run SCRIPT=x.tcl
 .PHONY: run

@@ -57,11 +57,40 @@ proc free_output {name} {
   return $bterm
 }
 
+# a level may give the flops of another clock a chain of their own
+# (SCAN_OWN_CHAINS, PATTERN=PORT), so that every chain keeps to one clock
+set ports {}
+for {set chain 0} {$chain < $chains} {incr chain} { lappend ports [expr {$first_port + $chain}] }
+set own {}
+foreach rule [expr {[info exists ::env(SCAN_OWN_CHAINS)] ? $::env(SCAN_OWN_CHAINS) : ""}] {
+  lassign [split $rule =] pattern port
+  if {$port ni $ports} { error "own chain $port is not one of the chains $ports" }
+  dict lappend own $port $pattern
+}
+set shared_ports [lmap port $ports { if {[dict exists $own $port]} continue; set port }]
+set shared {}
+set members {}
+foreach entry $flops {
+  set name [[lindex $entry 0] getName]
+  set taken 0
+  dict for {port patterns} $own {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { dict lappend members $port $entry; set taken 1; break }
+    }
+    if {$taken} break
+  }
+  if {!$taken} { lappend shared $entry }
+}
+for {set index 0} {$index < [llength $shared_ports]} {incr index} {
+  set first [expr {$index * [llength $shared] / [llength $shared_ports]}]
+  set last [expr {($index + 1) * [llength $shared] / [llength $shared_ports] - 1}]
+  dict set members [lindex $shared_ports $index] [lrange $shared $first $last]
+}
+
 set report [open $build/reports/5_scan_chains.txt w]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * [llength $flops] / $chains}]
-  set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
-  set strip [lrange $flops $first $last]
+foreach port $ports {
+  if {![dict exists $members $port] || ![llength [dict get $members $port]]} { error "no scan flops for chain $port" }
+  set strip [dict get $members $port]
   set columns [expr {max(2, 2 * round([llength $strip] / (2.0 * $column_flops)))}]
   set per_column [expr {([llength $strip] + $columns - 1) / $columns}]
 
@@ -73,7 +102,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order {*}$part
   }
 
-  set port [expr {$first_port + $chain}]
   set net [input_net "scan_in\[$port\]"]
   foreach entry $order {
     set inst [lindex $entry 0]
@@ -87,5 +115,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [free_output "scan_out\[$port\]"] connect $net
 
   puts $report "chain $port: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+}
+
+# partition chains: chain c of the p-th partition by name runs from
+# scan_in[n p + c] through it to scan_out[n p + c], n being SCAN_BLOCK_CHAINS;
+# the RTL wires the inputs, and the outputs are joined here
+if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm "scan_out\[0\]"] ne "NULL"} {
+      lappend partitions [$inst getName]
+    }
+  }
+  set index 0
+  foreach name [lsort -dictionary $partitions] {
+    set inst [$block findInst $name]
+    for {set chain 0} {$chain < $::env(SCAN_BLOCK_CHAINS)} {incr chain} {
+      set port [expr {$index * $::env(SCAN_BLOCK_CHAINS) + $chain}]
+      set in_net [input_net "scan_in\[$port\]"]
+      if {[[$inst findITerm "scan_in\[$chain\]"] getNet] ne $in_net} {
+        connect_pin $inst "scan_in\[$chain\]" $in_net
+      }
+      set out [$inst findITerm "scan_out\[$chain\]"]
+      set net [$out getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_${name}_$chain"]
+        $out connect $net
+      }
+      [free_output "scan_out\[$port\]"] connect $net
+    }
+    puts $report "chains [expr {$index * $::env(SCAN_BLOCK_CHAINS)}] to [expr {($index + 1) * $::env(SCAN_BLOCK_CHAINS) - 1}]: $name"
+    incr index
+  }
 }
 close $report

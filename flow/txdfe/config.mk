@@ -32,10 +32,14 @@ PDN_TCL := flow/txdfe/grid.tcl
 BUMP_PITCH := 50
 BUMP_PAD := 16
 
-# scan: the top's own chains are scan_in and scan_out 24 to 27; the reset and
-# handshake synchronizers stay off the chains
+# scan: the top's own chains are scan_in and scan_out 24 to 27, cut west to
+# east, with the hclk registers alone on chain 27; partition p's chain c runs
+# from scan_in[4p + c] to scan_out[4p + c]; the reset and handshake
+# synchronizers stay off the chains
 SCAN_CHAINS := 4
 SCAN_FIRST_CHAIN := 24
+SCAN_OWN_CHAINS := u_ahb_slave.*=27
+SCAN_BLOCK_CHAINS := 4
 SCAN_EXCLUDE := *u_reset_west* *u_reset_hub* *u_reset_ahb* *u_req_sync* *u_ack_sync* *u_alive_sync*
 FLOW_FREE_PORTS := scan_en
 
@@ -45,7 +49,8 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
 # floorplan targets held by scripts/check_floorplan.tcl; utilization there counts
-# the partitions, so the top's own regions are held by regions.tcl instead
+# the partitions, so the top's own regions are held to REGION_UTILIZATION_MAX
+# as well (flow/txdfe/report_regions.tcl)
 UTILIZATION_MAX := 85
 REGION_UTILIZATION_MAX := 70
 PIN_SIDES := sym_*=west clk=west rst_n=west smp_*=east ahb_*=north hclk=north hresetn=north scan_*=south

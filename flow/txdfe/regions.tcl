@@ -53,15 +53,22 @@ foreach {name box patterns} $regions {
   if {!$count} { error "region $name: no cell matches $patterns" }
 }
 
-# logic without a unit name joins the region of all the cells that it shares a
-# net with, round by round; nets of over 16 pins (clock, resets, scan enable and
-# the broadcast buses) are not followed, and logic between two regions stays free
+# logic without a unit name joins the region of all the cells that it drives,
+# round by round back from the registers, so that a cone of logic stands with
+# the register that takes its result; joining by every neighbour put the steering
+# logic behind the partitions' ready into station a, 150 um from its registers.
+# Nets of over 16 pins (clock, resets, scan enable and the broadcast buses) are
+# not followed, and logic that drives two regions stays free
 set neighbours {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   if {[llength $iterms] > 16 || [$net getSigType] ne "SIGNAL"} continue
-  set names [lsort -unique [lmap iterm $iterms { [$iterm getInst] getName }]]
-  foreach name $names { dict lappend neighbours $name {*}$names }
+  set drivers {}
+  set loads {}
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getName] } else { lappend loads [[$iterm getInst] getName] }
+  }
+  foreach name $drivers { dict lappend neighbours $name {*}$loads }
 }
 for {set round 0} {$round < 40} {incr round} {
   set joined {}

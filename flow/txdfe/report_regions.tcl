@@ -1,13 +1,13 @@
-# utilization of each placement region on a placed database: every standard cell
-# whose centre lies in the region counts, members or not, over the area of the
-# rows in the region; exits 1 where one is over REGION_UTILIZATION_MAX
+# utilization of each placement region: every standard cell whose centre lies in
+# the region counts, member or not, over the area of the rows in the region;
+# regions over REGION_UTILIZATION_MAX are left in regions_over
 
 set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
 
 set out [open $build/reports/5_place_regions_used.txt w]
 puts $out [format "%-10s %9s %9s %9s %7s" region rows_um2 cells_um2 members used_%]
-set over 0
+set regions_over {}
 foreach region [$block getRegions] {
   set name [$region getName]
   set boxes [$region getBoundaries]
@@ -39,11 +39,11 @@ foreach region [$block getRegions] {
 
   set used [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
   puts $out [format "%-10s %9.1f %9.1f %9d %7.1f" $name $row_area $cell_area [llength [$region getRegionInsts]] $used]
-  if {$used > $::env(REGION_UTILIZATION_MAX)} { incr over }
+  if {$row_area <= 0} {
+    lappend regions_over "$name has no area"
+  } elseif {$used > $::env(REGION_UTILIZATION_MAX)} {
+    lappend regions_over [format "%s is %.1f%% full" $name $used]
+  }
 }
 close $out
 puts [exec cat $build/reports/5_place_regions_used.txt]
-if {$over} {
-  puts "FAIL: $over regions over $::env(REGION_UTILIZATION_MAX)%"
-  exit 1
-}
