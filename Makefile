@@ -33,3 +33,25 @@ CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,place check-floorplan che
 .PHONY: flow-ci
 flow-ci:
 	+$(MAKE) -k $(CI_TARGETS); status=$$?; scripts/flow_gate $(LEVELS) && exit $$status
+
+# the project's test command: model, bench and mutants, the flow at full size,
+# equivalence and the project's own checks; every step runs, then the count
+TEST_STEPS := model-test bench-test flow-ci
+.PHONY: test model-test bench-test $(TEST_STEPS)
+test:
+	@pass=0; fail=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+model-test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# lock, design, bench and mutants of the top; the partition shares the bench
+bench-test:
+	signoff run signoff/txdfe.toml --only lock,design,bench,mutants --out build/signoff/txdfe.ci -j 4
+	signoff run signoff/subband.toml --only lock,design --out build/signoff/subband.ci -j 4
