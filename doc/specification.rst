@@ -425,6 +425,19 @@ length of the idle bank and sets COEF_PTR to 0, then the ``M``/2 coefficient pai
 in order, then the swap request. Before that, if the partition's swap is still
 pending, it withdraws it and waits 64 cycles for the status to settle.
 
+Size
+----
+
+``FIR_MULTS`` is the sizing parameter, an even number from 4 to 14, in
+``txdfe_pkg``. The first synthesis of the partition gave 42,621 cells with 12
+multipliers and 44,990 with 14, so ``FIR_MULTS`` is 14, the nearest to the
+planned 48,000 cells a partition. A 30.72 Msps subband then takes filters of up
+to 672 taps. The top's own logic synthesized to 14,490 cells, well below the
+planned 32,000, because the coefficient synthesizer computes one coefficient at a
+time and the register file is small; its estimate is corrected to 15,000 cells.
+The block is about 6 × 45,000 + 14,500 = 284,500 cells before the clock tree and
+repair.
+
 Resets
 ------
 
