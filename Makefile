@@ -65,3 +65,5 @@ picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/picture.log 2>&1
 	convert $(PNG).full.png -colors 64 PNG8:$(PNG)
 	rm -f $(PNG).full.png
+
+include tools/checks.mk

@@ -1,0 +1,159 @@
+txdfe checks
+============
+
+Both levels are signed off by the sign-off command, which checks function,
+timing, layout and the decks at each level on its own. Some targets of the
+specification lie outside what it measures, because they span both levels, need
+a simulation that it does not run, or are the project's own floorplan rules.
+The project's own checks hold those targets. They read what the flow has built
+(by default ``build/<level>/``) and never start a stage of it, so they run after
+the stages that they read. A missing input, a line that they cannot read or a
+crash fails them.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - holds
+     - reads
+   * - ``check-xprop``
+     - no control output is unknown after each reset, in a four-state
+       simulation of the RTL that starts with every register and memory unknown
+     - the RTL, ``tests/xprop/txdfe_xprop_tb.sv``
+   * - ``check-scan-subband``, ``check-scan-txdfe``
+     - every scan chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]``
+       in exactly its length, with the polarity that its inverting stages give
+     - the level's netlist after the scan stitch (``5_place.v``) and, for the
+       top, the partition's
+   * - ``check-stages-txdfe``
+     - the same number of register stages from every partition's ``smp_``
+       output register to the top's ``smp_`` output register, within the
+       specification's bound
+     - the synthesized and the placed netlists of both levels
+   * - ``check-channels-txdfe``
+     - every channel between two partitions within the specification's width
+     - the top's DEF (``5_place.def``)
+   * - ``check-project``
+     - runs the checks above in turn, then fails if any failed
+     -
+
+Partition utilization is held by the floorplan check (``check-floorplan-subband``),
+which CI runs on the placed partition. At sign-off it must read the routed
+partition's DEF.
+
+``CHECK_STAGE`` names the stage whose netlist the scan and stage checks read
+(``5_place`` until the flow routes), and ``CHECK_DEF`` the DEF of the channel
+and floorplan checks. ``BUILD_DIR``, ``PARTITION_BUILD_DIR`` and ``CHECKS_DIR``
+move the inputs and the reports, which otherwise go to ``build/<level>/checks/``.
+
+Four-state reset run
+^^^^^^^^^^^^^^^^^^^^
+
+The testbench drives every input to a known idle value and starts the design
+unknown. Each run asserts the resets at their minimum lengths, between clock
+edges, in one of three orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - order
+   * - ``both``
+     - ``rst_n`` and ``hresetn`` together
+   * - ``clk_first``
+     - ``rst_n``, then ``hresetn`` 200 ``clk`` cycles later
+   * - ``hclk_first``
+     - ``hresetn``, then ``rst_n`` 100 ``hclk`` cycles later
+
+From the release of ``rst_n`` on, ``sym_ready``, ``sym_free``, ``smp_valid`` and
+``smp_mark`` must be known at every falling ``clk`` edge, and ``smp_i`` and
+``smp_q`` whenever ``smp_valid`` is high. From the release of ``hresetn`` on,
+``ahb_hreadyout`` and ``ahb_hresp`` must be known at every falling ``hclk`` edge.
+While ``rst_n`` is low, ``sym_ready`` and ``sym_free`` must be 0. The run then
+reads ``ID`` during the twiddle broadcast, which must return its reset value
+with OKAY, and ``STATUS`` 3,000 cycles later. ``ahb_hrdata`` must be known in
+an OKAY data phase. SRAM contents stay unknown until written, and only data
+outputs may carry them.
+
+Nothing is played before the first strobe, so ``smp_valid`` stays low in these
+runs and the check of ``smp_i`` and ``smp_q`` under ``smp_valid`` is not
+exercised.
+
+Scan shift
+^^^^^^^^^^
+
+``scripts/netlist_walk chains`` traces each chain through the netlist from its
+``scan_in`` port, along ``SI`` and ``QN`` of the scan flops, through any buffers
+and inverters and through each partition's own netlist, to its ``scan_out``
+port. It fails if a chain forks, ends elsewhere or passes a flop twice, or if a
+scan flop is on no chain. Each SDFH flop inverts, since it has only ``QN``, so a
+chain inverts when its flops and inverters together are odd in number.
+
+The simulator then runs the netlist with the kit's cell models, unknown at the
+start, with ``scan_en`` high and every clock at the scan clock. Each chain is
+shifted zeros for its whole length, then a single one at a cycle of its own
+(three cycles apart from chain to chain, so that crossed chains show), zeros
+again and an alternating pattern. At every shift after the chain's length the
+output must equal the input of that many shifts before, inverted where the
+trace says so, and the single one must arrive after exactly the chain's length.
+The kit ships RVT models only, so the check makes a copy of them for each
+threshold flavour in its report folder.
+
+Register stages
+^^^^^^^^^^^^^^^
+
+``scripts/netlist_walk stages`` first checks that each ``smp_`` output of the
+partition is driven by a register through buffers and inverters alone, and
+finds the registers that drive the top's ``smp_`` outputs the same way. It then
+walks forward from every ``smp_`` pin of each partition instance through the
+top's logic, counting one stage at each register that the walk enters by a data
+pin. Clock pins and the scan pins ``SI`` and ``SE`` are not followed, and the
+walk stops at macros. Every pin that the top reads must reach the output
+register, and all of them at one count. The counts of the six partitions must
+be equal and within the bound.
+
+Channels
+^^^^^^^^
+
+``scripts/check_channels.tcl`` takes every two partitions that face each other
+with no third between them, and measures the gap between them. The top's cells
+that stand in a channel are counted and reported, and allowed, since the clock
+taps of the north row stand in the channel between the rows.
+
+Results
+-------
+
+On the placed layouts of both levels, with SRAM figures from their typical
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - limit
+   * - four-state reset run
+     - no unknown control output in the three runs; ``ID`` read as 0x7D5E0601
+     - none unknown
+   * - partition chains
+     - 4 chains of 1,934 flops, not inverting, 7,736 scan flops in all
+     - shift in exactly their length
+   * - top chains
+     - 24 partition chains of 1,934; top chains of 1,037 (inverting), 1,038,
+       1,038 and 70; 49,599 scan flops in all
+     - shift in exactly their length
+   * - register stages
+     - 6 for every partition, synthesized and placed
+     - equal, at most 8
+   * - channels
+     - 9.612 um between columns, 9.720 um between the rows
+     - 10 um
+   * - partition utilization
+     - 62.5% placed, before the clock tree and routing (listed as pending)
+     - 62% routed
+
+The routed partition's utilization, and the scan and stage checks on routed
+netlists, wait for the flow to route.
