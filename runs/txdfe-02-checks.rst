@@ -78,3 +78,7 @@ the top's maximum delay on ``rst_n`` times it (13.5 ps in hand at ``u_subband2``
 The sign-off command's ``constrained`` check passes on the same placement.
 
 Not checked here: a macro overlap or an open supply pin made by the flow itself.
+
+The project's pending keys were later written ``LEVEL.CHECK`` (for example
+``subband.utilization``), because the sign-off command reads every key that holds
+a colon as one of its own checks and stopped on ``txdfe:placed_setup``.

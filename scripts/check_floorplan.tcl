@@ -1,5 +1,5 @@
 # holds a placed or routed level to its floorplan and scan targets; exits 1 on a
-# miss that signoff/pending does not list under LEVEL:CHECK
+# miss that signoff/pending does not list under LEVEL.CHECK
 # environment: DEF_FILE, LEVEL, the kit's LEFs, and the level's settings (flow/<level>/config.mk)
 
 set pending {}
@@ -12,8 +12,8 @@ if {[file exists signoff/pending]} {
 set failures 0
 proc fail {check text} {
   global failures
-  if {"$::env(LEVEL):$check" in $::pending} {
-    puts "pending: $text ($::env(LEVEL):$check)"
+  if {"$::env(LEVEL).$check" in $::pending} {
+    puts "pending: $text ($::env(LEVEL).$check)"
     return
   }
   puts "FAIL: $text"
