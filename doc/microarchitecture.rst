@@ -980,8 +980,8 @@ Output ticks and flags
 ^^^^^^^^^^^^^^^^^^^^^^
 
 ``y_tick`` comes every third cycle from the first strobe on. Output sample n of a
-half subframe has its tick in cycle Y0 + 3n with Y0 = ``T_ALIGN`` − 8 = 99,292,
-because its ``smp_`` register holds it 8 cycles later. A counter of n modulo 64,
+half subframe has its tick in cycle Y0 + 3n with Y0 = ``T_ALIGN`` − 11 = 99,289,
+because its ``smp_`` register holds it 11 cycles later. A counter of n modulo 64,
 preset by every strobe so that it reads 0 at n = 0, gives
 u = ((n + R/2) mod R)·64/R for the rate held since ``run`` rose.
 
@@ -1003,13 +1003,15 @@ first output that uses z[j] is n_j = (j − 514)·R − R/2, whose tick is in cy
 Y0 + 3n_j = Y0 + j·S − 1,543.5·R. x[j] is ticked in cycle E + j·S, ``x_valid``
 follows ``CP_LAT`` = 4 cycles later and ``z_valid`` ``FIR_LAT`` = S + 32 cycles
 after that, so z[j] enters the interpolator window at the end of cycle
-E + j·S + S + 36. The window is read in the cycle of each ``y_tick``, so z[j]
-must enter in one of the three cycles before the tick of n_j, after the tick of
-n_j − 1. Taking the middle one, two cycles before, gives
+E + j·S + S + 36. The differences that a ``y_tick`` reads are loaded two cycles
+after the window moves, so z[j] must enter three to five cycles before the tick
+of n_j: early enough for the tick of n_j, and late enough that the tick of
+n_j − 1 still reads the differences of the previous window. Taking the middle
+one, four cycles before, gives
 
 .. code-block:: text
 
-   E(S) = Y0 − 1,546.5·R − 38 = T_ALIGN − 8 − 1,546.5·R − 38
+   E(S) = Y0 − 1,546.5·R − 40 = T_ALIGN − 11 − 1,546.5·R − 40
 
 The condition does not depend on j, so it holds for every sample. The package
 function ``sample_offset`` returns these values.
@@ -1022,24 +1024,30 @@ function ``sample_offset`` returns these values.
      - E(S)
    * - 48
      - 16
-     - 74,510
+     - 74,505
    * - 96
      - 32
-     - 49,766
+     - 49,761
    * - 192
      - 64
-     - 278
+     - 273
 
 Interpolator
 ^^^^^^^^^^^^
 
 ``interp`` keeps the four newest z samples of I and Q in a window that moves on
-``z_valid`` and is cleared while ``run`` (the partition's ``ticking``) is clear. A
-``y_tick`` reads the window and u into the first stage, which forms d1, d2 and d3.
-The three Horner steps each take one stage, every one a product of u with a
-running sum plus the shifted addend and the rounding constant, and the last stage
-saturates. ``y_valid`` follows ``y_tick`` by ``INTERP_LAT`` = 4 cycles, and y stays
-in its register until the next sample.
+``z_valid`` and is cleared while ``run`` (the partition's ``ticking``) is clear.
+Two stages behind the window form d1, d2 and d3 once for each window: the first
+forms x1 − x2, x3 − x0 and 2·x0 − x3, the second the three differences and a copy
+of x1. Both are loaded in the two cycles after the window moves, so they take
+no part in the latency of a sample.
+
+A ``y_tick`` starts the three Horner steps, which take two stages each. The
+first stage of a step multiplies the running sum by u in two slices of three
+bits, u[2:0] and u[5:3], and the second adds the two products, the shifted
+addend and the rounding constant. The last stage also saturates. ``y_valid``
+follows ``y_tick`` by ``INTERP_LAT`` = 6 cycles, and y stays in its register until
+the next sample.
 
 NCO
 ^^^
@@ -1055,22 +1063,51 @@ partition is enabled, so its value is right from any point at which the
 partition starts.
 
 The mixer uses two multipliers for the four products. In the ``y_valid`` cycle
-they form y.i·C and y.q·S, in the next cycle y.i·S and y.q·C, each product in two
-halves of the sine or cosine byte by byte. One cycle later each pair is summed,
-rounded and loaded into ``out_i`` and then ``out_q``. Both hold the sample in the
-third cycle after ``y_valid`` (``NCO_LAT`` = 3), in which the ``smp_`` register takes
-them. The outputs are zero while ``ticking`` is clear.
+they form y.i·C and y.q·S, in the next cycle y.i·S and y.q·C, each product in four
+slices of four bits of the sine or cosine. The sine and cosine are chosen by a
+register of the NCO's own, not by ``y_valid``. One cycle later the slices of each
+product are summed, and one cycle after that the pair is summed, rounded and
+loaded into ``out_i`` and then ``out_q``. Both hold the sample in the fourth cycle
+after ``y_valid`` (``NCO_LAT`` = 4), in which the ``smp_`` register takes them.
+``out_i`` holds from the third to the fifth cycle after ``y_valid`` and ``out_q``
+from the fourth to the sixth, so ``NCO_LAT`` can only be 4 or 5 with this order.
+The outputs are zero while ``ticking`` is clear.
 
 Sine and cosine
 ^^^^^^^^^^^^^^^
 
 ``sincos`` evaluates P(x) and P(16384 − x) side by side and takes one angle a cycle.
 (16384 − x)² >> 14 is formed as 16384 − 2x + (x² >> 14), so one square serves
-both. Each coefficient product is formed in two halves in one stage and summed
-with its constant in the next, and the second coefficient is held negated, so
-every term is positive. The coefficients that stay within a range keep only
-their varying bits. The angle presented in cycle c gives its sine and cosine in
-cycle c + ``SINCOS_LAT`` with ``SINCOS_LAT`` = 9. The unit has no reset.
+both. The square is formed from three 7 x 7 products of the halves of x and summed
+in the next stage. Every other product is cut into slices of at most five bits of
+one operand in one stage and summed with its constant in the next. The constant
+of a coefficient step takes in the part of the product that comes from the
+coefficient's fixed leading bits (2048·t2 and 16384·t2), and the second
+coefficient is held negated, so every term is positive. The coefficients that
+stay within a range keep only their varying bits.
+
+.. list-table:: Stages of ``sincos``
+   :header-rows: 1
+
+   * - stage
+     - registered at its end
+   * - 0
+     - the angle
+   * - 1, 2
+     - the parts of x², then t2a = x² >> 14
+   * - 3
+     - both first coefficients and t2b
+   * - 4, 5
+     - second coefficient products, then the second coefficients
+   * - 6, 7
+     - third coefficient products, then the third coefficients
+   * - 8, 9
+     - final products, then the rounded and clamped P(x) and P(16384 − x)
+   * - 10
+     - sine and cosine of the quadrant
+
+The angle presented in cycle c gives its sine and cosine in cycle
+c + ``SINCOS_LAT`` with ``SINCOS_LAT`` = 11. The unit has no reset.
 
 Clock gates
 ^^^^^^^^^^^
@@ -1087,14 +1124,20 @@ asserted.
    * - ``interp`` window
      - ``z_valid``, or ``ticking`` clear while the window holds data
      - 128
-   * - ``interp`` stages 1 to 3 and output
+   * - ``interp`` differences, two stages
+     - a move of the window, one and two cycles later
+     - 104 and 144
+   * - ``interp`` stages 1 to 5 and output
      - ``y_tick`` delayed to the stage
-     - 32 to 150 each
+     - 32 to 200 each
    * - ``nco`` products
      - ``y_valid`` and the cycle after
-     - 97
+     - 161
+   * - ``nco`` product sums
+     - the two cycles after the products
+     - 65
    * - ``nco`` sums
-     - the two cycles after the products, or ``ticking`` clear
+     - the two cycles after the product sums, or ``ticking`` clear
      - 34
    * - ``sb_regs`` coefficient lanes
      - a COEF_DATA write to the lane
@@ -1138,10 +1181,13 @@ Latencies
    * - figure
      - cycles
    * - ``SINCOS_LAT``, angle to sine and cosine
-     - 9
+     - 11
    * - ``INTERP_LAT``, ``y_tick`` to ``y_valid``
-     - 4
+     - 6
    * - ``NCO_LAT``, ``y_valid`` to the mixer output
-     - 3
+     - 4
    * - ``TICK_TO_OUTPUT``, ``y_tick`` to the ``smp_`` register
-     - 8
+     - 11
+
+``SINCOS_LAT`` + 1 − ``INTERP_LAT`` must be a multiple of 3, because the phase of a
+sample is stepped on the ``y_tick`` of an earlier sample (see NCO).

@@ -27,7 +27,7 @@ package txdfe_pkg;
   endfunction
 
   // sine and cosine pipeline
-  localparam int SINCOS_LAT = 9;
+  localparam int SINCOS_LAT = 11;
 
   // top
   localparam logic [31:0] BLOCK_ID = 32'h7D5E0601;
@@ -36,19 +36,22 @@ package txdfe_pkg;
   localparam int SETTLE_CYCLES = 64;
 
   // output path latencies: y_tick to y_valid, y_valid to the mixer output,
-  // and y_tick to the partition's smp_ register
-  localparam int INTERP_LAT = 4;
-  localparam int NCO_LAT = 3;
+  // and y_tick to the partition's smp_ register; SINCOS_LAT + 1 - INTERP_LAT
+  // must stay a multiple of 3, because the NCO steps its phase on the y_tick
+  // of an earlier sample
+  localparam int INTERP_LAT = 6;
+  localparam int NCO_LAT = 4;
   localparam int TICK_TO_OUTPUT = INTERP_LAT + NCO_LAT + 1;
 
   // E(S): cycle in which x_tick carries x[0], counted from the cycle in which
   // the partition's strobe register holds the strobe. z[j] is first used by
-  // output (j - 514)R - R/2 and enters the interpolator window two cycles
-  // before that output's y_tick.
+  // output (j - 514)R - R/2. Two difference stages follow the interpolator
+  // window, so z[j] may enter it three to five cycles before that output's
+  // y_tick, and enters it in the middle one.
   function automatic int sample_offset(input logic [1:0] rate);
     int factor;
     factor = cycles_per_sample(rate) / 3;
-    return T_ALIGN - TICK_TO_OUTPUT - 3093 * factor / 2 - CP_LAT - FIR_LAT_EXTRA - 2;
+    return T_ALIGN - TICK_TO_OUTPUT - 3093 * factor / 2 - CP_LAT - FIR_LAT_EXTRA - 4;
   endfunction
 
 endpackage

@@ -43,14 +43,15 @@ module nco (
   );
 
   // the mixer forms the products of I in the y_valid cycle and those of Q in
-  // the next, two at a time, each in two halves that are summed a cycle later
-  logic [1:0] mix_valid;
+  // the next, two at a time, each from four slices of the sine or cosine; the
+  // slices are summed a cycle later and the pair one cycle after that
+  logic [2:0] mix_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mix_valid <= '0;
     end else begin
-      mix_valid <= {mix_valid[0], y_valid};
+      mix_valid <= {mix_valid[1:0], y_valid};
     end
   end
 
@@ -59,13 +60,11 @@ module nco (
   logic               product_second;
   logic signed [15:0] first_factor;
   logic signed [15:0] second_factor;
-  logic signed [23:0] first_low;
-  logic signed [23:0] first_high;
-  logic signed [23:0] second_low;
-  logic signed [23:0] second_high;
+  logic signed [19:0] first_slice [4];
+  logic signed [19:0] second_slice [4];
 
-  assign first_factor = y_valid ? cosine : sine;
-  assign second_factor = y_valid ? sine : cosine;
+  assign first_factor = mix_valid[0] ? sine : cosine;
+  assign second_factor = mix_valid[0] ? cosine : sine;
 
   clock_gate u_product_gate (
     .clk(clk),
@@ -75,26 +74,43 @@ module nco (
   );
 
   always_ff @(posedge product_clk) begin
-    product_second <= !y_valid;
-    first_low <= $signed(y_i) * $signed({1'b0, first_factor[7:0]});
-    first_high <= $signed(y_i) * $signed(first_factor[15:8]);
-    second_low <= $signed(y_q) * $signed({1'b0, second_factor[7:0]});
-    second_high <= $signed(y_q) * $signed(second_factor[15:8]);
+    product_second <= mix_valid[0];
+    for (int k = 0; k < 3; k++) begin
+      first_slice[k] <= $signed(y_i) * $signed({1'b0, first_factor[4 * k +: 4]});
+      second_slice[k] <= $signed(y_q) * $signed({1'b0, second_factor[4 * k +: 4]});
+    end
+    first_slice[3] <= $signed(y_i) * $signed(first_factor[15:12]);
+    second_slice[3] <= $signed(y_q) * $signed(second_factor[15:12]);
+  end
+
+  // whole products
+  logic               pair_clk;
+  logic               pair_second;
+  logic signed [31:0] first_product;
+  logic signed [31:0] second_product;
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(rst || mix_valid[0] || mix_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_second <= product_second;
+    first_product <= 32'(first_slice[0]) + (32'(first_slice[1]) <<< 4) + (32'(first_slice[2]) <<< 8) + (32'(first_slice[3]) <<< 12);
+    second_product <= 32'(second_slice[0]) + (32'(second_slice[1]) <<< 4) + (32'(second_slice[2]) <<< 8) + (32'(second_slice[3]) <<< 12);
   end
 
   // sums with round_15; |result| stays within 17 bits, so no saturation
-  logic signed [32:0] first_product;
-  logic signed [32:0] second_product;
   logic signed [32:0] mix_sum;
   logic               sum_clk;
 
-  assign first_product = 33'(first_low) + (33'(first_high) <<< 8);
-  assign second_product = 33'(second_low) + (33'(second_high) <<< 8);
-  assign mix_sum = (product_second ? first_product + second_product : first_product - second_product) + 33'sd16384;
+  assign mix_sum = (pair_second ? 33'(first_product) + 33'(second_product) : 33'(first_product) - 33'(second_product)) + 33'sd16384;
 
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(rst || mix_valid[0] || mix_valid[1] || !run),
+    .enable(rst || mix_valid[1] || mix_valid[2] || !run),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -103,7 +119,7 @@ module nco (
     if (rst || !run) begin
       out_i <= '0;
       out_q <= '0;
-    end else if (mix_valid[0]) begin
+    end else if (mix_valid[1]) begin
       out_i <= mix_sum[31:15];
     end else begin
       out_q <= mix_sum[31:15];
