@@ -641,8 +641,9 @@ Subband FIR
 ``FIR_PAIRS`` taps a cycle through the pairs, so that tap cycle ``t`` handles taps
 ``j`` = P·t to P·t + P − 1. A computation takes ceil(M/P) tap cycles, at most ``S``,
 and the next one starts ``S`` cycles later. Each pair adds its near sample
-x[k−512+j] and far sample x[k−513−j], multiplies the 17-bit sum by c[j] and passes
-the I and Q products on to the sums over the pairs and the two accumulators.
+x[k−512+j] and far sample x[k−513−j] and multiplies the 17-bit sum by c[j]. The
+I and Q products are formed in slices, summed over the pairs and added into two
+accumulators.
 
 .. list-table::
    :header-rows: 1
@@ -663,7 +664,8 @@ the I and Q products on to the sums over the pairs and the two accumulators.
    * - ``fir_shift``
      - lane selector of the three windows
    * - ``fir_mac``
-     - operand registers, pre-adders, products, sums, accumulators, result
+     - operand registers, pre-adders, coefficient digits, product slices, column
+       sums, tap cycle sums, accumulators, result
 
 History
 ^^^^^^^
@@ -758,15 +760,15 @@ in cycle X:
      - current words loaded
    * - X + 6 + t
      - tap cycle t, lanes selected and registered
-   * - X + 7 + t to X + 10 + t
-     - pre-add, products, sums over the pairs, accumulation
-   * - X + S + 10
+   * - X + 7 + t to X + 11 + t
+     - pre-add, product slices, column sums, tap cycle sum, accumulation
+   * - X + S + 11
      - ``z_i`` and ``z_q`` loaded
    * - X + S + 32
      - ``z_valid``
 
 The accumulator keeps a computation's final value until the first tap of the next
-computation reaches it, 10 cycles after the next ``x_valid``. The result is taken in
+computation reaches it, 11 cycles after the next ``x_valid``. The result is taken in
 that cycle whatever the length and is held until ``z_valid``. A sample whose
 successor does not arrive, because ``run`` fell, gives no output.
 
@@ -778,13 +780,40 @@ macro is read in at most one cycle of two, plus the read of word 0.
 Arithmetic
 ^^^^^^^^^^
 
-The coefficient is split into its signed upper byte and unsigned lower byte, so
-each pair forms four 17 by 8 products (I and Q, upper and lower) and no multiplier
-is deeper than 17 by 8. The four sums over the pairs are 28 bits wide. Each
-accumulator (42 bits) adds the upper sum shifted by 8 and the lower sum. The first
-tap cycle of a computation adds to 2^14 in place of the old value, which is the
-rounding constant of round_15, so the result needs only saturation. When bits 41
-to 30 are equal the result is bits 30 to 15, otherwise the limit of the sign.
+A tap cycle passes six register stages in ``fir_mac``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registered at its end
+   * - operands
+     - the P near, far and coefficient lanes of the windows
+   * - pre-add
+     - the 17-bit sums of near and far sample, and the coefficient digits, once
+       for I and once for Q
+   * - slices
+     - four 21-bit slices of each product
+   * - columns
+     - four column sums over the pairs, 24 bits each
+   * - tap cycle
+     - the sum of the four columns, 36 bits
+   * - accumulation
+     - the two 42-bit accumulators
+
+The coefficient is recoded into eight radix-4 digits d[k] = c[2k−1] + c[2k] −
+2·c[2k+1] (with c[−1] = 0), each from −2 to 2 and held as three bits: select the
+sum, select twice the sum, and negate. Slice s of a product is the 17-bit sum
+times d[2s] + 4·d[2s+1]. It adds two selected rows, each inverted where its digit
+is negative, and the two ones that complete the negation. The digits are
+registered twice, for the I and for the Q slices, because a single copy would
+drive 36 row bits.
+
+Column s adds slice s of every pair, and the tap cycle sum adds the four columns
+shifted by 0, 4, 8 and 12 bits. The first tap cycle of a computation adds its sum
+to 2^14 in place of the old accumulator value, which is the rounding constant of
+round_15, so the result needs only saturation. When bits 41 to 30 are equal the
+result is bits 30 to 15, otherwise the limit of the sign.
 
 Pairs past tap M − 1 get a zero coefficient, and so does every pair before the
 first swap, so ``z`` is 0 while ``bank_ok`` is low. After the last tap cycle the
@@ -840,8 +869,9 @@ Trial synthesis
 ^^^^^^^^^^^^^^^
 
 The unit alone was synthesized at SS 0.63 V with the RVT, LVT and SLVT libraries,
-678 ps, 20 ps uncertainty and 100 ps on the ports. The figures rest on the
-synthesis estimate of the layout and on the typical macro views.
+678 ps, 20 ps uncertainty and 100 ps on the ports, with every register kept as
+written, like the partition's synthesis. The figures rest on the synthesis
+estimate of the layout and on the typical macro views.
 
 .. list-table::
    :header-rows: 1
@@ -851,17 +881,42 @@ synthesis estimate of the layout and on the typical macro views.
      - registers
      - worst path
    * - 4
-     - 11,624
-     - 3,461
+     - 13,742
+     - 3,828
      - met
    * - 12
-     - 20,201
-     - 4,389
-     - met, the 17 by 8 product (some 610 ps when pushed)
-   * - 14
-     - 23,025
-     - 4,625
+     - 23,947
+     - 5,148
      - met
+   * - 14
+     - 26,357
+     - 5,478
+     - met
+
+Because a mixed build stops where it meets the clock, the margin was measured
+with LVT cells alone. The unit with ``FIR_MULTS`` = 14 was built for 450 ps and
+timed at 600 ps with 20 ps uncertainty and the 5% derates. Every register group
+met 600 ps, the worst by these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slack at 600 ps
+   * - ``u_history`` current words
+     - 62 ps
+   * - ``u_mac`` tap cycle sums
+     - 65 ps
+   * - ``u_mac`` slices
+     - 76 ps
+   * - ``u_mac`` column sums
+     - 83 ps
+   * - ``u_schedule`` older macro controls
+     - 88 ps
+   * - ``u_mac`` accumulators
+     - 96 ps
+   * - all others
+     - 99 ps or more
 
 Partition control and output
 ----------------------------

@@ -24,73 +24,105 @@ module fir_mac
     coef_operand <= coef;
   end
 
-  // pre-add
-  logic signed [16:0] pre_i  [P];
-  logic signed [16:0] pre_q  [P];
-  logic        [15:0] weight [P];
+  // pre-add, and the coefficient recoded into eight radix-4 digits of -2 to 2;
+  // the digits are held once for I and once for Q to halve their fan-out
+  logic signed [16:0] pre_i      [P];
+  logic signed [16:0] pre_q      [P];
+  logic        [7:0]  one_i      [P];
+  logic        [7:0]  two_i      [P];
+  logic        [7:0]  negate_i   [P];
+  logic        [7:0]  one_q      [P];
+  logic        [7:0]  two_q      [P];
+  logic        [7:0]  negate_q   [P];
+  logic        [16:0] booth_bits [P];
+
+  always_comb begin
+    for (int p = 0; p < P; p++)
+      booth_bits[p] = {coef_operand[16 * p +: 16], 1'b0};
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
       pre_i[p] <= $signed(near_operand[32 * p + 16 +: 16]) + $signed(far_operand[32 * p + 16 +: 16]);
       pre_q[p] <= $signed(near_operand[32 * p +: 16]) + $signed(far_operand[32 * p +: 16]);
-      weight[p] <= coef_operand[16 * p +: 16];
+      for (int k = 0; k < 8; k++) begin
+        one_i[p][k] <= booth_bits[p][2 * k + 1] ^ booth_bits[p][2 * k];
+        two_i[p][k] <= booth_bits[p][2 * k +: 3] == 3'b011 || booth_bits[p][2 * k +: 3] == 3'b100;
+        negate_i[p][k] <= booth_bits[p][2 * k + 2];
+        one_q[p][k] <= booth_bits[p][2 * k + 1] ^ booth_bits[p][2 * k];
+        two_q[p][k] <= booth_bits[p][2 * k +: 3] == 3'b011 || booth_bits[p][2 * k +: 3] == 3'b100;
+        negate_q[p][k] <= booth_bits[p][2 * k + 2];
+      end
     end
   end
 
-  // products split at the coefficient's middle byte to halve the multiplier depth
-  logic signed [24:0] high_i [P];
-  logic signed [24:0] high_q [P];
-  logic signed [24:0] low_i  [P];
-  logic signed [24:0] low_q  [P];
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < P; p++) begin
-      high_i[p] <= pre_i[p] * $signed(weight[p][15:8]);
-      high_q[p] <= pre_q[p] * $signed(weight[p][15:8]);
-      low_i[p] <= pre_i[p] * $signed({1'b0, weight[p][7:0]});
-      low_q[p] <= pre_q[p] * $signed({1'b0, weight[p][7:0]});
-    end
-  end
-
-  // sums over the pairs
-  logic signed [27:0] high_total_i;
-  logic signed [27:0] high_total_q;
-  logic signed [27:0] low_total_i;
-  logic signed [27:0] low_total_q;
-  logic signed [27:0] high_sum_i;
-  logic signed [27:0] high_sum_q;
-  logic signed [27:0] low_sum_i;
-  logic signed [27:0] low_sum_q;
+  // products in four slices of two digits each, so that a slice adds two rows
+  logic signed [20:0] row_i   [P][8];
+  logic signed [20:0] row_q   [P][8];
+  logic signed [20:0] slice_i [P][4];
+  logic signed [20:0] slice_q [P][4];
 
   always_comb begin
-    high_total_i = '0;
-    high_total_q = '0;
-    low_total_i = '0;
-    low_total_q = '0;
     for (int p = 0; p < P; p++) begin
-      high_total_i = high_total_i + 28'(high_i[p]);
-      high_total_q = high_total_q + 28'(high_q[p]);
-      low_total_i = low_total_i + 28'(low_i[p]);
-      low_total_q = low_total_q + 28'(low_q[p]);
+      for (int k = 0; k < 8; k++) begin
+        row_i[p][k] = (one_i[p][k] ? 21'(pre_i[p]) : two_i[p][k] ? 21'(pre_i[p]) <<< 1 : '0) ^ {21{negate_i[p][k]}};
+        row_q[p][k] = (one_q[p][k] ? 21'(pre_q[p]) : two_q[p][k] ? 21'(pre_q[p]) <<< 1 : '0) ^ {21{negate_q[p][k]}};
+      end
+    end
+  end
+
+  // slices, with the ones that complete the negated rows
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < P; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        slice_i[p][s] <= row_i[p][2 * s] + {row_i[p][2 * s + 1][18:0], 1'b0, negate_i[p][2 * s]} + 21'({negate_i[p][2 * s + 1], 2'b00});
+        slice_q[p][s] <= row_q[p][2 * s] + {row_q[p][2 * s + 1][18:0], 1'b0, negate_q[p][2 * s]} + 21'({negate_q[p][2 * s + 1], 2'b00});
+      end
+    end
+  end
+
+  // column sums, one for each slice over the pairs
+  logic signed [23:0] column_total_i [4];
+  logic signed [23:0] column_total_q [4];
+  logic signed [23:0] column_i       [4];
+  logic signed [23:0] column_q       [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      column_total_i[s] = '0;
+      column_total_q[s] = '0;
+      for (int p = 0; p < P; p++) begin
+        column_total_i[s] = column_total_i[s] + 24'(slice_i[p][s]);
+        column_total_q[s] = column_total_q[s] + 24'(slice_q[p][s]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    high_sum_i <= high_total_i;
-    high_sum_q <= high_total_q;
-    low_sum_i <= low_total_i;
-    low_sum_q <= low_total_q;
+    for (int s = 0; s < 4; s++) begin
+      column_i[s] <= column_total_i[s];
+      column_q[s] <= column_total_q[s];
+    end
+  end
+
+  // sum of the tap cycle
+  logic signed [35:0] step_i;
+  logic signed [35:0] step_q;
+
+  always_ff @(posedge clk) begin
+    step_i <= 36'(column_i[0]) + (36'(column_i[1]) <<< 4) + (36'(column_i[2]) <<< 8) + (36'(column_i[3]) <<< 12);
+    step_q <= 36'(column_q[0]) + (36'(column_q[1]) <<< 4) + (36'(column_q[2]) <<< 8) + (36'(column_q[3]) <<< 12);
   end
 
   // accumulators, started from the rounding constant of round_15
-  logic [3:0]         first_delay;
+  logic [4:0]         first_delay;
   logic signed [41:0] acc_i;
   logic signed [41:0] acc_q;
 
   always_ff @(posedge clk) begin
-    first_delay <= {first_delay[2:0], first};
-    acc_i <= (first_delay[3] ? 42'sd16384 : acc_i) + (42'(high_sum_i) <<< 8) + 42'(low_sum_i);
-    acc_q <= (first_delay[3] ? 42'sd16384 : acc_q) + (42'(high_sum_q) <<< 8) + 42'(low_sum_q);
+    first_delay <= {first_delay[3:0], first};
+    acc_i <= (first_delay[4] ? 42'sd16384 : acc_i) + 42'(step_i);
+    acc_q <= (first_delay[4] ? 42'sd16384 : acc_q) + 42'(step_q);
   end
 
   // result

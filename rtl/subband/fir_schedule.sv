@@ -37,8 +37,8 @@ module fir_schedule
   // 64 newer writes, 4 reads that load the boundary word, 64 older writes
   localparam logic [7:0] CLEAR_END = 8'd132;
 
-  // start, first step, four control stages, four arithmetic stages
-  localparam logic [5:0] CAPTURE_AT = 6'd10;
+  // start, first step, four control stages, five arithmetic stages
+  localparam logic [5:0] CAPTURE_AT = 6'd11;
 
   // sample count
   logic [8:0] count;
