@@ -24,7 +24,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # room for the layout's repairs under the 25% ceiling
 set_layout_estimate -figures {leak_price 0.3}
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $build/1_synth_stages
 
 report_results
 write_netlist -flat $build/1_synth.v
