@@ -67,3 +67,4 @@ picture:
 	rm -f $(PNG).full.png
 
 include tools/checks.mk
+include tools/equiv.mk

@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something; its record is the file named in the
 first column. Slack is in ps at the slow corner (SS, 0.63 V, 100 C) with the 5%
-derates and the clock uncertainty, with ideal clocks before the clock tree. Area
-is the standard-cell area without taps, in um2.
+derates and the clock uncertainty, with ideal clocks before the clock tree. From
+the clock tree on, hold is the worse of the slow and the fast corner (FF), and
+overflow counts the global routes' edges without a free track. Area is the
+standard-cell area without taps, in um2.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +101,48 @@ is the standard-cell area without taps, in um2.
      - 
      - 
      - 
+   * - :doc:`subband-06-clock-tree`
+     - subband
+     - detailed route and routed repair, SRAM clock buffers
+     - -9.8
+     - -144.6
+     - 9.1
+     - 0
+     - 0
+     - 7,375.4
+   * - :doc:`subband-06-clock-tree`
+     - subband
+     - detailed route and routed repair, later port clocks
+     - 3.2
+     - 0.0
+     - 4.0
+     - 0
+     - 0
+     - 7,402.1
+   * - :doc:`subband-07-route`
+     - subband
+     - final, GDS and views
+     - 9.0
+     - 0.0
+     - 8.9
+     - 0
+     - 0
+     - 8,223.8
+   * - :doc:`equiv-01`
+     - subband
+     - placement, proved equal to the RTL
+     - 5.9
+     - 0.0
+     - 21.0
+     - not routed
+     - not routed
+     - 7,878.9
+   * - :doc:`equiv-01`
+     - txdfe
+     - placement, proved equal to the RTL
+     - 32.9
+     - 0.0
+     - 21.6
+     - not routed
+     - not routed
+     - 2,721.0
