@@ -36,7 +36,7 @@ flow-ci:
 
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence and the project's own checks; every step runs, then the count
-TEST_STEPS := model-test bench-test flow-ci check-project
+TEST_STEPS := model-test bench-test flow-ci equiv-subband equiv-txdfe check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
