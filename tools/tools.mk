@@ -13,3 +13,10 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # $(call pnr_run,script,log)
 pnr_run = $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# the stages from the clock tree to the final reports run with 8 threads
+LAYOUT_THREADS := 8
+PNR_LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# $(call layout_run,script,log)
+layout_run = $(PNR_LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
