@@ -3,7 +3,7 @@ design = "designs/subband.json"
 
 [files]
 synth = "build/subband/1_synth.v"
-def = "build/subband/5_place.def"
+def = "build/subband/10_final.def"
 gds = "build/subband/subband.gds"
 
 # functional mode, scan enable held low

@@ -61,16 +61,73 @@ $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	scripts/slvt_share $(BUILD_DIR)/5_place.v > $(BUILD_DIR)/reports/5_place_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/5_place_slvt.txt
 $(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
 
+# clock tree, global and detailed route, the routed design's own repair and the
+# final reports, at the slow and fast corners; each stage saves its database
+.PHONY: cts groute route eco final gds picture
+cts: $(BUILD_DIR)/6_cts.odb
+groute: $(BUILD_DIR)/7_groute.odb
+route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
+final: $(BUILD_DIR)/10_final.odb
+gds: $(BUILD_DIR)/$(DESIGN_TOP).gds
+picture: $(BUILD_DIR)/$(DESIGN_TOP).png
+
+ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common/report_timing.tcl \
+  flow/common/report_clock.tcl $(CONFIG) $(SDC_FILE)
+
+$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb flow/common/cts.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sha
+	$(call layout_run,flow/common/cts.tcl,$(BUILD_DIR)/logs/6_cts.log)
+
+$(eval $(call stage_stamp,groute,$(BUILD_DIR)/6_cts.odb flow/common/groute.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute.sha
+	$(call layout_run,flow/common/groute.tcl,$(BUILD_DIR)/logs/7_groute.log)
+
+$(eval $(call stage_stamp,route,$(BUILD_DIR)/7_groute.odb flow/common/route.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(BUILD_DIR)/8_route.odb: $(STAMPS)/route.sha
+	$(call layout_run,flow/common/route.tcl,$(BUILD_DIR)/logs/8_route.log)
+
+$(eval $(call stage_stamp,eco,$(BUILD_DIR)/8_route.odb flow/common/eco.tcl $(wildcard $(FLOW_LEVEL_DIR)/eco.tcl) \
+  $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
+	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)
+
+$(eval $(call stage_stamp,final,$(BUILD_DIR)/9_eco.odb flow/common/final.tcl flow/common/report_gate.tcl \
+  $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(BUILD_DIR)/10_final.odb: $(STAMPS)/final.sha
+	$(call layout_run,flow/common/final.tcl,$(BUILD_DIR)/logs/10_final.log)
+	scripts/slvt_share $(BUILD_DIR)/10_final.v > $(BUILD_DIR)/reports/10_final_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/10_final_slvt.txt
+$(BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef: $(BUILD_DIR)/10_final.odb
+
+# GDS: the routed DEF merged with the cells' layouts in KLayout, with the
+# platform's layer map; the SRAMs have no layout of their own
+GDS_MERGE := flow/common/gds_merge.py
+$(eval $(call stage_stamp,gds,$(BUILD_DIR)/10_final.def $(GDS_MERGE) $(KLAYOUT_TECH) $(SC_GDS),TOOL_VERSIONS))
+$(BUILD_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/gds.sha
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$(BUILD_DIR)/10_final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(SC_GDS)" -rd top=$(DESIGN_TOP) \
+	  -rd empty="$(GDS_ALLOW_EMPTY)" -rd out=$@ -r $(GDS_MERGE) > $(BUILD_DIR)/logs/11_gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(BUILD_DIR)/logs/11_gds.log; exit 1; }
+	tail -1 $(BUILD_DIR)/logs/11_gds.log
+
+# a small picture of the routed layout
+$(BUILD_DIR)/$(DESIGN_TOP).png: $(BUILD_DIR)/10_final.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@.full.png PICTURE_LEFS="" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/picture.tcl > $(BUILD_DIR)/logs/12_picture.log 2>&1
+	convert $@.full.png -colors 64 PNG8:$@
+	rm -f $@.full.png
+
 # views of the level for the one above, from its last database: the abstract,
 # and a timing model for each corner, each written in a session of its own
-VIEW_STAGE := 5_place
+VIEW_STAGE ?= 5_place
 VIEW_CORNERS := slow typical fast
 VIEWS := $(BUILD_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
 .PHONY: views
 views: $(VIEWS)
 
-$(eval $(call stage_stamp,views,$(BUILD_DIR)/$(VIEW_STAGE).odb flow/common/abstract.tcl flow/common/timing_view.tcl \
-  $(CONFIG) $(SDC_FILE),TOOL_VERSIONS VIEW_STAGE))
+VIEW_SPEF := $(if $(filter 10_final,$(VIEW_STAGE)),$(BUILD_DIR)/10_final.spef)
+$(eval $(call stage_stamp,views,$(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEW_SPEF) \
+  flow/common/abstract.tcl flow/common/timing_view.tcl $(CONFIG) $(SDC_FILE),TOOL_VERSIONS VIEW_STAGE))
 $(BUILD_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views.sha
 	$(call pnr_run,flow/common/abstract.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_abstract.log)
 $(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views.sha

@@ -11,4 +11,4 @@ foreach lef [split $::env(PICTURE_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 900 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}] $::env(PICTURE_PNG)

@@ -19,6 +19,10 @@ LIB_FILES := $(call corner_libs,SS)
 FAST_LIB_FILES := $(call corner_libs,FF)
 TYPICAL_LIB_FILES := $(call corner_libs,TT)
 
+# KLayout technology for the GDS merge; the SRAMs have no layout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeram.*
+
 # SRAM macros: one typical view each
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -34,3 +38,7 @@ TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fillers of every flavour, decaps first
+FILL_CELLS := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

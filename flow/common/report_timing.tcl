@@ -8,6 +8,11 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts $out [format "setup wns %.1f ps tns %.1f ps" $setup_wns $setup_tns]
 puts $out [format "hold wns %.1f ps tns %.1f ps" $hold_wns $hold_tns]
+foreach corner [expr {[info exists flow_corners] ? $flow_corners : {}}] {
+  puts $out [format "%s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
 
 set cells 0
 set area 0.0
@@ -18,6 +23,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 puts $out [format "cells %d area %.1f um2" $cells $area]
+
+# utilization: cells, taps and macros over the core, fillers left out
+set block [ord::get_db_block]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+puts $out [format "utilization %.1f%%" [expr {100.0 * $used / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]]
 
 # worst setup and hold slack at the endpoints of each unit, named by the first
 # two levels of the instance path
@@ -50,4 +66,4 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report.setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $report.hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.txt
-puts [exec head -2 $report.timing.txt]
+puts [exec grep -E "(setup|hold) wns|^utilization" $report.timing.txt]

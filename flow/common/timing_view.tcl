@@ -22,11 +22,22 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-read_sdc $build/${top}_${corner}_view.sdc
 source $::env(SET_RC_TCL)
+
+# a routed stage brings its parasitics and its tree, and the port budgets then
+# count from the tree's mean arrival
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $build/${top}_${corner}_view.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $build/${top}_${corner}_view.sdc
+  estimate_parasitics -placement
+}
 
 # scan enable left free, so that the shift paths through the ports have arcs too
 foreach port $::env(FLOW_FREE_PORTS) { unset_case_analysis [get_ports $port] }
 
-estimate_parasitics -placement
 write_timing_model -library_name ${top}_${corner} -cell_name $top $build/${top}_${corner}.lib

@@ -32,3 +32,34 @@ MAX_ROUTING_LAYER := M6
 UTILIZATION_MAX := 62
 PIN_SIDES := *=south
 SUPPLY_PIN_LAYER := M6
+
+# clock tree: LVT buffers of the BUFx12f class, balanced within the partition's
+# share of the skew across both levels, on M4 and M5 with those layers' wire RC
+MIN_CLOCK_LAYER := M4
+MAX_CLOCK_LAYER := M5
+CTS_WIRE_LAYERS := M4 M5
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW := 40
+CTS_MAX_SLEW := 50
+
+# SRAM clock pins, each driven by a buffer of its own on the register tree
+MACRO_CLOCK_PIN := clk
+CTS_MACRO_BUFFER := BUFx6f_ASAP7_75t_L
+
+# registers that take an input with less than CTS_PORT_SLACK ps in hand are
+# clocked one buffer later
+CTS_PORT_SLACK := 10
+CTS_PORT_BUFFER := BUFx4f_ASAP7_75t_L
+
+# repair margins in ps: hold from the tree on, setup from global routing on, and
+# hold again on the routed wires
+HOLD_MARGIN := 8
+SETUP_MARGIN := 5
+ROUTED_HOLD_MARGIN := 6
+
+# global route: share of each layer's tracks kept back from the global router
+ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+
+# views for the top, from the routed partition
+VIEW_STAGE := 10_final

@@ -1,0 +1,14 @@
+set input_stage 7_groute
+source flow/common/open_stage.tcl
+set_extraction_rules_file $::env(RCX_RULES)
+
+detailed_route -output_drc $build/reports/8_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/8_route_antennas.txt
+
+# every gap in the rows filled; the router checks the filled rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $build/reports/8_route_drc.rpt
+
+write_db $build/8_route.odb
