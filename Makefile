@@ -1,6 +1,6 @@
 # txdfe build: synthesis and layout of each level under build/<level>/
 LEVELS := subband txdfe
-STAGES := synth floorplan grid scan place
+STAGES := synth floorplan grid scan place cts groute route eco final gds picture
 CHECKS := check-floorplan check-slvt early
 VIEWS := views
 

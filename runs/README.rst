@@ -146,3 +146,12 @@ standard-cell area without taps, in um2.
      - not routed
      - not routed
      - 2,721.0
+   * - :doc:`subband-08-signoff`
+     - subband
+     - whole sign-off run: FAIL on structure and record
+     - 10.0
+     - 0.0
+     - 11.8
+     - 0
+     - 0
+     - 8,224.1

@@ -95,3 +95,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "reset_sync has no scan bypass, so the raw reset reaches only its two flops in shift mode too"
+
+# the subband index is decoded by the top's steering, which drives this
+# partition's own sym_valid; the tag bus is shared by all six partitions
+[[allow]]
+what = "unread_input"
+names = ["sym_tag[0]", "sym_tag[1]", "sym_tag[2]"]
+reason = "the steering at the top decodes the subband index into each partition's own valid"
