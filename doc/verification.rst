@@ -23,8 +23,8 @@ Testbench
        and checks the protocol of the slave's answers
    * - ``symbol_source``
      - sends symbol words in file order or from one queue per subband, offers a
-       start word only while its ``sym_free`` bit is set, and holds every word
-       until ``sym_ready`` takes it
+       start word only while its ``sym_free`` bit is set unless the word is
+       marked early, and holds every word until ``sym_ready`` takes it
    * - ``sample_checker``
      - output grid, ``smp_mark``, bit-exact comparison in the case's windows, and
        the count of valid samples for the throughput figure
@@ -48,7 +48,8 @@ Case flow
 A case runs as its procedure states: reset, wait for the twiddles in
 ``STATUS``, the setup writes, ``SYNTH`` polled to 0, ``CTRL`` = 1 and one
 ``sym_sync`` pulse. The bench then sends the symbol words as fast as
-``sym_free`` and ``sym_ready`` allow, issues each timed register write after its
+``sym_free`` and ``sym_ready`` allow (an early start word of the case waits for
+``sym_ready`` alone), issues each timed register write after its
 sample, pulses ``sym_sync`` again where the case asks for it, and stops after
 the last checked sample. ``ERROR[5:0]`` must then equal the case's late flags,
 every other ``ERROR`` bit must be clear, and the flags must clear when written
@@ -153,9 +154,17 @@ synthesis and ``T_OUT``.
        pending, which the synthesizer must withdraw. The second filter must be
        swapped in at the slot start at sample 35,328. Another partition is first
        programmed in traffic, after sample 12,000, and plays its first symbol in
-       the slot that starts at 35,328. Three partitions are disabled. The whole
-       case runs, to sample 38,000. No configuration error (dropped coefficient
-       write) may be flagged.
+       the slot that starts at 35,328. Partitions 2 and 4 get a second filter
+       while they play, written into the bank that is not in use, and partition
+       2 then plays from that bank with its own length register.
+       Partition 4 is stopped by ``MODE`` at sample 20,000 in the middle of its
+       symbol and enabled again at 22,000, and must stay silent from cleared
+       history and interpolator. Samples 20,000 to 20,999 are not compared.
+       Partition 3 sends one start word at once after the last word of its
+       previous symbol, with no buffer empty, so that the next word waits in the
+       partition's skid entry. The input must have been held for at least 1,000
+       cycles. Partition 5 is disabled. The whole case runs, to sample 38,000.
+       No configuration error (dropped coefficient write) may be flagged.
      - DR-3, R2-4
    * - ``+test=late_symbol``
      - In two partitions a symbol tagged for a slot that has passed is discarded
@@ -166,7 +175,9 @@ synthesis and ``T_OUT``.
      - R2-3
    * - ``+test=regs``
      - Reset value of every register, writable bits, distinct values in all six
-       partitions against aliasing, ``MODE`` written while enabled, read-only
+       partitions against aliasing (written while the twiddle table loads, so
+       that forwarded writes meet the synthesizer's writes on the ``cw_`` bus),
+       ``MODE`` written while enabled, read-only
        registers, ten unmapped addresses (read 0, write ignored), byte and
        halfword transfers answered ERROR with no effect, back-to-back transfers
        with an ERROR among them, the write-one-to-clear ``ERROR`` with words of
@@ -175,8 +186,20 @@ synthesis and ``T_OUT``.
        cycles, before any strobe, and never for an unsupported spacing and size.
        In a running partition, a symbol cut short by a new start word and a word
        with no symbol open must flag a protocol error, beside an enabled
-       unsupported mode that must flag a configuration error. A start word for a
-       disabled partition must hold the input.
+       unsupported mode that must flag a configuration error. Partition 5 is
+       then enabled after its first slot has begun and filled with a symbol for
+       slot 5 of the other parity and one for slot 0. A third symbol (slot 4,
+       other parity) follows at once with its start word twice, so that the
+       second copy reaches the partition as its ready falls and waits in the
+       partition's skid entry while the input holds. A second
+       ``sym_sync`` brings slot 0 within 300 cycles, where the first symbol must
+       be late and free its buffer, and the third symbol must then be taken and
+       flag a protocol error. At slot 0 after a third ``sym_sync`` the third
+       symbol belongs to the previous half subframe and must be flagged late.
+       The sequence runs twice, the second time with the second ``sym_sync`` one
+       cycle later, so that the word stays in the skid entry for an odd and an
+       even number of cycles.
+       A start word for a disabled partition must hold the input.
      - DR-5
    * - ``+test=reset_clk +verilator+rand+reset+2``
      - On the ``nco_subframe`` case to sample 600, from a random start.
@@ -190,11 +213,12 @@ synthesis and ``T_OUT``.
        sample 0.
      - DR-4, DR-5
    * - ``+test=reset_hclk``
-     - On the ``nco_subframe`` case to sample 600. ``hresetn`` alone at 8 cycles
-       while the case runs, its start swept in half ``hclk`` cycles over one
-       register write, with a read driven in the first cycle after each reset.
-       The read must get OKAY with the old or the new value, and the same value
-       64 cycles later. The output is bit-exact to sample 600.
+     - On the ``saturate`` case to sample 600, whose unscaled transforms
+       saturate the FIR output and the sum within those samples. ``hresetn`` alone
+       at 8 cycles while the case runs, its start swept in half ``hclk`` cycles
+       over one register write, with a read driven in the first cycle after
+       each reset. The read must get OKAY with the old or the new value, and
+       the same value 64 cycles later. The output is bit-exact to sample 600.
      - DR-5
    * - ``+test=reset_both +verilator+rand+reset+2``
      - On the ``workload`` case to sample 600, from a random start. Both resets
@@ -237,15 +261,20 @@ rule given.
      - ``smp_valid`` low from the second ``clk`` edge with ``rst_n`` low
    * - order of the symbol words
      - file order, as the procedure states, except in ``mix_free``
+   * - the sample from which a partition stopped by ``MODE`` is silent
+     - within 1,000 samples of the sample that releases the write
+   * - a symbol that plays when a later ``sym_sync`` restarts the count
+     - not checked, since only the READY buffers are judged at the slot 0 that
+       follows
 
 Results
 -------
 
 The table gives the last run of every entry against the RTL, as the sign-off
-command ran them four at a time on a shared machine (load average about 3),
+command ran them four at a time on a shared machine (load average 2 to 5),
 and the same runs in the four-state simulator, which starts every register
 unknown. Times are the simulator's wall-clock seconds, whose sum is the sign-off
-figure ``rtl_simulation_s``, and vary by about a quarter with the load.
+figure ``rtl_simulation_s``, and vary by half or more with the load.
 
 .. list-table::
    :header-rows: 1
@@ -256,60 +285,139 @@ figure ``rtl_simulation_s``, and vary by about a quarter with the load.
      - two-state
      - four-state
    * - ``workload``
-     - 151,949
-     - 1.8
+     - 151,976
+     - 3.3
      - pass, ``FIGURE output_msps 491.520000``
      - pass
    * - ``align``
-     - 870,647
-     - 10.9
+     - 870,670
+     - 21.9
      - pass
      - pass
    * - ``mix_free``
-     - 206,777
-     - 2.6
+     - 206,824
+     - 4.9
      - pass, a start word waited 153,708 cycles on ``sym_free`` and no word
        stalled
      - pass
    * - ``late_filter``
-     - 232,026
-     - 2.5
-     - pass
+     - 242,609
+     - 6.2
+     - pass, the early start word held the input for 73,672 cycles
      - pass
    * - ``late_symbol``
-     - 196,903
-     - 2.6
+     - 196,926
+     - 5.2
      - pass
      - pass
    * - ``regs``
-     - 8,638
-     - 0.1
+     - 28,823
+     - 0.9
      - pass
      - pass
    * - ``reset_clk``
-     - 142,630
-     - 1.5
+     - 142,651
+     - 3.0
      - pass, 21 of 21 first accesses in the first ``hclk`` cycle, all ERROR
      - pass
    * - ``reset_hclk``
-     - 120,419
-     - 1.5
+     - 125,734
+     - 2.9
      - pass
      - pass
    * - ``reset_both``
-     - 191,759
-     - 2.4
+     - 191,783
+     - 4.1
      - pass, first accesses 10 OKAY and 10 ERROR (``rst_n`` still low)
      - pass
    * - all nine
-     - 2,121,748
-     - 25.9
+     - 2,157,996
+     - 52.4
      -
      -
 
-The nine runs take 2.12 million cycles. ``align`` takes 0.87 million of them,
+Run one at a time, the same runs took 24 s with the RTL from before the FIR
+products and the sine were cut into narrower pipeline slices, and take 42 s with
+the present RTL. The simulator thus spends about three quarters more time on
+each cycle, and the sum is above the 40 s that the sign-off command advises for
+the bench.
+
+The nine runs take 2.16 million cycles. ``align`` takes 0.87 million of them,
 because it must reach the second half-subframe boundary (737,280 cycles plus
 ``T_OUT``). The restart by a second ``sym_sync`` is checked at the same boundary,
 so no other run goes that far. Every other run spends at least ``T_OUT``, 99,313
 cycles after its ``sym_sync``, before any sample can be compared, and stops once
 its checks are complete, as given under Runs.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over all nine
+runs (``signoff run signoff/txdfe.toml --only coverage``) and draws mutants of the
+RTL that the runs must catch (``--only mutants``). The last runs on the RTL gave
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - required
+   * - lines
+     - 99.69 % (1,604 of 1,609)
+     - 90 %
+   * - branches
+     - 98.94 % (650 of 657)
+     - 90 %
+   * - mutants over all modules
+     - 28 of 30 caught, and one more set aside by the command as a scan-mode
+       change
+     - 26 of 30
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+Seven branches are not reached. The first six cannot be reached by any input
+at the specified clocks and reset lengths. The last one needs a longer run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - reason
+   * - ``sb_timing``, ``else if (strobe)`` under the output tick
+     - ``Y_PHASE`` is 0, so a strobe always makes an output tick and the branch
+       below it is never taken
+   * - ``coef_synth``, ``if (!wr_valid)`` in WITHDRAW, LENGTH and SWAP, the
+       waiting arm
+     - the three states are entered only with the write buffer empty, so their
+       write always leaves in the first cycle
+   * - ``reg_bank``, a request while not ``alive``
+     - the AHB-Lite slave drops its request within about 9 ns of the fall of
+       ``rst_n``, before a ``clk`` reset of 16 cycles (10.8 ns) ends
+   * - ``reg_bank``, ACCESS held by a pending forward
+     - a forwarded write leaves the arbiter within 8 ``clk`` cycles, and the next
+       request needs four synchronizer stages, about 16 ``clk`` cycles at 500 MHz
+       on ``hclk``
+   * - ``timing_gen``, the strobe at the wrap of the count
+     - needs 737,284 cycles without a ``sym_sync``. ``align`` is the only run
+       that long, and it restarts the count at exactly that cycle.
+
+Three mutants survive. One needs a run far longer than the budget allows, and
+the other two are equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``timing_gen``, bit 1 of the half-subframe number stuck at 0
+     - shows in ``TIME`` only from the third half subframe on, 1.47 million
+       cycles after ``sym_sync``
+   * - ``fir_schedule``, the load of ``phase`` on every cycle without
+       ``x_valid`` instead of with it
+     - equivalent, because the sample count changes only after ``x_valid`` and
+       ``phase`` is read only in the cycle after it
+   * - ``nco``, ``mix_valid[2]`` stuck at 1
+     - equivalent, because the extra loads of ``out_q`` all take the Q products
+       of the sample that ``out_q`` already holds

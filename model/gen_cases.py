@@ -47,6 +47,7 @@ STROBE = 4
 ALIGN_SLACK = 150
 SYNTH_WINDOW = (100, 25000)
 NCO_WINDOW = (20, 3000)
+STOP_SAMPLES = 1000
 OUTPUT_PIPELINE = 60
 EDGE_MARGIN = 1000
 
@@ -77,6 +78,10 @@ class Case:
     setup_filters: dict = field(default_factory=dict)
     filter_updates: list = field(default_factory=list)
     nco_updates: list = field(default_factory=list)
+    mode_updates: list = field(default_factory=list)
+    # (partition, half, slot) of symbols sent right after the partition's previous one, whose
+    # start word the bench offers without waiting for sym_free
+    early: list = field(default_factory=list)
     windows: list = field(default_factory=list)
     resync_half: int = 0
     noisy_tags: bool = False
@@ -147,12 +152,16 @@ def read_cycle(config, half, slot, offset=0):
     return STROBE + first_read(config.mu, config.size) + offset + start * cycles
 
 
+def is_early(case, symbol):
+    return not symbol.discarded and (symbol.partition, symbol.half, symbol.slot) in case.early
+
+
 def send_order(case):
     keyed = []
     previous = {}
     for position, symbol in enumerate(case.symbols):
         config = case.partitions[symbol.partition]
-        if symbol.discarded:
+        if symbol.discarded or is_early(case, symbol):
             key = previous[symbol.partition] + 0.5
         else:
             key = read_cycle(config, symbol.half, symbol.slot)
@@ -196,8 +205,8 @@ def schedule(case, slow_input, late_reads):
         config = case.partitions[p]
         buffers.setdefault(p, [0, 0])
         index = int(np.argmin(buffers[p]))
-        start = max(cursor, accept_cycle(case, p, slow_input), buffers[p][index] + latency,
-                    last_start.get(p, -100) + 32 + latency)
+        hold = 0 if is_early(case, symbol) else last_start.get(p, -100) + 32 + latency
+        start = max(cursor, accept_cycle(case, p, slow_input), buffers[p][index] + latency, hold)
         last_start[p] = start
         cursor = start + config.size * rate
         ready = max(cursor + latency, transform_free.get(p, 0)) + transform_cycles(config.size, slow_input)
@@ -291,6 +300,29 @@ def nco_mark(case, update):
     raise RuntimeError(f"{case.name}: no subframe mark after the NCO write")
 
 
+def stop_partition(case, partition, when, word):
+    """A MODE write that clears enable silences the partition from its sample on.
+
+    The write takes effect within a few hundred cycles, so no window may hold the
+    samples just after it, and nothing of the partition may play after it.
+    """
+    config = case.partitions[partition]
+    if word & 0x10:
+        if config.stop is None or word != config.mode_word():
+            raise RuntimeError(f"{case.name}: MODE write for partition {partition} enables "
+                               f"it other than once after a stop, with its own mode")
+        return
+    config.stop = when
+    for first, count in case.windows:
+        if first < when + STOP_SAMPLES and first + count > when:
+            raise RuntimeError(f"{case.name}: a window holds the stop of partition {partition}")
+    factor = model.interpolation_factor(config.mu, config.size)
+    for symbol in case.symbols:
+        start = model.slot_start(config.mu, config.size, symbol.half, symbol.slot) * factor
+        if symbol.partition == partition and not symbol.discarded and start >= when:
+            raise RuntimeError(f"{case.name}: partition {partition} has a symbol after its stop")
+
+
 # cases
 
 def base_partitions(specs, bandwidth=40000):
@@ -370,20 +402,35 @@ def case_mix_free():
 
 
 def case_late_filter():
-    specs = [(1, 1024, 18, -5000, 4), (2, 512, 0, 6000, 3), None, None, (0, 1024, 32, 0, 4), None]
+    specs = [(1, 1024, 18, -5000, 4), (2, 512, 0, 6000, 3), (1, 512, 16, 2500, 3),
+             (2, 256, 16, 9500, 3), (0, 1024, 32, 0, 4), None]
     partitions, filters = base_partitions(specs)
     case = Case("late_filter", "filter programmed late, second update while the first swap "
-                "is pending, disabled partitions", partitions, 1, setup_filters=filters, seed=14)
+                "is pending, second banks, a partition stopped and enabled again, a start word "
+                "sent with no buffer free, a disabled partition", partitions, 1,
+                setup_filters=filters, seed=14)
     rng = np.random.default_rng(case.seed)
     last = 38000
+    stop = 20000
     fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last))
     fill_slots(case, rng, 1, slots_between(2, 512, (0, 4), last))
+    fill_slots(case, rng, 2, slots_between(1, 512, (0, 0), last))
+    fill_slots(case, rng, 3, slots_between(2, 256, (0, 0), last))
     fill_slots(case, rng, 4, [(0, 0)])
+    # the start word of slot 2 follows slot 1's last word while slot 0 still holds the
+    # other buffer, so the word after it waits in the partition's skid entry
+    case.early = [(3, 0, 2)]
     case.filter_updates = [
+        FilterUpdate(2, [4000], [45000], [8]),
+        FilterUpdate(4, [6000], [20000], [20]),
         FilterUpdate(0, [12000, 15000], [30000, 25000], [10, 6]),
         FilterUpdate(1, [12000], [36000], [18]),
     ]
-    case.windows = [(0, last + 1)]
+    # partition 4 stops in the middle of its symbol and is enabled again with no symbol left,
+    # so that it must stay silent from its cleared history
+    word = partitions[4].mode_word()
+    case.mode_updates = [(4, stop, word & ~0x10), (4, stop + 2000, word)]
+    case.windows = [(0, stop), (stop + STOP_SAMPLES, last + 1 - stop - STOP_SAMPLES)]
     return case
 
 
@@ -456,20 +503,33 @@ def register_writes(case):
             timed.append((when, SYNTH_ADDRESS, 1 << update.partition))
     for partition, when, word in case.nco_updates:
         timed.append((when, nco_address(partition), word & 0x7FFF))
+    for partition, when, word in case.mode_updates:
+        timed.append((when, mode_address(partition), word))
     timed.sort(key=lambda write: write[0])
     return writes + timed
 
 
 def symbol_records(case, rng):
     records = []
-    for symbol in send_order(case):
+    early = []
+    order = send_order(case)
+    for position, symbol in enumerate(order):
         config = case.partitions[symbol.partition]
         tag_half = model.half_number(symbol.half, case.syncs)
         tags = model.symbol_tags(symbol.partition, tag_half, symbol.slot, config.size)
         if case.noisy_tags:
             tags[2:] |= rng.integers(0, 16, config.size - 2) << 4
+        if is_early(case, symbol):
+            # the early start word must follow the closing word of the partition's previous
+            # symbol at once, so that it reaches the partition as its ready falls
+            if position == 0 or order[position - 1].partition != symbol.partition:
+                raise RuntimeError(f"{case.name}: early symbol of partition {symbol.partition} "
+                                   f"does not follow its previous symbol")
+            early.append(len(records))
         records.extend(zip(tags, symbol.words))
-    return [(int(tag) << 32) | (int(word) & 0xFFFFFFFF) for tag, word in records]
+    if len(early) != len(case.early):
+        raise RuntimeError(f"{case.name}: an early symbol is missing")
+    return [(int(tag) << 32) | (int(word) & 0xFFFFFFFF) for tag, word in records], early
 
 
 def hex_text(case, records, digits):
@@ -489,16 +549,20 @@ def build(case):
             config.filters.append(model.Filter(*slot, update.bandwidth[-1], update.length[-1]))
     for update in case.nco_updates:
         case.partitions[update[0]].nco.append((nco_mark(case, update), update[2]))
+    for partition, when, word in case.mode_updates:
+        stop_partition(case, partition, when, word)
 
     n = np.concatenate([np.arange(first, first + count) for first, count in case.windows])
     if np.any(np.diff(n) <= 0):
         raise RuntimeError(f"{case.name}: windows overlap or are out of order")
     played = [s for s in case.symbols if not s.discarded]
+    symbols, early = symbol_records(case, np.random.default_rng(case.seed + 1000))
     real, imag = model.block_output(case.partitions, played, n, case.sum_shift, case.syncs)
     last = int(n[-1])
     return {
         "regs": register_writes(case),
-        "symbols": symbol_records(case, np.random.default_rng(case.seed + 1000)),
+        "symbols": symbols,
+        "early": early,
         "windows": [(first << 32) | count for first, count in case.windows],
         "expect": list(((real & 0xFFFF) << 16) | (imag & 0xFFFF)),
         "marks": model.mark_positions(last),
@@ -507,7 +571,8 @@ def build(case):
     }
 
 
-LIMITS = {"regs": 256, "symbols": 65536, "windows": 16, "expect": 131072, "marks": 16}
+LIMITS = {"regs": 256, "symbols": 65536, "windows": 16, "expect": 131072, "marks": 16,
+          "early": 8}
 
 
 def case_files(case, data):
@@ -527,7 +592,7 @@ def case_files(case, data):
         "windows.hex": hex_text(case, data["windows"], 16),
         "expect.hex": hex_text(case, [int(v) for v in data["expect"]], 8),
         "marks.hex": hex_text(case, data["marks"], 8),
-        "events.hex": hex_text(case, [resync, late], 8),
+        "events.hex": hex_text(case, [resync, late] + data["early"], 8),
     }
 
 

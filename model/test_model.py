@@ -372,6 +372,19 @@ def test_disabled_partition_is_silent():
     assert not real.any() and not imag.any()
 
 
+def test_stopped_partition_is_silent_from_its_stop():
+    words = np.full(1024, 0x10001000, dtype=np.int64)
+    symbols = [model.Symbol(0, 0, 0, words)]
+    n = np.arange(2000)
+    running = model.Partition(True, 1, 1024, filters=[model.Filter(0, 0, 40000, 18)])
+    stopped = model.Partition(True, 1, 1024, filters=[model.Filter(0, 0, 40000, 18)], stop=1500)
+    real, imag = model.partition_output(running, symbols, n)
+    real_stopped, imag_stopped = model.partition_output(stopped, symbols, n)
+    assert real[1500:].any()
+    assert (real_stopped[:1500] == real[:1500]).all() and (imag_stopped[:1500] == imag[:1500]).all()
+    assert not real_stopped[1500:].any() and not imag_stopped[1500:].any()
+
+
 def test_tags():
     tags = model.symbol_tags(3, 1, 21, 256)
     assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
@@ -408,9 +421,12 @@ def case_file_errors(folder):
         errors.append("cycles")
     if records["marks.hex"] != model.mark_positions(header[6]):
         errors.append("marks")
-    if len(header) != 8 or len(records["events.hex"]) != 2:
+    events = records["events.hex"]
+    if len(header) != 8 or not 2 <= len(events) <= 10:
         errors.append("header or events length")
     starts = [(word >> 32) & 0xFF for word in records["symbols.hex"]]
+    if any(index >= len(starts) or not starts[index] & 8 for index in events[2:]):
+        errors.append("events: an early record is not a start word")
     sizes = {0: 256, 1: 512, 2: 1024}
     modes = {(r >> 32) & 0xFFFF: r & 0xFFFFFFFF for r in records["regs.hex"] if r >> 48 == 0xFFFFFFFF}
     position = 0

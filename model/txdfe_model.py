@@ -377,6 +377,8 @@ class Partition:
     # (subframe mark sample, frequency word) in the order they take effect
     nco: list = field(default_factory=lambda: [(0, 0)])
     filters: list = field(default_factory=list)
+    # output sample at which a MODE write clears enable; the partition is silent from then on
+    stop: int = None
 
     def supported(self):
         return (self.mu, self.size) in SUPPORTED
@@ -453,7 +455,11 @@ def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
     for first, word in config.nco:
         frequency = np.where(n >= first, int(signed(word, 15)), frequency)
     phase = nco_phase(samples_since_mark(n, syncs), frequency)
-    return mix(y_real, y_imag, phase)
+    real, imag = mix(y_real, y_imag, phase)
+    if config.stop is not None:
+        real = np.where(n >= config.stop, 0, real)
+        imag = np.where(n >= config.stop, 0, imag)
+    return real, imag
 
 
 def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
