@@ -65,14 +65,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=align",
-      "+test=mix_free",
-      "+test=late_filter",
-      "+test=late_symbol",
-      "+test=regs",
-      "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
-      "+test=reset_hclk",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+9 +seed=9"
+      "+test=align +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9"
     ],
     "instance": "dut.u_subband0"
   },

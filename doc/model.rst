@@ -38,13 +38,17 @@ on numpy ``int64`` arrays.
      - ``sum6``
 
 ``block_output`` gives the top output for any set of output sample numbers. It
-takes one ``Partition`` per subband, the played symbols and ``SUM_SHIFT``. A
-partition carries its enable, μ, size, ``SCALE``, its NCO words with the subframe
-mark from which each applies, and its filter banks with the slot at which each is
-swapped in. A ``Symbol`` carries its partition, half subframe, slot and its ``N``
-subcarrier words. Output sample 0 is the first ``smp_mark`` at the top, and
-``smp_mark`` follows at every multiple of 245,760. A disabled partition, or one
-programmed with an unsupported combination, contributes zeros.
+takes one ``Partition`` per subband, the symbols and ``SUM_SHIFT``. A partition
+carries its enable, μ, size, ``SCALE``, its NCO words with the subframe mark from
+which each applies, and its filter banks with the slot at which each is swapped
+in. Its ``stop`` field is the output sample of a ``MODE`` write that clears
+enable, and ``restart`` that of a later one that sets it again. A ``Symbol``
+carries its partition, half subframe, slot and its ``N`` subcarrier words, and
+is marked ``discarded`` when it is late or ``dropped`` when a stop empties its
+buffer. Neither kind plays. Output sample 0 is the first ``smp_mark`` at the
+top, and ``smp_mark`` follows at every multiple of 245,760. A disabled partition,
+or one programmed with an unsupported combination, contributes zeros, and so
+does a stopped one from ``stop`` until ``restart``.
 
 Running
 -------
@@ -69,8 +73,10 @@ The test functions also run under pytest. The self-tests check the sine against
 LSB a stage, the FIR impulse response and its 512.5-sample group delay for
 several lengths, the slot lengths and the half subframe of 737,280 cycles in
 every numerology, the alignment of slot starts at output samples 0, 35,328 and
-245,760, and the NCO phase across a subframe mark. They also check that the
-restart in the ``align`` case changes its output after the boundary, that the
+245,760, and the NCO phase across a subframe mark. They also check that a
+stopped partition is silent from its stop and plays only its later symbols
+after a restart, that the restart in the ``align`` case changes its output after
+the boundary, that a window of that case reads saturated FIR samples, that the
 committed cases match a fresh generation and that their counts and record widths
 agree with their headers. Each of these checks is also run once on a
 deliberately wrong constant or a damaged file and must fail there.
@@ -86,8 +92,9 @@ The testbench sends the symbol words in order under ``sym_free`` and
 sorts the symbols by the cycle at which their slot is read and then runs a coarse
 schedule of the input, the buffers and the transform at four corners of the
 assumptions below. A case is written only if every symbol plays in its tagged
-slot, or is discarded where the case wants it, at all four corners, and if every
-timed register write takes effect in the same slot or subframe at all of them.
+slot, or is discarded or dropped where the case wants it, at all four corners,
+and if every timed register write takes effect in the same slot or subframe at
+all of them.
 
 .. list-table:: Timing assumptions of the schedule check
    :header-rows: 1
@@ -109,6 +116,8 @@ timed register write takes effect in the same slot or subframe at all of them.
      - 100 to 25,000 cycles
    * - NCO word in the partition after that sample
      - 20 to 3,000 cycles
+   * - ``MODE`` word in the partition after that sample
+     - 20 to 3,000 cycles, and 200 more after an enable
 
 The generator prints the smallest margin between a transformed symbol and its
 slot for each case. It is at least 7,800 cycles in the committed cases.
@@ -144,3 +153,7 @@ below, and the cases do not depend on anything wider.
   start before the restart. No other restart point is modelled.
 * ``SCALE`` bits for stages at or above log2 N are ignored.
 * A discarded symbol plays nowhere, and its slot plays zeros.
+* A partition stopped by ``MODE`` gives zeros from the sample of the write on.
+  Enabled again, it has cleared its history and interpolator, so from
+  ``restart`` on the model computes it from the symbols of later slots alone.
+  A symbol that waits in a buffer at the stop is dropped without a late flag.

@@ -22,9 +22,10 @@ Testbench
      - AHB-Lite master with a request queue, which issues transfers back to back
        and checks the protocol of the slave's answers
    * - ``symbol_source``
-     - sends symbol words in file order or from one queue per subband, offers a
-       start word only while its ``sym_free`` bit is set unless the word is
-       marked early, and holds every word until ``sym_ready`` takes it
+     - sends symbol words in file order or from one queue per subband, and can
+       pass from the first to the second during a run. It offers a start word
+       only while its ``sym_free`` bit is set unless the word is marked early,
+       and holds every word until ``sym_ready`` takes it.
    * - ``sample_checker``
      - output grid, ``smp_mark``, bit-exact comparison in the case's windows, and
        the count of valid samples for the throughput figure
@@ -40,7 +41,8 @@ Every run begins with both resets at their minimum length, ``rst_n`` low over 16
 rising ``clk`` edges and ``hresetn`` low over 8 rising ``hclk`` edges, each released
 at a random phase. Inputs change 1 ps after the clock edge, so that a flop on a
 gated clock, whose edge comes a delta later, samples the value from before the
-edge in every simulator.
+edge in every simulator. A reset changes at least 10 ps away from either
+``clk`` edge, where its order against the checks would be free.
 
 Case flow
 ---------
@@ -59,8 +61,8 @@ If the dut samples ``sym_sync`` at edge *e*, the top's output register must be
 loaded with sample *n* at edge *e* + 99,313 + 3\ *n*, with ``smp_mark`` at sample
 0. The bench finds edge *e* by sampling ``sym_sync`` itself, as the dut does.
 ``+last=N`` stops a case at sample *N*, before its own last sample. The
-comparison then covers every window up to *N*, and the late flags must still be
-the case's own, which holds for every shortened run below.
+comparison then covers every window up to *N*, and only the case's own late
+flags may be set.
 
 Checks in every run
 -------------------
@@ -102,13 +104,12 @@ Checks in every run
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. Some runs stop their case early
-by default, so that the whole set stays within its time budget. These are
-``workload`` at sample 3,000, ``mix_free`` at 20,000 and the three reset runs at
-600, and each row below says what the run has checked by then. ``+last=N`` sets
-another last sample, and ``+last=-1`` runs the whole case. The cycles are
-counted from time 0 and include the reset, the twiddle load, the filter
-synthesis and ``T_OUT``.
+Each run is one entry of the bench's plusargs. The gate-level simulations and the
+mutants repeat every run, so the checks are gathered into three runs, and each
+pays the 99,313 cycles of ``T_OUT`` once. ``workload`` stops its case at sample
+3,000 by default. ``+last=N`` sets another last sample, and ``+last=-1`` runs the
+whole case. The cycles are counted from time 0 and include the resets, the
+twiddle load, the filter synthesis and ``T_OUT``.
 
 .. list-table::
    :header-rows: 1
@@ -123,57 +124,16 @@ synthesis and ``T_OUT``.
        counted over those 3,001 samples as valid samples per ``clk`` cycle times
        1,474.56.
      - R2-1
-   * - ``+test=align``
-     - First symbols of six subbands at 15, 30 and 60 kHz in slot 0, with
-       filters of 32 to 1,024 taps. A second ``sym_sync`` exactly one half
-       subframe after the first restarts the half-subframe numbering, and the
-       symbols of the second half subframe are tagged with parity 0. Bit-exact
-       around sample 0, around the end of the first 15 kHz symbol (sample 35,328)
-       and around the second half-subframe boundary (sample 245,760), with
-       ``smp_mark`` there. The output thus stays aligned across the restart, and
-       each partition's NCO phase starts again from the new subframe mark, which
-       the odd offsets of the case make visible. The bench also confirms that the
-       second ``sym_sync`` of the case falls at cycle 737,280, and from the case's
-       modes and tags that every enabled subband starts a symbol at each of the
-       three samples and that each lies inside a compared window. The whole case
-       runs.
-     - DR-1, R2-1, R2-2
-   * - ``+test=mix_free``
-     - 15 and 60 kHz subbands with every slot filled, sent from one queue per
-       subband, so that a start word waiting on its ``sym_free`` bit holds back
-       no other subband. Stops at sample 20,000, past the slot start at 17,792,
-       the first whose 60 kHz symbols were taken while a 15 kHz start word
-       waited on ``sym_free``. No late flag may be set and no word may be held
-       more than 64 cycles by ``sym_ready``. Some start word must have waited on
-       ``sym_free`` for at least 1,000 cycles, or the case did not exercise the
-       flow control.
-     - DR-2
-   * - ``+test=late_filter``
-     - A filter requested after sample 12,000 while symbols play, and a second
-       request for the same partition after sample 15,000 while its first swap is
-       pending, which the synthesizer must withdraw. The second filter must be
-       swapped in at the slot start at sample 35,328. Another partition is first
-       programmed in traffic, after sample 12,000, and plays its first symbol in
-       the slot that starts at 35,328. Partitions 2 and 4 get a second filter
-       while they play, written into the bank that is not in use, and partition
-       2 then plays from that bank with its own length register.
-       Partition 4 is stopped by ``MODE`` at sample 20,000 in the middle of its
-       symbol and enabled again at 22,000, and must stay silent from cleared
-       history and interpolator. Samples 20,000 to 20,999 are not compared.
-       Partition 3 sends one start word at once after the last word of its
-       previous symbol, with no buffer empty, so that the next word waits in the
-       partition's skid entry. The input must have been held for at least 1,000
-       cycles. Partition 5 is disabled. The whole case runs, to sample 38,000.
-       No configuration error (dropped coefficient write) may be flagged.
-     - DR-3, R2-4
-   * - ``+test=late_symbol``
-     - In two partitions a symbol tagged for a slot that has passed is discarded
-       at the slot start at sample 17,792, zeros play in that slot, and the next
-       symbol plays in its own slot from sample 26,560. The whole case runs, to
-       sample 28,000. ``ERROR`` flags exactly those partitions and clears when
-       written back.
-     - R2-3
-   * - ``+test=regs``
+   * - ``+test=align +verilator+rand+reset+2``
+     - From a random start, the resets of the table below in traffic, then the
+       whole ``align`` case: the first symbols of six subbands at 15, 30 and 60
+       kHz, the end of the first 15 kHz symbol and a second half subframe
+       started by a second ``sym_sync``, with filters changed and withdrawn in
+       play, late and early symbols, a partition stopped and enabled again, a
+       saturated FIR and ``hresetn`` swept while the case plays. The checks of
+       the case are listed in the second table below.
+     - DR-1 to DR-5, R2-1 to R2-5
+   * - ``+test=regs +verilator+rand+reset+2``
      - Reset value of every register, writable bits, distinct values in all six
        partitions against aliasing (written while the twiddle table loads, so
        that forwarded writes meet the synthesizer's writes on the ``cw_`` bus),
@@ -183,15 +143,18 @@ synthesis and ``T_OUT``.
        with an ERROR among them, the write-one-to-clear ``ERROR`` with words of
        subband index 6 and 7, ``SYNTH`` and ``STATUS``, and ``CTRL.run`` without
        ``sym_sync``. After a ``MODE`` enable ``sym_free`` must rise within 400
-       cycles, before any strobe, and never for an unsupported spacing and size.
-       In a running partition, a symbol cut short by a new start word and a word
-       with no symbol open must flag a protocol error, beside an enabled
-       unsupported mode that must flag a configuration error. Partition 5 is
-       then enabled after its first slot has begun and filled with a symbol for
-       slot 5 of the other parity and one for slot 0. A third symbol (slot 4,
-       other parity) follows at once with its start word twice, so that the
-       second copy reaches the partition as its ready falls and waits in the
-       partition's skid entry while the input holds. A second
+       cycles, before any strobe, and never for an unsupported spacing and size
+       nor for a partition that has no bank. In a running partition, a symbol
+       cut short by a new start word and a word with no symbol open must flag a
+       protocol error, beside an enabled unsupported mode that must flag a
+       configuration error, while partition 4 runs its filter with no bank.
+       Partition 4 then gets its first filter while the timing runs, and its
+       ``sym_free`` must rise within 2,000 cycles.
+       Partition 5 is then enabled after its first slot has begun and filled
+       with a symbol for slot 5 of the other parity and one for slot 0. A third
+       symbol (slot 4, other parity) follows at once with its start word twice,
+       so that the second copy reaches the partition as its ready falls and
+       waits in the partition's skid entry while the input holds. A second
        ``sym_sync`` brings slot 0 within 300 cycles, where the first symbol must
        be late and free its buffer, and the third symbol must then be taken and
        flag a protocol error. At slot 0 after a third ``sym_sync`` the third
@@ -200,34 +163,113 @@ synthesis and ``T_OUT``.
        cycle later, so that the word stays in the skid entry for an odd and an
        even number of cycles.
        A start word for a disabled partition must hold the input.
-     - DR-5
-   * - ``+test=reset_clk +verilator+rand+reset+2``
-     - On the ``nco_subframe`` case to sample 600, from a random start.
-       ``rst_n`` alone at 16 cycles in the middle of a symbol and of a stream of
+     - DR-3, DR-4, DR-5
+
+The ``align`` run applies the resets in this order before it plays its case.
+Traffic here means the setup writes of the case without the wait for ``SYNTH``,
+``sym_sync`` and the symbol words, which flow once the first partition in file
+order has its bank, and the run waits for 300 of them before each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - what it checks
+   * - ``rst_n`` in traffic
+     - ``rst_n`` alone at 16 cycles in the middle of a symbol and of a stream of
        register reads, then its start swept over one register write in steps of
        one ``clk`` cycle. Each time no word may be taken, reads in the reset must
        get ERROR, a read whose address phase is the first ``hclk`` edge after the
        reset must get ERROR or the right data, reads must get OKAY again within
        64 ``hclk`` cycles, and every register must be back at its reset value.
-       The case then runs again, bit-exact in both enabled partitions from
-       sample 0.
-     - DR-4, DR-5
-   * - ``+test=reset_hclk``
-     - On the ``saturate`` case to sample 600, whose unscaled transforms
-       saturate the FIR output and the sum within those samples. ``hresetn`` alone
-       at 8 cycles while the case runs, its start swept in half ``hclk`` cycles
-       over one register write, with a read driven in the first cycle after
-       each reset. The read must get OKAY with the old or the new value, and
-       the same value 64 cycles later. The output is bit-exact to sample 600.
-     - DR-5
-   * - ``+test=reset_both +verilator+rand+reset+2``
-     - On the ``workload`` case to sample 600, from a random start. Both resets
-       together at their minimum lengths in traffic, then their start swept over
-       one register write, with a read driven in the first ``hclk`` cycle after
-       ``hresetn``. In every other step ``rst_n`` is held past the end of
-       ``hresetn``, so that the read meets a ``clk`` side still in reset and must
-       get ERROR. The six-subband case then runs again, bit-exact.
-     - DR-3, DR-4, DR-5
+   * - both resets in traffic
+     - Both resets together at their minimum lengths in traffic, then their
+       start swept over one register write, with a read driven in the first
+       ``hclk`` cycle after ``hresetn``. In every other step ``rst_n`` is held past
+       the end of ``hresetn``, so that the read meets a ``clk`` side still in
+       reset and must get ERROR.
+   * - ``hresetn`` while the case plays
+     - After sample 100,000, clear of the case's timed writes, ``hresetn`` alone
+       at 8 cycles, its start swept in half ``hclk`` cycles over one register
+       write, with a read driven in the first cycle after each reset. The read
+       must get OKAY with the old or the new value, and the same value 64 cycles
+       later. The case around it stays bit-exact.
+
+The case then runs as its procedure states. It is compared from sample 0 to
+84,999, from 86,000 to 105,999, from 174,616 to 177,615 and from 244,260 to
+247,259. The bench sends its
+words in file order until the symbol of the early start word is in, and from
+one queue per subband after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - samples
+     - what the ``align`` case checks
+   * - 0, 35,328, 245,760
+     - Every enabled subband starts a symbol at each of the three samples,
+       which the bench confirms from the case's modes and tags, and each lies
+       inside a compared window with ``smp_mark`` at 0 and 245,760. A second
+       ``sym_sync`` exactly one half subframe after the first (the bench
+       confirms that it falls at cycle 737,280) restarts the half-subframe
+       numbering, and the symbols of the second half subframe are tagged with
+       parity 0. The output thus stays aligned across the restart, and each
+       partition's NCO phase starts again from the new subframe mark, which the
+       odd offsets of the case make visible. The NCO word of partition 1,
+       written after sample 150,000, takes effect at that mark.
+   * - before sample 0
+     - Partition 3 sends its slot 2 start word at once after the last word of
+       its previous symbol, with no buffer empty, so that the next word waits
+       in the partition's skid entry. The input must be held for at least
+       1,000 cycles.
+   * - 20,000 to 52,864
+     - Partition 2 gets a second filter while it plays, written into the bank
+       that is not in use, and plays from that bank with its own length
+       register from the slot start at 52,864. Partition 0 gets a filter after
+       sample 28,000 and a second one after 31,000 while the first swap is
+       pending, which the synthesizer must withdraw, and the second must be
+       swapped in at 52,864.
+   * - 44,096 and 52,864
+     - In partitions 1 and 3 a symbol tagged for a slot that has passed is
+       discarded at the slot start at 44,096, zeros play in that slot, and the
+       next symbol plays in its own slot from 52,864. ``ERROR`` flags exactly
+       those partitions and clears when written back.
+   * - 38,000 to 175,616
+     - Partition 4 gets a second filter while it plays, in use from sample
+       70,400, and is stopped by ``MODE`` at sample 85,000 in the middle of its
+       symbol, with a symbol for slot 5 waiting in its other buffer. It is
+       enabled again at 87,000 and must stay silent from cleared history and
+       interpolator. The stop must discard the waiting symbol without a late
+       flag, and the symbol for slot 5 that is sent after the restart must play
+       in its slot from 175,616.
+   * - 70,400 to 105,472
+     - Partition 5, with five unscaled transform stages, plays a full-scale
+       symbol that saturates its transform and its FIR.
+   * - after the split
+     - No word may be held more than 64 cycles by ``sym_ready``, and some start
+       word must wait on ``sym_free`` for at least 1,000 cycles while other
+       subbands go on, or the case did not exercise the flow control. No
+       configuration error (dropped coefficient write) may be flagged.
+
+The design review names some checks by the runs that held them before they
+were gathered into ``align`` and ``regs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - former run
+     - now
+   * - ``mix_free``
+     - ``align``, after the split into one queue per subband
+   * - ``late_filter``
+     - ``align``, partitions 0, 2, 3 and 4, and ``regs`` for a partition with no
+       bank
+   * - ``late_symbol``
+     - ``align``, partitions 1 and 3
+   * - ``reset_clk``, ``reset_both``
+     - ``align``, before its case
+   * - ``reset_hclk``
+     - ``align``, while its case plays, with the saturated FIR in partition 5
 
 Rules the bench assumes
 -----------------------
@@ -260,7 +302,14 @@ rule given.
    * - outputs in reset
      - ``smp_valid`` low from the second ``clk`` edge with ``rst_n`` low
    * - order of the symbol words
-     - file order, as the procedure states, except in ``mix_free``
+     - file order, as the procedure states, except in ``align`` after its
+       early symbol, where each subband has its own queue
+   * - a symbol in a buffer when ``MODE`` stops its partition
+     - discarded without a late flag
+   * - a partition enabled again after a stop
+     - plays the symbols of later slots from cleared history and interpolator
+   * - ``sym_free`` of an enabled partition with no bank
+     - low
    * - the sample from which a partition stopped by ``MODE`` is silent
      - within 1,000 samples of the sample that releases the write
    * - a symbol that plays when a later ``sym_sync`` restarts the count
@@ -271,7 +320,7 @@ Results
 -------
 
 The table gives the last run of every entry against the RTL, as the sign-off
-command ran them four at a time on a shared machine (load average 2 to 5),
+command ran them four at a time on a shared machine (load average 5 to 6),
 and the same runs in the four-state simulator, which starts every register
 unknown. Times are the simulator's wall-clock seconds, whose sum is the sign-off
 figure ``rtl_simulation_s``, and vary by half or more with the load.
@@ -286,73 +335,41 @@ figure ``rtl_simulation_s``, and vary by half or more with the load.
      - four-state
    * - ``workload``
      - 151,976
-     - 3.3
+     - 4.0
      - pass, ``FIGURE output_msps 491.520000``
      - pass
    * - ``align``
-     - 870,670
-     - 21.9
-     - pass
-     - pass
-   * - ``mix_free``
-     - 206,824
-     - 4.9
-     - pass, a start word waited 153,708 cycles on ``sym_free`` and no word
-       stalled
-     - pass
-   * - ``late_filter``
-     - 242,609
-     - 6.2
-     - pass, the early start word held the input for 73,672 cycles
-     - pass
-   * - ``late_symbol``
-     - 196,926
-     - 5.2
-     - pass
+     - 911,894
+     - 17.3
+     - pass, 21 of 21 first accesses after ``rst_n`` in the first ``hclk``
+       cycle, all ERROR, first accesses after both resets 10 OKAY and 10 ERROR,
+       the early start word held the input for 72,136 cycles, a start word
+       waited 525,825 cycles on ``sym_free`` and no word stalled after the split
      - pass
    * - ``regs``
-     - 28,823
+     - 30,285
      - 0.9
      - pass
      - pass
-   * - ``reset_clk``
-     - 142,651
-     - 3.0
-     - pass, 21 of 21 first accesses in the first ``hclk`` cycle, all ERROR
-     - pass
-   * - ``reset_hclk``
-     - 125,734
-     - 2.9
-     - pass
-     - pass
-   * - ``reset_both``
-     - 191,783
-     - 4.1
-     - pass, first accesses 10 OKAY and 10 ERROR (``rst_n`` still low)
-     - pass
-   * - all nine
-     - 2,157,996
-     - 52.4
+   * - all three
+     - 1,094,155
+     - 22.1
      -
      -
 
-Run one at a time, the same runs took 24 s with the RTL from before the FIR
-products and the sine were cut into narrower pipeline slices, and take 42 s with
-the present RTL. The simulator thus spends about three quarters more time on
-each cycle, and the sum is above the 40 s that the sign-off command advises for
-the bench.
-
-The nine runs take 2.16 million cycles. ``align`` takes 0.87 million of them,
-because it must reach the second half-subframe boundary (737,280 cycles plus
-``T_OUT``). The restart by a second ``sym_sync`` is checked at the same boundary,
-so no other run goes that far. Every other run spends at least ``T_OUT``, 99,313
-cycles after its ``sym_sync``, before any sample can be compared, and stops once
-its checks are complete, as given under Runs.
+The nine runs that held these checks before took 2,157,996 cycles and 44 to 52
+s on the same machine, since each of them paid ``T_OUT`` and most of them the
+filter synthesis as well. ``align`` must reach the second half-subframe boundary
+(737,280 cycles plus ``T_OUT``) and so takes most of the cycles. Its resets add
+41,000 cycles ahead of its case, because their traffic starts without waiting
+for the filters. At the rate of the earlier measurement, about 24 µs a cycle,
+the three runs take about 27 s, against the 40 s that the sign-off command
+advises for the whole bench.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all nine
+The sign-off command measures line and branch coverage of the RTL over the three
 runs (``signoff run signoff/txdfe.toml --only coverage``) and draws mutants of the
 RTL that the runs must catch (``--only mutants``). The last runs on the RTL gave
 these figures.

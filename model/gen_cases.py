@@ -47,6 +47,8 @@ STROBE = 4
 ALIGN_SLACK = 150
 SYNTH_WINDOW = (100, 25000)
 NCO_WINDOW = (20, 3000)
+MODE_WINDOW = (20, 3000)
+ENABLE_CYCLES = 200
 STOP_SAMPLES = 1000
 OUTPUT_PIPELINE = 60
 EDGE_MARGIN = 1000
@@ -161,7 +163,7 @@ def send_order(case):
     previous = {}
     for position, symbol in enumerate(case.symbols):
         config = case.partitions[symbol.partition]
-        if symbol.discarded or is_early(case, symbol):
+        if not symbol.played or is_early(case, symbol):
             key = previous[symbol.partition] + 0.5
         else:
             key = read_cycle(config, symbol.half, symbol.slot)
@@ -188,6 +190,16 @@ def transform_cycles(size, slow):
     return 2 * butterflies + 2000 if slow else butterflies
 
 
+def after_restart(config, symbol):
+    factor = model.interpolation_factor(config.mu, config.size)
+    start = model.slot_start(config.mu, config.size, symbol.half, symbol.slot) * factor
+    return config.restart is not None and start >= config.restart
+
+
+def mode_cycle(when, slow):
+    return model.T_OUT + 3 * when + MODE_WINDOW[1 if slow else 0]
+
+
 def schedule(case, slow_input, late_reads):
     """Slot outcome of every symbol for one corner of the timing assumptions."""
     offset = ALIGN_SLACK if late_reads else -ALIGN_SLACK
@@ -207,10 +219,25 @@ def schedule(case, slow_input, late_reads):
         index = int(np.argmin(buffers[p]))
         hold = 0 if is_early(case, symbol) else last_start.get(p, -100) + 32 + latency
         start = max(cursor, accept_cycle(case, p, slow_input), buffers[p][index] + latency, hold)
+        if symbol.played and after_restart(config, symbol):
+            # sym_free stays low from the stop to the restart, and both buffers are full before it
+            if start < mode_cycle(config.stop, slow_input):
+                raise RuntimeError(f"{case.name}: symbol of partition {p} for slot {symbol.half}."
+                                   f"{symbol.slot} would be taken before the stop")
+            start = max(start, mode_cycle(config.restart, slow_input) + ENABLE_CYCLES + latency)
         last_start[p] = start
         cursor = start + config.size * rate
         ready = max(cursor + latency, transform_free.get(p, 0)) + transform_cycles(config.size, slow_input)
         transform_free[p] = ready
+
+        # a symbol behind the one that a stop cuts short must be in its buffer before the stop
+        if symbol.dropped:
+            if cursor + EDGE_MARGIN > mode_cycle(config.stop, False):
+                raise RuntimeError(f"{case.name}: symbol of partition {p} to be dropped is not "
+                                   f"taken before the stop")
+            buffers[p][index] = mode_cycle(config.stop, slow_input)
+            outcomes[id(symbol)] = ("drop", None, None)
+            continue
 
         tag_half = model.half_number(symbol.half, case.syncs)
         half, slot = 0, 0
@@ -248,7 +275,7 @@ def check_schedule(case):
     case.slack = min(slack for _, _, slack in corners)
     for symbol in case.symbols:
         verdict, half, slot = first[id(symbol)]
-        expected = "discard" if symbol.discarded else "play"
+        expected = "discard" if symbol.discarded else "drop" if symbol.dropped else "play"
         if verdict != expected or (expected == "play" and (half, slot) != (symbol.half, symbol.slot)):
             raise RuntimeError(f"{case.name}: symbol for partition {symbol.partition} slot "
                                f"{symbol.half}.{symbol.slot} gives {verdict} at {half}.{slot}")
@@ -300,27 +327,41 @@ def nco_mark(case, update):
     raise RuntimeError(f"{case.name}: no subframe mark after the NCO write")
 
 
-def stop_partition(case, partition, when, word):
-    """A MODE write that clears enable silences the partition from its sample on.
+def apply_modes(case):
+    """MODE writes that stop a partition and enable it again.
 
-    The write takes effect within a few hundred cycles, so no window may hold the
-    samples just after it, and nothing of the partition may play after it.
+    A stop takes effect within a few hundred cycles of its write, so no window may
+    hold the samples just after it. Nothing of the partition may play between the
+    stop and the restart, and a symbol taken before the stop that would play after
+    it must be marked as dropped.
     """
-    config = case.partitions[partition]
-    if word & 0x10:
-        if config.stop is None or word != config.mode_word():
-            raise RuntimeError(f"{case.name}: MODE write for partition {partition} enables "
-                               f"it other than once after a stop, with its own mode")
-        return
-    config.stop = when
-    for first, count in case.windows:
-        if first < when + STOP_SAMPLES and first + count > when:
-            raise RuntimeError(f"{case.name}: a window holds the stop of partition {partition}")
-    factor = model.interpolation_factor(config.mu, config.size)
-    for symbol in case.symbols:
-        start = model.slot_start(config.mu, config.size, symbol.half, symbol.slot) * factor
-        if symbol.partition == partition and not symbol.discarded and start >= when:
-            raise RuntimeError(f"{case.name}: partition {partition} has a symbol after its stop")
+    for partition, when, word in case.mode_updates:
+        config = case.partitions[partition]
+        if word & 0x10:
+            if config.stop is None or config.restart is not None or word != config.mode_word() \
+                    or when <= config.stop:
+                raise RuntimeError(f"{case.name}: MODE write for partition {partition} enables "
+                                   f"it other than once after a stop, with its own mode")
+            config.restart = when
+        elif config.stop is None:
+            config.stop = when
+        else:
+            raise RuntimeError(f"{case.name}: partition {partition} is stopped twice")
+    for partition, config in enumerate(case.partitions):
+        if config.stop is None:
+            continue
+        for first, count in case.windows:
+            if first < config.stop + STOP_SAMPLES and first + count > config.stop:
+                raise RuntimeError(f"{case.name}: a window holds the stop of partition {partition}")
+        factor = model.interpolation_factor(config.mu, config.size)
+        for symbol in case.symbols:
+            if symbol.partition != partition or symbol.discarded:
+                continue
+            start = model.slot_start(config.mu, config.size, symbol.half, symbol.slot) * factor
+            silent = start >= config.stop and not after_restart(config, symbol)
+            if (symbol.dropped and start < config.stop) or (symbol.played and silent):
+                raise RuntimeError(f"{case.name}: partition {partition} has a symbol for slot "
+                                   f"{symbol.half}.{symbol.slot} that its stop does not explain")
 
 
 # cases
@@ -362,122 +403,69 @@ def case_workload():
 
 
 def case_align():
-    numerologies = [(0, 1024), (1, 1024), (2, 512), (1, 512), (2, 256), (0, 1024)]
-    lengths = [32, 18, 18, 9, 4, 1]
+    # mixed spacings and sizes, down to 256 points at partition 3
+    numerologies = [(1, 1024), (2, 512), (1, 512), (2, 256), (0, 1024), (0, 1024)]
+    lengths = [18, 18, 9, 4, 32, 1]
     frequencies = [-12001, -6999, -2001, 3001, 7999, 13001]
-    specs = [(mu, size, lengths[k], frequencies[k], 3) for k, (mu, size) in enumerate(numerologies)]
+    unscaled = [3, 3, 3, 3, 3, 5]
+    specs = [(mu, size, lengths[k], frequencies[k], unscaled[k])
+             for k, (mu, size) in enumerate(numerologies)]
     partitions, filters = base_partitions(specs)
-    case = Case("align", "first symbols of 15, 30 and 60 kHz subbands in slot 0, "
-                "end of the first 15 kHz symbol, second half subframe started by a second "
-                "sym_sync", partitions, 2,
-                setup_filters=filters, resync_half=1, seed=12)
+    case = Case("align", "first symbols of 15, 30 and 60 kHz subbands in slot 0, end of the "
+                "first 15 kHz symbol and second half subframe started by a second sym_sync, "
+                "with filters changed and withdrawn in play, late and early symbols, a "
+                "partition stopped and enabled again and a saturated FIR",
+                partitions, 2, setup_filters=filters, resync_half=1, noisy_tags=True, seed=12)
     rng = np.random.default_rng(case.seed)
-    end_15khz = 35328
+    stop = 85000
     boundary = model.HALF_SUBFRAME_OUTPUTS
-    for k, config in enumerate(partitions):
-        last_slot = model.slots_per_half(config.mu) - 1
-        slots = [(0, slot) for slot in range((1 << config.mu) + 1)]
+
+    def closing(config):
         # the restart gives slot 1.0 the parity of half 0, where a ready buffer with it would be
         # discarded as late, so both buffers stay busy until the last slot of half 0 starts
-        slots += [(0, last_slot - 1), (0, last_slot), (1, 0)]
-        fill_slots(case, rng, k, slots)
-    case.windows = [(0, 3000), (end_15khz - 1500, 3000), (boundary - 1500, 3000)]
-    return case
+        last_slot = model.slots_per_half(config.mu) - 1
+        return [(0, last_slot - 1), (0, last_slot), (1, 0)]
 
+    # filter updates in play, the second one for partition 0 while its first swap is pending
+    for k in (0, 2):
+        fill_slots(case, rng, k, [(0, slot) for slot in range(4)] + closing(partitions[k]))
 
-def case_mix_free():
-    specs = [(0, 1024, 32, -11000, 4), (2, 512, 18, -6000, 3), (0, 512, 32, -1500, 3),
-             (2, 256, 20, 3000, 3), (2, 512, 12, 7500, 3), (0, 1024, 24, 12500, 4)]
-    partitions, filters = base_partitions(specs)
-    case = Case("mix_free", "15 and 60 kHz subbands under sym_free, every slot filled",
-                partitions, 1, setup_filters=filters, noisy_tags=True, seed=13)
-    rng = np.random.default_rng(case.seed)
-    last = 80000
-    for k, config in enumerate(partitions):
-        # x[0] of a 7.68 Msps subband is read a few hundred cycles after the strobe
-        first = (0, 1) if model.cycles_per_sample(config.mu, config.size) == 192 else (0, 0)
-        fill_slots(case, rng, k, slots_between(config.mu, config.size, first, last))
-    case.windows = [(0, last + 1)]
-    return case
+    # late symbols, discarded at the slot start at 44,096
+    for k in (1, 3):
+        slots = [(0, slot) for slot in range(5)] + [(0, 6)] + closing(partitions[k])
+        fill_slots(case, rng, k, slots, late_after=(0, 4))
 
+    # partition 4 is stopped in the middle of its slot 2 symbol, with a symbol for slot 5 in
+    # its other buffer that the stop discards; the symbols after the restart play as usual
+    fill_slots(case, rng, 4, [(0, 0), (0, 1), (0, 2)])
+    case.symbols.append(model.Symbol(4, 0, 5, random_symbol(rng, 1024), dropped=True))
+    fill_slots(case, rng, 4, closing(partitions[4]))
 
-def case_late_filter():
-    specs = [(1, 1024, 18, -5000, 4), (2, 512, 0, 6000, 3), (1, 512, 16, 2500, 3),
-             (2, 256, 16, 9500, 3), (0, 1024, 32, 0, 4), None]
-    partitions, filters = base_partitions(specs)
-    case = Case("late_filter", "filter programmed late, second update while the first swap "
-                "is pending, second banks, a partition stopped and enabled again, a start word "
-                "sent with no buffer free, a disabled partition", partitions, 1,
-                setup_filters=filters, seed=14)
-    rng = np.random.default_rng(case.seed)
-    last = 38000
-    stop = 20000
-    fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last))
-    fill_slots(case, rng, 1, slots_between(2, 512, (0, 4), last))
-    fill_slots(case, rng, 2, slots_between(1, 512, (0, 0), last))
-    fill_slots(case, rng, 3, slots_between(2, 256, (0, 0), last))
-    fill_slots(case, rng, 4, [(0, 0)])
+    # unscaled stages and a full-scale symbol in slot 2 saturate the FIR of partition 5
+    fill_slots(case, rng, 5, [(0, 0), (0, 1)], rms=2000)
+    case.symbols.append(model.Symbol(5, 0, 2, random_symbol(rng, 1024, order=4, rms=30000)))
+    fill_slots(case, rng, 5, closing(partitions[5]), rms=2000)
+
     # the start word of slot 2 follows slot 1's last word while slot 0 still holds the
     # other buffer, so the word after it waits in the partition's skid entry
     case.early = [(3, 0, 2)]
     case.filter_updates = [
-        FilterUpdate(2, [4000], [45000], [8]),
-        FilterUpdate(4, [6000], [20000], [20]),
-        FilterUpdate(0, [12000, 15000], [30000, 25000], [10, 6]),
-        FilterUpdate(1, [12000], [36000], [18]),
+        FilterUpdate(2, [20000], [45000], [8]),
+        FilterUpdate(0, [28000, 31000], [30000, 25000], [10, 6]),
+        FilterUpdate(4, [38000], [20000], [20]),
     ]
-    # partition 4 stops in the middle of its symbol and is enabled again with no symbol left,
-    # so that it must stay silent from its cleared history
     word = partitions[4].mode_word()
     case.mode_updates = [(4, stop, word & ~0x10), (4, stop + 2000, word)]
-    case.windows = [(0, stop), (stop + STOP_SAMPLES, last + 1 - stop - STOP_SAMPLES)]
+    # a new NCO word in mid subframe takes effect at the mark that the restart makes
+    case.nco_updates = [(1, 150000, 0x7FFF & -7777)]
+    # every sample up to the stop, then past the hresetn sweep that the bench runs after
+    # sample 100,000, the first slot after the restart and the boundary
+    case.windows = [(0, stop), (stop + STOP_SAMPLES, 106000 - stop - STOP_SAMPLES),
+                    (175616 - 1000, 3000), (boundary - 1500, 3000)]
     return case
 
 
-def case_late_symbol():
-    specs = [(2, 512, 18, -4000, 3), (2, 256, 16, 5000, 3), None, None, None, None]
-    partitions, filters = base_partitions(specs)
-    case = Case("late_symbol", "a symbol tagged for a passed slot is discarded, zeros play "
-                "and the next symbol plays in its own slot",
-                partitions, 1, setup_filters=filters, seed=15)
-    rng = np.random.default_rng(case.seed)
-    fill_slots(case, rng, 0, [(0, 0), (0, 1), (0, 3)], late_after=(0, 1))
-    fill_slots(case, rng, 1, [(0, 0), (0, 1), (0, 3)], late_after=(0, 1))
-    case.windows = [(0, 28001)]
-    return case
-
-
-def case_saturate():
-    specs = [(1, 1024, 18, 16383, 10), (2, 512, 18, -16384, 0), (0, 512, 32, 1, 9),
-             None, None, None]
-    partitions, filters = base_partitions(specs, bandwidth=65535)
-    case = Case("saturate", "full-scale symbols, unscaled transforms and no output shift",
-                partitions, 0, setup_filters=filters, seed=16)
-    rng = np.random.default_rng(case.seed)
-    last = 30000
-    fill_slots(case, rng, 0, slots_between(1, 1024, (0, 0), last), rms=16000)
-    fill_slots(case, rng, 1, slots_between(2, 512, (0, 0), last), rms=23000)
-    fill_slots(case, rng, 2, slots_between(0, 512, (0, 1), 75000), rms=12000)
-    case.windows = [(0, last + 1), (35328 - 1000, 2000)]
-    return case
-
-
-def case_nco_subframe():
-    specs = [(2, 256, 20, 4321, 3), (0, 1024, 32, -9876, 4), None, None, None, None]
-    partitions, filters = base_partitions(specs)
-    case = Case("nco_subframe", "NCO written mid-subframe takes effect at the next subframe mark",
-                partitions, 1, setup_filters=filters, seed=17)
-    rng = np.random.default_rng(case.seed)
-    mark = model.SUBFRAME_OUTPUTS
-    for k, config in enumerate(partitions[:2]):
-        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), mark + 2000))
-    case.nco_updates = [(0, 250000, 0x7FFF & -7777), (1, 250000, 1234)]
-    case.windows = [(0, 2000), (mark // 2 - 1000, 2000), (mark - 2000, 4001)]
-    return case
-
-
-CASES = [case_workload, case_align, case_mix_free, case_late_filter, case_late_symbol,
-         case_saturate, case_nco_subframe]
+CASES = [case_workload, case_align]
 
 
 # output
@@ -539,6 +527,7 @@ def hex_text(case, records, digits):
 
 
 def build(case):
+    apply_modes(case)
     plays = check_schedule(case)
     for update in case.filter_updates:
         slot = swap_slot(case, update, plays)
@@ -549,13 +538,10 @@ def build(case):
             config.filters.append(model.Filter(*slot, update.bandwidth[-1], update.length[-1]))
     for update in case.nco_updates:
         case.partitions[update[0]].nco.append((nco_mark(case, update), update[2]))
-    for partition, when, word in case.mode_updates:
-        stop_partition(case, partition, when, word)
-
     n = np.concatenate([np.arange(first, first + count) for first, count in case.windows])
     if np.any(np.diff(n) <= 0):
         raise RuntimeError(f"{case.name}: windows overlap or are out of order")
-    played = [s for s in case.symbols if not s.discarded]
+    played = [s for s in case.symbols if s.played]
     symbols, early = symbol_records(case, np.random.default_rng(case.seed + 1000))
     real, imag = model.block_output(case.partitions, played, n, case.sum_shift, case.syncs)
     last = int(n[-1])

@@ -385,6 +385,52 @@ def test_stopped_partition_is_silent_from_its_stop():
     assert not real_stopped[1500:].any() and not imag_stopped[1500:].any()
 
 
+def test_restarted_partition_plays_only_later_symbols():
+    rng = np.random.default_rng(4)
+    symbols = [model.Symbol(0, 0, slot, model.join_words(rng.integers(-3000, 3000, 256),
+                                                         rng.integers(-3000, 3000, 256)))
+               for slot in (0, 1, 5)]
+    symbols.insert(2, model.Symbol(0, 0, 4, symbols[0].words, dropped=True))
+    filters = [model.Filter(0, 0, 40000, 16)]
+    later = model.slot_start(2, 256, 0, 5) * 32
+    n = np.arange(0, later + 9000, 7)
+    running = model.Partition(True, 2, 256, filters=filters)
+    stopped = model.Partition(True, 2, 256, filters=filters, stop=12000, restart=14000)
+    real, imag = model.partition_output(running, [s for s in symbols if s.played], n)
+    real_stopped, imag_stopped = model.partition_output(stopped, symbols, n)
+    alone_real, alone_imag = model.partition_output(running, symbols[3:], n)
+    before = n < 12000
+    silent = (n >= 12000) & (n < later - 5000)
+    assert (real_stopped[before] == real[before]).all() and (imag_stopped[before] == imag[before]).all()
+    assert not real_stopped[silent].any() and not imag_stopped[silent].any()
+    assert (real_stopped[n >= 14000] == alone_real[n >= 14000]).all()
+    assert (imag_stopped[n >= 14000] == alone_imag[n >= 14000]).all()
+    assert real_stopped[n >= later].any()
+
+
+def align_fir_saturations():
+    """Saturated FIR outputs of partition 5 that the align case's windows read."""
+    import gen_cases
+    case = gen_cases.case_align()
+    config = case.partitions[5]
+    own = [s for s in case.symbols if s.partition == 5]
+    factor = model.interpolation_factor(config.mu, config.size)
+    n = np.concatenate([np.arange(first, first + count) for first, count in case.windows])
+    m, _ = model.interp_position(n, factor)
+    read = np.unique(np.concatenate([m - 1, m, m + 1, m + 2]))
+    x_real, x_imag = model.partition_input(config, own, int(read.max()) + 1)
+    coefficients = model.synth_coefficients(config.filters[0].bandwidth, config.filters[0].length)
+    total = 0
+    for x in (x_real, x_imag):
+        z = model.round_shift(model.fir_accumulate(x, coefficients), 15)
+        total += int(np.sum(np.abs(z[read]) > 32767))
+    return total
+
+
+def test_align_case_saturates_a_fir():
+    assert align_fir_saturations() > 0
+
+
 def test_tags():
     tags = model.symbol_tags(3, 1, 21, 256)
     assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
@@ -441,8 +487,9 @@ def case_file_errors(folder):
 
 
 def test_case_files_consistent():
+    import gen_cases
     folders = [p for p in (Path(__file__).resolve().parent.parent / "tests" / "cases").iterdir() if p.is_dir()]
-    assert len(folders) >= 5
+    assert sorted(p.name for p in folders) == sorted(builder.__name__[5:] for builder in gen_cases.CASES)
     for folder in folders:
         assert case_file_errors(folder) == [], folder.name
 
@@ -450,9 +497,9 @@ def test_case_files_consistent():
 def test_case_file_check_detects_short_file():
     import shutil
     import tempfile
-    source = Path(__file__).resolve().parent.parent / "tests" / "cases" / "late_symbol"
+    source = Path(__file__).resolve().parent.parent / "tests" / "cases" / "align"
     with tempfile.TemporaryDirectory() as folder:
-        copy = Path(folder) / "late_symbol"
+        copy = Path(folder) / "align"
         shutil.copytree(source, copy)
         lines = (copy / "expect.hex").read_text().splitlines()
         (copy / "expect.hex").write_text("\n".join(lines[:-1]) + "\n")
@@ -463,7 +510,7 @@ def test_case_check_detects_missing_files():
     import tempfile
     import gen_cases
     with tempfile.TemporaryDirectory() as folder:
-        assert gen_cases.main(["--check", "--into", folder, "late_symbol"]) == 1
+        assert gen_cases.main(["--check", "--into", folder, "align"]) == 1
 
 
 def main():

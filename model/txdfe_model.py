@@ -377,8 +377,10 @@ class Partition:
     # (subframe mark sample, frequency word) in the order they take effect
     nco: list = field(default_factory=lambda: [(0, 0)])
     filters: list = field(default_factory=list)
-    # output sample at which a MODE write clears enable; the partition is silent from then on
+    # output samples at which MODE writes clear enable and set it again; the partition is
+    # silent from stop on, and from restart on plays only the symbols of later slots
     stop: int = None
+    restart: int = None
 
     def supported(self):
         return (self.mu, self.size) in SUPPORTED
@@ -394,6 +396,12 @@ class Symbol:
     slot: int
     words: np.ndarray
     discarded: bool = False
+    # taken into a buffer before a stop of its partition, which discards it unplayed
+    dropped: bool = False
+
+    @property
+    def played(self):
+        return not self.discarded and not self.dropped
 
 
 def partition_input(config, symbols, length):
@@ -401,7 +409,7 @@ def partition_input(config, symbols, length):
     real = np.zeros(length, dtype=np.int64)
     imag = np.zeros(length, dtype=np.int64)
     for symbol in symbols:
-        if symbol.discarded:
+        if not symbol.played:
             continue
         if len(symbol.words) != config.size:
             raise ValueError("symbol length does not match the partition size")
@@ -434,14 +442,11 @@ def partition_filtered(config, x_real, x_imag, fir_mults=FIR_MULTS):
     return z_real, z_imag
 
 
-def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
-    """17-bit partition samples for output sample numbers n (array)."""
-    n = as_array(n)
+def partition_stream(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
+    """17-bit samples of a running partition that plays the given symbols."""
     zeros = np.zeros(len(n), dtype=np.int64)
-    if not config.enable or not config.supported():
-        return zeros, zeros.copy()
     if not config.filters:
-        if any(not s.discarded for s in symbols):
+        if any(s.played for s in symbols):
             raise ValueError("symbols played without a filter")
         return zeros, zeros.copy()
     factor = interpolation_factor(config.mu, config.size)
@@ -455,10 +460,37 @@ def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
     for first, word in config.nco:
         frequency = np.where(n >= first, int(signed(word, 15)), frequency)
     phase = nco_phase(samples_since_mark(n, syncs), frequency)
-    real, imag = mix(y_real, y_imag, phase)
-    if config.stop is not None:
-        real = np.where(n >= config.stop, 0, real)
-        imag = np.where(n >= config.stop, 0, imag)
+    return mix(y_real, y_imag, phase)
+
+
+def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
+    """17-bit partition samples for output sample numbers n (array).
+
+    A stop clears the history and the interpolator, so that after a restart the
+    partition plays its later symbols as if nothing had come before them.
+    """
+    n = as_array(n)
+    zeros = np.zeros(len(n), dtype=np.int64)
+    if not config.enable or not config.supported():
+        return zeros, zeros.copy()
+    if config.stop is None:
+        return partition_stream(config, symbols, n, syncs, fir_mults)
+    factor = interpolation_factor(config.mu, config.size)
+    restart = config.restart
+
+    def later(symbol):
+        start = slot_start(config.mu, config.size, symbol.half, symbol.slot) * factor
+        return restart is not None and start >= restart
+
+    before = [s for s in symbols if not later(s)]
+    after = [s for s in symbols if later(s)]
+    real, imag = partition_stream(config, before, n, syncs, fir_mults)
+    real = np.where(n >= config.stop, 0, real)
+    imag = np.where(n >= config.stop, 0, imag)
+    if after:
+        later_real, later_imag = partition_stream(config, after, n, syncs, fir_mults)
+        real = np.where(n >= restart, later_real, real)
+        imag = np.where(n >= restart, later_imag, imag)
     return real, imag
 
 
