@@ -36,7 +36,7 @@ flow-ci:
 
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence and the project's own checks; every step runs, then the count
-TEST_STEPS := model-test bench-test flow-ci equiv-subband equiv-txdfe check-project
+TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -68,3 +68,15 @@ picture:
 
 include tools/checks.mk
 include tools/equiv.mk
+
+# the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
+FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv rtl/common/sram_64x256.sv \
+  $(wildcard rtl/subband/fir*.sv) tests/fir/fir_tb.sv
+.PHONY: check-fir
+check-fir:
+	mkdir -p build/checks/fir
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tb \
+	  -Mdir build/checks/fir/obj $(FIR_FILES) > build/checks/fir/build.log 2>&1 || { tail -20 build/checks/fir/build.log; exit 1; }
+	build/checks/fir/obj/Vtb > build/checks/fir/run.log 2>&1 || { tail -20 build/checks/fir/run.log; exit 1; }
+	build/checks/fir/obj/Vtb +sweep +samples=560 > build/checks/fir/sweep.log 2>&1 || { tail -20 build/checks/fir/sweep.log; exit 1; }
+	grep -h "checked" build/checks/fir/run.log build/checks/fir/sweep.log

@@ -157,3 +157,19 @@ views:
 
 The routed partition's utilization, and the scan and stage checks on routed
 netlists, wait for the flow to route.
+
+FIR unit bench
+--------------
+
+``make check-fir`` builds the FIR alone with its coefficient and history macros
+and compares every output with the filter formula of the specification, sample
+by sample, with a reference held in the bench. The main run covers all three
+rates, lengths 0 to 63 (those over the limit are clamped), random and
+saturating coefficient banks, exact rounding ties, swaps while the partition is
+stopped, at slot starts and on samples of an idle slot, withdrawn swaps, words
+dropped while a swap is pending, and the history zeroed when the run state falls
+and rises (17,025 results). The ``+sweep`` run takes every length from 0 to 32
+and 40 and 63 at every rate and checks that every word move ends before the
+next sample (58,771 results). The bench failed, as it must, with the result
+captured one cycle early or late, with the first tap flagged one cycle early and
+with a wrong Booth digit decode.

@@ -31,7 +31,8 @@ run; its state is given in :doc:`verification` and in the run records.
      - ``sym_free[5:0]``; the source starts a symbol only while its flag is set;
        ``steer`` clears the flag on a start word and holds it for the station
        round trip.
-     - Bench run ``mix_free``: 15 and 60 kHz subbands, no gap in any subband.
+     - Bench run ``align``: 15 and 60 kHz subbands under ``sym_free``, no gap in
+       any subband, with a start word held on a busy partition.
    * - DR-3
      - high
      - History never cleared and no bank valid after reset, so the first outputs
@@ -39,21 +40,24 @@ run; its state is given in :doc:`verification` and in the run records.
      - History zeroed whenever the partition is not running; no bank valid at
        reset; symbols taken only after twiddles are loaded and a written bank is
        swapped in.
-     - Bench runs from a random start state; bench run ``late_filter``.
+     - Bench runs ``align`` and ``regs`` from a random start state; ``align``
+       programs filters in traffic; ``regs`` gives a partition its first filter
+       while the timing runs.
    * - DR-4
      - medium
      - A clock gate closed by its enable during a synchronous reset leaves its
        flops at their power-up state.
      - ``clock_gate`` enabled while its domain's reset is asserted.
-     - Four-state simulation after reset; resets at minimum length from a random
-       start.
+     - Four-state reset run (``make check-xprop``); resets at minimum length from
+       a random start in ``align`` and ``regs``.
    * - DR-5
      - medium
      - A port takes a word on the edge at which reset clears its station, and an
        AHB transfer waits forever on a ``clk`` domain in reset.
      - ``sym_ready`` and ``sym_free`` low in reset; AHB ERROR response while the
        ``clk`` domain is in reset.
-     - Bench runs ``reset_clk``, ``reset_hclk``, ``reset_both``.
+     - Bench run ``align``: each reset alone and together in mid-transfer, swept
+       over an AHB transfer, and an access in the first cycle after each.
    * - DR-6
      - medium
      - One reset synchronizer at the corner cannot release flops 800 um away in
@@ -132,7 +136,8 @@ run; its state is given in :doc:`verification` and in the run records.
      - Slot number and half-subframe parity in the first two words' tags; a
        symbol plays only in its slot, a late one is discarded and flagged; the
        ``TIME`` register shows the current position.
-     - Bench run ``late_symbol``.
+     - Bench run ``align``: late symbols discarded and flagged, the next ones
+       played in their slots.
    * - R2-4
      - medium
      - A second filter update before the pending swap writes the bank that is
@@ -141,7 +146,8 @@ run; its state is given in :doc:`verification` and in the run records.
        partition drops coefficient writes while a swap is pending; a partition
        with no symbol playing swaps at the next sample; the length switches with
        the bank.
-     - Bench run ``late_filter``; FIR unit test.
+     - Bench run ``align`` (second update while a swap is pending); FIR unit
+       test of withdrawn swaps and dropped writes.
    * - R2-5
      - medium
      - A change of FIR length leaves history samples in the wrong macro.
