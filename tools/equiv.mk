@@ -1,10 +1,10 @@
 ifeq ($(filter flow/common/level.mk,$(MAKEFILE_LIST)),)
 
-# project makefile: one proof per level, after its layout
+# project makefile: one proof per level, on its routed netlist
 EQUIV_TARGETS := $(foreach level,$(LEVELS),equiv-$(level))
 .PHONY: $(EQUIV_TARGETS)
-$(EQUIV_TARGETS): equiv-%: place-%
-	+$(MAKE) --no-print-directory -f flow/common/level.mk -f tools/equiv.mk LEVEL=$* equiv
+$(EQUIV_TARGETS): equiv-%: final-%
+	+$(MAKE) --no-print-directory -f flow/common/level.mk -f tools/equiv.mk LEVEL=$* EQUIV_STAGE=10_final equiv
 
 else
 
