@@ -13,7 +13,8 @@ all: place-subband
 help:
 	@echo "targets: <stage>-<level> for stage in $(STAGES) and level in $(LEVELS)"
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
-	@echo "         flow-ci: every level through placement, its checks and the gate"
+	@echo "         flow-ci: every level through the final stage, its checks and the gate"
+	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -26,17 +27,25 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) $(CHECKS) $(VIEWS),$(eval $(
 # the top reads the partition's abstract and timing views
 $(foreach stage,$(STAGES) $(CHECKS),$(stage)-txdfe): views-subband
 
-# CI: each level in turn at full size through placement, then its floorplan,
-# SLVT and early sign-off checks; -k lets every level report before the gate
-# fails the run on what signoff/pending does not list
-CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,place check-floorplan check-slvt early,$(step)-$(level)))
+# CI: each level in turn at full size through detailed routing and the final
+# reports, then its floorplan, SLVT and early sign-off checks; -k lets every
+# level report before the gate fails the run on what signoff/pending does not list
+CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,final check-floorplan check-slvt early,$(step)-$(level)))
 .PHONY: flow-ci
 flow-ci:
 	+$(MAKE) -k $(CI_TARGETS); status=$$?; scripts/flow_gate $(LEVELS) && exit $$status
 
+# timing of the top and its partitions flat, on both levels' final netlists and
+# SPEF, one session a mode, and the clock across both levels; they read the
+# routed databases as they stand and build nothing
+.PHONY: flat-timing check-clock
+flat-timing check-clock:
+	+$(MAKE) --no-print-directory -j 2 -f flow/common/level.mk LEVEL=txdfe $@
+
 # the project's test command: model, bench and mutants, the flow at full size,
-# equivalence and the project's own checks; every step runs, then the count
-TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe check-project
+# equivalence, flat timing and the project's own checks; every step runs, then
+# the count
+TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \

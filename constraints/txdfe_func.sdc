@@ -50,13 +50,20 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 # they are idle in this mode; 200 ps each way leaves a north-row partition's scan
 # pins their 175 um of wire from the south edge beside the partition's own
 # 228 ps, and still keeps the top's chain ends near their pins
-set_input_delay {*}$main -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$main -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+set main_scan_in {}
+set main_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend main_scan_in "scan_in\[$chain\]"
+  lappend main_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$main -max 200 [get_ports $main_scan_in]
+set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
+set_output_delay {*}$main -max 200 [get_ports $main_scan_out]
+set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
 
-# chain 27 holds the hclk registers alone, so its ports count from hclk; set
-# without -add_delay, these delays take the place of the ones above
+# chain 27 holds the hclk registers alone, so its ports count from hclk; the
+# ports above leave it out, because the sign-off's timer can't replace a delay
+# that has a reference pin
 set_input_delay {*}$bus -max 200 [get_ports {scan_in[27]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$bus -max 200 [get_ports {scan_out[27]}]

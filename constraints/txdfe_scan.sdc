@@ -25,13 +25,20 @@ set main [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
 # scan chains, south edge
-set_input_delay {*}$main -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$main -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+set main_scan_in {}
+set main_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend main_scan_in "scan_in\[$chain\]"
+  lappend main_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$main -max 2000 [get_ports $main_scan_in]
+set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
+set_output_delay {*}$main -max 2000 [get_ports $main_scan_out]
+set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
 
-# chain 27 holds the hclk registers alone, so its ports count from hclk; set
-# without -add_delay, these delays take the place of the ones above
+# chain 27 holds the hclk registers alone, so its ports count from hclk; the
+# ports above leave it out, because the sign-off's timer can't replace a delay
+# that has a reference pin
 set_input_delay {*}$bus -max 2000 [get_ports {scan_in[27]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$bus -max 2000 [get_ports {scan_out[27]}]

@@ -218,8 +218,10 @@ with the planned partition pin groups (symbol bus 20 to 57 um, write bus 58 to 9
 um, timing and status 105 to 113 um, samples 114 to 146 um from the partition's
 west edge). The placed slack is that of the top's placement after its setup
 repair, with ideal clocks and estimated wires, and with the partition timed by
-its own slow-corner view of its placed layout, so it is an estimate. The flat
-slack is that of both levels extracted, once the top is routed.
+its own slow-corner view of its routed layout, so it is an estimate. The flat
+slack is that of both levels routed and extracted and timed as one netlist, with
+the built trees of both, the worse of the slow and the fast corner in functional
+mode (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -238,306 +240,307 @@ slack is that of both levels extracted, once the top is routed.
      - 36, 181
      - M4; M7 for p0
      - 0, 1
-     - 16.0
-     - 170.5
-     - not yet timed
+     - 33.5
+     - 209.7
+     - 113.5 and 41.0
    * - symbol
      - steer to station a
      - 172
      - M4, M6
      - 1
-     - 101.7
-     - 181.3
-     - not yet timed
+     - 126.3
+     - 187.8
+     - 100.4 and 45.3
    * - symbol
      - station a to p4, p1
      - 57, 202
      - M4; M7 for p1
      - 0, 1
-     - 88.4
-     - 224.8
-     - not yet timed
+     - 24.1
+     - 230.6
+     - 91.4 and 60.3
    * - symbol
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 152.9
-     - 225.7
-     - not yet timed
+     - 39.9
+     - 214.4
+     - 64.5 and 71.5
    * - symbol
      - station b to p5, p2
      - 57, 202
      - M4; M7 for p2
      - 0, 1
-     - 62.8
-     - 190.2
-     - not yet timed
+     - 36.9
+     - 221.1
+     - 97.6 and 68.6
    * - ready
      - p3, p0 to steer
      - 36, 181
      - M4; M7 for p0
      - 0, 1
-     - 163.0
-     - 241.3
-     - not yet timed
+     - 203.5
+     - 219.6
+     - 97.9 and 123.0
    * - ready
      - p4, p1 to station a
      - 57, 202
      - M4; M7 for p1
      - 0, 1
-     - 111.5
-     - 222.3
-     - not yet timed
+     - 140.1
+     - 215.0
+     - 89.7 and 83.4
    * - ready
      - p5, p2 to station b
      - 57, 202
      - M4; M7 for p2
      - 0, 1
-     - 93.1
-     - 199.9
-     - not yet timed
+     - 115.2
+     - 187.6
+     - 97.2 and 70.5
    * - write
      - hub to p5, p2
      - 127, 272
      - M4, M6; M7 for p2
      - 1, 2
-     - 40.9
-     - 312.8
-     - not yet timed
+     - 39.0
+     - 329.1
+     - 52.9 and 129.9
    * - write
      - hub to station b
      - 195
      - M4, M6
      - 1
-     - 118.2
-     - 225.1
-     - not yet timed
+     - 120.6
+     - 195.1
+     - 108.8 and 82.1
    * - write
      - station b to p4, p1
      - 125, 270
      - M4; M7 for p1
      - 1, 2
-     - 50.6
-     - 282.5
-     - not yet timed
+     - 49.6
+     - 311.5
+     - 75.3 and 111.9
    * - write
      - station b to station a
      - 193
      - M4, M6
      - 1
-     - 261.1
-     - 199.6
-     - not yet timed
+     - 210.7
+     - 193.3
+     - 178.0 and 52.9
    * - write
      - station a to p3, p0
      - 125, 270
      - M4; M7 for p0
      - 1, 2
-     - 83.3
-     - 226.6
-     - not yet timed
+     - 82.4
+     - 266.5
+     - 102.6 and 85.3
    * - timing
      - hub to station b
      - 195
      - M6
      - 1
-     - 246.7
-     - 286.9
-     - not yet timed
+     - 135.1
+     - 389.7
+     - 133.0 and 159.7
    * - timing
      - station b to station a
      - 193
      - M6
      - 1
-     - 279.6
-     - 284.3
-     - not yet timed
+     - 257.5
+     - 274.1
+     - 160.3 and 126.8
    * - timing
      - station a to p3, p0
      - 96, 241
      - M6; M7 for p0
      - 0, 1
-     - 178.9
-     - 248.5
-     - not yet timed
+     - 115.2
+     - 264.7
+     - 125.2 and 75.7
    * - timing
      - station b to p4, p1
      - 96, 241
      - M6; M7 for p1
      - 0, 1
-     - 148.4
-     - 251.7
-     - not yet timed
+     - 155.7
+     - 270.3
+     - 122.1 and 82.2
    * - timing
      - hub to p5, p2
      - 98, 243
      - M6; M7 for p2
      - 0, 1
-     - 122.2
-     - 259.5
-     - not yet timed
+     - 152.3
+     - 274.4
+     - 216.8 and 101.8
    * - samples
      - p3, p0 to station a
      - 71, 216
      - M4; M7 for p0
      - 0, 1
-     - 190.5
-     - 109.5
-     - not yet timed
+     - 222.3
+     - 124.4
+     - 191.4 and 56.5
    * - samples
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 230.2
-     - 262.3
-     - not yet timed
+     - 211.6
+     - 279.2
+     - 104.3 and 88.0
    * - samples
      - station b to hub, for p3 and p0
      - 195
      - M4, M6
      - 1
-     - 193.4
-     - 275.1
-     - not yet timed
+     - 137.0
+     - 283.8
+     - 130.1 and 83.2
    * - samples
      - p4, p1 to station b
      - 71, 216
      - M4; M7 for p1
      - 0, 1
-     - 207.4
-     - 109.0
-     - not yet timed
+     - 227.9
+     - 125.1
+     - 152.6 and 70.2
    * - samples
      - station b to hub, for p4 and p1
      - 195
      - M4, M6
      - 1
-     - 251.7
-     - 258.5
-     - not yet timed
+     - 240.0
+     - 279.9
+     - 114.1 and 79.3
    * - samples
      - p5, p2 to hub
      - 68, 213
      - M4; M7 for p2
      - 0, 1
-     - 201.3
-     - 113.2
-     - not yet timed
+     - 280.4
+     - 124.6
+     - 70.3 and 57.1
    * - status
      - p3, p0 to station a
      - 91, 236
      - M4; M7 for p0
      - 0, 1
-     - 192.4
-     - 164.9
-     - not yet timed
+     - 214.1
+     - 151.7
+     - 154.1 and 59.4
    * - status
      - station a to station b
      - 193
      - M4, M6
      - 1
-     - 233.4
-     - 265.7
-     - not yet timed
+     - 248.8
+     - 291.5
+     - 151.7 and 105.3
    * - status
      - station b to hub
      - 195
      - M4, M6
      - 1
-     - 154.9
-     - 319.9
-     - not yet timed
+     - 115.7
+     - 330.7
+     - 102.2 and 117.9
    * - status
      - p4, p1 to station b
      - 91, 236
      - M4; M7 for p1
      - 0, 1
-     - 191.9
-     - 165.7
-     - not yet timed
+     - 228.3
+     - 145.5
+     - 146.2 and 74.4
    * - status
      - p5, p2 to hub
      - 88, 233
      - M4; M7 for p2
      - 0, 1
-     - 225.4
-     - 169.6
-     - not yet timed
+     - 267.0
+     - 146.8
+     - 134.0 and 61.8
    * - free
      - p3, p0 to steer
      - 102, 247
      - M6; M7 for p0
      - 0, 1
-     - 191.4
-     - 224.7
-     - not yet timed
+     - 181.6
+     - 212.4
+     - 182.4 and 84.1
    * - free
      - p4, p1 to station a
      - 96, 241
      - M6; M7 for p1
      - 0, 1
-     - 154.7
-     - 283.7
-     - not yet timed
+     - 174.4
+     - 283.9
+     - 158.6 and 134.7
    * - free
      - p5, p2 to station b
      - 96, 241
      - M6; M7 for p2
      - 0, 1
-     - 195.4
-     - 263.8
-     - not yet timed
+     - 188.8
+     - 247.4
+     - 125.7 and 117.5
    * - free
      - station b to station a
      - 193
      - M6
      - 1
-     - 233.7
-     - 319.6
-     - not yet timed
+     - 248.4
+     - 298.5
+     - 215.2 and 108.3
    * - free
      - station a to steer
      - 172
      - M6
      - 1
-     - 289.0
-     - 238.6
-     - not yet timed
+     - 305.6
+     - 215.2
+     - 252.1 and 65.2
    * - events
      - steer to station a
      - 172
      - M6
      - 1
-     - 268.0
-     - 286.1
-     - not yet timed
+     - 286.9
+     - 173.1
+     - 254.0 and 70.1
    * - events
      - station a to station b
      - 193
      - M6
      - 1
-     - 248.2
-     - 279.4
-     - not yet timed
+     - 260.0
+     - 280.9
+     - 161.0 and 90.9
    * - events
      - station b to hub
      - 195
      - M6
      - 1
-     - 140.7
-     - 360.0
-     - not yet timed
+     - 151.3
+     - 324.2
+     - 132.1 and 137.8
 
-Every segment meets at placement. The least slack is on the symbol word from
-the west end to partitions 0 and 3 (16.0 ps), whose port budget in the
-partition leaves the top 450 ps. The ready of partitions 0 and 3 into the
-steering logic met only once the logic without a unit name was placed with the
-registers that it drives. While it followed all its neighbours, part of that
-logic stood in station a, and the path ran 150 um there and back and missed by
-25 ps. The sync event enters the hub through a register ahead of
-``u_timing_gen`` and has 140 ps in hand.
+Every segment meets, placed and flat. At placement the least slack is on the
+symbol word from the west end to partitions 0 and 3 (33.5 ps), whose port budget
+in the partition leaves the top 450 ps. Flat, the least setup slack is on the
+coefficient writes from the hub to partitions 2 and 5 (52.9 ps) and the least
+hold slack on the symbol word to partitions 0 and 3 (41.0 ps). The ready of
+partitions 0 and 3 into the steering logic met only once the logic without a
+unit name was placed with the registers that it drives. While it followed all
+its neighbours, part of that logic stood in station a, and the path ran 150 um
+there and back and missed by 25 ps.
 
 ``rst_n`` is no bus but runs the length of the band to every partition and to
 ``u_reset_hub``, under a maximum delay of one period. In one placement it reached

@@ -29,10 +29,21 @@ and hold repair.
 
 With ``FIR_MULTS`` at 14, synthesis gives 44,982 cells in 6,190 um2, and after
 placement the cells take 7,110 um2 and fill 62.5% of the core, over the target
-before the clock tree and hold repair are counted. With 5% more cell area for
-those, 62% needs a core of about 24,800 um2, about 6 um wider at the same height,
-which makes the top about 18 um longer. These figures are estimates until the
-partition is routed.
+before the clock tree and hold repair are counted.
+
+At RTL freeze the routed partition of the first outline (183.06 um by 135 um)
+took about 16,150 um2 of its 24,031 um2 core in cells, taps and SRAMs, 67.2%. The
+outline was therefore grown in both directions by the same share, so that the
+top stays a 2:1 rectangle, to the next row and site:
+
+.. code-block:: text
+
+   core for 60.8%:  16,150 um2 / 0.608                      = 26,560 um2
+   die:             183.06 x 1.053 = 192.78 um (3,570 sites), 135.0 x 1.048 = 141.48 um (524 rows)
+   core:            190.62 um x 139.32 um                   = 26,557 um2
+
+The routed partition on this outline fills 60.8% of its core (16,137 um2), under
+the 62% of the final partition.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +51,9 @@ partition is routed.
    * - item
      - value
    * - die
-     - 183.06 um x 135.00 um (3,390 sites by 500 rows)
+     - 192.78 um x 141.48 um (3,570 sites by 524 rows)
    * - core
-     - 1.08 um inside the die on every side, 180.90 um x 132.84 um
+     - 1.08 um inside the die on every side, 190.62 um x 139.32 um
    * - rows
      - ``asap7sc7p5t``, 0.054 um x 0.270 um
    * - routing
@@ -92,7 +103,7 @@ on an M4 track. The script finds each macro by its master and instance name.
      - R0, west
 
 A 64x256 macro is 46.8 um high, so the history and coefficient macros take 140.4
-um and do not fit one column in 132.84 um of core. The history macros therefore
+um and do not fit one column in 139.32 um of core. The history macros therefore
 take the east edge beside the multiplier array, and the coefficient macro stands
 on the north edge west of them with its pins toward the array. Its read path has
 one more register stage, which its read schedule of 18 in 48 cycles allows. The
@@ -112,7 +123,7 @@ Pins
 ----
 
 Every port is on the south edge, on M5 tracks, between the halos of the two macros
-that stand on that edge. The 141 ports are spread evenly, 0.91 um apart, in the
+that stand on that edge. The 141 ports are spread evenly, 0.97 um apart, in the
 order of the band's buses, west to east:
 
 .. list-table::
@@ -125,27 +136,27 @@ order of the band's buses, west to east:
    * - symbol bus
      - ``sym_valid``, ``sym_tag``, ``sym_data``, ``sym_ready``
      - 42
-     - 20.41 to 57.23
+     - 20.46 to 60.06
    * - coefficient write bus
      - ``cw_valid``, ``cw_addr``, ``cw_data``
      - 41
-     - 58.14 to 94.04
+     - 61.07 to 99.71
    * - clock, reset and scan
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 11
-     - 94.91 to 103.93
+     - 100.67 to 110.36
    * - timing and status
      - ``tim_strobe``, ``tim_subframe``, ``sts_*``
      - 10
-     - 104.80 to 112.91
+     - 111.32 to 120.01
    * - samples
      - ``smp_valid``, ``smp_first``, ``smp_mark``, ``smp_i``, ``smp_q``
      - 37
-     - 113.77 to 146.12
+     - 120.97 to 155.77
 
 The symbol bus comes along the band from its west end, so its pins are furthest
 west. The sample output goes east to the hub, beside the interpolator and NCO.
-``clk`` lands 94.91 um from the west edge, near the middle of the edge, which
+``clk`` lands 100.67 um from the west edge, near the middle of the edge, which
 keeps the partition's own tree short in both directions.
 
 Port budgets
@@ -275,7 +286,7 @@ starts and ends near its ports on the south edge.
 Top level
 ---------
 
-The top's die is 608.256 um by 305.64 um (11,264 sites by 1,132 rows), 1.99:1.
+The top's die is 637.416 um by 318.6 um (11,804 sites by 1,180 rows), 2.0:1.
 Its core stands four rows inside the die, as in the partition. The six partitions
 are placed as fixed blocks, all R0, the west column and the north row flush with
 the die's west and north edges. The band under the south row and the hub east of
@@ -294,14 +305,14 @@ partition and a 10 um channel.
 
 .. code-block:: text
 
-   column pitch:  floor((183.06 + 10) / 0.432) x 0.432   = 192.672 um, channel 9.612 um
-   width:         3 x 183.06 + 2 x 9.612 + 9.852 + 30.0 = 608.256 um
-   height:        25.92 (band) + 135.0 + 9.72 + 135.0   = 305.64 um
+   column pitch:  floor((192.78 + 10) / 0.432) x 0.432   = 202.608 um, channel 9.828 um
+   width:         3 x 192.78 + 2 x 9.828 + 9.42 + 30.0  = 637.416 um
+   height:        25.92 (band) + 141.48 + 9.72 + 141.48 = 318.6 um
 
 The band height is a multiple of 2.16 um (rows and M4 tracks) and is set by the
 track budget in :doc:`busplan`. The channel between the rows (9.72 um) follows
 from the north row standing flush with the north edge. The channel east of the
-partitions (9.852 um) leaves the hub its 30 um. Every channel is under 10 um.
+partitions (9.42 um) leaves the hub its 30 um. Every channel is under 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -311,20 +322,20 @@ partitions (9.852 um) leaves the hub its 30 um. Every channel is under 10 um.
      - instance
      - origin (um)
    * - ``u_subband0``
-     - 0, 170.64
+     - 0, 177.12
      - ``u_subband3``
      - 0, 25.92
    * - ``u_subband1``
-     - 192.672, 170.64
+     - 202.608, 177.12
      - ``u_subband4``
-     - 192.672, 25.92
+     - 202.608, 25.92
    * - ``u_subband2``
-     - 385.344, 170.64
+     - 405.216, 177.12
      - ``u_subband5``
-     - 385.344, 25.92
+     - 405.216, 25.92
 
 Each partition has a keep-out of 1.08 um (four rows), in which the rows are cut.
-The band keeps 23.76 um of rows and each column channel 7.45 um.
+The band keeps 23.76 um of rows and each column channel 7.67 um.
 
 Regions
 ^^^^^^^
@@ -355,20 +366,20 @@ before legalization; left out, they were pushed to the nearest free rows, up to
      - ``u_steer``, ``u_reset_west``
      - 12.1%
    * - station a
-     - 177.87 to 197.87, 1.08 to 24.84
+     - 187.69 to 207.69, 1.08 to 24.84
      - ``u_sta_a_*``
-     - 25.5%
+     - 25.1%
    * - station b
-     - 370.54 to 390.54, 1.08 to 24.84
+     - 390.30 to 410.30, 1.08 to 24.84
      - ``u_sta_b_*``
-     - 32.8%
+     - 32.4%
    * - hub south
-     - 569.48 to 607.18, 1.08 to 170.64
+     - 599.08 to 636.34, 1.08 to 177.12
      - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
        ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
-     - 31.9%
+     - 32.5%
    * - hub north
-     - 569.48 to 607.18, 264.56 to 304.56
+     - 599.08 to 636.34, 277.52 to 317.52
      - ``u_ahb_slave``, ``u_reset_ahb``
      - 4.0%
 
@@ -534,63 +545,82 @@ Clock trunk
 
 ``clk`` enters at the southwest corner and drives a root buffer there. A chain of
 LVT BUFx12f stages runs east along the middle of the band on M6, one stage under
-each column's clock pins and one at the hub's entry. Each column stage feeds two
-taps: one in the band under the south-row pin, and one in the row channel under
-the north-row pin, reached on M7 over the south row. The top's registers hang on
-one net a region behind the nearest stage: the west end behind the root, each
-station behind the stage west of it, and the hub behind the hub stage. The tree
-builder then builds trees on those nets alone and leaves the trunk as it is. The
-trunk and taps take a rule of 0.16 um width and 0.064 um spacing on M6 and M7,
-because M6's and M7's width table has no width between 0.032 and 0.16 um.
+each column's clock pins, a repeater midway between two column stages and one
+stage at the hub's entry, so that no stage drives more than about 100 um of
+trunk. Each column stage feeds a tap in the band under the south-row pin and a
+driver of its own for the tap in the row channel under the north-row pin, which
+is reached on M7 over the south row. The top's registers hang on one net a
+region behind the nearest stage: the west end behind the root, each station
+behind the stage west of it, and the hub behind the hub stage. The clock gate in
+``u_coef_synth`` gets a tap of its own beside it, fed from the net that feeds the
+hub stage. The tree builder then builds trees on the region nets and behind the
+clock gate alone and leaves the trunk as it is. The trunk and taps take a rule of
+0.16 um width and 0.064 um spacing on M6 and M7, because M6's and M7's width
+table has no width between 0.032 and 0.16 um. Every cell and net of the trunk is
+held from the repair, which otherwise buffered the trunk nets as long signal
+nets.
 
-The trunk was built on the first placement, and the arrival at each partition's
-clock pin estimated from the placement with M6's wire values (these are an
-estimate, with the preliminary partition view):
+The taps are then balanced. A partition's registers are taken at its clock pin
+plus the middle of the early and late clock tree paths of its routed timing view
+(163 ps at the slow corner), the top's registers behind a tap at their mean
+arrival. Every tap is delayed to the latest tap that has no delay of its own by
+a chain of LVT BUFx2 ahead of it, one buffer at a time while the tap misses by
+more than half a buffer's delay. The registers behind the clock gate set no aim,
+because their tree starts behind the gate, 55 ps after the rest of the hub, and
+every other tap waiting for them took the partitions' registers past 650 ps.
+
+The balance is made on global routes after the tree is built, because the
+placement's estimate put the far column's pins 150 ps earlier than the global
+routes did. The global routes in turn priced the wide trunk wires 70 ps slower
+than their extraction, so the routed repair balances the taps again on the
+extracted wires, adding or removing chain buffers, and routes the top afresh.
+At the end the chains hold 82 buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
-     - arrival (ps)
+     - no chain, global routes (ps)
+     - final, extracted (ps)
      - pin
-     - arrival (ps)
+     - no chain, global routes (ps)
+     - final, extracted (ps)
    * - ``u_subband3/clk``
-     - 131
+     - 107
+     - 298
      - ``u_subband0/clk``
-     - 145
+     - 155
+     - 287
    * - ``u_subband4/clk``
-     - 213
+     - 207
+     - 298
      - ``u_subband1/clk``
-     - 227
+     - 254
+     - 289
    * - ``u_subband5/clk``
-     - 284
+     - 318
+     - 296
      - ``u_subband2/clk``
-     - 300
+     - 369
+     - 296
 
-The farthest pin (``u_subband2``, 494 um along the band and 158 um up) takes 300
-ps, root 41 ps, three stages of 53 to 80 ps and its tap 46 ps. That is within the
-top's 350 ps to a partition pin. The nearer pins are delayed to the same 300 ps by
-delay cells on their taps, so that the six partitions' trees start together.
+Arrivals are the middle of early and late at the slow corner. With the partition's
+own tree the registers of both levels are clocked about 460 ps after the port at
+the slow corner. The flat timing of both levels (:doc:`busplan`) measures the
+insertion and the skew against the limits of 650 ps and 120 ps.
 
 .. code-block:: text
 
-   partition pins, balanced                          300 ps
-   partition's own tree                           <= 300 ps
-   partition registers                            <= 600 ps, 630 ps with the 5% late derate
+   partition pins, balanced                          about 300 ps
+   partition's own tree                              163 ps mean, 222 ps latest
+   partition registers                               about 520 ps latest, 550 ps with the 5% late derate
    limit                                             650 ps
-
-The skew limit of 120 ps holds between any two register clock pins across both
-levels. The top's own registers are therefore clocked at the partitions' mean
-register latency, about 300 ps plus the partition's tree, and not at 350 ps; the
-stages that feed the region nets carry the delay. Their insertion delay stays
-within 650 ps like the partitions'. The partitions' latency is taken from their
-routed timing views when the tree is balanced.
 
 Partition views
 ^^^^^^^^^^^^^^^
 
-The top reads the partition through views written from the partition's last
-database (now its placement): an abstract that blocks every layer up to M6 over
+The top reads the partition through views written from the partition's final
+database, with its SPEF and its built tree: an abstract that blocks every layer up to M6 over
 the whole outline and keeps the M5 signal pins on the south edge and the M6
 supply pins, and one timing model for each corner (slow, typical and fast). Each
 model is written in a session with that corner's libraries alone, because with
@@ -599,18 +629,16 @@ are written from the functional constraints without their boundary drivers, whic
 would count the clock port's driver into every arc, and with the scan enable left
 free, so that the shift paths through the ports have arcs too. Their derates stay
 in, so that the partition's side of each port path is derated as in the partition
-itself. Until the partition has a clock tree, the models have ideal clocks and the
-clock pin loads the unbuffered clock net.
+itself.
 
 Placement
 ^^^^^^^^^
 
 The top went from synthesis through floorplan, grid, scan swap, global placement,
-scan stitch, repair and legalization with the partition's own views of its
-placement. The setup repair runs a second time on the legal placement, because
-legalization took back a few ps of the first. Timing is at the slow corner with
-the 5% derates, the uncertainty and ideal clocks, so the figures are estimates
-until the clock tree is built and the levels are routed.
+scan stitch, repair and legalization with the partition's views. The setup repair
+runs a second time on the legal placement, because legalization took back a few
+ps of the first. Placed timing is at the slow corner with the 5% derates, the
+uncertainty and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -618,26 +646,47 @@ until the clock tree is built and the levels are routed.
    * - figure
      - value
    * - die, channels
-     - 608.256 x 305.64 um; 9.612, 9.72 and 9.852 um
+     - 637.416 x 318.6 um; 9.828, 9.72 and 9.42 um
    * - band, hub
-     - 25.92 um; 30.0 um, hub regions 37.69 um with the channel
+     - 25.92 um; 30.0 um, hub regions 37.26 um with the channel
    * - top cells after synthesis, after placement
-     - 14,490; 17,705 in 2,613 um2, SLVT 10.3% of the cells
+     - 14,720; 17,905 in 2,718 um2, SLVT 9.7% of the cells
    * - utilization, partitions included
-     - 82.2%
+     - 82.9%
    * - region utilization
-     - 4.0% to 32.8% (table above)
+     - 4.0% to 32.5% (table above)
    * - placed setup WNS and TNS, hold WNS
-     - -1.8 ps and -1.8 ps, +19.2 ps
+     - +13.9 ps and 0, +22.7 ps
    * - least bus segment slack
-     - 16.0 ps, symbol word to partitions 0 and 3 (:doc:`busplan`)
-   * - farthest partition clock pin, trunk on the first placement
-     - 300 ps
+     - 39.0 ps, coefficient writes from the hub to partitions 2 and 5 (:doc:`busplan`)
 
-The one setup miss is inside ``u_coef_synth``'s sine pipeline, where a 12-bit by
-8-bit product is formed in one stage (``p2b_low_s3``), with no wire of note on the
-path. The repair closes it in some placements and leaves it a few ps
-short in others, so it is a matter for the pipeline, not the floorplan. The
-first global route (5 gcell edges over their adjusted capacity by one track, 277
-wires on M4 and M6 at the hub entry) ran with the preliminary partition view and
-has not been repeated.
+Routing
+^^^^^^^
+
+After the tree the top is repaired on global routes, routed on M2 to M7, repaired
+on the extracted wires and filled. Timing is that of the top alone, with the
+partitions as their views, at the slow corner (SS) and the fast corner (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, SLVT share
+     - 22,116, 18.7%
+   * - standard-cell area, utilization with the partitions
+     - 3,078 um2, 83.1%
+   * - setup WNS, slow and fast
+     - +5.7 ps and +165.6 ps, TNS 0
+   * - hold WNS, slow and fast
+     - +28.8 ps and +9.4 ps, TNS 0
+   * - global route after repair
+     - no edge short of tracks; 40 gcell edges over the adjusted capacity, all with free tracks
+   * - band tracks used across any cut, M4 and M6
+     - at most 32%, at the hub's entry
+   * - router violations, wiring faults
+     - 0, 0
+   * - partition clock pins, slow
+     - 287 ps to 298 ps
+   * - top registers, slow
+     - 443 ps to 483 ps, mean 461 ps; partitions' registers 450 ps to 462 ps at their mean

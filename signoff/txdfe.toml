@@ -3,7 +3,8 @@ design = "designs/txdfe.json"
 
 [files]
 synth = "build/txdfe/1_synth.v"
-def = "build/txdfe/5_place.def"
+def = "build/txdfe/10_final.def"
+gds = "build/txdfe/txdfe.gds"
 
 # functional mode, scan enable held low
 [[mode]]
@@ -101,895 +102,849 @@ reason = "held while the acknowledge is high; the hclk side takes it only once t
 # by half a pitch, each its 16 um pad on the straps beneath (flow/txdfe/bumps.tcl
 # writes these points from the grid)
 [power]
+# 72 bumps, 432 points
 sources.VDD = [
-  ["M9", 19.980, 9.320],
-  ["M9", 19.980, 13.320],
-  ["M9", 19.980, 17.320],
-  ["M9", 19.980, 21.320],
-  ["M9", 9.180, 9.320],
-  ["M9", 9.180, 13.320],
-  ["M9", 9.180, 17.320],
-  ["M9", 9.180, 21.320],
-  ["M9", 19.980, 59.320],
-  ["M9", 19.980, 63.320],
-  ["M9", 19.980, 67.320],
-  ["M9", 19.980, 71.320],
-  ["M9", 9.180, 59.320],
-  ["M9", 9.180, 63.320],
-  ["M9", 9.180, 67.320],
-  ["M9", 9.180, 71.320],
-  ["M9", 19.980, 109.320],
-  ["M9", 19.980, 113.320],
-  ["M9", 19.980, 117.320],
-  ["M9", 19.980, 121.320],
-  ["M9", 9.180, 109.320],
-  ["M9", 9.180, 113.320],
-  ["M9", 9.180, 117.320],
-  ["M9", 9.180, 121.320],
-  ["M9", 19.980, 159.320],
-  ["M9", 19.980, 163.320],
-  ["M9", 19.980, 167.320],
-  ["M9", 19.980, 171.320],
-  ["M9", 9.180, 159.320],
-  ["M9", 9.180, 163.320],
-  ["M9", 9.180, 167.320],
-  ["M9", 9.180, 171.320],
-  ["M9", 19.980, 209.320],
-  ["M9", 19.980, 213.320],
-  ["M9", 19.980, 217.320],
-  ["M9", 19.980, 221.320],
-  ["M9", 9.180, 209.320],
-  ["M9", 9.180, 213.320],
-  ["M9", 9.180, 217.320],
-  ["M9", 9.180, 221.320],
-  ["M9", 19.980, 259.320],
-  ["M9", 19.980, 263.320],
-  ["M9", 19.980, 267.320],
-  ["M9", 19.980, 271.320],
-  ["M9", 9.180, 259.320],
-  ["M9", 9.180, 263.320],
-  ["M9", 9.180, 267.320],
-  ["M9", 9.180, 271.320],
-  ["M9", 73.980, 9.320],
-  ["M9", 73.980, 13.320],
-  ["M9", 73.980, 17.320],
-  ["M9", 73.980, 21.320],
-  ["M9", 63.180, 9.320],
-  ["M9", 63.180, 13.320],
-  ["M9", 63.180, 17.320],
-  ["M9", 63.180, 21.320],
-  ["M9", 73.980, 59.320],
-  ["M9", 73.980, 63.320],
-  ["M9", 73.980, 67.320],
-  ["M9", 73.980, 71.320],
-  ["M9", 63.180, 59.320],
-  ["M9", 63.180, 63.320],
-  ["M9", 63.180, 67.320],
-  ["M9", 63.180, 71.320],
-  ["M9", 73.980, 109.320],
-  ["M9", 73.980, 113.320],
-  ["M9", 73.980, 117.320],
-  ["M9", 73.980, 121.320],
-  ["M9", 63.180, 109.320],
-  ["M9", 63.180, 113.320],
-  ["M9", 63.180, 117.320],
-  ["M9", 63.180, 121.320],
-  ["M9", 73.980, 159.320],
-  ["M9", 73.980, 163.320],
-  ["M9", 73.980, 167.320],
-  ["M9", 73.980, 171.320],
-  ["M9", 63.180, 159.320],
-  ["M9", 63.180, 163.320],
-  ["M9", 63.180, 167.320],
-  ["M9", 63.180, 171.320],
-  ["M9", 73.980, 209.320],
-  ["M9", 73.980, 213.320],
-  ["M9", 73.980, 217.320],
-  ["M9", 73.980, 221.320],
-  ["M9", 63.180, 209.320],
-  ["M9", 63.180, 213.320],
-  ["M9", 63.180, 217.320],
-  ["M9", 63.180, 221.320],
-  ["M9", 73.980, 259.320],
-  ["M9", 73.980, 263.320],
-  ["M9", 73.980, 267.320],
-  ["M9", 73.980, 271.320],
-  ["M9", 63.180, 259.320],
-  ["M9", 63.180, 263.320],
-  ["M9", 63.180, 267.320],
-  ["M9", 63.180, 271.320],
-  ["M9", 117.180, 9.320],
-  ["M9", 117.180, 13.320],
-  ["M9", 117.180, 17.320],
-  ["M9", 117.180, 21.320],
-  ["M9", 117.180, 59.320],
-  ["M9", 117.180, 63.320],
-  ["M9", 117.180, 67.320],
-  ["M9", 117.180, 71.320],
-  ["M9", 117.180, 109.320],
-  ["M9", 117.180, 113.320],
-  ["M9", 117.180, 117.320],
-  ["M9", 117.180, 121.320],
-  ["M9", 117.180, 159.320],
-  ["M9", 117.180, 163.320],
-  ["M9", 117.180, 167.320],
-  ["M9", 117.180, 171.320],
-  ["M9", 117.180, 209.320],
-  ["M9", 117.180, 213.320],
-  ["M9", 117.180, 217.320],
-  ["M9", 117.180, 221.320],
-  ["M9", 117.180, 259.320],
-  ["M9", 117.180, 263.320],
-  ["M9", 117.180, 267.320],
-  ["M9", 117.180, 271.320],
-  ["M9", 171.180, 9.320],
-  ["M9", 171.180, 13.320],
-  ["M9", 171.180, 17.320],
-  ["M9", 171.180, 21.320],
-  ["M9", 160.380, 9.320],
-  ["M9", 160.380, 13.320],
-  ["M9", 160.380, 17.320],
-  ["M9", 160.380, 21.320],
-  ["M9", 171.180, 59.320],
-  ["M9", 171.180, 63.320],
-  ["M9", 171.180, 67.320],
-  ["M9", 171.180, 71.320],
-  ["M9", 160.380, 59.320],
-  ["M9", 160.380, 63.320],
-  ["M9", 160.380, 67.320],
-  ["M9", 160.380, 71.320],
-  ["M9", 171.180, 109.320],
-  ["M9", 171.180, 113.320],
-  ["M9", 171.180, 117.320],
-  ["M9", 171.180, 121.320],
-  ["M9", 160.380, 109.320],
-  ["M9", 160.380, 113.320],
-  ["M9", 160.380, 117.320],
-  ["M9", 160.380, 121.320],
-  ["M9", 171.180, 159.320],
-  ["M9", 171.180, 163.320],
-  ["M9", 171.180, 167.320],
-  ["M9", 171.180, 171.320],
-  ["M9", 160.380, 159.320],
-  ["M9", 160.380, 163.320],
-  ["M9", 160.380, 167.320],
-  ["M9", 160.380, 171.320],
-  ["M9", 171.180, 209.320],
-  ["M9", 171.180, 213.320],
-  ["M9", 171.180, 217.320],
-  ["M9", 171.180, 221.320],
-  ["M9", 160.380, 209.320],
-  ["M9", 160.380, 213.320],
-  ["M9", 160.380, 217.320],
-  ["M9", 160.380, 221.320],
-  ["M9", 171.180, 259.320],
-  ["M9", 171.180, 263.320],
-  ["M9", 171.180, 267.320],
-  ["M9", 171.180, 271.320],
-  ["M9", 160.380, 259.320],
-  ["M9", 160.380, 263.320],
-  ["M9", 160.380, 267.320],
-  ["M9", 160.380, 271.320],
-  ["M9", 214.380, 9.320],
-  ["M9", 214.380, 13.320],
-  ["M9", 214.380, 17.320],
-  ["M9", 214.380, 21.320],
-  ["M9", 214.380, 59.320],
-  ["M9", 214.380, 63.320],
-  ["M9", 214.380, 67.320],
-  ["M9", 214.380, 71.320],
-  ["M9", 214.380, 109.320],
-  ["M9", 214.380, 113.320],
-  ["M9", 214.380, 117.320],
-  ["M9", 214.380, 121.320],
-  ["M9", 214.380, 159.320],
-  ["M9", 214.380, 163.320],
-  ["M9", 214.380, 167.320],
-  ["M9", 214.380, 171.320],
-  ["M9", 214.380, 209.320],
-  ["M9", 214.380, 213.320],
-  ["M9", 214.380, 217.320],
-  ["M9", 214.380, 221.320],
-  ["M9", 214.380, 259.320],
-  ["M9", 214.380, 263.320],
-  ["M9", 214.380, 267.320],
-  ["M9", 214.380, 271.320],
-  ["M9", 268.380, 9.320],
-  ["M9", 268.380, 13.320],
-  ["M9", 268.380, 17.320],
-  ["M9", 268.380, 21.320],
-  ["M9", 268.380, 59.320],
-  ["M9", 268.380, 63.320],
-  ["M9", 268.380, 67.320],
-  ["M9", 268.380, 71.320],
-  ["M9", 268.380, 109.320],
-  ["M9", 268.380, 113.320],
-  ["M9", 268.380, 117.320],
-  ["M9", 268.380, 121.320],
-  ["M9", 268.380, 159.320],
-  ["M9", 268.380, 163.320],
-  ["M9", 268.380, 167.320],
-  ["M9", 268.380, 171.320],
-  ["M9", 268.380, 209.320],
-  ["M9", 268.380, 213.320],
-  ["M9", 268.380, 217.320],
-  ["M9", 268.380, 221.320],
-  ["M9", 268.380, 259.320],
-  ["M9", 268.380, 263.320],
-  ["M9", 268.380, 267.320],
-  ["M9", 268.380, 271.320],
-  ["M9", 322.380, 9.320],
-  ["M9", 322.380, 13.320],
-  ["M9", 322.380, 17.320],
-  ["M9", 322.380, 21.320],
-  ["M9", 311.580, 9.320],
-  ["M9", 311.580, 13.320],
-  ["M9", 311.580, 17.320],
-  ["M9", 311.580, 21.320],
-  ["M9", 322.380, 59.320],
-  ["M9", 322.380, 63.320],
-  ["M9", 322.380, 67.320],
-  ["M9", 322.380, 71.320],
-  ["M9", 311.580, 59.320],
-  ["M9", 311.580, 63.320],
-  ["M9", 311.580, 67.320],
-  ["M9", 311.580, 71.320],
-  ["M9", 322.380, 109.320],
-  ["M9", 322.380, 113.320],
-  ["M9", 322.380, 117.320],
-  ["M9", 322.380, 121.320],
-  ["M9", 311.580, 109.320],
-  ["M9", 311.580, 113.320],
-  ["M9", 311.580, 117.320],
-  ["M9", 311.580, 121.320],
-  ["M9", 322.380, 159.320],
-  ["M9", 322.380, 163.320],
-  ["M9", 322.380, 167.320],
-  ["M9", 322.380, 171.320],
-  ["M9", 311.580, 159.320],
-  ["M9", 311.580, 163.320],
-  ["M9", 311.580, 167.320],
-  ["M9", 311.580, 171.320],
-  ["M9", 322.380, 209.320],
-  ["M9", 322.380, 213.320],
-  ["M9", 322.380, 217.320],
-  ["M9", 322.380, 221.320],
-  ["M9", 311.580, 209.320],
-  ["M9", 311.580, 213.320],
-  ["M9", 311.580, 217.320],
-  ["M9", 311.580, 221.320],
-  ["M9", 322.380, 259.320],
-  ["M9", 322.380, 263.320],
-  ["M9", 322.380, 267.320],
-  ["M9", 322.380, 271.320],
-  ["M9", 311.580, 259.320],
-  ["M9", 311.580, 263.320],
-  ["M9", 311.580, 267.320],
-  ["M9", 311.580, 271.320],
-  ["M9", 365.580, 9.320],
-  ["M9", 365.580, 13.320],
-  ["M9", 365.580, 17.320],
-  ["M9", 365.580, 21.320],
-  ["M9", 365.580, 59.320],
-  ["M9", 365.580, 63.320],
-  ["M9", 365.580, 67.320],
-  ["M9", 365.580, 71.320],
-  ["M9", 365.580, 109.320],
-  ["M9", 365.580, 113.320],
-  ["M9", 365.580, 117.320],
-  ["M9", 365.580, 121.320],
-  ["M9", 365.580, 159.320],
-  ["M9", 365.580, 163.320],
-  ["M9", 365.580, 167.320],
-  ["M9", 365.580, 171.320],
-  ["M9", 365.580, 209.320],
-  ["M9", 365.580, 213.320],
-  ["M9", 365.580, 217.320],
-  ["M9", 365.580, 221.320],
-  ["M9", 365.580, 259.320],
-  ["M9", 365.580, 263.320],
-  ["M9", 365.580, 267.320],
-  ["M9", 365.580, 271.320],
-  ["M9", 419.580, 9.320],
-  ["M9", 419.580, 13.320],
-  ["M9", 419.580, 17.320],
-  ["M9", 419.580, 21.320],
-  ["M9", 408.780, 9.320],
-  ["M9", 408.780, 13.320],
-  ["M9", 408.780, 17.320],
-  ["M9", 408.780, 21.320],
-  ["M9", 419.580, 59.320],
-  ["M9", 419.580, 63.320],
-  ["M9", 419.580, 67.320],
-  ["M9", 419.580, 71.320],
-  ["M9", 408.780, 59.320],
-  ["M9", 408.780, 63.320],
-  ["M9", 408.780, 67.320],
-  ["M9", 408.780, 71.320],
-  ["M9", 419.580, 109.320],
-  ["M9", 419.580, 113.320],
-  ["M9", 419.580, 117.320],
-  ["M9", 419.580, 121.320],
-  ["M9", 408.780, 109.320],
-  ["M9", 408.780, 113.320],
-  ["M9", 408.780, 117.320],
-  ["M9", 408.780, 121.320],
-  ["M9", 419.580, 159.320],
-  ["M9", 419.580, 163.320],
-  ["M9", 419.580, 167.320],
-  ["M9", 419.580, 171.320],
-  ["M9", 408.780, 159.320],
-  ["M9", 408.780, 163.320],
-  ["M9", 408.780, 167.320],
-  ["M9", 408.780, 171.320],
-  ["M9", 419.580, 209.320],
-  ["M9", 419.580, 213.320],
-  ["M9", 419.580, 217.320],
-  ["M9", 419.580, 221.320],
-  ["M9", 408.780, 209.320],
-  ["M9", 408.780, 213.320],
-  ["M9", 408.780, 217.320],
-  ["M9", 408.780, 221.320],
-  ["M9", 419.580, 259.320],
-  ["M9", 419.580, 263.320],
-  ["M9", 419.580, 267.320],
-  ["M9", 419.580, 271.320],
-  ["M9", 408.780, 259.320],
-  ["M9", 408.780, 263.320],
-  ["M9", 408.780, 267.320],
-  ["M9", 408.780, 271.320],
-  ["M9", 473.580, 9.320],
-  ["M9", 473.580, 13.320],
-  ["M9", 473.580, 17.320],
-  ["M9", 473.580, 21.320],
-  ["M9", 462.780, 9.320],
-  ["M9", 462.780, 13.320],
-  ["M9", 462.780, 17.320],
-  ["M9", 462.780, 21.320],
-  ["M9", 473.580, 59.320],
-  ["M9", 473.580, 63.320],
-  ["M9", 473.580, 67.320],
-  ["M9", 473.580, 71.320],
-  ["M9", 462.780, 59.320],
-  ["M9", 462.780, 63.320],
-  ["M9", 462.780, 67.320],
-  ["M9", 462.780, 71.320],
-  ["M9", 473.580, 109.320],
-  ["M9", 473.580, 113.320],
-  ["M9", 473.580, 117.320],
-  ["M9", 473.580, 121.320],
-  ["M9", 462.780, 109.320],
-  ["M9", 462.780, 113.320],
-  ["M9", 462.780, 117.320],
-  ["M9", 462.780, 121.320],
-  ["M9", 473.580, 159.320],
-  ["M9", 473.580, 163.320],
-  ["M9", 473.580, 167.320],
-  ["M9", 473.580, 171.320],
-  ["M9", 462.780, 159.320],
-  ["M9", 462.780, 163.320],
-  ["M9", 462.780, 167.320],
-  ["M9", 462.780, 171.320],
-  ["M9", 473.580, 209.320],
-  ["M9", 473.580, 213.320],
-  ["M9", 473.580, 217.320],
-  ["M9", 473.580, 221.320],
-  ["M9", 462.780, 209.320],
-  ["M9", 462.780, 213.320],
-  ["M9", 462.780, 217.320],
-  ["M9", 462.780, 221.320],
-  ["M9", 473.580, 259.320],
-  ["M9", 473.580, 263.320],
-  ["M9", 473.580, 267.320],
-  ["M9", 473.580, 271.320],
-  ["M9", 462.780, 259.320],
-  ["M9", 462.780, 263.320],
-  ["M9", 462.780, 267.320],
-  ["M9", 462.780, 271.320],
-  ["M9", 516.780, 9.320],
-  ["M9", 516.780, 13.320],
-  ["M9", 516.780, 17.320],
-  ["M9", 516.780, 21.320],
-  ["M9", 516.780, 59.320],
-  ["M9", 516.780, 63.320],
-  ["M9", 516.780, 67.320],
-  ["M9", 516.780, 71.320],
-  ["M9", 516.780, 109.320],
-  ["M9", 516.780, 113.320],
-  ["M9", 516.780, 117.320],
-  ["M9", 516.780, 121.320],
-  ["M9", 516.780, 159.320],
-  ["M9", 516.780, 163.320],
-  ["M9", 516.780, 167.320],
-  ["M9", 516.780, 171.320],
-  ["M9", 516.780, 209.320],
-  ["M9", 516.780, 213.320],
-  ["M9", 516.780, 217.320],
-  ["M9", 516.780, 221.320],
-  ["M9", 516.780, 259.320],
-  ["M9", 516.780, 263.320],
-  ["M9", 516.780, 267.320],
-  ["M9", 516.780, 271.320],
-  ["M9", 570.780, 9.320],
-  ["M9", 570.780, 13.320],
-  ["M9", 570.780, 17.320],
-  ["M9", 570.780, 21.320],
-  ["M9", 559.980, 9.320],
-  ["M9", 559.980, 13.320],
-  ["M9", 559.980, 17.320],
-  ["M9", 559.980, 21.320],
-  ["M9", 570.780, 59.320],
-  ["M9", 570.780, 63.320],
-  ["M9", 570.780, 67.320],
-  ["M9", 570.780, 71.320],
-  ["M9", 559.980, 59.320],
-  ["M9", 559.980, 63.320],
-  ["M9", 559.980, 67.320],
-  ["M9", 559.980, 71.320],
-  ["M9", 570.780, 109.320],
-  ["M9", 570.780, 113.320],
-  ["M9", 570.780, 117.320],
-  ["M9", 570.780, 121.320],
-  ["M9", 559.980, 109.320],
-  ["M9", 559.980, 113.320],
-  ["M9", 559.980, 117.320],
-  ["M9", 559.980, 121.320],
-  ["M9", 570.780, 159.320],
-  ["M9", 570.780, 163.320],
-  ["M9", 570.780, 167.320],
-  ["M9", 570.780, 171.320],
-  ["M9", 559.980, 159.320],
-  ["M9", 559.980, 163.320],
-  ["M9", 559.980, 167.320],
-  ["M9", 559.980, 171.320],
-  ["M9", 570.780, 209.320],
-  ["M9", 570.780, 213.320],
-  ["M9", 570.780, 217.320],
-  ["M9", 570.780, 221.320],
-  ["M9", 559.980, 209.320],
-  ["M9", 559.980, 213.320],
-  ["M9", 559.980, 217.320],
-  ["M9", 559.980, 221.320],
-  ["M9", 570.780, 259.320],
-  ["M9", 570.780, 263.320],
-  ["M9", 570.780, 267.320],
-  ["M9", 570.780, 271.320],
-  ["M9", 559.980, 259.320],
-  ["M9", 559.980, 263.320],
-  ["M9", 559.980, 267.320],
-  ["M9", 559.980, 271.320]
+  ["M9", 30.780, 15.800],
+  ["M9", 30.780, 19.800],
+  ["M9", 30.780, 23.800],
+  ["M9", 30.780, 27.800],
+  ["M9", 30.780, 65.800],
+  ["M9", 30.780, 69.800],
+  ["M9", 30.780, 73.800],
+  ["M9", 30.780, 77.800],
+  ["M9", 30.780, 115.800],
+  ["M9", 30.780, 119.800],
+  ["M9", 30.780, 123.800],
+  ["M9", 30.780, 127.800],
+  ["M9", 30.780, 165.800],
+  ["M9", 30.780, 169.800],
+  ["M9", 30.780, 173.800],
+  ["M9", 30.780, 177.800],
+  ["M9", 30.780, 215.800],
+  ["M9", 30.780, 219.800],
+  ["M9", 30.780, 223.800],
+  ["M9", 30.780, 227.800],
+  ["M9", 30.780, 265.800],
+  ["M9", 30.780, 269.800],
+  ["M9", 30.780, 273.800],
+  ["M9", 30.780, 277.800],
+  ["M9", 84.780, 15.800],
+  ["M9", 84.780, 19.800],
+  ["M9", 84.780, 23.800],
+  ["M9", 84.780, 27.800],
+  ["M9", 73.980, 15.800],
+  ["M9", 73.980, 19.800],
+  ["M9", 73.980, 23.800],
+  ["M9", 73.980, 27.800],
+  ["M9", 84.780, 65.800],
+  ["M9", 84.780, 69.800],
+  ["M9", 84.780, 73.800],
+  ["M9", 84.780, 77.800],
+  ["M9", 73.980, 65.800],
+  ["M9", 73.980, 69.800],
+  ["M9", 73.980, 73.800],
+  ["M9", 73.980, 77.800],
+  ["M9", 84.780, 115.800],
+  ["M9", 84.780, 119.800],
+  ["M9", 84.780, 123.800],
+  ["M9", 84.780, 127.800],
+  ["M9", 73.980, 115.800],
+  ["M9", 73.980, 119.800],
+  ["M9", 73.980, 123.800],
+  ["M9", 73.980, 127.800],
+  ["M9", 84.780, 165.800],
+  ["M9", 84.780, 169.800],
+  ["M9", 84.780, 173.800],
+  ["M9", 84.780, 177.800],
+  ["M9", 73.980, 165.800],
+  ["M9", 73.980, 169.800],
+  ["M9", 73.980, 173.800],
+  ["M9", 73.980, 177.800],
+  ["M9", 84.780, 215.800],
+  ["M9", 84.780, 219.800],
+  ["M9", 84.780, 223.800],
+  ["M9", 84.780, 227.800],
+  ["M9", 73.980, 215.800],
+  ["M9", 73.980, 219.800],
+  ["M9", 73.980, 223.800],
+  ["M9", 73.980, 227.800],
+  ["M9", 84.780, 265.800],
+  ["M9", 84.780, 269.800],
+  ["M9", 84.780, 273.800],
+  ["M9", 84.780, 277.800],
+  ["M9", 73.980, 265.800],
+  ["M9", 73.980, 269.800],
+  ["M9", 73.980, 273.800],
+  ["M9", 73.980, 277.800],
+  ["M9", 138.780, 15.800],
+  ["M9", 138.780, 19.800],
+  ["M9", 138.780, 23.800],
+  ["M9", 138.780, 27.800],
+  ["M9", 127.980, 15.800],
+  ["M9", 127.980, 19.800],
+  ["M9", 127.980, 23.800],
+  ["M9", 127.980, 27.800],
+  ["M9", 138.780, 65.800],
+  ["M9", 138.780, 69.800],
+  ["M9", 138.780, 73.800],
+  ["M9", 138.780, 77.800],
+  ["M9", 127.980, 65.800],
+  ["M9", 127.980, 69.800],
+  ["M9", 127.980, 73.800],
+  ["M9", 127.980, 77.800],
+  ["M9", 138.780, 115.800],
+  ["M9", 138.780, 119.800],
+  ["M9", 138.780, 123.800],
+  ["M9", 138.780, 127.800],
+  ["M9", 127.980, 115.800],
+  ["M9", 127.980, 119.800],
+  ["M9", 127.980, 123.800],
+  ["M9", 127.980, 127.800],
+  ["M9", 138.780, 165.800],
+  ["M9", 138.780, 169.800],
+  ["M9", 138.780, 173.800],
+  ["M9", 138.780, 177.800],
+  ["M9", 127.980, 165.800],
+  ["M9", 127.980, 169.800],
+  ["M9", 127.980, 173.800],
+  ["M9", 127.980, 177.800],
+  ["M9", 138.780, 215.800],
+  ["M9", 138.780, 219.800],
+  ["M9", 138.780, 223.800],
+  ["M9", 138.780, 227.800],
+  ["M9", 127.980, 215.800],
+  ["M9", 127.980, 219.800],
+  ["M9", 127.980, 223.800],
+  ["M9", 127.980, 227.800],
+  ["M9", 138.780, 265.800],
+  ["M9", 138.780, 269.800],
+  ["M9", 138.780, 273.800],
+  ["M9", 138.780, 277.800],
+  ["M9", 127.980, 265.800],
+  ["M9", 127.980, 269.800],
+  ["M9", 127.980, 273.800],
+  ["M9", 127.980, 277.800],
+  ["M9", 181.980, 15.800],
+  ["M9", 181.980, 19.800],
+  ["M9", 181.980, 23.800],
+  ["M9", 181.980, 27.800],
+  ["M9", 181.980, 65.800],
+  ["M9", 181.980, 69.800],
+  ["M9", 181.980, 73.800],
+  ["M9", 181.980, 77.800],
+  ["M9", 181.980, 115.800],
+  ["M9", 181.980, 119.800],
+  ["M9", 181.980, 123.800],
+  ["M9", 181.980, 127.800],
+  ["M9", 181.980, 165.800],
+  ["M9", 181.980, 169.800],
+  ["M9", 181.980, 173.800],
+  ["M9", 181.980, 177.800],
+  ["M9", 181.980, 215.800],
+  ["M9", 181.980, 219.800],
+  ["M9", 181.980, 223.800],
+  ["M9", 181.980, 227.800],
+  ["M9", 181.980, 265.800],
+  ["M9", 181.980, 269.800],
+  ["M9", 181.980, 273.800],
+  ["M9", 181.980, 277.800],
+  ["M9", 235.980, 15.800],
+  ["M9", 235.980, 19.800],
+  ["M9", 235.980, 23.800],
+  ["M9", 235.980, 27.800],
+  ["M9", 225.180, 15.800],
+  ["M9", 225.180, 19.800],
+  ["M9", 225.180, 23.800],
+  ["M9", 225.180, 27.800],
+  ["M9", 235.980, 65.800],
+  ["M9", 235.980, 69.800],
+  ["M9", 235.980, 73.800],
+  ["M9", 235.980, 77.800],
+  ["M9", 225.180, 65.800],
+  ["M9", 225.180, 69.800],
+  ["M9", 225.180, 73.800],
+  ["M9", 225.180, 77.800],
+  ["M9", 235.980, 115.800],
+  ["M9", 235.980, 119.800],
+  ["M9", 235.980, 123.800],
+  ["M9", 235.980, 127.800],
+  ["M9", 225.180, 115.800],
+  ["M9", 225.180, 119.800],
+  ["M9", 225.180, 123.800],
+  ["M9", 225.180, 127.800],
+  ["M9", 235.980, 165.800],
+  ["M9", 235.980, 169.800],
+  ["M9", 235.980, 173.800],
+  ["M9", 235.980, 177.800],
+  ["M9", 225.180, 165.800],
+  ["M9", 225.180, 169.800],
+  ["M9", 225.180, 173.800],
+  ["M9", 225.180, 177.800],
+  ["M9", 235.980, 215.800],
+  ["M9", 235.980, 219.800],
+  ["M9", 235.980, 223.800],
+  ["M9", 235.980, 227.800],
+  ["M9", 225.180, 215.800],
+  ["M9", 225.180, 219.800],
+  ["M9", 225.180, 223.800],
+  ["M9", 225.180, 227.800],
+  ["M9", 235.980, 265.800],
+  ["M9", 235.980, 269.800],
+  ["M9", 235.980, 273.800],
+  ["M9", 235.980, 277.800],
+  ["M9", 225.180, 265.800],
+  ["M9", 225.180, 269.800],
+  ["M9", 225.180, 273.800],
+  ["M9", 225.180, 277.800],
+  ["M9", 279.180, 15.800],
+  ["M9", 279.180, 19.800],
+  ["M9", 279.180, 23.800],
+  ["M9", 279.180, 27.800],
+  ["M9", 279.180, 65.800],
+  ["M9", 279.180, 69.800],
+  ["M9", 279.180, 73.800],
+  ["M9", 279.180, 77.800],
+  ["M9", 279.180, 115.800],
+  ["M9", 279.180, 119.800],
+  ["M9", 279.180, 123.800],
+  ["M9", 279.180, 127.800],
+  ["M9", 279.180, 165.800],
+  ["M9", 279.180, 169.800],
+  ["M9", 279.180, 173.800],
+  ["M9", 279.180, 177.800],
+  ["M9", 279.180, 215.800],
+  ["M9", 279.180, 219.800],
+  ["M9", 279.180, 223.800],
+  ["M9", 279.180, 227.800],
+  ["M9", 279.180, 265.800],
+  ["M9", 279.180, 269.800],
+  ["M9", 279.180, 273.800],
+  ["M9", 279.180, 277.800],
+  ["M9", 333.180, 15.800],
+  ["M9", 333.180, 19.800],
+  ["M9", 333.180, 23.800],
+  ["M9", 333.180, 27.800],
+  ["M9", 333.180, 65.800],
+  ["M9", 333.180, 69.800],
+  ["M9", 333.180, 73.800],
+  ["M9", 333.180, 77.800],
+  ["M9", 333.180, 115.800],
+  ["M9", 333.180, 119.800],
+  ["M9", 333.180, 123.800],
+  ["M9", 333.180, 127.800],
+  ["M9", 333.180, 165.800],
+  ["M9", 333.180, 169.800],
+  ["M9", 333.180, 173.800],
+  ["M9", 333.180, 177.800],
+  ["M9", 333.180, 215.800],
+  ["M9", 333.180, 219.800],
+  ["M9", 333.180, 223.800],
+  ["M9", 333.180, 227.800],
+  ["M9", 333.180, 265.800],
+  ["M9", 333.180, 269.800],
+  ["M9", 333.180, 273.800],
+  ["M9", 333.180, 277.800],
+  ["M9", 387.180, 15.800],
+  ["M9", 387.180, 19.800],
+  ["M9", 387.180, 23.800],
+  ["M9", 387.180, 27.800],
+  ["M9", 376.380, 15.800],
+  ["M9", 376.380, 19.800],
+  ["M9", 376.380, 23.800],
+  ["M9", 376.380, 27.800],
+  ["M9", 387.180, 65.800],
+  ["M9", 387.180, 69.800],
+  ["M9", 387.180, 73.800],
+  ["M9", 387.180, 77.800],
+  ["M9", 376.380, 65.800],
+  ["M9", 376.380, 69.800],
+  ["M9", 376.380, 73.800],
+  ["M9", 376.380, 77.800],
+  ["M9", 387.180, 115.800],
+  ["M9", 387.180, 119.800],
+  ["M9", 387.180, 123.800],
+  ["M9", 387.180, 127.800],
+  ["M9", 376.380, 115.800],
+  ["M9", 376.380, 119.800],
+  ["M9", 376.380, 123.800],
+  ["M9", 376.380, 127.800],
+  ["M9", 387.180, 165.800],
+  ["M9", 387.180, 169.800],
+  ["M9", 387.180, 173.800],
+  ["M9", 387.180, 177.800],
+  ["M9", 376.380, 165.800],
+  ["M9", 376.380, 169.800],
+  ["M9", 376.380, 173.800],
+  ["M9", 376.380, 177.800],
+  ["M9", 387.180, 215.800],
+  ["M9", 387.180, 219.800],
+  ["M9", 387.180, 223.800],
+  ["M9", 387.180, 227.800],
+  ["M9", 376.380, 215.800],
+  ["M9", 376.380, 219.800],
+  ["M9", 376.380, 223.800],
+  ["M9", 376.380, 227.800],
+  ["M9", 387.180, 265.800],
+  ["M9", 387.180, 269.800],
+  ["M9", 387.180, 273.800],
+  ["M9", 387.180, 277.800],
+  ["M9", 376.380, 265.800],
+  ["M9", 376.380, 269.800],
+  ["M9", 376.380, 273.800],
+  ["M9", 376.380, 277.800],
+  ["M9", 430.380, 15.800],
+  ["M9", 430.380, 19.800],
+  ["M9", 430.380, 23.800],
+  ["M9", 430.380, 27.800],
+  ["M9", 430.380, 65.800],
+  ["M9", 430.380, 69.800],
+  ["M9", 430.380, 73.800],
+  ["M9", 430.380, 77.800],
+  ["M9", 430.380, 115.800],
+  ["M9", 430.380, 119.800],
+  ["M9", 430.380, 123.800],
+  ["M9", 430.380, 127.800],
+  ["M9", 430.380, 165.800],
+  ["M9", 430.380, 169.800],
+  ["M9", 430.380, 173.800],
+  ["M9", 430.380, 177.800],
+  ["M9", 430.380, 215.800],
+  ["M9", 430.380, 219.800],
+  ["M9", 430.380, 223.800],
+  ["M9", 430.380, 227.800],
+  ["M9", 430.380, 265.800],
+  ["M9", 430.380, 269.800],
+  ["M9", 430.380, 273.800],
+  ["M9", 430.380, 277.800],
+  ["M9", 484.380, 15.800],
+  ["M9", 484.380, 19.800],
+  ["M9", 484.380, 23.800],
+  ["M9", 484.380, 27.800],
+  ["M9", 473.580, 15.800],
+  ["M9", 473.580, 19.800],
+  ["M9", 473.580, 23.800],
+  ["M9", 473.580, 27.800],
+  ["M9", 484.380, 65.800],
+  ["M9", 484.380, 69.800],
+  ["M9", 484.380, 73.800],
+  ["M9", 484.380, 77.800],
+  ["M9", 473.580, 65.800],
+  ["M9", 473.580, 69.800],
+  ["M9", 473.580, 73.800],
+  ["M9", 473.580, 77.800],
+  ["M9", 484.380, 115.800],
+  ["M9", 484.380, 119.800],
+  ["M9", 484.380, 123.800],
+  ["M9", 484.380, 127.800],
+  ["M9", 473.580, 115.800],
+  ["M9", 473.580, 119.800],
+  ["M9", 473.580, 123.800],
+  ["M9", 473.580, 127.800],
+  ["M9", 484.380, 165.800],
+  ["M9", 484.380, 169.800],
+  ["M9", 484.380, 173.800],
+  ["M9", 484.380, 177.800],
+  ["M9", 473.580, 165.800],
+  ["M9", 473.580, 169.800],
+  ["M9", 473.580, 173.800],
+  ["M9", 473.580, 177.800],
+  ["M9", 484.380, 215.800],
+  ["M9", 484.380, 219.800],
+  ["M9", 484.380, 223.800],
+  ["M9", 484.380, 227.800],
+  ["M9", 473.580, 215.800],
+  ["M9", 473.580, 219.800],
+  ["M9", 473.580, 223.800],
+  ["M9", 473.580, 227.800],
+  ["M9", 484.380, 265.800],
+  ["M9", 484.380, 269.800],
+  ["M9", 484.380, 273.800],
+  ["M9", 484.380, 277.800],
+  ["M9", 473.580, 265.800],
+  ["M9", 473.580, 269.800],
+  ["M9", 473.580, 273.800],
+  ["M9", 473.580, 277.800],
+  ["M9", 538.380, 15.800],
+  ["M9", 538.380, 19.800],
+  ["M9", 538.380, 23.800],
+  ["M9", 538.380, 27.800],
+  ["M9", 527.580, 15.800],
+  ["M9", 527.580, 19.800],
+  ["M9", 527.580, 23.800],
+  ["M9", 527.580, 27.800],
+  ["M9", 538.380, 65.800],
+  ["M9", 538.380, 69.800],
+  ["M9", 538.380, 73.800],
+  ["M9", 538.380, 77.800],
+  ["M9", 527.580, 65.800],
+  ["M9", 527.580, 69.800],
+  ["M9", 527.580, 73.800],
+  ["M9", 527.580, 77.800],
+  ["M9", 538.380, 115.800],
+  ["M9", 538.380, 119.800],
+  ["M9", 538.380, 123.800],
+  ["M9", 538.380, 127.800],
+  ["M9", 527.580, 115.800],
+  ["M9", 527.580, 119.800],
+  ["M9", 527.580, 123.800],
+  ["M9", 527.580, 127.800],
+  ["M9", 538.380, 165.800],
+  ["M9", 538.380, 169.800],
+  ["M9", 538.380, 173.800],
+  ["M9", 538.380, 177.800],
+  ["M9", 527.580, 165.800],
+  ["M9", 527.580, 169.800],
+  ["M9", 527.580, 173.800],
+  ["M9", 527.580, 177.800],
+  ["M9", 538.380, 215.800],
+  ["M9", 538.380, 219.800],
+  ["M9", 538.380, 223.800],
+  ["M9", 538.380, 227.800],
+  ["M9", 527.580, 215.800],
+  ["M9", 527.580, 219.800],
+  ["M9", 527.580, 223.800],
+  ["M9", 527.580, 227.800],
+  ["M9", 538.380, 265.800],
+  ["M9", 538.380, 269.800],
+  ["M9", 538.380, 273.800],
+  ["M9", 538.380, 277.800],
+  ["M9", 527.580, 265.800],
+  ["M9", 527.580, 269.800],
+  ["M9", 527.580, 273.800],
+  ["M9", 527.580, 277.800],
+  ["M9", 581.580, 15.800],
+  ["M9", 581.580, 19.800],
+  ["M9", 581.580, 23.800],
+  ["M9", 581.580, 27.800],
+  ["M9", 581.580, 65.800],
+  ["M9", 581.580, 69.800],
+  ["M9", 581.580, 73.800],
+  ["M9", 581.580, 77.800],
+  ["M9", 581.580, 115.800],
+  ["M9", 581.580, 119.800],
+  ["M9", 581.580, 123.800],
+  ["M9", 581.580, 127.800],
+  ["M9", 581.580, 165.800],
+  ["M9", 581.580, 169.800],
+  ["M9", 581.580, 173.800],
+  ["M9", 581.580, 177.800],
+  ["M9", 581.580, 215.800],
+  ["M9", 581.580, 219.800],
+  ["M9", 581.580, 223.800],
+  ["M9", 581.580, 227.800],
+  ["M9", 581.580, 265.800],
+  ["M9", 581.580, 269.800],
+  ["M9", 581.580, 273.800],
+  ["M9", 581.580, 277.800]
 ]
+# 72 bumps, 408 points
 sources.VSS = [
-  ["M9", 46.980, 34.320],
-  ["M9", 46.980, 38.320],
-  ["M9", 46.980, 42.320],
-  ["M9", 46.980, 46.320],
-  ["M9", 36.180, 34.320],
-  ["M9", 36.180, 38.320],
-  ["M9", 36.180, 42.320],
-  ["M9", 36.180, 46.320],
-  ["M9", 46.980, 84.320],
-  ["M9", 46.980, 88.320],
-  ["M9", 46.980, 92.320],
-  ["M9", 46.980, 96.320],
-  ["M9", 36.180, 84.320],
-  ["M9", 36.180, 88.320],
-  ["M9", 36.180, 92.320],
-  ["M9", 36.180, 96.320],
-  ["M9", 46.980, 134.320],
-  ["M9", 46.980, 138.320],
-  ["M9", 46.980, 142.320],
-  ["M9", 46.980, 146.320],
-  ["M9", 36.180, 134.320],
-  ["M9", 36.180, 138.320],
-  ["M9", 36.180, 142.320],
-  ["M9", 36.180, 146.320],
-  ["M9", 46.980, 184.320],
-  ["M9", 46.980, 188.320],
-  ["M9", 46.980, 192.320],
-  ["M9", 46.980, 196.320],
-  ["M9", 36.180, 184.320],
-  ["M9", 36.180, 188.320],
-  ["M9", 36.180, 192.320],
-  ["M9", 36.180, 196.320],
-  ["M9", 46.980, 234.320],
-  ["M9", 46.980, 238.320],
-  ["M9", 46.980, 242.320],
-  ["M9", 46.980, 246.320],
-  ["M9", 36.180, 234.320],
-  ["M9", 36.180, 238.320],
-  ["M9", 36.180, 242.320],
-  ["M9", 36.180, 246.320],
-  ["M9", 46.980, 284.320],
-  ["M9", 46.980, 288.320],
-  ["M9", 46.980, 292.320],
-  ["M9", 46.980, 296.320],
-  ["M9", 36.180, 284.320],
-  ["M9", 36.180, 288.320],
-  ["M9", 36.180, 292.320],
-  ["M9", 36.180, 296.320],
-  ["M9", 90.180, 34.320],
-  ["M9", 90.180, 38.320],
-  ["M9", 90.180, 42.320],
-  ["M9", 90.180, 46.320],
-  ["M9", 90.180, 84.320],
-  ["M9", 90.180, 88.320],
-  ["M9", 90.180, 92.320],
-  ["M9", 90.180, 96.320],
-  ["M9", 90.180, 134.320],
-  ["M9", 90.180, 138.320],
-  ["M9", 90.180, 142.320],
-  ["M9", 90.180, 146.320],
-  ["M9", 90.180, 184.320],
-  ["M9", 90.180, 188.320],
-  ["M9", 90.180, 192.320],
-  ["M9", 90.180, 196.320],
-  ["M9", 90.180, 234.320],
-  ["M9", 90.180, 238.320],
-  ["M9", 90.180, 242.320],
-  ["M9", 90.180, 246.320],
-  ["M9", 90.180, 284.320],
-  ["M9", 90.180, 288.320],
-  ["M9", 90.180, 292.320],
-  ["M9", 90.180, 296.320],
-  ["M9", 144.180, 34.320],
-  ["M9", 144.180, 38.320],
-  ["M9", 144.180, 42.320],
-  ["M9", 144.180, 46.320],
-  ["M9", 144.180, 84.320],
-  ["M9", 144.180, 88.320],
-  ["M9", 144.180, 92.320],
-  ["M9", 144.180, 96.320],
-  ["M9", 144.180, 134.320],
-  ["M9", 144.180, 138.320],
-  ["M9", 144.180, 142.320],
-  ["M9", 144.180, 146.320],
-  ["M9", 144.180, 184.320],
-  ["M9", 144.180, 188.320],
-  ["M9", 144.180, 192.320],
-  ["M9", 144.180, 196.320],
-  ["M9", 144.180, 234.320],
-  ["M9", 144.180, 238.320],
-  ["M9", 144.180, 242.320],
-  ["M9", 144.180, 246.320],
-  ["M9", 144.180, 284.320],
-  ["M9", 144.180, 288.320],
-  ["M9", 144.180, 292.320],
-  ["M9", 144.180, 296.320],
-  ["M9", 198.180, 34.320],
-  ["M9", 198.180, 38.320],
-  ["M9", 198.180, 42.320],
-  ["M9", 198.180, 46.320],
-  ["M9", 187.380, 34.320],
-  ["M9", 187.380, 38.320],
-  ["M9", 187.380, 42.320],
-  ["M9", 187.380, 46.320],
-  ["M9", 198.180, 84.320],
-  ["M9", 198.180, 88.320],
-  ["M9", 198.180, 92.320],
-  ["M9", 198.180, 96.320],
-  ["M9", 187.380, 84.320],
-  ["M9", 187.380, 88.320],
-  ["M9", 187.380, 92.320],
-  ["M9", 187.380, 96.320],
-  ["M9", 198.180, 134.320],
-  ["M9", 198.180, 138.320],
-  ["M9", 198.180, 142.320],
-  ["M9", 198.180, 146.320],
-  ["M9", 187.380, 134.320],
-  ["M9", 187.380, 138.320],
-  ["M9", 187.380, 142.320],
-  ["M9", 187.380, 146.320],
-  ["M9", 198.180, 184.320],
-  ["M9", 198.180, 188.320],
-  ["M9", 198.180, 192.320],
-  ["M9", 198.180, 196.320],
-  ["M9", 187.380, 184.320],
-  ["M9", 187.380, 188.320],
-  ["M9", 187.380, 192.320],
-  ["M9", 187.380, 196.320],
-  ["M9", 198.180, 234.320],
-  ["M9", 198.180, 238.320],
-  ["M9", 198.180, 242.320],
-  ["M9", 198.180, 246.320],
-  ["M9", 187.380, 234.320],
-  ["M9", 187.380, 238.320],
-  ["M9", 187.380, 242.320],
-  ["M9", 187.380, 246.320],
-  ["M9", 198.180, 284.320],
-  ["M9", 198.180, 288.320],
-  ["M9", 198.180, 292.320],
-  ["M9", 198.180, 296.320],
-  ["M9", 187.380, 284.320],
-  ["M9", 187.380, 288.320],
-  ["M9", 187.380, 292.320],
-  ["M9", 187.380, 296.320],
-  ["M9", 241.380, 34.320],
-  ["M9", 241.380, 38.320],
-  ["M9", 241.380, 42.320],
-  ["M9", 241.380, 46.320],
-  ["M9", 241.380, 84.320],
-  ["M9", 241.380, 88.320],
-  ["M9", 241.380, 92.320],
-  ["M9", 241.380, 96.320],
-  ["M9", 241.380, 134.320],
-  ["M9", 241.380, 138.320],
-  ["M9", 241.380, 142.320],
-  ["M9", 241.380, 146.320],
-  ["M9", 241.380, 184.320],
-  ["M9", 241.380, 188.320],
-  ["M9", 241.380, 192.320],
-  ["M9", 241.380, 196.320],
-  ["M9", 241.380, 234.320],
-  ["M9", 241.380, 238.320],
-  ["M9", 241.380, 242.320],
-  ["M9", 241.380, 246.320],
-  ["M9", 241.380, 284.320],
-  ["M9", 241.380, 288.320],
-  ["M9", 241.380, 292.320],
-  ["M9", 241.380, 296.320],
-  ["M9", 295.380, 34.320],
-  ["M9", 295.380, 38.320],
-  ["M9", 295.380, 42.320],
-  ["M9", 295.380, 46.320],
-  ["M9", 284.580, 34.320],
-  ["M9", 284.580, 38.320],
-  ["M9", 284.580, 42.320],
-  ["M9", 284.580, 46.320],
-  ["M9", 295.380, 84.320],
-  ["M9", 295.380, 88.320],
-  ["M9", 295.380, 92.320],
-  ["M9", 295.380, 96.320],
-  ["M9", 284.580, 84.320],
-  ["M9", 284.580, 88.320],
-  ["M9", 284.580, 92.320],
-  ["M9", 284.580, 96.320],
-  ["M9", 295.380, 134.320],
-  ["M9", 295.380, 138.320],
-  ["M9", 295.380, 142.320],
-  ["M9", 295.380, 146.320],
-  ["M9", 284.580, 134.320],
-  ["M9", 284.580, 138.320],
-  ["M9", 284.580, 142.320],
-  ["M9", 284.580, 146.320],
-  ["M9", 295.380, 184.320],
-  ["M9", 295.380, 188.320],
-  ["M9", 295.380, 192.320],
-  ["M9", 295.380, 196.320],
-  ["M9", 284.580, 184.320],
-  ["M9", 284.580, 188.320],
-  ["M9", 284.580, 192.320],
-  ["M9", 284.580, 196.320],
-  ["M9", 295.380, 234.320],
-  ["M9", 295.380, 238.320],
-  ["M9", 295.380, 242.320],
-  ["M9", 295.380, 246.320],
-  ["M9", 284.580, 234.320],
-  ["M9", 284.580, 238.320],
-  ["M9", 284.580, 242.320],
-  ["M9", 284.580, 246.320],
-  ["M9", 295.380, 284.320],
-  ["M9", 295.380, 288.320],
-  ["M9", 295.380, 292.320],
-  ["M9", 295.380, 296.320],
-  ["M9", 284.580, 284.320],
-  ["M9", 284.580, 288.320],
-  ["M9", 284.580, 292.320],
-  ["M9", 284.580, 296.320],
-  ["M9", 349.380, 34.320],
-  ["M9", 349.380, 38.320],
-  ["M9", 349.380, 42.320],
-  ["M9", 349.380, 46.320],
-  ["M9", 338.580, 34.320],
-  ["M9", 338.580, 38.320],
-  ["M9", 338.580, 42.320],
-  ["M9", 338.580, 46.320],
-  ["M9", 349.380, 84.320],
-  ["M9", 349.380, 88.320],
-  ["M9", 349.380, 92.320],
-  ["M9", 349.380, 96.320],
-  ["M9", 338.580, 84.320],
-  ["M9", 338.580, 88.320],
-  ["M9", 338.580, 92.320],
-  ["M9", 338.580, 96.320],
-  ["M9", 349.380, 134.320],
-  ["M9", 349.380, 138.320],
-  ["M9", 349.380, 142.320],
-  ["M9", 349.380, 146.320],
-  ["M9", 338.580, 134.320],
-  ["M9", 338.580, 138.320],
-  ["M9", 338.580, 142.320],
-  ["M9", 338.580, 146.320],
-  ["M9", 349.380, 184.320],
-  ["M9", 349.380, 188.320],
-  ["M9", 349.380, 192.320],
-  ["M9", 349.380, 196.320],
-  ["M9", 338.580, 184.320],
-  ["M9", 338.580, 188.320],
-  ["M9", 338.580, 192.320],
-  ["M9", 338.580, 196.320],
-  ["M9", 349.380, 234.320],
-  ["M9", 349.380, 238.320],
-  ["M9", 349.380, 242.320],
-  ["M9", 349.380, 246.320],
-  ["M9", 338.580, 234.320],
-  ["M9", 338.580, 238.320],
-  ["M9", 338.580, 242.320],
-  ["M9", 338.580, 246.320],
-  ["M9", 349.380, 284.320],
-  ["M9", 349.380, 288.320],
-  ["M9", 349.380, 292.320],
-  ["M9", 349.380, 296.320],
-  ["M9", 338.580, 284.320],
-  ["M9", 338.580, 288.320],
-  ["M9", 338.580, 292.320],
-  ["M9", 338.580, 296.320],
-  ["M9", 392.580, 34.320],
-  ["M9", 392.580, 38.320],
-  ["M9", 392.580, 42.320],
-  ["M9", 392.580, 46.320],
-  ["M9", 392.580, 84.320],
-  ["M9", 392.580, 88.320],
-  ["M9", 392.580, 92.320],
-  ["M9", 392.580, 96.320],
-  ["M9", 392.580, 134.320],
-  ["M9", 392.580, 138.320],
-  ["M9", 392.580, 142.320],
-  ["M9", 392.580, 146.320],
-  ["M9", 392.580, 184.320],
-  ["M9", 392.580, 188.320],
-  ["M9", 392.580, 192.320],
-  ["M9", 392.580, 196.320],
-  ["M9", 392.580, 234.320],
-  ["M9", 392.580, 238.320],
-  ["M9", 392.580, 242.320],
-  ["M9", 392.580, 246.320],
-  ["M9", 392.580, 284.320],
-  ["M9", 392.580, 288.320],
-  ["M9", 392.580, 292.320],
-  ["M9", 392.580, 296.320],
-  ["M9", 446.580, 34.320],
-  ["M9", 446.580, 38.320],
-  ["M9", 446.580, 42.320],
-  ["M9", 446.580, 46.320],
-  ["M9", 435.780, 34.320],
-  ["M9", 435.780, 38.320],
-  ["M9", 435.780, 42.320],
-  ["M9", 435.780, 46.320],
-  ["M9", 446.580, 84.320],
-  ["M9", 446.580, 88.320],
-  ["M9", 446.580, 92.320],
-  ["M9", 446.580, 96.320],
-  ["M9", 435.780, 84.320],
-  ["M9", 435.780, 88.320],
-  ["M9", 435.780, 92.320],
-  ["M9", 435.780, 96.320],
-  ["M9", 446.580, 134.320],
-  ["M9", 446.580, 138.320],
-  ["M9", 446.580, 142.320],
-  ["M9", 446.580, 146.320],
-  ["M9", 435.780, 134.320],
-  ["M9", 435.780, 138.320],
-  ["M9", 435.780, 142.320],
-  ["M9", 435.780, 146.320],
-  ["M9", 446.580, 184.320],
-  ["M9", 446.580, 188.320],
-  ["M9", 446.580, 192.320],
-  ["M9", 446.580, 196.320],
-  ["M9", 435.780, 184.320],
-  ["M9", 435.780, 188.320],
-  ["M9", 435.780, 192.320],
-  ["M9", 435.780, 196.320],
-  ["M9", 446.580, 234.320],
-  ["M9", 446.580, 238.320],
-  ["M9", 446.580, 242.320],
-  ["M9", 446.580, 246.320],
-  ["M9", 435.780, 234.320],
-  ["M9", 435.780, 238.320],
-  ["M9", 435.780, 242.320],
-  ["M9", 435.780, 246.320],
-  ["M9", 446.580, 284.320],
-  ["M9", 446.580, 288.320],
-  ["M9", 446.580, 292.320],
-  ["M9", 446.580, 296.320],
-  ["M9", 435.780, 284.320],
-  ["M9", 435.780, 288.320],
-  ["M9", 435.780, 292.320],
-  ["M9", 435.780, 296.320],
-  ["M9", 489.780, 34.320],
-  ["M9", 489.780, 38.320],
-  ["M9", 489.780, 42.320],
-  ["M9", 489.780, 46.320],
-  ["M9", 489.780, 84.320],
-  ["M9", 489.780, 88.320],
-  ["M9", 489.780, 92.320],
-  ["M9", 489.780, 96.320],
-  ["M9", 489.780, 134.320],
-  ["M9", 489.780, 138.320],
-  ["M9", 489.780, 142.320],
-  ["M9", 489.780, 146.320],
-  ["M9", 489.780, 184.320],
-  ["M9", 489.780, 188.320],
-  ["M9", 489.780, 192.320],
-  ["M9", 489.780, 196.320],
-  ["M9", 489.780, 234.320],
-  ["M9", 489.780, 238.320],
-  ["M9", 489.780, 242.320],
-  ["M9", 489.780, 246.320],
-  ["M9", 489.780, 284.320],
-  ["M9", 489.780, 288.320],
-  ["M9", 489.780, 292.320],
-  ["M9", 489.780, 296.320],
-  ["M9", 543.780, 34.320],
-  ["M9", 543.780, 38.320],
-  ["M9", 543.780, 42.320],
-  ["M9", 543.780, 46.320],
-  ["M9", 543.780, 84.320],
-  ["M9", 543.780, 88.320],
-  ["M9", 543.780, 92.320],
-  ["M9", 543.780, 96.320],
-  ["M9", 543.780, 134.320],
-  ["M9", 543.780, 138.320],
-  ["M9", 543.780, 142.320],
-  ["M9", 543.780, 146.320],
-  ["M9", 543.780, 184.320],
-  ["M9", 543.780, 188.320],
-  ["M9", 543.780, 192.320],
-  ["M9", 543.780, 196.320],
-  ["M9", 543.780, 234.320],
-  ["M9", 543.780, 238.320],
-  ["M9", 543.780, 242.320],
-  ["M9", 543.780, 246.320],
-  ["M9", 543.780, 284.320],
-  ["M9", 543.780, 288.320],
-  ["M9", 543.780, 292.320],
-  ["M9", 543.780, 296.320],
-  ["M9", 597.780, 34.320],
-  ["M9", 597.780, 38.320],
-  ["M9", 597.780, 42.320],
-  ["M9", 597.780, 46.320],
-  ["M9", 586.980, 34.320],
-  ["M9", 586.980, 38.320],
-  ["M9", 586.980, 42.320],
-  ["M9", 586.980, 46.320],
-  ["M9", 597.780, 84.320],
-  ["M9", 597.780, 88.320],
-  ["M9", 597.780, 92.320],
-  ["M9", 597.780, 96.320],
-  ["M9", 586.980, 84.320],
-  ["M9", 586.980, 88.320],
-  ["M9", 586.980, 92.320],
-  ["M9", 586.980, 96.320],
-  ["M9", 597.780, 134.320],
-  ["M9", 597.780, 138.320],
-  ["M9", 597.780, 142.320],
-  ["M9", 597.780, 146.320],
-  ["M9", 586.980, 134.320],
-  ["M9", 586.980, 138.320],
-  ["M9", 586.980, 142.320],
-  ["M9", 586.980, 146.320],
-  ["M9", 597.780, 184.320],
-  ["M9", 597.780, 188.320],
-  ["M9", 597.780, 192.320],
-  ["M9", 597.780, 196.320],
-  ["M9", 586.980, 184.320],
-  ["M9", 586.980, 188.320],
-  ["M9", 586.980, 192.320],
-  ["M9", 586.980, 196.320],
-  ["M9", 597.780, 234.320],
-  ["M9", 597.780, 238.320],
-  ["M9", 597.780, 242.320],
-  ["M9", 597.780, 246.320],
-  ["M9", 586.980, 234.320],
-  ["M9", 586.980, 238.320],
-  ["M9", 586.980, 242.320],
-  ["M9", 586.980, 246.320],
-  ["M9", 597.780, 284.320],
-  ["M9", 597.780, 288.320],
-  ["M9", 597.780, 292.320],
-  ["M9", 597.780, 296.320],
-  ["M9", 586.980, 284.320],
-  ["M9", 586.980, 288.320],
-  ["M9", 586.980, 292.320],
-  ["M9", 586.980, 296.320]
+  ["M9", 57.780, 40.800],
+  ["M9", 57.780, 44.800],
+  ["M9", 57.780, 48.800],
+  ["M9", 57.780, 52.800],
+  ["M9", 57.780, 90.800],
+  ["M9", 57.780, 94.800],
+  ["M9", 57.780, 98.800],
+  ["M9", 57.780, 102.800],
+  ["M9", 57.780, 140.800],
+  ["M9", 57.780, 144.800],
+  ["M9", 57.780, 148.800],
+  ["M9", 57.780, 152.800],
+  ["M9", 57.780, 190.800],
+  ["M9", 57.780, 194.800],
+  ["M9", 57.780, 198.800],
+  ["M9", 57.780, 202.800],
+  ["M9", 57.780, 240.800],
+  ["M9", 57.780, 244.800],
+  ["M9", 57.780, 248.800],
+  ["M9", 57.780, 252.800],
+  ["M9", 57.780, 290.800],
+  ["M9", 57.780, 294.800],
+  ["M9", 57.780, 298.800],
+  ["M9", 57.780, 302.800],
+  ["M9", 111.780, 40.800],
+  ["M9", 111.780, 44.800],
+  ["M9", 111.780, 48.800],
+  ["M9", 111.780, 52.800],
+  ["M9", 100.980, 40.800],
+  ["M9", 100.980, 44.800],
+  ["M9", 100.980, 48.800],
+  ["M9", 100.980, 52.800],
+  ["M9", 111.780, 90.800],
+  ["M9", 111.780, 94.800],
+  ["M9", 111.780, 98.800],
+  ["M9", 111.780, 102.800],
+  ["M9", 100.980, 90.800],
+  ["M9", 100.980, 94.800],
+  ["M9", 100.980, 98.800],
+  ["M9", 100.980, 102.800],
+  ["M9", 111.780, 140.800],
+  ["M9", 111.780, 144.800],
+  ["M9", 111.780, 148.800],
+  ["M9", 111.780, 152.800],
+  ["M9", 100.980, 140.800],
+  ["M9", 100.980, 144.800],
+  ["M9", 100.980, 148.800],
+  ["M9", 100.980, 152.800],
+  ["M9", 111.780, 190.800],
+  ["M9", 111.780, 194.800],
+  ["M9", 111.780, 198.800],
+  ["M9", 111.780, 202.800],
+  ["M9", 100.980, 190.800],
+  ["M9", 100.980, 194.800],
+  ["M9", 100.980, 198.800],
+  ["M9", 100.980, 202.800],
+  ["M9", 111.780, 240.800],
+  ["M9", 111.780, 244.800],
+  ["M9", 111.780, 248.800],
+  ["M9", 111.780, 252.800],
+  ["M9", 100.980, 240.800],
+  ["M9", 100.980, 244.800],
+  ["M9", 100.980, 248.800],
+  ["M9", 100.980, 252.800],
+  ["M9", 111.780, 290.800],
+  ["M9", 111.780, 294.800],
+  ["M9", 111.780, 298.800],
+  ["M9", 111.780, 302.800],
+  ["M9", 100.980, 290.800],
+  ["M9", 100.980, 294.800],
+  ["M9", 100.980, 298.800],
+  ["M9", 100.980, 302.800],
+  ["M9", 154.980, 40.800],
+  ["M9", 154.980, 44.800],
+  ["M9", 154.980, 48.800],
+  ["M9", 154.980, 52.800],
+  ["M9", 154.980, 90.800],
+  ["M9", 154.980, 94.800],
+  ["M9", 154.980, 98.800],
+  ["M9", 154.980, 102.800],
+  ["M9", 154.980, 140.800],
+  ["M9", 154.980, 144.800],
+  ["M9", 154.980, 148.800],
+  ["M9", 154.980, 152.800],
+  ["M9", 154.980, 190.800],
+  ["M9", 154.980, 194.800],
+  ["M9", 154.980, 198.800],
+  ["M9", 154.980, 202.800],
+  ["M9", 154.980, 240.800],
+  ["M9", 154.980, 244.800],
+  ["M9", 154.980, 248.800],
+  ["M9", 154.980, 252.800],
+  ["M9", 154.980, 290.800],
+  ["M9", 154.980, 294.800],
+  ["M9", 154.980, 298.800],
+  ["M9", 154.980, 302.800],
+  ["M9", 208.980, 40.800],
+  ["M9", 208.980, 44.800],
+  ["M9", 208.980, 48.800],
+  ["M9", 208.980, 52.800],
+  ["M9", 208.980, 90.800],
+  ["M9", 208.980, 94.800],
+  ["M9", 208.980, 98.800],
+  ["M9", 208.980, 102.800],
+  ["M9", 208.980, 140.800],
+  ["M9", 208.980, 144.800],
+  ["M9", 208.980, 148.800],
+  ["M9", 208.980, 152.800],
+  ["M9", 208.980, 190.800],
+  ["M9", 208.980, 194.800],
+  ["M9", 208.980, 198.800],
+  ["M9", 208.980, 202.800],
+  ["M9", 208.980, 240.800],
+  ["M9", 208.980, 244.800],
+  ["M9", 208.980, 248.800],
+  ["M9", 208.980, 252.800],
+  ["M9", 208.980, 290.800],
+  ["M9", 208.980, 294.800],
+  ["M9", 208.980, 298.800],
+  ["M9", 208.980, 302.800],
+  ["M9", 262.980, 40.800],
+  ["M9", 262.980, 44.800],
+  ["M9", 262.980, 48.800],
+  ["M9", 262.980, 52.800],
+  ["M9", 252.180, 40.800],
+  ["M9", 252.180, 44.800],
+  ["M9", 252.180, 48.800],
+  ["M9", 252.180, 52.800],
+  ["M9", 262.980, 90.800],
+  ["M9", 262.980, 94.800],
+  ["M9", 262.980, 98.800],
+  ["M9", 262.980, 102.800],
+  ["M9", 252.180, 90.800],
+  ["M9", 252.180, 94.800],
+  ["M9", 252.180, 98.800],
+  ["M9", 252.180, 102.800],
+  ["M9", 262.980, 140.800],
+  ["M9", 262.980, 144.800],
+  ["M9", 262.980, 148.800],
+  ["M9", 262.980, 152.800],
+  ["M9", 252.180, 140.800],
+  ["M9", 252.180, 144.800],
+  ["M9", 252.180, 148.800],
+  ["M9", 252.180, 152.800],
+  ["M9", 262.980, 190.800],
+  ["M9", 262.980, 194.800],
+  ["M9", 262.980, 198.800],
+  ["M9", 262.980, 202.800],
+  ["M9", 252.180, 190.800],
+  ["M9", 252.180, 194.800],
+  ["M9", 252.180, 198.800],
+  ["M9", 252.180, 202.800],
+  ["M9", 262.980, 240.800],
+  ["M9", 262.980, 244.800],
+  ["M9", 262.980, 248.800],
+  ["M9", 262.980, 252.800],
+  ["M9", 252.180, 240.800],
+  ["M9", 252.180, 244.800],
+  ["M9", 252.180, 248.800],
+  ["M9", 252.180, 252.800],
+  ["M9", 262.980, 290.800],
+  ["M9", 262.980, 294.800],
+  ["M9", 262.980, 298.800],
+  ["M9", 262.980, 302.800],
+  ["M9", 252.180, 290.800],
+  ["M9", 252.180, 294.800],
+  ["M9", 252.180, 298.800],
+  ["M9", 252.180, 302.800],
+  ["M9", 306.180, 40.800],
+  ["M9", 306.180, 44.800],
+  ["M9", 306.180, 48.800],
+  ["M9", 306.180, 52.800],
+  ["M9", 306.180, 90.800],
+  ["M9", 306.180, 94.800],
+  ["M9", 306.180, 98.800],
+  ["M9", 306.180, 102.800],
+  ["M9", 306.180, 140.800],
+  ["M9", 306.180, 144.800],
+  ["M9", 306.180, 148.800],
+  ["M9", 306.180, 152.800],
+  ["M9", 306.180, 190.800],
+  ["M9", 306.180, 194.800],
+  ["M9", 306.180, 198.800],
+  ["M9", 306.180, 202.800],
+  ["M9", 306.180, 240.800],
+  ["M9", 306.180, 244.800],
+  ["M9", 306.180, 248.800],
+  ["M9", 306.180, 252.800],
+  ["M9", 306.180, 290.800],
+  ["M9", 306.180, 294.800],
+  ["M9", 306.180, 298.800],
+  ["M9", 306.180, 302.800],
+  ["M9", 360.180, 40.800],
+  ["M9", 360.180, 44.800],
+  ["M9", 360.180, 48.800],
+  ["M9", 360.180, 52.800],
+  ["M9", 349.380, 40.800],
+  ["M9", 349.380, 44.800],
+  ["M9", 349.380, 48.800],
+  ["M9", 349.380, 52.800],
+  ["M9", 360.180, 90.800],
+  ["M9", 360.180, 94.800],
+  ["M9", 360.180, 98.800],
+  ["M9", 360.180, 102.800],
+  ["M9", 349.380, 90.800],
+  ["M9", 349.380, 94.800],
+  ["M9", 349.380, 98.800],
+  ["M9", 349.380, 102.800],
+  ["M9", 360.180, 140.800],
+  ["M9", 360.180, 144.800],
+  ["M9", 360.180, 148.800],
+  ["M9", 360.180, 152.800],
+  ["M9", 349.380, 140.800],
+  ["M9", 349.380, 144.800],
+  ["M9", 349.380, 148.800],
+  ["M9", 349.380, 152.800],
+  ["M9", 360.180, 190.800],
+  ["M9", 360.180, 194.800],
+  ["M9", 360.180, 198.800],
+  ["M9", 360.180, 202.800],
+  ["M9", 349.380, 190.800],
+  ["M9", 349.380, 194.800],
+  ["M9", 349.380, 198.800],
+  ["M9", 349.380, 202.800],
+  ["M9", 360.180, 240.800],
+  ["M9", 360.180, 244.800],
+  ["M9", 360.180, 248.800],
+  ["M9", 360.180, 252.800],
+  ["M9", 349.380, 240.800],
+  ["M9", 349.380, 244.800],
+  ["M9", 349.380, 248.800],
+  ["M9", 349.380, 252.800],
+  ["M9", 360.180, 290.800],
+  ["M9", 360.180, 294.800],
+  ["M9", 360.180, 298.800],
+  ["M9", 360.180, 302.800],
+  ["M9", 349.380, 290.800],
+  ["M9", 349.380, 294.800],
+  ["M9", 349.380, 298.800],
+  ["M9", 349.380, 302.800],
+  ["M9", 414.180, 40.800],
+  ["M9", 414.180, 44.800],
+  ["M9", 414.180, 48.800],
+  ["M9", 414.180, 52.800],
+  ["M9", 403.380, 40.800],
+  ["M9", 403.380, 44.800],
+  ["M9", 403.380, 48.800],
+  ["M9", 403.380, 52.800],
+  ["M9", 414.180, 90.800],
+  ["M9", 414.180, 94.800],
+  ["M9", 414.180, 98.800],
+  ["M9", 414.180, 102.800],
+  ["M9", 403.380, 90.800],
+  ["M9", 403.380, 94.800],
+  ["M9", 403.380, 98.800],
+  ["M9", 403.380, 102.800],
+  ["M9", 414.180, 140.800],
+  ["M9", 414.180, 144.800],
+  ["M9", 414.180, 148.800],
+  ["M9", 414.180, 152.800],
+  ["M9", 403.380, 140.800],
+  ["M9", 403.380, 144.800],
+  ["M9", 403.380, 148.800],
+  ["M9", 403.380, 152.800],
+  ["M9", 414.180, 190.800],
+  ["M9", 414.180, 194.800],
+  ["M9", 414.180, 198.800],
+  ["M9", 414.180, 202.800],
+  ["M9", 403.380, 190.800],
+  ["M9", 403.380, 194.800],
+  ["M9", 403.380, 198.800],
+  ["M9", 403.380, 202.800],
+  ["M9", 414.180, 240.800],
+  ["M9", 414.180, 244.800],
+  ["M9", 414.180, 248.800],
+  ["M9", 414.180, 252.800],
+  ["M9", 403.380, 240.800],
+  ["M9", 403.380, 244.800],
+  ["M9", 403.380, 248.800],
+  ["M9", 403.380, 252.800],
+  ["M9", 414.180, 290.800],
+  ["M9", 414.180, 294.800],
+  ["M9", 414.180, 298.800],
+  ["M9", 414.180, 302.800],
+  ["M9", 403.380, 290.800],
+  ["M9", 403.380, 294.800],
+  ["M9", 403.380, 298.800],
+  ["M9", 403.380, 302.800],
+  ["M9", 457.380, 40.800],
+  ["M9", 457.380, 44.800],
+  ["M9", 457.380, 48.800],
+  ["M9", 457.380, 52.800],
+  ["M9", 457.380, 90.800],
+  ["M9", 457.380, 94.800],
+  ["M9", 457.380, 98.800],
+  ["M9", 457.380, 102.800],
+  ["M9", 457.380, 140.800],
+  ["M9", 457.380, 144.800],
+  ["M9", 457.380, 148.800],
+  ["M9", 457.380, 152.800],
+  ["M9", 457.380, 190.800],
+  ["M9", 457.380, 194.800],
+  ["M9", 457.380, 198.800],
+  ["M9", 457.380, 202.800],
+  ["M9", 457.380, 240.800],
+  ["M9", 457.380, 244.800],
+  ["M9", 457.380, 248.800],
+  ["M9", 457.380, 252.800],
+  ["M9", 457.380, 290.800],
+  ["M9", 457.380, 294.800],
+  ["M9", 457.380, 298.800],
+  ["M9", 457.380, 302.800],
+  ["M9", 511.380, 40.800],
+  ["M9", 511.380, 44.800],
+  ["M9", 511.380, 48.800],
+  ["M9", 511.380, 52.800],
+  ["M9", 500.580, 40.800],
+  ["M9", 500.580, 44.800],
+  ["M9", 500.580, 48.800],
+  ["M9", 500.580, 52.800],
+  ["M9", 511.380, 90.800],
+  ["M9", 511.380, 94.800],
+  ["M9", 511.380, 98.800],
+  ["M9", 511.380, 102.800],
+  ["M9", 500.580, 90.800],
+  ["M9", 500.580, 94.800],
+  ["M9", 500.580, 98.800],
+  ["M9", 500.580, 102.800],
+  ["M9", 511.380, 140.800],
+  ["M9", 511.380, 144.800],
+  ["M9", 511.380, 148.800],
+  ["M9", 511.380, 152.800],
+  ["M9", 500.580, 140.800],
+  ["M9", 500.580, 144.800],
+  ["M9", 500.580, 148.800],
+  ["M9", 500.580, 152.800],
+  ["M9", 511.380, 190.800],
+  ["M9", 511.380, 194.800],
+  ["M9", 511.380, 198.800],
+  ["M9", 511.380, 202.800],
+  ["M9", 500.580, 190.800],
+  ["M9", 500.580, 194.800],
+  ["M9", 500.580, 198.800],
+  ["M9", 500.580, 202.800],
+  ["M9", 511.380, 240.800],
+  ["M9", 511.380, 244.800],
+  ["M9", 511.380, 248.800],
+  ["M9", 511.380, 252.800],
+  ["M9", 500.580, 240.800],
+  ["M9", 500.580, 244.800],
+  ["M9", 500.580, 248.800],
+  ["M9", 500.580, 252.800],
+  ["M9", 511.380, 290.800],
+  ["M9", 511.380, 294.800],
+  ["M9", 511.380, 298.800],
+  ["M9", 511.380, 302.800],
+  ["M9", 500.580, 290.800],
+  ["M9", 500.580, 294.800],
+  ["M9", 500.580, 298.800],
+  ["M9", 500.580, 302.800],
+  ["M9", 554.580, 40.800],
+  ["M9", 554.580, 44.800],
+  ["M9", 554.580, 48.800],
+  ["M9", 554.580, 52.800],
+  ["M9", 554.580, 90.800],
+  ["M9", 554.580, 94.800],
+  ["M9", 554.580, 98.800],
+  ["M9", 554.580, 102.800],
+  ["M9", 554.580, 140.800],
+  ["M9", 554.580, 144.800],
+  ["M9", 554.580, 148.800],
+  ["M9", 554.580, 152.800],
+  ["M9", 554.580, 190.800],
+  ["M9", 554.580, 194.800],
+  ["M9", 554.580, 198.800],
+  ["M9", 554.580, 202.800],
+  ["M9", 554.580, 240.800],
+  ["M9", 554.580, 244.800],
+  ["M9", 554.580, 248.800],
+  ["M9", 554.580, 252.800],
+  ["M9", 554.580, 290.800],
+  ["M9", 554.580, 294.800],
+  ["M9", 554.580, 298.800],
+  ["M9", 554.580, 302.800],
+  ["M9", 608.580, 40.800],
+  ["M9", 608.580, 44.800],
+  ["M9", 608.580, 48.800],
+  ["M9", 608.580, 52.800],
+  ["M9", 608.580, 90.800],
+  ["M9", 608.580, 94.800],
+  ["M9", 608.580, 98.800],
+  ["M9", 608.580, 102.800],
+  ["M9", 608.580, 140.800],
+  ["M9", 608.580, 144.800],
+  ["M9", 608.580, 148.800],
+  ["M9", 608.580, 152.800],
+  ["M9", 608.580, 190.800],
+  ["M9", 608.580, 194.800],
+  ["M9", 608.580, 198.800],
+  ["M9", 608.580, 202.800],
+  ["M9", 608.580, 240.800],
+  ["M9", 608.580, 244.800],
+  ["M9", 608.580, 248.800],
+  ["M9", 608.580, 252.800],
+  ["M9", 608.580, 290.800],
+  ["M9", 608.580, 294.800],
+  ["M9", 608.580, 298.800],
+  ["M9", 608.580, 302.800]
 ]

@@ -16,6 +16,9 @@ read_constraints {foreach corner $flow_corners { read_spef -corner $corner $buil
 set stage 10_final
 source flow/common/report_timing.tcl
 source flow/common/report_clock.tcl
+foreach script {report_segments.tcl report_levels.tcl} {
+  if {[file exists $::env(FLOW_LEVEL_DIR)/$script]} { source $::env(FLOW_LEVEL_DIR)/$script }
+}
 
 # the router's rule check, open wiring and what global routing left over its
 # adjusted capacity

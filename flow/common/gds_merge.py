@@ -1,6 +1,7 @@
 # merge of the routed DEF with the cells' layouts, in KLayout: klayout -zz -rd
 # tech=LYT -rd def_file=DEF -rd lefs="..." -rd gds="..." -rd top=NAME -rd empty=REGEX
-# -rd out=GDS -r flow/common/gds_merge.py
+# -rd out=GDS [-rd blocks="..."] -r flow/common/gds_merge.py
+import os
 import re
 import sys
 
@@ -25,6 +26,27 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds.split():
     layout.read(path)
+
+# a hardened block's own GDS fills its cell; the kit cells in it are already
+# here, and its vias are renamed, since the DEF reader names vias alike
+# whatever their size
+for path in blocks.split() if "blocks" in globals() else []:
+    block = pya.Layout()
+    block.read(path)
+    top_cells = [cell for cell in block.top_cells() if cell.name in [c.name for c in layout.each_cell()]]
+    if len(top_cells) != 1:
+        print(f"gds_merge: {path} has no one top cell that the design places")
+        sys.exit(1)
+    prefix = top_cells[0].name + "_"
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = prefix + cell.name
+        elif cell.cell_index() != top_cells[0].cell_index() and layout.has_cell(cell.name):
+            cell.clear()
+    staged = out + ".block.gds"
+    block.write(staged)
+    layout.read(staged)
+    os.remove(staged)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

@@ -8,6 +8,9 @@ estimate_parasitics -global_routing
 read_constraints {estimate_parasitics -global_routing}
 set stage 7_groute_first
 source flow/common/report_timing.tcl
+foreach script {report_band.tcl report_levels.tcl} {
+  if {[file exists $::env(FLOW_LEVEL_DIR)/$script]} { source $::env(FLOW_LEVEL_DIR)/$script }
+}
 
 # repair on the global routes, then the moved and new cells routed again
 global_route -start_incremental
@@ -27,5 +30,6 @@ read_constraints {estimate_parasitics -global_routing}
 set stage 7_groute
 source flow/common/report_timing.tcl
 source flow/common/report_clock.tcl
+if {[file exists $::env(FLOW_LEVEL_DIR)/report_levels.tcl]} { source $::env(FLOW_LEVEL_DIR)/report_levels.tcl }
 
 write_db $build/7_groute.odb

@@ -75,11 +75,17 @@ picture: $(BUILD_DIR)/$(DESIGN_TOP).png
 ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common/report_timing.tcl \
   flow/common/report_clock.tcl $(CONFIG) $(SDC_FILE)
 
-$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb flow/common/cts.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+# a level may build its tree with a script of its own; its tap balance and its
+# reports across the levels follow it through the later stages
+CTS_SCRIPT ?= flow/common/cts.tcl
+LEVEL_REPORTS := $(wildcard $(FLOW_LEVEL_DIR)/report_levels.tcl $(FLOW_LEVEL_DIR)/report_band.tcl \
+  $(FLOW_LEVEL_DIR)/balance.tcl)
+$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb $(CTS_SCRIPT) \
+  $(wildcard $(FLOW_LEVEL_DIR)/clock_trunk.tcl) $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sha
-	$(call layout_run,flow/common/cts.tcl,$(BUILD_DIR)/logs/6_cts.log)
+	$(call layout_run,$(CTS_SCRIPT),$(BUILD_DIR)/logs/6_cts.log)
 
-$(eval $(call stage_stamp,groute,$(BUILD_DIR)/6_cts.odb flow/common/groute.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(eval $(call stage_stamp,groute,$(BUILD_DIR)/6_cts.odb flow/common/groute.tcl $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute.sha
 	$(call layout_run,flow/common/groute.tcl,$(BUILD_DIR)/logs/7_groute.log)
 
@@ -88,31 +94,32 @@ $(BUILD_DIR)/8_route.odb: $(STAMPS)/route.sha
 	$(call layout_run,flow/common/route.tcl,$(BUILD_DIR)/logs/8_route.log)
 
 $(eval $(call stage_stamp,eco,$(BUILD_DIR)/8_route.odb flow/common/eco.tcl $(wildcard $(FLOW_LEVEL_DIR)/eco.tcl) \
-  $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+  $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)
 
 $(eval $(call stage_stamp,final,$(BUILD_DIR)/9_eco.odb flow/common/final.tcl flow/common/report_gate.tcl \
-  $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+  $(LEVEL_REPORTS) $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/10_final.odb: $(STAMPS)/final.sha
 	$(call layout_run,flow/common/final.tcl,$(BUILD_DIR)/logs/10_final.log)
 	scripts/slvt_share $(BUILD_DIR)/10_final.v > $(BUILD_DIR)/reports/10_final_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/10_final_slvt.txt
 $(BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef: $(BUILD_DIR)/10_final.odb
 
-# GDS: the routed DEF merged with the cells' layouts in KLayout, with the
-# platform's layer map; the SRAMs have no layout of their own
+# GDS: the routed DEF merged with the cells' layouts and the hardened blocks' own
+# GDS in KLayout, with the platform's layer map; the SRAMs have no layout of
+# their own
 GDS_MERGE := flow/common/gds_merge.py
-$(eval $(call stage_stamp,gds,$(BUILD_DIR)/10_final.def $(GDS_MERGE) $(KLAYOUT_TECH) $(SC_GDS),TOOL_VERSIONS))
+$(eval $(call stage_stamp,gds,$(BUILD_DIR)/10_final.def $(GDS_MERGE) $(KLAYOUT_TECH) $(SC_GDS) $(BLOCK_GDS),TOOL_VERSIONS))
 $(BUILD_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/gds.sha
 	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$(BUILD_DIR)/10_final.def \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(SC_GDS)" -rd top=$(DESIGN_TOP) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(SC_GDS)" -rd blocks="$(BLOCK_GDS)" -rd top=$(DESIGN_TOP) \
 	  -rd empty="$(GDS_ALLOW_EMPTY)" -rd out=$@ -r $(GDS_MERGE) > $(BUILD_DIR)/logs/11_gds.log 2>&1 || \
 	  { rm -f $@; tail -20 $(BUILD_DIR)/logs/11_gds.log; exit 1; }
 	tail -1 $(BUILD_DIR)/logs/11_gds.log
 
 # a small picture of the routed layout
 $(BUILD_DIR)/$(DESIGN_TOP).png: $(BUILD_DIR)/10_final.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@.full.png PICTURE_LEFS="" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@.full.png PICTURE_LEFS="$(PARTITION_LEF)" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/picture.tcl > $(BUILD_DIR)/logs/12_picture.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 	rm -f $@.full.png
@@ -132,6 +139,63 @@ $(BUILD_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views.sha
 	$(call pnr_run,flow/common/abstract.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_abstract.log)
 $(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=$* $(call pnr_run,flow/common/timing_view.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_view_$*.log)
+
+# flat timing of a level and its partition, from both levels' final netlists and
+# SPEF, in sta, one session a mode, and the clock across both levels in
+# functional mode against the specification's limits; every report must hold a
+# line for each corner, and a line FAIL: fails
+FLAT_DIR ?= $(BUILD_DIR)/flat
+FLAT_MODES := func scan_shift
+flat_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(SCAN_SDC_FILE))
+FLAT_INPUTS := $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef build/$(PARTITION)/10_final.v \
+  build/$(PARTITION)/10_final.spef scripts/flat_timing.tcl $(FLOW_LEVEL_DIR)/report_segments.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
+CLOCK_INSERTION_MAX ?= 650
+CLOCK_SKEW_MAX ?= 120
+
+# the routed databases are read as they stand and never built from here, so the
+# stamp holds their content but makes no prerequisite of them
+$(STAMPS)/flat.sha: FORCE
+	@mkdir -p $(@D)
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "FAIL: flat timing needs $$file"; exit 1; }; done
+	@sha256sum $(FLAT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).timing.txt): $(FLAT_DIR)/%.timing.txt: $(STAMPS)/flat.sha
+	@mkdir -p $(@D)
+	FLAT_DIR=$(FLAT_DIR) MODE=$* SDC=$(call flat_sdc,$*) TOP_NETLIST=$(BUILD_DIR)/10_final.v \
+	  TOP_SPEF=$(BUILD_DIR)/10_final.spef PARTITION_NETLIST=build/$(PARTITION)/10_final.v \
+	  PARTITION_SPEF=build/$(PARTITION)/10_final.spef SRAM_LIB_FILES="$(filter-out $(PARTITION_LIB),$(MACRO_LIB_FILES))" \
+	  SEGMENTS_SCRIPT=$(FLOW_LEVEL_DIR)/report_segments.tcl \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
+	  { tail -20 $(FLAT_DIR)/$*.log; rm -f $@; exit 1; }
+	@test -f $@ || { echo "FAIL: flat timing of $* wrote no report"; tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+
+.PHONY: flat-timing check-clock
+flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).timing.txt)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  report=$(FLAT_DIR)/$$mode.timing.txt; cat $$report; \
+	  for corner in slow fast; do \
+	    grep -Eq "^$$mode $$corner setup wns -?[0-9.]+ ps tns -?[0-9.]+ ps hold wns -?[0-9.]+ ps tns -?[0-9.]+ ps$$" $$report \
+	      || { echo "FAIL: no $$corner line in $$report"; status=1; }; \
+	  done; \
+	  ! grep -q "^FAIL" $$report || status=1; \
+	done; \
+	test -f $(FLAT_DIR)/reports/flat_segments.txt || { echo "FAIL: no segment report"; status=1; }; \
+	exit $$status
+
+check-clock: $(FLAT_DIR)/func.timing.txt
+	@report=$(FLAT_DIR)/func.clock.txt; cat $$report; status=0; \
+	for corner in slow fast; do \
+	  line=$$(grep -E "^$$corner insertion [0-9.]+ ps skew [0-9.]+ ps sinks [0-9]+$$" $$report) \
+	    || { echo "FAIL: no $$corner line in $$report"; status=1; continue; }; \
+	  echo "$$line" | awk -v corner=$$corner '{ \
+	    if ($$3 > $(CLOCK_INSERTION_MAX)) { print "FAIL: " corner " insertion " $$3 " ps over $(CLOCK_INSERTION_MAX) ps"; bad = 1 } \
+	    if ($$6 > $(CLOCK_SKEW_MAX)) { print "FAIL: " corner " skew " $$6 " ps over $(CLOCK_SKEW_MAX) ps"; bad = 1 } \
+	    exit bad }' || status=1; \
+	done; \
+	! grep -q "^FAIL" $$report || status=1; \
+	test $$status -eq 0 && echo "check-clock: insertion within $(CLOCK_INSERTION_MAX) ps, skew within $(CLOCK_SKEW_MAX) ps"; \
+	exit $$status
 
 # floorplan and scan targets on the placed design
 OPENROAD ?= openroad -no_splash -exit

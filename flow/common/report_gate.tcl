@@ -35,16 +35,29 @@ foreach entry $unmatched { puts $out "  $entry" }
 check_setup -unconstrained_endpoints -verbose > $report.unconstrained.txt
 set in [open $report.unconstrained.txt]
 set endpoints {}
+set unread {}
 foreach line [split [read $in] \n] {
   set name [string trim $line]
   set objects [concat [get_pins -quiet $name] [get_ports -quiet $name]]
   if {$name eq "" || ![llength $objects]} continue
   set slack [get_property [lindex $objects 0] slack_max]
-  if {![string is double -strict $slack] || abs($slack) > 1e6} { lappend endpoints $name }
+  if {[string is double -strict $slack] && abs($slack) <= 1e6} continue
+
+  # an input that drives nothing once the repair has taken its buffer away is an
+  # unread input, which the sign-off's structure check judges
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+      ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+    lappend unread $name
+  } else {
+    lappend endpoints $name
+  }
 }
 close $in
 puts $out "unconstrained_endpoints [llength $endpoints]"
 foreach name $endpoints { puts $out "  $name" }
+puts $out "unread_inputs [llength $unread]"
+foreach name $unread { puts $out "  $name" }
 
 # macros
 set die [$block getDieArea]

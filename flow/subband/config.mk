@@ -6,9 +6,9 @@ SCAN_SDC_FILE := constraints/subband_scan.sdc
 SYNTH_EFFORT := high
 
 # floorplan: outline on the site grid, and a core 1.08 um (four rows) inside it so
-# that only the M6 straps reach the edge as supply pins (3,350 sites by 492 rows)
-DIE_AREA := 0 0 183.06 135.0
-CORE_AREA := 1.08 1.08 181.98 133.92
+# that only the M6 straps reach the edge as supply pins (3,530 sites by 516 rows)
+DIE_AREA := 0 0 192.78 141.48
+CORE_AREA := 1.08 1.08 191.70 140.40
 MACRO_PLACE_HALO := 2.16
 MACRO_CHANNEL := 14.0
 TAP_DISTANCE := 24
@@ -50,7 +50,7 @@ CTS_MACRO_BUFFER := BUFx6f_ASAP7_75t_L
 # registers that take an input with less than CTS_PORT_SLACK ps in hand are
 # clocked one buffer later
 CTS_PORT_SLACK := 10
-CTS_PORT_BUFFER := BUFx4f_ASAP7_75t_L
+CTS_PORT_BUFFER := BUFx6f_ASAP7_75t_L
 
 # repair margins in ps: hold from the tree on, setup from global routing on, and
 # hold again on the routed wires

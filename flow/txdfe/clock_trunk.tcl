@@ -26,7 +26,9 @@ proc trunk_cell {name x y} {
   return $inst
 }
 
-proc trunk_net {name} { odb::dbNet_create [ord::get_db_block] $name }
+# nets take a suffix, since a SPEF node of a net that is named like a cell reads
+# as a pin of that cell
+proc trunk_net {name} { odb::dbNet_create [ord::get_db_block] ${name}_net }
 
 proc drive {inst net} { [$inst findITerm Y] connect $net }
 proc feed {inst net} { [$inst findITerm A] connect $net }
@@ -60,27 +62,44 @@ set channel_middle [expr {([inst_edge u_subband3 yMax] + [inst_edge u_subband0 y
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 
 # root at the corner, one LVT BUFx12f stage under each column's clock pins and
-# one at the hub; each column stage feeds a tap under its south-row pin and, on
-# M7 over the south row, one in the row channel under its north-row pin
+# one at the hub, with a repeater midway between two column stages; each column
+# stage feeds a tap under its south-row pin and a driver of its own for the tap
+# in the row channel under its north-row pin, reached on M7 over the south row.
+# Without the repeaters and the north drivers each stage drove 70 fF, and the
+# global routes put the far column 100 ps after the near one
 set root [trunk_cell clk_trunk_root [expr {$core_left + 1.0}] $band_middle]
 feed $root $clock
 set net [trunk_net clk_trunk_0]
 drive $root $net
 set trunk_nets [list $net]
-set taps {}
+set last_x [expr {$core_left + 1.0}]
 foreach column {0 1 2} {
   set south u_subband[expr {$column + 3}]
   set north u_subband$column
   set x [pin_x $south clk]
+  if {$column > 0} {
+    set repeater [trunk_cell clk_trunk_mid$column [expr {($last_x + $x) / 2}] $band_middle]
+    feed $repeater $net
+    set net [trunk_net clk_trunk_mid$column]
+    drive $repeater $net
+    lappend trunk_nets $net
+  }
   set stage [trunk_cell clk_trunk_stage$column $x $band_middle]
   feed $stage $net
   set net [trunk_net clk_trunk_[expr {$column + 1}]]
   drive $stage $net
   lappend trunk_nets $net
+  set last_x $x
 
-  foreach partition [list $south $north] y [list [expr {$band_middle + 2.0}] $channel_middle] {
+  set north_driver [trunk_cell clk_trunk_north$column [expr {$x + 3.0}] [expr {$band_middle + 2.0}]]
+  feed $north_driver $net
+  set north_net [trunk_net clk_trunk_north$column]
+  drive $north_driver $north_net
+  lappend trunk_nets $north_net
+  foreach partition [list $south $north] y [list [expr {$band_middle + 2.0}] $channel_middle] \
+      source [list $net $north_net] {
     set tap [trunk_cell clk_tap_$partition [expr {$x + 1.0}] $y]
-    feed $tap $net
+    feed $tap $source
     set tap_net [trunk_net clk_tap_$partition]
     drive $tap $tap_net
     [dict get $partition_pins $partition] connect $tap_net
@@ -108,7 +127,7 @@ foreach region {west station_a station_b hub_south} source [list clk_trunk_0 clk
     set register_net $hub_net
   } else {
     set tap [trunk_cell clk_tap_$region $x [expr {min($y, $band_middle)}]]
-    feed $tap [$block findNet $source]
+    feed $tap [$block findNet ${source}_net]
     drive $tap $register_net
     foreach iterm [dict get $region_pins $region] { $iterm connect $register_net }
   }

@@ -4,6 +4,8 @@
 PARTITION := subband
 PARTITION_LEF ?= build/subband/subband.lef
 PARTITION_LIB ?= build/subband/subband_slow.lib
+PARTITION_FAST_LIB ?= build/subband/subband_fast.lib
+BLOCK_GDS := build/subband/subband.gds
 MACRO_LEFS += $(PARTITION_LEF)
 MACRO_LIB_FILES += $(PARTITION_LIB)
 
@@ -13,12 +15,12 @@ SCAN_SDC_FILE := constraints/txdfe_scan.sdc
 SYNTH_EFFORT := medium
 SYNTH_BLACKBOXES := $(PARTITION)
 
-# floorplan: outline on the site grid (11,264 sites by 1,132 rows), with a core
+# floorplan: outline on the site grid (11,804 sites by 1,180 rows), with a core
 # four rows inside it as in the partition; the partitions stand in two rows of
 # three with channels of at most PARTITION_CHANNEL, over a band of BAND_HEIGHT
 # and west of a hub of HUB_WIDTH
-DIE_AREA := 0 0 608.256 305.64
-CORE_AREA := 1.08 1.08 607.176 304.56
+DIE_AREA := 0 0 637.416 318.6
+CORE_AREA := 1.08 1.08 636.336 317.52
 PARTITION_CHANNEL := 10.0
 BAND_HEIGHT := 25.92
 HUB_WIDTH := 30.0
@@ -55,3 +57,25 @@ UTILIZATION_MAX := 85
 REGION_UTILIZATION_MAX := 70
 PIN_SIDES := sym_*=west clk=west rst_n=west smp_*=east ahb_*=north hclk=north hresetn=north scan_*=south
 SUPPLY_PIN_LAYER := M9
+
+# clock tree: the trunk of flow/txdfe/clock_trunk.tcl, then trees of LVT
+# buffers of the BUFx12f class on the region nets; every tap is then delayed by
+# a chain of CTS_DELAY_BUFFER to the latest of the partitions' register latency
+# and the regions' own
+MIN_CLOCK_LAYER := M4
+MAX_CLOCK_LAYER := M7
+CTS_SCRIPT := flow/txdfe/cts.tcl
+CTS_WIRE_LAYERS := M4 M5
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW := 40
+CTS_MAX_SLEW := 50
+CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+
+# repair margins in ps, as in the partition
+HOLD_MARGIN := 8
+SETUP_MARGIN := 5
+ROUTED_HOLD_MARGIN := 6
+
+# global route: share of each layer's tracks kept back from the global router
+ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25

@@ -48,7 +48,7 @@ foreach layer $layers {
   dict set tracks $layer [expr {int($band_top / $pitch)}]
 }
 
-set out [open $build/reports/6_band_tracks.txt w]
+set out [open $build/reports/$stage.band.txt w]
 puts $out [format "%-16s %8s %s" cut x_um [join [lmap layer $layers { format "%10s" "$layer/[dict get $tracks $layer]" }] ""]]
 foreach {name x} $cuts {
   set row [format "%-16s %8.2f" $name $x]
@@ -62,4 +62,4 @@ foreach {name x} $cuts {
   puts $out [format "%s   M4 and M6 %.0f%%" $row $share]
 }
 close $out
-puts [exec cat $build/reports/6_band_tracks.txt]
+puts [exec cat $build/reports/$stage.band.txt]
