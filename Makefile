@@ -65,15 +65,10 @@ bench-test:
 	signoff run signoff/txdfe.toml --only lock,design,bench,mutants --out build/signoff/txdfe.ci -j 4
 	signoff run signoff/subband.toml --only lock,design --out build/signoff/subband.ci -j 4
 
-# layout picture for the README: make picture DEF=... PNG=...
-DEF ?= build/txdfe/5_place.def
-PNG ?= doc/txdfe_place.png
-.PHONY: picture
-picture:
-	PICTURE_DEF=$(DEF) PICTURE_PNG=$(PNG).full.png PICTURE_LEFS="build/subband/subband.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/picture.log 2>&1
-	convert $(PNG).full.png -colors 64 PNG8:$(PNG)
-	rm -f $(PNG).full.png
+# the README's picture, from the top's routed layout
+.PHONY: readme-picture
+readme-picture: picture-txdfe
+	convert build/txdfe/txdfe.png -colors 64 PNG8:doc/txdfe.png
 
 include tools/checks.mk
 include tools/equiv.mk
