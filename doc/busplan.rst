@@ -242,7 +242,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 33.5
      - 209.7
-     - 113.5 and 41.0
+     - 106.2 and 40.0
    * - symbol
      - steer to station a
      - 172
@@ -250,7 +250,7 @@ mode (``make flat-timing``).
      - 1
      - 126.3
      - 187.8
-     - 100.4 and 45.3
+     - 113.4 and 42.0
    * - symbol
      - station a to p4, p1
      - 57, 202
@@ -258,7 +258,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 24.1
      - 230.6
-     - 91.4 and 60.3
+     - 92.5 and 60.8
    * - symbol
      - station a to station b
      - 193
@@ -266,7 +266,7 @@ mode (``make flat-timing``).
      - 1
      - 39.9
      - 214.4
-     - 64.5 and 71.5
+     - 74.3 and 64.2
    * - symbol
      - station b to p5, p2
      - 57, 202
@@ -274,7 +274,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 36.9
      - 221.1
-     - 97.6 and 68.6
+     - 80.6 and 74.0
    * - ready
      - p3, p0 to steer
      - 36, 181
@@ -282,7 +282,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 203.5
      - 219.6
-     - 97.9 and 123.0
+     - 53.0 and 131.4
    * - ready
      - p4, p1 to station a
      - 57, 202
@@ -290,7 +290,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 140.1
      - 215.0
-     - 89.7 and 83.4
+     - 106.9 and 85.4
    * - ready
      - p5, p2 to station b
      - 57, 202
@@ -298,7 +298,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 115.2
      - 187.6
-     - 97.2 and 70.5
+     - 107.9 and 71.8
    * - write
      - hub to p5, p2
      - 127, 272
@@ -306,7 +306,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 39.0
      - 329.1
-     - 52.9 and 129.9
+     - 39.8 and 127.2
    * - write
      - hub to station b
      - 195
@@ -314,7 +314,7 @@ mode (``make flat-timing``).
      - 1
      - 120.6
      - 195.1
-     - 108.8 and 82.1
+     - 119.5 and 83.3
    * - write
      - station b to p4, p1
      - 125, 270
@@ -322,7 +322,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 49.6
      - 311.5
-     - 75.3 and 111.9
+     - 64.3 and 121.3
    * - write
      - station b to station a
      - 193
@@ -330,7 +330,7 @@ mode (``make flat-timing``).
      - 1
      - 210.7
      - 193.3
-     - 178.0 and 52.9
+     - 151.0 and 52.3
    * - write
      - station a to p3, p0
      - 125, 270
@@ -338,7 +338,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 82.4
      - 266.5
-     - 102.6 and 85.3
+     - 81.8 and 82.4
    * - timing
      - hub to station b
      - 195
@@ -346,7 +346,7 @@ mode (``make flat-timing``).
      - 1
      - 135.1
      - 389.7
-     - 133.0 and 159.7
+     - 97.6 and 158.8
    * - timing
      - station b to station a
      - 193
@@ -354,7 +354,7 @@ mode (``make flat-timing``).
      - 1
      - 257.5
      - 274.1
-     - 160.3 and 126.8
+     - 179.4 and 127.9
    * - timing
      - station a to p3, p0
      - 96, 241
@@ -362,7 +362,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 115.2
      - 264.7
-     - 125.2 and 75.7
+     - 80.6 and 77.7
    * - timing
      - station b to p4, p1
      - 96, 241
@@ -370,7 +370,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 155.7
      - 270.3
-     - 122.1 and 82.2
+     - 116.7 and 88.5
    * - timing
      - hub to p5, p2
      - 98, 243
@@ -378,7 +378,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 152.3
      - 274.4
-     - 216.8 and 101.8
+     - 232.2 and 88.6
    * - samples
      - p3, p0 to station a
      - 71, 216
@@ -386,7 +386,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 222.3
      - 124.4
-     - 191.4 and 56.5
+     - 148.2 and 61.4
    * - samples
      - station a to station b
      - 193
@@ -394,7 +394,7 @@ mode (``make flat-timing``).
      - 1
      - 211.6
      - 279.2
-     - 104.3 and 88.0
+     - 121.7 and 88.4
    * - samples
      - station b to hub, for p3 and p0
      - 195
@@ -402,7 +402,7 @@ mode (``make flat-timing``).
      - 1
      - 137.0
      - 283.8
-     - 130.1 and 83.2
+     - 135.3 and 78.7
    * - samples
      - p4, p1 to station b
      - 71, 216
@@ -410,7 +410,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 227.9
      - 125.1
-     - 152.6 and 70.2
+     - 142.1 and 74.9
    * - samples
      - station b to hub, for p4 and p1
      - 195
@@ -418,7 +418,7 @@ mode (``make flat-timing``).
      - 1
      - 240.0
      - 279.9
-     - 114.1 and 79.3
+     - 119.9 and 69.1
    * - samples
      - p5, p2 to hub
      - 68, 213
@@ -426,7 +426,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 280.4
      - 124.6
-     - 70.3 and 57.1
+     - 35.2 and 64.7
    * - status
      - p3, p0 to station a
      - 91, 236
@@ -434,7 +434,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 214.1
      - 151.7
-     - 154.1 and 59.4
+     - 141.5 and 67.6
    * - status
      - station a to station b
      - 193
@@ -442,7 +442,7 @@ mode (``make flat-timing``).
      - 1
      - 248.8
      - 291.5
-     - 151.7 and 105.3
+     - 137.6 and 112.5
    * - status
      - station b to hub
      - 195
@@ -450,7 +450,7 @@ mode (``make flat-timing``).
      - 1
      - 115.7
      - 330.7
-     - 102.2 and 117.9
+     - 73.5 and 128.7
    * - status
      - p4, p1 to station b
      - 91, 236
@@ -458,7 +458,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 228.3
      - 145.5
-     - 146.2 and 74.4
+     - 106.5 and 77.6
    * - status
      - p5, p2 to hub
      - 88, 233
@@ -466,7 +466,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 267.0
      - 146.8
-     - 134.0 and 61.8
+     - 102.9 and 61.2
    * - free
      - p3, p0 to steer
      - 102, 247
@@ -474,7 +474,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 181.6
      - 212.4
-     - 182.4 and 84.1
+     - 189.5 and 83.7
    * - free
      - p4, p1 to station a
      - 96, 241
@@ -482,7 +482,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 174.4
      - 283.9
-     - 158.6 and 134.7
+     - 160.2 and 131.2
    * - free
      - p5, p2 to station b
      - 96, 241
@@ -490,7 +490,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 188.8
      - 247.4
-     - 125.7 and 117.5
+     - 125.0 and 127.7
    * - free
      - station b to station a
      - 193
@@ -498,7 +498,7 @@ mode (``make flat-timing``).
      - 1
      - 248.4
      - 298.5
-     - 215.2 and 108.3
+     - 163.0 and 104.3
    * - free
      - station a to steer
      - 172
@@ -506,7 +506,7 @@ mode (``make flat-timing``).
      - 1
      - 305.6
      - 215.2
-     - 252.1 and 65.2
+     - 276.4 and 68.0
    * - events
      - steer to station a
      - 172
@@ -514,7 +514,7 @@ mode (``make flat-timing``).
      - 1
      - 286.9
      - 173.1
-     - 254.0 and 70.1
+     - 250.5 and 58.7
    * - events
      - station a to station b
      - 193
@@ -522,7 +522,7 @@ mode (``make flat-timing``).
      - 1
      - 260.0
      - 280.9
-     - 161.0 and 90.9
+     - 170.2 and 81.5
    * - events
      - station b to hub
      - 195
@@ -530,17 +530,20 @@ mode (``make flat-timing``).
      - 1
      - 151.3
      - 324.2
-     - 132.1 and 137.8
+     - 147.3 and 137.8
 
 Every segment meets, placed and flat. At placement the least slack is on the
 symbol word from the west end to partitions 0 and 3 (33.5 ps), whose port budget
 in the partition leaves the top 450 ps. Flat, the least setup slack is on the
-coefficient writes from the hub to partitions 2 and 5 (52.9 ps) and the least
-hold slack on the symbol word to partitions 0 and 3 (41.0 ps). The ready of
+samples from partitions 2 and 5 to the hub (35.2 ps) and the least hold slack on
+the symbol word to partitions 0 and 3 (40.0 ps). The ready of
 partitions 0 and 3 into the steering logic met only once the logic without a
 unit name was placed with the registers that it drives. While it followed all
 its neighbours, part of that logic stood in station a, and the path ran 150 um
 there and back and missed by 25 ps.
+
+Routed and timed flat, ``rst_n`` reaches the reset synchronizer of ``u_subband2``
+2.3 ps after its bound at the slow corner.
 
 ``rst_n`` is no bus but runs the length of the band to every partition and to
 ``u_reset_hub``, under a maximum delay of one period. In one placement it reached

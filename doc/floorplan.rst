@@ -568,13 +568,16 @@ a chain of LVT BUFx2 ahead of it, one buffer at a time while the tap misses by
 more than half a buffer's delay. The registers behind the clock gate set no aim,
 because their tree starts behind the gate, 55 ps after the rest of the hub, and
 every other tap waiting for them took the partitions' registers past 650 ps.
+The top's port budgets count from the mean arrival of its own registers, which
+the registers behind the clock gate draw late, so a second pass brings the top's
+other taps to that mean.
 
 The balance is made on global routes after the tree is built, because the
 placement's estimate put the far column's pins 150 ps earlier than the global
 routes did. The global routes in turn priced the wide trunk wires 70 ps slower
 than their extraction, so the routed repair balances the taps again on the
 extracted wires, adding or removing chain buffers, and routes the top afresh.
-At the end the chains hold 82 buffers.
+At the end the chains hold 81 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -587,26 +590,26 @@ At the end the chains hold 82 buffers.
      - final, extracted (ps)
    * - ``u_subband3/clk``
      - 107
-     - 298
+     - 297
      - ``u_subband0/clk``
      - 155
      - 287
    * - ``u_subband4/clk``
      - 207
-     - 298
+     - 297
      - ``u_subband1/clk``
      - 254
-     - 289
+     - 287
    * - ``u_subband5/clk``
      - 318
-     - 296
+     - 294
      - ``u_subband2/clk``
      - 369
-     - 296
+     - 294
 
 Arrivals are the middle of early and late at the slow corner. With the partition's
-own tree the registers of both levels are clocked about 460 ps after the port at
-the slow corner. The flat timing of both levels (:doc:`busplan`) measures the
+own tree the registers of both levels are clocked 430 ps to 480 ps after the port
+at the slow corner. The flat timing of both levels (:doc:`busplan`) measures the
 insertion and the skew against the limits of 650 ps and 120 ps.
 
 .. code-block:: text
@@ -673,20 +676,20 @@ partitions as their views, at the slow corner (SS) and the fast corner (FF).
    * - figure
      - value
    * - cells, SLVT share
-     - 22,116, 18.7%
+     - 21,837, 16.2%
    * - standard-cell area, utilization with the partitions
-     - 3,078 um2, 83.1%
+     - 3,057 um2, 83.1%
    * - setup WNS, slow and fast
-     - +5.7 ps and +165.6 ps, TNS 0
+     - +5.7 ps and +171.0 ps, TNS 0
    * - hold WNS, slow and fast
-     - +28.8 ps and +9.4 ps, TNS 0
+     - +22.7 ps and +6.5 ps, TNS 0
    * - global route after repair
-     - no edge short of tracks; 40 gcell edges over the adjusted capacity, all with free tracks
+     - no edge short of tracks; 4 gcell edges over the adjusted capacity, all with free tracks
    * - band tracks used across any cut, M4 and M6
-     - at most 32%, at the hub's entry
+     - at most 34%, at the hub's entry
    * - router violations, wiring faults
      - 0, 0
    * - partition clock pins, slow
-     - 287 ps to 298 ps
+     - 287 ps to 297 ps
    * - top registers, slow
-     - 443 ps to 483 ps, mean 461 ps; partitions' registers 450 ps to 462 ps at their mean
+     - 428 ps to 453 ps, mean 438 ps; partitions' registers 450 ps to 461 ps at their mean

@@ -155,3 +155,75 @@ standard-cell area without taps, in um2.
      - 0
      - 0
      - 8,224.1
+   * - :doc:`subband-09-outline`
+     - subband
+     - final on the RTL freeze outline, GDS and views
+     - 1.2
+     - 0.0
+     - 6.7
+     - 0
+     - 0
+     - 8,216.5
+   * - :doc:`subband-09-outline`
+     - subband
+     - whole sign-off run: FAIL on mutants, gatesim (bench changing) and record
+     - 2.6
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - 8,216.8
+   * - :doc:`txdfe-03-route`
+     - txdfe
+     - final, taps balanced on global routes only
+     - -61.0
+     - -663.8
+     - 9.5
+     - 0
+     - 0
+     - 3,077.7
+   * - :doc:`txdfe-03-route`
+     - txdfe
+     - final, taps balanced again on the extracted wires, GDS
+     - 5.7
+     - 0.0
+     - 6.5
+     - 0
+     - 0
+     - 3,057.3
+   * - :doc:`txdfe-04-flat`
+     - both
+     - flat timing of both levels, functional mode, before the second balance pass
+     - 7.4
+     - 0.0
+     - 7.8
+     - 0
+     - 0
+     - 
+   * - :doc:`txdfe-04-flat`
+     - both
+     - flat timing of both levels, functional mode, final layout
+     - -3.3
+     - -9.8
+     - 3.4
+     - 0
+     - 0
+     - 
+   * - :doc:`txdfe-05-signoff`
+     - txdfe
+     - whole sign-off run: FAIL on structure, crossings, slack, clocks, drop, levels and record
+     - -11.9
+     - -394.1
+     - 9.3
+     - 0
+     - 0
+     - 3,079.1
+   * - :doc:`txdfe-05-signoff`
+     - txdfe
+     - timing, structure and crossings after the second balance pass: FAIL on slack and clocks
+     - -19.8
+     - -241.7
+     - 9.4
+     - 0
+     - 0
+     - 3,057.3

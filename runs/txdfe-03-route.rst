@@ -38,17 +38,29 @@ removes chain buffers and routes the top afresh (about 10 s):
 
 .. code-block:: text
 
-   aim 457.2 ps at the slow corner, partition latency 163.2 ps
-   u_subband0      503.2 ps,  8 delay buffers (0 added, 3 removed),    450.7 ps
-   u_subband3      533.3 ps, 11 delay buffers (0 added, 4 removed),    462.4 ps
-   hub             382.3 ps,  3 delay buffers (3 added, 0 removed),    451.3 ps
-   west            561.7 ps, 18 delay buffers (0 added, 6 removed),    447.8 ps
-   gate0           430.9 ps,  1 delay buffers (1 added, 0 removed),    464.7 ps
+   aim 456.0 ps at the slow corner, partition latency 163.2 ps
+   u_subband0      501.7 ps,  8 delay buffers (0 added, 3 removed),    449.2 ps
+   u_subband3      531.8 ps, 11 delay buffers (0 added, 4 removed),    460.8 ps
+   hub             407.3 ps,  4 delay buffers (3 added, 0 removed),    460.6 ps
+   west            557.6 ps, 18 delay buffers (0 added, 6 removed),    445.2 ps
+   gate0           431.6 ps,  0 delay buffers (1 added, 1 removed),    431.7 ps
+   top registers' mean 447.5 ps
+   hub             461.8 ps,  3 delay buffers (0 added, 1 removed),    443.1 ps
+   west            445.2 ps, 18 delay buffers (0 added, 0 removed),    445.2 ps
 
 The clock gate in ``u_coef_synth`` gets a tap of its own, so that its 1,406
 registers can be delayed apart from the rest of the hub. They set no aim: their
 tree starts behind the gate, 55 ps after the rest of the hub, and every other
 tap waiting for them took the partitions' registers past 650 ps.
+
+The whole sign-off run of :doc:`txdfe-05-signoff` found the west end's port
+registers 42 ps before the mean arrival of the top's registers at the slow
+corner and 56 ps at the fast corner, over its 33.9 ps, and the symbol inputs
+11.9 ps short of setup for the same reason: the port budgets count from the
+top's own mean, which the late registers behind the clock gate drew up. A second
+pass now brings every top tap but the clock gate's to the mean of the top's
+registers. The top's registers then span 25 ps at the slow corner (428 ps to 453
+ps) instead of 40 ps, and 11 ps at the fast corner instead of 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -56,42 +68,48 @@ tap waiting for them took the partitions' registers past 650 ps.
    * - figure, slow corner
      - balanced on the placement
      - on the global routes
-     - and again on the extracted wires
+     - again on the extracted wires
+     - and the top's taps to its mean
    * - partition clock pins, extracted (ps)
      - 
      - 295 to 370
      - 287 to 298
+     - 287 to 297
    * - partitions' register means, extracted (ps)
      - 
      - 458 to 534
      - 450 to 462
+     - 450 to 461
    * - top registers, extracted (ps)
      - 
      - 380 to 564, mean 428
      - 443 to 483, mean 461
+     - 428 to 453, mean 438
    * - setup WNS at the final stage (ps)
      - -309 (trunk buffered)
      - -61.0
-     - +5.7
+     - 5.7
+     - 5.7
 
 Global route
 ------------
 
 The global route was judged before detailed routing. After the repair no gcell
-edge was short of tracks; 22 edges, all at the hub's entry, were over the
-adjusted capacity by 25 tracks and had free tracks left. The band's cuts use at
-most 32% of the M4 and M6 tracks, at the hub's entry (``7_groute_first.band.txt``):
+edge was short of tracks; 4 edges at the hub's entry were over the adjusted
+capacity by one track each and had free tracks left. The band's cuts use at most
+34% of the M4 and M6 tracks, at the hub's entry (``7_groute_first.band.txt``):
 
 .. code-block:: text
 
    cut                  x_um     M2/720    M4/540    M6/405
    column 0            96.39        36        58        42   M4 and M6 11%
-   station a east     208.69        96       116        69   M4 and M6 20%
-   station b east     411.30       125       147        98   M4 and M6 26%
-   hub entry          597.00       174       185       116   M4 and M6 32%
+   station b east     411.30       125       152        87   M4 and M6 25%
+   column 2           501.61        84       113        69   M4 and M6 19%
+   hub entry          597.00       181       206       118   M4 and M6 34%
 
-Setup at the end of global routing was +5.0 ps and hold +9.5 ps, so the top was
-routed.
+Setup at the end of global routing was +4.1 ps and hold +9.5 ps, so the top was
+routed. The route after the second balance on the extracted wires leaves 35
+edges over the adjusted capacity, all with free tracks, and no violation.
 
 Results
 -------
@@ -106,29 +124,29 @@ Results
      - final
    * - setup WNS, slow (ps)
      - 13.9, ideal clocks
-     - -3.2
-     - 5.0
+     - -24.3
+     - 4.1
      - 5.7
    * - setup WNS, fast (ps)
      - 
-     - 98.1
-     - 102.2
-     - 165.6
+     - 133.8
+     - 111.3
+     - 171.0
    * - hold WNS, slow and fast (ps)
      - 22.7, ideal clocks
-     - 10.2 and -24.6
-     - 10.5 and 9.5
-     - 28.8 and 9.4
+     - -18.9 and 9.5
+     - 25.6 and 9.5
+     - 22.7 and 6.5
    * - TNS, setup and hold (ps)
      - 0, 0
-     - -4.8, -118.0
+     - -294.6, -43.3
      - 0, 0
      - 0, 0
-   * - cells, standard-cell area (um2)
-     - 17,873, 2,718
+   * - cells, standard-cell area (um2), SLVT share
+     - 17,905, 2,718, 9.7%
      - 
      - 
-     - 22,084, 3,078
+     - 21,837, 3,057, 16.2%
    * - utilization with the partitions
      - 82.9%
      - 
@@ -140,7 +158,7 @@ Results
      - 
      - 0, 0
 
-The top goes from its placement to the GDS in 2 minutes on 8 threads. The GDS
+The chains hold 81 buffers at the end. The top goes from its placement to the GDS in 2 minutes on 8 threads. The GDS
 merge now reads the partition's own GDS into the partition's cell: kit cells that
 the GDS holds again are left as read from the kit, and its vias are renamed
 (``subband_VIA_...``), since the DEF reader names vias alike whatever their size.

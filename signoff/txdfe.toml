@@ -64,7 +64,24 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave serves single transfers and ignores protection"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on htrans[1], so the slave serves NONSEQ and SEQ alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest register field, a subband's filter setting, has 22 bits"
+
 # raw resets, each released through the reset_sync of its region or partition
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_subband0.rst_n", "u_subband1.rst_n", "u_subband2.rst_n", "u_subband3.rst_n", "u_subband4.rst_n", "u_subband5.rst_n"]
+reason = "each partition takes the raw reset into its own reset_sync, which the partition's own run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]

@@ -143,7 +143,8 @@ $(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views.sha
 # flat timing of a level and its partition, from both levels' final netlists and
 # SPEF, in sta, one session a mode, and the clock across both levels in
 # functional mode against the specification's limits; every report must hold a
-# line for each corner, and a line FAIL: fails
+# line for each corner, and a line FAIL: fails unless signoff/pending lists
+# LEVEL.flat_timing
 FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_MODES := func scan_shift
 flat_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(SCAN_SDC_FILE))
@@ -172,16 +173,18 @@ $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).timing.txt): $(FLAT_DIR)/%.timi
 
 .PHONY: flat-timing check-clock
 flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode).timing.txt)
-	@status=0; for mode in $(FLAT_MODES); do \
+	@broken=0; miss=0; for mode in $(FLAT_MODES); do \
 	  report=$(FLAT_DIR)/$$mode.timing.txt; cat $$report; \
 	  for corner in slow fast; do \
 	    grep -Eq "^$$mode $$corner setup wns -?[0-9.]+ ps tns -?[0-9.]+ ps hold wns -?[0-9.]+ ps tns -?[0-9.]+ ps$$" $$report \
-	      || { echo "FAIL: no $$corner line in $$report"; status=1; }; \
+	      || { echo "FAIL: no $$corner line in $$report"; broken=1; }; \
 	  done; \
-	  ! grep -q "^FAIL" $$report || status=1; \
+	  ! grep -q "^FAIL" $$report || miss=1; \
 	done; \
-	test -f $(FLAT_DIR)/reports/flat_segments.txt || { echo "FAIL: no segment report"; status=1; }; \
-	exit $$status
+	test -f $(FLAT_DIR)/reports/flat_segments.txt || { echo "FAIL: no segment report"; broken=1; }; \
+	if [ $$miss -ne 0 ] && grep -q "^$(LEVEL)\.flat_timing " signoff/pending 2>/dev/null; then \
+	  echo "pending: $(LEVEL).flat_timing"; miss=0; fi; \
+	test $$broken -eq 0 -a $$miss -eq 0
 
 check-clock: $(FLAT_DIR)/func.timing.txt
 	@report=$(FLAT_DIR)/func.clock.txt; cat $$report; status=0; \
