@@ -90,7 +90,7 @@ Margins
 -------
 
 With a hold margin of 5 ps from the tree on and none for setup, the routed
-partition closed at +4.0 ps setup and +8.4 ps hold (laypnr). A sign-off run of
+partition closed at +4.0 ps setup and +8.4 ps hold (the router's timer). A sign-off run of
 the timing, layout and deck checks on that layout read +2.3 ps and +8.4 ps. A
 setup margin of 5 ps on the same tree gave +7.3 ps setup but took hold down to
 6.4 ps. The flow now repairs hold to 8 ps after the tree, setup to 5 ps from
