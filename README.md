@@ -75,6 +75,8 @@ checks and the flow gate, the equivalence proofs of both routed netlists, flat
 timing and the clock across both levels, and the project's own checks (four-state
 reset run, scan shift through every chain, stage count, channels). `make help`
 lists the stage targets of each level (`synth` to `final`, `gds`, `views`).
+From a clean clone of commit `2fbdd08` the test command took 33 minutes and
+ended `9 passed, 0 failed`, with the same flat timing figures as the runs above.
 `signoff run signoff/subband.toml` and then `signoff run signoff/txdfe.toml` are
 the sign-off, outside CI.
 
