@@ -33,6 +33,9 @@ UTILIZATION_MAX := 62
 PIN_SIDES := *=south
 SUPPLY_PIN_LAYER := M6
 
+# abstract: supply pins written in pieces of the top's M7 join pitch
+SUPPLY_PIN_SEGMENT := 10.8
+
 # clock tree: LVT buffers of the BUFx12f class, balanced within the partition's
 # share of the skew across both levels, on M4 and M5 with those layers' wire RC
 MIN_CLOCK_LAYER := M4

@@ -58,6 +58,9 @@ REGION_UTILIZATION_MAX := 70
 PIN_SIDES := sym_*=west clk=west rst_n=west smp_*=east ahb_*=north hclk=north hresetn=north scan_*=south
 SUPPLY_PIN_LAYER := M9
 
+# abstract: supply pins written in pieces of the M9 strap pitch
+SUPPLY_PIN_SEGMENT := 10.8
+
 # clock tree: the trunk of flow/txdfe/clock_trunk.tcl, then trees of LVT
 # buffers of the BUFx12f class on the region nets; every tap is then delayed by
 # a chain of CTS_DELAY_BUFFER to the latest of the partitions' register latency
