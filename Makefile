@@ -15,6 +15,7 @@ help:
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
+	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -62,8 +63,34 @@ model-test:
 
 # lock, design, bench and mutants of the top; the partition shares the bench
 bench-test:
-	signoff run signoff/txdfe.toml --only lock,design,bench,mutants --out build/signoff/txdfe.ci -j 4
+	signoff run signoff/txdfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/txdfe.ci -j 4
 	signoff run signoff/subband.toml --only lock,design --out build/signoff/subband.ci -j 4
+
+# sign-off: both levels built to GDS with the partition's views, the sign-off
+# command on the partition and then on the top, and the project's own checks;
+# every step runs, and any that fails or can't run fails the target. The runs
+# are compared with runs/signoff.csv; SIGNOFF_RECORD=1 writes their figures there
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
+  check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe
+.PHONY: signoff signoff-build signoff-subband signoff-txdfe
+signoff:
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "sign-off step failed: $$step"; fi; \
+	done; \
+	echo "sign-off: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+signoff-build:
+	+$(MAKE) --no-print-directory gds-subband views-subband gds-txdfe picture-txdfe
+
+# a run's verdict is its last line; only SIGNOFF PASS passes
+signoff-subband signoff-txdfe:
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$(@:signoff-%=%).log
+	@tail -1 build/signoff-$(@:signoff-%=%).log | grep -q "^SIGNOFF PASS"
 
 # the README's picture, from the top's routed layout
 .PHONY: readme-picture

@@ -55,6 +55,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # raw reset
 # rst_n only clears the partition's reset synchronizer asynchronously, and its release is
-# resynchronized there, so it gets a wire bound instead of a budget and no hold check
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
+# resynchronized there, so it gets a wire bound instead of a budget and no hold check; the
+# bound of one period from the block's pin is shared, 150 ps here and 528 ps in the top
+set_max_delay 150 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -75,6 +75,10 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[27]}]
 # bound of one period of their clock instead of a budget, and no hold check
 set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# the partitions' share of that bound is 150 ps from their own rst_n pin, so the
+# top's wire to the pin gets the rest; across both levels the 678 ps above holds
+set_max_delay 528 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_subband*/rst_n}]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

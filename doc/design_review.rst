@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the statement of work alone.
 Each finding below has its failing case, the fix taken into the plan or the
 specification, and the test or run that covers it. A second set of cases (R2-1 to
-R2-5) came from a later reading of the plan. The last column names the test or
+R2-5) came from a later reading of the plan, and a third (CR-1 to CR-4) from a
+review of the clock and power plan after the first full layout pass. The last column names the test or
 run; its state is given in :doc:`verification` and in the run records.
 
 .. list-table::
@@ -154,3 +155,42 @@ run; its state is given in :doc:`verification` and in the run records.
      - The split between the macros is fixed at age 512 and every filter is
        centred on it.
      - FIR unit test with length changes; model tests.
+   * - CR-1
+     - high
+     - The top's worst static drop (3.6%) lies at the middle of each partition,
+       half its width from either edge, at the partition's own supply pin
+       offset, so the current runs along the partition's M6 pins rather than
+       up through the M7 joins.
+     - The joins were all in the layout (442 to 468 a rail a partition). The
+       drop analysis of the top feeds a hardened block's current in at the
+       middle of each supply pin shape of its abstract, so the abstract now
+       gives each M6 supply pin in pieces of one join pitch (10.8 um).
+     - Join count per partition in the top's final layout and the sign-off's
+       drop of the top before and after, in :doc:`../runs/txdfe-06-clock-power`.
+   * - CR-2
+     - medium
+     - With only a common feed, the west end's port registers and the
+       reference register still part at the distribution point, so about 365 ps
+       of each clock path is derated in full.
+     - The top's registers get a stem of their own from the distribution point,
+       split into mirrored west and east arms; the stem's length is set by the
+       balance.
+     - Common clock path between the west end's port registers and the
+       reference register, and setup and hold of the symbol inputs, before and
+       after; the sign-off's slack and clocks of the top.
+   * - CR-3
+     - low
+     - The trunk's 0.16 um wire is mispriced by the default layer RC, by about
+       14 ps per 100 um.
+     - The routed stages extract with the sign-off's extractor, which prices
+       the wide wire; the taps are balanced again on those wires and the final
+       SPEF comes from it.
+     - Insertion and skew across both levels from extracted wires
+       (``make check-clock``); the sign-off's clocks at every corner.
+   * - CR-4
+     - low
+     - A goal on die area alone accepts a square top or a turned partition.
+     - Die width and height of both levels stand in the limits, and the
+       floorplan check holds each level's width and height.
+     - The sign-off's goals of both levels; ``make check-floorplan-<level>``,
+       seen to fail on a turned outline in :doc:`../runs/checks-02-outline`.

@@ -32,6 +32,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set halo $::env(MACRO_PLACE_HALO)
 
+# outline as fixed at RTL freeze, width east-west and height north-south
+set width [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width - $::env(OUTLINE_WIDTH)) > 0.005 || abs($height - $::env(OUTLINE_HEIGHT)) > 0.005} {
+  fail outline [format "outline %.3f by %.3f um, not %s by %s um" $width $height $::env(OUTLINE_WIDTH) $::env(OUTLINE_HEIGHT)]
+} else {
+  pass [format "outline %.3f by %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
+}
+
 # utilization: cells, taps and macros over the core
 set cell_area 0.0
 set macros {}

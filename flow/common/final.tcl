@@ -8,9 +8,7 @@ write_verilog $build/10_final.v
 
 # parasitics of the routed wires, read for each corner; the constraints are read
 # again on them, so that budgets count from the mean arrival of the routed tree
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/10_final.spef
-foreach corner $flow_corners { read_spef -corner $corner $build/10_final.spef }
+extract_routed 10_final
 read_constraints {foreach corner $flow_corners { read_spef -corner $corner $build/10_final.spef }}
 
 set stage 10_final

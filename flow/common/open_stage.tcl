@@ -19,3 +19,15 @@ proc read_constraints {{parasitics {}}} {
   if {[llength $parasitics]} { uplevel #0 $parasitics }
 }
 read_constraints
+
+# parasitics of the routed design as the sign-off extracts them, read for each
+# corner; returns the SPEF's path
+proc extract_routed {name} {
+  global build flow_corners
+  write_def $build/$name.def
+  set ::env(EXTRACT_DEF) $build/$name.def
+  set ::env(EXTRACT_SPEF) $build/$name.spef
+  exec {*}$::env(OPENROAD) flow/common/extract.tcl > $build/logs/${name}_extract.log 2>@1
+  foreach corner $flow_corners { read_spef -corner $corner $build/$name.spef }
+  return $build/$name.spef
+}

@@ -29,6 +29,8 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 
 # floorplan targets held by scripts/check_floorplan.tcl
+OUTLINE_WIDTH := 192.78
+OUTLINE_HEIGHT := 141.48
 UTILIZATION_MAX := 62
 PIN_SIDES := *=south
 SUPPLY_PIN_LAYER := M6

@@ -1,6 +1,11 @@
-# the clock taps, balanced by chains of delay buffers ahead of them; a group is
-# every clk register behind one tap, a partition's taken at its clock pin plus
-# the register latency of its view, and the top's as timed at the slow corner
+# the clock taps, balanced by trunk cells added ahead of them; a group is every
+# clk register behind one tap, a partition's taken at its clock pin plus the
+# register latency of its view, and the top's as timed at the slow corner. Only
+# cells of the trunk's own kind are added, so that every branch keeps the
+# trunk's mix of wire and cell delay and a balance made at the slow corner holds
+# at the others
+
+set trunk_master $::env(CTS_ROOT_BUFFER)
 
 # the tap behind a top register, through the tree and its clock gates
 proc tap_of {inst} {
@@ -44,105 +49,119 @@ proc group_arrival {group} {
   expr {[mid_arrival [get_pins $tap/A] slow] + $offset}
 }
 
-# buffers added ahead of a group's tap, or taken from its chain, one at a time
-# while the group misses the aim by more than half a buffer's delay; the first
-# buffer, which drives the tap, takes about 40 ps and a later one about 18 ps
-proc bring_to {group aim parasitics} {
+# one group to the aim, reported; returns the number of changes
+proc bring_group {group aim parasitics report} {
   lassign $group name tap
-  lassign [[[ord::get_db_block] findInst $tap] getLocation] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set added 0
-  set step 40.0
-  while {$aim - [group_arrival $group] > $step / 2} {
-    set now [group_arrival $group]
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins $tap/A] -location $location \
-      -buffer_name clkdly_${name}_ -net_name clknet_dly_${name}_
-    uplevel #0 $parasitics
-    set step [expr {max([group_arrival $group] - $now, 1.0)}]
-    incr added
-  }
-  set removed 0
-  set step 18.0
-  while {[group_arrival $group] - $aim > $step / 2 && [llength [set chain [delay_chain $tap]]]} {
-    set now [group_arrival $group]
-    remove_buffers [get_cells [lindex $chain end]]
-    uplevel #0 $parasitics
-    set step [expr {max($now - [group_arrival $group], 1.0)}]
-    incr removed
-  }
-  list $added $removed
+  set before [group_arrival $group]
+  set ::balance_group $group
+  lassign [bring_to $name [list $tap/A] {group_arrival $::balance_group} $aim $parasitics] added removed
+  puts $report [format "%-12s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" $name \
+    $before [llength [stage_chain [list $tap/A]]] $added $removed [group_arrival $group]]
+  expr {$added + $removed}
 }
 
-# the delay buffers ahead of a tap, nearest first
-proc delay_chain {tap} {
-  set chain {}
-  set inst [[ord::get_db_block] findInst $tap]
-  while {1} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkdly_* [[$driver getInst] getName]]} break
-    set inst [$driver getInst]
-    lappend chain [$inst getName]
-  }
-  return $chain
-}
-
-# every group is brought to the aim, the latest group that has no chain. The
-# registers behind a clock gate are left later and set no aim, since their tree
-# starts behind the gate (55 ps after the rest of the hub), and every other group
-# waiting for them took the partitions' registers past 650 ps. The top's port
-# budgets count from the mean arrival of its own registers, which the clock
-# gate's registers draw late, so a second pass brings the top's other groups to
-# that mean; the west end's port registers missed it by 42 ps in the sign-off
-# without it. Returns the number of buffers added and removed
-proc balance_taps {latency parasitics report_file} {
-  set block [ord::get_db_block]
-  set groups [tap_groups $latency]
-  set free {}
-  foreach group $groups {
-    if {![string match gate* [lindex $group 0]] && ![llength [delay_chain [lindex $group 1]]]} {
-      lappend free [group_arrival $group]
-    }
-  }
-  if {![llength $free]} { error "every clock tap has a delay chain, so none sets the aim" }
-  set aim [tcl::mathfunc::max {*}$free]
-
-  unset_dont_touch [get_cells -quiet {clk_trunk_* clk_tap_* clkdly_*}]
-  set hand_nets [get_nets -quiet {clk_t* clknet_dly_*}]
-  if {[llength $hand_nets]} { unset_dont_touch $hand_nets }
-  set report [open $report_file w]
-  puts $report [format "aim %.1f ps at the slow corner, partition latency %.1f ps" $aim $latency]
-  set changes 0
-  foreach group $groups {
-    set before [group_arrival $group]
-    lassign [bring_to $group $aim $parasitics] added removed
-    incr changes [expr {$added + $removed}]
-    puts $report [format "%-12s %8.1f ps, %2d delay buffers (%d added, %d removed), %8.1f ps" [lindex $group 0] \
-      $before [llength [delay_chain [lindex $group 1]]] $added $removed [group_arrival $group]]
-  }
-
+proc weighted_mean {groups} {
   set sum 0.0
   set count 0
   foreach group $groups {
     set sum [expr {$sum + [lindex $group 3] * [group_arrival $group]}]
     incr count [lindex $group 3]
   }
-  set top_mean [expr {$sum / $count}]
-  puts $report [format "top registers' mean %.1f ps" $top_mean]
-  foreach group $groups {
-    if {![lindex $group 3] || [string match gate* [lindex $group 0]]} continue
-    set before [group_arrival $group]
-    lassign [bring_to $group $top_mean $parasitics] added removed
-    incr changes [expr {$added + $removed}]
-    puts $report [format "%-12s %8.1f ps, %2d delay buffers (%d added, %d removed), %8.1f ps" [lindex $group 0] \
-      $before [llength [delay_chain [lindex $group 1]]] $added $removed [group_arrival $group]]
+  expr {$sum / $count}
+}
+
+# the stages added ahead of a set of load pins, nearest first
+proc stage_chain {pins} {
+  set chain {}
+  set net [[[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]] findITerm A]
+  set net [$net getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkstg_* [[$driver getInst] getName]]} break
+    lappend chain [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# stages added ahead of the load pins, or taken from their chain, one at a time
+# while the measure misses the aim by more than half a stage
+proc bring_to {name pins measure aim parasitics} {
+  set first [[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]]
+  lassign [$first getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set added 0
+  set step 14.0
+  while {$aim - [uplevel #0 $measure] > $step / 2} {
+    set now [uplevel #0 $measure]
+    insert_buffer -buffer_cell $::trunk_master -load_pins [get_pins $pins] -location $location \
+      -buffer_name clkstg_${name}_ -net_name clknet_stg_${name}_
+    uplevel #0 $parasitics
+    set step [expr {max([uplevel #0 $measure] - $now, 1.0)}]
+    incr added
+  }
+  set removed 0
+  set step 14.0
+  while {[uplevel #0 $measure] - $aim > $step / 2 && [llength [set chain [stage_chain $pins]]]} {
+    set now [uplevel #0 $measure]
+    remove_buffers [get_cells [lindex $chain 0]]
+    uplevel #0 $parasitics
+    set step [expr {max($now - [uplevel #0 $measure], 1.0)}]
+    incr removed
+  }
+  list $added $removed
+}
+
+# the top's groups are brought to the latest of them, and the partitions to the
+# latest partition; then the stem brings the top's mean to the partitions' mean,
+# or the partitions' taps, each alike, bring theirs to the top's. The registers
+# behind a clock gate set no aim and are left as they come, since their tree
+# starts behind the gate. Returns the number of stages added and removed
+proc balance_taps {latency parasitics report_file} {
+  set block [ord::get_db_block]
+  set groups [tap_groups $latency]
+  set partitions [lsearch -all -inline -glob -index 0 $groups u_subband*]
+  set top [lsearch -all -inline -not -glob -index 0 $groups u_subband*]
+  set top [lsearch -all -inline -not -glob -index 0 $top gate*]
+
+  unset_dont_touch [get_cells -quiet {clk_trunk_* clk_tap_* clkstg_*}]
+  set hand_nets [get_nets -quiet {clk_t* clknet_stg_*}]
+  if {[llength $hand_nets]} { unset_dont_touch $hand_nets }
+  set report [open $report_file w]
+  puts $report [format "partition latency %.1f ps at the slow corner" $latency]
+  set changes 0
+  foreach members [list $top $partitions] {
+    set aim [tcl::mathfunc::max {*}[lmap group $members { group_arrival $group }]]
+    puts $report [format "aim %.1f ps" $aim]
+    foreach group $members {
+      incr changes [bring_group $group $aim $parasitics $report]
+    }
+  }
+
+  set ::balance_top $top
+  set top_mean [weighted_mean $top]
+  set partition_mean [expr {[tcl::mathop::+ {*}[lmap group $partitions { group_arrival $group }]] / [llength $partitions]}]
+  puts $report [format "top's mean %.1f ps, partitions' mean %.1f ps" $top_mean $partition_mean]
+  lassign [bring_to stem {clk_trunk_west0/A clk_trunk_east0/A} {weighted_mean $::balance_top} $partition_mean $parasitics] \
+    added removed
+  incr changes [expr {$added + $removed}]
+  puts $report [format "%-12s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" stem $top_mean \
+    [llength [stage_chain {clk_trunk_west0/A}]] $added $removed [weighted_mean $top]]
+  set top_mean [weighted_mean $top]
+  foreach group $partitions {
+    incr changes [bring_group $group $top_mean $parasitics $report]
+  }
+  puts $report [format "top's mean %.1f ps" [weighted_mean $top]]
+  foreach group [lsearch -all -inline -glob -index 0 $groups gate*] {
+    puts $report [format "%-12s %8.1f ps, left as it comes" [lindex $group 0] [group_arrival $group]]
   }
   close $report
 
   # the cells and nets made by hand are clock cells and nets, kept from the repair
-  set_dont_touch [get_cells {clk_trunk_* clk_tap_* clkdly_*}]
+  set_dont_touch [get_cells {clk_trunk_* clk_tap_* clkstg_*}]
   set hand_nets {}
   foreach net [$block getNets] {
-    if {[string match clk_t* [$net getName]] || [string match clknet_dly_* [$net getName]]} {
+    if {[string match clk_t* [$net getName]] || [string match clknet_stg_* [$net getName]]} {
       $net setSigType CLOCK
       lappend hand_nets [$net getName]
     }

@@ -53,6 +53,8 @@ MAX_ROUTING_LAYER := M7
 # floorplan targets held by scripts/check_floorplan.tcl; utilization there counts
 # the partitions, so the top's own regions are held to REGION_UTILIZATION_MAX
 # as well (flow/txdfe/report_regions.tcl)
+OUTLINE_WIDTH := 637.416
+OUTLINE_HEIGHT := 318.6
 UTILIZATION_MAX := 85
 REGION_UTILIZATION_MAX := 70
 PIN_SIDES := sym_*=west clk=west rst_n=west smp_*=east ahb_*=north hclk=north hresetn=north scan_*=south
@@ -61,10 +63,10 @@ SUPPLY_PIN_LAYER := M9
 # abstract: supply pins written in pieces of the M9 strap pitch
 SUPPLY_PIN_SEGMENT := 10.8
 
-# clock tree: the trunk of flow/txdfe/clock_trunk.tcl, then trees of LVT
-# buffers of the BUFx12f class on the region nets; every tap is then delayed by
-# a chain of CTS_DELAY_BUFFER to the latest of the partitions' register latency
-# and the regions' own
+# clock tree: the trunk of flow/txdfe/clock_trunk.tcl (a feed to a distribution
+# point under column 1, mirrored branches to the columns, a stem of the top's
+# own split west and east), then trees of LVT buffers of the BUFx12f class on
+# the region nets; taps are balanced with the trunk's own cells only
 MIN_CLOCK_LAYER := M4
 MAX_CLOCK_LAYER := M7
 CTS_SCRIPT := flow/txdfe/cts.tcl
@@ -73,7 +75,6 @@ CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 CTS_MAX_SLEW := 50
-CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 
 # repair margins in ps, as in the partition
 HOLD_MARGIN := 8
