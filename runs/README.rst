@@ -227,3 +227,30 @@ standard-cell area without taps, in um2.
      - 0
      - 0
      - 3,057.3
+   * - :doc:`txdfe-06-clock-power`
+     - txdfe
+     - sign-off's slack, clocks and drop on the new trunk and the partition's pieced supply pins: all items pass
+     - 6.2
+     - 0.0
+     - 10.3
+     - 12
+     - 0
+     - 
+   * - :doc:`txdfe-06-clock-power`
+     - both
+     - flat timing of both levels, both modes, final layout
+     - 6.2
+     - 0.0
+     - 7.1
+     - 12
+     - 0
+     - 
+   * - :doc:`checks-02-outline`
+     - both
+     - floorplan check of the outline, and a turned partition outline that fails it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
