@@ -112,7 +112,7 @@ all of them.
        start words of one subband
    * - transform
      - N/2·log2 N to N·log2 N + 2,000 cycles, one at a time per partition
-   * - filter request after the sample that releases the writes
+   * - filter request after the sample or cycle that releases the writes
      - 100 to 25,000 cycles
    * - NCO word in the partition after that sample
      - 20 to 3,000 cycles

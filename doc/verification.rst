@@ -52,7 +52,7 @@ A case runs as its procedure states: reset, wait for the twiddles in
 ``sym_sync`` pulse. The bench then sends the symbol words as fast as
 ``sym_free`` and ``sym_ready`` allow (an early start word of the case waits for
 ``sym_ready`` alone), issues each timed register write after its
-sample, pulses ``sym_sync`` again where the case asks for it, and stops after
+sample or cycle, pulses ``sym_sync`` again where the case asks for it, and stops after
 the last checked sample. ``ERROR[5:0]`` must then equal the case's late flags,
 every other ``ERROR`` bit must be clear, and the flags must clear when written
 back.
@@ -108,8 +108,10 @@ Each run is one entry of the bench's plusargs. The gate-level simulations and th
 mutants repeat every run, so the checks are gathered into three runs, and each
 pays the 99,313 cycles of ``T_OUT`` once. ``workload`` stops its case at sample
 3,000 by default. ``+last=N`` sets another last sample, and ``+last=-1`` runs the
-whole case. The cycles are counted from time 0 and include the resets, the
-twiddle load, the filter synthesis and ``T_OUT``.
+whole case. ``+halves=N`` keeps the timing of the ``regs`` case running for N more
+half subframes and reads ``TIME`` after each boundary. The cycles are counted from
+time 0 and include the resets, the twiddle load, the filter synthesis and
+``T_OUT``.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +165,13 @@ twiddle load, the filter synthesis and ``T_OUT``.
        cycle later, so that the word stays in the skid entry for an odd and an
        even number of cycles.
        A start word for a disabled partition must hold the input.
+       After an ``rst_n`` reset, which clears every bank, the run plays the
+       ``first_filter`` case. Partition 4 is enabled with no bank and gets its
+       first filter 55,000 cycles after ``sym_sync``, while partitions 0 and 2
+       play their first symbols. The sum is compared bit-exact from sample 8,000
+       to 10,999, around the start of partition 4's first symbol at 9,024.
+       ``TIME`` must then read half subframe 0 and a cycle between the bench's
+       counts from the ``sym_sync`` edge at the start and end of the read.
      - DR-3, DR-4, DR-5
 
 The ``align`` run applies the resets in this order before it plays its case.
@@ -262,8 +271,8 @@ were gathered into ``align`` and ``regs``.
    * - ``mix_free``
      - ``align``, after the split into one queue per subband
    * - ``late_filter``
-     - ``align``, partitions 0, 2, 3 and 4, and ``regs`` for a partition with no
-       bank
+     - ``align``, partitions 0, 2, 3 and 4, and ``regs``, whose ``first_filter``
+       case gives a partition with no bank its first filter in play
    * - ``late_symbol``
      - ``align``, partitions 1 and 3
    * - ``reset_clk``, ``reset_both``
@@ -320,7 +329,7 @@ Results
 -------
 
 The table gives the last run of every entry against the RTL, as the sign-off
-command ran them four at a time on a shared machine (load average 5 to 6),
+command ran them four at a time on a shared machine (load average 3 to 4),
 and the same runs in the four-state simulator, which starts every register
 unknown. Times are the simulator's wall-clock seconds, whose sum is the sign-off
 figure ``rtl_simulation_s``, and vary by half or more with the load.
@@ -335,25 +344,26 @@ figure ``rtl_simulation_s``, and vary by half or more with the load.
      - four-state
    * - ``workload``
      - 151,976
-     - 4.0
+     - 2.9
      - pass, ``FIGURE output_msps 491.520000``
      - pass
    * - ``align``
      - 911,894
-     - 17.3
+     - 20.4
      - pass, 21 of 21 first accesses after ``rst_n`` in the first ``hclk``
        cycle, all ERROR, first accesses after both resets 10 OKAY and 10 ERROR,
        the early start word held the input for 72,136 cycles, a start word
        waited 525,825 cycles on ``sym_free`` and no word stalled after the split
      - pass
    * - ``regs``
-     - 30,285
-     - 0.9
-     - pass
+     - 175,430
+     - 3.6
+     - pass, 3,000 samples of ``first_filter`` compared, ``TIME`` read 132,345
+       cycles after ``sym_sync`` in a read that spanned 132,333 to 132,357
      - pass
    * - all three
-     - 1,094,155
-     - 22.1
+     - 1,239,300
+     - 26.9
      -
      -
 
@@ -362,8 +372,9 @@ s on the same machine, since each of them paid ``T_OUT`` and most of them the
 filter synthesis as well. ``align`` must reach the second half-subframe boundary
 (737,280 cycles plus ``T_OUT``) and so takes most of the cycles. Its resets add
 41,000 cycles ahead of its case, because their traffic starts without waiting
-for the filters. At the rate of the earlier measurement, about 24 µs a cycle,
-the three runs take about 27 s, against the 40 s that the sign-off command
+for the filters. ``regs`` pays ``T_OUT`` for its ``first_filter`` case, which
+with the reset and the filter synthesis before it adds 145,000 cycles and
+about 3 s. The three runs stay within the 40 s that the sign-off command
 advises for the whole bench.
 
 Coverage and mutants
@@ -418,10 +429,22 @@ at the specified clocks and reset lengths. The last one needs a longer run.
        on ``hclk``
    * - ``timing_gen``, the strobe at the wrap of the count
      - needs 737,284 cycles without a ``sym_sync``. ``align`` is the only run
-       that long, and it restarts the count at exactly that cycle.
+       that long, and it restarts the count at exactly that cycle. ``regs``
+       with ``+halves=1`` reaches it.
 
 Three mutants survive. One needs a run far longer than the budget allows, and
 the other two are equivalent.
+
+Bit 1 of the half-subframe number reaches no port but ``TIME``. Every
+``sym_sync`` clears the number, the strobes carry only bit 0 as
+``tim_subframe``, and the symbol tags carry only the parity, so the bit first
+shows 1,474,556 cycles after a ``sym_sync``. ``regs`` with ``+halves=2`` reads
+``TIME`` after the second boundary and catches the mutant, applied by hand to a
+copy of ``timing_gen``, with ``TIME reads half subframe 0 cycle 1009, expected
+half subframe 2 cycle 999 to 1021``. That run takes 1,518,654 cycles and 27 s,
+more than the three runs together, because the simulator spends about as long
+on a cycle with every partition idle as on one in play. The sign-off runs
+therefore leave ``+halves`` out.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +452,7 @@ the other two are equivalent.
    * - mutant
      - reason
    * - ``timing_gen``, bit 1 of the half-subframe number stuck at 0
-     - shows in ``TIME`` only from the third half subframe on, 1.47 million
-       cycles after ``sym_sync``
+     - caught only by ``regs`` with ``+halves=2``
    * - ``fir_schedule``, the load of ``phase`` on every cycle without
        ``x_valid`` instead of with it
      - equivalent, because the sample count changes only after ``x_valid`` and

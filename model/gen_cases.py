@@ -16,6 +16,8 @@ CASES_DIR = ROOT / "tests" / "cases"
 GENERATOR = "model/gen_cases.py"
 FORMAT_VERSION = 1
 SETUP = 0xFFFFFFFF
+# a timed write with this bit set is released in a cycle counted from the sym_sync cycle
+IN_CYCLES = 0x80000000
 
 # register map
 SUM_SHIFT_ADDRESS = 0x014
@@ -68,6 +70,11 @@ class FilterUpdate:
     when: list
     bandwidth: list
     length: list
+    # when counts cycles from the sym_sync cycle instead of output samples
+    in_cycles: bool = False
+
+    def released(self, when):
+        return when if self.in_cycles else model.T_OUT + 3 * when
 
 
 @dataclass
@@ -180,7 +187,7 @@ def accept_cycle(case, partition, slow):
         return STROBE + cycles + (500 if slow else 0)
     for update in case.filter_updates:
         if update.partition == partition:
-            released = model.T_OUT + 3 * update.when[0]
+            released = update.released(update.when[0])
             return released + (SYNTH_WINDOW[1] if slow else SYNTH_WINDOW[0]) + cycles
     raise ValueError(f"partition {partition} gets symbols but no filter")
 
@@ -289,8 +296,8 @@ def swap_slot(case, update, plays):
     place before its first symbol.
     """
     config = case.partitions[update.partition]
-    earliest = model.T_OUT + 3 * update.when[0] + SYNTH_WINDOW[0]
-    latest = model.T_OUT + 3 * update.when[-1] + SYNTH_WINDOW[1]
+    earliest = update.released(update.when[0]) + SYNTH_WINDOW[0]
+    latest = update.released(update.when[-1]) + SYNTH_WINDOW[1]
     played = sorted(plays.get(update.partition, []))
     taken = set()
     for offset in (-ALIGN_SLACK, ALIGN_SLACK):
@@ -465,7 +472,27 @@ def case_align():
     return case
 
 
-CASES = [case_workload, case_align]
+def case_first_filter():
+    # partition 4 is enabled with no bank and gets its first filter while partitions 0 and 2
+    # play their first symbols and partition 1 loads its own
+    specs = [(1, 512, 9, -10001, 3), (1, 1024, 18, -4001, 4), (2, 256, 4, 5001, 3), None,
+             (2, 512, 0, 11001, 3), None]
+    partitions, filters = base_partitions(specs)
+    case = Case("first_filter", "a 60 kHz subband that gets its first filter while two others "
+                "play and a third loads, compared from before its first symbol", partitions, 2,
+                setup_filters=filters, seed=13)
+    rng = np.random.default_rng(case.seed)
+    first, count = 8000, 3000
+    for k in (0, 1, 2):
+        config = partitions[k]
+        fill_slots(case, rng, k, slots_between(config.mu, config.size, (0, 0), first + count))
+    fill_slots(case, rng, 4, slots_between(2, 512, (0, 1), first + count))
+    case.filter_updates = [FilterUpdate(4, [55000], [36000], [20], in_cycles=True)]
+    case.windows = [(first, count)]
+    return case
+
+
+CASES = [case_workload, case_align, case_first_filter]
 
 
 # output
@@ -484,17 +511,20 @@ def register_writes(case):
     if synth:
         writes.append((SETUP, SYNTH_ADDRESS, synth))
 
+    # (release cycle, when field, address, data), issued in the order of their release
     timed = []
     for update in case.filter_updates:
         for when, bandwidth, length in zip(update.when, update.bandwidth, update.length):
-            timed.append((when, filter_address(update.partition), filter_word(bandwidth, length)))
-            timed.append((when, SYNTH_ADDRESS, 1 << update.partition))
+            field = IN_CYCLES | when if update.in_cycles else when
+            released = update.released(when)
+            timed.append((released, field, filter_address(update.partition), filter_word(bandwidth, length)))
+            timed.append((released, field, SYNTH_ADDRESS, 1 << update.partition))
     for partition, when, word in case.nco_updates:
-        timed.append((when, nco_address(partition), word & 0x7FFF))
+        timed.append((model.T_OUT + 3 * when, when, nco_address(partition), word & 0x7FFF))
     for partition, when, word in case.mode_updates:
-        timed.append((when, mode_address(partition), word))
+        timed.append((model.T_OUT + 3 * when, when, mode_address(partition), word))
     timed.sort(key=lambda write: write[0])
-    return writes + timed
+    return writes + [write[1:] for write in timed]
 
 
 def symbol_records(case, rng):

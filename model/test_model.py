@@ -431,6 +431,34 @@ def test_align_case_saturates_a_fir():
     assert align_fir_saturations() > 0
 
 
+def test_first_filter_case_programs_in_play():
+    import gen_cases
+    case = gen_cases.case_first_filter()
+    update = case.filter_updates[0]
+    late = case.partitions[update.partition]
+    released = update.released(update.when[0])
+    assert update.in_cycles and update.partition not in case.setup_filters
+    for k in (0, 2):
+        config = case.partitions[k]
+        assert gen_cases.read_cycle(config, 0, 0, gen_cases.ALIGN_SLACK) < released
+    first = min((s.half, s.slot) for s in case.symbols if s.partition == update.partition)
+    assert gen_cases.read_cycle(late, *first, -gen_cases.ALIGN_SLACK) > released + gen_cases.SYNTH_WINDOW[1]
+    start = model.slot_start(late.mu, late.size, *first) * model.interpolation_factor(late.mu, late.size)
+    (window_first, count), = case.windows
+    assert window_first < start < window_first + count
+    gen_cases.build(case)
+    own = [s for s in case.symbols if s.partition == update.partition]
+    real, _ = model.partition_output(late, own, np.arange(window_first, window_first + count))
+    assert real.any()
+
+
+def test_cycle_timed_writes_are_flagged():
+    import gen_cases
+    case = gen_cases.case_first_filter()
+    timed = [w for w in gen_cases.register_writes(case) if w[0] != gen_cases.SETUP]
+    assert timed and all(when == gen_cases.IN_CYCLES | 55000 for when, _, _ in timed)
+
+
 def test_tags():
     tags = model.symbol_tags(3, 1, 21, 256)
     assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
