@@ -16,6 +16,7 @@ help:
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
+	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -63,7 +64,7 @@ model-test:
 
 # lock, design, bench and mutants of the top; the partition shares the bench
 bench-test:
-	signoff run signoff/txdfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/txdfe.ci -j 4
+	signoff run signoff/txdfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/txdfe.ci -j 8
 	signoff run signoff/subband.toml --only lock,design --out build/signoff/subband.ci -j 4
 
 # sign-off: both levels built to GDS with the partition's views, the sign-off
@@ -99,6 +100,7 @@ readme-picture: picture-txdfe
 
 include tools/checks.mk
 include tools/equiv.mk
+include flow/common/handoff.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
 FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv rtl/common/sram_64x256.sv \
