@@ -69,17 +69,19 @@ bench-test:
 
 # sign-off: both levels built to GDS with the partition's views, the sign-off
 # command on the partition and then on the top, and the project's own checks;
-# every step runs, and any that fails or can't run fails the target. The runs
+# every step runs, and any that fails or can't run fails the target. The project's
+# checks read the routed netlists and DEF. The runs
 # are compared with runs/signoff.csv; SIGNOFF_RECORD=1 writes their figures there
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
-  check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe
-.PHONY: signoff signoff-build signoff-subband signoff-txdfe
+  check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe signoff-pending
+SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
+.PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
 	@pass=0; fail=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS); then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "sign-off step failed: $$step"; fi; \
 	done; \
 	echo "sign-off: $$pass passed, $$fail failed"; \
@@ -92,6 +94,11 @@ signoff-build:
 signoff-subband signoff-txdfe:
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$(@:signoff-%=%).log
 	@tail -1 build/signoff-$(@:signoff-%=%).log | grep -q "^SIGNOFF PASS"
+
+# an open item passes a project check but is no sign-off
+signoff-pending:
+	@if grep -v '^\s*$$' signoff/pending; then echo "signoff/pending lists open items"; exit 1; fi
+	@echo "signoff/pending is empty"
 
 # the README's picture, from the top's routed layout
 .PHONY: readme-picture

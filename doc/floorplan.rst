@@ -540,84 +540,100 @@ M7 straps, the vias down to the partitions' pins and the band's own grid, and
 allows the power figure to double. The sign-off analysis of the top, with the
 bumps as its sources, covers the estimate.
 
+The top's analysis takes each partition's power from the partition's own run and
+feeds it in at the middle of each supply pin shape of the partition's abstract.
+The abstract therefore gives each M6 supply pin in pieces of 10.8 um, the pitch
+of the M7 straps, so that the current enters at the joins as the partition's
+cells draw it. With whole straps as pin shapes all of it entered at each
+partition's middle column, and the top read 3.6% instead of 0.8%. The drop rests
+on the SRAM power of the macros' views, 32.8 mW a partition, not on the
+specification's estimate of 16.5 mW, so it is the higher of the two figures.
+
 Clock trunk
 ^^^^^^^^^^^
 
-``clk`` enters at the southwest corner and drives a root buffer there. A chain of
-LVT BUFx12f stages runs east along the middle of the band on M6, one stage under
-each column's clock pins, a repeater midway between two column stages and one
-stage at the hub's entry, so that no stage drives more than about 100 um of
-trunk. Each column stage feeds a tap in the band under the south-row pin and a
-driver of its own for the tap in the row channel under the north-row pin, which
-is reached on M7 over the south row. The top's registers hang on one net a
-region behind the nearest stage: the west end behind the root, each station
-behind the stage west of it, and the hub behind the hub stage. The clock gate in
-``u_coef_synth`` gets a tap of its own beside it, fed from the net that feeds the
-hub stage. The tree builder then builds trees on the region nets and behind the
-clock gate alone and leaves the trunk as it is. The trunk and taps take a rule of
-0.16 um width and 0.064 um spacing on M6 and M7, because M6's and M7's width
-table has no width between 0.032 and 0.16 um. Every cell and net of the trunk is
-held from the repair, which otherwise buffered the trunk nets as long signal
-nets.
+``clk`` enters at the southwest corner and drives a root buffer there. A feed of
+LVT BUFx12f stages, one every 150 um or so, runs east along the band on M6 and M7
+to the distribution point, which stands under column 1's clock pins. Columns 0
+and 2 stand 202.6 um either side of it, so the partitions' tree has two branches
+that are mirror images, west to column 0 and east to column 2, each a driver at
+the point, a repeater halfway and a column stage under the column's pins. Column
+1 has a branch of its own of the same cells and length, whose repeater stands
+as far east as the east branch's, so that its wire runs out and back. Each column
+stage feeds a driver for the tap under its south-row pin and a driver for the tap
+in the row channel under its north-row pin, which is reached on M7 over the south
+row, so that both taps stand one driver behind the stage.
 
-The taps are then balanced. A partition's registers are taken at its clock pin
+The top's registers hang on a stem of their own from the point. It ends at the
+split, which stands midway between the west end and the middle of the hub's
+registers along the band, and splits into a west and an east arm of equal length
+with repeaters every 150 um or so. The west arm ends at the west end's tap and the
+east arm at the hub's driver, which stands at the middle of the hub's registers
+because they stand over the hub's whole height. Each station's tap hangs on the
+arm repeater nearest it. The west end's port registers and the reference
+register of the port budgets, one of the top's registers near their mean, share
+the feed and the stem, so that only the arms and the trees below them are
+derated in full. The clock gate in ``u_coef_synth`` gets a tap of its own beside
+it, fed from the net that feeds the hub's driver. The tree builder then builds
+trees on the region nets and behind the clock gate alone and leaves the trunk as
+it is. The trunk and taps take a rule of 0.16 um width and 0.064 um spacing on M6
+and M7, because M6's and M7's width table has no width between 0.032 and
+0.16 um. Every cell and net of the trunk is held from the repair, which otherwise
+buffered the trunk nets as long signal nets.
+
+The taps are then balanced, with the trunk's own BUFx12f cells only, so that every
+branch keeps the trunk's mix of wire and cell delay and a balance made at the slow
+corner holds at the others. A partition's registers are taken at its clock pin
 plus the middle of the early and late clock tree paths of its routed timing view
-(163 ps at the slow corner), the top's registers behind a tap at their mean
-arrival. Every tap is delayed to the latest tap that has no delay of its own by
-a chain of LVT BUFx2 ahead of it, one buffer at a time while the tap misses by
-more than half a buffer's delay. The registers behind the clock gate set no aim,
-because their tree starts behind the gate, 55 ps after the rest of the hub, and
-every other tap waiting for them took the partitions' registers past 650 ps.
-The top's port budgets count from the mean arrival of its own registers, which
-the registers behind the clock gate draw late, so a second pass brings the top's
-other taps to that mean.
-
-The balance is made on global routes after the tree is built, because the
-placement's estimate put the far column's pins 150 ps earlier than the global
-routes did. The global routes in turn priced the wide trunk wires 70 ps slower
-than their extraction, so the routed repair balances the taps again on the
-extracted wires, adding or removing chain buffers, and routes the top afresh.
-At the end the chains hold 81 buffers.
+(162 ps at the slow corner), the top's registers behind a tap at their mean
+arrival. The top's taps are brought to the latest of them and the partitions'
+taps to the latest partition, one stage at a time while a tap misses by more than
+half a stage. The stem then brings the top's mean to the partitions' mean, or
+the partitions' taps bring theirs to the top's. The registers behind the clock
+gate set no aim, because their tree starts behind the gate. The balance is made
+on global routes after the tree is built and again on the routed wires, twice if
+the first pass changed anything. The routed wires are extracted as the sign-off
+extracts them, because the router's own extraction gave the 0.16 um trunk wire
+about a third of that resistance and put the far taps 40 ps early. The final
+layout holds 34 added stages: seven ahead of the west end, eight and nine ahead
+of the stations, two in the stem and at the hub, and up to three at a partition's
+tap. The west end and the stations need theirs because the hub's tree of 2,800
+registers is deeper than their own.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
-     - no chain, global routes (ps)
-     - final, extracted (ps)
+     - final, extracted, slow (ps)
+     - final, extracted, fast (ps)
      - pin
-     - no chain, global routes (ps)
-     - final, extracted (ps)
+     - final, extracted, slow (ps)
+     - final, extracted, fast (ps)
    * - ``u_subband3/clk``
-     - 107
-     - 297
+     - 298.1
+     - 196.4
      - ``u_subband0/clk``
-     - 155
-     - 287
+     - 303.3
+     - 206.4
    * - ``u_subband4/clk``
-     - 207
-     - 297
+     - 300.2
+     - 198.0
      - ``u_subband1/clk``
-     - 254
-     - 287
+     - 299.9
+     - 203.3
    * - ``u_subband5/clk``
-     - 318
-     - 294
+     - 315.6
+     - 207.7
      - ``u_subband2/clk``
-     - 369
-     - 294
+     - 302.1
+     - 205.1
 
-Arrivals are the middle of early and late at the slow corner. With the partition's
-own tree the registers of both levels are clocked 430 ps to 480 ps after the port
-at the slow corner. The flat timing of both levels (:doc:`busplan`) measures the
-insertion and the skew against the limits of 650 ps and 120 ps.
-
-.. code-block:: text
-
-   partition pins, balanced                          about 300 ps
-   partition's own tree                              163 ps mean, 222 ps latest
-   partition registers                               about 520 ps latest, 550 ps with the 5% late derate
-   limit                                             650 ps
+Arrivals are the middle of early and late. The top's registers are clocked 459 ps
+to 490 ps after the port at the slow corner and 297 ps to 321 ps at the fast one,
+and the partitions' registers at their mean 460 ps to 478 ps and 296 ps to
+307 ps. The flat timing of both levels measures the insertion and the skew
+against the limits of 650 ps and 120 ps: 539.0 ps and 57.9 ps at the slow corner,
+332.9 ps and 40.0 ps at the fast one (:doc:`../runs/txdfe-06-clock-power`).
 
 Partition views
 ^^^^^^^^^^^^^^^

@@ -1,0 +1,16 @@
+name,figure,value
+subband,bench_cycles,151976
+subband,bench_output_msps,491.52
+subband,cell_area_um2,8230.07
+subband,core_area_um2,26557.2
+subband,die_area_um2,27274.5
+subband,excepted_endpoints,8
+subband,exceptions,6
+subband,hold_slack_ns,0.010396
+subband,max_delays_ns,5.15
+subband,period_ns,0.678
+subband,power_mw,59.9893
+subband,setup_slack_ns,0.003619
+subband,synth_cells,48098
+subband,timed_endpoints,40680
+subband,wire_length_um,312536
