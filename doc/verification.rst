@@ -460,3 +460,32 @@ therefore leave ``+halves`` out.
    * - ``nco``, ``mix_valid[2]`` stuck at 1
      - equivalent, because the extra loads of ``out_q`` all take the Q products
        of the sample that ``out_q`` already holds
+
+The partition's own run draws its mutants from the partition's modules alone, and
+three survived its draw in :doc:`../runs/subband-10-signoff`. One was a gap in
+``regs``: the cut-short symbol and the stray word that follows it set the same
+sticky ``ERROR`` bit, so a mutant that never flags a stray word passed. ``regs``
+now clears the flag after the cut symbol and sends the stray word alone, and
+fails on that mutant, applied by hand to a copy of ``sb_input``, with
+``register 00c read 00000000, expected 00000040``. The other two are equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``sb_input``, ``!sym_tag[3]`` of the stray flag stuck at 0
+     - caught by ``regs`` since the stray word is sent on its own
+   * - ``fir_schedule``, the ``rst || !run`` clear of ``write_pending``,
+       ``move_pending`` and ``boundary_pending`` stuck at 0
+     - equivalent. While ``run`` is low the clear owns both history macros for
+       132 cycles, ``run`` returns only at the end of a full clear, and a move
+       that issues after it carries only zeros from a cleared ``assembly`` and
+       ``boundary``. A probe in a copy of the RTL showed the stale flags held
+       for thousands of cycles in ``regs`` and ``align``, with the bench passing
+       on the mutant
+   * - ``sincos``, bit 0 of ``rb_low_s8`` stuck at 0 in ``rb_sum``
+     - equivalent in the partition, whose NCO drives ``theta`` with a 0 in its
+       lowest bit, so that ``tb_s7`` is even and ``rb_low_s8[0]`` is always 0;
+       the coefficient synthesizer in the top uses odd phases and keeps the
+       unmutated module
