@@ -15,6 +15,7 @@ help:
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
+	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
 	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 
@@ -40,8 +41,8 @@ flow-ci:
 # timing of the top and its partitions flat, on both levels' final netlists and
 # SPEF, one session a mode, and the clock across both levels; they read the
 # routed databases as they stand and build nothing
-.PHONY: flat-timing check-clock
-flat-timing check-clock:
+.PHONY: flat-timing check-clock port-budgets
+flat-timing check-clock port-budgets:
 	+$(MAKE) --no-print-directory -j 2 -f flow/common/level.mk LEVEL=txdfe $@
 
 # the project's test command: model, bench and mutants, the flow at full size,

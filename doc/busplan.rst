@@ -551,3 +551,103 @@ Routed and timed flat, ``rst_n`` reaches the reset synchronizer of ``u_subband2`
 partition's own views in 607 ps, with 14 ps in hand at ``u_subband2``. It needs
 the repeaters of a band segment, BUFx6f every 150 um on M6 (about 61 ps per 100 um, 420 ps to the
 hub), which it gets from a planned route like the clock trunk's.
+
+Port budgets
+------------
+
+A partition's port budget leaves the top 450 ps of the cycle for its station,
+segment and skew, and the partition the rest for its path from pin to register
+(see :doc:`floorplan`, section Port budgets). The table gives, for each port group,
+its input and output delays in the partition's own constraints and the worst
+slack of its paths in two timings. The first is the partition alone, with its
+final netlist and SPEF and its own constraints. The second is the same paths
+through the pins of each instance, with both levels' final netlists and SPEF
+timed flat under the top's constraints, so the top's real side takes the place of
+the budget. ``make port-budgets`` measures both at SS and FF in each mode
+(``scripts/port_budgets.tcl``) and fails if a group has no path. These figures
+are from the final layouts of both levels of :doc:`../runs/txdfe-06-clock-power`.
+Each cell gives setup slack at SS and hold slack at the worse of SS and FF, in ps.
+
+.. list-table:: Port budgets in functional mode, 678 ps
+   :header-rows: 1
+   :widths: 8 10 10 12 10 10 10 10 10 10
+
+   * - group
+     - input delay, min and max
+     - output delay, min and max
+     - partition alone
+     - ``u_subband0``
+     - ``u_subband1``
+     - ``u_subband2``
+     - ``u_subband3``
+     - ``u_subband4``
+     - ``u_subband5``
+   * - ``sym_``
+     - 0, 450
+     - 0, 450
+     - 6.5 / 13.6
+     - 71.3 / 122.2
+     - 46.0 / 116.5
+     - 40.3 / 98.2
+     - 69.7 / 69.7
+     - 168.6 / 67.8
+     - 134.2 / 53.9
+   * - ``cw_``
+     - 0, 450
+     -
+     - 3.4 / 13.8
+     - 94.6 / 133.3
+     - 44.7 / 172.5
+     - 49.2 / 133.8
+     - 139.8 / 98.9
+     - 70.4 / 140.4
+     - 79.2 / 153.6
+   * - ``tim_``
+     - 0, 450
+     -
+     - 30.9 / 20.2
+     - 61.0 / 187.9
+     - 114.7 / 161.2
+     - 37.9 / 218.8
+     - 241.2 / 101.2
+     - 192.6 / 106.2
+     - 295.5 / 82.1
+   * - ``smp_``
+     -
+     - 0, 450
+     - 58.1 / 40.1
+     - 166.6 / 84.6
+     - 185.3 / 64.0
+     - 150.7 / 86.5
+     - 314.7 / 51.1
+     - 328.7 / 22.9
+     - 214.1 / 90.6
+   * - ``sts_``
+     -
+     - 0, 450
+     - 54.2 / 48.0
+     - 145.1 / 121.0
+     - 135.4 / 95.0
+     - 221.0 / 83.6
+     - 317.8 / 56.5
+     - 239.3 / 47.1
+     - 98.6 / 105.5
+   * - ``scan_``
+     - 0, 200
+     - 0, 200
+     - 154.1 / 19.5
+     - 69.1 / 48.4
+     - 83.1 / 52.7
+     - 80.4 / 54.1
+     - 93.2 / 20.3
+     - 77.5 / 21.3
+     - 61.4 / 13.6
+
+Every group meets its budget in the partition and in all six placements. The
+partition's own paths from the write bus and symbol pins take nearly all of their
+share (3.4 ps and 6.5 ps in hand). Flat, every path keeps at least 37.9 ps of
+setup slack (the timing strobe into ``u_subband2``), and the least slack of every
+input group is at a north-row partition, whose pins are reached over the south
+row on M7. In scan shift every port has 2,000 ps each way against the 5,000 ps
+period, and the least slack is 2,583.4 ps for setup and 13.6 ps for hold, both
+on the scan ports of ``u_subband5``.

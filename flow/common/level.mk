@@ -200,6 +200,24 @@ check-clock: $(FLAT_DIR)/func.timing.txt
 	test $$status -eq 0 && echo "check-clock: insertion within $(CLOCK_INSERTION_MAX) ps, skew within $(CLOCK_SKEW_MAX) ps"; \
 	exit $$status
 
+# port budgets of the partition, one table a mode: its own timing against its
+# constraints, and the same paths in every placement timed flat
+PORT_BUDGET_DIR ?= $(BUILD_DIR)/port_budgets
+partition_sdc = constraints/$(PARTITION)_$(if $(filter func,$(1)),func,scan).sdc
+
+$(foreach mode,$(FLAT_MODES),$(PORT_BUDGET_DIR)/$(mode).txt): $(PORT_BUDGET_DIR)/%.txt: $(STAMPS)/flat.sha \
+  scripts/port_budgets.tcl constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_scan.sdc
+	@mkdir -p $(@D)
+	PORT_BUDGETS=$@ MODE=$* SDC=$(call flat_sdc,$*) PARTITION_SDC=$(call partition_sdc,$*) \
+	  TOP_NETLIST=$(BUILD_DIR)/10_final.v TOP_SPEF=$(BUILD_DIR)/10_final.spef PARTITION_NETLIST=build/$(PARTITION)/10_final.v \
+	  PARTITION_SPEF=build/$(PARTITION)/10_final.spef SRAM_LIB_FILES="$(filter-out $(PARTITION_LIB),$(MACRO_LIB_FILES))" \
+	  sta -no_splash -exit scripts/port_budgets.tcl > $(PORT_BUDGET_DIR)/$*.log 2>&1 || \
+	  { tail -20 $(PORT_BUDGET_DIR)/$*.log; rm -f $@; exit 1; }
+
+.PHONY: port-budgets
+port-budgets: $(foreach mode,$(FLAT_MODES),$(PORT_BUDGET_DIR)/$(mode).txt)
+	@cat $^
+
 # floorplan and scan targets on the placed design
 OPENROAD ?= openroad -no_splash -exit
 CHECK_DEF ?= $(BUILD_DIR)/5_place.def
