@@ -40,9 +40,9 @@ Project checks
      - runs the checks above in turn, then fails if any failed
      -
 
-Partition utilization is held by the floorplan check (``check-floorplan-subband``),
-which CI runs on the placed partition. At sign-off it must read the routed
-partition's DEF.
+Partition utilization and each level's outline are held by the floorplan check
+(``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
+placed layouts and ``make signoff`` on the routed ones.
 
 ``CHECK_STAGE`` names the stage whose netlist the scan and stage checks read
 (``5_place`` until the flow routes), and ``CHECK_DEF`` the DEF of the channel
@@ -126,8 +126,9 @@ taps of the north row stand in the channel between the rows.
 Results
 -------
 
-On the placed layouts of both levels, with SRAM figures from their typical
-views:
+On the routed layouts of both levels at commit 02242af, as ``make signoff`` runs
+them (``CHECK_STAGE=10_final``, ``CHECK_DEF`` the final DEF), with SRAM figures
+from their typical views:
 
 .. list-table::
    :header-rows: 1
@@ -136,27 +137,28 @@ views:
      - result
      - limit
    * - four-state reset run
-     - no unknown control output in the three runs; ``ID`` read as 0x7D5E0601
+     - no unknown control output in the three runs (``both``, ``clk_first``,
+       ``hclk_first``); ``ID`` read as 0x7D5E0601
      - none unknown
    * - partition chains
-     - 4 chains of 1,934 flops, not inverting, 7,736 scan flops in all
+     - 4 chains of 2,392, 2,393, 2,393 and 2,393 flops, three inverting
      - shift in exactly their length
    * - top chains
-     - 24 partition chains of 1,934; top chains of 1,037 (inverting), 1,038,
-       1,038 and 70; 49,599 scan flops in all
+     - 24 partition chains as above; top chains of 1,129, 1,129 and 1,129
+       (inverting) and 70
      - shift in exactly their length
    * - register stages
-     - 6 for every partition, synthesized and placed
+     - 6 for every partition, synthesized and routed
      - equal, at most 8
    * - channels
-     - 9.612 um between columns, 9.720 um between the rows
+     - 9.828 um between columns, 9.720 um between the rows
      - 10 um
+   * - outline
+     - 192.78 by 141.48 um and 637.416 by 318.6 um
+     - as fixed at RTL freeze
    * - partition utilization
-     - 62.5% placed, before the clock tree and routing (listed as pending)
+     - 60.8% routed
      - 62% routed
-
-The routed partition's utilization, and the scan and stage checks on routed
-netlists, wait for the flow to route.
 
 FIR unit bench
 --------------

@@ -458,13 +458,13 @@ reset and handshake synchronizers stay off the chains.
      - flops at placement
    * - 24 to 26
      - ``clk``, west to east
-     - 1,037, 1,038, 1,038
+     - 1,129 each
    * - 27
      - ``hclk``
      - 70
    * - 0 to 23
      - inside partitions 0 to 5
-     - 1,934 each
+     - 2,392 or 2,393
 
 Power grid
 ^^^^^^^^^^
