@@ -242,7 +242,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 33.5
      - 209.7
-     - 106.2 and 40.0
+     - 69.7 and 79.8
    * - symbol
      - steer to station a
      - 172
@@ -250,7 +250,7 @@ mode (``make flat-timing``).
      - 1
      - 126.3
      - 187.8
-     - 113.4 and 42.0
+     - 121.7 and 72.1
    * - symbol
      - station a to p4, p1
      - 57, 202
@@ -258,7 +258,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 24.1
      - 230.6
-     - 92.5 and 60.8
+     - 46.0 and 67.8
    * - symbol
      - station a to station b
      - 193
@@ -266,7 +266,7 @@ mode (``make flat-timing``).
      - 1
      - 39.9
      - 214.4
-     - 74.3 and 64.2
+     - 126.6 and 84.7
    * - symbol
      - station b to p5, p2
      - 57, 202
@@ -274,7 +274,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 36.9
      - 221.1
-     - 80.6 and 74.0
+     - 40.3 and 84.0
    * - ready
      - p3, p0 to steer
      - 36, 181
@@ -282,7 +282,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 203.5
      - 219.6
-     - 53.0 and 131.4
+     - 93.6 and 69.7
    * - ready
      - p4, p1 to station a
      - 57, 202
@@ -290,7 +290,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 140.1
      - 215.0
-     - 106.9 and 85.4
+     - 161.8 and 71.0
    * - ready
      - p5, p2 to station b
      - 57, 202
@@ -298,7 +298,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 115.2
      - 187.6
-     - 107.9 and 71.8
+     - 136.7 and 53.9
    * - write
      - hub to p5, p2
      - 127, 272
@@ -306,7 +306,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 39.0
      - 329.1
-     - 39.8 and 127.2
+     - 49.2 and 133.8
    * - write
      - hub to station b
      - 195
@@ -314,7 +314,7 @@ mode (``make flat-timing``).
      - 1
      - 120.6
      - 195.1
-     - 119.5 and 83.3
+     - 115.8 and 92.1
    * - write
      - station b to p4, p1
      - 125, 270
@@ -322,7 +322,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 49.6
      - 311.5
-     - 64.3 and 121.3
+     - 44.7 and 140.4
    * - write
      - station b to station a
      - 193
@@ -330,7 +330,7 @@ mode (``make flat-timing``).
      - 1
      - 210.7
      - 193.3
-     - 151.0 and 52.3
+     - 174.4 and 68.1
    * - write
      - station a to p3, p0
      - 125, 270
@@ -338,7 +338,7 @@ mode (``make flat-timing``).
      - 1, 2
      - 82.4
      - 266.5
-     - 81.8 and 82.4
+     - 94.6 and 98.9
    * - timing
      - hub to station b
      - 195
@@ -346,7 +346,7 @@ mode (``make flat-timing``).
      - 1
      - 135.1
      - 389.7
-     - 97.6 and 158.8
+     - 99.6 and 181.1
    * - timing
      - station b to station a
      - 193
@@ -354,7 +354,7 @@ mode (``make flat-timing``).
      - 1
      - 257.5
      - 274.1
-     - 179.4 and 127.9
+     - 194.1 and 124.8
    * - timing
      - station a to p3, p0
      - 96, 241
@@ -362,7 +362,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 115.2
      - 264.7
-     - 80.6 and 77.7
+     - 61.0 and 101.2
    * - timing
      - station b to p4, p1
      - 96, 241
@@ -370,7 +370,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 155.7
      - 270.3
-     - 116.7 and 88.5
+     - 114.7 and 106.2
    * - timing
      - hub to p5, p2
      - 98, 243
@@ -378,7 +378,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 152.3
      - 274.4
-     - 232.2 and 88.6
+     - 37.9 and 82.1
    * - samples
      - p3, p0 to station a
      - 71, 216
@@ -386,7 +386,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 222.3
      - 124.4
-     - 148.2 and 61.4
+     - 166.6 and 51.1
    * - samples
      - station a to station b
      - 193
@@ -394,7 +394,7 @@ mode (``make flat-timing``).
      - 1
      - 211.6
      - 279.2
-     - 121.7 and 88.4
+     - 158.9 and 73.8
    * - samples
      - station b to hub, for p3 and p0
      - 195
@@ -402,7 +402,7 @@ mode (``make flat-timing``).
      - 1
      - 137.0
      - 283.8
-     - 135.3 and 78.7
+     - 109.5 and 87.5
    * - samples
      - p4, p1 to station b
      - 71, 216
@@ -410,7 +410,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 227.9
      - 125.1
-     - 142.1 and 74.9
+     - 185.3 and 22.9
    * - samples
      - station b to hub, for p4 and p1
      - 195
@@ -418,7 +418,7 @@ mode (``make flat-timing``).
      - 1
      - 240.0
      - 279.9
-     - 119.9 and 69.1
+     - 111.5 and 69.2
    * - samples
      - p5, p2 to hub
      - 68, 213
@@ -426,7 +426,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 280.4
      - 124.6
-     - 35.2 and 64.7
+     - 150.7 and 86.5
    * - status
      - p3, p0 to station a
      - 91, 236
@@ -434,7 +434,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 214.1
      - 151.7
-     - 141.5 and 67.6
+     - 145.1 and 56.5
    * - status
      - station a to station b
      - 193
@@ -442,7 +442,7 @@ mode (``make flat-timing``).
      - 1
      - 248.8
      - 291.5
-     - 137.6 and 112.5
+     - 161.9 and 108.2
    * - status
      - station b to hub
      - 195
@@ -450,7 +450,7 @@ mode (``make flat-timing``).
      - 1
      - 115.7
      - 330.7
-     - 73.5 and 128.7
+     - 79.6 and 127.2
    * - status
      - p4, p1 to station b
      - 91, 236
@@ -458,7 +458,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 228.3
      - 145.5
-     - 106.5 and 77.6
+     - 209.0 and 47.1
    * - status
      - p5, p2 to hub
      - 88, 233
@@ -466,7 +466,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 267.0
      - 146.8
-     - 102.9 and 61.2
+     - 98.6 and 83.6
    * - free
      - p3, p0 to steer
      - 102, 247
@@ -474,7 +474,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 181.6
      - 212.4
-     - 189.5 and 83.7
+     - 224.3 and 71.6
    * - free
      - p4, p1 to station a
      - 96, 241
@@ -482,7 +482,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 174.4
      - 283.9
-     - 160.2 and 131.2
+     - 135.4 and 111.8
    * - free
      - p5, p2 to station b
      - 96, 241
@@ -490,7 +490,7 @@ mode (``make flat-timing``).
      - 0, 1
      - 188.8
      - 247.4
-     - 125.0 and 127.7
+     - 221.0 and 117.8
    * - free
      - station b to station a
      - 193
@@ -498,7 +498,7 @@ mode (``make flat-timing``).
      - 1
      - 248.4
      - 298.5
-     - 163.0 and 104.3
+     - 172.5 and 137.7
    * - free
      - station a to steer
      - 172
@@ -506,7 +506,7 @@ mode (``make flat-timing``).
      - 1
      - 305.6
      - 215.2
-     - 276.4 and 68.0
+     - 305.6 and 64.7
    * - events
      - steer to station a
      - 172
@@ -514,7 +514,7 @@ mode (``make flat-timing``).
      - 1
      - 286.9
      - 173.1
-     - 250.5 and 58.7
+     - 266.5 and 111.5
    * - events
      - station a to station b
      - 193
@@ -522,7 +522,7 @@ mode (``make flat-timing``).
      - 1
      - 260.0
      - 280.9
-     - 170.2 and 81.5
+     - 240.1 and 90.0
    * - events
      - station b to hub
      - 195
@@ -530,27 +530,27 @@ mode (``make flat-timing``).
      - 1
      - 151.3
      - 324.2
-     - 147.3 and 137.8
+     - 88.0 and 177.6
 
 Every segment meets, placed and flat. At placement the least slack is on the
 symbol word from the west end to partitions 0 and 3 (33.5 ps), whose port budget
-in the partition leaves the top 450 ps. Flat, the least setup slack is on the
-samples from partitions 2 and 5 to the hub (35.2 ps) and the least hold slack on
-the symbol word to partitions 0 and 3 (40.0 ps). The ready of
+in the partition leaves the top 450 ps. Flat, on the final layouts of
+:doc:`../runs/txdfe-06-clock-power`, the least setup slack is on the timing
+strobes from the hub to partitions 2 and 5 (37.9 ps) and the least hold slack on
+the samples from partitions 1 and 4 to station b (22.9 ps). The ready of
 partitions 0 and 3 into the steering logic met only once the logic without a
 unit name was placed with the registers that it drives. While it followed all
 its neighbours, part of that logic stood in station a, and the path ran 150 um
 there and back and missed by 25 ps.
 
-Routed and timed flat, ``rst_n`` reaches the reset synchronizer of ``u_subband2``
-2.3 ps after its bound at the slow corner.
+No partition carries a feedthrough. Every bus reaches the north row over the
+south row on M7, which the partitions leave free.
 
 ``rst_n`` is no bus but runs the length of the band to every partition and to
-``u_reset_hub``, under a maximum delay of one period. In one placement it reached
-``u_reset_hub`` in 780 ps behind small buffers, and in the placement with the
-partition's own views in 607 ps, with 14 ps in hand at ``u_subband2``. It needs
-the repeaters of a band segment, BUFx6f every 150 um on M6 (about 61 ps per 100 um, 420 ps to the
-hub), which it gets from a planned route like the clock trunk's.
+``u_reset_hub``, under a maximum delay of one period, of which 528 ps are the
+top's up to each partition's pin and 150 ps the partition's own. Routed and timed
+flat, it reaches the reset synchronizer of ``u_subband2`` in 482.8 ps at the slow
+corner, 373.6 ps of them up to the partition's pin.
 
 Port budgets
 ------------
