@@ -461,13 +461,19 @@ therefore leave ``+halves`` out.
      - equivalent, because the extra loads of ``out_q`` all take the Q products
        of the sample that ``out_q`` already holds
 
-The partition's own run draws its mutants from the partition's modules alone, and
-three survived its draw in :doc:`../runs/subband-10-signoff`. One was a gap in
+The partition's own run draws its mutants from the partition's modules alone.
+Three survived its draw in :doc:`../runs/subband-10-signoff`, and the run of
+release 1.0 (:doc:`../runs/release-1.0`) drew two more control mutants that
+survived, in ``ifft_butterfly`` and ``sb_timing``. One was a gap in
 ``regs``: the cut-short symbol and the stray word that follows it set the same
 sticky ``ERROR`` bit, so a mutant that never flags a stray word passed. ``regs``
 now clears the flag after the cut symbol and sends the stray word alone, and
 fails on that mutant, applied by hand to a copy of ``sb_input``, with
-``register 00c read 00000000, expected 00000040``. The other two are equivalent.
+``register 00c read 00000000, expected 00000040``. Three are equivalent. The
+fifth changes only the partition's ``smp_first`` output, which the top leaves
+open, so no testbench of the block can see it. That output, and the queue of due
+times behind it, serve nothing in the block; this is a known weakness of the
+frozen RTL, whose cells a partition-level bench would need to cover.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +495,16 @@ fails on that mutant, applied by hand to a copy of ``sb_input``, with
        lowest bit, so that ``tb_s7`` is even and ``rb_low_s8[0]`` is always 0;
        the coefficient synthesizer in the top uses odd phases and keeps the
        unmutated module
+   * - ``ifft_butterfly``, the ``!phase[0]`` load of ``cosine`` stuck at 1, so
+       that it loads in every cycle
+     - equivalent. While the transform is busy the twiddle table is read only in
+       odd cycles and never written, because its load ends before the first
+       transform can start, so the odd-cycle load takes the word that the even
+       cycle took. An idle transform can leave a different ``cosine``, but the
+       even load at the end of busy cycle 0 replaces it, and the six stages to
+       the result words are refilled before the first write in cycle 14
+   * - ``sb_timing``, bit 1 of ``due_write + 3'd1`` inverted
+     - not equivalent at the partition, where ``smp_first`` pulses are lost or
+       added. The top leaves ``smp_first`` open and ``first`` feeds nothing
+       else, so no port of ``txdfe`` shows the mutant and the top testbench
+       cannot catch it
