@@ -683,8 +683,9 @@ Routing
 ^^^^^^^
 
 After the tree the top is repaired on global routes, routed on M2 to M7, repaired
-on the extracted wires and filled. Timing is that of the top alone, with the
-partitions as their views, at the slow corner (SS) and the fast corner (FF).
+on the extracted wires and filled. Timing is the sign-off's of the top alone,
+with the partitions as their views, at the slow (SS), typical (TT) and fast (FF)
+corners, in release 1.0 (:doc:`../runs/release-1.0`).
 
 .. list-table::
    :header-rows: 1
@@ -692,20 +693,16 @@ partitions as their views, at the slow corner (SS) and the fast corner (FF).
    * - figure
      - value
    * - cells, SLVT share
-     - 21,837, 16.2%
+     - 21,682 placed, 24.2% SLVT
    * - standard-cell area, utilization with the partitions
-     - 3,057 um2, 83.1%
-   * - setup WNS, slow and fast
-     - +5.7 ps and +171.0 ps, TNS 0
-   * - hold WNS, slow and fast
-     - +22.7 ps and +6.5 ps, TNS 0
-   * - global route after repair
-     - no edge short of tracks; 4 gcell edges over the adjusted capacity, all with free tracks
-   * - band tracks used across any cut, M4 and M6
-     - at most 34%, at the hub's entry
-   * - router violations, wiring faults
-     - 0, 0
-   * - partition clock pins, slow
-     - 287 ps to 297 ps
-   * - top registers, slow
-     - 428 ps to 453 ps, mean 438 ps; partitions' registers 450 ps to 461 ps at their mean
+     - 3,096 um2, 83.1%
+   * - setup WNS, SS, TT and FF
+     - +6.2 ps, +132.6 ps and +186.2 ps
+   * - hold WNS, SS, TT and FF
+     - +33.2 ps, +18.8 ps and +10.3 ps
+   * - router violations, DRC violations, LVS
+     - 0, 0, clean
+   * - partition clock pins, SS
+     - 298 ps to 316 ps
+   * - top registers, SS
+     - 459 ps to 490 ps, mean 474 ps; partitions' registers 460 ps to 478 ps at their mean

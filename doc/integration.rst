@@ -9,8 +9,8 @@ north edge. ``clk`` enters at the southwest corner. The function behind the port
 is given in :doc:`specification` and the ports and registers in :doc:`interface`.
 These notes give what the chip must provide around the block.
 
-Figures that rest on a run are those of the run records named beside them. The
-block is not signed off yet (see Open items).
+Figures that rest on a run are those of the run records named beside them. Both
+levels are signed off in release 1.0 (:doc:`release_notes`).
 
 Outline and pins
 ----------------
@@ -286,10 +286,10 @@ The longest chain takes 2,393 shifts, 12.0 us at 200 MHz.
 Power
 -----
 
-The block draws 368.2 mW on the testbench's sustained workload (run txdfe 05), of
-which 361.2 mW in its six partitions, about 526 mA on each rail at 0.7 V. The
-SRAM share (32.8 mW a partition) is the macros' model figure and an estimate.
-Eight blocks draw about 2.95 W, 4.2 A a rail.
+The block draws 367.5 mW on the testbench's sustained workload at the typical
+corner (run release 1.0), of which 360 mW in its six partitions, about 525 mA on
+each rail at 0.7 V. The SRAM share (32.8 mW a partition) is the macros' model
+figure and an estimate. Eight blocks draw about 2.94 W, 4.2 A a rail.
 
 The static drop analysis assumes bumps on the M9 straps. Each rail's bumps stand
 on a square grid of 50 um, the other rail's grid is offset by 25 um in both
@@ -305,10 +305,10 @@ match this grid or the drop must be analysed again.
      - measured
    * - partition, from its M6 supply pins to its cells
      - 0.75%
-     - 0.41% (run subband 10)
+     - 0.35% on VDD and 0.41% on VSS (run release 1.0)
    * - top, from the bump pads to the partitions' pins and its own cells
      - 2.25%
-     - 0.82% on VDD and 0.71% on VSS (run txdfe 06)
+     - 1.08% on VDD and 0.95% on VSS (run release 1.0)
    * - the chip, above the bump pads
      - none
      -
@@ -423,11 +423,13 @@ check, and any failure fails the target.
 
 The views carry one set of parasitics for every corner and the port budgets as
 the final stage resolves them at two corners. The sign-off extracts its own
-parasitics at each corner and resolves the budgets itself. On the layout of run
-txdfe 05, its worst setup slack stood 17.6 ps under the final stage's (-11.9 ps
-against 5.7 ps) and its worst hold slack 0.1 ps under. The margin of 25 ps
-covers that gap, with room for the partition's model, which stands in for the
-partition's netlist in both timings. A figure outside it means that a view
+parasitics at each corner and resolves the budgets itself. Before the final
+stage took its parasitics from the sign-off's extractor, on the layout of run
+txdfe 05, the sign-off's worst setup slack stood 17.6 ps under the final stage's
+(-11.9 ps against 5.7 ps). In release 1.0 the views gave the sign-off's worst
+setup slack exactly and its worst hold slack 1.8 ps lower. The margin of 25 ps
+covers the earlier gap, with room for the partition's model, which stands in for
+the partition's netlist in both timings. A figure outside it means that a view
 differs from what was signed off or that the sign-off run is of another layout.
 
 ``make check-handoff-negative`` builds and checks the views, then runs each
@@ -463,9 +465,8 @@ Open items
    * - item
      - state
    * - sign-off of the block
-     - the whole sign-off of the top has not been run on the layout of run txdfe
-       06, whose timing, clock and drop checks pass; the partition's own run
-       passes every check (run subband 10)
+     - closed: ``SIGNOFF PASS`` for both levels and every project check in
+       release 1.0; nothing is pending
    * - bump plan
      - the 50 um grid of 16 um pads is an assumption until the chip confirms it
    * - SRAM figures

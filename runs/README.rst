@@ -254,3 +254,30 @@ standard-cell area without taps, in um2.
      - 
      - 
      - 
+   * - :doc:`subband-10-signoff`
+     - subband
+     - whole sign-off run on the settled bench: every check passes; stale pending rows fail three
+     - 3.6
+     - 0.0
+     - 10.4
+     - 
+     - 0
+     - 8,230.1
+   * - :doc:`release-1.0`
+     - subband
+     - make signoff from a clean clone: SIGNOFF PASS
+     - 3.6
+     - 0.0
+     - 10.4
+     - 
+     - 0
+     - 8,230.1
+   * - :doc:`release-1.0`
+     - txdfe
+     - make signoff from a clean clone: SIGNOFF PASS; flat timing and project checks pass
+     - 6.2
+     - 0.0
+     - 10.3
+     - 
+     - 0
+     - 3,096

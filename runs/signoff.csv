@@ -14,3 +14,18 @@ subband,setup_slack_ns,0.003619
 subband,synth_cells,48098
 subband,timed_endpoints,40680
 subband,wire_length_um,312536
+txdfe,bench_cycles,151976
+txdfe,bench_output_msps,491.52
+txdfe,cell_area_um2,3096.03
+txdfe,core_area_um2,201020
+txdfe,die_area_um2,203081
+txdfe,excepted_endpoints,326
+txdfe,exceptions,19
+txdfe,hold_slack_ns,0.010303
+txdfe,max_delays_ns,8.206
+txdfe,period_ns,0.678
+txdfe,power_mw,367.495
+txdfe,setup_slack_ns,0.006185
+txdfe,synth_cells,14595
+txdfe,timed_endpoints,15046
+txdfe,wire_length_um,316530

@@ -226,10 +226,11 @@ check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E "^(pass|pending|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
 
-# share of SLVT cells in the placed netlist
+# share of SLVT cells in the placed netlist, or in another stage's
+SLVT_STAGE ?= 5_place
 .PHONY: check-slvt
-check-slvt: $(BUILD_DIR)/5_place.odb
-	scripts/slvt_share $(BUILD_DIR)/5_place.v
+check-slvt: $(BUILD_DIR)/$(SLVT_STAGE).odb
+	scripts/slvt_share $(BUILD_DIR)/$(SLVT_STAGE).v
 
 # constraints and taps of the placed design, by the sign-off command
 .PHONY: early

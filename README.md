@@ -9,58 +9,60 @@ and an NCO. The top sums the six streams, aligned to a common symbol timing, and
 sends one 16-bit I/Q sample every third cycle out of the east edge. The top also
 computes the filter coefficients and twiddles and holds the AHB-Lite register
 file. Each partition holds eight SRAM macros, 48 in the block, and the block has
-302,762 cells as routed.
+302,637 logic cells as routed, with the partitions' 53,962 placed cells each and
+the top's 21,682 counting taps and fill.
 
 ![routed top level: six partitions in two rows, the band along the south edge and the hub at the east end](doc/txdfe.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan and
 clock and power plans in [doc/floorplan.rst](doc/floorplan.rst), the bus plan
-in [doc/busplan.rst](doc/busplan.rst), and the verification plan in
-[doc/verification.rst](doc/verification.rst).
+and port budgets in [doc/busplan.rst](doc/busplan.rst), the integration notes
+for the chip in [doc/integration.rst](doc/integration.rst), the verification
+plan in [doc/verification.rst](doc/verification.rst) and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size on
-the outline fixed at RTL freeze, and each has had one whole run of the sign-off
-command; neither gave `SIGNOFF PASS`. What fails stands in
-[signoff/pending](signoff/pending) with its figure and is summarized below. The
-RTL is frozen: a partition of 192.78 um by 141.48 um and a die of 637.416 um by
-318.6 um (203,084 um2, 2.0:1).
+Both levels are **signed off**. Release 1.0 is commit `02242af`: from a clean
+clone of it, `make signoff` gave `SIGNOFF PASS subband` (27 checks passed) and
+`SIGNOFF PASS txdfe` (28 passed), and the project's own checks all passed; `make
+handoff` then built and checked every hand-off view (run record
+[runs/release-1.0.rst](runs/release-1.0.rst), release notes
+[doc/release_notes.rst](doc/release_notes.rst)). [signoff/pending](signoff/pending)
+is empty. The figures below are from that run unless another run is named; the
+layouts are byte for byte those of [runs/txdfe-06-clock-power.rst](runs/txdfe-06-clock-power.rst).
+Nothing is open against a target. Known weaknesses of the tests are listed in
+[doc/verification.rst](doc/verification.rst) and in the release notes.
+
+The outline is the one fixed at RTL freeze: a partition of 192.78 um by
+141.48 um and a die of 637.416 um by 318.6 um (203,080.7 um2, 2.0:1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock setup, SS with 5% OCV, partition | 678 ps | +2.6 ps (sign-off) | runs/subband-09-outline |
-| main clock setup, SS, top | 678 ps | -11.9 ps (whole sign-off run), -19.8 ps after the second balance pass (timing rerun), on the symbol input paths into the steering | runs/txdfe-05-signoff |
-| main clock setup and hold, both levels flat with parasitics | 678 ps, 8 ps | -3.3 ps setup (SS, `sym_valid` into the steering), +3.4 ps hold (FF) after the second balance pass | runs/txdfe-04-flat |
-| hold at FF | 8 ps uncertainty | +7.9 ps partition, +9.3 ps top (sign-off, margin over the uncertainty) | runs/subband-09-outline, runs/txdfe-05-signoff |
-| scan shift at 200 MHz | 5 ns | met, +2,574 ps setup, +8.3 ps hold (flat) | runs/txdfe-04-flat |
-| clock insertion across both levels | 650 ps | 519 ps (SS) | runs/txdfe-04-flat |
-| clock skew across both levels | 120 ps | 52.3 ps (SS) | runs/txdfe-04-flat |
-| port registers from the mean clock arrival, top | 33.9 ps | met at SS, 35.4 ps (TT) and 44.8 ps (FF) after the second balance pass, steering registers | runs/txdfe-05-signoff |
-| static IR drop | 0.75% partition, 2.25% top | 0.35% partition, 3.63% top (VDD) | runs/subband-09-outline, runs/txdfe-05-signoff |
-| partition utilization | 62% | 60.8% routed | runs/subband-09-outline |
-| channels between partitions | 10 um | 9.828, 9.72 and 9.42 um | runs/subband-09-outline |
-| routing layers | M1 to M6 partition, M7 top | as set, 0 router violations | runs/txdfe-03-route |
-| SLVT share | 25% of cells | 12.6% partition | runs/subband-07-route |
-| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six, in the netlists | runs/checks-01-first-runs |
-| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760 | bench run `align` |
-| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | bench run `workload` |
-| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | doc/verification.rst |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | doc/verification.rst |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean, both levels | runs/subband-09-outline, runs/txdfe-05-signoff |
-| synthesized cells | 144,000 partition, 96,000 top | 48,106 partition, 14,490 top | runs/subband-09-outline |
-
-Figures are from commit `d4f82a5` (layout) and `534a4c2` (bench), with the runs
-named. Open at the top: the symbol input paths into the steering (-19.8 ps),
-the steering registers' clock against the mean arrival at TT and FF, and the
-top's IR drop, because the M7 straps that feed the partitions are too sparse.
-The reset's crossing at the partitions' pins and eleven unread AHB-Lite input
-bits are now listed in the configuration, and passed a rerun of those checks;
-the whole top run has not been repeated on the final layout. The partition's own
-run failed only on mutants and gate simulation, which ran while the bench
-changed, and on its missing figure record.
-Known weaknesses of the tests are listed in doc/verification.rst.
+| main clock setup, SS with 5% OCV, partition | 678 ps | +3.6 ps (TT +61.0, FF +89.1) | release-1.0, sign-off of subband |
+| main clock setup, SS with 5% OCV, top | 678 ps | +6.2 ps (TT +132.6, FF +186.2); symbol inputs +27.0 ps | release-1.0, sign-off of txdfe |
+| hold, partition and top | 8 ps uncertainty | partition +23.8 / +17.9 / +10.4 ps, top +33.2 / +18.8 / +10.3 ps (SS / TT / FF) | release-1.0 |
+| setup and hold, both levels flat with parasitics, every mode | 678 ps and 5 ns | functional: setup +6.2 ps (SS), +199.2 ps (FF); hold +30.3 ps (SS), +7.1 ps (FF). Scan shift: setup +2,583.4 ps, hold +7.1 ps | release-1.0, `make flat-timing` |
+| clock insertion across both levels | 650 ps | 539.0 ps (SS), 332.9 ps (FF) | release-1.0, `make check-clock` |
+| clock skew across both levels | 120 ps | 57.9 ps (SS), 40.0 ps (FF) | release-1.0, `make check-clock` |
+| port registers from the mean clock arrival, top | 33.9 ps | 14.7 ps worst over SS, TT and FF (west end within 5.8 ps) | release-1.0; txdfe-06 |
+| raw reset, one period shared 150 ps partition and 528 ps top | 678 ps | 482.8 ps flat to `u_subband2`'s synchronizer, 373.6 ps of it to its pin | txdfe-06 |
+| static IR drop | 0.75% partition, 2.25% top | 0.41% partition, 1.08% top (VDD; VSS 0.95%) | release-1.0 |
+| outline | 192.78 x 141.48 um, 637.416 x 318.6 um | as drawn, 203,080.7 um2 die, 2.0:1 | release-1.0, sign-off goals and `check-floorplan` |
+| partition utilization | 62% routed | 60.8% | release-1.0 |
+| channels between partitions | 10 um | 9.828 and 9.72 um | release-1.0, `check-channels-txdfe` |
+| routing layers | M1 to M6 partition, M7 top | as set; 0 router violations | release-1.0 |
+| SLVT share | 25% of cells | 9.2% partition, 24.2% top | release-1.0, `check-slvt` |
+| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six, routed netlists | release-1.0, `check-stages-txdfe` |
+| scan shift at 200 MHz | every chain | 28 chains, 2,392 to 2,393 in a partition, 1,129 and 70 in the top | release-1.0, `check-scan-*` |
+| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760, also on the final netlists (gate simulation) | release-1.0, bench run `align` |
+| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | release-1.0, bench run `workload` |
+| coverage | 90% lines and branches | 99.7% lines, 98.9% branches (top); 99.8% and 99.8% (partition) | release-1.0 |
+| mutants | 85% of 30, 70% of 20 | top 93.3% and 95%; partition 93.3% and 90% | release-1.0 |
+| DRC and LVS | clean | 0 violations, LVS clean, both levels | release-1.0 |
+| power at TT on the workload | (estimate 2 W/mm2) | 367.5 mW, of which 360 mW in the six partitions (60.0 mW each) | release-1.0 |
+| cells | 144,000 partition, 96,000 top after synthesis | 48,098 and 14,595 after synthesis; 302,637 logic cells in both levels as routed | release-1.0 |
 
 ## Use
 
@@ -69,16 +71,31 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's self-tests, the FIR's unit bench, the sign-off
-command's lock, design, bench and mutant checks, both levels at full size from
-synthesis through detailed routing with the floorplan, SLVT and early sign-off
-checks and the flow gate, the equivalence proofs of both routed netlists, flat
-timing and the clock across both levels, and the project's own checks (four-state
-reset run, scan shift through every chain, stage count, channels). `make help`
-lists the stage targets of each level (`synth` to `final`, `gds`, `views`).
-From a clean clone of commit `2fbdd08` the test command took 33 minutes and
-ended `9 passed, 0 failed`, with the same flat timing figures as the runs above.
-`signoff run signoff/subband.toml` and then `signoff run signoff/txdfe.toml` are
-the sign-off, outside CI.
+command's lock, design, bench, coverage and mutant checks, both levels at full
+size from synthesis through detailed routing with the floorplan, SLVT and early
+sign-off checks and the flow gate, the equivalence proofs of both routed
+netlists, flat timing and the clock across both levels, and the project's own
+checks (four-state reset run, scan shift through every chain, stage count,
+channels). `make help` lists the stage targets of each level (`synth` to
+`final`, `gds`, `views`).
+
+    make signoff
+
+builds both levels to GDS with the partition's views, runs the sign-off command
+on the partition and then on the top, and then the project's own checks on the
+routed layouts (flat timing and the clock across both levels, scan shift through
+every chain, four-state reset run, stage count, channels, SLVT share, floorplan
+and outline). It fails if any step fails or cannot run, or if
+[signoff/pending](signoff/pending) lists an open item. `SIGNOFF_RECORD=1` writes
+the runs' figures to [runs/signoff.csv](runs/signoff.csv), against which a later
+run is compared.
+
+    make handoff
+
+then builds each level's views for chip integration under `build/handoff/`
+(GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode) and
+checks each view as the receiving team would; `make check-handoff-negative`
+shows each check failing on a damaged copy.
 
 The project needs the installed sign-off command `signoff` (only its
 `SIGNOFF PASS` is a sign-off), the ASAP7 platform of OpenROAD-flow-scripts in
@@ -96,10 +113,10 @@ with their versions and steps in [tools/README.rst](tools/README.rst).
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | testbench cases (generated by `model/gen_cases.py`), the FIR unit bench, scan and four-state benches |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing and report scripts by level |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, extraction, report and hand-off scripts by level |
 | tools/ | tool-specific make includes, synthesis script, equivalence job and the tool table |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and the hand-off checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | design descriptions for the sign-off command |
-| runs/ | the run table and run records |
-| doc/ | specification, interface, microarchitecture, floorplan, bus plan, verification, checks, model, design review |
+| runs/ | the run table, run records and the sign-off figures |
+| doc/ | specification, interface, microarchitecture, floorplan, bus plan, integration, verification, checks, model, design review, release notes |
