@@ -1,7 +1,7 @@
 # txdfe build: synthesis and layout of each level under build/<level>/
 LEVELS := subband txdfe
 STAGES := synth floorplan grid scan place cts groute route eco final gds picture
-CHECKS := check-floorplan check-slvt early
+CHECKS := check-floorplan check-slvt early final-timing
 VIEWS := views
 
 # levels run one at a time, each with its own thread limit
@@ -33,7 +33,7 @@ $(foreach stage,$(STAGES) $(CHECKS),$(stage)-txdfe): views-subband
 # CI: each level in turn at full size through detailed routing and the final
 # reports, then its floorplan, SLVT and early sign-off checks; -k lets every
 # level report before the gate fails the run on what signoff/pending does not list
-CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,final check-floorplan check-slvt early,$(step)-$(level)))
+CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,final final-timing check-floorplan check-slvt early,$(step)-$(level)))
 .PHONY: flow-ci
 flow-ci:
 	+$(MAKE) -k $(CI_TARGETS); status=$$?; scripts/flow_gate $(LEVELS) && exit $$status

@@ -39,6 +39,14 @@ Project checks
    * - ``check-project``
      - runs the checks above in turn, then fails if any failed
      -
+   * - ``final-timing-<level>``
+     - setup and hold of the level alone in both modes at the slow and the fast
+       corner, timed in sta as the sign-off times them, for the flow gate
+     - the level's final netlist and SPEF, the partition's views at the top
+   * - ``scripts/flow_gate``
+     - no negative slack in those reports, matched constraints, legal macros
+       and connected supply pins, unless ``signoff/pending`` lists the item
+     - the final stage's reports
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the

@@ -281,3 +281,12 @@ standard-cell area without taps, in um2.
      - 
      - 0
      - 3,096
+   * - :doc:`checks-03-flow-gate`
+     - both
+     - the flow gate reads sta's timing of the final netlists instead of the router's timer
+     - 6.2
+     - 0.0
+     - 8.5
+     - 
+     - 0
+     - 

@@ -200,6 +200,15 @@ check-clock: $(FLAT_DIR)/func.timing.txt
 	test $$status -eq 0 && echo "check-clock: insertion within $(CLOCK_INSERTION_MAX) ps, skew within $(CLOCK_SKEW_MAX) ps"; \
 	exit $$status
 
+# the level's final netlist timed in sta, one session a mode, for the flow gate
+FINAL_TIMING_REPORTS := $(foreach mode,$(FLAT_MODES),$(BUILD_DIR)/reports/10_final.sta_$(mode).txt)
+$(FINAL_TIMING_REPORTS): $(BUILD_DIR)/reports/10_final.sta_%.txt: $(BUILD_DIR)/10_final.odb flow/common/level_timing.tcl \
+  $(SDC_FILE) $(SCAN_SDC_FILE)
+	MODE=$* SDC=$(call flat_sdc,$*) sta -no_splash -exit flow/common/level_timing.tcl > $(BUILD_DIR)/logs/10_final_sta_$*.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/logs/10_final_sta_$*.log; rm -f $@; exit 1; }
+.PHONY: final-timing
+final-timing: $(FINAL_TIMING_REPORTS)
+
 # port budgets of the partition, one table a mode: its own timing against its
 # constraints, and the same paths in every placement timed flat
 PORT_BUDGET_DIR ?= $(BUILD_DIR)/port_budgets
