@@ -32,8 +32,15 @@ handoff` then built and checked every hand-off view (run record
 [doc/release_notes.rst](doc/release_notes.rst)). [signoff/pending](signoff/pending)
 is empty. The figures below are from that run unless another run is named; the
 layouts are byte for byte those of [runs/txdfe-06-clock-power.rst](runs/txdfe-06-clock-power.rst).
-Nothing is open against a target. Known weaknesses of the tests are listed in
-[doc/verification.rst](doc/verification.rst) and in the release notes.
+Nothing is open against a target. One test goal is open: a mutant of the
+timing generator (bit 1 of the half-subframe number stuck at 0) shows only in
+`TIME`, 1.47 million cycles after `sym_sync`; the bench's `+halves=2` option
+catches it, but at 27 s a run it is left out of the sign-off's runs, where the
+mutant survives. This and the other known weaknesses of the tests are listed in
+[doc/verification.rst](doc/verification.rst) and in the release notes. Commits
+after the release change the flow gate of CI (it now reads sta's timing of the
+final netlists, [runs/checks-03-flow-gate.rst](runs/checks-03-flow-gate.rst))
+and the documents, not the design or its layouts.
 
 The outline is the one fixed at RTL freeze: a partition of 192.78 um by
 141.48 um and a die of 637.416 um by 318.6 um (203,080.7 um2, 2.0:1).
