@@ -39,7 +39,8 @@ catches it, but at 27 s a run it is left out of the sign-off's runs, where the
 mutant survives. This and the other known weaknesses of the tests are listed in
 [doc/verification.rst](doc/verification.rst) and in the release notes. Commits
 after the release change the flow gate of CI (it now reads sta's timing of the
-final netlists, [runs/checks-03-flow-gate.rst](runs/checks-03-flow-gate.rst))
+final netlists, [runs/checks-03-flow-gate.rst](runs/checks-03-flow-gate.rst)), the SLVT
+check of `make signoff`, which now reads the routed netlists,
 and the documents, not the design or its layouts.
 
 The outline is the one fixed at RTL freeze: a partition of 192.78 um by
