@@ -85,7 +85,8 @@ sign-off checks and the flow gate, the equivalence proofs of both routed
 netlists, flat timing and the clock across both levels, and the project's own
 checks (four-state reset run, scan shift through every chain, stage count,
 channels). `make help` lists the stage targets of each level (`synth` to
-`final`, `gds`, `views`).
+`final`, `gds`, `views`). From a clean clone of commit `6948c98`, with an empty
+`HOME`, `.ci/run` took 28 minutes and ended `9 passed, 0 failed`.
 
     make signoff
 
