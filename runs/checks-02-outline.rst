@@ -5,7 +5,7 @@ The limits now hold each level's die area, width and height as fixed at RTL
 freeze, and ``scripts/check_floorplan.tcl`` holds the width and height too, from
 ``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT`` in each level's settings.
 
-On the placed partition and top of commit 9ee0d5e:
+On the placed partition and top of commit 32f9eb1:
 
 .. code-block:: text
 

@@ -5,7 +5,7 @@ The first whole sign-off of the top (:doc:`txdfe-05-signoff`) missed setup on th
 symbol inputs, the port registers' distance from the mean arrival at the typical
 and fast corners, and the static drop; flat timing (:doc:`txdfe-04-flat`) missed
 the raw reset into ``u_subband2``. Each was traced to its cause and fixed at it.
-The figures after are from commit 9ee0d5e: ``make final-txdfe``, then
+The figures after are from commit 32f9eb1: ``make final-txdfe``, then
 ``signoff run signoff/txdfe.toml --only slack,clocks,ir`` and ``make flat-timing
 check-clock``.
 
