@@ -5,8 +5,10 @@ The plan was reviewed before design work against the statement of work alone.
 Each finding below has its failing case, the fix taken into the plan or the
 specification, and the test or run that covers it. A second set of cases (R2-1 to
 R2-5) came from a later reading of the plan, and a third (CR-1 to CR-4) from a
-review of the clock and power plan after the first full layout pass. The last column names the test or
-run; its state is given in :doc:`verification` and in the run records.
+review of the clock and power plan after the first full layout pass. The fourth
+(EC-1 to EC-4) is the review of the release 1.1 change, the clipped-sum flag
+made as an ECO on the released top. The last column names the test or run; its
+state is given in :doc:`verification` and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +196,55 @@ run; its state is given in :doc:`verification` and in the run records.
        floorplan check holds each level's width and height.
      - The sign-off's goals of both levels; ``make check-floorplan-<level>``,
        seen to fail on a turned outline in :doc:`../runs/checks-02-outline`.
+   * - EC-1
+     - high
+     - The top's placement regions exist only from the placement stage on, and
+       legalization pushes a cell that is not a region's own out of it. A new
+       compare cell placed near (620, 10) in ``hub_south`` would be moved 20 to
+       40 um west into the band, and a start cell resized by repair would move
+       too, which breaks the frozen placement.
+     - The ECO places each new cell and tap buffer itself, in free sites of
+       ``hub_south`` near the pins that it connects, joins every new cell to
+       the region and locks all start cells before the legalization, and fails
+       if a new cell lies outside the region. Repair only swaps the threshold
+       flavour of new cells, which keeps their footprint, so no start cell is
+       resized.
+     - The sign-off's frozen placement (cells moved 0); ``make eco1-check``, and
+       its damaged copy with a new cell 40 um west, caught by
+       ``make eco1-check-negative``.
+   * - EC-2
+     - medium
+     - Both new flops on one chain give chains of 1,129, 1,129 and 1,131, and
+       the floorplan check fails when the shared chains differ by more than
+       one.
+     - The two flops go into two different ``clk`` chains of the top, each
+       beside its nearest flop on that chain (its clock neighbour), for 1,130,
+       1,130 and 1,129.
+     - ``make check-floorplan-eco1`` and the scan shift simulation of the ECO
+       layout (``make check-project-eco1``).
+   * - EC-3
+     - medium
+     - A third of the hub's registers sit behind the coefficient synthesizer's
+       clock gate. A clipped-sum register on such a leaf is never clocked while
+       the synthesizer is idle, so a clip never sets ``ERROR[19]``, and scan
+       shift still passes.
+     - ``sum_clipped`` takes the leaf net of ``u_sum6``'s ``smp_valid``
+       register and ``error_q[19]`` that of ``error_q[18]``. Each new clock pin
+       is traced back to the ``clk`` port, and a clock gate on the way fails
+       the ECO.
+     - The equivalence check against the patched RTL; the bench's clip run
+       with the synthesizer idle; the clock trace in ``make eco1-check``, seen
+       to fail on a copy clocked behind the gate.
+   * - EC-4
+     - low
+     - A detailed route on the routed database also moves neighbouring nets
+       and the clock trunk, whatever their wire type, and the ECO neither
+       balances nor repairs them again, so a shifted clock arrival would go
+       unchecked.
+     - The touched nets are routed in a scratch session from the DEF in which
+       every other net is special wiring, and the result is spliced into the
+       edited DEF. Every clock net's wiring is compared with the release's,
+       and the taps and the port registers' offsets are reported again.
+     - ``make eco1-check`` (clock nets unchanged but the two leaf nets that
+       gained a register, seen to fail on a moved trunk wire); the final
+       stage's tap report and the sign-off's clocks of the ECO layout.

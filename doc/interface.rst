@@ -250,7 +250,7 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
      - W1C
      - 0
      - [5:0] late symbol, [11:6] protocol error, [17:12] configuration error,
-       [18] bad subband index
+       [18] bad subband index, [19] clipped sum (release 1.1; reads 0 in 1.0)
    * - 0x010
      - ``TIME``
      - RO
@@ -324,6 +324,9 @@ when it serves a request.
      - taken at the next subband sample
    * - AHB transfer during a ``clk`` reset
      - ERROR response
+   * - ``ERROR`` bit written with 1 in the cycle that sets it again
+     - the set wins, so the bit reads 1; this holds for a clipped sum (bit
+       19) as for the others
    * - register write against a synthesizer write on the ``cw_`` bus
      - the bus takes one write every 4 cycles; the synthesizer goes first and
        the order of the two is free

@@ -397,6 +397,12 @@ hub together. ``sum6`` forms the 20-bit sums of I and Q and
 ``smp = sat16(round_sh(sum))`` with ``sh`` = ``SUM_SHIFT`` (0 to 3; no rounding
 when 0). ``smp_mark`` at the east edge is the partitions' ``smp_mark``.
 
+From release 1.1 the summation also flags a clipped sample. A valid output
+sample is clipped when ``round_sh(sum)`` of I or of Q lies outside -32,768 to
+32,767, so that ``sat16`` changed it. The flag is registered with the sample and
+sets ``ERROR[19]`` in the cycle after. Release 1.0 has no flag and reads the bit
+as 0.
+
 Coefficient synthesizer
 ^^^^^^^^^^^^^^^^^^^^^^^
 

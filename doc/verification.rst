@@ -508,3 +508,87 @@ frozen RTL, whose cells a partition-level bench would need to cover.
        added. The top leaves ``smp_first`` open and ``first`` feeds nothing
        else, so no port of ``txdfe`` shows the mutant and the top testbench
        cannot catch it
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERROR[19]``, the clipped-sum flag. Its testbench and model are
+the patch in ``eco/`` and run on the patched RTL (``designs/txdfe_eco1.json``).
+The end check of every case now also requires bit 19 to read 0, since no
+committed case clips (a model test holds every case to that), and a fourth run
+exercises the flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+     - design review
+   * - ``+test=clip +verilator+rand+reset+2``
+     - Six equal partitions (60 kHz, 256 points, no scaling, a filter of DC gain
+       1, NCO at 240 kHz) play a constant level, so the sum is a rotating
+       carrier whose samples are multiples of 6 and reach a rail only when
+       clipped. At level 6,000 and ``SUM_SHIFT`` 0: ``ERROR`` reads 0 before the
+       first clip and the synthesizer reads idle before and after it; the first
+       burst sets bit 19, a write of 0 keeps it and a write of 1 clears it; a
+       burst of I high, Q high, I low and Q low alone each sets it; a clear is
+       swept across the edge that takes the last clipped sample in, and the bit
+       must read 1 wherever the clear meets a clip; at ``SUM_SHIFT`` 1 nothing
+       flags for a whole turn. At level 5,461 the peaks sit at ±32,766 and the
+       bit must stay clear for five quarter turns.
+     - EC-3
+
+The clear sweep predicts the ``clk`` edge at which a register write takes effect
+from the ports: the request rises on the ``hclk`` edge after the address phase,
+passes the two flops of the synchronizer, is copied at the next ``clk`` edge and
+written at the edge after, and a sample seen at the port at edge *E* reaches
+``ERROR`` at edge *E*. The rule held exactly on the RTL.
+
+One run of the sign-off command's bench groups on the patched design gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - result
+   * - ``workload``
+     - 151,976
+     - 2.7
+     - pass, ``FIGURE output_msps 491.520000``
+   * - ``align``
+     - 911,894
+     - 18.2
+     - pass
+   * - ``regs``
+     - 175,625
+     - 3.6
+     - pass
+   * - ``clip``
+     - 141,203
+     - 2.4
+     - pass, 3,718 clipped samples in 14 bursts
+   * - all four
+     -
+     - 24.5
+     -
+
+Lines were covered at 99.69% (1,608 of 1,613) and branches at 99.09% (651 of
+657). The branch added since 1.0 (the waiting arm of the synthesizer's
+withdrawal) is reached only at the first ``clk`` edge of the clip run's random
+start, before the reset acts. Mutants: 28 of 30 caught in all modules (one set
+aside as a scan-mode change) and 19 of 20 in control logic. The survivors are
+the three of the table above (``nco`` ``mix_valid[2]``, ``timing_gen``
+``number[1]``, ``fir_schedule`` ``x_valid``). The two mutants drawn in ``sum6``
+and ``reg_bank`` were caught by ``clip``.
+
+Eight wrong variants of the new logic were built in a scratch copy and run on
+``clip``: clear winning over set, the flag from I only, the compare ahead of
+``SUM_SHIFT``, bit 19 left off the read, the flag taken only while the
+synthesizer is busy (a stand-in for a gated clock), an upper threshold of
+32,765 and a lower one of -32,764 all failed. An upper threshold of 32,766
+passed. This is a known weakness of the run: because every sum is a multiple of
+6, no sample reaches exactly 32,767 or -32,768, so a threshold wrong in its
+lowest bits is not seen. The clip run also checks the rails, the multiples and
+the exact peaks rather than comparing each sample with the model.

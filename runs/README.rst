@@ -290,3 +290,12 @@ standard-cell area without taps, in um2.
      - 
      - 0
      - 
+   * - :doc:`txdfe_eco1-01-trial`
+     - txdfe_eco1
+     - release 1.1 ECO, trial sign-off: frozen, equiv, slack, clocks, drc and lvs pass; parasitics, power and ir fail on the new register's bracketed name
+     - 11.2
+     - 0.0
+     - 10.3
+     - 0
+     - 0
+     - 3,099.3
