@@ -50,7 +50,7 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe flat-timing check-clock check-project \
-  model-test-eco1 bench-test-eco1 eco1-check equiv-txdfe_eco1
+  model-test-eco1 bench-test-eco1 eco1-check eco1-check-negative equiv-txdfe_eco1
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
