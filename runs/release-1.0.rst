@@ -115,3 +115,94 @@ slack 1.8 ps lower, within the stated 25 ps.
 Not run in this clone: ``make port-budgets``, whose table in
 :doc:`../doc/busplan` was made on the same layouts in the working tree, and
 ``make test``, which CI runs.
+
+Worst paths of the sign-off
+---------------------------
+
+These are the worst setup path at SS and the worst hold path at FF of each
+level's functional mode, from the sign-off's own timing reports of this run
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``), cut to their
+ends and totals. Times are in ns.
+
+Partition, setup at SS, +3.6 ps:
+
+.. code-block:: text
+
+   Startpoint: cw_data[5] (input port clocked by clk)
+   Endpoint: cw_data_q[5]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                     0.1864 ^ u_fir.u_mac.slice_i[0][1][19]$_DFF_P_/CLK (the mean arrival's register)
+           0.4500    0.6364 v input external delay
+           0.0405    0.6782 v hold5387/Y (BUFx4_ASAP7_75t_R)
+           0.0406    0.7188 v hold5388/Y (BUFx4_ASAP7_75t_R)
+           0.0405    0.7593 v input2956/Y (BUFx4_ASAP7_75t_R)
+           0.0297    0.7890 v hold6522/Y (BUFx2_ASAP7_75t_R)
+                     0.8287 ^ cw_data_q[5]$_DFF_P_/CLK
+                     0.7926   data required time
+                     0.0036   slack (MET)
+
+The configuration bus input from the top. Its budget (450 ps of the 678 ps
+after the mean clock arrival) leaves 153 ps, and the hold buffers that the
+fast corner needs on the same pin take 151 ps of it, so the path is held by the
+port budget and the hold pads, not by logic.
+
+Partition, hold at FF, +10.4 ps:
+
+.. code-block:: text
+
+   Startpoint: u_fir.u_mac.negate_q[3][3]$_DFF_P_
+   Endpoint: u_fir.u_schedule.control[1][15]$_DFF_P_
+                     0.0935 ^ u_fir.u_mac.negate_q[3][3]$_DFF_P_/CLK (clkbuf_leaf_108_clk)
+           0.0302    0.1238 v u_fir.u_mac.negate_q[3][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                     0.1239 v u_fir.u_schedule.control[1][15]$_DFF_P_/SI
+                     0.1111 ^ u_fir.u_schedule.control[1][15]$_DFF_P_/CLK (clkbuf_leaf_109_clk)
+          -0.0138             clock reconvergence pessimism
+                     0.1135   data required time
+                     0.0104   slack (MET)
+
+A scan connection between neighbours on a chain, from QN straight to SI, which
+the functional mode still times for hold. The capture leaf arrives 17.6 ps
+after the launch leaf, against 30 ps of clock to output, so the path is held by
+the skew between two leaves and the flop's own delay.
+
+Top, setup at SS, +6.2 ps:
+
+.. code-block:: text
+
+   Startpoint: u_coef_synth.tick[1]$_SDFFE_PP0P_
+   Endpoint: u_coef_synth.remaining[7]$_DFFE_PP_
+                     0.4962 ^ u_coef_synth.tick[1]$_SDFFE_PP0P_/CLK (free east tree)
+           0.1128    0.6091 ^ .../QN (SDFHx1_ASAP7_75t_R)
+           0.0660    0.6751 ^ _19632_/Y (AND4x2_ASAP7_75t_SL)
+           ...       (NAND2, OR2, AND2 and four load buffers)
+           0.1093    1.0886 v _26602_/Y (OA332x1_ASAP7_75t_R)
+                     1.1017   data arrival time
+                     1.1245 ^ u_coef_synth.remaining[7]$_DFFE_PP_/CLK (behind u_datapath_gate)
+          -0.0200             clock uncertainty
+           0.0338             clock reconvergence pessimism
+                     1.1079   data required time
+                     0.0062   slack (MET)
+
+The coefficient synthesizer's step counter: a decode of ``tick`` fans out
+through four load buffers to every bit of ``remaining``. The capture register
+sits behind the synthesizer's clock gate and is clocked 128 ps after the
+launch, which the path already uses, so it is held by the decode's depth and
+fanout.
+
+Top, hold at FF, +10.3 ps:
+
+.. code-block:: text
+
+   Startpoint: u_coef_synth.window_q[10]$_DFFE_PP_
+   Endpoint: u_coef_synth.wr_data[15]$_DFFE_PP_
+                     0.2981 ^ u_coef_synth.window_q[10]$_DFFE_PP_/CLK (behind u_datapath_gate)
+           0.0355    0.3335 v .../QN (SDFHx1_ASAP7_75t_L)
+                     0.3336 v u_coef_synth.wr_data[15]$_DFFE_PP_/SI
+                     0.3299 ^ u_coef_synth.wr_data[15]$_DFFE_PP_/CLK (free east tree)
+           0.0080             clock uncertainty
+          -0.0215             clock reconvergence pessimism
+                     0.3233   data required time
+                     0.0103   slack (MET)
+
+Again a scan connection timed in the functional mode, here from the gated
+branch to the free one, whose leaf arrives 32 ps later. The path is held by
+the balance between the gated and the free branches of the hub's tree.
