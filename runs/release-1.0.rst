@@ -140,10 +140,10 @@ Partition, setup at SS, +3.6 ps:
                      0.7926   data required time
                      0.0036   slack (MET)
 
-The configuration bus input from the top. Its budget (450 ps of the 678 ps
-after the mean clock arrival) leaves 153 ps, and the hold buffers that the
-fast corner needs on the same pin take 151 ps of it, so the path is held by the
-port budget and the hold pads, not by logic.
+The configuration bus input from the top. Its budget (450 ps after the mean
+clock arrival) leaves 156 ps to the register, and the input buffer and the
+three hold buffers that the fast corner needs on the same pin take 153 ps of
+it, so the path is held by the port budget and the hold pads, not by logic.
 
 Partition, hold at FF, +10.4 ps:
 
