@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clipped-sum flag, ``ERROR[19]``, and is otherwise release
+1.0. The summation sets the flag when a valid output sample was clipped in I or
+in Q, meaning that the sum after ``SUM_SHIFT`` lay outside -32,768 to 32,767
+before saturation, so that software which sets ``SUM_SHIFT`` from the subbands'
+powers can see clipped samples. The bit is write-one-to-clear and resets to 0,
+and a clip in the cycle of its clear sets it again. No port, clock, crossing,
+reset or partition changed, and the partition and its views are release 1.0's.
+
+The change was made as an ECO on release 1.0's routed top (:doc:`eco`). The RTL,
+testbench and model changes are the patch ``eco/release-1.1.patch``. The ECO
+added 35 cells (25 gates copied from the patched synthesis, two scan flops and
+eight tap buffers), removed the five cells of the old read path of bit 19,
+moved and resized no start cell, and routed 133 of the release's nets again;
+every clock net but the two leaf nets that took the new registers kept its
+wiring.
+
+It was built and judged by one run of ``make signoff SIGNOFF_RECORD=1`` in a
+clean clone of ``85b2acd``, which rebuilt release 1.0 byte for byte first,
+recorded in :doc:`../runs/release-1.1`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/txdfe_eco1.toml``
+     - ``SIGNOFF PASS txdfe_eco1``: 30 passed, not applicable antenna, rebuilt,
+       faults and record
+   * - the same run for release 1.0
+     - ``SIGNOFF PASS subband`` (28 passed) and ``SIGNOFF PASS txdfe`` (29
+       passed), the lock compared
+   * - the ECO's own checks
+     - new cells in ``hub_south``, new clocks free of clock gates, 201 of 203
+       clock nets unchanged; each check caught its damaged copy
+   * - flat timing of both levels
+     - functional setup +11.2 ps (SS), hold +8.0 ps (FF); scan shift setup
+       +2,581.4 ps
+   * - clock across both levels
+     - insertion 539.0 ps, skew 57.9 ps at SS
+   * - project checks on the ECO layout
+     - all passed (four-state reset, scan shift, stages, channels, floorplan,
+       SLVT 24.2%)
+
+Setup of the top at SS is +11.2 ps and hold at FF +10.3 ps. ``sum6``'s output
+registers went from +76.4 to +63.6 ps (I) and from +117.9 to +101.7 ps (Q),
+and the new ``sum_clipped`` register has +39.3 ps. Static drop (1.08%) and power
+(367.5 mW) are unchanged.
+
+The known weaknesses of release 1.0 stand. The clip run of the patched bench
+never puts a sum exactly on 32,767 or -32,768, because its six equal subbands
+give multiples of 6, so a threshold wrong in its lowest bits passes the bench.
+
+Release 1.0 remains buildable: ``make gds-txdfe`` (and ``make signoff``) rebuild
+its layouts byte for byte from this tree, since the ECO reads them and changes
+nothing of the release's RTL, scripts or constraints.
+
 Release 1.0
 -----------
 

@@ -299,3 +299,12 @@ standard-cell area without taps, in um2.
      - 0
      - 0
      - 3,099.3
+   * - :doc:`release-1.1`
+     - txdfe_eco1
+     - release 1.1 signed off: the ECO on release 1.0's top, with 1.0 rebuilt byte for byte and signed off again
+     - 11.2
+     - 0.0
+     - 10.3
+     - 0
+     - 0
+     - 3,099.3

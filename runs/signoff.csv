@@ -29,3 +29,18 @@ txdfe,setup_slack_ns,0.006185
 txdfe,synth_cells,14595
 txdfe,timed_endpoints,15046
 txdfe,wire_length_um,316530
+txdfe_eco1,bench_cycles,151976
+txdfe_eco1,bench_output_msps,491.52
+txdfe_eco1,cell_area_um2,3099.3
+txdfe_eco1,core_area_um2,201020
+txdfe_eco1,die_area_um2,203081
+txdfe_eco1,excepted_endpoints,326
+txdfe_eco1,exceptions,19
+txdfe_eco1,hold_slack_ns,0.010328
+txdfe_eco1,max_delays_ns,8.206
+txdfe_eco1,period_ns,0.678
+txdfe_eco1,power_mw,367.503
+txdfe_eco1,setup_slack_ns,0.011226
+txdfe_eco1,synth_cells,14686
+txdfe_eco1,timed_endpoints,15054
+txdfe_eco1,wire_length_um,317046
