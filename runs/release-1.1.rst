@@ -214,6 +214,25 @@ Release 1.1's top, hold at FF, +10.3 ps: the same scan connection as in 1.0,
 of the gated and free branches. The partition is release 1.0's; its worst paths
 are in :doc:`release-1.0`.
 
+Hand-off
+--------
+
+``make handoff`` (126 s in the clone, after the sign-off) built and checked the
+views of the partition, of release 1.0's top and of release 1.1's top
+(``build/handoff/txdfe_eco1``, with the partition's views of 1.0):
+
+.. code-block:: text
+
+   check_handoff: subband all passed
+   pass: txdfe timing: func setup SS 6.2 ps against 6.2 ps (+0.0) ...; hold FF 8.5 ps against 10.3 ps (-1.8) ...; margin 25 ps
+   check_handoff: txdfe all passed
+   pass: txdfe timing: func setup SS 11.2 ps against 11.2 ps (+0.0) at u_coef_synth.remaining[5]$_DFFE_PP_/D;
+         hold FF 8.6 ps against 10.3 ps (-1.7) at u_coef_synth.twiddle_index[7]$_SDFFE_PP0P_/SI; margin 25 ps
+   check_handoff: txdfe all passed                  (release 1.1)
+
+``make check-handoff-negative`` then caught every damaged view: 5 of 5 for the
+partition, 7 of 7 for release 1.0's top and 7 of 7 for release 1.1's top.
+
 Not run or not judged
 ---------------------
 
