@@ -80,7 +80,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe \
-  eco1 eco1-check signoff-txdfe_eco1 flat-timing-eco1 check-clock-eco1 check-project-eco1 check-floorplan-eco1 \
+  eco1-gds eco1-check signoff-txdfe_eco1 flat-timing-eco1 check-clock-eco1 check-project-eco1 check-floorplan-eco1 \
   check-slvt-eco1 signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending

@@ -14,8 +14,9 @@ Stages
 ------
 
 ``make eco1`` builds the release's top if needed, synthesizes the patched RTL
-(``build/txdfe_eco1/1_synth.v``) and runs these stages, each redone when the
-content of its inputs changes.
+(``build/txdfe_eco1/1_synth.v``) and runs these stages up to the final one,
+each redone when the content of its inputs changes. ``make eco1-gds`` adds the
+GDS, which takes the partition's GDS from the sign-off build.
 
 .. list-table::
    :header-rows: 1

@@ -10,20 +10,25 @@ ECO1_STAGES := -f flow/txdfe/eco1/stages.mk
 # the level makefile's checks on the ECO's layout, which they read as it stands
 ECO1_CHECKS := $(ECO1_LEVEL) -f tools/checks.mk -o $(ECO1_DIR)/10_final.odb
 
-# a fresh copy each time, so that the patch applies to the frozen sources only
+# a fresh copy each time, so that the patch applies to the frozen sources only;
+# the model's tests read the cases under tests/
 .PHONY: eco1-src
 eco1-src:
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r rtl tb model tests $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
 
-.PHONY: synth-txdfe_eco1 eco1 eco1-check eco1-check-negative
+.PHONY: synth-txdfe_eco1 eco1 eco1-gds eco1-check eco1-check-negative
 synth-txdfe_eco1: eco1-src views-subband
 	+$(MAKE) --no-print-directory $(ECO1_LEVEL) synth
 
-# the ECO starts from the release's final database
+# the ECO starts from the release's final database; its GDS takes the
+# partition's, which only the sign-off build makes
 eco1: final-txdfe synth-txdfe_eco1
+	+$(MAKE) --no-print-directory $(ECO1_STAGES) final
+
+eco1-gds: eco1 gds-subband
 	+$(MAKE) --no-print-directory $(ECO1_STAGES) gds
 
 eco1-check: eco1
@@ -84,7 +89,7 @@ signoff-txdfe_eco1:
 # views of release 1.1's top beside the release's, with the partition's views
 # of the release
 .PHONY: handoff-txdfe_eco1 check-handoff-negative-txdfe_eco1
-handoff-txdfe_eco1: handoff-subband eco1
+handoff-txdfe_eco1: handoff-subband eco1-gds
 	+$(MAKE) --no-print-directory -f flow/common/level.mk -f flow/common/handoff.mk LEVEL=txdfe FINAL_DIR=$(ECO1_DIR) \
 	  HANDOFF_DIR=build/handoff/txdfe_eco1 HANDOFF_SIGNOFF_REPORT=build/signoff/txdfe_eco1/report.json handoff
 
