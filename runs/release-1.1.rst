@@ -51,6 +51,10 @@ The sign-off's frozen check and goals:
    placement: the five cells of the old read path of rdata[19] removed (listed)
    clock_tree: u_sum6.sum_clipped and u_reg_bank.error_q[19] added (listed)
 
+The ECO's final DEF (sha256 ``64473705a6e9...``) came out byte for byte the
+same in this run, in the working tree and in CI's run from a clean clone of
+``35c4de6``.
+
 The 35 added cells are the 25 copied gates, the two scan flops and the 8 tap
 buffers. Of the 147 nets that the scratch session routed, 133 were nets of the
 release, and the rest are new.

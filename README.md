@@ -12,7 +12,7 @@ file. Each partition holds eight SRAM macros, 48 in the block, and the block has
 302,637 logic cells as routed, with the partitions' 53,962 placed cells each and
 the top's 21,682 counting taps and fill.
 
-![routed top level: six partitions in two rows, the band along the south edge and the hub at the east end](doc/txdfe.png)
+![routed top level of release 1.0: six partitions in two rows, the band along the south edge and the hub at the east end; release 1.1 adds 35 cells in the hub](doc/txdfe.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan and
@@ -35,6 +35,11 @@ handoff` then built and checked the views of both levels and of 1.1's top (run
 record [runs/release-1.1.rst](runs/release-1.1.rst), release notes
 [doc/release_notes.rst](doc/release_notes.rst)). [signoff/pending](signoff/pending)
 is empty. The figures below are from that run unless another run is named.
+Commits after `85b2acd` change the ECO's make targets for CI (the GDS step is
+`eco1-gds`, and the patched model's tests read a copy of `tests/`), the run
+records and the documents, not the design, its layouts or the sign-off
+configurations; the ECO's final DEF of CI's run at `35c4de6` is byte for byte
+that of the sign-off run.
 
 The ECO added 35 cells (25 copied gates, two scan flops and eight tap buffers),
 removed five, moved and resized none, and routed 133 of the release's nets
@@ -104,7 +109,9 @@ patched bench on the patched RTL (lock, design and bench; its coverage and
 mutants run in `make signoff` only, to keep CI near 30 minutes), the ECO on the
 routed top with its own checks and their damaged copies, and the equivalence
 proof of the ECO's netlist against the patched RTL. `make help` lists the stage
-targets of each level (`synth` to `final`, `gds`, `views`). CI_FIGURE
+targets of each level (`synth` to `final`, `gds`, `views`). From a clean clone
+of commit `35c4de6`, with an empty `HOME`, `.ci/run` took 29 minutes and ended
+`14 passed, 0 failed`; its ECO gave the same final DEF as the sign-off run.
 
     make signoff
 
