@@ -52,6 +52,13 @@ Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
 placed layouts and ``make signoff`` on the routed ones.
 
+Release 1.1's top is held to the same checks on its own layout
+(``check-project-eco1``, ``flat-timing-eco1``, ``check-clock-eco1``,
+``check-floorplan-eco1``, ``check-slvt-eco1``), which read
+``build/txdfe_eco1/`` and the patched RTL. The ECO's own checks
+(``eco1-check``: new cells in their region, new clocks free of clock gates,
+clock wiring as released) are described in :doc:`eco`.
+
 ``CHECK_STAGE`` names the stage whose netlist the scan and stage checks read
 (``5_place`` until the flow routes), and ``CHECK_DEF`` the DEF of the channel
 and floorplan checks. ``BUILD_DIR``, ``PARTITION_BUILD_DIR`` and ``CHECKS_DIR``
