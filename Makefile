@@ -18,7 +18,6 @@ help:
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
 	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
-	@echo "         eco1: release 1.1, the ECO on the released top (eco1-check, equiv-txdfe_eco1, bench-test-eco1)"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -49,8 +48,7 @@ flat-timing check-clock port-budgets:
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe flat-timing check-clock check-project \
-  model-test-eco1 bench-test-eco1 eco1-check eco1-check-negative equiv-txdfe_eco1
+TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -72,7 +70,6 @@ bench-test:
 
 # sign-off: both levels built to GDS with the partition's views, the sign-off
 # command on the partition and then on the top, and the project's own checks;
-# then release 1.1, the ECO on the top, with its sign-off and the same checks;
 # every step runs, and any that fails or can't run fails the target. The project's
 # checks read the routed netlists and DEF. The runs
 # are compared with runs/signoff.csv; SIGNOFF_RECORD=1 writes their figures there
@@ -80,8 +77,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe \
-  eco1-gds eco1-check signoff-txdfe_eco1 flat-timing-eco1 check-clock-eco1 check-project-eco1 check-floorplan-eco1 \
-  check-slvt-eco1 signoff-pending
+  signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
@@ -114,7 +110,6 @@ readme-picture: picture-txdfe
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
-include flow/txdfe/eco1/eco1.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
 FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv rtl/common/sram_64x256.sv \

@@ -66,7 +66,8 @@
     "plusargs": [
       "+test=workload",
       "+test=align +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
-      "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9"
+      "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
+      "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5"
     ],
     "instance": "dut.u_subband0"
   },

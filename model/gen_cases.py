@@ -573,7 +573,12 @@ def build(case):
         raise RuntimeError(f"{case.name}: windows overlap or are out of order")
     played = [s for s in case.symbols if s.played]
     symbols, early = symbol_records(case, np.random.default_rng(case.seed + 1000))
-    real, imag = model.block_output(case.partitions, played, n, case.sum_shift, case.syncs)
+    parts = model.block_parts(case.partitions, played, n, case.syncs)
+    real, imag = model.sum6(*parts, case.sum_shift)
+    # the bench expects ERROR[19] clear at the end of every case
+    clipped = int(np.sum(model.sum6_clipped(*parts, case.sum_shift)))
+    if clipped:
+        raise RuntimeError(f"{case.name}: {clipped} clipped samples in the windows")
     last = int(n[-1])
     return {
         "regs": register_writes(case),

@@ -321,6 +321,108 @@ def test_sum6():
     assert list(real) == [3066, -3072, 0]
 
 
+def summed(totals):
+    """Six partition rows whose column sums are the given totals."""
+    totals = np.asarray(totals, dtype=np.int64)
+    parts = np.tile(totals // 6, (6, 1))
+    parts[0] += totals - 6 * (totals // 6)
+    return parts
+
+
+def test_sum6_clipped():
+    cases = {
+        0: ([32767, 32768, -32768, -32769], [False, True, False, True]),
+        1: ([65534, 65535, -65536, -65537, -65538], [False, True, False, False, True]),
+        3: ([262139, 262140, -262148, -262149], [False, True, False, True]),
+    }
+    for shift, (totals, flags) in cases.items():
+        zeros = summed(np.zeros(len(totals), dtype=np.int64))
+        assert list(model.sum6_clipped(summed(totals), zeros, shift)) == flags
+        assert list(model.sum6_clipped(zeros, summed(totals), shift)) == flags
+        real, _ = model.sum6(summed(totals), zeros, shift)
+        assert list((real == 32767) | (real == -32768)) == [True] * len(totals)
+
+
+def test_error_flag_set_wins_over_its_clear():
+    clipped = model.ERROR_CLIPPED
+    assert model.error_next(0, clipped) == clipped
+    assert model.error_next(clipped, 0, clipped) == 0
+    assert model.error_next(clipped, clipped, clipped) == clipped
+    assert model.error_next(clipped, 0, 0xFFFFFFFF & ~clipped) == clipped
+    assert model.error_next(clipped | 1 << 18, 0, clipped) == 1 << 18
+
+
+def test_cases_never_clip():
+    import gen_cases
+    for builder in gen_cases.CASES:
+        case = builder()
+        data = gen_cases.build(case)
+        played = [s for s in case.symbols if s.played]
+        n = np.arange(data["last"] + 1)
+        clipped = model.block_clipped(case.partitions, played, n, case.sum_shift, case.syncs)
+        assert not clipped.any(), case.name
+
+
+# the clip run of the testbench: six equal partitions at 60 kHz and 256 points, each playing a
+# constant carrier through an unscaled transform and a filter of DC gain 1, shifted by 240 kHz;
+# the level of slot 0 clips the sum, that of slot 1 keeps its peaks one step inside the range
+CLIP_LEVEL = 6000
+EDGE_LEVEL = 5461
+EDGE_PEAK = 32766
+EDGE_FIRST_SAMPLE = 9600
+CLIP_NCO = 16
+CLIP_FILTER = (0x8000, 1)
+
+
+def clip_run_parts(count):
+    partitions = [model.Partition(True, 2, 256, 0, [(0, CLIP_NCO)], [model.Filter(0, 0, *CLIP_FILTER)])
+                  for _ in range(6)]
+    symbols = []
+    for slot, level in enumerate((CLIP_LEVEL, EDGE_LEVEL)):
+        words = np.zeros(256, dtype=np.int64)
+        words[0] = model.join_words(level, 0)
+        symbols += [model.Symbol(k, 0, slot, words) for k in range(6)]
+    return model.block_parts(partitions, symbols, np.arange(count))
+
+
+def runs_of(flags):
+    edges = np.flatnonzero(np.diff(np.concatenate([[0], flags.astype(np.int64), [0]])))
+    return list(zip(edges[0::2], edges[1::2]))
+
+
+def test_clip_run_bursts():
+    real_parts, imag_parts = clip_run_parts(12000)
+    real, imag = model.sum6(real_parts, imag_parts, 0)
+    total_real, total_imag = model.shifted_sums(real_parts, imag_parts, 0)
+    assert not (total_real % 6).any() and not (total_imag % 6).any()
+    clipped = model.sum6_clipped(real_parts, imag_parts, 0)
+    rail = (np.abs(real + 0.5) == 32767.5) | (np.abs(imag + 0.5) == 32767.5)
+    assert np.array_equal(rail, clipped)
+    runs = runs_of(clipped)
+    assert min(first - stop for (_, stop), (first, _) in zip(runs, runs[1:])) >= 200
+    kinds = []
+    for first, stop in runs:
+        burst = slice(first, stop)
+        kind = [name for name, hit in (("I high", real[burst].max() == 32767), ("I low", real[burst].min() == -32768),
+                                       ("Q high", imag[burst].max() == 32767), ("Q low", imag[burst].min() == -32768))
+                if hit]
+        assert len(kind) == 1
+        if 300 < first and stop < 8000:
+            assert 270 <= stop - first <= 280
+            kinds.append(kind[0])
+    assert kinds[:4] == ["Q high", "I low", "Q low", "I high"] and len(kinds) >= 14
+    assert not model.sum6_clipped(real_parts, imag_parts, 1).any()
+    assert np.abs(total_real).max() > 32767 and np.abs(total_imag).max() > 32767
+
+
+def test_clip_run_edge_of_range():
+    real_parts, imag_parts = clip_run_parts(12500)
+    edge = slice(EDGE_FIRST_SAMPLE, 12500)
+    assert not model.sum6_clipped(real_parts, imag_parts, 0)[EDGE_FIRST_SAMPLE - 500:].any()
+    for total in model.shifted_sums(real_parts, imag_parts, 0):
+        assert total[edge].max() == EDGE_PEAK and total[edge].min() == -EDGE_PEAK
+
+
 def test_slot_outcome():
     assert model.slot_outcome(5, 0, 0, 5) == "play"
     assert model.slot_outcome(6, 0, 0, 5) == "wait"

@@ -350,10 +350,39 @@ def mix(y_real, y_imag, phase):
 
 # summation
 
-def sum6(real_parts, imag_parts, shift):
+def shifted_sums(real_parts, imag_parts, shift):
     total_real = np.sum(real_parts, axis=0)
     total_imag = np.sum(imag_parts, axis=0)
-    return sat16(round_shift(total_real, shift)), sat16(round_shift(total_imag, shift))
+    return round_shift(total_real, shift), round_shift(total_imag, shift)
+
+
+def sum6(real_parts, imag_parts, shift):
+    real, imag = shifted_sums(real_parts, imag_parts, shift)
+    return sat16(real), sat16(imag)
+
+
+def outside16(value):
+    value = as_array(value)
+    return (value < -32768) | (value > 32767)
+
+
+def sum6_clipped(real_parts, imag_parts, shift):
+    """True for every sample that sat16 clips in I or Q."""
+    real, imag = shifted_sums(real_parts, imag_parts, shift)
+    return outside16(real) | outside16(imag)
+
+
+# ERROR register
+
+ERROR_CLIPPED = 1 << 19
+
+
+def error_next(error, flags, written=0):
+    """ERROR after one clk edge that raises flags and takes a write of ones to clear.
+
+    A flag raised in the cycle of its clear stays set.
+    """
+    return (error & ~written) | flags
 
 
 # whole block
@@ -494,12 +523,8 @@ def partition_output(config, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
     return real, imag
 
 
-def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
-    """Top output (smp_i, smp_q) for output sample numbers n (array).
-
-    syncs lists the half subframes, counted from the first sym_sync, at which a
-    sym_sync restarts the half-subframe number.
-    """
+def block_parts(partitions, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
+    """The six partitions' samples for output sample numbers n, as two arrays of rows."""
     n = as_array(n)
     real_parts = []
     imag_parts = []
@@ -508,7 +533,21 @@ def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_
         real, imag = partition_output(config, own, n, syncs, fir_mults)
         real_parts.append(real)
         imag_parts.append(imag)
-    return sum6(np.array(real_parts), np.array(imag_parts), sum_shift)
+    return np.array(real_parts), np.array(imag_parts)
+
+
+def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
+    """Top output (smp_i, smp_q) for output sample numbers n (array).
+
+    syncs lists the half subframes, counted from the first sym_sync, at which a
+    sym_sync restarts the half-subframe number.
+    """
+    return sum6(*block_parts(partitions, symbols, n, syncs, fir_mults), sum_shift)
+
+
+def block_clipped(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
+    """Clipped flag of the top output for output sample numbers n, which sets ERROR[19]."""
+    return sum6_clipped(*block_parts(partitions, symbols, n, syncs, fir_mults), sum_shift)
 
 
 def mark_positions(last):

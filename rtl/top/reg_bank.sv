@@ -22,6 +22,7 @@ module reg_bank
   input  logic [5:0]  sts_error,
   input  logic [5:0]  sts_cfg_error,
   input  logic        bad_index,
+  input  logic        sum_clipped,
 
   // timing and synthesizer
   output logic        run,
@@ -120,17 +121,17 @@ module reg_bank
   assign stall = write_q && forwarded && fwd_valid;
 
   // registers
-  logic [18:0] error_q;
+  logic [19:0] error_q;
   logic [5:0]  synth_pending;
   logic [5:0]  synth_active;
   logic [4:0]  mode [6];
   logic [14:0] nco [6];
   logic [9:0]  scale [6];
-  logic [18:0] error_set;
+  logic [19:0] error_set;
   logic        write_global;
   logic        write_sub;
 
-  assign error_set = {bad_index, sts_cfg_error, sts_error, sts_late};
+  assign error_set = {sum_clipped, bad_index, sts_cfg_error, sts_error, sts_late};
   assign write_global = access && write_q && global_space;
   assign write_sub = access && write_q && sub_space;
 
@@ -154,7 +155,7 @@ module reg_bank
         sum_shift <= wdata_q[1:0];
 
       if (write_global && addr_q[2:0] == 3'd3)
-        error_q <= (error_q & ~wdata_q[18:0]) | error_set;
+        error_q <= (error_q & ~wdata_q[19:0]) | error_set;
       else
         error_q <= error_q | error_set;
 
@@ -222,7 +223,7 @@ module reg_bank
       3'd0: global_value = BLOCK_ID;
       3'd1: global_value = {31'd0, run};
       3'd2: global_value = {6'd0, synth_busy, running, sts_bank_ok, sts_pending, sts_bank, sts_loaded};
-      3'd3: global_value = {13'd0, error_q};
+      3'd3: global_value = {12'd0, error_q};
       3'd4: global_value = {4'd0, time_value};
       3'd5: global_value = {30'd0, sum_shift};
       3'd6: global_value = {26'd0, synth_pending | synth_active};

@@ -9,7 +9,8 @@ module sum6 (
   output logic        smp_valid,
   output logic        smp_mark,
   output logic [15:0] smp_i,
-  output logic [15:0] smp_q
+  output logic [15:0] smp_q,
+  output logic        sum_clipped
 );
 
   // hub input register; a partition counts only with its valid
@@ -115,17 +116,23 @@ module sum6 (
       return value[15:0];
   endfunction
 
+  function automatic logic clip16(input logic signed [19:0] value);
+    return value > 20'sd32767 || value < -20'sd32768;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst || !valid_2) begin
       smp_valid <= 1'b0;
       smp_mark <= 1'b0;
       smp_i <= '0;
       smp_q <= '0;
+      sum_clipped <= 1'b0;
     end else begin
       smp_valid <= 1'b1;
       smp_mark <= mark_2;
       smp_i <= sat16(i_shifted);
       smp_q <= sat16(q_shifted);
+      sum_clipped <= clip16(i_shifted) || clip16(q_shifted);
     end
   end
 

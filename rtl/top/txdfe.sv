@@ -820,6 +820,8 @@ module txdfe
     end
   end
 
+  logic sum_clipped;
+
   sum6 u_sum6 (
     .clk(clk),
     .rst(rst_hub),
@@ -831,7 +833,8 @@ module txdfe
     .smp_valid(smp_valid),
     .smp_mark(smp_mark),
     .smp_i(smp_i),
-    .smp_q(smp_q)
+    .smp_q(smp_q),
+    .sum_clipped(sum_clipped)
   );
 
   // common timing
@@ -887,6 +890,7 @@ module txdfe
     .sts_error(sts_error),
     .sts_cfg_error(sts_cfg_error),
     .bad_index(event_b[1]),
+    .sum_clipped(sum_clipped),
     .run(run),
     .running(running),
     .time_value(time_value),
