@@ -67,7 +67,8 @@
       "+test=workload",
       "+test=align +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
-      "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5"
+      "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=workload +case=partial"
     ],
     "instance": "dut.u_subband0"
   },

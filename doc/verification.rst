@@ -592,3 +592,97 @@ passed. This is a known weakness of the run: because every sum is a multiple of
 6, no sample reaches exactly 32,767 or -32,768, so a threshold wrong in its
 lowest bits is not seen. The clip run also checks the rails, the multiples and
 the exact peaks rather than comparing each sample with the model.
+
+Release 2.0
+-----------
+
+Release 2.0 is judged on power over the span of each case's checked output
+samples. A fifth run plays the partial-load case of the document "Test cases"
+through the workload test, beside the full load of ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+     - design review
+   * - ``+test=workload +case=partial``
+     - Three subbands, one at each rate (30 kHz of 256 points at 7.68 Msps, 15
+       kHz of 1,024 points at 15.36 Msps and 60 kHz of 512 points at 30.72
+       Msps), with filters at half their longest length, and partitions 1, 3
+       and 5 never enabled, so their ``sym_free`` must stay low. Bit-exact from
+       sample 0 to 3,000, where the run stops. Partition 0 cannot play slot 0
+       at 7.68 Msps and is silent up to sample 5,119, so in this run it filters
+       only zeros.
+     - CG-1, CG-2
+
+The power window of a case runs from the ``clk`` edge that loads its first
+checked sample into the output register (``smp_valid`` of ``sum6``) to the edge
+that loads its last one. ``scripts/power_window CASE`` builds the bench with a
+probe bound into ``txdfe`` (``sim/power_window.sv``), plays the case through the
+workload test (``--last N`` passes ``+last=N``) and prints ``from_ns`` and
+``to_ns``. It fails when the bench fails, when the bench plays another range
+than the case's windows and the test's cut give, or when the probe does not see
+both samples. The first rising ``clk`` edge comes at 0.339 ns, so edge *k* lies at
+(*k* + 0.5) × 0.678 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - checked samples
+     - edges
+     - ``from_ns``
+     - ``to_ns``
+     - cycles
+   * - ``workload``
+     - 0 to 3,000
+     - 142,949 to 151,949
+     - 96,919.761
+     - 103,021.761
+     - 9,000
+   * - ``partial``
+     - 0 to 3,000
+     - 115,594 to 124,594
+     - 78,373.071
+     - 84,475.071
+     - 9,000
+
+The runs end 27 and 24 edges after the last window edge (151,976 and 124,618
+cycles). ``partial`` has three filters to synthesize against six, so its setup
+ends at edge 16,256 against 43,611, and its window comes earlier.
+
+One run of the sign-off command's bench group on the RTL, four runs at a time,
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - result
+   * - ``workload``
+     - 151,976
+     - 3.0
+     - pass, ``FIGURE output_msps 491.520000``
+   * - ``align``
+     - 911,894
+     - 16.8
+     - pass
+   * - ``regs``
+     - 175,625
+     - 3.4
+     - pass
+   * - ``clip``
+     - 141,203
+     - 2.5
+     - pass
+   * - ``workload``, ``partial``
+     - 124,618
+     - 2.4
+     - pass, ``FIGURE output_msps 491.520000``
+   * - all five
+     -
+     - 28.0
+     -

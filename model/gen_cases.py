@@ -492,7 +492,31 @@ def case_first_filter():
     return case
 
 
-CASES = [case_workload, case_align, case_first_filter]
+def case_partial():
+    # one subband at each rate and spacing, each filter at half the length that its rate allows
+    numerologies = {0: (1, 256), 2: (0, 1024), 4: (2, 512)}
+    frequencies = {0: -13333, 2: -2667, 4: 8000}
+    specs = [None] * 6
+    for k, (mu, size) in numerologies.items():
+        specs[k] = (mu, size, longest(mu, size) // 2, frequencies[k], 4 if size == 1024 else 3)
+    partitions, filters = base_partitions(specs)
+    case = Case("partial", "three subbands at 7.68, 15.36 and 30.72 Msps (30, 15 and 60 kHz) with "
+                "filters at half their longest and three partitions disabled, every slot filled "
+                "from the first that each rate can reach", partitions, 1, setup_filters=filters,
+                seed=14)
+    last = 60000
+    rng = np.random.default_rng(case.seed)
+    for k, config in enumerate(partitions):
+        # at 7.68 Msps x[0] is read about 380 cycles after the strobe, before any symbol can be
+        # transformed, so that subband plays from slot 1
+        if config.enable:
+            first = (0, 1) if model.cycles_per_sample(config.mu, config.size) == 192 else (0, 0)
+            fill_slots(case, rng, k, slots_between(config.mu, config.size, first, last))
+    case.windows = [(0, last + 1)]
+    return case
+
+
+CASES = [case_workload, case_align, case_first_filter, case_partial]
 
 
 # output

@@ -561,6 +561,33 @@ def test_cycle_timed_writes_are_flagged():
     assert timed and all(when == gen_cases.IN_CYCLES | 55000 for when, _, _ in timed)
 
 
+def test_partial_case_loads_three_rates():
+    import gen_cases
+    case = gen_cases.case_partial()
+    enabled = [k for k, config in enumerate(case.partitions) if config.enable]
+    assert len(enabled) == 3 and not case.mode_updates
+    configs = [case.partitions[k] for k in enabled]
+    assert sorted(model.cycles_per_sample(c.mu, c.size) for c in configs) == [48, 96, 192]
+    assert sorted(c.mu for c in configs) == [0, 1, 2]
+    for k, config in zip(enabled, configs):
+        _, length = case.setup_filters[k]
+        assert length == gen_cases.longest(config.mu, config.size) // 2
+
+    # a disabled partition gets MODE 0 and nothing else
+    for k in set(range(6)) - set(enabled):
+        own = [(address, value) for _, address, value in gen_cases.register_writes(case)
+               if 0x20 * k <= address - 0x100 < 0x20 * (k + 1)]
+        assert own == [(gen_cases.mode_address(k), 0)]
+        assert not any(s.partition == k for s in case.symbols)
+
+    data = gen_cases.build(case)
+    played = [s for s in case.symbols if s.played]
+    n = np.arange(data["last"] + 1)
+    real, imag = model.block_parts(case.partitions, played, n, case.syncs)
+    for k in range(6):
+        assert (real[k].any() or imag[k].any()) == (k in enabled), k
+
+
 def test_tags():
     tags = model.symbol_tags(3, 1, 21, 256)
     assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
