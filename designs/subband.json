@@ -68,7 +68,7 @@
       "+test=align +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
       "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
-      "+test=workload +case=partial"
+      "+test=workload +case=partial +last=20792"
     ],
     "instance": "dut.u_subband0"
   },

@@ -606,14 +606,14 @@ through the workload test, beside the full load of ``workload``.
    * - plusargs
      - what it checks
      - design review
-   * - ``+test=workload +case=partial``
+   * - ``+test=workload +case=partial +last=20792``
      - Three subbands, one at each rate (30 kHz of 256 points at 7.68 Msps, 15
        kHz of 1,024 points at 15.36 Msps and 60 kHz of 512 points at 30.72
        Msps), with filters at half their longest length, and partitions 1, 3
        and 5 never enabled, so their ``sym_free`` must stay low. Bit-exact from
-       sample 0 to 3,000, where the run stops. Partition 0 cannot play slot 0
-       at 7.68 Msps and is silent up to sample 5,119, so in this run it filters
-       only zeros.
+       sample 17,792 to 20,792, where the run stops. Partition 0 cannot play
+       slot 0 at 7.68 Msps, so the checked samples start at the first sample
+       of its slot 1, and all three subbands play in them.
      - CG-1, CG-2
 
 The power window of a case runs from the ``clk`` edge that loads its first
@@ -642,18 +642,17 @@ both samples. The first rising ``clk`` edge comes at 0.339 ns, so edge *k* lies 
      - 103,021.761
      - 9,000
    * - ``partial``
-     - 0 to 3,000
-     - 115,594 to 124,594
-     - 78,373.071
-     - 84,475.071
+     - 17,792 to 20,792
+     - 168,970 to 177,970
+     - 114,561.999
+     - 120,663.999
      - 9,000
 
-The runs end 27 and 24 edges after the last window edge (151,976 and 124,618
-cycles). ``partial`` has three filters to synthesize against six, so its setup
-ends at edge 16,256 against 43,611, and its window comes earlier.
+The ``workload`` run ends 27 edges after its last window edge (151,976 cycles)
+and the ``partial`` run 26 (177,996 cycles).
 
 One run of the sign-off command's bench group on the RTL, four runs at a time,
-gave:
+gave these simulator wall times:
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +678,10 @@ gave:
      - 2.5
      - pass
    * - ``workload``, ``partial``
-     - 124,618
-     - 2.4
+     - 177,996
+     - 3.1
      - pass, ``FIGURE output_msps 491.520000``
    * - all five
      -
-     - 28.0
+     - 29.5
      -

@@ -504,15 +504,17 @@ def case_partial():
                 "filters at half their longest and three partitions disabled, every slot filled "
                 "from the first that each rate can reach", partitions, 1, setup_filters=filters,
                 seed=14)
-    last = 60000
+    # at 7.68 Msps x[0] is read about 380 cycles after the strobe, before any symbol can be
+    # transformed, so that subband plays from slot 1, whose first output is sample 17,792;
+    # the checked samples start there, so that all three subbands play in them
+    first_checked = 17792
+    last = first_checked + 3000
     rng = np.random.default_rng(case.seed)
     for k, config in enumerate(partitions):
-        # at 7.68 Msps x[0] is read about 380 cycles after the strobe, before any symbol can be
-        # transformed, so that subband plays from slot 1
         if config.enable:
             first = (0, 1) if model.cycles_per_sample(config.mu, config.size) == 192 else (0, 0)
             fill_slots(case, rng, k, slots_between(config.mu, config.size, first, last))
-    case.windows = [(0, last + 1)]
+    case.windows = [(first_checked, last - first_checked + 1)]
     return case
 
 
