@@ -102,6 +102,33 @@ signoff-pending:
 	@if grep -v '^\s*$$' signoff/pending; then echo "signoff/pending lists open items"; exit 1; fi
 	@echo "signoff/pending is empty"
 
+# power at TT of both cases over their checked samples, summed over the six
+# partition runs and the top's own cells (flow/common/power.mk); power-1.1 reads
+# release 1.1's layouts, built at its commit by release-1.1-build
+.PHONY: power power-1.1 release-1.1-build
+power:
+	+$(MAKE) --no-print-directory -k -j 7 -f flow/common/power.mk power
+
+power-1.1:
+	+$(MAKE) --no-print-directory -k -j 7 -f flow/common/power.mk power POWER_RELEASE=1.1 \
+	  POWER_BUILD=build/r11 POWER_SOURCE=build/r11/src
+
+# release 1.1's partition and ECO top, from its own commit in a folder of its own,
+# with this tree's cases (the partial case is new) beside its sources
+RELEASE_11 := 85b2acd
+release-1.1-build:
+	rm -rf build/r11
+	git worktree prune
+	git worktree add --detach build/r11/checkout $(RELEASE_11)
+	mkdir -p build/r11/checkout/build
+	$(MAKE) -C build/r11/checkout gds-subband views-subband eco1-gds
+	mkdir -p build/r11/txdfe
+	cp -a build/r11/checkout/build/subband build/r11/subband
+	cd build/r11/checkout/build/txdfe_eco1 && cp 1_synth.v 10_final.def 10_final.v 10_final.spef txdfe.gds ../../../txdfe/
+	git archive $(RELEASE_11) | (mkdir -p build/r11/src && tar -x -C build/r11/src)
+	rm -rf build/r11/src/tests/cases
+	cp -a tests/cases build/r11/src/tests/cases
+
 # the README's picture, from the top's routed layout
 .PHONY: readme-picture
 readme-picture: picture-txdfe
