@@ -3,6 +3,7 @@ module fir
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [1:0]   rate,
   input  logic         run,
   input  logic         x_valid,
@@ -56,6 +57,7 @@ module fir
 
   // schedule
   logic [2:0] x_lane;
+  logic       clearing;
   logic       newer_ce;
   logic       newer_we;
   logic [5:0] newer_addr;
@@ -67,6 +69,10 @@ module fir
   logic       coef_write;
   logic [5:0] coef_addr;
   logic       prime;
+  logic       tap;
+  logic       near_move;
+  logic       far_move;
+  logic       coef_move;
   logic [2:0] near_base;
   logic [3:0] far_base;
   logic [3:0] coef_base;
@@ -77,6 +83,7 @@ module fir
   fir_schedule u_schedule (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .run(run),
     .x_valid(x_valid),
     .start_bank(start_bank),
@@ -86,6 +93,7 @@ module fir
     .coef_word(coef_word),
     .x_lane(x_lane),
     .hist_done(hist_done),
+    .clearing(clearing),
     .newer_ce(newer_ce),
     .newer_we(newer_we),
     .newer_addr(newer_addr),
@@ -97,6 +105,10 @@ module fir
     .coef_we(coef_write),
     .coef_addr(coef_addr),
     .prime(prime),
+    .tap(tap),
+    .near_move(near_move),
+    .far_move(far_move),
+    .coef_move(coef_move),
     .near_base(near_base),
     .far_base(far_base),
     .coef_base(coef_base),
@@ -112,7 +124,10 @@ module fir
 
   fir_history u_history (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .run(run),
+    .clearing(clearing),
     .x_valid(x_valid),
     .x_lane(x_lane),
     .x_i(x_i),
@@ -125,6 +140,8 @@ module fir
     .older_addr(older_addr),
     .boundary_load(boundary_load),
     .prime(prime),
+    .near_move(near_move),
+    .far_move(far_move),
     .near_base(near_base),
     .far_base(far_base),
     .near_sample(near_sample),
@@ -136,12 +153,15 @@ module fir
 
   fir_coef u_coef (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .ce(coef_ce),
     .we(coef_write),
     .addr(coef_addr),
     .coef_accept(coef_accept),
     .coef_data(coef_data),
     .prime(prime),
+    .move(coef_move),
     .base(coef_base),
     .pair_count(pair_count),
     .bank_ok(bank_ok),
@@ -151,6 +171,9 @@ module fir
   // multiply and accumulate
   fir_mac u_mac (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .tap(tap),
     .near_sample(near_sample),
     .far_sample(far_sample),
     .coef(coef),

@@ -2,7 +2,10 @@ module fir_history
   import txdfe_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      run,
+  input  logic                      clearing,
   input  logic                      x_valid,
   input  logic [2:0]                x_lane,
   input  logic [15:0]               x_i,
@@ -15,6 +18,8 @@ module fir_history
   input  logic [5:0]                older_addr,
   input  logic                      boundary_load,
   input  logic                      prime,
+  input  logic                      near_move,
+  input  logic                      far_move,
   input  logic [2:0]                near_base,
   input  logic [3:0]                far_base,
   output logic [FIR_PAIRS*32-1:0]   near_sample,
@@ -23,16 +28,28 @@ module fir_history
 
   localparam int P = FIR_PAIRS;
 
-  // assembly word, held at zero while run is low to clear the history
+  // assembly word, zeroed by the history clear; sample is zero while run is low, so a
+  // lane loaded after the clear keeps the word at zero
   logic [255:0] assembly;
   logic [31:0]  sample;
 
   assign sample = {x_i, x_q} & {32{run}};
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++)
-      if (!run || (x_valid && x_lane == 3'(lane)))
-        assembly[32 * lane +: 32] <= sample;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic        assembly_clk;
+    logic [31:0] assembly_lane;
+
+    clock_gate u_assembly_gate (
+      .clk(clk),
+      .enable(rst || clearing || (x_valid && x_lane == 3'(lane))),
+      .test_enable(scan_en),
+      .gated_clk(assembly_clk)
+    );
+
+    always_ff @(posedge assembly_clk)
+      assembly_lane <= sample;
+
+    assign assembly[32 * lane +: 32] = assembly_lane;
   end
 
   // macros and their read registers
@@ -60,31 +77,81 @@ module fir_history
     .rdata(older_out)
   );
 
+  // a read register loads only in the cycle after its macro was read
+  logic newer_arrive;
+  logic older_arrive;
+  logic newer_read_clk;
+  logic older_read_clk;
+
   always_ff @(posedge clk) begin
-    newer_read <= newer_out;
-    older_read <= older_out;
+    if (rst) begin
+      newer_arrive <= 1'b0;
+      older_arrive <= 1'b0;
+    end else begin
+      newer_arrive <= newer_ce && !newer_we;
+      older_arrive <= older_ce && !older_we;
+    end
   end
+
+  clock_gate u_newer_read_gate (
+    .clk(clk),
+    .enable(rst || newer_arrive),
+    .test_enable(scan_en),
+    .gated_clk(newer_read_clk)
+  );
+
+  always_ff @(posedge newer_read_clk)
+    newer_read <= newer_out;
+
+  clock_gate u_older_read_gate (
+    .clk(clk),
+    .enable(rst || older_arrive),
+    .test_enable(scan_en),
+    .gated_clk(older_read_clk)
+  );
+
+  always_ff @(posedge older_read_clk)
+    older_read <= older_out;
 
   // the word both streams start from, also the word that moves to the older macro
-  always_ff @(posedge clk) begin
-    if (boundary_load)
-      boundary <= newer_read;
-  end
+  logic boundary_clk;
 
-  // current words
+  clock_gate u_boundary_gate (
+    .clk(clk),
+    .enable(rst || boundary_load),
+    .test_enable(scan_en),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk)
+    boundary <= newer_read;
+
+  // current words, loaded from the boundary word before the first tap cycle and
+  // from the read registers in the tap cycles that move into the next word
   logic [255:0] near_current;
   logic [255:0] far_current;
+  logic         near_current_clk;
+  logic         far_current_clk;
 
-  always_ff @(posedge clk) begin
-    if (prime)
-      near_current <= boundary;
-    else if ({1'b0, near_base} + 4'(P) >= 4'd8)
-      near_current <= newer_read;
-    if (prime)
-      far_current <= boundary;
-    else if ({1'b0, far_base} + 5'(P) >= 5'd8)
-      far_current <= older_read;
-  end
+  clock_gate u_near_current_gate (
+    .clk(clk),
+    .enable(rst || prime || near_move),
+    .test_enable(scan_en),
+    .gated_clk(near_current_clk)
+  );
+
+  always_ff @(posedge near_current_clk)
+    near_current <= prime ? boundary : newer_read;
+
+  clock_gate u_far_current_gate (
+    .clk(clk),
+    .enable(rst || prime || far_move),
+    .test_enable(scan_en),
+    .gated_clk(far_current_clk)
+  );
+
+  always_ff @(posedge far_current_clk)
+    far_current <= prime ? boundary : older_read;
 
   // near samples run up through the words, far samples down
   logic [15:0][31:0] near_window;

@@ -2,6 +2,9 @@ module fir_mac
   import txdfe_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic                    tap,
   input  logic [FIR_PAIRS*32-1:0] near_sample,
   input  logic [FIR_PAIRS*32-1:0] far_sample,
   input  logic [FIR_PAIRS*16-1:0] coef,
@@ -13,12 +16,31 @@ module fir_mac
 
   localparam int P = FIR_PAIRS;
 
+  // every stage loads only behind a tap cycle, so the accumulators never add a
+  // held product again; the flag follows the tap cycle down the stages
+  logic [4:0] tap_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tap_delay <= '0;
+    else
+      tap_delay <= {tap_delay[3:0], tap};
+  end
+
   // selected operands
   logic [FIR_PAIRS*32-1:0] near_operand;
   logic [FIR_PAIRS*32-1:0] far_operand;
   logic [FIR_PAIRS*16-1:0] coef_operand;
+  logic                    operand_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(rst || tap),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     near_operand <= near_sample;
     far_operand <= far_sample;
     coef_operand <= coef;
@@ -35,13 +57,21 @@ module fir_mac
   logic        [7:0]  two_q      [P];
   logic        [7:0]  negate_q   [P];
   logic        [16:0] booth_bits [P];
+  logic               pre_add_clk;
 
   always_comb begin
     for (int p = 0; p < P; p++)
       booth_bits[p] = {coef_operand[16 * p +: 16], 1'b0};
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_pre_add_gate (
+    .clk(clk),
+    .enable(rst || tap_delay[0]),
+    .test_enable(scan_en),
+    .gated_clk(pre_add_clk)
+  );
+
+  always_ff @(posedge pre_add_clk) begin
     for (int p = 0; p < P; p++) begin
       pre_i[p] <= $signed(near_operand[32 * p + 16 +: 16]) + $signed(far_operand[32 * p + 16 +: 16]);
       pre_q[p] <= $signed(near_operand[32 * p +: 16]) + $signed(far_operand[32 * p +: 16]);
@@ -72,7 +102,16 @@ module fir_mac
   end
 
   // slices, with the ones that complete the negated rows
-  always_ff @(posedge clk) begin
+  logic slice_clk;
+
+  clock_gate u_slice_gate (
+    .clk(clk),
+    .enable(rst || tap_delay[1]),
+    .test_enable(scan_en),
+    .gated_clk(slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
     for (int p = 0; p < P; p++) begin
       for (int s = 0; s < 4; s++) begin
         slice_i[p][s] <= row_i[p][2 * s] + {row_i[p][2 * s + 1][18:0], 1'b0, negate_i[p][2 * s]} + 21'({negate_i[p][2 * s + 1], 2'b00});
@@ -98,7 +137,16 @@ module fir_mac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic column_clk;
+
+  clock_gate u_column_gate (
+    .clk(clk),
+    .enable(rst || tap_delay[2]),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     for (int s = 0; s < 4; s++) begin
       column_i[s] <= column_total_i[s];
       column_q[s] <= column_total_q[s];
@@ -108,8 +156,16 @@ module fir_mac
   // sum of the tap cycle
   logic signed [35:0] step_i;
   logic signed [35:0] step_q;
+  logic               step_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(rst || tap_delay[3]),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     step_i <= 36'(column_i[0]) + (36'(column_i[1]) <<< 4) + (36'(column_i[2]) <<< 8) + (36'(column_i[3]) <<< 12);
     step_q <= 36'(column_q[0]) + (36'(column_q[1]) <<< 4) + (36'(column_q[2]) <<< 8) + (36'(column_q[3]) <<< 12);
   end
@@ -118,9 +174,19 @@ module fir_mac
   logic [4:0]         first_delay;
   logic signed [41:0] acc_i;
   logic signed [41:0] acc_q;
+  logic               acc_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     first_delay <= {first_delay[3:0], first};
+
+  clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(rst || tap_delay[4]),
+    .test_enable(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     acc_i <= (first_delay[4] ? 42'sd16384 : acc_i) + 42'(step_i);
     acc_q <= (first_delay[4] ? 42'sd16384 : acc_q) + 42'(step_q);
   end
@@ -132,11 +198,18 @@ module fir_mac
     return value[41] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      z_i <= saturate(acc_i);
-      z_q <= saturate(acc_q);
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(rst || capture),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    z_i <= saturate(acc_i);
+    z_q <= saturate(acc_q);
   end
 
 endmodule

@@ -3,6 +3,7 @@ module fir_schedule
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       run,
   input  logic       x_valid,
   input  logic       start_bank,
@@ -12,6 +13,7 @@ module fir_schedule
   input  logic [4:0] coef_word,
   output logic [2:0] x_lane,
   output logic       hist_done,
+  output logic       clearing,
   output logic       newer_ce,
   output logic       newer_we,
   output logic [5:0] newer_addr,
@@ -23,6 +25,10 @@ module fir_schedule
   output logic       coef_we,
   output logic [5:0] coef_addr,
   output logic       prime,
+  output logic       tap,
+  output logic       near_move,
+  output logic       far_move,
+  output logic       coef_move,
   output logic [2:0] near_base,
   output logic [3:0] far_base,
   output logic [3:0] coef_base,
@@ -40,13 +46,21 @@ module fir_schedule
   // start, first step, four control stages, five arithmetic stages
   localparam logic [5:0] CAPTURE_AT = 6'd11;
 
-  // sample count
+  // sample count, cleared by the history clear
+  logic       count_clk;
   logic [8:0] count;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst || x_valid || clearing),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst || !run)
       count <= '0;
-    else if (x_valid)
+    else
       count <= count + 9'd1;
   end
 
@@ -66,16 +80,24 @@ module fir_schedule
       start <= run && x_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (x_valid) begin
-      phase <= count[2:0];
-      group <= count[8:3];
-      length <= start_length;
-      bank <= start_bank;
-    end
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(rst || x_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    phase <= count[2:0];
+    group <= count[8:3];
+    length <= start_length;
+    bank <= start_bank;
   end
 
   // step machine, four cycles ahead of the windows
+  logic       step_clk;
   logic       active;
   logic       step_first;
   logic [9:0] remain;
@@ -92,25 +114,42 @@ module fir_schedule
   logic       far_read;
   logic       coef_read;
 
-  assign near_read = active && {1'b0, near_pos} + 4'(P) >= 4'd8 && near_left != '0;
-  assign far_read = active && {1'b0, far_pos} + 5'(P) >= 5'd8 && far_left != '0;
-  assign coef_read = active && {1'b0, coef_pos} + 5'(P) >= 5'd16 && coef_left != '0;
+  // a stream moves into its next word when its lane position plus P reaches the word size
+  logic       near_move_step;
+  logic       far_move_step;
+  logic       coef_move_step;
 
-  always_ff @(posedge clk) begin
+  assign near_move_step = active && {1'b0, near_pos} + 4'(P) >= 4'd8;
+  assign far_move_step = active && {1'b0, far_pos} + 5'(P) >= 5'd8;
+  assign coef_move_step = active && {1'b0, coef_pos} + 5'(P) >= 5'd16;
+  assign near_read = near_move_step && near_left != '0;
+  assign far_read = far_move_step && far_left != '0;
+  assign coef_read = coef_move_step && coef_left != '0;
+
+  // remain is zero whenever active is clear, so the machine only moves on start and active
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(rst || start || active),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (rst || !run) begin
       active <= 1'b0;
       remain <= '0;
     end else if (start) begin
       active <= 1'b1;
       remain <= {length, 4'd0};
-    end else if (active) begin
+    end else begin
       active <= remain > 10'(P);
       remain <= remain > 10'(P) ? remain - 10'(P) : '0;
     end
   end
 
-  // the far stream starts one word early when the boundary word holds none of its samples
-  always_ff @(posedge clk) begin
+  // the far stream starts one word early when the boundary word holds none of its samples;
+  // the read counters keep their multiplexers, since their reads are decoded in the same cycle
+  always_ff @(posedge step_clk) begin
     if (start) begin
       step_first <= 1'b1;
       near_pos <= phase;
@@ -122,7 +161,7 @@ module fir_schedule
       near_next <= group + 6'd1;
       far_next <= group - 6'd1;
       coef_next <= {bank, 5'd1};
-    end else if (active) begin
+    end else begin
       step_first <= 1'b0;
       near_pos <= near_pos + 3'(P);
       far_pos <= {1'b0, far_pos[2:0] + 3'(P)};
@@ -142,19 +181,58 @@ module fir_schedule
     end
   end
 
-  // window control, delayed to the cycle the read words arrive
+  // window control, delayed to the cycle the read words arrive; the flags move in
+  // every cycle and the positions only behind a step
   logic [2:0]  step_count;
-  logic [15:0] control [4];
+  logic [3:0]  tap_delay;
+  logic [4:0]  flags         [4];
+  logic [13:0] position_in   [4];
+  logic [13:0] position_out  [4];
+  logic [3:0]  position_load;
 
   assign step_count = remain > 10'd7 ? 3'd7 : remain[2:0];
 
   always_ff @(posedge clk) begin
-    control[0] <= {start, near_pos, far_pos, coef_pos, step_count, active && step_first};
-    for (int i = 1; i < 4; i++)
-      control[i] <= control[i - 1];
+    if (rst) begin
+      tap_delay <= '0;
+      for (int i = 0; i < 4; i++)
+        flags[i] <= '0;
+    end else begin
+      tap_delay <= {tap_delay[2:0], active};
+      flags[0] <= {start, active && step_first, near_move_step, far_move_step, coef_move_step};
+      for (int i = 1; i < 4; i++)
+        flags[i] <= flags[i - 1];
+    end
   end
 
-  assign {prime, near_base, far_base, coef_base, pair_count, first} = control[3];
+  assign tap = tap_delay[3];
+  assign {prime, first, near_move, far_move, coef_move} = flags[3];
+
+  assign position_in[0] = {near_pos, far_pos, coef_pos, step_count};
+  assign position_load = {tap_delay[2:0], active};
+
+  for (genvar i = 1; i < 4; i++) begin : g_link
+    assign position_in[i] = position_out[i - 1];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_stage
+    logic        position_clk;
+    logic [13:0] position;
+
+    clock_gate u_position_gate (
+      .clk(clk),
+      .enable(rst || position_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(position_clk)
+    );
+
+    always_ff @(posedge position_clk)
+      position <= position_in[i];
+
+    assign position_out[i] = position;
+  end
+
+  assign {near_base, far_base, coef_base, pair_count} = position_out[3];
 
   // history reads go out a cycle after the coefficient reads, which take a cycle longer
   logic       near_request;
@@ -170,18 +248,57 @@ module fir_schedule
       near_request <= near_read;
       far_request <= far_read;
     end
+  end
+
+  // the next addresses change only behind a step, so their copies follow a cycle later
+  logic stepped;
+  logic request_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stepped <= 1'b0;
+    else
+      stepped <= start || active;
+  end
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(rst || stepped),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     near_request_addr <= near_next;
     far_request_addr <= far_next;
   end
 
-  // history clear while run is low
+  // history clear while run is low; clear_zero and clear_done hold clear_count == 0
+  // and clear_count == CLEAR_END as registers, so the counter's gate opens only
+  // while it counts or has to return to zero
   logic [7:0] clear_count;
-  logic       clearing;
+  logic       clear_zero;
+  logic       clear_done;
+  logic       clear_clk;
 
   always_ff @(posedge clk) begin
+    clear_zero <= rst || run;
+    clear_done <= !rst && !run && (clear_count == CLEAR_END - 8'd1 || clear_count == CLEAR_END);
+  end
+
+  assign clearing = !run && !clear_done;
+
+  clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(rst || (run && !clear_zero) || clearing),
+    .test_enable(scan_en),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (rst || run)
       clear_count <= '0;
-    else if (clear_count != CLEAR_END)
+    else
       clear_count <= clear_count + 8'd1;
   end
 
@@ -189,10 +306,8 @@ module fir_schedule
     if (rst)
       hist_done <= 1'b0;
     else if (!run)
-      hist_done <= clear_count == CLEAR_END;
+      hist_done <= clear_done;
   end
-
-  assign clearing = !run && clear_count != CLEAR_END;
 
   // word moves in free slots
   logic write_pending;
@@ -343,7 +458,8 @@ module fir_schedule
     coef_addr <= coef_target;
   end
 
-  // output timing, taken from the arrival of the next sample
+  // output timing, taken from the arrival of the next sample; capture is loaded a
+  // cycle ahead because it enables the result's gate
   logic [5:0] since;
   logic       have_current;
   logic       have_previous;
@@ -367,7 +483,12 @@ module fir_schedule
     end
   end
 
-  assign capture = have_previous && since == CAPTURE_AT;
+  always_ff @(posedge clk) begin
+    if (rst)
+      capture <= 1'b0;
+    else
+      capture <= run && have_previous && !x_valid && since == CAPTURE_AT - 6'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -261,6 +261,7 @@ module subband (
   fir u_fir (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rate(rate),
     .run(ticking),
     .x_valid(x_valid),
