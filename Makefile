@@ -139,8 +139,8 @@ include tools/equiv.mk
 include flow/common/handoff.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
-FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv rtl/common/sram_64x256.sv \
-  $(wildcard rtl/subband/fir*.sv) tests/fir/fir_tb.sv
+FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv sim/cells/ICGx1_ASAP7_75t_R.v rtl/common/sram_64x256.sv \
+  rtl/common/clock_gate.sv $(wildcard rtl/subband/fir*.sv) tests/fir/fir_tb.sv
 .PHONY: check-fir
 check-fir:
 	mkdir -p build/checks/fir

@@ -23,6 +23,20 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # each SRAM clock pin gets a buffer of its own beside it, fed from the net ahead
 # of the nearest leaf buffer, so that it is clocked at the registers' latency; on
 # the leaf net itself its 25 fF load slowed that leaf's edge to 97 ps
+# only leaves of the free tree qualify, since an SRAM clock stays ungated
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -30,6 +44,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
+  if {[dict exists $leaf_buffers [[$driver getInst] getName]] || [behind_gate $net]} continue
   dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
 }
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]

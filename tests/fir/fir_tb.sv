@@ -20,6 +20,7 @@ module tb;
   logic [5:0]   len0, len1;
   logic         swap_req, swap_cancel;
   logic         bank, pending, bank_ok, coef_drop, hist_done;
+  logic         scan_en = 1'b0;
 
   fir dut (.*);
 
