@@ -21,22 +21,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # each SRAM clock pin gets a buffer of its own beside it, fed from the net ahead
-# of the nearest leaf buffer, so that it is clocked at the registers' latency; on
-# the leaf net itself its 25 fF load slowed that leaf's edge to 97 ps
-# only leaves of the free tree qualify, since an SRAM clock stays ungated
-proc behind_gate {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return 0 }
-    set net [$input getNet]
-  }
-  return 0
-}
-
+# of the nearest leaf buffer of the free tree, so that it is clocked at the
+# registers' latency and never behind a gate; on the leaf net itself its 25 fF
+# load slowed that leaf's edge to 97 ps
+source flow/common/clock_branch.tcl
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
