@@ -1,6 +1,7 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -100,13 +101,40 @@ module ahb_slave (
   // no transfer is taken while this side is in reset
   assign ahb_hreadyout = ready_q & ~rst;
 
-  // held request; no reset, so a request that reached the clk domain stays readable
-  always_ff @(posedge hclk) begin
-    if (state != WAIT && start) begin
+  // held request; no reset, so a request that reached the clk domain stays
+  // readable. The gates are open through a reset, so each half keeps its load
+  // condition.
+  logic address_load;
+  logic data_load;
+  logic address_clk;
+  logic data_clk;
+
+  assign address_load = state != WAIT && start;
+  assign data_load = state == WAIT && !req && !ack_sync;
+
+  clock_gate u_address_gate (
+    .clk(hclk),
+    .enable(rst || address_load),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk(hclk),
+    .enable(rst || data_load),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (address_load) begin
       req_addr <= ahb_haddr[11:2];
       req_write <= ahb_hwrite;
     end
-    if (state == WAIT && !req && !ack_sync)
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (data_load)
       req_wdata <= ahb_hwdata;
   end
 

@@ -1,10 +1,12 @@
 module bus_station #(
   parameter int WIDTH = 2,
   parameter int FLAGS = 1,
-  parameter bit SKID = 1'b0
+  parameter bit SKID = 1'b0,
+  parameter int VALIDS = 0
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
   output logic [WIDTH-1:0] out_data,
@@ -14,6 +16,8 @@ module bus_station #(
   // bits FLAGS-1:0 are valids or strobes and reset low; the rest is payload
   localparam int DATA = WIDTH - FLAGS;
 
+  // with VALIDS set, the payload is clocked only while one of the low VALIDS
+  // flags offers a word, and otherwise keeps the last one
   if (!SKID) begin : g_plain
 
     logic [FLAGS-1:0] flag_q;
@@ -29,9 +33,21 @@ module bus_station #(
     assign in_ready = 1'b1;
 
     if (DATA > 0) begin : g_data
+      logic            data_clk;
       logic [DATA-1:0] data_q;
 
-      always_ff @(posedge clk) begin
+      if (VALIDS > 0) begin : g_gate
+        clock_gate u_data_gate (
+          .clk(clk),
+          .enable(rst || |in_data[VALIDS-1:0]),
+          .test_enable(scan_en),
+          .gated_clk(data_clk)
+        );
+      end else begin : g_free
+        assign data_clk = clk;
+      end
+
+      always_ff @(posedge data_clk) begin
         data_q <= in_data[WIDTH-1:FLAGS];
       end
 
@@ -77,8 +93,24 @@ module bus_station #(
       end
     end
 
-    // payload
-    always_ff @(posedge clk) begin
+    // payload, clocked while a word is offered or waits in the skid register.
+    // Out of reset ready_q is the complement of skid_full, so this covers every
+    // load. The main register holds its word until its partition is ready, so
+    // its multiplexer stays.
+    logic payload_clk;
+
+    if (VALIDS > 0) begin : g_gate
+      clock_gate u_payload_gate (
+        .clk(clk),
+        .enable(rst || skid_full || |in_data[VALIDS-1:0]),
+        .test_enable(scan_en),
+        .gated_clk(payload_clk)
+      );
+    end else begin : g_free
+      assign payload_clk = clk;
+    end
+
+    always_ff @(posedge payload_clk) begin
       if (skid_full) begin
         if (main_open)
           main_data <= skid_data;

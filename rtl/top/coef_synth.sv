@@ -119,7 +119,16 @@ module coef_synth
       wr_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(rst || fsm_write || twiddle_write || pair_write),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (twiddle_write) begin
       wr_mask <= '1;
       wr_addr <= ADDR_TWIDDLE;
@@ -128,7 +137,7 @@ module coef_synth
       wr_mask <= sel_mask;
       wr_addr <= ADDR_COEF_DATA;
       wr_data <= {coef_q, coef_low};
-    end else if (fsm_write) begin
+    end else begin
       wr_mask <= sel_mask;
       wr_addr <= fsm_addr;
       wr_data <= fsm_data;
@@ -168,7 +177,6 @@ module coef_synth
       twiddles_done <= 1'b0;
       wait_count <= 6'(SETTLE_CYCLES - 1);
       tick <= '0;
-      twiddle_index <= '0;
     end else begin
       case (state)
         SETTLE: begin
@@ -181,8 +189,6 @@ module coef_synth
         end
         TWIDDLE: begin
           tick <= tick == 5'(TWIDDLE_PERIOD - 1) ? 5'd0 : tick + 5'd1;
-          if (issue)
-            twiddle_index <= twiddle_index + 9'd1;
           if (twiddle_index[8] && !pipe_busy && !wr_valid) begin
             twiddles_done <= 1'b1;
             state <= IDLE;
@@ -235,6 +241,23 @@ module coef_synth
         end
       endcase
     end
+  end
+
+  // twiddle phase, advanced once for each twiddle issue
+  logic twiddle_clk;
+
+  clock_gate u_twiddle_gate (
+    .clk(clk),
+    .enable(rst || (state == TWIDDLE && issue)),
+    .test_enable(scan_en),
+    .gated_clk(twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk) begin
+    if (rst)
+      twiddle_index <= '0;
+    else
+      twiddle_index <= twiddle_index + 9'd1;
   end
 
   assign synth_take = state == IDLE ? lowest : '0;

@@ -3,6 +3,7 @@ module cw_arbiter
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // synthesizer
   input  logic        synth_valid,
@@ -57,11 +58,21 @@ module cw_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write bus word, clocked in the slot that grants a write
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(rst || (open && (synth_valid || fwd_valid))),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (synth_ready) begin
       cw_addr <= synth_addr;
       cw_data <= synth_data;
-    end else if (fwd_ready) begin
+    end else begin
       cw_addr <= fwd_addr;
       cw_data <= fwd_data;
     end

@@ -3,6 +3,7 @@ module reg_bank
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // request from the hclk domain, held while req is high
   input  logic        req,
@@ -96,12 +97,19 @@ module reg_bank
   end
 
   // copy of the held request
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_sync && alive) begin
-      addr_q <= req_addr;
-      write_q <= req_write;
-      wdata_q <= req_wdata;
-    end
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(rst || (state == IDLE && req_sync && alive)),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    addr_q <= req_addr;
+    write_q <= req_write;
+    wdata_q <= req_wdata;
   end
 
   // decode
@@ -139,9 +147,54 @@ module reg_bank
     if (rst) begin
       run <= 1'b0;
       sum_shift <= 2'd1;
-      error_q <= '0;
       synth_pending <= '0;
       synth_active <= '0;
+    end else begin
+      if (write_global && addr_q[2:0] == 3'd1)
+        run <= wdata_q[0];
+      if (write_global && addr_q[2:0] == 3'd5)
+        sum_shift <= wdata_q[1:0];
+
+      if (write_global && addr_q[2:0] == 3'd6)
+        synth_pending <= (synth_pending & ~synth_take) | wdata_q[5:0];
+      else
+        synth_pending <= synth_pending & ~synth_take;
+      synth_active <= (synth_active | synth_take) & ~synth_done;
+    end
+  end
+
+  // error flags, clocked while a flag is raised or during a write access
+  logic error_clk;
+
+  clock_gate u_error_gate (
+    .clk(clk),
+    .enable(rst || |error_set || (state == ACCESS && write_q)),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (rst)
+      error_q <= '0;
+    else if (write_global && addr_q[2:0] == 3'd3)
+      error_q <= (error_q & ~wdata_q[19:0]) | error_set;
+    else
+      error_q <= error_q | error_set;
+  end
+
+  // partition registers, clocked during a write access. The write decode of the
+  // held address is too deep for an enable, so it still picks the register.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(rst || (state == ACCESS && write_q)),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
       for (int k = 0; k < NUM_SUBBANDS; k++) begin
         mode[k] <= '0;
         nco[k] <= '0;
@@ -149,22 +202,6 @@ module reg_bank
         scale[k] <= '1;
       end
     end else begin
-      if (write_global && addr_q[2:0] == 3'd1)
-        run <= wdata_q[0];
-      if (write_global && addr_q[2:0] == 3'd5)
-        sum_shift <= wdata_q[1:0];
-
-      if (write_global && addr_q[2:0] == 3'd3)
-        error_q <= (error_q & ~wdata_q[19:0]) | error_set;
-      else
-        error_q <= error_q | error_set;
-
-      if (write_global && addr_q[2:0] == 3'd6)
-        synth_pending <= (synth_pending & ~synth_take) | wdata_q[5:0];
-      else
-        synth_pending <= synth_pending & ~synth_take;
-      synth_active <= (synth_active | synth_take) & ~synth_done;
-
       for (int k = 0; k < NUM_SUBBANDS; k++) begin
         if (write_sub && sub_index == 3'(k)) begin
           case (sub_reg)
@@ -194,24 +231,33 @@ module reg_bank
       fwd_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_sub && forwarded) begin
-      fwd_mask <= 6'b1 << sub_index;
-      case (sub_reg)
-        3'd0: begin
-          fwd_addr <= 8'h00;
-          fwd_data <= {27'd0, wdata_q[4:0]};
-        end
-        3'd1: begin
-          fwd_addr <= 8'h01;
-          fwd_data <= {17'd0, wdata_q[14:0]};
-        end
-        default: begin
-          fwd_addr <= 8'h02;
-          fwd_data <= {22'd0, wdata_q[9:0]};
-        end
-      endcase
-    end
+  // the buffer is read only while fwd_valid is high, so it may load on any write
+  // access that finds it empty
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(rst || (state == ACCESS && write_q && !fwd_valid)),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    fwd_mask <= 6'b1 << sub_index;
+    case (sub_reg)
+      3'd0: begin
+        fwd_addr <= 8'h00;
+        fwd_data <= {27'd0, wdata_q[4:0]};
+      end
+      3'd1: begin
+        fwd_addr <= 8'h01;
+        fwd_data <= {17'd0, wdata_q[14:0]};
+      end
+      default: begin
+        fwd_addr <= 8'h02;
+        fwd_data <= {22'd0, wdata_q[9:0]};
+      end
+    endcase
   end
 
   // read data, held until the next access
@@ -245,7 +291,18 @@ module reg_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(rst || (state == ACCESS && !write_q)),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  // the condition stays because rdata must hold through a reset, while the hclk
+  // side may still take it
+  always_ff @(posedge read_clk) begin
     if (access && !write_q) begin
       if (global_space)
         rdata <= global_value;

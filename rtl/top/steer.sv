@@ -3,6 +3,7 @@ module steer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // west edge
   input  logic        sym_valid,
@@ -37,6 +38,7 @@ module steer
   ) u_port (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_data({sym_tag, sym_data, sym_valid}),
     .in_ready(port_ready),
     .out_data(port_word),
@@ -69,35 +71,58 @@ module steer
 
   // free flags
   logic [5:0] start_taken;
+  logic [5:0] start_q;
   logic [5:0] free_q;
   logic [5:0] status_q;
+  logic [5:0] holding;
   logic [4:0] hold [6];
 
   always_comb begin
-    for (int k = 0; k < NUM_SUBBANDS; k++)
+    for (int k = 0; k < NUM_SUBBANDS; k++) begin
       start_taken[k] = sym_valid & port_ready & sym_tag[3] & (sym_tag[2:0] == 3'(k));
+      holding[k] = start_q[k] | (hold[k] != 5'd0);
+    end
   end
 
   // a flag stays clear for the round trip of the stations after a start word
   always_ff @(posedge clk) begin
     if (rst) begin
       status_q <= '0;
+      start_q <= '0;
       free_q <= '0;
-      for (int k = 0; k < NUM_SUBBANDS; k++)
-        hold[k] <= '0;
     end else begin
       status_q <= sts_free;
+      start_q <= start_taken;
       for (int k = 0; k < NUM_SUBBANDS; k++) begin
-        if (start_taken[k]) begin
+        if (start_taken[k] || holding[k])
           free_q[k] <= 1'b0;
-          hold[k] <= 5'(FREE_HOLD_CYCLES - 1);
-        end else if (hold[k] != 5'd0) begin
-          free_q[k] <= 1'b0;
-          hold[k] <= hold[k] - 5'd1;
-        end else begin
+        else
           free_q[k] <= status_q[k];
-        end
       end
+    end
+  end
+
+  // hold counts. A start taken at the port loads its count one edge later and
+  // one lower, so that the gate's enable comes from registers.
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(rst || |holding),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    for (int k = 0; k < NUM_SUBBANDS; k++) begin
+      if (rst)
+        hold[k] <= '0;
+      else if (start_q[k])
+        hold[k] <= 5'(FREE_HOLD_CYCLES - 2);
+      else if (hold[k] != 5'd0)
+        hold[k] <= hold[k] - 5'd1;
+      else
+        hold[k] <= '0;
     end
   end
 

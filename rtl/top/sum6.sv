@@ -1,6 +1,7 @@
 module sum6 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [5:0]  in_valid,
   input  logic [5:0]  in_mark,
   input  logic [16:0] in_i [6],
@@ -13,11 +14,12 @@ module sum6 (
   output logic        sum_clipped
 );
 
-  // hub input register; a partition counts only with its valid
+  // hub input register, one gate a partition. A partition counts only with its
+  // valid, so its zero is put in after the register.
   logic [5:0]         valid_q;
   logic [5:0]         mark_q;
-  logic signed [16:0] i_q [6];
-  logic signed [16:0] q_q [6];
+  logic signed [16:0] i_in [6];
+  logic signed [16:0] q_in [6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -29,11 +31,25 @@ module sum6 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 6; p++) begin
-      i_q[p] <= in_valid[p] ? in_i[p] : '0;
-      q_q[p] <= in_valid[p] ? in_q[p] : '0;
+  for (genvar p = 0; p < 6; p++) begin : g_input
+    logic               input_clk;
+    logic signed [16:0] i_q;
+    logic signed [16:0] q_q;
+
+    clock_gate u_input_gate (
+      .clk(clk),
+      .enable(rst || in_valid[p]),
+      .test_enable(scan_en),
+      .gated_clk(input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      i_q <= in_i[p];
+      q_q <= in_q[p];
     end
+
+    assign i_in[p] = valid_q[p] ? i_q : '0;
+    assign q_in[p] = valid_q[p] ? q_q : '0;
   end
 
   // pair sums
@@ -52,10 +68,19 @@ module sum6 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(rst || |valid_q),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     for (int k = 0; k < 3; k++) begin
-      i_pair[k] <= 18'(i_q[2 * k]) + 18'(i_q[2 * k + 1]);
-      q_pair[k] <= 18'(q_q[2 * k]) + 18'(q_q[2 * k + 1]);
+      i_pair[k] <= 18'(i_in[2 * k]) + 18'(i_in[2 * k + 1]);
+      q_pair[k] <= 18'(q_in[2 * k]) + 18'(q_in[2 * k + 1]);
     end
   end
 
@@ -88,7 +113,16 @@ module sum6 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(rst || valid_1),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     shift_2 <= sum_shift;
     i_four <= 19'(i_pair[0]) + 19'(i_pair[1]);
     q_four <= 19'(q_pair[0]) + 19'(q_pair[1]);

@@ -86,6 +86,7 @@ module txdfe
   steer u_steer (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .sym_valid(sym_valid),
     .sym_ready(sym_ready),
     .sym_data(sym_data),
@@ -130,10 +131,12 @@ module txdfe
   bus_station #(
     .WIDTH(44),
     .FLAGS(4),
-    .SKID(1'b1)
+    .SKID(1'b1),
+    .VALIDS(4)
   ) u_sta_a_sym (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data({steer_word, steer_valid[5], steer_valid[4], steer_valid[2], steer_valid[1]}),
     .in_ready(sym_a_ready),
     .out_data(sym_a),
@@ -143,10 +146,12 @@ module txdfe
   bus_station #(
     .WIDTH(42),
     .FLAGS(2),
-    .SKID(1'b1)
+    .SKID(1'b1),
+    .VALIDS(2)
   ) u_sta_b_sym (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data({sym_a[43:4], sym_a[3], sym_a[1]}),
     .in_ready(sym_b_ready),
     .out_data(sym_b),
@@ -156,10 +161,12 @@ module txdfe
   // write bus: p2 and p5 from the hub, p1 and p4 from station b, p0 and p3 from station a
   bus_station #(
     .WIDTH(44),
-    .FLAGS(4)
+    .FLAGS(4),
+    .VALIDS(4)
   ) u_sta_b_cw (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data({cw_addr, cw_data, cw_valid[4], cw_valid[3], cw_valid[1], cw_valid[0]}),
     .in_ready(),
     .out_data(cw_b),
@@ -168,10 +175,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(42),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(2)
   ) u_sta_a_cw (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data({cw_b[43:4], cw_b[2], cw_b[0]}),
     .in_ready(),
     .out_data(cw_a),
@@ -185,6 +194,7 @@ module txdfe
   ) u_sta_b_tim03 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(tim_hub),
     .in_ready(),
     .out_data(tim_b03),
@@ -197,6 +207,7 @@ module txdfe
   ) u_sta_a_tim03 (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data(tim_b03),
     .in_ready(),
     .out_data(tim_a03),
@@ -209,6 +220,7 @@ module txdfe
   ) u_hub_tim (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(tim_hub),
     .in_ready(),
     .out_data(tim_h1),
@@ -221,6 +233,7 @@ module txdfe
   ) u_sta_b_tim14 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(tim_h1),
     .in_ready(),
     .out_data(tim_b14),
@@ -233,6 +246,7 @@ module txdfe
   ) u_hub_tim25 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(tim_h1),
     .in_ready(),
     .out_data(tim_h25),
@@ -242,10 +256,12 @@ module txdfe
   // sample buses, two registers each before the hub input register
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_a_smp0 (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data(sb_smp[0]),
     .in_ready(),
     .out_data(smp_mid[0]),
@@ -254,10 +270,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_b_smp0 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[0]),
     .in_ready(),
     .out_data(smp_hub[0]),
@@ -266,10 +284,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_a_smp3 (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data(sb_smp[3]),
     .in_ready(),
     .out_data(smp_mid[3]),
@@ -278,10 +298,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_b_smp3 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[3]),
     .in_ready(),
     .out_data(smp_hub[3]),
@@ -290,10 +312,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_b_smp1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_smp[1]),
     .in_ready(),
     .out_data(smp_mid[1]),
@@ -302,10 +326,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[1]),
     .in_ready(),
     .out_data(smp_hub[1]),
@@ -314,10 +340,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_sta_b_smp4 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_smp[4]),
     .in_ready(),
     .out_data(smp_mid[4]),
@@ -326,10 +354,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp4 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[4]),
     .in_ready(),
     .out_data(smp_hub[4]),
@@ -338,10 +368,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp2_0 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_smp[2]),
     .in_ready(),
     .out_data(smp_mid[2]),
@@ -350,10 +382,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp2_1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[2]),
     .in_ready(),
     .out_data(smp_hub[2]),
@@ -362,10 +396,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp5_0 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_smp[5]),
     .in_ready(),
     .out_data(smp_mid[5]),
@@ -374,10 +410,12 @@ module txdfe
 
   bus_station #(
     .WIDTH(36),
-    .FLAGS(2)
+    .FLAGS(2),
+    .VALIDS(1)
   ) u_hub_smp5_1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(smp_mid[5]),
     .in_ready(),
     .out_data(smp_hub[5]),
@@ -391,6 +429,7 @@ module txdfe
   ) u_sta_a_sts0 (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data(sb_sts[0]),
     .in_ready(),
     .out_data(sts_a[0]),
@@ -403,6 +442,7 @@ module txdfe
   ) u_sta_b_sts0 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_a[0]),
     .in_ready(),
     .out_data(sts_b[0]),
@@ -415,6 +455,7 @@ module txdfe
   ) u_hub_sts0 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_b[0]),
     .in_ready(),
     .out_data(sts_hub[0]),
@@ -427,6 +468,7 @@ module txdfe
   ) u_sta_a_sts3 (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data(sb_sts[3]),
     .in_ready(),
     .out_data(sts_a[3]),
@@ -439,6 +481,7 @@ module txdfe
   ) u_sta_b_sts3 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_a[3]),
     .in_ready(),
     .out_data(sts_b[3]),
@@ -451,6 +494,7 @@ module txdfe
   ) u_hub_sts3 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_b[3]),
     .in_ready(),
     .out_data(sts_hub[3]),
@@ -463,6 +507,7 @@ module txdfe
   ) u_sta_b_sts1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_sts[1]),
     .in_ready(),
     .out_data(sts_b[1]),
@@ -475,6 +520,7 @@ module txdfe
   ) u_hub_sts1 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_b[1]),
     .in_ready(),
     .out_data(sts_hub[1]),
@@ -487,6 +533,7 @@ module txdfe
   ) u_sta_b_sts4 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_sts[4]),
     .in_ready(),
     .out_data(sts_b[4]),
@@ -499,6 +546,7 @@ module txdfe
   ) u_hub_sts4 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sts_b[4]),
     .in_ready(),
     .out_data(sts_hub[4]),
@@ -511,6 +559,7 @@ module txdfe
   ) u_hub_sts2 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_sts[2]),
     .in_ready(),
     .out_data(sts_hub[2]),
@@ -523,6 +572,7 @@ module txdfe
   ) u_hub_sts5 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(sb_sts[5]),
     .in_ready(),
     .out_data(sts_hub[5]),
@@ -536,6 +586,7 @@ module txdfe
   ) u_sta_b_free (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data({sb_free[5], sb_free[2]}),
     .in_ready(),
     .out_data(free_b),
@@ -548,6 +599,7 @@ module txdfe
   ) u_sta_a_free (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data({free_b[1], sb_free[4], free_b[0], sb_free[1]}),
     .in_ready(),
     .out_data(free_a),
@@ -561,6 +613,7 @@ module txdfe
   ) u_sta_a_event (
     .clk(clk),
     .rst(rst_west),
+    .scan_en(scan_en),
     .in_data({bad_index, sync_pulse}),
     .in_ready(),
     .out_data(event_a),
@@ -573,6 +626,7 @@ module txdfe
   ) u_sta_b_event (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_data(event_a),
     .in_ready(),
     .out_data(event_b),
@@ -825,6 +879,7 @@ module txdfe
   sum6 u_sum6 (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .in_valid(sum_valid),
     .in_mark(sum_mark),
     .in_i(sum_i),
@@ -845,6 +900,7 @@ module txdfe
   timing_gen u_timing_gen (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .run(run),
     .sync(event_b[0]),
     .tim_strobe(tim_hub[0]),
@@ -875,6 +931,7 @@ module txdfe
   reg_bank u_reg_bank (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .req(req),
     .req_addr(req_addr),
     .req_write(req_write),
@@ -935,6 +992,7 @@ module txdfe
   cw_arbiter u_cw_arbiter (
     .clk(clk),
     .rst(rst_hub),
+    .scan_en(scan_en),
     .synth_valid(synth_valid),
     .synth_mask(synth_mask),
     .synth_addr(synth_addr),
@@ -954,6 +1012,7 @@ module txdfe
   ahb_slave u_ahb_slave (
     .hclk(hclk),
     .rst(rst_ahb),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
