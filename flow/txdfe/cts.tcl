@@ -4,7 +4,7 @@ source flow/common/open_stage.tcl
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
 # trunk and taps by hand, then trees on the region nets, the nets behind the
-# clock gates on them, and hclk
+# clock gates on them, and hclk with the nets behind its gates
 source $::env(FLOW_LEVEL_DIR)/clock_trunk.tcl
 
 # each clock gate on a region net gets a tap of its own from the trunk net that
@@ -29,13 +29,14 @@ foreach net_name $trunk_register_nets {
 }
 set_dont_touch [get_cells {clk_trunk_* clk_tap_*}]
 
+set hclk_net [[[$block findBTerm hclk] getNet] getName]
 set tree_nets $trunk_register_nets
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[[[$inst findITerm CLK] getNet] getName] ni $trunk_register_nets} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ni [concat $trunk_register_nets $hclk_net]} continue
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+lappend tree_nets $hclk_net
 
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
