@@ -1,6 +1,7 @@
 module cp_insert (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [1:0]  mu,
   input  logic [1:0]  nsize,
@@ -53,6 +54,8 @@ module cp_insert (
   logic [1:0]  half_delay;
   logic [1:0]  buf_delay;
   logic [63:0] word;
+  logic        tick_clk;
+  logic        sample_clk;
 
   function automatic logic [9:0] bitrev(input logic [9:0] value, input logic [1:0] size);
     logic [9:0] result;
@@ -116,12 +119,25 @@ module cp_insert (
     end
   end
 
-  // first_pos is even, so the next position needs no carry
+  // position and read location move on the subband sample tick
+  clock_gate u_tick_gate (
+    .clk(clk),
+    .enable(rst || x_tick),
+    .test_enable(scan_en),
+    .gated_clk(tick_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (begin_slot) begin
       current <= pick;
+    end
+  end
+
+  // first_pos is even, so the next position needs no carry
+  always_ff @(posedge tick_clk) begin
+    if (begin_slot) begin
       pos <= first_pos | 10'd1;
-    end else if (x_tick) begin
+    end else begin
       pos <= (pos + 10'd1) & last_pos;
     end
   end
@@ -154,11 +170,9 @@ module cp_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_tick) begin
-      location <= bitrev(position, nsize);
-      play_buf <= begin_slot ? pick : current;
-    end
+  always_ff @(posedge tick_clk) begin
+    location <= bitrev(position, nsize);
+    play_buf <= begin_slot ? pick : current;
   end
 
   assign play_addr = location[9:1];
@@ -174,8 +188,6 @@ module cp_insert (
       x_first <= 1'b0;
       x_play <= 1'b0;
       played <= 1'b0;
-      x_i <= '0;
-      x_q <= '0;
     end else begin
       tick_delay <= {tick_delay[1:0], x_tick};
       first_delay <= {first_delay[1:0], begin_slot};
@@ -184,13 +196,25 @@ module cp_insert (
       x_first <= first_delay[2];
       x_play <= play_delay[1];
       played <= first_delay[2] && play_delay[1];
-      if (play_delay[1]) begin
-        x_i <= half_delay[1] ? word[63:48] : word[31:16];
-        x_q <= half_delay[1] ? word[47:32] : word[15:0];
-      end else begin
-        x_i <= '0;
-        x_q <= '0;
-      end
+    end
+  end
+
+  // the sample is nonzero only while x_play is set, so it loads with a read
+  // and clears in the cycle after
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(rst || play_delay[1] || x_play),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (rst || !run || !play_delay[1]) begin
+      x_i <= '0;
+      x_q <= '0;
+    end else begin
+      x_i <= half_delay[1] ? word[63:48] : word[31:16];
+      x_q <= half_delay[1] ? word[47:32] : word[15:0];
     end
   end
 

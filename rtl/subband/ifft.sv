@@ -1,6 +1,7 @@
 module ifft (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [1:0]  nsize,
   input  logic [9:0]  scale,
@@ -19,6 +20,7 @@ module ifft (
 );
 
   logic [8:0]  tw_count;
+  logic        tw_count_clk;
   logic        loaded;
   logic        tw_write;
   logic        tw_ce;
@@ -27,9 +29,16 @@ module ifft (
 
   logic        busy;
   logic        start;
+  logic        stage_end;
+  logic        stage_clk;
+  logic        cycle_clk;
+  logic        read_pair_clk;
+  logic        write_pair_clk;
+  logic        mem_addr_clk;
+  logic        first_angle_clk;
+  logic        angle_clk;
   logic [10:0] cycle;
   logic [1:0]  phase;
-  logic [10:0] cycle_last;
   logic [1:0]  size;
   logic [10:0] points;
   logic        reading;
@@ -49,6 +58,7 @@ module ifft (
   logic        read_y;
   logic        write_x;
   logic        write_y;
+  logic        access;
   logic        write_sel;
   logic [63:0] rd_word;
   logic [63:0] result_x;
@@ -58,10 +68,17 @@ module ifft (
   assign loaded = tw_count[8];
   assign tw_write = tw_we && !loaded;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tw_count_gate (
+    .clk(clk),
+    .enable(rst || tw_write),
+    .test_enable(scan_en),
+    .gated_clk(tw_count_clk)
+  );
+
+  always_ff @(posedge tw_count_clk) begin
     if (rst) begin
       tw_count <= '0;
-    end else if (tw_write) begin
+    end else begin
       tw_count <= tw_count + 9'd1;
     end
   end
@@ -81,10 +98,7 @@ module ifft (
   // a pair is read at phases 0 and 1 and written back 14 cycles later at phases 2 and 3;
   // each stage runs 12 cycles past its last read so that the next stage reads only written words
   assign points = 11'd256 << size;
-  assign cycle_last = points + 11'd11;
   assign phase = cycle[1:0];
-  assign reading = busy && (cycle < points);
-  assign writing = busy && (cycle >= 11'd14);
   assign start = !busy && !done && loaded && (|transform);
 
   always_ff @(posedge clk) begin
@@ -95,10 +109,31 @@ module ifft (
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-      end else if (busy && (cycle == cycle_last) && last_stage) begin
+      end else if (stage_end && last_stage) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  // stage end and the read and write windows, registered a cycle ahead for the gates
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      stage_end <= 1'b0;
+      reading <= 1'b0;
+      writing <= 1'b0;
+    end else if (start || (stage_end && !last_stage)) begin
+      stage_end <= 1'b0;
+      reading <= 1'b1;
+      writing <= 1'b0;
+    end else if (stage_end) begin
+      stage_end <= 1'b0;
+      reading <= 1'b0;
+      writing <= 1'b0;
+    end else begin
+      stage_end <= busy && (cycle == points + 11'd10);
+      reading <= reading && (cycle != points - 11'd1);
+      writing <= writing || (busy && (cycle == 11'd13));
     end
   end
 
@@ -106,11 +141,23 @@ module ifft (
     if (start) begin
       mem_buf <= !transform[0];
       size <= nsize;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(rst || start || stage_end),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (start) begin
       scale_bits <= scale;
       low <= 8'hff >> (2'd2 - nsize);
       step <= 10'd8 >> nsize;
       last_stage <= 1'b0;
-    end else if (busy && (cycle == cycle_last)) begin
+    end else begin
       scale_bits <= scale_bits >> 1;
       low <= low >> 1;
       step <= step << 1;
@@ -118,65 +165,112 @@ module ifft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start || (busy && (cycle == cycle_last))) begin
+  clock_gate u_cycle_gate (
+    .clk(clk),
+    .enable(rst || start || busy),
+    .test_enable(scan_en),
+    .gated_clk(cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk) begin
+    if (start || stage_end) begin
       cycle <= '0;
-    end else if (busy) begin
+    end else begin
       cycle <= cycle + 11'd1;
     end
   end
 
   // pair addresses: x has a zero inserted at the span bit, y a one
-  always_ff @(posedge clk) begin
-    if (start || (busy && (cycle == cycle_last))) begin
-      read_pair <= '0;
-      write_pair <= '0;
-    end else begin
-      if (reading && (phase == 2'd1)) begin
-        read_pair <= read_pair + 8'd1;
-      end
-      if (writing && (phase == 2'd3)) begin
-        write_pair <= write_pair + 8'd1;
-      end
-    end
-  end
-
   assign read_x = reading && (phase == 2'd0);
   assign read_y = reading && (phase == 2'd1);
   assign write_x = writing && (phase == 2'd2);
   assign write_y = writing && (phase == 2'd3);
+
+  clock_gate u_read_pair_gate (
+    .clk(clk),
+    .enable(rst || start || stage_end || read_y),
+    .test_enable(scan_en),
+    .gated_clk(read_pair_clk)
+  );
+
+  always_ff @(posedge read_pair_clk) begin
+    if (start || stage_end) begin
+      read_pair <= '0;
+    end else begin
+      read_pair <= read_pair + 8'd1;
+    end
+  end
+
+  clock_gate u_write_pair_gate (
+    .clk(clk),
+    .enable(rst || start || stage_end || write_y),
+    .test_enable(scan_en),
+    .gated_clk(write_pair_clk)
+  );
+
+  always_ff @(posedge write_pair_clk) begin
+    if (start || stage_end) begin
+      write_pair <= '0;
+    end else begin
+      write_pair <= write_pair + 8'd1;
+    end
+  end
+
   assign pair = phase[1] ? write_pair : read_pair;
   assign word_x = {pair & ~low, 1'b0} | {1'b0, pair & low};
   assign word_y = word_x | ({low, 1'b1} ^ {1'b0, low});
+  assign access = read_x || read_y || write_x || write_y;
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
       mem_ce <= 1'b0;
       mem_we <= 1'b0;
     end else begin
-      mem_ce <= read_x || read_y || write_x || write_y;
+      mem_ce <= access;
       mem_we <= write_x || write_y;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the address is read by the buffers only with mem_ce, so it loads with each access
+  clock_gate u_mem_addr_gate (
+    .clk(clk),
+    .enable(rst || access),
+    .test_enable(scan_en),
+    .gated_clk(mem_addr_clk)
+  );
+
+  always_ff @(posedge mem_addr_clk) begin
     mem_addr <= (read_y || write_y) ? word_y : word_x;
     write_sel <= write_y;
   end
 
   // twiddle angle: the table is read for the first butterfly of a pair at phase 3, for the second at phase 1
-  always_ff @(posedge clk) begin
-    if (start || (busy && (cycle == cycle_last))) begin
+  clock_gate u_first_angle_gate (
+    .clk(clk),
+    .enable(rst || start || stage_end || (busy && (phase == 2'd2))),
+    .test_enable(scan_en),
+    .gated_clk(first_angle_clk)
+  );
+
+  always_ff @(posedge first_angle_clk) begin
+    if (start || stage_end) begin
       first_angle <= '0;
-    end else if (phase == 2'd2) begin
+    end else begin
       first_angle <= first_angle + step[8:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+  clock_gate u_angle_gate (
+    .clk(clk),
+    .enable(rst || (busy && !phase[0])),
+    .test_enable(scan_en),
+    .gated_clk(angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    if (phase[1]) begin
       angle <= first_angle;
-    end else if (phase == 2'd0) begin
+    end else begin
       angle <= angle + step[9:1];
     end
   end
@@ -185,6 +279,9 @@ module ifft (
 
   ifft_butterfly u_butterfly (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .active     (busy),
     .phase      (phase),
     .last_stage (last_stage),
     .scale_bit  (scale_bits[0]),

@@ -1,6 +1,7 @@
 module sb_input (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        accept,
   input  logic [1:0]  nsize,
@@ -31,6 +32,8 @@ module sb_input (
   logic [9:0]  last;
   logic [31:0] held;
   logic        open_next;
+  logic        held_clk;
+  logic        count_clk;
 
   // a word taken in the cycle that run falls is dropped
   assign take = sym_valid && sym_ready && run;
@@ -53,18 +56,30 @@ module sb_input (
   assign fill_addr = count[9:1];
   assign fill_wdata = {sym_data, held};
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      held <= sym_data;
-    end
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(rst || take),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= sym_data;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst || !run || start || body),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst || !run) begin
       count <= '0;
     end else if (start) begin
       count <= 10'd1;
-    end else if (body) begin
+    end else begin
       count <= count + 10'd1;
     end
   end

@@ -224,6 +224,7 @@ module subband (
   symbol_path u_symbol_path (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .run(run),
     .accept(accept),
     .mu(mu),

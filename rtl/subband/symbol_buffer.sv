@@ -1,6 +1,7 @@
 module symbol_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        run,
 
   // fill side
@@ -143,6 +144,9 @@ module symbol_buffer (
 
     // read data registered straight off the macros
     for (genvar m = 0; m < 2; m++) begin : g_macro
+      logic        read_clk;
+      logic [63:0] read_data;
+
       always_ff @(posedge clk) begin
         if (rst) begin
           read_done[b][m] <= 1'b0;
@@ -151,11 +155,18 @@ module symbol_buffer (
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (read_done[b][m]) begin
-          rdata[b][m] <= macro_rdata[b][m];
-        end
+      clock_gate u_read_gate (
+        .clk(clk),
+        .enable(rst || read_done[b][m]),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+      );
+
+      always_ff @(posedge read_clk) begin
+        read_data <= macro_rdata[b][m];
       end
+
+      assign rdata[b][m] = read_data;
     end
 
     always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module symbol_path (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        accept,
   input  logic [1:0]  mu,
@@ -66,6 +67,7 @@ module symbol_path (
   sb_input u_input (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .run        (run),
     .accept     (accept),
     .nsize      (nsize),
@@ -90,6 +92,7 @@ module symbol_path (
   symbol_buffer u_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .run        (run),
     .fill_start (fill_start),
     .fill_done  (fill_done),
@@ -126,6 +129,7 @@ module symbol_path (
   ifft u_ifft (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .run       (run),
     .nsize     (nsize),
     .scale     (scale),
@@ -146,6 +150,7 @@ module symbol_path (
   cp_insert u_cp (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .run         (run),
     .mu          (mu),
     .nsize       (nsize),
