@@ -65,11 +65,43 @@ module sb_regs (
     end
   end
 
-  // frequency, scaling, lengths and swap requests
-  always_ff @(posedge clk) begin
+  // frequency and scaling
+  logic nco_freq_clk;
+  logic scale_clk;
+
+  clock_gate u_nco_freq_gate (
+    .clk(clk),
+    .enable(rst || (cw_valid && cw_addr == ADDR_NCO)),
+    .test_enable(scan_en),
+    .gated_clk(nco_freq_clk)
+  );
+
+  always_ff @(posedge nco_freq_clk) begin
     if (rst) begin
       nco_freq <= '0;
+    end else begin
+      nco_freq <= cw_data[14:0];
+    end
+  end
+
+  clock_gate u_scale_gate (
+    .clk(clk),
+    .enable(rst || (cw_valid && cw_addr == ADDR_SCALE)),
+    .test_enable(scan_en),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (rst) begin
       scale <= 10'h3ff;
+    end else begin
+      scale <= cw_data[9:0];
+    end
+  end
+
+  // lengths and swap requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
       len0 <= '0;
       len1 <= '0;
       swap_req <= 1'b0;
@@ -77,12 +109,6 @@ module sb_regs (
     end else begin
       swap_req <= cw_valid && cw_addr == ADDR_BANK_CTRL && cw_data[0];
       swap_cancel <= cw_valid && cw_addr == ADDR_BANK_CTRL && cw_data[1];
-      if (cw_valid && cw_addr == ADDR_NCO) begin
-        nco_freq <= cw_data[14:0];
-      end
-      if (cw_valid && cw_addr == ADDR_SCALE) begin
-        scale <= cw_data[9:0];
-      end
       if (cw_valid && cw_addr == ADDR_LEN0) begin
         len0 <= cw_data[5:0];
       end
@@ -95,12 +121,14 @@ module sb_regs (
   // coefficient pairs gather in the word; the eighth pair releases it
   logic [7:0] coef_ptr;
   logic       pair_write;
+  logic       pointer_write;
+  logic       coef_ptr_clk;
 
   assign pair_write = cw_valid && cw_addr == ADDR_COEF_DATA;
+  assign pointer_write = cw_valid && cw_addr == ADDR_COEF_PTR;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      coef_ptr <= '0;
       coef_we <= 1'b0;
       coef_word <= '0;
     end else begin
@@ -108,11 +136,23 @@ module sb_regs (
       if (pair_write) begin
         coef_word <= coef_ptr[7:3];
       end
-      if (cw_valid && cw_addr == ADDR_COEF_PTR) begin
-        coef_ptr <= cw_data[7:0];
-      end else if (pair_write) begin
-        coef_ptr <= coef_ptr + 8'd1;
-      end
+    end
+  end
+
+  clock_gate u_coef_ptr_gate (
+    .clk(clk),
+    .enable(rst || pointer_write || pair_write),
+    .test_enable(scan_en),
+    .gated_clk(coef_ptr_clk)
+  );
+
+  always_ff @(posedge coef_ptr_clk) begin
+    if (rst) begin
+      coef_ptr <= '0;
+    end else if (pointer_write) begin
+      coef_ptr <= cw_data[7:0];
+    end else begin
+      coef_ptr <= coef_ptr + 8'd1;
     end
   end
 
@@ -136,16 +176,24 @@ module sb_regs (
 
   // twiddle table, written once after reset
   logic [8:0] tw_count;
+  logic       tw_count_clk;
 
   assign loaded = tw_count[8];
   assign tw_we = cw_valid && cw_addr == ADDR_TWIDDLE_DATA && !loaded;
   assign tw_addr = tw_count[7:0];
   assign tw_data = cw_data;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tw_count_gate (
+    .clk(clk),
+    .enable(rst || tw_we),
+    .test_enable(scan_en),
+    .gated_clk(tw_count_clk)
+  );
+
+  always_ff @(posedge tw_count_clk) begin
     if (rst) begin
       tw_count <= '0;
-    end else if (tw_we) begin
+    end else begin
       tw_count <= tw_count + 9'd1;
     end
   end

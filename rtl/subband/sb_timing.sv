@@ -3,6 +3,7 @@ module sb_timing
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       strobe,
   input  logic       subframe,
   input  logic       mode_enable,
@@ -157,42 +158,75 @@ module sb_timing
   // moved the count, the slot is found by stepping over the slot ends, at
   // most 29 cycles without ticks, and the last slot ends where x_position wraps
   logic        synced;
-  logic        tick_now;
+  logic        tick_due;
+  logic [1:0]  phase_next;
+  logic [5:0]  low_next;
+  logic        passed;
+  logic        slot_clk;
   logic [19:0] next_start;
 
-  assign tick_now = count_phase == x_phase && ((count[5:0] ^ x_start[5:0]) & x_mask) == '0;
+  // the tick is found a cycle ahead from the next count; the rate it uses
+  // only changes while the unit is not synced, and the half subframe is a
+  // multiple of 64 cycles, so the low count bits wrap with it
+  assign phase_next = strobe ? 2'd1 : ((count_phase == 2'd2) ? 2'd0 : count_phase + 2'd1);
+  assign low_next = strobe ? 6'd1 : count[5:0] + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_due <= 1'b0;
+    end else begin
+      tick_due <= phase_next == x_phase && ((low_next ^ x_start[5:0]) & x_mask) == '0;
+    end
+  end
+
+  assign passed = x_position >= next_start;
 
   always_ff @(posedge clk) begin
     if (rst || !ticking || resync) begin
       synced <= 1'b0;
       x_tick <= 1'b0;
       slot_first <= 1'b0;
+    end else if (!synced) begin
+      x_tick <= 1'b0;
+      slot_first <= 1'b0;
+      if (!passed) begin
+        synced <= 1'b1;
+      end
+    end else begin
+      x_tick <= tick_due;
+      slot_first <= tick_due && (x_position == '0 || x_position == next_start);
+    end
+  end
+
+  // once synced the slot registers change only on a tick; whether a tick
+  // starts a slot is a compare of the position, so they still hold on the
+  // other ticks
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(rst || !ticking || resync || !synced || tick_due),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (rst || !ticking || resync) begin
       slot_num <= '1;
       slot_parity <= 1'b0;
       next_start <= '0;
     end else if (!synced) begin
-      x_tick <= 1'b0;
-      slot_first <= 1'b0;
-      if (x_position >= next_start) begin
+      if (passed) begin
         slot_num <= slot_num + 5'd1;
         next_start <= next_start + ((slot_num == '1) ? first_slot_cycles : slot_cycles);
       end else begin
-        synced <= 1'b1;
         slot_parity <= (count >= x_start) ? parity : !parity;
       end
-    end else begin
-      x_tick <= tick_now;
-      slot_first <= 1'b0;
-      if (tick_now && x_position == '0) begin
-        slot_first <= 1'b1;
-        slot_num <= '0;
-        slot_parity <= parity;
-        next_start <= first_slot_cycles;
-      end else if (tick_now && x_position == next_start) begin
-        slot_first <= 1'b1;
-        slot_num <= slot_num + 5'd1;
-        next_start <= next_start + slot_cycles;
-      end
+    end else if (x_position == '0) begin
+      slot_num <= '0;
+      slot_parity <= parity;
+      next_start <= first_slot_cycles;
+    end else if (x_position == next_start) begin
+      slot_num <= slot_num + 5'd1;
+      next_start <= next_start + slot_cycles;
     end
   end
 
@@ -243,6 +277,7 @@ module sb_timing
   logic [2:0]  due_write;
   logic [2:0]  due_read;
   logic        due_ready;
+  logic        due_push;
   logic        mark_now;
   logic        output_on;
   logic [20:0] due_sum;
@@ -250,6 +285,7 @@ module sb_timing
 
   assign due_sum = {1'b0, count} + {1'b0, first_delay};
   assign due_count = (due_sum >= 21'(HALF_SUBFRAME_CYCLES)) ? 20'(due_sum - 21'(HALF_SUBFRAME_CYCLES)) : due_sum[19:0];
+  assign due_push = x_valid && x_first && played;
   assign due_ready = due_write != due_read && count == due[due_read[1:0]];
   assign mark_now = started && count == MARK_COUNT;
 
@@ -258,7 +294,7 @@ module sb_timing
       due_write <= '0;
       due_read <= '0;
     end else begin
-      if (x_valid && x_first && played) begin
+      if (due_push) begin
         due_write <= due_write + 3'd1;
       end
       if (due_ready) begin
@@ -267,10 +303,22 @@ module sb_timing
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_valid && x_first && played) begin
-      due[due_write[1:0]] <= due_count;
+  for (genvar k = 0; k < 4; k++) begin : g_due
+    logic        due_clk;
+    logic [19:0] entry;
+
+    clock_gate u_due_gate (
+      .clk(clk),
+      .enable(rst || (due_push && due_write[1:0] == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk(due_clk)
+    );
+
+    always_ff @(posedge due_clk) begin
+      entry <= due_count;
     end
+
+    assign due[k] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -180,6 +180,7 @@ module subband (
   sb_timing u_sb_timing (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strobe(strobe_q),
     .subframe(subframe_q),
     .mode_enable(mode_enable),
