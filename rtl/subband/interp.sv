@@ -124,14 +124,18 @@ module interp (
     d3_q <= 19'(outer_q) + 19'(inner_q) + (19'(inner_q) <<< 1);
   end
 
-  // valid along the stages
+  // valid along the stages; a tick while run is clear starts nothing, so a
+  // disabled subband leaves the stages unclocked
+  logic       tick_live;
   logic [5:0] stage_valid;
+
+  assign tick_live = y_tick && run;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], y_tick};
+      stage_valid <= {stage_valid[4:0], tick_live};
     end
   end
 
@@ -156,7 +160,7 @@ module interp (
 
   clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(rst || y_tick),
+    .enable(rst || tick_live),
     .test_enable(scan_en),
     .gated_clk(stage1_clk)
   );

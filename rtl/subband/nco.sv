@@ -15,20 +15,40 @@ module nco (
 
   // phase of the coming sample; each step adds k * 2^17, so only bits 31:17
   // move and theta = phase[31:16] has a zero LSB
+  // both run on every tick from the first strobe, also while the subband
+  // is disabled, so the phase is right whenever it starts
   logic [14:0] phase;
   logic [14:0] step;
+  logic        phase_clk;
+  logic        step_clk;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(rst || phase_tick),
+    .test_enable(scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (rst || phase_restart) begin
       phase <= '0;
+    end else begin
+      phase <= phase + step;
+    end
+  end
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(rst || (phase_tick && phase_restart)),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
       step <= '0;
-    end else if (phase_tick) begin
-      if (phase_restart) begin
-        phase <= '0;
-        step <= freq;
-      end else begin
-        phase <= phase + step;
-      end
+    end else begin
+      step <= freq;
     end
   end
 
@@ -104,23 +124,49 @@ module nco (
 
   // sums with round_15; |result| stays within 17 bits, so no saturation
   logic signed [32:0] mix_sum;
-  logic               sum_clk;
+  logic               run_last;
+  logic               run_fall;
+  logic               out_i_clk;
+  logic               out_q_clk;
 
   assign mix_sum = (pair_second ? 33'(first_product) + 33'(second_product) : 33'(first_product) - 33'(second_product)) + 33'sd16384;
 
-  clock_gate u_sum_gate (
+  // the outputs are cleared once when ticking falls and then stay zero
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_last <= 1'b0;
+    end else begin
+      run_last <= run;
+    end
+  end
+
+  assign run_fall = run_last && !run;
+
+  clock_gate u_out_i_gate (
     .clk(clk),
-    .enable(rst || mix_valid[1] || mix_valid[2] || !run),
+    .enable(rst || mix_valid[1] || run_fall),
     .test_enable(scan_en),
-    .gated_clk(sum_clk)
+    .gated_clk(out_i_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge out_i_clk) begin
     if (rst || !run) begin
       out_i <= '0;
-      out_q <= '0;
-    end else if (mix_valid[1]) begin
+    end else begin
       out_i <= mix_sum[31:15];
+    end
+  end
+
+  clock_gate u_out_q_gate (
+    .clk(clk),
+    .enable(rst || (mix_valid[2] && !mix_valid[1]) || run_fall),
+    .test_enable(scan_en),
+    .gated_clk(out_q_clk)
+  );
+
+  always_ff @(posedge out_q_clk) begin
+    if (rst || !run) begin
+      out_q <= '0;
     end else begin
       out_q <= mix_sum[31:15];
     end
