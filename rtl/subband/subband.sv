@@ -180,6 +180,7 @@ module subband (
   sb_timing u_sb_timing (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strobe(strobe_q),
     .subframe(subframe_q),
     .mode_enable(mode_enable),
@@ -224,6 +225,7 @@ module subband (
   symbol_path u_symbol_path (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .run(run),
     .accept(accept),
     .mu(mu),
