@@ -1,9 +1,46 @@
-module sincos (
+module sincos #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        theta_valid,
   input  logic [15:0] theta,
   output logic [15:0] sin_out,
   output logic [15:0] cos_out
 );
+
+  // stage clocks; when gated, stage k is clocked only in the cycle that
+  // theta_valid reaches it, because its input changes in no other cycle
+  logic [10:0] stage_clk;
+
+  if (GATED) begin : g_gate
+    logic [10:1] stage_valid;
+    logic [10:0] stage_load;
+
+    // reset sets the whole line, so that every stage loaded by the reset
+    // edges passes its value on down the pipeline
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid <= '1;
+      end else begin
+        stage_valid <= {stage_valid[9:1], theta_valid};
+      end
+    end
+
+    assign stage_load = {stage_valid, theta_valid};
+
+    for (genvar k = 0; k < 11; k++) begin : g_stage
+      clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(rst || stage_load[k]),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk[k])
+      );
+    end
+  end else begin : g_free
+    assign stage_clk = {11{clk}};
+  end
 
   // both polynomials run side by side, a on x and b on 16384 - x; every
   // product is cut into slices of at most five bits of one operand in one
@@ -12,7 +49,7 @@ module sincos (
 
   logic [15:0] theta_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     theta_q <= theta;
   end
 
@@ -23,7 +60,7 @@ module sincos (
   logic [13:0] square_cross_s1;
   logic [13:0] square_low_s1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     quad_s1 <= theta_q[15:14];
     x_s1 <= theta_q[13:0];
     square_high_s1 <= theta_q[13:7] * theta_q[13:7];
@@ -40,7 +77,7 @@ module sincos (
 
   assign square = (28'(square_high_s1) << 14) + (28'(square_cross_s1) << 8) + 28'(square_low_s1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     quad_s2 <= quad_s1;
     x_s2 <= x_s1;
     t2a_s2 <= square[27:14];
@@ -61,7 +98,7 @@ module sincos (
   assign p1a_sum = 24'(2604 << 14) - 24'(143 * t2a_s2);
   assign p1b_sum = {p1b_base_s2, 1'b0} - 24'(143 * t2a_s2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     quad_s3 <= quad_s2;
     x_s3 <= x_s2;
     t2a_s3 <= t2a_s2;
@@ -83,7 +120,7 @@ module sincos (
   logic [19:0] p2b_low_s4;
   logic [19:0] p2b_high_s4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     quad_s4 <= quad_s3;
     x_s4 <= x_s3;
     t2a_s4 <= t2a_s3;
@@ -112,7 +149,7 @@ module sincos (
   assign n2a_sum = {k2a_s4, 11'h7ff} - 27'(p2a_low_s4) - (27'(p2a_high_s4) << 5);
   assign n2b_sum = {k2b_s4, 11'h7ff} - 27'(p2b_low_s4) - (27'(p2b_high_s4) << 5);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     quad_s5 <= quad_s4;
     x_s5 <= x_s4;
     t2a_s5 <= t2a_s4;
@@ -136,7 +173,7 @@ module sincos (
   logic [19:0] p3b_mid_s6;
   logic [17:0] p3b_high_s6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     quad_s6 <= quad_s5;
     x_s6 <= x_s5;
     k3a_s6 <= k3a_s5;
@@ -161,7 +198,7 @@ module sincos (
   assign p3a_sum = {k3a_s6, 14'd0} - 30'(p3a_low_s6) - (30'(p3a_mid_s6) << 5) - (30'(p3a_high_s6) << 10);
   assign p3b_sum = {k3b_s6, 14'd0} - 30'(p3b_low_s6) - (30'(p3b_mid_s6) << 5) - (30'(p3b_high_s6) << 10);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     quad_s7 <= quad_s6;
     ta_s7 <= x_s6;
     tb_s7 <= 15'(16384 - x_s6);
@@ -178,7 +215,7 @@ module sincos (
   logic [20:0] rb_mid_s8;
   logic [20:0] rb_high_s8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     quad_s8 <= quad_s7;
     ra_low_s8 <= p3a_s7 * ta_s7[4:0];
     ra_mid_s8 <= p3a_s7 * ta_s7[9:5];
@@ -198,14 +235,14 @@ module sincos (
   assign ra_sum = 31'(ra_low_s8) + (31'(ra_mid_s8) << 5) + (31'(ra_high_s8) << 10) + 31'd8192;
   assign rb_sum = 31'(rb_low_s8) + (31'(rb_mid_s8) << 5) + (31'(rb_high_s8) << 10) + 31'd8192;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     quad_s9 <= quad_s8;
     sa_s9 <= (ra_sum[30:29] != 2'd0) ? 16'd32767 : {1'b0, ra_sum[28:14]};
     ca_s9 <= (rb_sum[30:29] != 2'd0) ? 16'd32767 : {1'b0, rb_sum[28:14]};
   end
 
   // quadrant
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     case (quad_s9)
       2'd0: begin
         sin_out <= sa_s9;

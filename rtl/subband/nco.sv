@@ -52,11 +52,23 @@ module nco (
     end
   end
 
+  // the phase changes only on the edges its gate opens, so the cycle after
+  // one carries the new angle into sincos
+  logic               phase_loaded;
   logic signed [15:0] sine;
   logic signed [15:0] cosine;
 
-  sincos u_sincos (
+  always_ff @(posedge clk) begin
+    phase_loaded <= rst || phase_tick;
+  end
+
+  sincos #(
+    .GATED(1'b1)
+  ) u_sincos (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .theta_valid(phase_loaded),
     .theta({phase, 1'b0}),
     .sin_out(sine),
     .cos_out(cosine)
