@@ -18,6 +18,8 @@ help:
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
 	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
+	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
+	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -122,3 +124,41 @@ check-fir:
 	build/checks/fir/obj/Vtb > build/checks/fir/run.log 2>&1 || { tail -20 build/checks/fir/run.log; exit 1; }
 	build/checks/fir/obj/Vtb +sweep +samples=560 > build/checks/fir/sweep.log 2>&1 || { tail -20 build/checks/fir/sweep.log; exit 1; }
 	grep -h "checked" build/checks/fir/run.log build/checks/fir/sweep.log
+
+# clock gating coverage of each level's synthesized netlist against the
+# specification's clock gate table; the top reads the partition's timing view
+GATING_DIR := build/checks/gating
+GATING_LIBERTY_txdfe := --liberty build/subband/subband_slow.lib
+.PHONY: check-gating-subband check-gating-txdfe check-gating-negative
+check-gating-subband check-gating-txdfe:
+	@mkdir -p $(GATING_DIR)
+	scripts/gate_coverage --level $(@:check-gating-%=%) --netlist build/$(@:check-gating-%=%)/1_synth.v \
+	  --spec doc/specification.rst $(GATING_LIBERTY_$(@:check-gating-%=%)) --out $(GATING_DIR)/$(@:check-gating-%=%).tsv
+
+# the check on a small netlist as it stands, then on damaged copies, each of
+# which must fail for its own reason: the listed bank renamed, the accumulator
+# with its addend tied low (so that it holds), the netlist cut short and a table
+# row that cannot be read
+NEGATIVE_DIR := $(GATING_DIR)/negative
+check-gating-negative:
+	@mkdir -p $(NEGATIVE_DIR)
+	@scripts/gate_coverage --level subband --netlist tests/gating/gating.v --spec tests/gating/specification.rst \
+	  --out $(NEGATIVE_DIR)/intact.tsv > $(NEGATIVE_DIR)/intact.log 2>&1 || { cat $(NEGATIVE_DIR)/intact.log; exit 1; }
+	@diff tests/gating/expected.tsv $(NEGATIVE_DIR)/intact.tsv || { echo "FAIL: counts of the intact netlist differ"; exit 1; }
+	@echo "passed as it must: intact: $$(tail -1 $(NEGATIVE_DIR)/intact.log)"
+	@sed 's/u_hold\.data_q/u_hold.spare_q/' tests/gating/gating.v > $(NEGATIVE_DIR)/renamed.v
+	@sed "s/\.B(accumulate)/.B(1'b0)/" tests/gating/gating.v > $(NEGATIVE_DIR)/no_addend.v
+	@head -n 40 tests/gating/gating.v > $(NEGATIVE_DIR)/truncated.v
+	@sed 's/^     - 9$$/     - nine/' tests/gating/specification.rst > $(NEGATIVE_DIR)/bad_row.rst
+	@status=0; \
+	expect() { \
+	  if cmp -s $$1 $$2; then echo "FAIL: $$1 is not damaged"; status=1; return; fi; \
+	  scripts/gate_coverage --level subband --netlist $$3 --spec $$4 > $$1.log 2>&1; result=$$?; \
+	  if [ $$result -eq $$5 ] && grep -q "$$6" $$1.log; then echo "failed as it must: $$(basename $$1): $$(tail -1 $$1.log)"; \
+	  else echo "FAIL: $$1 gave exit $$result without /$$6/"; status=1; fi; \
+	}; \
+	expect $(NEGATIVE_DIR)/renamed.v tests/gating/gating.v $(NEGATIVE_DIR)/renamed.v tests/gating/specification.rst 1 "u_hold.spare_q .*NOT LISTED"; \
+	expect $(NEGATIVE_DIR)/no_addend.v tests/gating/gating.v $(NEGATIVE_DIR)/no_addend.v tests/gating/specification.rst 1 "u_acc.total_q .*NOT LISTED"; \
+	expect $(NEGATIVE_DIR)/truncated.v tests/gating/gating.v $(NEGATIVE_DIR)/truncated.v tests/gating/specification.rst 2 "ends inside module"; \
+	expect $(NEGATIVE_DIR)/bad_row.rst tests/gating/specification.rst tests/gating/gating.v $(NEGATIVE_DIR)/bad_row.rst 2 "is not a count"; \
+	exit $$status

@@ -488,3 +488,44 @@ scan chains and the top 4 of its own; the top's ports ``scan_in[27:0]`` and
 ``scan_out[27:0]`` carry partition ``p``'s chain ``c`` at index 4·p + c and the top's
 chains at 24 to 27. The chains are stitched after placement, and no chain ends on
 a synchronizer's first stage. In scan shift every clock runs at 5 ns.
+
+Clock gate table
+----------------
+
+The table gives every clock gate with the banks behind it and its enable, and
+every bank that stays on the free clock although it holds its value or
+accumulates, with the reason. A bank is named as in the synthesized netlist of its
+level, by the register's hierarchical name without its last bit index, and ``*``
+matches any part of a name. The flops column counts the bank's flops in that
+netlist. The clock is the gate instance that clocks the bank, or ``free``.
+
+A flop holds when its next state, as a function of its own output and of the
+other inputs of its cone, depends on its output, is positive unate in it, and
+equals it for some input. A bank on the free clock with 8 or more such flops must
+have a ``free`` row. A register that holds through an adder (an accumulator or a
+counter) is not seen as holding by that rule, so it is named here as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bank
+     - flops
+     - clock
+     - enable or reason
+   * - ``subband``
+     - ``u_reset_sync.*``
+     - 2
+     - free
+     - reset synchronizer, asserted asynchronously
+   * - ``subband``
+     - ``skid_data``
+     - 32
+     - free
+     - port register of ``sym_data`` (skid entry), whose arrival is budgeted from
+       the mean
+   * - ``txdfe``
+     - ``u_reset_*``
+     - 6
+     - free
+     - reset synchronizers of the west end, the hub and ``hresetn``
