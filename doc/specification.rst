@@ -501,9 +501,10 @@ netlist. The clock is the gate instance that clocks the bank, or ``free``.
 
 A flop holds when its next state, as a function of its own output and of the
 other inputs of its cone, depends on its output, is positive unate in it, and
-equals it for some input. A bank on the free clock with 8 or more such flops must
-have a ``free`` row. A register that holds through an adder (an accumulator or a
-counter) is not seen as holding by that rule, so it is named here as well.
+equals it for some input. Every bank with 8 or more such flops has a row, on the
+free clock or behind a gate, whose reason says why the multiplexer stays. A
+register that holds through an adder (an accumulator or a counter) is not seen as
+holding by that rule, so it is named here as well.
 
 .. list-table::
    :header-rows: 1
