@@ -20,7 +20,7 @@ foreach corner [expr {[info exists flow_corners] ? $flow_corners : {""}}] {
   array unset worst
   array unset count
   foreach path [find_timing_paths -path_delay min {*}$corner_option -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max 0.050] {
+      -endpoint_path_count 1 -slack_max 50] {
     set kind "[branch_of [get_property $path startpoint]] to [branch_of [get_property $path endpoint]]"
     set slack [get_property $path slack]
     incr count($kind)

@@ -115,14 +115,14 @@ proc bring_to {name pins measure aim parasitics} {
 # the top's groups are brought to the latest of them, and the partitions to the
 # latest partition; then the stem brings the top's mean to the partitions' mean,
 # or the partitions' taps, each alike, bring theirs to the top's. The registers
-# behind a clock gate set no aim and are left as they come, since their tree
-# starts behind the gate. Returns the number of stages added and removed
+# behind the clock gates of a gate tap are a group of the top like a region's, so
+# that gated and free branches end at the same aim. Returns the number of stages
+# added and removed
 proc balance_taps {latency parasitics report_file} {
   set block [ord::get_db_block]
   set groups [tap_groups $latency]
   set partitions [lsearch -all -inline -glob -index 0 $groups u_subband*]
   set top [lsearch -all -inline -not -glob -index 0 $groups u_subband*]
-  set top [lsearch -all -inline -not -glob -index 0 $top gate*]
 
   unset_dont_touch [get_cells -quiet {clk_trunk_* clk_tap_* clkstg_*}]
   set hand_nets [get_nets -quiet {clk_t* clknet_stg_*}]
@@ -152,9 +152,6 @@ proc balance_taps {latency parasitics report_file} {
     incr changes [bring_group $group $top_mean $parasitics $report]
   }
   puts $report [format "top's mean %.1f ps" [weighted_mean $top]]
-  foreach group [lsearch -all -inline -glob -index 0 $groups gate*] {
-    puts $report [format "%-12s %8.1f ps, left as it comes" [lindex $group 0] [group_arrival $group]]
-  }
   close $report
 
   # the cells and nets made by hand are clock cells and nets, kept from the repair

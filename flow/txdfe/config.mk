@@ -76,6 +76,9 @@ CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_A
 CTS_MAX_SKEW := 40
 CTS_MAX_SLEW := 50
 
+# clock gates on a region net share a tap in groups of this many neighbours
+CTS_GATE_GROUP := 4
+
 # repair margins in ps, as in the partition
 HOLD_MARGIN := 8
 SETUP_MARGIN := 5
