@@ -17,18 +17,18 @@ proc branch_of {pin} {
 
 foreach corner [expr {[info exists flow_corners] ? $flow_corners : {""}}] {
   set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
-  array unset worst
-  array unset count
+  array unset branch_worst
+  array unset branch_count
   foreach path [find_timing_paths -path_delay min {*}$corner_option -group_path_count 5000 \
       -endpoint_path_count 1 -slack_max 50] {
     set kind "[branch_of [get_property $path startpoint]] to [branch_of [get_property $path endpoint]]"
     set slack [get_property $path slack]
-    incr count($kind)
-    if {![info exists worst($kind)] || $slack < $worst($kind)} { set worst($kind) $slack }
+    incr branch_count($kind)
+    if {![info exists branch_worst($kind)] || $slack < $branch_worst($kind)} { set branch_worst($kind) $slack }
   }
   puts $out "corner [expr {$corner eq "" ? "all" : $corner}]: hold paths under 50 ps of slack"
-  foreach kind [lsort [array names worst]] {
-    puts $out [format "  %-22s %6d paths, worst %7.1f ps" $kind $count($kind) $worst($kind)]
+  foreach kind [lsort [array names branch_worst]] {
+    puts $out [format "  %-22s %6d paths, worst %7.1f ps" $kind $branch_count($kind) $branch_worst($kind)]
   }
 }
 close $out

@@ -39,6 +39,13 @@ proc tap_groups {latency} {
   dict for {tap arrivals} $by_tap {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set name [string map {clk_tap_ "" clk_trunk_ ""} $tap]
+    # a gate tap is named after its gate
+    set tap_net [[[ord::get_db_block] findInst $tap] findITerm Y]
+    foreach iterm [[$tap_net getNet] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set name [string map {.u_icg "" .g_plain.g_data.g_gate "" .g_skid.g_gate ""} [[$iterm getInst] getName]]
+      }
+    }
     lappend groups [list $name $tap [expr {$mean - [mid_arrival [get_pins $tap/A] slow]}] [llength $arrivals]]
   }
   return $groups
@@ -55,7 +62,7 @@ proc bring_group {group aim parasitics report} {
   set before [group_arrival $group]
   set ::balance_group $group
   lassign [bring_to $name [list $tap/A] {group_arrival $::balance_group} $aim $parasitics] added removed
-  puts $report [format "%-12s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" $name \
+  puts $report [format "%-36s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" $name \
     $before [llength [stage_chain [list $tap/A]]] $added $removed [group_arrival $group]]
   expr {$added + $removed}
 }
@@ -73,8 +80,8 @@ proc weighted_mean {groups} {
 # the stages added ahead of a set of load pins, nearest first
 proc stage_chain {pins} {
   set chain {}
-  set net [[[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]] findITerm A]
-  set net [$net getNet]
+  lassign [split [lindex $pins 0] /] inst_name term_name
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm $term_name] getNet]
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkstg_* [[$driver getInst] getName]]} break
@@ -87,6 +94,7 @@ proc stage_chain {pins} {
 # stages added ahead of the load pins, or taken from their chain, one at a time
 # while the measure misses the aim by more than half a stage
 proc bring_to {name pins measure aim parasitics} {
+  set name [regsub -all {[^A-Za-z0-9_]+} $name _]
   set first [[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]]
   lassign [$first getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -120,6 +128,8 @@ proc bring_to {name pins measure aim parasitics} {
 # added and removed
 proc balance_taps {latency parasitics report_file} {
   set block [ord::get_db_block]
+  set report [open $report_file w]
+  set changes 0
   set groups [tap_groups $latency]
   set partitions [lsearch -all -inline -glob -index 0 $groups u_subband*]
   set top [lsearch -all -inline -not -glob -index 0 $groups u_subband*]
@@ -127,9 +137,7 @@ proc balance_taps {latency parasitics report_file} {
   unset_dont_touch [get_cells -quiet {clk_trunk_* clk_tap_* clkstg_*}]
   set hand_nets [get_nets -quiet {clk_t* clknet_stg_*}]
   if {[llength $hand_nets]} { unset_dont_touch $hand_nets }
-  set report [open $report_file w]
   puts $report [format "partition latency %.1f ps at the slow corner" $latency]
-  set changes 0
   foreach members [list $top $partitions] {
     set aim [tcl::mathfunc::max {*}[lmap group $members { group_arrival $group }]]
     puts $report [format "aim %.1f ps" $aim]
@@ -145,7 +153,7 @@ proc balance_taps {latency parasitics report_file} {
   lassign [bring_to stem {clk_trunk_west0/A clk_trunk_east0/A} {weighted_mean $::balance_top} $partition_mean $parasitics] \
     added removed
   incr changes [expr {$added + $removed}]
-  puts $report [format "%-12s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" stem $top_mean \
+  puts $report [format "%-36s %8.1f ps, %2d stages (%d added, %d removed), %8.1f ps" stem $top_mean \
     [llength [stage_chain {clk_trunk_west0/A}]] $added $removed [weighted_mean $top]]
   set top_mean [weighted_mean $top]
   foreach group $partitions {

@@ -277,6 +277,18 @@ module coef_synth
     .gated_clk(datapath_clk)
   );
 
+  // the sine and cosine pipeline takes a gate of its own on the same enable, so
+  // that neither tree behind the two gates grows as deep as one over all 1,400
+  // registers of the datapath
+  logic sincos_clk;
+
+  clock_gate u_sincos_gate (
+    .clk(clk),
+    .enable(datapath_on),
+    .test_enable(scan_en),
+    .gated_clk(sincos_clk)
+  );
+
   // job parameters, read once at the start
   always_ff @(posedge datapath_clk) begin
     if (state == IDLE && any_req) begin
@@ -313,7 +325,7 @@ module coef_synth
   end
 
   sincos u_sincos (
-    .clk(datapath_clk),
+    .clk(sincos_clk),
     .theta(theta),
     .sin_out(sin_out),
     .cos_out(cos_out)
