@@ -39,13 +39,6 @@ proc tap_groups {latency} {
   dict for {tap arrivals} $by_tap {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set name [string map {clk_tap_ "" clk_trunk_ ""} $tap]
-    # a gate tap is named after its gate
-    set tap_net [[[ord::get_db_block] findInst $tap] findITerm Y]
-    foreach iterm [[$tap_net getNet] getITerms] {
-      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set name [string map {.u_icg "" .g_plain.g_data.g_gate "" .g_skid.g_gate ""} [[$iterm getInst] getName]]
-      }
-    }
     lappend groups [list $name $tap [expr {$mean - [mid_arrival [get_pins $tap/A] slow]}] [llength $arrivals]]
   }
   return $groups
@@ -122,10 +115,8 @@ proc bring_to {name pins measure aim parasitics} {
 
 # the top's groups are brought to the latest of them, and the partitions to the
 # latest partition; then the stem brings the top's mean to the partitions' mean,
-# or the partitions' taps, each alike, bring theirs to the top's. The registers
-# behind the clock gates of a gate tap are a group of the top like a region's, so
-# that gated and free branches end at the same aim. Returns the number of stages
-# added and removed
+# or the partitions' taps, each alike, bring theirs to the top's. Returns the
+# number of stages added and removed
 proc balance_taps {latency parasitics report_file} {
   set block [ord::get_db_block]
   set report [open $report_file w]

@@ -76,11 +76,7 @@ CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_A
 CTS_MAX_SKEW := 40
 CTS_MAX_SLEW := 50
 
-# clock gates of a region net share a tap in groups of this many neighbours
-CTS_GATE_GROUP := 4
 
-# a gate with more registers than this has a tap of its own
-CTS_GATE_DIRECT := 200
 
 # repair margins in ps, as in the partition
 HOLD_MARGIN := 8

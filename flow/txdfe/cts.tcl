@@ -3,14 +3,13 @@ set tree_built 0
 source flow/common/open_stage.tcl
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
-# trunk and taps by hand, then trees on the region nets, the nets behind the
-# clock gates on them, and hclk with the nets behind its gates
+# trunk and taps by hand, then trees on the nets behind the clock gates, and
+# last on the region nets and hclk
 source $::env(FLOW_LEVEL_DIR)/clock_trunk.tcl
 
 # the clock gates stay sinks of their region's net; the trees behind them are
 # built first, so that the region's tree is then balanced with the time behind
 # each gate, which the tree builder counts as the gate's insertion delay
-set gate_nets {}
 set_dont_touch [get_cells {clk_trunk_* clk_tap_*}]
 
 set hclk_net [[[$block findBTerm hclk] getNet] getName]
