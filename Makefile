@@ -50,7 +50,8 @@ flat-timing check-clock port-budgets:
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir bench-test flow-ci equiv-subband equiv-txdfe flat-timing check-clock check-project
+TEST_STEPS := model-test check-fir bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
+  equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -78,7 +79,8 @@ bench-test:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
-  check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe \
+  check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
+  check-gating-txdfe check-gating-negative \
   signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending

@@ -506,6 +506,21 @@ free clock or behind a gate, whose reason says why the multiplexer stays. A
 register that holds through an adder (an accumulator or a counter) is not seen as
 holding by that rule, so it is named here as well.
 
+Every enable is ORed with its domain's reset, and every gate has ``scan_en`` on
+its test enable. Each enable comes from a flop through at most a few gates, since
+a gate's clock pin is reached earlier than its registers' by the tree behind it.
+The SRAM macros' clocks stay ungated: their chip enables already gate the access,
+and a gate would move the macros' clock arrival, which the coefficient and history
+reads beside the multiplier array cannot spare. The reset and clock-crossing
+synchronizers stay on the free clock, and so do the port registers at each
+level's boundary, whose arrival is budgeted from the mean.
+
+In a partition whose subband is disabled, only these are clocked: the register
+file, the input and timing units, the port registers, the NCO's phase and step
+(they advance on every ``y_tick`` from the first strobe, enabled or not), the
+sine and cosine stages behind them, and the FIR history clear, which runs for 132
+cycles after ``run`` falls.
+
 .. list-table::
    :header-rows: 1
 
@@ -515,18 +530,573 @@ holding by that rule, so it is named here as well.
      - clock
      - enable or reason
    * - ``subband``
-     - ``u_reset_sync.*``
-     - 2
+     - ``u_fir.u_mac.*_operand``
+     - 560
+     - ``u_fir.u_mac.u_operand_gate``
+     - ``tap``, the schedule's tap-cycle flag
+   * - ``subband``
+     - ``u_fir.u_mac.pre_*``
+     - 238
+     - ``u_fir.u_mac.u_pre_add_gate``
+     - ``tap_delay[0]``, with the pre-add banks ``one_*``, ``two_*`` and ``negate_*``
+   * - ``subband``
+     - ``u_fir.u_mac.slice_*``
+     - 1,176
+     - ``u_fir.u_mac.u_slice_gate``
+     - ``tap_delay[1]``
+   * - ``subband``
+     - ``u_fir.u_mac.column_*``
+     - 192
+     - ``u_fir.u_mac.u_column_gate``
+     - ``tap_delay[2]``
+   * - ``subband``
+     - ``u_fir.u_mac.step_*``
+     - 72
+     - ``u_fir.u_mac.u_step_gate``
+     - ``tap_delay[3]``
+   * - ``subband``
+     - ``u_fir.u_mac.acc_*``
+     - 84
+     - ``u_fir.u_mac.u_acc_gate``
+     - ``tap_delay[4]``. Accumulators, which hold through their adder; gated with the chain, so that no held operand is added again
+   * - ``subband``
+     - ``u_fir.u_mac.z_*``
+     - 32
+     - ``u_fir.u_mac.u_result_gate``
+     - ``capture``, registered a cycle ahead
+   * - ``subband``
+     - ``u_fir.u_history.newer_read``
+     - 256
+     - ``u_fir.u_history.u_newer_read_gate``
+     - a read of the newer history macro, registered
+   * - ``subband``
+     - ``u_fir.u_history.older_read``
+     - 256
+     - ``u_fir.u_history.u_older_read_gate``
+     - a read of the older history macro, registered
+   * - ``subband``
+     - ``u_fir.u_history.boundary``
+     - 256
+     - ``u_fir.u_history.u_boundary_gate``
+     - ``boundary_load``
+   * - ``subband``
+     - ``u_fir.u_history.near_current``
+     - 256
+     - ``u_fir.u_history.u_near_current_gate``
+     - ``prime`` or a move of the near window
+   * - ``subband``
+     - ``u_fir.u_history.far_current``
+     - 256
+     - ``u_fir.u_history.u_far_current_gate``
+     - ``prime`` or a move of the far window
+   * - ``subband``
+     - ``u_fir.u_history.g_lane[*].assembly_lane``
+     - 256
+     - ``u_fir.u_history.g_lane[*].u_assembly_gate``
+     - the history clear, or a sample for lane *k*; 8 gates of 32 flops. The clear keeps this gate open while ``run`` is low
+   * - ``subband``
+     - ``u_fir.u_coef.queue``
+     - 256
+     - ``u_fir.u_coef.u_queue_gate``
+     - an accepted coefficient word
+   * - ``subband``
+     - ``u_fir.u_coef.read_at_macro``
+     - 256
+     - ``u_fir.u_coef.u_read_at_macro_gate``
+     - a read of the coefficient macro, registered
+   * - ``subband``
+     - ``u_fir.u_coef.read_at_array``
+     - 256
+     - ``u_fir.u_coef.u_read_at_array_gate``
+     - the same read a cycle later
+   * - ``subband``
+     - ``u_fir.u_coef.current``
+     - 256
+     - ``u_fir.u_coef.u_current_gate``
+     - ``prime`` or a move of the coefficient window
+   * - ``subband``
+     - ``u_fir.u_schedule.*_left``
+     - 19
+     - ``u_fir.u_schedule.u_step_gate``
+     - ``start`` or ``active``, with ``active``, ``remain``, ``step_first``, the ``*_pos`` and ``*_next`` banks (60 flops). The ``*_left`` and ``*_next`` counts keep a multiplexer on their read flag, which is decoded in the same cycle
+   * - ``subband``
+     - ``u_fir.u_schedule.*_next``
+     - 18
+     - ``u_fir.u_schedule.u_step_gate``
+     - as above
+   * - ``subband``
+     - ``u_fir.u_schedule.g_stage[*].position``
+     - 56
+     - ``u_fir.u_schedule.g_stage[*].u_position_gate``
+     - ``active``, then ``tap_delay[0]`` to ``[2]`` for stages 1 to 3
+   * - ``subband``
+     - ``u_fir.u_schedule.*_request_addr``
+     - 12
+     - ``u_fir.u_schedule.u_request_gate``
+     - ``stepped``, registered
+   * - ``subband``
+     - ``u_fir.u_schedule.clear_count``
+     - 8
+     - ``u_fir.u_schedule.u_clear_gate``
+     - the history clear (``!run`` and not done), or a count still to clear; open while ``run`` is low
+   * - ``subband``
+     - ``u_fir.u_schedule.count``
+     - 9
+     - ``u_fir.u_schedule.u_count_gate``
+     - ``x_valid`` or the history clear
+   * - ``subband``
+     - ``u_fir.u_schedule.length``
+     - 6
+     - ``u_fir.u_schedule.u_sample_gate``
+     - ``x_valid``, with ``phase``, ``group`` and ``bank`` (16 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_input.held``
+     - 32
+     - ``u_symbol_path.u_input.u_held_gate``
+     - an accepted word
+   * - ``subband``
+     - ``u_symbol_path.u_input.count``
+     - 10
+     - ``u_symbol_path.u_input.u_count_gate``
+     - ``!run``, a start word or a body word
+   * - ``subband``
+     - ``u_symbol_path.u_buffer.g_buffer[*].g_macro[*].read_data``
+     - 256
+     - ``u_symbol_path.u_buffer.g_buffer[*].g_macro[*].u_read_gate``
+     - a read of that macro, registered; 4 gates of 64 flops
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.tw_count``
+     - 9
+     - ``u_symbol_path.u_ifft.u_tw_count_gate``
+     - a twiddle write while the table is not loaded
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.step``
+     - 10
+     - ``u_symbol_path.u_ifft.u_stage_gate``
+     - ``start`` or the end of a stage, with ``scale_bits``, ``low`` and ``last_stage`` (29 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.cycle``
+     - 11
+     - ``u_symbol_path.u_ifft.u_cycle_gate``
+     - ``start`` or ``busy``
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.read_pair``
+     - 8
+     - ``u_symbol_path.u_ifft.u_read_pair_gate``
+     - ``start``, the end of a stage, or a read of a y word
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.write_pair``
+     - 8
+     - ``u_symbol_path.u_ifft.u_write_pair_gate``
+     - ``start``, the end of a stage, or a write of a y word
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.mem_addr``
+     - 9
+     - ``u_symbol_path.u_ifft.u_mem_addr_gate``
+     - a read or write of the working memory, with ``write_sel`` (10 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.first_angle``
+     - 9
+     - ``u_symbol_path.u_ifft.u_first_angle_gate``
+     - ``start``, the end of a stage, or phase 2 while ``busy``
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.angle``
+     - 9
+     - ``u_symbol_path.u_ifft.u_angle_gate``
+     - ``busy`` in an even phase
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.x_word``
+     - 64
+     - ``u_symbol_path.u_ifft.u_butterfly.u_phase3_gate``
+     - ``busy`` in phase 3
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.y_word``
+     - 64
+     - ``u_symbol_path.u_ifft.u_butterfly.u_phase0_gate``
+     - ``busy`` in phase 0, with ``word_x_low`` (96 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.word_y_high``
+     - 32
+     - ``u_symbol_path.u_ifft.u_butterfly.u_phase2_gate``
+     - ``busy`` in phase 2
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.word_x_high``
+     - 32
+     - ``u_symbol_path.u_ifft.u_butterfly.u_x_high_gate``
+     - ``busy`` in an even phase of an x half
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.word_y_low``
+     - 32
+     - ``u_symbol_path.u_ifft.u_butterfly.u_y_low_gate``
+     - ``busy`` in an even phase of a y half
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.a_delay[*]``
+     - 96
+     - ``u_symbol_path.u_ifft.u_butterfly.u_odd_gate``
+     - ``busy`` in an odd phase, with ``u_*``, ``v_*`` and ``b_q`` (180 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.sine``
+     - 16
+     - ``u_symbol_path.u_ifft.u_butterfly.u_even_gate``
+     - ``busy`` in an even phase, with ``cosine``, ``b_i`` and ``upper`` (49 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_ifft.u_butterfly.p*``
+     - 114
+     - ``u_symbol_path.u_ifft.u_butterfly.u_multiply_gate``
+     - ``busy``: the multiplier pipeline, sum and rescale (203 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_cp.location``
+     - 10
+     - ``u_symbol_path.u_cp.u_tick_gate``
+     - the sample tick, with ``pos`` and ``play_buf`` (21 flops)
+   * - ``subband``
+     - ``u_symbol_path.u_cp.x_i``
+     - 16
+     - ``u_symbol_path.u_cp.u_sample_gate``
+     - a played sample, two ticks ahead
+   * - ``subband``
+     - ``u_sb_timing.next_start``
+     - 20
+     - ``u_sb_timing.u_slot_gate``
+     - not ticking, a resync, not synced, or a tick (``tick_due``, a cycle ahead), with ``slot_num`` and ``slot_parity`` (26 flops). The slot registers keep a multiplexer on whether a tick starts a slot, a 20-bit compare known only in that cycle
+   * - ``subband``
+     - ``u_sb_timing.g_due[*].entry``
+     - 80
+     - ``u_sb_timing.g_due[*].u_due_gate``
+     - a played first sample written to due entry *k*; 4 gates of 20 flops
+   * - ``subband``
+     - ``u_sb_timing.count``
+     - 20
      - free
-     - reset synchronizer, asserted asynchronously
+     - counts in every cycle of every mode
+   * - ``subband``
+     - ``u_sb_timing.x_position``
+     - 20
+     - free
+     - loads in every cycle of every mode
+   * - ``subband``
+     - ``u_sb_regs.g_pair[*].pair``
+     - 256
+     - ``u_sb_regs.g_pair[*].u_pair_gate``
+     - a ``COEF_DATA`` write to lane *k*; 8 gates of 32 flops
+   * - ``subband``
+     - ``u_sb_regs.nco_freq``
+     - 15
+     - ``u_sb_regs.u_nco_freq_gate``
+     - a write of the NCO frequency
+   * - ``subband``
+     - ``u_sb_regs.scale``
+     - 10
+     - ``u_sb_regs.u_scale_gate``
+     - a write of the scale
+   * - ``subband``
+     - ``u_sb_regs.coef_ptr``
+     - 8
+     - ``u_sb_regs.u_coef_ptr_gate``
+     - a ``COEF_PTR`` or ``COEF_DATA`` write
+   * - ``subband``
+     - ``u_sb_regs.tw_count``
+     - 9
+     - ``u_sb_regs.u_tw_count_gate``
+     - a twiddle write
+   * - ``subband``
+     - ``u_interp.window_*[*]``
+     - 128
+     - ``u_interp.u_window_gate``
+     - ``z_valid``, or the clear of a stopped window
+   * - ``subband``
+     - ``u_interp.inner_*``
+     - 34
+     - ``u_interp.u_diff_gate``
+     - a move of the window, with ``outer_*`` and ``lead_*`` (104 flops)
+   * - ``subband``
+     - ``u_interp.x1_i``
+     - 16
+     - ``u_interp.u_poly_gate``
+     - a move of the window a cycle later, with ``x1_q``, ``d1_*``, ``d2_*`` and ``d3_*`` (144 flops)
+   * - ``subband``
+     - ``u_interp.*_s1``
+     - 194
+     - ``u_interp.u_stage1_gate``
+     - ``y_tick`` while the subband is enabled
+   * - ``subband``
+     - ``u_interp.*_s2``
+     - 114
+     - ``u_interp.u_stage2_gate``
+     - ``y_tick`` delayed to stage 2
+   * - ``subband``
+     - ``u_interp.*_s3``
+     - 162
+     - ``u_interp.u_stage3_gate``
+     - ``y_tick`` delayed to stage 3
+   * - ``subband``
+     - ``u_interp.*_s4``
+     - 80
+     - ``u_interp.u_stage4_gate``
+     - ``y_tick`` delayed to stage 4
+   * - ``subband``
+     - ``u_interp.*_s5``
+     - 122
+     - ``u_interp.u_stage5_gate``
+     - ``y_tick`` delayed to stage 5
+   * - ``subband``
+     - ``u_interp.y_*``
+     - 32
+     - ``u_interp.u_output_gate``
+     - ``y_tick`` delayed to the output
+   * - ``subband``
+     - ``u_nco.phase``
+     - 15
+     - ``u_nco.u_phase_gate``
+     - the phase tick, which comes on every ``y_tick`` from the first strobe, enabled or not. An accumulator
+   * - ``subband``
+     - ``u_nco.step``
+     - 15
+     - ``u_nco.u_step_gate``
+     - the phase tick of a subframe mark, enabled or not
+   * - ``subband``
+     - ``u_nco.*_slice[*]``
+     - 160
+     - ``u_nco.u_product_gate``
+     - ``y_valid`` and the cycle after (161 flops)
+   * - ``subband``
+     - ``u_nco.*_product``
+     - 64
+     - ``u_nco.u_pair_gate``
+     - the two cycles after the products (65 flops)
+   * - ``subband``
+     - ``u_nco.out_i``
+     - 17
+     - ``u_nco.u_out_i_gate``
+     - the I result, or the fall of ``run``
+   * - ``subband``
+     - ``u_nco.out_q``
+     - 17
+     - ``u_nco.u_out_q_gate``
+     - the Q result, or the fall of ``run``
+   * - ``subband``
+     - ``u_nco.u_sincos.*``
+     - 849
+     - ``u_nco.u_sincos.g_gate.g_stage[*].u_stage_gate``
+     - a new phase (``phase_loaded``) delayed to each of the 11 stages (839 flops)
+   * - ``subband``
+     - ``u_nco.u_sincos.g_gate.stage_valid``
+     - 10
+     - free
+     - the stage enables, which shift in every cycle
+   * - ``subband``
+     - ``word_data``
+     - 32
+     - free
+     - port register of ``sym_data`` (skid station main entry). Its arrival is budgeted from the mean, so it stays on the free clock with its multiplexer
    * - ``subband``
      - ``skid_data``
      - 32
      - free
-     - port register of ``sym_data`` (skid entry), whose arrival is budgeted from
-       the mean
+     - port register of ``sym_data`` (skid entry), as ``word_data``
+   * - ``subband``
+     - ``cw_data_q``
+     - 32
+     - free
+     - port register of ``cw_data``; loads in every cycle
+   * - ``subband``
+     - ``cw_addr_q``
+     - 8
+     - free
+     - port register of ``cw_addr``; loads in every cycle
+   * - ``subband``
+     - ``smp_i``
+     - 17
+     - free
+     - port register of ``smp_i``; loads in every cycle
+   * - ``subband``
+     - ``smp_q``
+     - 17
+     - free
+     - port register of ``smp_q``; loads in every cycle
+   * - ``subband``
+     - ``u_reset_sync.*``
+     - 2
+     - free
+     - reset synchronizer, asserted asynchronously
+   * - ``txdfe``
+     - ``u_sta_*_smp*.g_plain.g_data.data_q``
+     - 204
+     - ``u_sta_*_smp*.g_plain.g_data.g_gate.u_data_gate``
+     - the incoming sample valid (a partition's ``smp_valid`` or the station before); 6 gates of 34 flops
+   * - ``txdfe``
+     - ``u_hub_smp*.g_plain.g_data.data_q``
+     - 204
+     - ``u_hub_smp*.g_plain.g_data.g_gate.u_data_gate``
+     - the incoming sample valid; 6 gates of 34 flops
+   * - ``txdfe``
+     - ``u_sta_*_cw.g_plain.g_data.data_q``
+     - 80
+     - ``u_sta_*_cw.g_plain.g_data.g_gate.u_data_gate``
+     - any incoming coefficient write; 2 gates of 40 flops
+   * - ``txdfe``
+     - ``u_sta_*_sym.g_skid.*_data``
+     - 160
+     - ``u_sta_*_sym.g_skid.g_gate.u_payload_gate``
+     - a full skid entry or any incoming symbol valid; 2 gates, 166 flops with the tag flags. The main and skid entries keep their multiplexer, which serves the backpressure
+   * - ``txdfe``
+     - ``u_steer.u_port.g_skid.*_data``
+     - 80
+     - free
+     - port registers of ``sym_data`` and ``sym_tag`` at the west end, budgeted from the mean
+   * - ``txdfe``
+     - ``u_steer.hold[*]``
+     - 30
+     - ``u_steer.u_hold_gate``
+     - a start word, or any hold count not zero
+   * - ``txdfe``
+     - ``u_sum6.g_input[*].*_q``
+     - 204
+     - ``u_sum6.g_input[*].u_input_gate``
+     - ``in_valid[p]``, the hub station's flag; 6 gates of 34 flops
+   * - ``txdfe``
+     - ``u_sum6.*_pair[*]``
+     - 108
+     - ``u_sum6.u_pair_gate``
+     - any input valid
+   * - ``txdfe``
+     - ``u_sum6.*_four``
+     - 38
+     - ``u_sum6.u_partial_gate``
+     - the pair sums' valid, with ``*_two`` and ``shift_2`` (78 flops)
+   * - ``txdfe``
+     - ``u_sum6.smp_i``
+     - 16
+     - free
+     - port register of ``smp_i``; loads in every cycle
+   * - ``txdfe``
+     - ``u_sum6.smp_q``
+     - 16
+     - free
+     - port register of ``smp_q``; loads in every cycle
+   * - ``txdfe``
+     - ``u_timing_gen.count``
+     - 20
+     - ``u_timing_gen.u_count_gate``
+     - running, or a ``sym_sync``, with ``count_end`` (21 flops). A counter
+   * - ``txdfe``
+     - ``u_timing_gen.number``
+     - 8
+     - ``u_timing_gen.u_number_gate``
+     - the end of a count, or a ``sym_sync``
+   * - ``txdfe``
+     - ``u_reg_bank.addr_q``
+     - 10
+     - ``u_reg_bank.u_copy_gate``
+     - a synchronized request while idle, with ``write_q`` and ``wdata_q`` (33 flops)
+   * - ``txdfe``
+     - ``u_reg_bank.error_q``
+     - 20
+     - ``u_reg_bank.u_error_gate``
+     - any error event, or a register write. Each bit is a sticky flag with write-one-to-clear, so the bank keeps its multiplexer
+   * - ``txdfe``
+     - ``u_reg_bank.filter``
+     - 132
+     - ``u_reg_bank.u_config_gate``
+     - a register write, with ``mode``, ``nco`` and ``scale`` (312 flops). Each register keeps the multiplexer of its address decode, too deep for an enable
+   * - ``txdfe``
+     - ``u_reg_bank.nco[*]``
+     - 90
+     - ``u_reg_bank.u_config_gate``
+     - as ``filter``
+   * - ``txdfe``
+     - ``u_reg_bank.scale[*]``
+     - 60
+     - ``u_reg_bank.u_config_gate``
+     - as ``filter``
+   * - ``txdfe``
+     - ``u_reg_bank.fwd_data``
+     - 32
+     - ``u_reg_bank.u_buffer_gate``
+     - a register write while no forward waits, with ``fwd_addr`` and ``fwd_mask`` (46 flops)
+   * - ``txdfe``
+     - ``u_reg_bank.rdata``
+     - 32
+     - ``u_reg_bank.u_read_gate``
+     - a register read. The load condition stays, so that ``rdata`` holds through a ``clk`` reset in the middle of a read
+   * - ``txdfe``
+     - ``u_cw_arbiter.cw_data``
+     - 32
+     - ``u_cw_arbiter.u_word_gate``
+     - a granted write slot, with ``cw_addr`` (40 flops)
+   * - ``txdfe``
+     - ``u_coef_synth.wr_data``
+     - 32
+     - ``u_coef_synth.u_buffer_gate``
+     - a coefficient, twiddle or pair write, with ``wr_addr`` and ``wr_mask`` (46 flops)
+   * - ``txdfe``
+     - ``u_coef_synth.twiddle_index``
+     - 9
+     - ``u_coef_synth.u_twiddle_gate``
+     - a twiddle issued while the table is built
+   * - ``txdfe``
+     - ``u_coef_synth.u_sincos.*``
+     - 839
+     - ``u_coef_synth.u_sincos_gate``
+     - ``datapath_on``: a job, the twiddle table, or results still in the pipeline (839 flops)
+   * - ``txdfe``
+     - ``u_coef_synth.bw_q``
+     - 16
+     - ``u_coef_synth.u_datapath_gate``
+     - ``datapath_on`` (567 flops). The job parameters, the two phase accumulators, the divider and the result words keep their multiplexers: each loads at one step of a job while the gate is open for the whole job
+   * - ``txdfe``
+     - ``u_coef_synth.coef_low``
+     - 16
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.coef_q``
+     - 16
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.sine_q``
+     - 16
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.window_q``
+     - 15
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.step_q``
+     - 19
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.quotient``
+     - 16
+     - ``u_coef_synth.u_datapath_gate``
+     - as above
+   * - ``txdfe``
+     - ``u_coef_synth.acc_*``
+     - 40
+     - ``u_coef_synth.u_datapath_gate``
+     - as above. Accumulators
+   * - ``txdfe``
+     - ``u_ahb_slave.req_addr``
+     - 10
+     - ``u_ahb_slave.u_address_gate``
+     - an address phase that starts a transfer (``hclk``), with ``req_write`` (11 flops). The enable comes from the AHB-Lite input ports, since the address phase lasts one ``hclk`` cycle, with 1,000 ps of the 2,000 ps period. The load condition stays, so that the request holds through an ``hresetn`` reset
+   * - ``txdfe``
+     - ``u_ahb_slave.req_wdata``
+     - 22
+     - ``u_ahb_slave.u_data_gate``
+     - the data phase of a write (``hclk``); the load condition stays, as for ``req_addr``
+   * - ``txdfe``
+     - ``u_ahb_slave.ahb_hrdata``
+     - 32
+     - free
+     - port register of ``ahb_hrdata``
    * - ``txdfe``
      - ``u_reset_*``
      - 6
      - free
      - reset synchronizers of the west end, the hub and ``hresetn``
+
