@@ -7,8 +7,10 @@ specification, and the test or run that covers it. A second set of cases (R2-1 t
 R2-5) came from a later reading of the plan, and a third (CR-1 to CR-4) from a
 review of the clock and power plan after the first full layout pass. The fourth
 (EC-1 to EC-4) is the review of the release 1.1 change, the clipped-sum flag
-made as an ECO on the released top. The last column names the test or run; its
-state is given in :doc:`verification` and in the run records.
+made as an ECO on the released top; its checks ran at 85b2acd, whose tree holds
+the ECO flow (:doc:`eco`). The fifth (CG-1 to CG-4) is the review of release 2.0,
+clock gating throughout on a new base layout. The last column names the test or
+run; its state is given in :doc:`verification` and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +211,8 @@ state is given in :doc:`verification` and in the run records.
        if a new cell lies outside the region. Repair only swaps the threshold
        flavour of new cells, which keeps their footprint, so no start cell is
        resized.
-     - The sign-off's frozen placement (cells moved 0); ``make eco1-check``, and
-       its damaged copy with a new cell 40 um west, caught by
+     - The sign-off's frozen placement (cells moved 0); ``make eco1-check`` at 85b2acd,
+       and its damaged copy with a new cell 40 um west, caught by
        ``make eco1-check-negative``.
    * - EC-2
      - medium
@@ -221,7 +223,7 @@ state is given in :doc:`verification` and in the run records.
        beside its nearest flop on that chain (its clock neighbour), for 1,130,
        1,130 and 1,129.
      - ``make check-floorplan-eco1`` and the scan shift simulation of the ECO
-       layout (``make check-project-eco1``).
+       layout (``make check-project-eco1``), at 85b2acd.
    * - EC-3
      - medium
      - A third of the hub's registers sit behind the coefficient synthesizer's
@@ -233,8 +235,8 @@ state is given in :doc:`verification` and in the run records.
        is traced back to the ``clk`` port, and a clock gate on the way fails
        the ECO.
      - The equivalence check against the patched RTL; the bench's clip run
-       with the synthesizer idle; the clock trace in ``make eco1-check``, seen
-       to fail on a copy clocked behind the gate.
+       with the synthesizer idle; the clock trace in ``make eco1-check`` at
+       85b2acd, seen to fail on a copy clocked behind the gate.
    * - EC-4
      - low
      - A detailed route on the routed database also moves neighbouring nets
@@ -245,6 +247,49 @@ state is given in :doc:`verification` and in the run records.
        every other net is special wiring, and the result is spliced into the
        edited DEF. Every clock net's wiring is compared with the release's,
        and the taps and the port registers' offsets are reported again.
-     - ``make eco1-check`` (clock nets unchanged but the two leaf nets that
-       gained a register, seen to fail on a moved trunk wire); the final
-       stage's tap report and the sign-off's clocks of the ECO layout.
+     - ``make eco1-check`` at 85b2acd (clock nets unchanged but the two leaf
+       nets that gained a register, seen to fail on a moved trunk wire); the
+       final stage's tap report and the sign-off's clocks of the ECO layout.
+   * - CG-1
+     - high
+     - The partition's sign-off run measures one named instance and the top
+       counts every copy at that figure, so a partial load with three
+       partitions disabled would be judged on six copies of partition 0.
+     - The partial-load figure is the sum of six partition runs, one for each
+       instance, and the top's own cells, added by ``scripts/power_sum``, for
+       1.1 and 2.0 alike.
+     - ``make power-1.1`` and ``make power``: :doc:`../runs/power-01-baseline`
+       and :doc:`../runs/release-2.0`.
+   * - CG-2
+     - medium
+     - Power averaged over the whole workload run (samples only in its last
+       9,003 of 151,976 cycles) would credit gating of the idle 78% and hide a
+       rise in the busy part.
+     - Power over the span of each case's checked samples (``[power] from_ns``
+       and ``to_ns`` from ``scripts/power_window``), the same windows for both
+       releases; targets on everything but the SRAM macros, whose views charge
+       every clock edge; full load may not rise, partial load falls by at
+       least 40%.
+     - The power runs of both releases on both cases, with their windows.
+   * - CG-3
+     - medium
+     - With the FIR's operand registers gated and its accumulators free, a held
+       last product is added again in every cycle until the capture. A short
+       filter shows it at once, the full workload never.
+     - The operands are gated as one chain from the history and coefficient
+       reads through the operand, pre-add, slice, column, step and accumulator
+       registers, each stage enabled by the tap-cycle flag delayed to it; the
+       specification's clock gate table names the accumulator banks.
+     - Bench runs ``clip`` (3 tap cycles) and ``align`` on the RTL and the
+       netlists; the FIR unit bench (``make check-fir``), which gives 10,227
+       errors with the accumulator's gate held open.
+   * - CG-4
+     - medium
+     - A disabled partition must keep clocking the NCO's phase and step and the
+       FIR history clear; gated with the subband, the clear never ends and a
+       partition enabled again waits on ``sym_free`` or resumes out of phase.
+     - The NCO's phase and step, the sine and cosine stages behind them, and the
+       history clear stay clocked in a disabled partition; the clock gate table
+       and the specification say so.
+     - Bench run ``align`` (partition 4 stopped after sample 85,000 and enabled
+       after 87,000) on the RTL and the netlists.

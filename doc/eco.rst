@@ -7,8 +7,16 @@ signed off. The released RTL, scripts and constraints are never edited. The
 change to RTL, testbench and model is a patch in ``eco/``, which make applies to
 a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco1/src``, and
 ``make`` still rebuilds the release's final DEF of both levels byte for byte.
-Release 1.1 (the clipped-sum flag, ``ERROR[19]``) is the first such change, and
-its scripts are in ``flow/txdfe/eco1``.
+Release 1.1 (the clipped-sum flag, ``ERROR[19]``) was the first such change, and
+its scripts were ``flow/txdfe/eco1``.
+
+Release 2.0 folded the flag into the RTL, testbench and model and rebuilt both
+levels from synthesis, so the ECO flow, its patch, its design file and its
+sign-off configuration (``signoff/txdfe_eco1.toml``) left the tree: they change
+release 1.0's routed top, which 2.0 replaces. This document describes the flow as
+it stands at 85b2acd, where ``make eco1`` and ``make signoff`` still build and
+sign off release 1.1; the run records :doc:`../runs/txdfe_eco1-01-trial` and
+:doc:`../runs/release-1.1` keep its results.
 
 Stages
 ------
