@@ -200,7 +200,11 @@ Every register between a partition and the hub is a ``bus_station``. A plain
 station is one register stage. A skid station, used on the symbol bus, holds a
 main register and a skid register and drives its ready from a register, so it
 passes one word a cycle and never combines a ready across a segment. Its upstream
-ready is low while it is in reset.
+ready is low while it is in reset. The sample, symbol and write bus stations
+clock their payload only while one of their valids offers a word, or while the
+skid register is full, and otherwise keep the last word, so only the valid
+qualifies the payload. The timing, status, free and event stations carry a few
+bits and are clocked in every cycle.
 
 The stations stand at two places in the band, and the hub holds the delay
 registers that replace stations a near partition does not need. The instance
@@ -304,9 +308,11 @@ by ``sym_tag[2:0]`` into the six valids. Index 6 or 7 is taken at once and dropp
 and pulses ``bad_index`` toward ``ERROR[18]``.
 
 A start word for subband ``k`` that is taken at the port clears ``sym_free[k]`` on
-the same edge and loads a hold count of 31. The flag stays clear while the count
-runs down and then follows ``sts_free`` of that partition, so it is clear for at
-least ``FREE_HOLD_CYCLES`` = 32 cycles. For partition 2 the
+the same edge and sets a start register, which loads a hold count of 30 on the
+next edge. The count loads one edge late, and one lower, because the enable of its
+gate must come from registers. The flag stays clear while the start register or
+the count is set and then follows ``sts_free`` of that partition, so it is clear
+for at least ``FREE_HOLD_CYCLES`` = 32 cycles. For partition 2 the
 start word needs 3 cycles to its input register and its new status 4 cycles back,
 so the status that the flag follows afterwards is correct when the partition
 updates ``sts_free`` within 25 cycles of its input register.
@@ -321,6 +327,10 @@ which the count reaches 4. ``TIME`` reads the count and the half-subframe number
 stand in the cycle of the register access, so it gives the cycle counted from the
 port's sampling edge. Clearing ``CTRL.run`` clears ``running`` and holds the count.
 
+The register ``count_end`` is set exactly while the count holds its last value,
+737,279. It returns the count to 0 and steps the half-subframe number, so the
+gates of the count and of the number take their enables from registers.
+
 Summation
 ^^^^^^^^^
 
@@ -332,22 +342,29 @@ Summation
    * - stage
      - register
    * - hub input
-     - a partition's I and Q, zero while its valid is low
+     - a partition's I and Q, loaded only with its valid
    * - pair sums
-     - partitions 0+1, 2+3, 4+5, 18 bits
+     - partitions 0+1, 2+3, 4+5, 18 bits, a partition without a valid taken as
+       zero
    * - four and two
      - (0+1)+(2+3), and (4+5) plus the rounding constant, 19 bits
    * - output
      - the 20-bit sum, shifted by ``SUM_SHIFT``, saturated, and zero with
        ``smp_valid`` low
 
+An input register keeps its partition's last sample while the valid is low, so
+the zero for that partition is applied after the register, at the pair-sum adder,
+from the registered valid.
+
 Coefficient synthesizer
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``coef_synth`` is a sequencer on ``clk`` and an arithmetic datapath behind a
-``clock_gate``. The gate is enabled in reset, while a job or the twiddle table is
-in progress and while any result is still in the pipeline. A single ``sincos``
-serves the twiddles, the sines and the window cosines.
+``coef_synth`` is a sequencer on ``clk`` and an arithmetic datapath behind two
+clock gates with the same enable. ``u_sincos_gate`` clocks the ``sincos`` pipeline
+and ``u_datapath_gate`` the rest, so that neither tree spans all 1,400 registers.
+The enable is on in reset, while a job or the twiddle table is in progress and
+while any result is still in the pipeline. A single ``sincos`` serves the
+twiddles, the sines and the window cosines.
 
 After reset the sequencer waits ``SETTLE_CYCLES`` = 64 cycles, so that every
 partition is out of reset, and then issues one twiddle phase 64·k every 8 cycles.
@@ -401,7 +418,8 @@ suffices. The magnitude is at most 20,861, so the clamp never acts.
 Write bus
 ^^^^^^^^^
 
-``cw_arbiter`` owns the write bus register in the hub. It grants one write every
+``cw_arbiter`` owns the write bus register in the hub, whose word is clocked only
+in a slot that grants a write. It grants one write every
 ``CW_SPACING`` = 4 cycles. When the synthesizer and a register forward wait in the
 same cycle the synthesizer is granted, and the forward takes the next slot. Either
 write therefore waits at most 7 cycles, less than the 8-cycle twiddle period.
@@ -727,7 +745,9 @@ samples, so the far stream starts at lane position 8 and takes its first tap cyc
 from the read register alone.
 
 The current words are loaded from the boundary register and from coefficient word
-0 in the cycle before the first tap cycle. When a computation takes all ``S``
+0 in the cycle before the first tap cycle (``prime``), and from the read registers
+only in the tap cycles that move their stream into the next word (``near_move``,
+``far_move`` and ``coef_move``). When a computation takes all ``S``
 cycles, that cycle is also the previous computation's last tap cycle, which may
 still read the newer read register. The boundary word is therefore held in its
 own register and fetched during the previous computations. The coefficient stream
@@ -740,8 +760,10 @@ A history read issued in cycle ``c`` arrives in its read register in cycle c + 3
 (control register, macro, read register). The coefficient macro stands at the far
 end of the north edge, and its read data passes a second register near the array,
 so its reads arrive in c + 4. The step machine runs four cycles ahead of the
-windows and its control bits pass a four-stage delay line to them. With ``x_valid``
-in cycle X:
+windows. Its flags (``prime``, ``first``, the three word moves and the tap-cycle
+flag ``tap``) pass a four-stage line that is clocked in every cycle. The lane
+positions and the pair count pass four position registers beside it, each of
+which loads only when a step reaches it. With ``x_valid`` in cycle X:
 
 .. list-table::
    :header-rows: 1
@@ -769,8 +791,9 @@ in cycle X:
 
 The accumulator keeps a computation's final value until the first tap of the next
 computation reaches it, 11 cycles after the next ``x_valid``. The result is taken in
-that cycle whatever the length and is held until ``z_valid``. A sample whose
-successor does not arrive, because ``run`` fell, gives no output.
+that cycle whatever the length, by ``capture``, a register loaded in the cycle
+before, and is held until ``z_valid``. A sample whose successor does not arrive,
+because ``run`` fell, gives no output.
 
 In the densest case (``FIR_MULTS`` = 14, S = 48, M = 336) each history macro is
 read in 42 of the 48 cycles, the newer one also takes the assembly write and at
@@ -780,7 +803,11 @@ macro is read in at most one cycle of two, plus the read of word 0.
 Arithmetic
 ^^^^^^^^^^
 
-A tap cycle passes six register stages in ``fir_mac``.
+A tap cycle passes six register stages in ``fir_mac``. Each stage is clocked only
+in the cycle in which a tap cycle reaches it, the operands on ``tap`` and the later
+stages on ``tap`` delayed to them (``tap_delay[0]`` to ``tap_delay[4]``). A stage
+therefore never holds an operand in front of a stage that still loads, and the
+accumulators, which load through their adder, never add a held product again.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +844,8 @@ result is bits 30 to 15, otherwise the limit of the sign.
 
 Pairs past tap M − 1 get a zero coefficient, and so does every pair before the
 first swap, so ``z`` is 0 while ``bank_ok`` is low. After the last tap cycle the
-pairs keep adding zeros until the next computation starts.
+pipeline stops, and it stays unclocked until the next computation's first tap
+cycle.
 
 Banks
 ^^^^^
@@ -838,11 +866,16 @@ cycles, well inside the 32-cycle spacing of the words.
 History clear
 ^^^^^^^^^^^^^
 
-While ``run`` is low the assembly register is held at zero. The clear writes it
-into the 64 newer words, reads newer words into the boundary register, and writes
-that register into the 64 older words, 132 cycles in all. ``hist_done`` rises in the
-next cycle and stays high until ``run`` falls. ``run`` falling stops a computation
-in progress. After reset ``hist_done`` is high 133 cycles after ``rst`` falls.
+When ``run`` falls the clear opens every lane of the assembly register and zeros
+it, and the register then holds zero, because a sample is taken as zero while
+``run`` is low. The clear writes it into the 64 newer words, reads newer words into
+the boundary register, and writes that register into the 64 older words, 132
+cycles in all. ``clear_done`` and ``clear_zero`` are registers that say the count
+has reached its end and that it is zero, so the counter's gate opens only while
+the clear runs and once after ``run`` rises, to return the count to zero.
+``hist_done`` rises in the cycle after the clear and stays high until ``run``
+falls. ``run`` falling stops a computation in progress. After reset ``hist_done``
+is high 133 cycles after ``rst`` falls.
 
 Macro timing
 ^^^^^^^^^^^^
@@ -1018,9 +1051,10 @@ Sample ticks and slots
 ^^^^^^^^^^^^^^^^^^^^^^
 
 ``x_tick`` for subband sample x[i] of a half subframe comes in cycle E(S) + i·S.
-The ticks follow ``count`` directly: a tick is due when ``count`` agrees with the
+The ticks follow ``count`` directly. A tick is due when ``count`` agrees with the
 tick of x[0] modulo 3 and modulo S/3, which are ``count`` modulo 3 and its low bits.
-A register holds the position in the subband half subframe, ``count`` − E(S)
+``tick_due`` is registered a cycle ahead from the next value of ``count`` and
+drives ``x_tick``. A register holds the position in the subband half subframe, ``count`` − E(S)
 modulo 737,280, and slot starts are found by comparing it with the end of the
 current slot. The tick of x[0] starts slot 0 with the parity of the half subframe
 in which it falls.
@@ -1029,7 +1063,8 @@ When ``ticking`` rises, and in the cycle after a strobe that moved ``count``, th
 slot is found by stepping from slot 0 over one slot end a cycle, with no ticks in
 the meantime (at most 29 cycles). Ticks then continue from the current position,
 so a partition that is enabled in the middle of a half subframe plays from the
-next slot on. A slot that would start during those cycles is not played.
+next slot on. A slot that would start during those cycles is not played. Once the
+slot is found, the slot registers load only on a tick.
 
 Output ticks and flags
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1048,7 +1083,8 @@ When the symbol path reports a played slot (``x_valid`` with ``x_first`` and
 ``played``), ``sb_timing`` queues the ``count`` at which that sample is due and
 raises ``first`` when ``count`` reaches it. The queue holds four entries, since
 the delay is less than four of the shortest slots, and is emptied while
-``ticking`` is clear and after a strobe that moved ``count``.
+``ticking`` is clear and after a strobe that moved ``count``. An entry
+(``g_due[k].entry``) is clocked only when a played slot is queued into it.
 
 Alignment and E(S)
 ^^^^^^^^^^^^^^^^^^
@@ -1097,20 +1133,23 @@ forms x1 − x2, x3 − x0 and 2·x0 − x3, the second the three differences an
 of x1. Both are loaded in the two cycles after the window moves, so they take
 no part in the latency of a sample.
 
-A ``y_tick`` starts the three Horner steps, which take two stages each. The
-first stage of a step multiplies the running sum by u in two slices of three
-bits, u[2:0] and u[5:3], and the second adds the two products, the shifted
-addend and the rounding constant. The last stage also saturates. ``y_valid``
-follows ``y_tick`` by ``INTERP_LAT`` = 6 cycles, and y stays in its register until
-the next sample.
+A ``y_tick`` while ``ticking`` is set starts the three Horner steps, which take two
+stages each. A tick while ``ticking`` is clear starts nothing, so the stages of a
+disabled partition are not clocked. The first stage of a step multiplies the
+running sum by u in two slices of three bits, u[2:0] and u[5:3], and the second
+adds the two products, the shifted addend and the rounding constant. The last stage also saturates. ``y_valid``
+comes ``INTERP_LAT`` = 6 cycles after each tick that started the steps, and y stays
+in its register until the next sample.
 
 NCO
 ^^^
 
 The phase register holds the 15 bits k·n' modulo 2^15, so θ = {phase, 0}. It
 steps on ``y_tick`` and is loaded with 0 on ``phase_restart``, which also takes the
-frequency register into the step. The phase of a sample must reach ``sincos`` one
-cycle plus ``SINCOS_LAT`` before its ``y_valid``, which is
+frequency register into the step. Both registers are clocked only on these
+ticks. ``phase_loaded``, registered from the same condition, marks the cycle in
+which a new angle reaches ``sincos`` and is its angle valid. The phase of a sample
+must reach ``sincos`` one cycle plus ``SINCOS_LAT`` before its ``y_valid``, which is
 ``SINCOS_LAT`` + 1 − ``INTERP_LAT`` = 6 cycles before its ``y_tick``, that is with
 the tick two samples earlier. ``phase_restart`` therefore comes in cycle Y0 − 6 of
 each even half subframe. The phase runs from the first strobe whether or not the
@@ -1126,7 +1165,9 @@ loaded into ``out_i`` and then ``out_q``. Both hold the sample in the fourth cyc
 after ``y_valid`` (``NCO_LAT`` = 4), in which the ``smp_`` register takes them.
 ``out_i`` holds from the third to the fifth cycle after ``y_valid`` and ``out_q``
 from the fourth to the sixth, so ``NCO_LAT`` can only be 4 or 5 with this order.
-The outputs are zero while ``ticking`` is clear.
+``out_i`` and ``out_q`` have a gate each, open for their own sample and in the
+first cycle after ``ticking`` falls (``run_fall``, from ``run_last``). They are
+cleared once in that cycle and then hold zero while ``ticking`` is clear.
 
 Sine and cosine
 ^^^^^^^^^^^^^^^
@@ -1162,41 +1203,14 @@ stay within a range keep only their varying bits.
      - sine and cosine of the quadrant
 
 The angle presented in cycle c gives its sine and cosine in cycle
-c + ``SINCOS_LAT`` with ``SINCOS_LAT`` = 11. The unit has no reset.
+c + ``SINCOS_LAT`` with ``SINCOS_LAT`` = 11.
 
-Clock gates
-^^^^^^^^^^^
-
-Every gate has ``scan_en`` on its test enable and is enabled while ``rst`` is
-asserted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - enable
-     - registers
-   * - ``interp`` window
-     - ``z_valid``, or ``ticking`` clear while the window holds data
-     - 128
-   * - ``interp`` differences, two stages
-     - a move of the window, one and two cycles later
-     - 104 and 144
-   * - ``interp`` stages 1 to 5 and output
-     - ``y_tick`` delayed to the stage
-     - 32 to 200 each
-   * - ``nco`` products
-     - ``y_valid`` and the cycle after
-     - 161
-   * - ``nco`` product sums
-     - the two cycles after the products
-     - 65
-   * - ``nco`` sums
-     - the two cycles after the product sums, or ``ticking`` clear
-     - 34
-   * - ``sb_regs`` coefficient lanes
-     - a COEF_DATA write to the lane
-     - 32 each
+With the parameter ``GATED`` at its default of 0, as in the coefficient
+synthesizer, every stage runs on the unit's clock and the unit has no reset. The
+NCO's instance sets ``GATED``, and stage k is then clocked only in the cycle in
+which the angle valid (``theta_valid``), delayed to that stage, reaches it, because
+its input changes in no other cycle. Reset sets that valid line, so the stages
+loaded by the reset edges pass their values on down the pipeline.
 
 Signals of the control and output groups
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1246,3 +1260,37 @@ Latencies
 
 ``SINCOS_LAT`` + 1 − ``INTERP_LAT`` must be a multiple of 3, because the phase of a
 sample is stepped on the ``y_tick`` of an earlier sample (see NCO).
+
+Clock gating
+------------
+
+The banks that hold their value are behind ``clock_gate`` wrappers, each opened by
+the event that loads it. The txdfe specification, section "Clock gate table",
+lists every gate with its banks, flops and enable.
+
+In the symbol path an accepted word, the read of a macro and the sample tick open
+the registers that they load, and the IFFT's registers are clocked only while a
+transform is busy, each in its own phase of the pair. The FIR's tap pipeline is
+gated as one chain. ``tap`` opens the operand registers, and ``tap`` delayed to
+each later stage opens the pre-add, slice, column, tap cycle sum and accumulator
+registers in turn, so no held operand is added again and a short filter's
+pipeline stays closed between computations. The FIR's read, current and assembly
+registers open on macro reads, word moves and samples. ``y_tick`` opens the NCO's
+phase and, while ``ticking`` is set, the interpolator's first stage. The later
+stages, the mixer and the NCO's ``sincos`` follow their own valids. In the top the
+valids open the station payloads and the stages of ``sum6``, a granted write opens
+the write bus word, and the register bank's accesses open its registers.
+
+A partition whose subband is disabled clocks only its register file, its input
+and timing units, its port registers, the NCO's phase and step with the
+``sincos`` stages behind them, and the FIR history clear for its 132 cycles after
+``run`` falls. The phase runs on every ``y_tick`` from the first strobe, so a
+subband enabled again resumes in phase, and ``run`` cannot rise before the clear
+is done.
+
+An enable comes from flops at most a few gates deep, because a gate's clock pin
+is reached earlier than its flops'. Where a bank's condition is known a cycle
+ahead it is computed then and registered, as ``capture``, ``clear_done`` and
+``clear_zero`` in the FIR, the read arrival flags of the macros, ``tick_due`` in
+``sb_timing``, the IFFT's stage end and read and write windows, ``count_end`` in
+``timing_gen`` and the start registers of ``steer``.
