@@ -15,6 +15,7 @@ set stage 10_final
 source flow/common/report_timing.tcl
 source flow/common/report_clock.tcl
 source flow/common/report_branches.tcl
+source flow/common/report_gates.tcl
 foreach script {report_segments.tcl report_levels.tcl} {
   if {[file exists $::env(FLOW_LEVEL_DIR)/$script]} { source $::env(FLOW_LEVEL_DIR)/$script }
 }

@@ -11,6 +11,29 @@ foreach port $::env(FLOW_FREE_PORTS) { unset_case_analysis [get_ports $port] }
 if {[file exists $::env(FLOW_LEVEL_DIR)/regions.tcl]} { source $::env(FLOW_LEVEL_DIR)/regions.tcl }
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# a clock gate that global placement left more than GATE_BANK_DISTANCE from the
+# middle of the registers behind it, off towards its enable, goes to that middle
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  set middle_x [expr {round($sum_x / $count)}]
+  set middle_y [expr {round($sum_y / $count)}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > [ord::microns_to_dbu $::env(GATE_BANK_DISTANCE)]} {
+    $inst setLocation $middle_x $middle_y
+  }
+}
+
 source flow/common/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -25,6 +25,9 @@ FLOW_FREE_PORTS := scan_en
 
 # placement
 PLACE_DENSITY := 0.62
+
+# a clock gate farther than this (um) from the middle of its bank is moved there
+GATE_BANK_DISTANCE := 0
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 

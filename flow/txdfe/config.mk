@@ -47,6 +47,9 @@ FLOW_FREE_PORTS := scan_en
 
 # placement: the top's own cells in the regions of flow/txdfe/regions.tcl
 PLACE_DENSITY := 0.62
+
+# a clock gate farther than this (um) from the middle of its bank is moved there
+GATE_BANK_DISTANCE := 50
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
