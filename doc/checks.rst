@@ -47,17 +47,51 @@ Project checks
      - no negative slack in those reports, matched constraints, legal macros
        and connected supply pins, unless ``signoff/pending`` lists the item
      - the final stage's reports
+   * - ``check-gating-subband``, ``check-gating-txdfe``
+     - every bank of 8 or more flops that still holds through a multiplexer
+       from its own output, on the free clock or behind a gate, has a row in
+       the specification's clock gate table; prints each unit's flops, flops
+       behind a gate and holding flops
+     - the level's synthesized netlist (``1_synth.v``), the kit's Liberty
+       functions, the partition's slow view at the top, and the table in
+       ``doc/specification.rst``
+   * - ``check-gating-negative``
+     - the gating check passes a small hand-made netlist (``tests/gating/``)
+       and fails on each damaged copy: the listed bank renamed, an
+       accumulator's addend tied low so that it holds, the netlist cut short,
+       a table row that cannot be read
+     - ``tests/gating/``
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
 placed layouts and ``make signoff`` on the routed ones.
 
-Release 1.1's top is held to the same checks on its own layout
-(``check-project-eco1``, ``flat-timing-eco1``, ``check-clock-eco1``,
-``check-floorplan-eco1``, ``check-slvt-eco1``), which read
-``build/txdfe_eco1/`` and the patched RTL. The ECO's own checks
-(``eco1-check``: new cells in their region, new clocks free of clock gates,
-clock wiring as released) are described in :doc:`eco`.
+Release 1.1's top was held to the same checks on its own layout by targets that
+stand at 85b2acd with its ECO flow (:doc:`eco`).
+
+The gating check decides a hold from the logic, not from names: a flop holds
+when its next state, as a function of its own output and of the other inputs of
+its cone (cut at flops, ports and macros), depends on the output, is positive
+unate in it, and equals it for some input. Random patterns find the cases, and
+binary decision diagrams over the part of the cone that the output reaches prove
+that none exists; a cone too large to decide fails the check. An adder's bit is
+binate in its output, so accumulators and counters are not counted, and the
+table names them instead.
+
+Power
+-----
+
+``make power`` measures the power of both cases of the bench's workload test,
+``workload`` (six subbands at 30.72 Msps) and ``partial`` (three subbands, three
+partitions disabled), with the sign-off command's power check at TT on the final
+netlists and their parasitics. ``scripts/power_config`` writes each run's
+configuration from the level's sign-off configuration: the case's run, its window
+and, for the partition, the measured instance. The window spans the case's checked
+output samples (``scripts/power_window`` finds the ``clk`` edges that load the
+first and the last into the output register), the same for every release. Each
+case takes six partition runs, one for each instance, and one run of the top, and
+``scripts/power_sum`` adds the partitions and the top's own cells and shows the
+SRAM macros apart. ``make power-1.1`` does the same on release 1.1's layouts.
 
 ``CHECK_STAGE`` names the stage whose netlist the scan and stage checks read
 (``5_place`` until the flow routes), and ``CHECK_DEF`` the DEF of the channel

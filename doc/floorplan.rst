@@ -230,6 +230,28 @@ Inside a partition, the tree is built from its south-edge pin with LVT buffers o
 the BUFx12f class, with the clock wire RC of M5 (19 ohm/um) given to the tree
 builder in place of the platform's 51 ohm/um estimate.
 
+Clock gates
+^^^^^^^^^^^
+
+Release 2.0 has 100 clock gates in a partition and 38 at the top (the
+specification's clock gate table). Placement moves each of the partition's gates
+to the middle of the registers behind it, and each of the top's that global
+placement left more than 50 um away (``GATE_BANK_DISTANCE``), since the placer
+pulls a gate towards its enable. Moving all of the top's lengthened the reset
+term of every enable and cost 52 ps at global route. The final stage reports each
+gate's distance from its bank (``reports/10_final.gates.txt``).
+
+Each gate hangs on the free tree as a sink, and the tree behind it is built with
+its bank. The tree builder counts the time behind a gate as that sink's insertion
+delay, so the gated and free branches end at the same arrival, but only for a
+tree that already stands when it builds the tree above it. The partition's single
+tree pass meets that; the top builds the trees behind its gates first and then
+the region trees and ``hclk`` in a second pass. The SRAM clock pins keep their
+own buffers on the free tree: the leaf buffer that feeds one is traced back to the
+clock pin, and one behind a gate is never used. Hold is repaired at FF on the
+final tree, and the final stage reports the hold paths under 50 ps of slack by
+the kind of branch that launches and captures them (``reports/10_final.branches.txt``).
+
 Power plan
 ----------
 
@@ -573,10 +595,11 @@ because they stand over the hub's whole height. Each station's tap hangs on the
 arm repeater nearest it. The west end's port registers and the reference
 register of the port budgets, one of the top's registers near their mean, share
 the feed and the stem, so that only the arms and the trees below them are
-derated in full. The clock gate in ``u_coef_synth`` gets a tap of its own beside
-it, fed from the net that feeds the hub's driver. The tree builder then builds
-trees on the region nets and behind the clock gate alone and leaves the trunk as
-it is. The trunk and taps take a rule of 0.16 um width and 0.064 um spacing on M6
+derated in full. The clock gates stay sinks of their regions' nets. The tree
+builder builds the trees behind the gates, then the trees on the region nets, and
+leaves the trunk as it is. A tap of its own for every gate, which release 1.0 gave
+its one gate, put 33 taps on the east arm's last net and moved every top register
+about 100 ps later (:doc:`../runs/txdfe-07-gated-clock`). The trunk and taps take a rule of 0.16 um width and 0.064 um spacing on M6
 and M7, because M6's and M7's width table has no width between 0.032 and
 0.16 um. Every cell and net of the trunk is held from the repair, which otherwise
 buffered the trunk nets as long signal nets.
@@ -589,8 +612,8 @@ plus the middle of the early and late clock tree paths of its routed timing view
 arrival. The top's taps are brought to the latest of them and the partitions'
 taps to the latest partition, one stage at a time while a tap misses by more than
 half a stage. The stem then brings the top's mean to the partitions' mean, or
-the partitions' taps bring theirs to the top's. The registers behind the clock
-gate set no aim, because their tree starts behind the gate. The balance is made
+the partitions' taps bring theirs to the top's. The registers behind a gate
+count in their region's group. The balance is made
 on global routes after the tree is built and again on the routed wires, twice if
 the first pass changed anything. The routed wires are extracted as the sign-off
 extracts them, because the router's own extraction gave the 0.16 um trunk wire
