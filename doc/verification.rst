@@ -685,3 +685,61 @@ gave these simulator wall times:
      -
      - 29.5
      -
+
+Clock gates
+^^^^^^^^^^^
+
+The bench is release 1.1's and was not changed for the gates: every run must
+give the same outputs in every cycle with the gates as without them. Its runs
+pass on the gated RTL, and the sign-off command's gate-level runs pass on the
+synthesized and the final netlists of both levels, from three random starts and
+from all ones. The short filters of ``clip`` (3 tap cycles) and ``align`` show at
+once an operand held in front of a free accumulator (CG-3); with the
+accumulator's gate held open, the FIR unit bench gives 10,227 errors. The
+``align`` run stops partition 4 after sample 85,000 and enables it after 87,000,
+so the history clear and the NCO's phase must run while it is disabled (CG-4).
+The four-state reset run covers the gates' enables in reset, and the scan shift
+simulation shifts every chain through the gates with ``scan_en`` on their test
+enable. Equivalence proves each routed netlist equal to the RTL with every gate
+as an enable. The gating check (``make check-gating-subband`` and
+``check-gating-txdfe``) holds the netlists to the specification's clock gate
+table.
+
+A gate's enable held on is invisible to a functional run, and so is much of the
+logic that feeds only enables. The mutant draw of release 2.0 left these
+survivors in the partition, each analysed and none changed in the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - analysis
+   * - ``fir_schedule``: the ``rst || !run`` clear of ``write_pending``,
+       ``move_pending`` and ``boundary_pending`` stuck at 0
+     - Equivalent at the ports. The history clear starts in the first cycle
+       that ``run`` is low and owns both history macros for 132 cycles, and
+       ``run`` returns only after a full clear. The stale write and move that
+       issue after it carry only zeros, since the clear zeroes ``assembly`` and
+       reloads ``boundary`` from zeroed words; a move that waits on
+       ``far_left`` is overwritten by the next ``start``. It adds a few SRAM
+       accesses of zero words. Release 1.0 lists the same mutant.
+   * - ``sb_timing``: bit 1 of the constant in ``count_phase == 2'd2`` of
+       ``phase_next`` inverted
+     - Equivalent. ``phase_next`` is read only against ``x_phase``, which is 2
+       at every rate, and neither the mutated values (0 and 3) nor the
+       original ones (1 and 0) equal 2. A formal equivalence check of the two
+       modules, with the clock gate as a black box, proved every register,
+       output and gate enable equal.
+   * - ``fir_mac``: the reset of ``tap_delay`` stuck at 0
+     - Logic that only gates clocks. ``tap_delay`` drives only the enables of
+       the five operand and accumulator gates, each ORed with ``rst``, and
+       zeros fill it within six reset cycles because ``tap`` is reset
+       upstream. A k-induction proof on z3 showed the enables equal in every
+       cycle for any reset of six cycles or more (it fails at five); the
+       specification's minimum is 16.
+   * - ``sb_timing``: bit 1 of ``due_write + 3'd1`` inverted
+     - Visible only at the partition's ``smp_first``, whose pulses are lost or
+       moved from the second played slot on. The top leaves ``smp_first``
+       open, so no port of ``txdfe`` shows it and the top testbench cannot
+       catch it. The known weakness of release 1.0.
