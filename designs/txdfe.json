@@ -80,7 +80,8 @@
       "+test=align +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
       "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
-      "+test=workload +case=partial +last=20792"
+      "+test=workload +case=partial +last=20792",
+      "+test=workload +case=rewrite +last=4999"
     ]
   },
   "spec": "doc/specification.rst",

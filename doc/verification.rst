@@ -458,8 +458,9 @@ therefore leave ``+halves`` out.
      - equivalent, because the sample count changes only after ``x_valid`` and
        ``phase`` is read only in the cycle after it
    * - ``nco``, ``mix_valid[2]`` stuck at 1
-     - equivalent, because the extra loads of ``out_q`` all take the Q products
-       of the sample that ``out_q`` already holds
+     - equivalent in releases 1.0 and 1.1, because the extra loads of ``out_q``
+       all take the Q products of the sample that ``out_q`` already holds; not
+       in 2.0, see below
 
 The partition's own run draws its mutants from the partition's modules alone.
 Three survived its draw in :doc:`../runs/subband-10-signoff`, and the run of
@@ -743,3 +744,43 @@ survivors in the partition, each analysed and none changed in the design:
        moved from the second played slot on. The top leaves ``smp_first``
        open, so no port of ``txdfe`` shows it and the top testbench cannot
        catch it. The known weakness of release 1.0.
+
+The top's draw of release 2.0 left three survivors. Two were gaps in the runs,
+and a sixth run, ``+test=workload +case=rewrite +last=4999``, now catches both
+(the case is described in the document "Test cases"); it takes about 2.5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - analysis
+   * - ``fir_coef``: ``!we`` stuck at 1 in ``ce && !we`` of ``arrive``
+     - Logic that opens clock gates where nothing reads. The gates of
+       ``read_at_macro`` and ``read_at_array`` then also open after each write
+       of a queued coefficient word, and load the word that the write replaces.
+       The schedule writes only in a cycle without a coefficient read, and
+       every word that a tap cycle takes from ``read_at_array`` arrives in the
+       cycle of its own move, so it replaces a stale word before that word can
+       be used; lanes past the last word get a zero coefficient from
+       ``pair_count``. A proof with abc pdr on ``fir_schedule``, over every
+       rate, lengths clamped as in ``fir_bank`` and coefficient words in any
+       cycle, with the gates modelled as a latch and an AND, showed that no tap
+       cycle selects a stale word through an unmasked lane; without the mask
+       the same check fails within 12 cycles.
+   * - ``sb_regs``: ``len0[5]`` stuck at 1 (partition 3)
+     - A gap. Bank 0 then always runs at the longest length that the rate
+       allows, so a shorter filter in bank 0 also takes the words after it.
+       ``align`` catches it in partitions 0, 2 and 4, whose second filters go
+       to bank 0, but every other case gave partition 3 one filter, in bank 1.
+       ``rewrite`` writes bank 0 of every partition over a longer filter and
+       fails from output sample 0 with the mutant in any partition.
+   * - ``nco``: ``mix_valid[2]`` stuck at 1 (partition 1)
+     - A gap. In 2.0 ``mix_valid[2]`` also enables the gate of ``out_q``, and
+       the mixer's product registers stop with the subband and keep the last
+       sample's products, which ``out_q`` takes again in the first cycle of a
+       restart; the partition sends them in the three samples before the first
+       new one. ``align`` stops and enables only partition 4. ``rewrite`` stops
+       and enables the other five and fails at samples 3,017 to 3,019 with the
+       mutant in partition 1.
+

@@ -518,7 +518,36 @@ def case_partial():
     return case
 
 
-CASES = [case_workload, case_align, case_first_filter, case_partial]
+def case_rewrite():
+    # every partition at 30.72 Msps, each bank 0 rewritten over a longer filter before the first
+    # symbol, and all partitions but 4 stopped and enabled again in play
+    specs = []
+    for k, frequency in enumerate([-13333, -8000, -2667, 2667, 8000, 13333]):
+        mu, size = ((1, 1024), (2, 512))[k % 2]
+        specs.append((mu, size, 1, frequency, 4 if size == 1024 else 3))
+    partitions, filters = base_partitions(specs)
+    case = Case("rewrite", "six subbands at 30.72 Msps, each with bank 0 rewritten over a longer "
+                "filter before its first symbol, and five stopped and enabled again in play",
+                partitions, 1, setup_filters=filters, seed=15)
+    rng = np.random.default_rng(case.seed)
+    for k in range(6):
+        fill_slots(case, rng, k, [(0, 0)])
+
+    # the setup filter goes to bank 1; then bank 0, bank 1 and bank 0 again, each swapped in at
+    # the next subband sample, so bank 0 ends with 3 words over the 8 of the first rewrite
+    for when, bandwidth, length in ((1000, 30000, 8), (20000, 45000, 1), (26000, 40000, 3)):
+        for k in range(6):
+            case.filter_updates.append(FilterUpdate(k, [when], [bandwidth], [length], in_cycles=True))
+
+    stop = 1000
+    for k in (0, 1, 2, 3, 5):
+        word = partitions[k].mode_word()
+        case.mode_updates += [(k, stop, word & ~0x10), (k, stop + 2000, word)]
+    case.windows = [(0, stop), (stop + STOP_SAMPLES, 3000)]
+    return case
+
+
+CASES = [case_workload, case_align, case_first_filter, case_partial, case_rewrite]
 
 
 # output
