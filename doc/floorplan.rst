@@ -618,10 +618,10 @@ on global routes after the tree is built and again on the routed wires, twice if
 the first pass changed anything. The routed wires are extracted as the sign-off
 extracts them, because the router's own extraction gave the 0.16 um trunk wire
 about a third of that resistance and put the far taps 40 ps early. The final
-layout holds 34 added stages: seven ahead of the west end, eight and nine ahead
-of the stations, two in the stem and at the hub, and up to three at a partition's
-tap. The west end and the stations need theirs because the hub's tree of 2,800
-registers is deeper than their own.
+layout of release 2.0 holds 30 added stages: six ahead of the west end, eight and
+seven ahead of the stations, one at the hub, two in the stem and two at each of
+partitions 3 to 5. The west end and the stations need theirs because the hub's
+trees, behind its gates, are deeper than their own.
 
 .. list-table::
    :header-rows: 1
@@ -633,30 +633,31 @@ registers is deeper than their own.
      - final, extracted, slow (ps)
      - final, extracted, fast (ps)
    * - ``u_subband3/clk``
-     - 298.1
-     - 196.4
+     - 299.5
+     - 196.7
      - ``u_subband0/clk``
-     - 303.3
-     - 206.4
+     - 303.5
+     - 205.4
    * - ``u_subband4/clk``
-     - 300.2
-     - 198.0
+     - 306.8
+     - 202.4
      - ``u_subband1/clk``
-     - 299.9
-     - 203.3
+     - 309.4
+     - 210.2
    * - ``u_subband5/clk``
-     - 315.6
-     - 207.7
+     - 303.9
+     - 200.5
      - ``u_subband2/clk``
-     - 302.1
-     - 205.1
+     - 305.3
+     - 206.9
 
-Arrivals are the middle of early and late. The top's registers are clocked 459 ps
-to 490 ps after the port at the slow corner and 297 ps to 321 ps at the fast one,
-and the partitions' registers at their mean 460 ps to 478 ps and 296 ps to
-307 ps. The flat timing of both levels measures the insertion and the skew
-against the limits of 650 ps and 120 ps: 539.0 ps and 57.9 ps at the slow corner,
-332.9 ps and 40.0 ps at the fast one (:doc:`../runs/txdfe-06-clock-power`).
+Arrivals are the middle of early and late. In release 2.0 the top's registers,
+3,080 of them behind gates, are clocked 477.7 ps to 506.6 ps after the port at
+the slow corner and 308.8 ps to 327.7 ps at the fast one, and the partitions'
+registers at their mean 486.6 ps to 496.5 ps and 314.5 ps to 327.9 ps. The flat
+timing of both levels measures the insertion and the skew against the limits of
+650 ps and 120 ps: 560.1 ps and 55.0 ps at the slow corner, 354.8 ps and 42.4 ps
+at the fast one (:doc:`../runs/release-2.0`; release 1.0: 539.0 ps and 57.9 ps).
 
 Partition views
 ^^^^^^^^^^^^^^^

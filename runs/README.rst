@@ -308,3 +308,57 @@ standard-cell area without taps, in um2.
      - 0
      - 0
      - 3,099.3
+   * - :doc:`power-01-baseline`
+     - both
+     - release 1.1's layouts: power of both cases by instance, gating coverage of both netlists (fails, as expected, with no gate table)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`subband-11-gated`
+     - subband
+     - release 2.0 partition, 100 gates, first layout
+     - 5.3
+     - 0.0
+     - 7.9
+     - 
+     - 0
+     - 
+   * - :doc:`subband-11-gated`
+     - subband
+     - the same with each gate moved to its bank; sign-off passes but for the figures recorded for 1.1
+     - 9.1
+     - 0.0
+     - 7.1
+     - 8
+     - 0
+     - 8,165.3
+   * - :doc:`txdfe-07-gated-clock`
+     - txdfe
+     - 38 gates, a tap for each gate fed by a buffer for every six: symbol inputs fail
+     - -34.8
+     - -638.2
+     - -14.3
+     - 
+     - 0
+     - 
+   * - :doc:`txdfe-07-gated-clock`
+     - txdfe
+     - gates on the region nets, trees behind them built first, gates at their banks; sign-off passes but for the figures recorded for 1.1
+     - 16.8
+     - 0.0
+     - 9.3
+     - 3
+     - 0
+     - 3,077.9
+   * - :doc:`release-2.0`
+     - both
+     - release 2.0 signed off from a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
