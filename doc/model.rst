@@ -50,7 +50,8 @@ top, and ``smp_mark`` follows at every multiple of 245,760. A disabled partition
 or one programmed with an unsupported combination, contributes zeros, and so
 does a stopped one from ``stop`` until ``restart``.
 
-The release 1.1 model, in the patch under ``eco/``, adds the clipped-sum flag:
+The model of release 1.1, folded into this tree in release 2.0, adds the
+clipped-sum flag:
 ``sum6_clipped`` and ``block_clipped`` give it for every output sample, and
 ``error_next`` updates ``ERROR`` at one edge, where a flag raised in the cycle
 of its clear stays set. Its self-tests cover the thresholds at shifts 0, 1 and

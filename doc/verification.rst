@@ -513,8 +513,9 @@ frozen RTL, whose cells a partition-level bench would need to cover.
 Release 1.1
 -----------
 
-Release 1.1 adds ``ERROR[19]``, the clipped-sum flag. Its testbench and model are
-the patch in ``eco/`` and run on the patched RTL (``designs/txdfe_eco1.json``).
+Release 1.1 adds ``ERROR[19]``, the clipped-sum flag. Its testbench and model were
+a patch in ``eco/`` on a copy of the tree; release 2.0 folds them into ``tb/``,
+``model/`` and ``rtl/``, and both levels' bench runs include the clip run.
 The end check of every case now also requires bit 19 to read 0, since no
 committed case clips (a model test holds every case to that), and a fourth run
 exercises the flag.
