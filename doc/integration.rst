@@ -10,7 +10,8 @@ is given in :doc:`specification` and the ports and registers in :doc:`interface`
 These notes give what the chip must provide around the block.
 
 Figures that rest on a run are those of the run records named beside them. Both
-levels are signed off in release 1.0 (:doc:`release_notes`).
+levels are signed off in release 2.0 (:doc:`release_notes`), whose clock gates
+change none of the ports' timing or function.
 
 Outline and pins
 ----------------
@@ -111,14 +112,14 @@ the constraints reserve (20 ps for setup, 8 ps for hold).
    * - transition at the pin from a BUFx4, SS and FF
      - 26 ps and 12 ps
      - 34 ps and 16 ps
-   * - insertion to the latest register, SS and FF, limit 650 ps (run txdfe 06)
-     - 539.0 ps and 332.9 ps
+   * - insertion to the latest register, SS and FF, limit 650 ps (run release 2.0)
+     - 560.1 ps and 354.8 ps
      -
-   * - skew across both levels, SS and FF, limit 120 ps (run txdfe 06)
-     - 57.9 ps and 40.0 ps
+   * - skew across both levels, SS and FF, limit 120 ps (run release 2.0)
+     - 55.0 ps and 42.4 ps
      -
-   * - mean arrival at the top's registers, SS (run txdfe 06)
-     - 474.1 ps
+   * - mean arrival at the top's registers, SS (run release 2.0)
+     - 489.6 ps
      -
 
 In scan shift both clocks run at 200 MHz from the tester.
@@ -286,10 +287,15 @@ The longest chain takes 2,393 shifts, 12.0 us at 200 MHz.
 Power
 -----
 
-The block draws 367.5 mW on the testbench's sustained workload at the typical
-corner (run release 1.0), of which 360 mW in its six partitions, about 525 mA on
-each rail at 0.7 V. The SRAM share (32.8 mW a partition) is the macros' model
-figure and an estimate. Eight blocks draw about 2.94 W, 4.2 A a rail.
+The block draws 404.3 mW at the typical corner while it computes the
+testbench's sustained workload, six subbands at 30.72 Msps, of which 200.1 mW in
+the SRAM macros (run release 2.0; release 1.1: 442.9 mW), about 580 mA on each
+rail at 0.7 V. With three subbands at 7.68 to 30.72 Msps and three partitions
+disabled it draws 264.2 mW, of which 197.4 mW in the SRAM macros. The SRAM share
+is the macros' model figure, charged on every clock edge whatever the chip
+enable, and an estimate. Eight blocks draw about 3.2 W at full load, 4.6 A a
+rail. The sign-off's own power check, averaged over the whole workload run with
+its setup and idle time, gives 308.3 mW.
 
 The static drop analysis assumes bumps on the M9 straps. Each rail's bumps stand
 on a square grid of 50 um, the other rail's grid is offset by 25 um in both
@@ -305,10 +311,10 @@ match this grid or the drop must be analysed again.
      - measured
    * - partition, from its M6 supply pins to its cells
      - 0.75%
-     - 0.35% on VDD and 0.41% on VSS (run release 1.0)
+     - 0.37% on VDD and 0.39% on VSS (run release 2.0)
    * - top, from the bump pads to the partitions' pins and its own cells
      - 2.25%
-     - 1.08% on VDD and 0.95% on VSS (run release 1.0)
+     - 0.64% on VDD and 0.72% on VSS (run release 2.0)
    * - the chip, above the bump pads
      - none
      -
@@ -466,7 +472,7 @@ Open items
      - state
    * - sign-off of the block
      - closed: ``SIGNOFF PASS`` for both levels and every project check in
-       release 1.0; nothing is pending
+       release 2.0; nothing is pending
    * - bump plan
      - the 50 um grid of 16 um pads is an assumption until the chip confirms it
    * - SRAM figures
