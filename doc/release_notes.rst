@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 gates the clock of every register bank that holds its value, on a
+new base layout of both levels, and folds release 1.1's clipped-sum flag
+(``ERROR[19]``) into the RTL, testbench and model. Function, ports, registers,
+latency and every port's cycle-by-cycle behaviour are release 1.1's: the
+testbench is 1.1's and was not changed. The specification's clock gate table
+lists every gate with its banks and enable, and every bank of 8 or more flops
+that keeps a hold multiplexer or the free clock, with the reason.
+
+- A partition has 100 gates over 9,156 of its 9,618 registers (1.1: 20 over
+  1,596), the top 38 over 3,080 of 3,478 (1.1: one over 1,406). The FIR's
+  operands are gated as one chain from the history and coefficient reads to the
+  accumulators, each stage opened by the tap-cycle flag delayed to it. A disabled
+  partition clocks only its register file, its input and timing units, its port
+  registers, the NCO's phase and step with the sine and cosine stages behind
+  them, and the FIR history clear.
+- Every enable is ORed with its domain's reset, comes from a flop through at most
+  a few gates, and every gate has ``scan_en`` on its test enable. Port registers,
+  synchronizers and SRAM clocks stay ungated.
+- Each gate is placed beside its bank (at most 41 um from its middle). The top
+  builds the trees behind its gates first and its region trees in a second pass,
+  so that gated and free registers arrive together (:doc:`../runs/txdfe-07-gated-clock`).
+- Power at TT, everything but the SRAM macros, over each case's checked samples:
+  204.20 mW on the full workload (1.1: 244.65, -16.5%) and 66.86 mW on the
+  partial load of three subbands with three partitions disabled (1.1: 163.54,
+  -59.1%). A disabled partition draws 3.75 mW of logic (1.1: 22.00).
+- The ECO flow of release 1.1 left the tree with its patch and configuration;
+  :doc:`eco` describes it as it stands at 85b2acd. Releases 1.0 (02242af) and
+  1.1 (85b2acd) build from their commits.
+
+It was built and judged by one run of ``make signoff SIGNOFF_RECORD=1`` and then
+``make handoff`` and ``make check-handoff-negative`` in a clean clone of
+``ca56f5b``, recorded in :doc:`../runs/release-2.0`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/subband.toml``
+     - ``SIGNOFF PASS subband`` (28 passed): setup +9.1 ps (SS), hold +7.1 ps
+       (FF), static drop 0.39%
+   * - ``signoff run signoff/txdfe.toml``
+     - ``SIGNOFF PASS txdfe`` (29 passed), the lock compared: setup +16.8 ps
+       (SS), hold +9.3 ps (FF), static drop 0.72%
+   * - flat timing of both levels
+     - functional setup +14.7 ps (SS), hold +8.8 ps (FF); scan shift setup
+       +2,607.8 ps
+   * - clock across both levels
+     - insertion 560.1 ps, skew 55.0 ps at SS
+   * - project checks
+     - all passed, with the gating coverage of both levels and SLVT 12.3% and
+       18.4%
+   * - hand-off
+     - every view built and checked; each check caught its damaged copy
+
+Known weaknesses: release 1.0's and 1.1's stand (the timing generator's
+half-subframe mutant, the clip run's thresholds, ``smp_first``). A gate's enable
+held on is invisible to every functional run; the surviving mutants of 2.0 are
+analysed in :doc:`verification`, and none was removed by changing the design.
+
 Release 1.1
 -----------
 

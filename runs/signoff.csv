@@ -1,34 +1,34 @@
 name,figure,value
 subband,bench_cycles,151976
 subband,bench_output_msps,491.52
-subband,cell_area_um2,8230.07
+subband,cell_area_um2,8165.62
 subband,core_area_um2,26557.2
 subband,die_area_um2,27274.5
 subband,excepted_endpoints,8
 subband,exceptions,6
-subband,hold_slack_ns,0.010396
+subband,hold_slack_ns,0.00713
 subband,max_delays_ns,5.15
 subband,period_ns,0.678
-subband,power_mw,59.9893
-subband,setup_slack_ns,0.003619
-subband,synth_cells,48098
-subband,timed_endpoints,40680
-subband,wire_length_um,312536
+subband,power_mw,50.6732
+subband,setup_slack_ns,0.009098
+subband,synth_cells,45604
+subband,timed_endpoints,41020
+subband,wire_length_um,321188
 txdfe,bench_cycles,151976
 txdfe,bench_output_msps,491.52
-txdfe,cell_area_um2,3096.03
+txdfe,cell_area_um2,3080.45
 txdfe,core_area_um2,201020
 txdfe,die_area_um2,203081
 txdfe,excepted_endpoints,326
 txdfe,exceptions,19
-txdfe,hold_slack_ns,0.010303
+txdfe,hold_slack_ns,0.009277
 txdfe,max_delays_ns,8.206
 txdfe,period_ns,0.678
-txdfe,power_mw,367.495
-txdfe,setup_slack_ns,0.006185
-txdfe,synth_cells,14595
-txdfe,timed_endpoints,15046
-txdfe,wire_length_um,316530
+txdfe,power_mw,308.343
+txdfe,setup_slack_ns,0.016775
+txdfe,synth_cells,15001
+txdfe,timed_endpoints,15104
+txdfe,wire_length_um,303833
 txdfe_eco1,bench_cycles,151976
 txdfe_eco1,bench_output_msps,491.52
 txdfe_eco1,cell_area_um2,3099.3
