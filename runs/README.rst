@@ -355,10 +355,10 @@ standard-cell area without taps, in um2.
      - 3,077.9
    * - :doc:`release-2.0`
      - both
-     - release 2.0 signed off from a clean clone
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - release 2.0 signed off from a clean clone of ca56f5b (partition / top)
+     - 9.1 / 16.8
+     - 0.0
+     - 7.1 / 9.3
+     - 8 / 3
+     - 0
+     - 8,165.3 / 3,077.9
