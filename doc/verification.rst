@@ -688,6 +688,13 @@ gave these simulator wall times:
      - 29.5
      -
 
+The sixth run, ``+test=workload +case=rewrite +last=4999``, was added after the
+surviving mutants of the top's draw (below). In the release run, six at a time
+beside the rest of the sign-off, the six runs took 3.4 s (``workload``), 19.9 s
+(``align``), 3.9 s (``regs``), 3.0 s (``clip``), 4.0 s (``partial``) and 3.0 s
+(``rewrite``), 37.2 s in all, and the sign-off command reported 71 s of
+simulation for the whole group under that load.
+
 Clock gates
 ^^^^^^^^^^^
 
