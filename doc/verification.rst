@@ -689,11 +689,15 @@ gave these simulator wall times:
      -
 
 The sixth run, ``+test=workload +case=rewrite +last=4999``, was added after the
-surviving mutants of the top's draw (below). In the release run, six at a time
-beside the rest of the sign-off, the six runs took 3.4 s (``workload``), 19.9 s
-(``align``), 3.9 s (``regs``), 3.0 s (``clip``), 4.0 s (``partial``) and 3.0 s
-(``rewrite``), 37.2 s in all, and the sign-off command reported 71 s of
-simulation for the whole group under that load.
+surviving mutants of the top's draw (below). On the gated RTL the simulator is
+slower: one run of the bench group on an idle machine, six runs at a time, took
+38.5 s (``align``), 4.3 s (``clip``), 6.0 s (``regs``), 7.1 s (``partial``),
+4.3 s (``rewrite``) and 6.7 s (``workload``), 67 s in all, against 29.5 s for
+five runs of the ungated RTL above. ``align`` alone went from 16.8 s to 38.5 s,
+because every gated clock is a clock of its own in the simulator. The bench is
+therefore over its budget of 40 s for all runs together. The sign-off command
+notes this and passes, and its gate-level and mutant runs take longer; it is
+listed as a miss in the release notes.
 
 Clock gates
 ^^^^^^^^^^^
