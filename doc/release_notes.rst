@@ -64,8 +64,9 @@ half-subframe mutant, the clip run's thresholds, ``smp_first``). A gate's enable
 held on is invisible to every functional run; the surviving mutants of 2.0 are
 analysed in :doc:`verification`, and none was removed by changing the design.
 One miss: the bench's six runs take 67 s together on the gated RTL, over the
-budget of 40 s (``align`` alone went from 16.8 s to 38.5 s, since every gated
-clock is a clock of its own in the simulator); the sign-off notes it and passes.
+budget of 40 s (``align`` alone went from 16.8 s to 38.5 s; the simulation was
+not profiled, and the change is the gated clocks); the sign-off notes it and
+passes.
 
 Release 1.1
 -----------

@@ -693,8 +693,9 @@ surviving mutants of the top's draw (below). On the gated RTL the simulator is
 slower: one run of the bench group on an idle machine, six runs at a time, took
 38.5 s (``align``), 4.3 s (``clip``), 6.0 s (``regs``), 7.1 s (``partial``),
 4.3 s (``rewrite``) and 6.7 s (``workload``), 67 s in all, against 29.5 s for
-five runs of the ungated RTL above. ``align`` alone went from 16.8 s to 38.5 s,
-because every gated clock is a clock of its own in the simulator. The bench is
+five runs of the ungated RTL above. ``align`` alone went from 16.8 s to 38.5 s.
+The simulation was not profiled; the change is the gated clocks, 100 in each
+partition and 38 at the top, each a clock of its own. The bench is
 therefore over its budget of 40 s for all runs together. The sign-off command
 notes this and passes, and its gate-level and mutant runs take longer; it is
 listed as a miss in the release notes.

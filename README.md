@@ -45,9 +45,8 @@ on the full workload, 16.5% below 1.1's 244.65 mW, and 66.86 mW on the partial
 load of three subbands with three partitions disabled, 59.1% below 1.1's
 163.54 mW. Nothing is open against a target. One goal of the bench is missed: its
 six runs take 67 s together on the gated RTL, over the 40 s that the sign-off
-command asks for (it notes it and passes), because the simulator treats every
-gated clock as a clock of its own (`align` alone takes 38.5 s, 16.8 s before the
-gates). The test weaknesses of releases
+command asks for (it notes it and passes); `align` alone takes 38.5 s, 16.8 s
+before the gates, and the simulation was not profiled. The test weaknesses of releases
 1.0 and 1.1 stand (the timing generator's half-subframe mutant, the clip run's
 thresholds, the partition's unused `smp_first`), and a gate's enable held on is
 invisible to any functional run; [doc/verification.rst](doc/verification.rst)
