@@ -125,7 +125,7 @@ release-1.1-build:
 	git worktree prune
 	git worktree add --detach build/r11/checkout $(RELEASE_11)
 	mkdir -p build/r11/checkout/build
-	$(MAKE) -C build/r11/checkout gds-subband views-subband eco1-gds
+	$(MAKE) -C build/r11/checkout gds-subband views-subband eco1
 	mkdir -p build/r11/txdfe
 	cp -a build/r11/checkout/build/subband build/r11/subband
 	cd build/r11/checkout/build/txdfe_eco1 && cp 1_synth.v 10_final.def 10_final.v 10_final.spef txdfe.gds ../../../txdfe/
