@@ -6,7 +6,9 @@ the partition as released in 1.0 (final DEF sha256 ``0ff967b3…``) and the ECO 
 (``64473705…``), both from ``make signoff`` at 85b2acd, copied to ``build/r11``.
 The sources are 1.1's own (``git archive 85b2acd``) with this tree's case files,
 since the partial-load case is new. ``make power-1.1`` repeats the runs, and
-``make release-1.1-build`` rebuilds the layouts from 85b2acd first.
+``make release-1.1-build`` rebuilds the layouts from 85b2acd first: run once in
+a clean clone of this tree, it took 5 minutes and gave both final DEFs byte for
+byte.
 
 Method
 ------
