@@ -104,9 +104,9 @@ coverage of both synthesized netlists against the specification's clock gate
 table, the equivalence proofs of both routed netlists, flat timing and the clock
 across both levels, and the project's own checks (four-state reset run, scan
 shift through every chain, stage count, channels). `make help` lists the stage
-targets of each level (`synth` to `final`, `gds`, `views`). From a clean clone of commit `b91f254`, with an empty `HOME`, `.ci/run` took
-28 minutes and ended `12 passed, 0 failed`; the later commits add the bench's sixth
-run (`rewrite`, about 3 s), the power-by-unit script and documents.
+targets of each level (`synth` to `final`, `gds`, `views`). From a clean clone of commit `a9755e9`, with an empty `HOME`, `.ci/run` took
+26 minutes and ended `12 passed, 0 failed`; the later commits change the
+`release-1.1-build` target and records only.
 
     make signoff
 
