@@ -33,6 +33,12 @@ MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 # the scan swap places
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
 
+# one spare group: master and count; the ECO's synthesis maps onto these kinds only
+SPARE_GROUP := INVx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI22x1_ASAP7_75t_R:1 \
+  OAI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1 ICGx1_ASAP7_75t_R:1 \
+  TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+SPARE_PREFIX := spare_
+
 PLACE_SITE := asap7sc7p5t
 TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
