@@ -6,7 +6,16 @@ read_lef -tech $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef -library $lef }
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
-set_dont_use $::env(DONT_USE_CELLS)
+set barred $::env(DONT_USE_CELLS)
+
+# a variant that maps onto the listed cells only, such as an ECO's spare kinds
+if {[info exists ::env(SYNTH_CELLS)] && [llength $::env(SYNTH_CELLS)]} {
+  foreach cell [get_lib_cells *] {
+    set name [get_property $cell name]
+    if {$name ni $::env(SYNTH_CELLS)} { lappend barred $name }
+  }
+}
+set_dont_use $barred
 
 # registers stay as written, so that the RTL check can pair them
 set_register_policy keep
