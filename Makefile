@@ -20,6 +20,8 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
+	@echo "         eco2: release 2.2, the metal-only ECO on release 2.1's top (eco2-check, eco2-check-negative,"
+	@echo "         eco2-touched, eco2-picture, equiv-txdfe_eco2, signoff-txdfe_eco2)"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -51,7 +53,7 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  equiv-subband equiv-txdfe flat-timing check-clock check-project
+  equiv-subband equiv-txdfe flat-timing check-clock check-project eco2-check eco2-check-negative equiv-txdfe_eco2
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -81,7 +83,8 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
   check-gating-txdfe check-gating-negative \
-  signoff-pending
+  eco2 eco2-check signoff-txdfe_eco2 flat-timing-eco2 check-clock-eco2 check-project-eco2 check-floorplan-eco2 \
+  check-slvt-eco2 signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
@@ -141,6 +144,7 @@ readme-picture: picture-txdfe
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
+include flow/txdfe/eco2/layout.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
 FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv sim/cells/ICGx1_ASAP7_75t_R.v rtl/common/sram_64x256.sv \

@@ -152,6 +152,17 @@ negative: $(BUILD_DIR)/10_final.odb
 	done; \
 	exit $$status
 
+# the ECO's area of the top, with its spares and routed nets highlighted
+.PHONY: picture
+picture: $(BUILD_DIR)/eco2.png
+$(BUILD_DIR)/eco2.png: $(BUILD_DIR)/10_final.def $(ECO2_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@.full.png PICTURE_LEFS="$(PARTITION_LEF)" PICTURE_SPARES=$(ECO2_SPARES_USED) \
+	  PICTURE_NETS=$(BUILD_DIR)/eco/changed_nets.txt PICTURE_MARGIN=5 PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui $(ECO2_SCRIPTS)/picture.tcl > $(BUILD_DIR)/logs/12_picture.log 2>&1 || \
+	  { tail $(BUILD_DIR)/logs/12_picture.log; exit 1; }
+	convert $@.full.png -colors 64 PNG8:$@
+	rm -f $@.full.png
+
 .PHONY: synth cones edit route final gds
 synth: $(BUILD_DIR)/1_synth.v
 cones: $(BUILD_DIR)/eco/patch.tcl
