@@ -45,6 +45,7 @@
   "bench": {
     "top": "txdfe_tb",
     "files": [
+      "rtl/common/revision_ties.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/coef_synth.sv",
       "rtl/top/cw_arbiter.sv",

@@ -4,6 +4,7 @@
     "rtl/txdfe_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/revision_ties.sv",
     "rtl/common/sincos.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_256x64.sv",

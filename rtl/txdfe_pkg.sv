@@ -30,7 +30,8 @@ package txdfe_pkg;
   localparam int SINCOS_LAT = 11;
 
   // top
-  localparam logic [31:0] BLOCK_ID = 32'h7D5E0601;
+  localparam logic [15:0] ID_BLOCK_CODE = 16'h7D5E;
+  localparam logic [7:0]  ID_SUBBANDS = 8'(NUM_SUBBANDS);
   localparam int FREE_HOLD_CYCLES = 32;
   localparam int CW_SPACING = 4;
   localparam int SETTLE_CYCLES = 64;

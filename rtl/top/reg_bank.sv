@@ -260,13 +260,23 @@ module reg_bank
     endcase
   end
 
+  // revision field, set in the layout's metal
+  logic [7:0] revision;
+
+  revision_ties #(
+    .WIDTH(8),
+    .VALUE(8'h01)
+  ) u_revision (
+    .value(revision)
+  );
+
   // read data, held until the next access
   logic [31:0] global_value;
   logic [31:0] sub_value;
 
   always_comb begin
     case (addr_q[2:0])
-      3'd0: global_value = BLOCK_ID;
+      3'd0: global_value = {ID_BLOCK_CODE, ID_SUBBANDS, revision};
       3'd1: global_value = {31'd0, run};
       3'd2: global_value = {6'd0, synth_busy, running, sts_bank_ok, sts_pending, sts_bank, sts_loaded};
       3'd3: global_value = {12'd0, error_q};
