@@ -22,7 +22,7 @@ check-project:
 # four-state runs of the RTL from an unknown start through each reset
 XPROP_DIR ?= build/xprop
 XPROP_TESTS := both clk_first hclk_first
-XPROP_SOURCES = $(shell jq -r '.files[]' designs/txdfe.json) sim/cells/ICGx1_ASAP7_75t_R.v \
+XPROP_SOURCES = $(shell jq -r '.files[]' designs/txdfe.json) $(wildcard sim/cells/*.v) \
   $(wildcard sim/macros/*.sv) tests/xprop/txdfe_xprop_tb.sv
 check-xprop:
 	@mkdir -p $(XPROP_DIR)

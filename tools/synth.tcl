@@ -20,6 +20,12 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 read_rtl -top $::env(DESIGN_TOP) {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# kept instances: their cells, wires and logic stay as written, so that the
+# revision field's tie pairs reach the layout whole
+foreach instance [expr {[info exists ::env(DONT_TOUCH_INSTANCES)] ? $::env(DONT_TOUCH_INSTANCES) : ""}] {
+  set_dont_touch [get_cells $instance]
+}
+
 # leakier flavours cost more, which holds SLVT near 5% of the cells and leaves
 # room for the layout's repairs under the 25% ceiling
 set_layout_estimate -figures {leak_price 0.3}
