@@ -6,6 +6,16 @@ read_verilog $build/1_synth.v
 link_design $::env(DESIGN_TOP)
 read_sdc $::env(SDC_FILE)
 
+# kept instances of synthesis: their cells and nets stay through every repair
+if {[info exists ::env(DONT_TOUCH_INSTANCES)]} {
+  foreach instance $::env(DONT_TOUCH_INSTANCES) {
+    set cells [get_cells -quiet $instance.*]
+    if {![llength $cells]} { error "no cells under the kept instance $instance" }
+    set_dont_touch $cells
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  }
+}
+
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 

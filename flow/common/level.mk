@@ -35,7 +35,7 @@ CONFIG := flow/common/platform.mk $(FLOW_LEVEL_DIR)/config.mk
 LEVEL_SCRIPTS := $(wildcard $(FLOW_LEVEL_DIR)/*.tcl)
 
 $(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(MACRO_LIB_FILES),\
-  TOOL_VERSIONS DESIGN_TOP LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES))
+  TOOL_VERSIONS DESIGN_TOP LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES DONT_TOUCH_INSTANCES))
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call synth_run,$(BUILD_DIR)/logs/1_synth.log)
 	scripts/slvt_share $@ > $(BUILD_DIR)/reports/1_synth_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/1_synth_slvt.txt

@@ -15,6 +15,11 @@ SCAN_SDC_FILE := constraints/txdfe_scan.sdc
 SYNTH_EFFORT := medium
 SYNTH_BLACKBOXES := $(PARTITION)
 
+# the revision field's tie pairs keep their cells and nets from synthesis on,
+# because the placement's tie repair would delete each connected tie and place
+# a new one beside its load, far from its partner
+DONT_TOUCH_INSTANCES := u_reg_bank.u_revision
+
 # floorplan: outline on the site grid (11,804 sites by 1,180 rows), with a core
 # four rows inside it as in the partition; the partitions stand in two rows of
 # three with channels of at most PARTITION_CHANNEL, over a band of BAND_HEIGHT
