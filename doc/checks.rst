@@ -22,7 +22,8 @@ Project checks
    * - ``check-xprop``
      - no control output is unknown after each reset, in a four-state
        simulation of the RTL that starts with every register and memory unknown
-     - the RTL, ``tests/xprop/txdfe_xprop_tb.sv``
+     - the RTL with the cell models of ``sim/cells``,
+       ``tests/xprop/txdfe_xprop_tb.sv``
    * - ``check-scan-subband``, ``check-scan-txdfe``
      - every scan chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]``
        in exactly its length, with the polarity that its inverting stages give

@@ -232,7 +232,8 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
      - ``ID``
      - RO
      - 0x7D5E0601
-     - constant
+     - [31:16] block code 0x7D5E, [15:8] subband count 6, [7:0] revision
+       0x01, set in the layout by one via or wire per bit
    * - 0x004
      - ``CTRL``
      - RW

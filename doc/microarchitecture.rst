@@ -467,6 +467,22 @@ is asserted, so no address phase is taken then. The held request has no reset, s
 a write that ``reg_bank`` saw before an ``hresetn`` reset completes with the value
 that was written.
 
+Revision field
+^^^^^^^^^^^^^^
+
+``ID`` bits 7:0 come from ``revision_ties`` (``u_reg_bank.u_revision``), whose
+parameter ``VALUE`` is the revision. For every bit the wrapper instantiates a
+``TIEHIx1_ASAP7_75t_R`` (``g_bit[i].u_high``) and a ``TIELOx1_ASAP7_75t_R``
+(``g_bit[i].u_low``) and connects the one that ``VALUE`` selects, while the
+other's output stays open. The read multiplexer of ``rdata`` takes the connected
+tie's net as data, so no constant of the revision is folded into the read logic,
+and moving a bit's net to the partner tie changes the value read. The wrapper's
+cells and nets are ``dont_touch`` from synthesis on (``DONT_TOUCH_INSTANCES`` in
+the top's settings). Without that, synthesis drops every open partner, and the
+placement's tie repair removes each connected tie and places a new one beside its
+load. The tie cells have simulation models in ``sim/cells`` beside the clock
+gate's, for the four-state run.
+
 Symbol path
 -----------
 

@@ -431,6 +431,20 @@ length of the idle bank and sets COEF_PTR to 0, then the ``M``/2 coefficient pai
 in order, then the swap request. Before that, if the partition's swap is still
 pending, it withdraws it and waits 64 cycles for the status to settle.
 
+Identification
+--------------
+
+``ID`` holds the block code in bits 31:16, the number of subbands in bits 15:8
+and the revision in bits 7:0 (values in :doc:`interface`). The block code and the
+subband count are constants of the RTL. The revision tells apart parts that share
+the base layers. It is 0x01 on release 2.1's base layout and steps by one with
+every metal-only change of that layout, so software can tell a fixed part from
+the first.
+
+Each revision bit is driven by one of two tie cells, a tie-high and a tie-low
+that stand side by side, and the other stays open. A bit is therefore set in the
+layout by one via or wire, with no change to the base layers.
+
 Size
 ----
 
