@@ -362,3 +362,12 @@ standard-cell area without taps, in um2.
      - 8 / 3
      - 0
      - 8,165.3 / 3,077.9
+   * - :doc:`txdfe-08-revision-ties`
+     - txdfe
+     - revision tie pairs kept from synthesis on, through the final stage
+     - 3.4
+     - 0.0
+     - 10.2
+     - 2
+     - 0
+     - 3,078.0
