@@ -128,6 +128,14 @@ proc net_of {reference} {
   }
 }
 
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "eco: no cell $name" }
+  return $inst
+}
+
 proc find_register {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -136,8 +144,9 @@ proc find_register {name} {
   return $inst
 }
 
-# revision bits: the changed bit's loads go from one tie of its pair to the
-# other, whose open output gets a net of its own
+# revision bits: each changed bit's net, with its loads and its name, is
+# driven by the other tie of its pair, and the first tie takes that tie's open
+# net, so that the pair is mirrored
 foreach move $eco_revision {
   lassign $move bit from to
   set source [$block findInst $from]
@@ -145,22 +154,21 @@ foreach move $eco_revision {
   if {$source eq "NULL" || $target eq "NULL"} { error "eco: revision bit $bit has no cells $from and $to" }
   lift $source
   lift $target
-  set old_net [[output_of $source] getNet]
-  lift $old_net
-  set output [output_of $target]
-  set new_net [$output getNet]
-  if {$new_net eq "NULL"} {
-    set new_net [odb::dbNet_create $block "eco2_revision_$bit"]
-    $output connect $new_net
+  set source_term [output_of $source]
+  set target_term [output_of $target]
+  set value_net [$source_term getNet]
+  set open_net [$target_term getNet]
+  lift $value_net
+  $source_term disconnect
+  if {$open_net ne "NULL"} {
+    lift $open_net
+    $target_term disconnect
+    $source_term connect $open_net
+    changed $open_net
   }
-  set loads [loads_of $old_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $new_net
-  }
-  changed $new_net
-  remove_net $old_net
-  note "revision bit $bit: [llength $loads] loads from [$source getName] to [$target getName] on [$new_net getName]"
+  $target_term connect $value_net
+  changed $value_net
+  note "revision bit $bit: [$value_net getName] ([llength [loads_of $value_net]] loads) from [$source getName] to [$target getName]"
 }
 
 # the places that each new cell should be near: the cells it connects, with the
@@ -183,9 +191,7 @@ proc wanted_place {cell} {
         }
       }
     } elseif {$kind eq "inst"} {
-      set inst [[ord::get_db_block] findInst $net_name]
-      if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $net_name]] }
-      lappend points [centre $inst]
+      lappend points [centre [find_cell $net_name]]
     }
   }
   foreach {pin net_name} $outputs {
@@ -206,6 +212,15 @@ proc wanted_place {cell} {
 
 # each new cell on the nearest free spare of its kind; a second pass takes the
 # spares chosen in the first into account
+proc nearest_spares {x y master count taken} {
+  set ranked {}
+  foreach inst [dict get $::free $master] {
+    if {$inst in $taken} continue
+    lassign [centre $inst] cx cy
+    lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
+  }
+  lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] { lindex $entry 1 }
+}
 foreach pass {1 2} {
   set taken {}
   set placed {}
@@ -213,15 +228,64 @@ foreach pass {1 2} {
     lassign $cell name master
     lassign [wanted_place $cell] x y
     if {![dict exists $free $master]} { error "eco: no free spare of $master" }
-    set candidates {}
-    foreach inst [dict get $free $master] { if {$inst ni $taken} { lappend candidates $inst } }
-    if {![llength $candidates]} { error "eco: every spare of $master is taken" }
-    set spare [nearest $x $y $candidates]
+    set spare [lindex [nearest_spares $x $y $master 1 $taken] 0]
+    if {$spare eq ""} { error "eco: every spare of $master is taken" }
     lappend taken $spare
     dict set placed $name $spare
     dict set wanted $name [list $x $y]
   }
   set chosen $placed
+}
+
+# a patch of a few cells takes, of the nearest spares of each kind, the set
+# with the least wire: the bounding boxes of the nets that its cells connect
+set nets {}
+foreach cell $eco_cells {
+  lassign $cell name master inputs outputs
+  foreach {pin reference} $inputs {
+    lassign $reference kind net_name output
+    if {$kind eq "inst"} {
+      dict lappend nets "$net_name/$output" [list point [centre [find_cell $net_name]]]
+      dict lappend nets "$net_name/$output" [list cell $name]
+    } elseif {$kind eq "new"} {
+      dict lappend nets $net_name [list cell $name]
+    }
+  }
+  foreach {pin net_name} $outputs {
+    dict lappend nets $net_name [list cell $name]
+    if {[dict exists $register_of $net_name]} { dict lappend nets $net_name [list point [centre [dict get $register_of $net_name]]] }
+  }
+}
+proc wire_of {assignment} {
+  set total 0
+  dict for {key pins} $::nets {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign $pin kind value
+      set point [expr {$kind eq "point" ? $value : [centre [dict get $assignment $value]]}]
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    incr total [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return $total
+}
+proc best_set {cells assignment} {
+  if {![llength $cells]} { return [list [wire_of $assignment] $assignment] }
+  set cells [lassign $cells cell]
+  lassign $cell name master
+  lassign [dict get $::wanted $name] x y
+  set best {}
+  foreach spare [nearest_spares $x $y $master $::env(ECO2_SPARE_CHOICES) [dict values $assignment]] {
+    set result [best_set $cells [dict merge $assignment [list $name $spare]]]
+    if {![llength $best] || [lindex $result 0] < [lindex $best 0]} { set best $result }
+  }
+  return $best
+}
+if {[llength $eco_cells] <= $::env(ECO2_SPARE_SEARCH)} {
+  lassign [best_set $eco_cells {}] wire chosen
+  note "spares chosen for the least wire, [format %.1f [expr {$wire / double($dbu)}]] um of bounding boxes"
 }
 
 # the spares connected: inputs off their ties and onto the logic, the output
@@ -309,10 +373,14 @@ while {[llength $dead_nets]} {
   lappend replaced [list [$inst getName] [$master getName] [$tie getName]]
 }
 
-# the changed nets lose their wires and are routed again on their own
+# the changed nets lose their wires and are routed again on their own, but
+# for a tie's open output
+set routed {}
+set open {}
 foreach name $changed_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed $name } else { lappend open $name }
 }
 foreach object $untouched {
   if {![catch {$object getName}]} { $object setDoNotTouch 1 }
@@ -328,7 +396,8 @@ foreach entry $used {
 note "cells replaced [llength $replaced], each with its inputs on a spare tie:"
 foreach entry $replaced { note "  [join $entry {  }]" }
 note "nets removed [llength $removed_nets]: [join $removed_nets {, }]"
-note "nets to route [llength $changed_nets]: [join $changed_nets {, }]"
+note "nets to route [llength $routed]: [join $routed {, }]"
+if {[llength $open]} { note "outputs left open on [join $open {, }]" }
 set left {}
 dict for {master insts} $free {
   foreach inst $insts {
@@ -347,7 +416,7 @@ foreach group [lsort -unique [lmap entry $used { lindex $entry 3 }]] {
 close $report
 
 set out [open $build/eco/changed_nets.txt w]
-puts $out [join $changed_nets \n]
+puts $out [join $routed \n]
 close $out
 set out [open $build/eco/spares_used.txt w]
 foreach entry $used { puts $out [lrange $entry 0 1] }

@@ -30,7 +30,7 @@ foreach pattern $::env(TOUCHED_ENDPOINTS) {
 }
 set file [open $::env(TOUCHED_NETS)]
 foreach name [split [string trim [read $file]] \n] {
-  set net [get_nets -quiet $name]
+  set net [get_nets -quiet [string map {\\ {}} $name]]
   if {![llength $net]} continue
   set setup [slack [find_timing_paths -through $net -path_delay max -scenes slow]]
   set hold [slack [find_timing_paths -through $net -path_delay min -scenes fast]]

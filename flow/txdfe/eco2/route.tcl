@@ -6,14 +6,36 @@ set build $::env(BUILD_DIR)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $build/eco2_1_edit.def
-set_routing_layers -signal $::env(ECO2_MIN_LAYER)-$::env(ECO2_MAX_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set changed {}
 set file [open $build/eco/changed_nets.txt]
 foreach name [split [string trim [read $file]] \n] { dict set changed $name 1 }
 close $file
+
+# a changed net with a pin above the ECO's layers, such as a partition's,
+# raises the top layer to that pin's
+set top [[$tech findLayer $::env(ECO2_MAX_LAYER)] getRoutingLevel]
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set lowest 99
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} { set lowest [expr {min($lowest, [$layer getRoutingLevel])}] }
+      }
+    }
+    if {$lowest != 99 && $lowest > $top} {
+      puts "[$iterm getName] has its lowest pin shape on routing level $lowest"
+      set top $lowest
+    }
+  }
+}
+set top_layer [$tech findRoutingLayer $top]
+puts "routing layers $::env(ECO2_MIN_LAYER) to [$top_layer getName]"
+set_routing_layers -signal $::env(ECO2_MIN_LAYER)-[$top_layer getName] \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
 
 # held nets: their wires as special wires, shape for shape
 set held 0

@@ -31,7 +31,7 @@ SPARE_MASTERS := $(foreach entry,$(SPARE_GROUP),$(firstword $(subst :, ,$(entry)
 ECO2_REGISTER_CELLS := DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
 SYNTH_CELLS := $(SPARE_MASTERS) $(ECO2_REGISTER_CELLS) $(MACROS) $(PARTITION)
 $(eval $(call stage_stamp,synth,$(ECO2_JSON) $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(MACRO_LIB_FILES),\
-  TOOL_VERSIONS DESIGN_TOP LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_CELLS))
+  TOOL_VERSIONS DESIGN_TOP LIB_FILES DONT_USE_CELLS SYNTH_EFFORT SYNTH_BLACKBOXES DONT_TOUCH_INSTANCES SYNTH_CELLS))
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call synth_run,$(BUILD_DIR)/logs/1_synth.log)
 	grep -o '^ *[A-Za-z0-9_]*_ASAP7_75t_[RLS]* ' $@ | sort | uniq -c | sort -rn > $(BUILD_DIR)/reports/1_synth_kinds.txt
@@ -53,9 +53,13 @@ $(BUILD_DIR)/eco/patch.tcl: $(STAMPS)/cones.sha
 	cat $(BUILD_DIR)/logs/eco2_0_cones.log
 
 # the patch mapped onto the nearest free spares, the replaced logic opened and
-# tied, and the changed nets left without wires
+# tied, and the changed nets left without wires; a patch of up to
+# ECO2_SPARE_SEARCH cells tries the ECO2_SPARE_CHOICES nearest spares of each
+# kind for the least wire
+ECO2_SPARE_SEARCH := 4
+ECO2_SPARE_CHOICES := 5
 $(eval $(call stage_stamp,edit,$(BUILD_DIR)/eco/patch.tcl $(ECO2_START_DB) $(ECO2_SCRIPTS)/edit.tcl $(CONFIG),\
-  TOOL_VERSIONS))
+  TOOL_VERSIONS ECO2_SPARE_SEARCH ECO2_SPARE_CHOICES))
 $(BUILD_DIR)/eco2_1_edit.odb: $(STAMPS)/edit.sha
 	$(call layout_run,$(ECO2_SCRIPTS)/edit.tcl,$(BUILD_DIR)/logs/eco2_1_edit.log)
 	cat $(BUILD_DIR)/reports/eco2_edit.txt
