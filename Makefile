@@ -20,6 +20,7 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
+	@echo "         eco2-src, model-test-eco2, bench-test-eco2: release 2.2's patched copy, its model and its bench"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -141,6 +142,7 @@ readme-picture: picture-txdfe
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
+include flow/txdfe/eco2/patch.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
 FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv sim/cells/ICGx1_ASAP7_75t_R.v rtl/common/sram_64x256.sv \
