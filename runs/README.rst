@@ -362,3 +362,12 @@ standard-cell area without taps, in um2.
      - 8 / 3
      - 0
      - 8,165.3 / 3,077.9
+   * - :doc:`txdfe_eco2-01-bench`
+     - txdfe
+     - release 2.2 patch on RTL: model and seven bench runs pass (66.3 s), the new case fails on the unpatched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
