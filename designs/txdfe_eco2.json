@@ -4,6 +4,7 @@
     "build/eco2/src/rtl/txdfe_pkg.sv",
     "build/eco2/src/rtl/common/clock_gate.sv",
     "build/eco2/src/rtl/common/reset_sync.sv",
+    "build/eco2/src/rtl/common/revision_ties.sv",
     "build/eco2/src/rtl/common/sincos.sv",
     "build/eco2/src/rtl/common/sram_256x32.sv",
     "build/eco2/src/rtl/common/sram_256x64.sv",
