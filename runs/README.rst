@@ -373,7 +373,7 @@ standard-cell area without taps, in um2.
      - 3,078.0
    * - :doc:`txdfe_eco2-01-bench`
      - txdfe
-     - release 2.2 patch on RTL: model and seven bench runs pass (66.3 s), the new case fails on the unpatched RTL
+     - release 2.2 patch on RTL: model and seven bench runs pass (73.4 s), the new case fails on the unpatched RTL
      - 
      - 
      - 

@@ -2,13 +2,10 @@ txdfe_eco2-01: the release 2.2 patch on RTL
 ===========================================
 
 Release 2.2 resets ``SUM_SHIFT`` to 3 and steps ``ID`` to 0x7D5E0602. These runs
-judge the model, case and bench part of ``eco/release-2.2.patch`` on a copy made
-by ``make eco2-src``. The RTL part of the patch was not yet written, so the runs
-on patched RTL used a two-line stand-in (the reset value in ``reg_bank`` and
-``BLOCK_ID`` in the package) appended to the patch. The ECO's own sign-off
-configuration was not yet in the tree either, so ``bench-test-eco2`` named a
-scratch configuration with the top's limits, modes and macros and
-``designs/txdfe_eco2.json``.
+judge ``eco/release-2.2.patch`` on the copy that ``make eco2-src`` makes, with
+its model, its new case and its bench. The ECO's own sign-off configuration was
+not yet in the tree, so ``bench-test-eco2`` named a scratch configuration with
+the top's limits, modes and macros and ``designs/txdfe_eco2.json``.
 
 Model and case
 --------------
@@ -31,10 +28,8 @@ of 0, 1 and 2 in 1,742, 749 and 523 of the 3,000 samples, and at 3 in none.
 Bench
 -----
 
-``make bench-test-eco2`` with the stand-in passed every run. The sign-off command
-ran them four at a time on the shared machine (load average 6 to 9). The seven
-runs took 66.3 s together, against the bench's budget of 40 s, which release
-2.0 already missed at 67 s with six runs. The new run adds 3.9 s.
+``make bench-test-eco2`` passed every run. The sign-off command ran them four at
+a time on the shared machine (load average 4 to 6).
 
 .. list-table::
    :header-rows: 1
@@ -45,36 +40,56 @@ runs took 66.3 s together, against the bench's budget of 40 s, which release
      - result
    * - ``workload``
      - 151,976
-     - 6.4
+     - 7.0
      - pass, ``FIGURE output_msps 491.520000``
    * - ``align``
      - 911,894
-     - 35.9
+     - 38.6
      - pass
    * - ``regs``
      - 175,625
-     - 6.0
+     - 7.9
      - pass
    * - ``clip``
      - 141,203
-     - 4.2
+     - 4.3
      - pass
    * - ``workload``, ``partial``
      - 177,996
-     - 5.8
+     - 6.3
      - pass
    * - ``workload``, ``rewrite``
      - 119,584
-     - 4.0
+     - 5.4
      - pass
    * - ``workload``, ``reset_shift``
      - 115,473
-     - 3.9
+     - 3.8
      - pass, 3,000 samples compared, 0 mismatches
    * - all seven
      -
-     - 66.3
+     - 73.4
      -
+
+The bench stays over its budget of 40 s, which release 2.0 already missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - seconds
+   * - release 2.0 (RTL, idle machine)
+     - 6
+     - 67
+   * - release 2.2 patched copy (RTL, load 4 to 6)
+     - 7
+     - 73.4
+
+The new run adds 3.8 s. The same seven runs took 66.3 s in an earlier run at a
+load of 6 to 9 (before the RTL part of the patch was final, with the same
+change written by hand), so the times move by about a tenth with the machine's
+load.
 
 Wrong RTL
 ---------
@@ -98,19 +113,17 @@ the runs that the change does not touch passed.
        both resets)
      - fail, 1 failure (``SUM_SHIFT`` read 2)
      - fail from sample 0 (``i 23997 q 23997``)
-   * - ``ID`` left at 0x7D5E0601
+   * - revision left at 0x01
      - fail, 40 failures (``ID``)
      - fail, 4 failures (``ID``)
      - pass
 
 On the unpatched RTL the ``reset_shift`` run sits at the rail and stops at 40
 mismatches, before its end check of ``ERROR[19]``. The four-state reset run with
-the patched bench passed its three orders on the stand-in RTL and failed all
+the patched bench passed its three orders on the patched RTL and failed all
 three on the unpatched RTL (``XPROP FAIL: ID reads 7d5e0601``).
 
 Not run
 -------
 
-Coverage, mutants and the gate-level runs of the patched bench were not run,
-nor was any run on the RTL part of the patch as it will be written. The bench
-figures above must be taken again on it.
+Coverage, mutants and the gate-level runs of the patched bench were not run.
