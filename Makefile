@@ -20,6 +20,7 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
+	@echo "         eco2-src, model-test-eco2, bench-test-eco2: release 2.2's patched copy, its model and its bench"
 	@echo "         eco2: release 2.2, the metal-only ECO on release 2.1's top (eco2-check, eco2-check-negative,"
 	@echo "         eco2-touched, eco2-picture, equiv-txdfe_eco2, signoff-txdfe_eco2)"
 
@@ -144,6 +145,7 @@ readme-picture: picture-txdfe
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
+include flow/txdfe/eco2/patch.mk
 include flow/txdfe/eco2/layout.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps

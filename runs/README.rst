@@ -371,3 +371,12 @@ standard-cell area without taps, in um2.
      - 2
      - 0
      - 3,078.0
+   * - :doc:`txdfe_eco2-01-bench`
+     - txdfe
+     - release 2.2 patch on RTL: model and seven bench runs pass (73.4 s), the new case fails on the unpatched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
