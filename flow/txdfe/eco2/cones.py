@@ -568,6 +568,8 @@ def main():
                         help="regular expression of a revision tie cell, with groups bit and kind")
     parser.add_argument("--depth", type=int, default=6, help="levels of the old cone searched for a small patch")
     parser.add_argument("--limit", type=int, default=200, help="nets of the old cone searched for a small patch")
+    parser.add_argument("--upper-layers", nargs="*", default=[], help="layers that the ECO should leave as they are")
+    parser.add_argument("--upper-um", type=float, default=100.0, help="wire in um that a net on those layers is worth")
     parser.add_argument("--cell-um", type=float, default=20.0, help="wire in um that a spare cell is worth")
     parser.add_argument("--forms", type=int, default=200, help="small forms proved at most")
     parser.add_argument("--tries", type=int, default=20, help="nearer copies of a net tried")
@@ -644,10 +646,17 @@ def main():
 
     # placement of the old drivers, to pick the nearest of equal nets
     locations = {}
+    upper_nets = set()
     units = 1000
     if args.def_file:
         text = open(args.def_file).read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        nets = re.search(r"^NETS \d+ ;\n", text, re.M)
+        body = text[nets.end():text.index("END NETS", nets.end())]
+        upper = "|".join(re.escape(layer) for layer in args.upper_layers)
+        for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", body, re.M | re.S):
+            if upper and re.search(rf"(?:ROUTED|NEW) (?:{upper}) ", match.group(2)):
+                upper_nets.add(match.group(1).replace("\\", ""))
         section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
         for name, x, y in re.findall(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)", section):
             locations[name.replace("\\", "")] = (int(x), int(y))
@@ -698,11 +707,19 @@ def main():
                       "inputs": pins, "outputs": {pin: new_nets[net]}})
         return {"new": new_nets[net]}
 
+    def upper_cost(net):
+        """A net wired on the layers that the ECO keeps costs as so much wire,
+        since routing it again changes those layers."""
+        return args.upper_um * units if net.replace("\\", "") in upper_nets else 0
+
     def nearest_equal(net):
         """The net itself or a nearer copy, such as a buffer of a reset tree."""
-        copies = sorted(by_value.get(old_sim.value(net), []), key=lambda other: (distance(other), len(old.sinks[other])))
+        def cost(other):
+            return distance(other) + upper_cost(other)
+
+        copies = sorted(by_value.get(old_sim.value(net), []), key=lambda other: (cost(other), len(old.sinks[other])))
         for other in copies[:args.tries]:
-            if distance(other) >= distance(net):
+            if cost(other) >= cost(net):
                 break
             if prover.same(prover.net("old", net), prover.net("old", other)):
                 return other
@@ -744,7 +761,7 @@ def main():
         nearness = {}
         for net in candidates:
             copies = by_value.get(values[net], [net])
-            nearness[net] = (min(distance(copy) for copy in copies), len(old.sinks.get(net, [])))
+            nearness[net] = (min(distance(copy) + upper_cost(copy) for copy in copies), len(old.sinks.get(net, [])))
         weight = args.cell_um * units
 
         # best first: a form is proved, its nets are moved to their nearest
@@ -769,7 +786,8 @@ def main():
                 continue
             first = nearest_equal(first)
             second = nearest_equal(second) if second else None
-            rank = cost * weight + distance(first) + (distance(second) if second else 0)
+            rank = cost * weight + distance(first) + upper_cost(first) + \
+                (distance(second) + upper_cost(second) if second else 0)
             if best is None or rank < best[0]:
                 best = (rank, (cost, gate, first, invert_first, second, invert_second, invert_output))
         patch = None

@@ -1,6 +1,6 @@
 # release 2.2: the patched sources' synthesis onto the spare kinds and the
 # metal-only ECO on release 2.1's routed top, under build/txdfe_eco2; the
-# patched copy and its design file come from eco2-src
+# patched copy comes from eco2-src (patch.mk)
 ECO2_DIR := build/txdfe_eco2
 ECO2_JSON := designs/txdfe_eco2.json
 ECO2_STAGES := -f flow/txdfe/eco2/stages.mk ECO2_JSON=$(ECO2_JSON) BUILD_DIR=$(ECO2_DIR)
@@ -57,8 +57,8 @@ check-project-eco2:
 
 check-xprop-eco2: eco2-src
 	+$(MAKE) --no-print-directory check-xprop XPROP_DIR=build/xprop_eco2 \
-	  XPROP_SOURCES="$(shell jq -r '.files[]' $(ECO2_JSON) 2>/dev/null) $(wildcard sim/cells/*.v) $(wildcard sim/macros/*.sv) \
-	  tests/xprop/txdfe_xprop_tb.sv"
+	  XPROP_SOURCES="$(shell jq -r '.files[]' $(ECO2_JSON)) $(wildcard sim/cells/*.v) $(wildcard sim/macros/*.sv) \
+	  $(ECO2_SRC)/tests/xprop/txdfe_xprop_tb.sv"
 
 check-scan-eco2 check-stages-eco2 check-channels-eco2:
 	+$(MAKE) --no-print-directory $(ECO2_CHECKS) $(patsubst %-eco2,%,$@)

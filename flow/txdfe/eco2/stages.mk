@@ -42,13 +42,17 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 ECO2_START_DB := $(START_DIR)/10_final.odb
 ECO2_START_DEF := $(START_DIR)/10_final.def
 ECO2_CHANGED := u_reg_bank.sum_shift[1]
+# nets wired on the layers above the ECO's own are reused only where nothing
+# else serves, so that those layers stay as they are
+ECO2_KEPT_LAYERS := M5 M6 M7
 CONE_LIBS := $(filter %SS_nldm_211120.lib.gz %SS_nldm_220122.lib.gz %SS_nldm_220123.lib,$(LIB_FILES))
 $(eval $(call stage_stamp,cones,$(BUILD_DIR)/1_synth.v $(START_DIR)/10_final.v $(ECO2_START_DEF) \
-  $(ECO2_SCRIPTS)/cones.py $(PARTITION_LEF),CONE_LIBS ECO2_CHANGED SPARE_PREFIX))
+  $(ECO2_SCRIPTS)/cones.py $(PARTITION_LEF),CONE_LIBS ECO2_CHANGED SPARE_PREFIX ECO2_KEPT_LAYERS))
 $(BUILD_DIR)/eco/patch.tcl: $(STAMPS)/cones.sha
 	python3 $(ECO2_SCRIPTS)/cones.py --old $(START_DIR)/10_final.v --new $(BUILD_DIR)/1_synth.v --lib $(CONE_LIBS) \
 	  --block-lef $(PARTITION)=$(PARTITION_LEF) --inserted scan_out --def $(ECO2_START_DEF) \
-	  --spare-prefix $(SPARE_PREFIX) --expect '$(ECO2_CHANGED)' --out $(BUILD_DIR)/eco/patch.json --tcl $@ \
+	  --spare-prefix $(SPARE_PREFIX) --expect '$(ECO2_CHANGED)' --upper-layers $(ECO2_KEPT_LAYERS) \
+	  --out $(BUILD_DIR)/eco/patch.json --tcl $@ \
 	  > $(BUILD_DIR)/logs/eco2_0_cones.log 2>&1 || { cat $(BUILD_DIR)/logs/eco2_0_cones.log; rm -f $@; exit 1; }
 	cat $(BUILD_DIR)/logs/eco2_0_cones.log
 
@@ -107,7 +111,8 @@ $(BUILD_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/gds.sha
 TOUCHED_ENDPOINTS := {u_reg_bank.sum_shift*/D} {u_reg_bank.rdata*/D}
 .PHONY: touched
 touched: $(BUILD_DIR)/reports/eco2_touched.txt
-$(BUILD_DIR)/reports/eco2_touched.txt: $(BUILD_DIR)/10_final.odb $(START_DIR)/10_final.spef $(ECO2_SCRIPTS)/report_touched.tcl \
+$(BUILD_DIR)/reports/eco2_touched.txt: $(BUILD_DIR)/10_final.odb $(START_DIR)/10_final.spef $(BUILD_DIR)/eco/changed_nets.txt \
+  $(ECO2_SCRIPTS)/report_touched.tcl \
   $(ECO2_SCRIPTS)/touched_table.py
 	for dir in $(START_DIR) $(BUILD_DIR); do \
 	  BUILD_DIR=$$dir TOUCHED_NETS=$(BUILD_DIR)/eco/changed_nets.txt TOUCHED_REPORT=$(BUILD_DIR)/reports/touched_$$(basename $$dir).txt \
