@@ -48,11 +48,11 @@ ECO2_KEPT_LAYERS := M5 M6 M7
 CONE_LIBS := $(filter %SS_nldm_211120.lib.gz %SS_nldm_220122.lib.gz %SS_nldm_220123.lib,$(LIB_FILES))
 $(eval $(call stage_stamp,cones,$(BUILD_DIR)/1_synth.v $(START_DIR)/10_final.v $(ECO2_START_DEF) \
   $(ECO2_SCRIPTS)/cones.py $(PARTITION_LEF),CONE_LIBS ECO2_CHANGED SPARE_PREFIX ECO2_KEPT_LAYERS))
+CONES := python3 $(ECO2_SCRIPTS)/cones.py --old $(START_DIR)/10_final.v --lib $(CONE_LIBS) \
+  --block-lef $(PARTITION)=$(PARTITION_LEF) --inserted scan_out --def $(ECO2_START_DEF) --spare-prefix $(SPARE_PREFIX) \
+  --upper-layers $(ECO2_KEPT_LAYERS)
 $(BUILD_DIR)/eco/patch.tcl: $(STAMPS)/cones.sha
-	python3 $(ECO2_SCRIPTS)/cones.py --old $(START_DIR)/10_final.v --new $(BUILD_DIR)/1_synth.v --lib $(CONE_LIBS) \
-	  --block-lef $(PARTITION)=$(PARTITION_LEF) --inserted scan_out --def $(ECO2_START_DEF) \
-	  --spare-prefix $(SPARE_PREFIX) --expect '$(ECO2_CHANGED)' --upper-layers $(ECO2_KEPT_LAYERS) \
-	  --out $(BUILD_DIR)/eco/patch.json --tcl $@ \
+	$(CONES) --new $(BUILD_DIR)/1_synth.v --expect '$(ECO2_CHANGED)' --out $(BUILD_DIR)/eco/patch.json --tcl $@ \
 	  > $(BUILD_DIR)/logs/eco2_0_cones.log 2>&1 || { cat $(BUILD_DIR)/logs/eco2_0_cones.log; rm -f $@; exit 1; }
 	cat $(BUILD_DIR)/logs/eco2_0_cones.log
 
@@ -134,13 +134,25 @@ check: $(BUILD_DIR)/10_final.odb
 	  test $$status -eq 0 && grep -q "^pass" $(BUILD_DIR)/reports/eco2_check.txt
 	python3 $(ECO2_SCRIPTS)/compare_def.py --start $(ECO2_START_DEF) --final $(BUILD_DIR)/10_final.def
 
-# each check on a damaged copy, which it must fail: a used spare renamed, one
-# of another kind, an unused spare driving a net, a revision tie a site away
-# from its pair, a bit's loads on the wrong tie, a cell moved, a cell of another
-# size and a moved clock wire
+# each check on a damaged copy, which it must fail: the cones stage on a
+# register renamed in the patched netlist and on a changed register that the
+# change does not name; then a used spare renamed, one of another kind, an
+# unused spare driving a net, a revision tie a site away from its pair, a bit's
+# loads on the wrong tie, a cell moved, a cell of another size and a moved
+# clock wire
 ECO2_NEGATIVE_DIR := $(BUILD_DIR)/negative
 negative: $(BUILD_DIR)/10_final.odb
 	@mkdir -p $(ECO2_NEGATIVE_DIR)
+	sed 's/\\u_reg_bank\.run\$$_/\\u_reg_bank.run_again$$_/' $(BUILD_DIR)/1_synth.v > $(ECO2_NEGATIVE_DIR)/register.v
+	@status=0; \
+	if cmp -s $(ECO2_NEGATIVE_DIR)/register.v $(BUILD_DIR)/1_synth.v; then echo "NOT DAMAGED: register"; status=1; \
+	elif $(CONES) --new $(ECO2_NEGATIVE_DIR)/register.v --out $(ECO2_NEGATIVE_DIR)/register.json \
+	  > $(ECO2_NEGATIVE_DIR)/register.txt 2>&1; then echo "NOT CAUGHT: register"; status=1; \
+	else echo "caught register: $$(grep -m1 '^FAIL' $(ECO2_NEGATIVE_DIR)/register.txt)"; fi; \
+	if $(CONES) --new $(BUILD_DIR)/1_synth.v --expect 'u_reg_bank.sum_shift[0]' --out $(ECO2_NEGATIVE_DIR)/expect.json \
+	  > $(ECO2_NEGATIVE_DIR)/expect.txt 2>&1; then echo "NOT CAUGHT: expect"; status=1; \
+	else echo "caught expect: $$(grep -m1 '^FAIL' $(ECO2_NEGATIVE_DIR)/expect.txt)"; fi; \
+	exit $$status
 	ECO2_CHECK_DB=$< $(PNR) $(ECO2_SCRIPTS)/negative.tcl > $(ECO2_NEGATIVE_DIR)/make.log 2>&1 || \
 	  { tail $(ECO2_NEGATIVE_DIR)/make.log; exit 1; }
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /\+ PLACED \( [0-9]+ / { sub(/\+ PLACED \( [0-9]+/, "& 1"); done = 1 } 1' \
