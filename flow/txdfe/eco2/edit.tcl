@@ -420,6 +420,9 @@ puts $out [join $routed \n]
 close $out
 set out [open $build/eco/spares_used.txt w]
 foreach entry $used { puts $out [lrange $entry 0 1] }
+foreach tie [lsort -unique [lmap entry $replaced { lindex $entry 2 }]] {
+  puts $out [list [[[$block findInst $tie] getMaster] getName] $tie]
+}
 close $out
 
 write_db $build/eco2_1_edit.odb

@@ -9,7 +9,8 @@ ECO2_STAGES := -f flow/txdfe/eco2/stages.mk ECO2_JSON=$(ECO2_JSON) BUILD_DIR=$(E
 # the ECO's netlist and final database are never rebuilt there
 ECO2_LEVEL := -f flow/common/level.mk LEVEL=txdfe DESIGN_JSON=$(ECO2_JSON) BUILD_DIR=$(ECO2_DIR) \
   -o $(ECO2_DIR)/1_synth.v -o $(ECO2_DIR)/10_final.odb
-ECO2_CHECKS := $(ECO2_LEVEL) -f tools/checks.mk CHECK_STAGE=10_final SLVT_STAGE=10_final CHECK_DEF=$(ECO2_DIR)/10_final.def
+ECO2_CHECKS := $(ECO2_LEVEL) -f tools/checks.mk CHECK_STAGE=10_final SLVT_STAGE=10_final CHECK_DEF=$(ECO2_DIR)/10_final.def \
+  SPARES_USED=$(ECO2_DIR)/eco/spares_used.txt
 
 .PHONY: synth-txdfe_eco2 eco2 eco2-check eco2-check-negative eco2-touched eco2-picture
 synth-txdfe_eco2: eco2-src views-subband

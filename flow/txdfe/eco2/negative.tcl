@@ -18,26 +18,47 @@ $spare rename [string map [list $::env(SPARE_PREFIX) eco2_] $name]
 write_db $out/renamed.odb
 $spare rename $name
 
-# a used spare of another kind with the same pins and width
+# a used spare's connections on a free spare of another kind with the same
+# pins, which also takes its name
+proc signal_pins {inst} {
+  lsort [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : [[$iterm getMTerm] getName]}
+  }]
+}
+proc move_connections {from to} {
+  foreach iterm [$from getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set other [$to findITerm [[$iterm getMTerm] getName]]
+    $iterm disconnect
+    if {[$other getNet] ne "NULL"} { $other disconnect }
+    $other connect $net
+  }
+}
 set swapped 0
 foreach line $used {
-  lassign $line kind name
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  foreach entry $::env(SPARE_GROUP) {
-    set other [$db findMaster [lindex [split $entry :] 0]]
-    if {$other eq $master || [$other getWidth] != [$master getWidth]} continue
-    if {[lsort [lmap term [$other getMTerms] { $term getName }]] ne [lsort [lmap term [$master getMTerms] { $term getName }]]} continue
-    $inst setDoNotTouch 0
-    $inst swapMaster $other
+  set inst [$block findInst [lindex $line 1]]
+  foreach other [$block getInsts] {
+    if {![string match $::env(SPARE_PREFIX)* [$other getName]] || [$other getMaster] eq [$inst getMaster]} continue
+    if {[signal_pins $other] ne [signal_pins $inst] || [[output_of $other] getNet] ne "NULL"} continue
+    set name [$inst getName]
+    set other_name [$other getName]
+    set held {}
+    foreach iterm [$other getITerms] { if {[$iterm isInputSignal]} { dict set held [[$iterm getMTerm] getName] [$iterm getNet] } }
+    move_connections $inst $other
+    $inst rename eco2_negative_spare
+    $other rename $name
     write_db $out/kind.odb
-    $inst swapMaster $master
+    $other rename $other_name
+    $inst rename $name
+    move_connections $other $inst
+    dict for {pin net} $held { [$other findITerm $pin] connect $net }
     set swapped 1
     break
   }
   if {$swapped} break
 }
-if {!$swapped} { error "no used spare has a kind of the same pins and width" }
+if {!$swapped} { error "no free spare of another kind has the pins of a used one" }
 
 # an unused spare that drives the net of a used one
 set used_names [lmap line $used { lindex $line 1 }]
@@ -59,11 +80,14 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $pair] != 2} { error "no tie pair of revision bit 0" }
 set low [dict get $pair low]
+set status [$low getPlacementStatus]
 lassign [$low getLocation] x y
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+$low setPlacementStatus PLACED
 $low setLocation [expr {$x + $site}] $y
 write_db $out/apart.odb
 $low setLocation $x $y
+$low setPlacementStatus $status
 
 foreach {from to} [list [dict get $pair high] $low $low [dict get $pair high]] {
   set source [[output_of $from] getNet]

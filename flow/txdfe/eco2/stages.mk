@@ -16,6 +16,11 @@ ECO2_SCRIPTS := flow/txdfe/eco2
 OPENROAD ?= openroad -no_splash -exit
 CONFIG := flow/common/platform.mk flow/txdfe/config.mk
 
+# the spares that the ECO used, which the flow's spare reports and the
+# project's checks then accept as used
+ECO2_SPARES_USED := $(BUILD_DIR)/eco/spares_used.txt
+SPARES_USED := $(ECO2_SPARES_USED)
+
 export
 
 define stage_stamp
@@ -89,9 +94,12 @@ ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common
   flow/common/report_clock.tcl $(CONFIG) $(SDC_FILE)
 LEVEL_REPORTS := $(wildcard $(FLOW_LEVEL_DIR)/report_levels.tcl $(FLOW_LEVEL_DIR)/report_band.tcl \
   $(FLOW_LEVEL_DIR)/balance.tcl)
+START_SPARES := $(wildcard $(START_DIR)/reports/5_place.spares.txt)
 $(eval $(call stage_stamp,final,$(BUILD_DIR)/9_eco.odb flow/common/final.tcl flow/common/report_gate.tcl \
-  $(LEVEL_REPORTS) $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+  $(wildcard flow/common/report_spares.tcl flow/common/spare_cells.tcl) $(START_SPARES) $(LEVEL_REPORTS) \
+  $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/10_final.odb: $(STAMPS)/final.sha
+	$(if $(START_SPARES),cp $(START_SPARES) $(BUILD_DIR)/reports/)
 	$(call layout_run,flow/common/final.tcl,$(BUILD_DIR)/logs/10_final.log)
 	scripts/slvt_share $(BUILD_DIR)/10_final.v > $(BUILD_DIR)/reports/10_final_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/10_final_slvt.txt
 $(BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef: $(BUILD_DIR)/10_final.odb
@@ -126,7 +134,6 @@ $(BUILD_DIR)/reports/eco2_touched.txt: $(BUILD_DIR)/10_final.odb $(START_DIR)/10
 # the ECO's own checks on its final layout: the spares that it used and the
 # revision's tie pairs, then every cell and clock net against the release's DEF
 ECO2_REVISION := 0x02
-ECO2_SPARES_USED := $(BUILD_DIR)/eco/spares_used.txt
 .PHONY: check negative
 check: $(BUILD_DIR)/10_final.odb
 	ECO2_CHECK_DB=$< $(PNR) $(ECO2_SCRIPTS)/check.tcl > $(BUILD_DIR)/reports/eco2_check.txt 2>&1; status=$$?; \
