@@ -27,7 +27,11 @@ foreach line [lines_of $::env(PICTURE_SPARES)] {
   set name [lindex $line 1]
   set inst [$block findInst $name]
   gui::highlight_inst $name 0
-  lappend boxes [$inst getBBox]
+  set box [$inst getBBox]
+  lappend boxes $box
+  set dbu [$block getDbUnitsPerMicron]
+  add_label -position [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 0.5}]] \
+    -color yellow -size 12 $name
 }
 foreach name [lines_of $::env(PICTURE_NETS)] {
   set net [$block findNet $name]
