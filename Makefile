@@ -20,6 +20,7 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
+	@echo "         check-icg-model: the clock gate's simulation model against the cell's Liberty, and damaged copies"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -50,7 +51,7 @@ flat-timing check-clock port-budgets:
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
+TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
   equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
@@ -80,7 +81,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
-  check-gating-txdfe check-gating-negative \
+  check-gating-txdfe check-gating-negative check-icg-model \
   signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
@@ -153,6 +154,44 @@ check-fir:
 	build/checks/fir/obj/Vtb > build/checks/fir/run.log 2>&1 || { tail -20 build/checks/fir/run.log; exit 1; }
 	build/checks/fir/obj/Vtb +sweep +samples=560 > build/checks/fir/sweep.log 2>&1 || { tail -20 build/checks/fir/sweep.log; exit 1; }
 	grep -h "checked" build/checks/fir/run.log build/checks/fir/sweep.log
+
+# the clock gate's simulation model, which the sign-off bench runs in place of the
+# kit's, against the cell's Liberty statetable over every sequence of three input
+# steps; then damaged copies of the model, each of which must fail, and a table
+# that can't be read
+ICG_CELL := ICGx1_ASAP7_75t_R
+ICG_MODEL := sim/cells/$(ICG_CELL).v
+ICG_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+ICG_DIR := build/checks/icg
+.PHONY: check-icg-model
+check-icg-model:
+	@mkdir -p $(ICG_DIR)
+	scripts/icg_vectors --liberty $(ICG_LIBERTY) --cell $(ICG_CELL) --out $(ICG_DIR)/steps.txt
+	@sed 's/if (!CLK)/if (CLK)/' $(ICG_MODEL) > $(ICG_DIR)/open_high.v
+	@sed 's/ENA | SE/ENA/' $(ICG_MODEL) > $(ICG_DIR)/no_test_enable.v
+	@sed 's/if (!CLK) begin/begin/' $(ICG_MODEL) > $(ICG_DIR)/no_latch.v
+	@sed 's/H - - : - : N/H - - : - : X/' $(ICG_LIBERTY) > $(ICG_DIR)/bad_table.lib
+	@status=0; \
+	run() { \
+	  verilator --binary --timing --build-jobs 4 -Wno-fatal --top-module icg_model_tb -Mdir $(ICG_DIR)/$$1 \
+	    $$2 tests/icg/icg_model_tb.sv > $(ICG_DIR)/$$1.build.log 2>&1 || { tail -5 $(ICG_DIR)/$$1.build.log; return 2; }; \
+	  $(ICG_DIR)/$$1/Vicg_model_tb +steps=$(ICG_DIR)/steps.txt > $(ICG_DIR)/$$1.log 2>&1; \
+	}; \
+	if run model $(ICG_MODEL) && grep -q "^ICG MODEL PASS" $(ICG_DIR)/model.log; then \
+	  echo "passed as it must: $$(grep -h "ICG MODEL" $(ICG_DIR)/model.log)"; \
+	else echo "FAIL: $(ICG_MODEL) differs from the cell"; head -10 $(ICG_DIR)/model.log; status=1; fi; \
+	for damaged in open_high no_test_enable no_latch; do \
+	  if cmp -s $(ICG_DIR)/$$damaged.v $(ICG_MODEL); then echo "FAIL: $$damaged is not damaged"; status=1; continue; fi; \
+	  run $$damaged $(ICG_DIR)/$$damaged.v; result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q "ICG MODEL FAIL" $(ICG_DIR)/$$damaged.log; then \
+	    echo "failed as it must: $$damaged: $$(grep -o "ICG MODEL FAIL.*" $(ICG_DIR)/$$damaged.log)"; \
+	  else echo "FAIL: $$damaged gave exit $$result"; status=1; fi; \
+	done; \
+	scripts/icg_vectors --liberty $(ICG_DIR)/bad_table.lib --cell $(ICG_CELL) --out $(ICG_DIR)/bad_steps.txt \
+	  > $(ICG_DIR)/bad_table.log 2>&1; result=$$?; \
+	if [ $$result -eq 2 ]; then echo "failed as it must: bad_table: $$(tail -1 $(ICG_DIR)/bad_table.log)"; \
+	else echo "FAIL: bad_table gave exit $$result"; status=1; fi; \
+	exit $$status
 
 # clock gating coverage of each level's synthesized netlist against the
 # specification's clock gate table; the top reads the partition's timing view

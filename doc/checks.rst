@@ -61,6 +61,15 @@ Project checks
        accumulator's addend tied low so that it holds, the netlist cut short,
        a table row that cannot be read
      - ``tests/gating/``
+   * - ``check-icg-model``
+     - the clock gate's simulation model (``sim/cells``), which the sign-off
+       command's bench and gate-level runs take in place of the kit's, gives
+       the cell's output after every sequence of three input steps, with the
+       enables changing after the clock as they do from a flip-flop; damaged
+       copies (latch open while ``CLK`` is high, ``SE`` ignored, no latch) and
+       a statetable that can't be read must fail
+     - the kit's Liberty statetable and ``state_function`` of
+       ``ICGx1_ASAP7_75t_R``, ``tests/icg/icg_model_tb.sv``
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
