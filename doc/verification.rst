@@ -694,11 +694,17 @@ slower: one run of the bench group on an idle machine, six runs at a time, took
 38.5 s (``align``), 4.3 s (``clip``), 6.0 s (``regs``), 7.1 s (``partial``),
 4.3 s (``rewrite``) and 6.7 s (``workload``), 67 s in all, against 29.5 s for
 five runs of the ungated RTL above. ``align`` alone went from 16.8 s to 38.5 s.
-The simulation was not profiled; the change is the gated clocks, 100 in each
-partition and 38 at the top, each a clock of its own. The bench is
-therefore over its budget of 40 s for all runs together. The sign-off command
-notes this and passes, and its gate-level and mutant runs take longer; it is
-listed as a miss in the release notes.
+The profile (run record "Testbench run time on the gated RTL") shows no extra
+scheduling pass. Each of the 638 gates clocks a trigger of its own, about 620 in
+all against 121 in release 1.1, and the simulator evaluates every trigger about
+four times per clock or bench event. The model that the sign-off command makes
+from the kit's Liberty also costs a table lookup per gate. Both configurations
+now give the command the project's model of the gate, which ``make
+check-icg-model`` holds to the cell's statetable, and the six runs take 45 to
+56 s (64 to 78 s before, on the same shared machine). The bench is still over
+its budget of 40 s for all runs together. The sign-off command notes this and
+passes, and its gate-level and mutant runs take longer; it is listed as a miss
+in the release notes.
 
 Clock gates
 ^^^^^^^^^^^

@@ -362,3 +362,12 @@ standard-cell area without taps, in um2.
      - 8 / 3
      - 0
      - 8,165.3 / 3,077.9
+   * - :doc:`bench-01-profile`
+     - both
+     - the bench's six runs on the RTL, 64 to 78 s, profiled; 45 to 56 s with the project's clock gate model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
