@@ -123,8 +123,18 @@ other jobs:
      - 45.1 to 55.7
 
 The partition's configuration runs the same bench: 67.7 s before and 47.1 s
-after, one run each. The gate-level runs of release 2.0's top netlists with the
-project's model passed (``gatesim 12 of 12 items passed, 272 s``).
+after, one run each. With the project's model, the top's gate-level runs on
+release 2.0's netlists, its coverage and its mutants pass as before:
+
+.. code-block:: text
+
+   PASS  gatesim      12 of 12 items passed, 272 s
+           note: simulated by the project's own models: ICGx1_ASAP7_75t_R
+   coverage lines pass 99.705 % (at least 90), 1689 of 1694 covered
+   mutants all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The one survivor is release 2.0's (``fir_coef.sv:59``, ``'!we' stuck at 1``).
 
 Open
 ----
@@ -132,7 +142,7 @@ Open
 The bench still misses its 40 s. What remains above release 1.1 is the
 trigger computation and dispatch of about 620 gated clocks, which only fewer
 gates or other simulator options would reduce. The design file carries defines,
-not simulator options, and the gating stays as designed. The gate-level runs of
-the partition and the mutant runs were not repeated with the new model. The
-final netlist's gate-level runs still simulate the command's own latch, because
-the command flattens that netlist into its cells' functions.
+not simulator options, and the gating stays as designed. The final netlist's
+gate-level runs still simulate the command's own latch, because the command
+flattens that netlist into its cells' functions. The partition's gate-level and
+mutant runs were not repeated with the new model.
