@@ -13,8 +13,8 @@ instruction counts with callgrind, which do not depend on the machine's load.
 Cause
 -----
 
-The scheduler does no extra work per time step. Both releases take the same
-passes in the ``clip`` run, so the gates add no iteration:
+The gates add no scheduling pass. Both releases take the same passes in the
+``clip`` run:
 
 .. code-block:: text
 
@@ -60,8 +60,8 @@ triggers. Instructions of the ``clip`` run by part of the generated model:
      - 25.45 G
      - 20.87 G
 
-The bench does not simulate the project's model of the clock gate. The command
-writes its own from the kit's Liberty statetable, a four-branch ``always_latch``,
+Until now the bench did not simulate the project's model of the clock gate. The
+command writes its own from the kit's Liberty statetable, a four-branch ``always_latch``,
 which the simulator turns into a table lookup for each of the 638 gates, each
 in a block of its own that the clock's triggers call. The project's model
 (``sim/cells``, ``if (!CLK)`` around the latch) lets the simulator put every
