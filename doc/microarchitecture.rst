@@ -987,10 +987,6 @@ is a plain two-flop synchronizer whose flops are named ``stage1`` and ``stage2``
 ``ENA``, ``SE`` and ``GCLK``. The simulation model of that cell is in
 ``sim/cells``. It is a latch that is open while ``CLK`` is low, followed by an AND
 with ``CLK``, so that the RTL simulates with the same cell that synthesis keeps.
-The sign-off command's bench and gate-level runs take this model too, in place of
-the one that the command makes from the kit's Liberty, which the simulator
-evaluates about 1.5 times more slowly (run record "Testbench run time on the
-gated RTL").
 
 The ``cw_`` and ``tim_`` inputs are registered as they are. The symbol input goes
 through a skid station of two entries, because a word is transferred in the

@@ -78,12 +78,6 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
 
-# the clock gate's own model stands in for the one made from the kit's Liberty,
-# which the simulator evaluates far more slowly; make check-icg-model holds it
-# to the cell's statetable
-[sim]
-models = ["sim/cells/ICGx1_ASAP7_75t_R.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
