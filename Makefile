@@ -157,8 +157,8 @@ check-fir:
 	build/checks/fir/obj/Vtb +sweep +samples=560 > build/checks/fir/sweep.log 2>&1 || { tail -20 build/checks/fir/sweep.log; exit 1; }
 	grep -h "checked" build/checks/fir/run.log build/checks/fir/sweep.log
 
-# the clock gate's simulation model, which the sign-off bench runs in place of the
-# kit's, against the cell's Liberty statetable over every sequence of three input
+# the clock gate's simulation model, which the FIR unit bench, the four-state run
+# and the scan shift runs take, against the cell's Liberty statetable over every sequence of three input
 # steps; then damaged copies of the model, each of which must fail, and a table
 # that can't be read
 ICG_CELL := ICGx1_ASAP7_75t_R

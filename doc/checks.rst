@@ -63,8 +63,8 @@ Project checks
        a table row that cannot be read
      - ``tests/gating/``
    * - ``check-icg-model``
-     - the clock gate's simulation model (``sim/cells``), which the sign-off
-       command's bench and gate-level runs take in place of the kit's, gives
+     - the clock gate's simulation model (``sim/cells``), which the FIR unit
+       bench, the four-state run and the scan shift runs take, gives
        the cell's output after every sequence of three input steps, with the
        enables changing after the clock as they do from a flip-flop; damaged
        copies (latch open while ``CLK`` is high, ``SE`` ignored, no latch) and

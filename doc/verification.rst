@@ -698,11 +698,12 @@ The profile (run record "Testbench run time on the gated RTL") shows no extra
 scheduling pass. Each of the 638 gates clocks a trigger of its own, about 620 in
 all against 121 in release 1.1, and the simulator evaluates every trigger about
 four times per clock or bench event. The model that the sign-off command makes
-from the kit's Liberty also costs a table lookup per gate. Both configurations
-now give the command the project's model of the gate, which ``make
-check-icg-model`` holds to the cell's statetable, and the six runs take 45 to
-56 s (64 to 78 s before, on the same shared machine). The bench is still over
-its budget of 40 s for all runs together. The sign-off command notes this and
+from the kit's Liberty also costs a table lookup per gate. With the project's
+model of the gate under the configurations' ``[sim] models`` the six runs took
+45 to 56 s (64 to 78 s with the command's model, on the same shared machine),
+but the command's help scopes that key to delay lines, oscillators and the
+project's own cells, so the trial was not kept. The bench stays over its budget
+of 40 s for all runs together. The sign-off command notes this and
 passes, and its gate-level and mutant runs take longer; it is listed as a miss
 in the release notes.
 

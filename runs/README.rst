@@ -382,7 +382,7 @@ standard-cell area without taps, in um2.
      - 
    * - :doc:`bench-01-profile`
      - both
-     - the bench's six runs on the RTL, 64 to 78 s, profiled; 45 to 56 s with the project's clock gate model
+     - the bench's six runs on the RTL, 64 to 78 s, profiled; 45 to 56 s with the project's clock gate model in a trial, not kept
      - 
      - 
      - 

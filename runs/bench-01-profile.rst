@@ -72,14 +72,18 @@ latch and AND in one block. A gate without the latch fails the run (``BENCH
 FAIL: smp_q 58 is not a sum of six equal partitions``), since an enable that
 changes after the edge then opens the gate at once, so it is no candidate.
 
-Fix
----
+Trial of the project's model, not kept
+--------------------------------------
 
-Both sign-off configurations now name ``sim/cells/ICGx1_ASAP7_75t_R.v`` under
-``[sim] models``, and the command notes that the cell is simulated by the
-project's model. ``make check-icg-model`` holds that model to the kit's
-statetable over every sequence of three input steps (2,048 steps) and fails on
-each damaged copy:
+With ``sim/cells/ICGx1_ASAP7_75t_R.v`` named under ``[sim] models`` in both
+sign-off configurations, the command simulated the cell by the project's model.
+The command's help scopes that key to delay lines, oscillators and the project's
+own cells, and the clock gate is a kit cell, so the configurations were returned
+to the command's own model and the figures below stand as a measurement only.
+``make check-icg-model`` stays. It holds the project's model, which the FIR unit
+bench, the four-state run and the scan shift runs take, to the kit's statetable
+over every sequence of three input steps (2,048 steps) and fails on each damaged
+copy:
 
 .. code-block:: text
 
@@ -139,10 +143,13 @@ The one survivor is release 2.0's (``fir_coef.sv:59``, ``'!we' stuck at 1``).
 Open
 ----
 
-The bench still misses its 40 s. What remains above release 1.1 is the
-trigger computation and dispatch of about 620 gated clocks, which only fewer
-gates or other simulator options would reduce. The design file carries defines,
+The bench misses its 40 s, at 64 to 78 s with the command's model of the gate,
+and stays listed as a miss. The cause is measured: the trigger computation and
+dispatch of about 620 gated clocks, and the command's table-lookup latch. The
+only fix measured, the project's gate model, rests on a configuration key
+outside its stated use and was not kept. Fewer gates would weaken the gating,
+and other simulator options would be needed otherwise. The design file carries defines,
 not simulator options, and the gating stays as designed. The final netlist's
 gate-level runs still simulate the command's own latch, because the command
 flattens that netlist into its cells' functions. The partition's gate-level and
-mutant runs were not repeated with the new model.
+mutant runs were not tried with the project's model.

@@ -44,11 +44,12 @@ release 1.1, the logic power (everything but the SRAM macros) at TT is 204.20 mW
 on the full workload, 16.5% below 1.1's 244.65 mW, and 66.86 mW on the partial
 load of three subbands with three partitions disabled, 59.1% below 1.1's
 163.54 mW. Nothing is open against a target. One goal of the bench is missed: its
-six runs take 45 to 56 s together on the gated RTL with the project's clock gate
-model (64 to 78 s with the model that the sign-off command makes from the kit's
-Liberty), over the 40 s that the command asks for (it notes it and passes). The
-profile in [runs/bench-01-profile.rst](runs/bench-01-profile.rst) puts the rest on
-the simulator's handling of about 620 gated clocks. The test weaknesses of releases
+six runs take 64 to 78 s together on the gated RTL, over the 40 s that the command
+asks for (it notes it and passes). The profile in
+[runs/bench-01-profile.rst](runs/bench-01-profile.rst) puts the cause on the
+simulator's handling of about 620 gated clocks and on the table-lookup latch that
+the command makes from the kit's Liberty; a faster model of the gate was measured
+(45 to 56 s) but not kept, because it needs a configuration key outside its stated use. The test weaknesses of releases
 1.0 and 1.1 stand (the timing generator's half-subframe mutant, the clip run's
 thresholds, the partition's unused `smp_first`), and a gate's enable held on is
 invisible to any functional run; [doc/verification.rst](doc/verification.rst)
