@@ -23,11 +23,13 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # each SRAM clock pin gets a buffer of its own beside it, fed from the net ahead
 # of the nearest leaf buffer of the free tree, so that it is clocked at the
 # registers' latency and never behind a gate; on the leaf net itself its 25 fF
-# load slowed that leaf's edge to 97 ps
+# load slowed that leaf's edge to 97 ps. A spare register's clock pin is held by
+# its group's tie cell, which is no leaf buffer
 source flow/common/clock_branch.tcl
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
@@ -94,6 +96,7 @@ foreach end [find_timing_paths -from [all_inputs] -path_delay max -group_path_co
     -endpoint_path_count 1 -slack_max $::env(CTS_PORT_SLACK)] {
   set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
   if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   dict lappend late_clocks [$net getName] "[$inst getName]/CLK"
 }
@@ -120,5 +123,6 @@ read_constraints {estimate_parasitics -placement}
 set stage 6_cts
 source flow/common/report_timing.tcl
 source flow/common/report_clock.tcl
+source flow/common/report_spares.tcl
 
 write_db $build/6_cts.odb

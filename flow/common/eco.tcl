@@ -18,6 +18,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $build/reports/9_eco_drc.rpt
+set stage 9_eco
+source flow/common/report_spares.tcl
 
 # saved before the extraction, which drops the router's patches
 write_db $build/9_eco.odb

@@ -35,4 +35,5 @@ puts $out "wiring_faults [check_wiring]"
 close $out
 puts [exec cat $build/reports/10_final.layout.txt]
 
+source flow/common/report_spares.tcl
 source flow/common/report_gate.tcl

@@ -31,5 +31,6 @@ set stage 7_groute
 source flow/common/report_timing.tcl
 source flow/common/report_clock.tcl
 if {[file exists $::env(FLOW_LEVEL_DIR)/report_levels.tcl]} { source $::env(FLOW_LEVEL_DIR)/report_levels.tcl }
+source flow/common/report_spares.tcl
 
 write_db $build/7_groute.odb

@@ -54,8 +54,10 @@ $(eval $(call stage_stamp,scan,$(BUILD_DIR)/3_grid.odb $(LOAD) flow/common/scan_
 $(BUILD_DIR)/4_scan.odb: $(STAMPS)/scan.sha
 	$(call pnr_run,flow/common/scan_swap.tcl,$(BUILD_DIR)/logs/4_scan.log)
 
+SPARE_SCRIPTS := flow/common/spare_cells.tcl flow/common/report_spares.tcl
 $(eval $(call stage_stamp,place,$(BUILD_DIR)/4_scan.odb $(LOAD) flow/common/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
+  flow/common/spares.tcl $(SPARE_SCRIPTS) flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) \
+  $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call pnr_run,flow/common/place.tcl,$(BUILD_DIR)/logs/5_place.log)
 	scripts/slvt_share $(BUILD_DIR)/5_place.v > $(BUILD_DIR)/reports/5_place_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/5_place_slvt.txt
@@ -73,14 +75,14 @@ gds: $(BUILD_DIR)/$(DESIGN_TOP).gds
 picture: $(BUILD_DIR)/$(DESIGN_TOP).png
 
 ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common/extract.tcl flow/common/report_timing.tcl \
-  flow/common/report_clock.tcl $(CONFIG) $(SDC_FILE)
+  flow/common/report_clock.tcl $(SPARE_SCRIPTS) $(CONFIG) $(SDC_FILE)
 
 # a level may build its tree with a script of its own; its tap balance and its
 # reports across the levels follow it through the later stages
 CTS_SCRIPT ?= flow/common/cts.tcl
 LEVEL_REPORTS := $(wildcard $(FLOW_LEVEL_DIR)/report_levels.tcl $(FLOW_LEVEL_DIR)/report_band.tcl \
   $(FLOW_LEVEL_DIR)/balance.tcl)
-$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb $(CTS_SCRIPT) \
+$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb $(CTS_SCRIPT) flow/common/clock_branch.tcl \
   $(wildcard $(FLOW_LEVEL_DIR)/clock_trunk.tcl) $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sha
 	$(call layout_run,$(CTS_SCRIPT),$(BUILD_DIR)/logs/6_cts.log)
@@ -99,7 +101,8 @@ $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)
 
 $(eval $(call stage_stamp,final,$(BUILD_DIR)/9_eco.odb flow/common/final.tcl flow/common/report_gate.tcl \
-  $(LEVEL_REPORTS) $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+  flow/common/report_gates.tcl flow/common/report_branches.tcl flow/common/clock_branch.tcl $(LEVEL_REPORTS) \
+  $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/10_final.odb: $(STAMPS)/final.sha
 	$(call layout_run,flow/common/final.tcl,$(BUILD_DIR)/logs/10_final.log)
 	scripts/slvt_share $(BUILD_DIR)/10_final.v > $(BUILD_DIR)/reports/10_final_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/10_final_slvt.txt

@@ -15,6 +15,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # middle of the registers behind it, off towards its enable, goes to that middle
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -35,6 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 estimate_parasitics -placement
 buffer_ports
@@ -60,6 +62,8 @@ source flow/common/report_timing.tcl
 foreach script {report_segments.tcl report_regions.tcl} {
   if {[file exists $::env(FLOW_LEVEL_DIR)/$script]} { source $::env(FLOW_LEVEL_DIR)/$script }
 }
+
+source flow/common/report_spares.tcl
 
 write_db $build/5_place.odb
 write_def $build/5_place.def

@@ -10,6 +10,7 @@ proc branch_of {pin} {
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
   if {$inst eq "NULL"} { return port }
   if {[[$inst getMaster] isBlock]} { return block }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} { return spare }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} { return [[$inst getMaster] getName] }
   return [expr {[behind_gate [$clock_pin getNet]] ? "gated" : "free"}]

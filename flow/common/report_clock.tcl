@@ -13,7 +13,9 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_cou
   dict set port_registers [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
 }
 
+# spare registers' clock pins are held low by their tie cells and are no sinks
 set sinks [all_registers -clock_pins -edge_triggered]
+set sinks [lmap pin $sinks { if {[string match $::env(SPARE_PREFIX)* [get_full_name $pin]]} continue; set pin }]
 foreach corner $flow_corners {
   set latest 0.0
   set mids {}

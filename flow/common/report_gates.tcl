@@ -19,9 +19,15 @@ proc gate_registers {net} {
   return $registers
 }
 
+# spare gates have no output net and are counted apart
 set worst 0.0
+set spare_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_gates
+    continue
+  }
   set registers [gate_registers [[$inst findITerm GCLK] getNet]]
   if {![llength $registers]} continue
   lassign [$inst getLocation] gate_x gate_y
@@ -40,4 +46,5 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns [expr {round($middle)}]] [ord::dbu_to_microns [expr {round($far)}]]]
 }
 puts $out [format "farthest gate from the middle of its bank: %.1f um" [ord::dbu_to_microns [expr {round($worst)}]]]
+puts $out "spare gates: $spare_gates"
 close $out

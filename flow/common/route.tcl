@@ -10,5 +10,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $build/reports/8_route_drc.rpt
+set stage 8_route
+source flow/common/report_spares.tcl
 
 write_db $build/8_route.odb

@@ -9,8 +9,13 @@ set chains $::env(SCAN_CHAINS)
 set first_port [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }
@@ -148,4 +153,5 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
     incr index
   }
 }
+puts $report "spare flops left off the chains: $spare_flops"
 close $report

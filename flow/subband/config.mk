@@ -28,6 +28,11 @@ PLACE_DENSITY := 0.62
 
 # a clock gate farther than this (um) from the middle of its bank is moved there
 GATE_BANK_DISTANCE := 0
+
+# spare groups on tiles of about SPARE_PITCH um; every unit's cells within
+# SPARE_DISTANCE_MAX um of a group
+SPARE_PITCH := 24
+SPARE_DISTANCE_MAX := 40
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 

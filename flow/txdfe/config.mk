@@ -50,6 +50,11 @@ PLACE_DENSITY := 0.62
 
 # a clock gate farther than this (um) from the middle of its bank is moved there
 GATE_BANK_DISTANCE := 50
+
+# spare groups on tiles of about SPARE_PITCH um, in the band and the hub; every
+# unit's cells within SPARE_DISTANCE_MAX um of a group
+SPARE_PITCH := 60
+SPARE_DISTANCE_MAX := 60
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 

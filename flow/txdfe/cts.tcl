@@ -16,6 +16,7 @@ set hclk_net [[[$block findBTerm hclk] getNet] getName]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   if {[[[$inst findITerm CLK] getNet] getName] ni [concat $trunk_register_nets $hclk_net]} continue
   lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
 }
@@ -63,5 +64,6 @@ read_constraints {estimate_parasitics -global_routing}
 set stage 6_cts
 source flow/common/report_timing.tcl
 source $::env(FLOW_LEVEL_DIR)/report_levels.tcl
+source flow/common/report_spares.tcl
 
 write_db $build/6_cts.odb

@@ -1,6 +1,7 @@
 # utilization of each placement region: every standard cell whose centre lies in
 # the region counts, member or not, over the area of the rows in the region;
-# regions over REGION_UTILIZATION_MAX are left in regions_over
+# regions over REGION_UTILIZATION_MAX are left in regions_over. Spare groups'
+# own regions are counted apart
 
 set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
@@ -8,8 +9,13 @@ proc um {value} { ord::dbu_to_microns $value }
 set out [open $build/reports/5_place_regions_used.txt w]
 puts $out [format "%-10s %9s %9s %9s %7s" region rows_um2 cells_um2 members used_%]
 set regions_over {}
+set spare_regions 0
 foreach region [$block getRegions] {
   set name [$region getName]
+  if {[string match $::env(SPARE_PREFIX)* $name]} {
+    incr spare_regions
+    continue
+  }
   set boxes [$region getBoundaries]
 
   set row_area 0.0
@@ -45,5 +51,6 @@ foreach region [$block getRegions] {
     lappend regions_over [format "%s is %.1f%% full" $name $used]
   }
 }
+puts $out "spare groups in regions of their own: $spare_regions"
 close $out
 puts [exec cat $build/reports/5_place_regions_used.txt]

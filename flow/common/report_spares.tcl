@@ -1,0 +1,41 @@
+# spare groups after a stage: every group whole, as many as placement inserted,
+# none of them used; the final stage adds each unit's distance to its nearest
+# group. A miss stops the flow
+source flow/common/spare_cells.tcl
+set block [ord::get_db_block]
+set groups [spare_groups $block]
+set census [spare_census $groups]
+set faults [spare_faults $groups]
+
+set out [open $build/reports/$stage.spares.txt w]
+puts $out "groups [dict get $census groups] cells [dict get $census cells]"
+dict for {master count} [dict get $census kinds] { puts $out [format "  %-24s %5d" $master $count] }
+
+set problems {}
+foreach index [dict get $census incomplete] { lappend problems "group $index is not whole" }
+if {$stage ne "5_place"} {
+  set in [open $build/reports/5_place.spares.txt]
+  regexp {^groups (\d+) cells (\d+)} [gets $in] -> placed_groups placed_cells
+  close $in
+  if {[dict get $census groups] != $placed_groups || [dict get $census cells] != $placed_cells} {
+    lappend problems "[dict get $census groups] groups of [dict get $census cells] cells, placement\
+      inserted $placed_groups of $placed_cells"
+  }
+}
+lappend problems {*}$faults
+
+if {$stage in {5_place 10_final}} {
+  puts $out [format "\n%-28s %7s %11s  %s" unit cells "farthest um" "cell"]
+  set rows [spare_distances $block $groups]
+  foreach row [concat [lsearch -all -inline -not -index 0 $rows "every cell"] [lsearch -all -inline -index 0 $rows "every cell"]] {
+    lassign $row unit count distance cell
+    puts $out [format "%-28s %7d %11.1f  %s" $unit $count $distance $cell]
+    if {$unit ne "every cell" && $distance > $::env(SPARE_DISTANCE_MAX)} {
+      puts $out "  over $::env(SPARE_DISTANCE_MAX) um"
+    }
+  }
+}
+foreach problem $problems { puts $out "FAIL: $problem" }
+close $out
+puts [exec grep -v "^  " $build/reports/$stage.spares.txt]
+if {[llength $problems]} { error "spares after $stage: [lindex $problems 0] ([llength $problems] problems)" }
