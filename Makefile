@@ -1,7 +1,7 @@
 # txdfe build: synthesis and layout of each level under build/<level>/
 LEVELS := subband txdfe
 STAGES := synth floorplan grid scan place cts groute route eco final gds picture
-CHECKS := check-floorplan check-slvt early final-timing
+CHECKS := check-floorplan check-floorplan-negative check-slvt early final-timing
 VIEWS := views
 
 # levels run one at a time, each with its own thread limit
@@ -13,6 +13,7 @@ all: place-subband
 help:
 	@echo "targets: <stage>-<level> for stage in $(STAGES) and level in $(LEVELS)"
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
+	@echo "         check-floorplan-negative-<level>: the floorplan check on the checked DEF and on damaged copies"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
@@ -166,8 +167,8 @@ check-gating-subband check-gating-txdfe:
 
 # the check on a small netlist as it stands, then on damaged copies, each of
 # which must fail for its own reason: the listed bank renamed, the accumulator
-# with its addend tied low (so that it holds), the netlist cut short and a table
-# row that cannot be read
+# with its addend tied low (so that it holds), the spare flop on the clock, the
+# netlist cut short and a table row that cannot be read
 NEGATIVE_DIR := $(GATING_DIR)/negative
 check-gating-negative:
 	@mkdir -p $(NEGATIVE_DIR)
@@ -177,6 +178,7 @@ check-gating-negative:
 	@echo "passed as it must: intact: $$(tail -1 $(NEGATIVE_DIR)/intact.log)"
 	@sed 's/u_hold\.data_q/u_hold.spare_q/' tests/gating/gating.v > $(NEGATIVE_DIR)/renamed.v
 	@sed "s/\.B(accumulate)/.B(1'b0)/" tests/gating/gating.v > $(NEGATIVE_DIR)/no_addend.v
+	@sed 's/spare_g0_sdfh (\.CLK(spare_g0_low)/spare_g0_sdfh (.CLK(clk)/' tests/gating/gating.v > $(NEGATIVE_DIR)/spare_clocked.v
 	@head -n 40 tests/gating/gating.v > $(NEGATIVE_DIR)/truncated.v
 	@sed 's/^     - 9$$/     - nine/' tests/gating/specification.rst > $(NEGATIVE_DIR)/bad_row.rst
 	@status=0; \
@@ -188,6 +190,7 @@ check-gating-negative:
 	}; \
 	expect $(NEGATIVE_DIR)/renamed.v tests/gating/gating.v $(NEGATIVE_DIR)/renamed.v tests/gating/specification.rst 1 "u_hold.spare_q .*NOT LISTED"; \
 	expect $(NEGATIVE_DIR)/no_addend.v tests/gating/gating.v $(NEGATIVE_DIR)/no_addend.v tests/gating/specification.rst 1 "u_acc.total_q .*NOT LISTED"; \
+	expect $(NEGATIVE_DIR)/spare_clocked.v tests/gating/gating.v $(NEGATIVE_DIR)/spare_clocked.v tests/gating/specification.rst 1 "spare_g0_sdfh.CLK is on net clk"; \
 	expect $(NEGATIVE_DIR)/truncated.v tests/gating/gating.v $(NEGATIVE_DIR)/truncated.v tests/gating/specification.rst 2 "ends inside module"; \
 	expect $(NEGATIVE_DIR)/bad_row.rst tests/gating/specification.rst tests/gating/gating.v $(NEGATIVE_DIR)/bad_row.rst 2 "is not a count"; \
 	exit $$status

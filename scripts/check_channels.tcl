@@ -1,7 +1,8 @@
 # channels between the partitions of a top-level DEF: every gap between two
 # neighbouring partitions at most the specification's 10 um; the top's cells in
-# a channel (clock taps, repair buffers) are counted but allowed
-# environment: DEF_FILE, PARTITION, TECH_LEF, SC_LEF, MACRO_LEFS
+# a channel (clock taps, repair buffers) are counted but allowed, and spares
+# apart from them
+# environment: DEF_FILE, PARTITION, TECH_LEF, SC_LEF, MACRO_LEFS, SPARE_PREFIX
 
 set channel_max 10.0
 
@@ -61,16 +62,18 @@ foreach a $partitions {
   }
 }
 
-# cells that stand in a channel
+# cells that stand in a channel, spares apart
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP"} continue
+  set kind [expr {[string match $::env(SPARE_PREFIX)* [$inst getName]] ? "spares" : "cells"}]
   lassign [box_of $inst] ix0 iy0 ix1 iy1
   foreach channel $channels {
     lassign [lindex $channel 3] gx0 gy0 gx1 gy1
     if {$ix0 < $gx1 && $ix1 > $gx0 && $iy0 < $gy1 && $iy1 > $gy0} {
-      dict lappend cells [lrange $channel 0 1] [$inst getName]
+      dict lappend $kind [lrange $channel 0 1] [$inst getName]
     }
   }
 }
@@ -82,8 +85,10 @@ foreach channel $channels {
   set width [expr {$direction eq "north-south" ? [um [expr {$gx1 - $gx0}]] : [um [expr {$gy1 - $gy0}]]}]
   set length [expr {$direction eq "north-south" ? [um [expr {$gy1 - $gy0}]] : [um [expr {$gx1 - $gx0}]]}]
   set inside [expr {[dict exists $cells [list $first $second]] ? [llength [dict get $cells [list $first $second]]] : 0}]
+  set spare [expr {[dict exists $spares [list $first $second]] ? [llength [dict get $spares [list $first $second]]] : 0}]
   lappend widths $width
-  puts [format "%-12s %-12s %-11s width %7.3f um  length %8.3f um  cells %d" $first $second $direction $width $length $inside]
+  puts [format "%-12s %-12s %-11s width %7.3f um  length %8.3f um  cells %d  spares %d" $first $second $direction \
+    $width $length $inside $spare]
   if {$width > $channel_max} {
     puts [format "FAIL: channel %s to %s is %.3f um wide, over %.1f um" $first $second $width $channel_max]
     incr failures

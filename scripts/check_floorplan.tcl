@@ -71,7 +71,7 @@ if {[file exists $::env(FLOW_LEVEL_DIR)/regions.tcl]} {
     source $::env(FLOW_LEVEL_DIR)/report_regions.tcl
     foreach entry $regions_over { fail regions "region $entry (limit $::env(REGION_UTILIZATION_MAX)%)" }
     if {![llength $regions_over]} {
-      pass "[llength [$block getRegions]] regions within $::env(REGION_UTILIZATION_MAX)%"
+      pass "[expr {[llength [$block getRegions]] - $spare_regions}] regions within $::env(REGION_UTILIZATION_MAX)%"
     }
   }
 }
@@ -266,12 +266,42 @@ if {[llength $outside]} {
   pass "no signal wires yet"
 }
 
+# spare groups: whole, none used, and every unit's cells within
+# SPARE_DISTANCE_MAX of a group
+source flow/common/spare_cells.tcl
+set groups [spare_groups $block]
+set census [spare_census $groups]
+set spare_faults [spare_faults $groups]
+foreach index [dict get $census incomplete] { lappend spare_faults "group $index is not whole" }
+if {![dict get $census groups]} { lappend spare_faults "no spare groups" }
+foreach fault $spare_faults { fail spares "spare $fault" }
+if {![llength $spare_faults]} {
+  pass "[dict get $census groups] spare groups of [dict get $census cells] cells, none used"
+}
+set far {}
+foreach row [spare_distances $block $groups] {
+  lassign $row unit count distance cell
+  if {$unit eq "every cell"} continue
+  if {$distance > $::env(SPARE_DISTANCE_MAX)} {
+    fail spares [format "%s: %s is %.1f um from a spare group, over %s um" $unit $cell $distance $::env(SPARE_DISTANCE_MAX)]
+  }
+  lappend far [list $distance $unit]
+}
+if {[llength $far]} {
+  lassign [lindex [lsort -real -index 0 $far] end] distance unit
+  if {$distance <= $::env(SPARE_DISTANCE_MAX)} {
+    pass [format "every unit within %.1f um of a spare group (%s; limit %s um)" $distance $unit $::env(SPARE_DISTANCE_MAX)]
+  }
+}
+
 # scan chains, once stitched: each runs from its scan_in port to its scan_out port
-# through SI and QN, and together they hold every scan flop once
+# through SI and QN, and together they hold every scan flop once; spare flops
+# stand apart
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {

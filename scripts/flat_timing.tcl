@@ -105,6 +105,12 @@ if {$mode eq "func"} {
   }
   close $in
 
+  # spare registers and gates of both levels hang their clock pins on their
+  # groups' tie cells, so no clock reaches them
+  set spare_pins [get_pins -hierarchical -quiet "$::env(SPARE_PREFIX)*/CLK"]
+  set clocked [lmap pin $spare_pins { if {![llength [clock_arrival $pin slow]]} continue; get_full_name $pin }]
+  if {[llength $clocked]} { fail $clock_report "[llength $clocked] spare clock pins see clk, such as [lindex $clocked 0]" }
+
   # clk from its port to every register and SRAM clock pin of both levels:
   # insertion is the latest late arrival, skew the spread of the mid arrivals
   set sinks [all_registers -clock clk -clock_pins -edge_triggered]
@@ -136,6 +142,7 @@ if {$mode eq "func"} {
     puts $clock_report [format "  top %d sinks, %.1f to %.1f ps" [llength $top_mids] \
       [tcl::mathfunc::min {*}$top_mids] [tcl::mathfunc::max {*}$top_mids]]
   }
+  puts $clock_report "spare clock pins [llength $spare_pins], [llength $clocked] on clk"
 }
 
 close $timing

@@ -238,6 +238,28 @@ check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E "^(pass|pending|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
 
+# the floorplan check on the checked DEF as it stands, then on damaged copies,
+# each of which must fail for its own reason: a spare's output on its group's
+# tie net and a spare register's clock pin on the clock net
+FLOORPLAN_NEGATIVE_DIR := $(BUILD_DIR)/checks/floorplan_negative
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(CHECK_DEF)
+	@mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	@sed 's/^    - spare_g0_high /&( spare_g0_inv_0 Y ) /' $< > $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def
+	@sed -e 's/ ( spare_g0_sdfh CLK )//' -e 's/^    - clk ( PIN clk )/& ( spare_g0_sdfh CLK )/' $< \
+	  > $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def
+	@status=0; \
+	expect() { \
+	  if [ $$1 != $< ] && cmp -s $$1 $<; then echo "FAIL: $$1 is not damaged"; status=1; return; fi; \
+	  DEF_FILE=$$1 $(OPENROAD) scripts/check_floorplan.tcl > $$1.log 2>&1; result=$$?; \
+	  if [ $$result -eq $$2 ] && grep -q "$$3" $$1.log; then echo "$$4 as it must: $$(basename $$1): $$(grep -m1 "$$3" $$1.log)"; \
+	  else echo "FAIL: $$1 gave exit $$result without /$$3/"; status=1; fi; \
+	}; \
+	expect $< 0 "^check_floorplan: all passed" passed; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def 1 "FAIL: spare spare_g0_inv_0/Y drives" failed; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed; \
+	exit $$status
+
 # share of SLVT cells in the placed netlist, or in another stage's
 SLVT_STAGE ?= 5_place
 .PHONY: check-slvt

@@ -18,6 +18,8 @@ module gating (clk, scan_en, load, accumulate, data, word, addend);
   wire [8:0] addend_n;
   wire [9:0] carry;
   wire [9:0] carry_n;
+  wire spare_g0_high;
+  wire spare_g0_low;
 
   // hold multiplexer: data_q <= load ? data : data_q
   INVx1_ASAP7_75t_R _100_ (.A(load), .Y(load_n));
@@ -99,4 +101,12 @@ module gating (clk, scan_en, load, accumulate, data, word, addend);
   DFFHQNx1_ASAP7_75t_R \u_acc.total_q[6]$_DFF_P_  (.CLK(clk), .D(total_d[6]), .QN(total_qn[6]));
   DFFHQNx1_ASAP7_75t_R \u_acc.total_q[7]$_DFF_P_  (.CLK(clk), .D(total_d[7]), .QN(total_qn[7]));
   DFFHQNx1_ASAP7_75t_R \u_acc.total_q[8]$_DFF_P_  (.CLK(clk), .D(total_d[8]), .QN(total_qn[8]));
+
+  // a spare group as the layout inserts it: inputs on its own tie cells, outputs open
+  TIEHIx1_ASAP7_75t_R spare_g0_tiehi (.H(spare_g0_high));
+  TIELOx1_ASAP7_75t_R spare_g0_tielo (.L(spare_g0_low));
+  NAND2x1_ASAP7_75t_R spare_g0_nand2_0 (.A(spare_g0_high), .B(spare_g0_high), .Y());
+  INVx1_ASAP7_75t_R spare_g0_inv_0 (.A(spare_g0_low), .Y());
+  SDFHx1_ASAP7_75t_R spare_g0_sdfh (.CLK(spare_g0_low), .D(spare_g0_low), .SE(spare_g0_low), .SI(spare_g0_low), .QN());
+  ICGx1_ASAP7_75t_R spare_g0_icg (.CLK(spare_g0_low), .ENA(spare_g0_low), .SE(spare_g0_low), .GCLK());
 endmodule
