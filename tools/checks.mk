@@ -36,6 +36,12 @@ check-xprop:
 $(foreach level,$(LEVELS),check-scan-$(level)):
 	+$(MAKE) --no-print-directory -f flow/common/level.mk -f tools/checks.mk LEVEL=$(@:check-scan-%=%) check-scan
 
+SCAN_NEGATIVE_CHECKS := $(foreach level,$(LEVELS),check-scan-negative-$(level))
+.PHONY: $(SCAN_NEGATIVE_CHECKS)
+$(SCAN_NEGATIVE_CHECKS):
+	+$(MAKE) --no-print-directory -f flow/common/level.mk -f tools/checks.mk LEVEL=$(@:check-scan-negative-%=%) \
+	  check-scan-negative
+
 check-stages-txdfe check-channels-txdfe:
 	+$(MAKE) --no-print-directory -f flow/common/level.mk -f tools/checks.mk LEVEL=txdfe $(@:%-txdfe=%)
 
@@ -66,6 +72,21 @@ check-scan: $(CHECKS_DIR)/cells.v
 	  > $(CHECKS_DIR)/scan_shift.log 2>&1; status=$$?; \
 	  grep -E "^chain|SCAN (PASS|FAIL)" $(CHECKS_DIR)/scan_shift.log | head -40; \
 	  test $$status -eq 0 && grep -q "^SCAN PASS" $(CHECKS_DIR)/scan_shift.log
+
+# the chain walk on a copy of the level's netlist with a spare register's clock
+# pin moved from its tie cell to the clock port, which it must fail
+.PHONY: check-scan-negative
+check-scan-negative:
+	@test -f $(BUILD_DIR)/$(CHECK_STAGE).v || { echo "SCAN FAIL: no netlist $(BUILD_DIR)/$(CHECK_STAGE).v"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan_negative
+	@sed 's/spare_g0_sdfh (\.CLK(spare_g0_low)/spare_g0_sdfh (.CLK(clk)/' $(BUILD_DIR)/$(CHECK_STAGE).v \
+	  > $(CHECKS_DIR)/scan_negative/spare_clock.v
+	@! cmp -s $(BUILD_DIR)/$(CHECK_STAGE).v $(CHECKS_DIR)/scan_negative/spare_clock.v || { echo "FAIL: the copy is not damaged"; exit 1; }
+	@scripts/netlist_walk chains --top $(DESIGN_TOP) $(CELL_LEFS) $(CHECKS_DIR)/scan_negative/spare_clock.v \
+	  $(if $(PARTITION),$(PARTITION_BUILD_DIR)/$(CHECK_STAGE).v) > $(CHECKS_DIR)/scan_negative/spare_clock.log 2>&1; \
+	  result=$$?; line=$$(grep -m1 "spare_g0_sdfh/CLK is on net clk" $(CHECKS_DIR)/scan_negative/spare_clock.log); \
+	  if [ $$result -eq 2 ] && [ -n "$$line" ]; then echo "failed as it must: spare_clock.v: $$line"; \
+	  else echo "FAIL: spare_clock.v gave exit $$result"; tail -3 $(CHECKS_DIR)/scan_negative/spare_clock.log; exit 1; fi
 
 # register stages from every partition's output register to the top's, in the
 # synthesized netlist and in the layout's
