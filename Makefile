@@ -21,6 +21,7 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
+	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -52,7 +53,7 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  equiv-subband equiv-txdfe flat-timing check-clock check-project
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -138,6 +139,14 @@ release-1.1-build:
 .PHONY: readme-picture
 readme-picture: picture-txdfe
 	convert build/txdfe/txdfe.png -colors 64 PNG8:doc/txdfe.png
+
+# the floorplan and chain checks of each level on damaged copies of its placed
+# design: a spare in use, and at the top a revision pair pulled apart
+SPARE_NEGATIVE_CHECKS := $(foreach level,$(LEVELS),check-floorplan-negative-$(level) check-scan-negative-$(level))
+.PHONY: check-spares-negative
+check-spares-negative:
+	@status=0; for check in $(SPARE_NEGATIVE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 include tools/checks.mk
 include tools/equiv.mk

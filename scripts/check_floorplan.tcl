@@ -294,6 +294,24 @@ if {[llength $far]} {
   }
 }
 
+# revision tie pairs: REVISION_BITS of them, each pair's cells abutting in one row
+if {[info exists ::env(REVISION_BITS)]} {
+  source $::env(FLOW_LEVEL_DIR)/revision_pairs.tcl
+  set pairs [revision_pairs $block]
+  set apart 0
+  dict for {bit cells} $pairs {
+    if {![revision_pair_abuts [dict get $cells high] [dict get $cells low]]} {
+      fail revision_pairs "revision bit $bit: [dict get $cells high] and [dict get $cells low] do not abut"
+      incr apart
+    }
+  }
+  if {[dict size $pairs] != $::env(REVISION_BITS)} {
+    fail revision_pairs "[dict size $pairs] revision tie pairs under $::env(REVISION_TIES), not $::env(REVISION_BITS)"
+  } elseif {!$apart} {
+    pass "$::env(REVISION_BITS) revision tie pairs, each abutting in one row"
+  }
+}
+
 # scan chains, once stitched: each runs from its scan_in port to its scan_out port
 # through SI and QN, and together they hold every scan flop once; spare flops
 # stand apart

@@ -240,7 +240,8 @@ check-floorplan: $(CHECK_DEF)
 
 # the floorplan check on the checked DEF as it stands, then on damaged copies,
 # each of which must fail for its own reason: a spare's output on its group's
-# tie net and a spare register's clock pin on the clock net
+# tie net, a spare register's clock pin on the clock net and, where the level
+# has revision tie pairs, two bits' tie-low cells swapped
 FLOORPLAN_NEGATIVE_DIR := $(BUILD_DIR)/checks/floorplan_negative
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(CHECK_DEF)
@@ -248,6 +249,8 @@ check-floorplan-negative: $(CHECK_DEF)
 	@sed 's/^    - spare_g0_high /&( spare_g0_inv_0 Y ) /' $< > $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def
 	@sed -e 's/ ( spare_g0_sdfh CLK )//' -e 's/^    - clk ( PIN clk )/& ( spare_g0_sdfh CLK )/' $< \
 	  > $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def
+	$(if $(REVISION_BITS),@sed -e 's/g_bit\\\[0\\\]\.u_low/SWAPPED/g' -e 's/g_bit\\\[1\\\]\.u_low/g_bit\\[0\\].u_low/g' \
+	  -e 's/SWAPPED/g_bit\\[1\\].u_low/g' $< > $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def)
 	@status=0; \
 	expect() { \
 	  if [ $$1 != $< ] && cmp -s $$1 $<; then echo "FAIL: $$1 is not damaged"; status=1; return; fi; \
@@ -258,6 +261,7 @@ check-floorplan-negative: $(CHECK_DEF)
 	expect $< 0 "^check_floorplan: all passed" passed; \
 	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def 1 "FAIL: spare spare_g0_inv_0/Y drives" failed; \
 	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed; \
+	$(if $(REVISION_BITS),expect $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def 1 "FAIL: revision bit 0: .* do not abut" failed;) \
 	exit $$status
 
 # share of SLVT cells in the placed netlist, or in another stage's

@@ -37,6 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source flow/common/scan_stitch.tcl
 source flow/common/spares.tcl
+if {[file exists $::env(FLOW_LEVEL_DIR)/revision.tcl]} { source $::env(FLOW_LEVEL_DIR)/revision.tcl }
 
 estimate_parasitics -placement
 buffer_ports

@@ -55,6 +55,11 @@ GATE_BANK_DISTANCE := 50
 # unit's cells within SPARE_DISTANCE_MAX um of a group
 SPARE_PITCH := 60
 SPARE_DISTANCE_MAX := 60
+
+# the revision field: REVISION_BITS pairs of tie cells under REVISION_TIES, each
+# placed abutting by flow/txdfe/revision.tcl
+REVISION_TIES := u_reg_bank.u_revision
+REVISION_BITS := 8
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
