@@ -301,7 +301,7 @@ if {[info exists ::env(REVISION_BITS)]} {
   set apart 0
   dict for {bit cells} $pairs {
     if {![revision_pair_abuts [dict get $cells high] [dict get $cells low]]} {
-      fail revision_pairs "revision bit $bit: [dict get $cells high] and [dict get $cells low] do not abut"
+      fail revision_pairs "revision bit $bit: [[dict get $cells high] getName] and [[dict get $cells low] getName] do not abut"
       incr apart
     }
   }
