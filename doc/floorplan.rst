@@ -730,3 +730,87 @@ corners, in release 1.0 (:doc:`../runs/release-1.0`).
      - 298 ps to 316 ps
    * - top registers, SS
      - 459 ps to 490 ps, mean 474 ps; partitions' registers 460 ps to 478 ps at their mean
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix needs new metal
+masks only. A group holds 14 RVT cells: two inverters, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop (SDFH), a clock gate (ICG),
+a tie-high and a tie-low cell. The group's own tie cells hold every input of its
+other cells, the NAND2 inputs high and all others low, which is the value at
+which an unused input leaves a NAND2 or a NOR2 to its other input. The clock pins
+of the flip-flop and the clock gate are held low as well, so that neither stands
+on a clock net or is a sink of the tree. Every output is left open. Each instance
+and net of a group carries the prefix ``spare_`` and the group's number
+(``spare_g12_nand2_1``, ``spare_g12_high``). The cells and their nets are
+dont_touch, except the flip-flop and the clock gate, because the tree builder
+stops on a dont_touch register.
+
+The groups are inserted in the placement stage, after the scan stitch, so that
+no spare joins a chain, and before legalization. The core is cut into the whole
+number of tiles nearest the level's pitch, and every tile whose rows cover at
+least a quarter of it gets one group. Its cells stand side by side in one row, at
+the free place nearest the middle of the tile's rows. Rows under a placement
+blockage or in a plain channel between two partitions are not counted, since the
+channels carry only the top's wires, clock taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - tiles
+     - groups, spare cells
+     - share of the level's cells
+     - farthest unit cell from a group
+   * - ``subband``
+     - 24 um
+     - 8 by 6, 23.8 by 23.2 um
+     - 35, 490
+     - 0.90% of 54,148
+     - 36.0 um (``u_symbol_path``), limit 40 um
+   * - ``txdfe``
+     - 60 um
+     - 11 by 5, 57.8 by 63.3 um
+     - 15, 210
+     - 0.97% of 21,610
+     - 46.7 um (``u_coef_synth``), limit 60 um
+
+The partition's pitch gives about 1% of its cells in spares, and it leaves every
+cell within about one pitch of a group. The 40 um limit therefore holds with
+room beside the SRAMs on the edges, whose tiles have too few rows for a group of
+their own. The top's logic stands only in the band and the hub, so its tiles put
+ten groups along the band, about 58 um apart, and five up the hub, about 63 um
+apart. A repeater in a channel, which belongs to no unit, can stand up to 191 um
+from a group. The distance is taken from a cell's centre to the middle of its
+nearest group, along x plus y, over the cells named with each unit, and the final
+stage reports it by unit (``reports/10_final.spares.txt``). The floorplan check
+holds every unit to its level's limit (``SPARE_DISTANCE_MAX``).
+
+At the top a group joins the placement region around its middle, and a group
+outside every region gets a region of its own, three rows high. The tree builder
+keeps its new buffers in their registers' region only while every register of
+the level stands in one. With the band's spare flip-flops outside the regions it
+put the trees behind the hub's clock gates outside the hub, and the 839 registers
+behind the gate of ``u_coef_synth.u_sincos`` saw 297 ps of slew and 104 ps of
+skew.
+
+From placement to the final stage, every stage checks that each group is whole,
+that the number of groups is the one that placement inserted and that no spare
+is in use, and it stops otherwise (``reports/<stage>.spares.txt``). A spare is in
+use once an output drives a load or an input hangs on anything but its group's
+tie cells. The scan stitch and the chain checks, the clock gate placement and
+reports, the clock tree's search for leaf buffers beside the SRAMs, the clock
+reports and the floorplan, channel and gating checks leave spares out and count
+them apart.
+
+Revision tie pairs
+^^^^^^^^^^^^^^^^^^
+
+Each bit of the revision field has a tie-high and a tie-low cell under
+``u_reg_bank.u_revision``, one of which drives the ``ID`` read logic. After
+global placement the two cells of a bit are placed abutting in one row, at the
+free place nearest the middle of the connected cell's loads, and fixed, so that
+legalization keeps them together and a change of one via or wire sets the bit.
+The floorplan check holds the placed and the routed top to eight abutting pairs.
