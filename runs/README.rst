@@ -362,3 +362,30 @@ standard-cell area without taps, in um2.
      - 8 / 3
      - 0
      - 8,165.3 / 3,077.9
+   * - :doc:`spares-01-grid`
+     - subband
+     - 35 spare groups, final stage; sign-off slack check
+     - 6.5
+     - 0.0
+     - 9.8
+     - 1
+     - 0 (router)
+     - 8,181.4
+   * - :doc:`spares-01-grid`
+     - txdfe
+     - 15 spare groups, the band's outside every region, final stage
+     - -1.8
+     - -1.8
+     - 4.5
+     - 8
+     - 0 (router)
+     - 3,201.3
+   * - :doc:`spares-01-grid`
+     - txdfe
+     - every spare group in a region, final stage; sign-off slack check
+     - 5.2
+     - 0.0
+     - 7.6
+     - 1
+     - 0 (router)
+     - 3,085.3
