@@ -109,6 +109,11 @@ and no spare cell stands on it.
 Not run
 -------
 
-The whole sign-off, power and the hand-off views were not run. The top has no
-revision tie pairs until their wrapper is merged, so its floorplan check fails on
-that item alone, and its floorplan negative target with it.
+The whole sign-off, power and the hand-off views were not run. The top of this
+tree has no revision tie pairs until their wrapper is merged, so its floorplan
+check fails on that item alone, and its floorplan negative target with it. In a
+copy of the tree with the wrapper merged, the top was synthesized again and taken
+to the final stage: the eight pairs stood abutting and fixed beside their loads
+in the hub, the routed top passed every item of the floorplan check, and the copy
+with two bits' tie-low cells swapped failed it. That top's final reports gave
++15.7 ps of setup and +8.6 ps of hold.
