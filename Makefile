@@ -1,7 +1,7 @@
 # txdfe build: synthesis and layout of each level under build/<level>/
 LEVELS := subband txdfe
 STAGES := synth floorplan grid scan place cts groute route eco final gds picture
-CHECKS := check-floorplan check-slvt early final-timing
+CHECKS := check-floorplan check-floorplan-negative check-slvt early final-timing
 VIEWS := views
 
 # levels run one at a time, each with its own thread limit
@@ -13,6 +13,7 @@ all: place-subband
 help:
 	@echo "targets: <stage>-<level> for stage in $(STAGES) and level in $(LEVELS)"
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
+	@echo "         check-floorplan-negative-<level>: the floorplan check on the checked DEF and on damaged copies"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
@@ -22,6 +23,7 @@ help:
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
 	@echo "         eco2-src, model-test-eco2, bench-test-eco2: release 2.2's patched copy, its model and its bench"
 	@echo "         check-icg-model: the clock gate's simulation model against the cell's Liberty, and damaged copies"
+	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -53,7 +55,7 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  equiv-subband equiv-txdfe flat-timing check-clock check-project
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -140,6 +142,14 @@ release-1.1-build:
 readme-picture: picture-txdfe
 	convert build/txdfe/txdfe.png -colors 64 PNG8:doc/txdfe.png
 
+# the floorplan and chain checks of each level on damaged copies of its placed
+# design: a spare in use, and at the top a revision pair pulled apart
+SPARE_NEGATIVE_CHECKS := $(foreach level,$(LEVELS),check-floorplan-negative-$(level) check-scan-negative-$(level))
+.PHONY: check-spares-negative
+check-spares-negative:
+	@status=0; for check in $(SPARE_NEGATIVE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
@@ -207,8 +217,8 @@ check-gating-subband check-gating-txdfe:
 
 # the check on a small netlist as it stands, then on damaged copies, each of
 # which must fail for its own reason: the listed bank renamed, the accumulator
-# with its addend tied low (so that it holds), the netlist cut short and a table
-# row that cannot be read
+# with its addend tied low (so that it holds), the spare flop on the clock, the
+# netlist cut short and a table row that cannot be read
 NEGATIVE_DIR := $(GATING_DIR)/negative
 check-gating-negative:
 	@mkdir -p $(NEGATIVE_DIR)
@@ -218,6 +228,7 @@ check-gating-negative:
 	@echo "passed as it must: intact: $$(tail -1 $(NEGATIVE_DIR)/intact.log)"
 	@sed 's/u_hold\.data_q/u_hold.spare_q/' tests/gating/gating.v > $(NEGATIVE_DIR)/renamed.v
 	@sed "s/\.B(accumulate)/.B(1'b0)/" tests/gating/gating.v > $(NEGATIVE_DIR)/no_addend.v
+	@sed 's/spare_g0_sdfh (\.CLK(spare_g0_low)/spare_g0_sdfh (.CLK(clk)/' tests/gating/gating.v > $(NEGATIVE_DIR)/spare_clocked.v
 	@head -n 40 tests/gating/gating.v > $(NEGATIVE_DIR)/truncated.v
 	@sed 's/^     - 9$$/     - nine/' tests/gating/specification.rst > $(NEGATIVE_DIR)/bad_row.rst
 	@status=0; \
@@ -229,6 +240,7 @@ check-gating-negative:
 	}; \
 	expect $(NEGATIVE_DIR)/renamed.v tests/gating/gating.v $(NEGATIVE_DIR)/renamed.v tests/gating/specification.rst 1 "u_hold.spare_q .*NOT LISTED"; \
 	expect $(NEGATIVE_DIR)/no_addend.v tests/gating/gating.v $(NEGATIVE_DIR)/no_addend.v tests/gating/specification.rst 1 "u_acc.total_q .*NOT LISTED"; \
+	expect $(NEGATIVE_DIR)/spare_clocked.v tests/gating/gating.v $(NEGATIVE_DIR)/spare_clocked.v tests/gating/specification.rst 1 "spare_g0_sdfh.CLK is on net clk"; \
 	expect $(NEGATIVE_DIR)/truncated.v tests/gating/gating.v $(NEGATIVE_DIR)/truncated.v tests/gating/specification.rst 2 "ends inside module"; \
 	expect $(NEGATIVE_DIR)/bad_row.rst tests/gating/specification.rst tests/gating/gating.v $(NEGATIVE_DIR)/bad_row.rst 2 "is not a count"; \
 	exit $$status
