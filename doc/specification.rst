@@ -1114,3 +1114,50 @@ cycles after ``run`` falls.
      - free
      - reset synchronizers of the west end, the hub and ``hresetn``
 
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry groups of spare cells, so that a fix after
+the base masks needs only metal masks. A group holds the cells of a small fix,
+all RVT, with its own tie cells to hold their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``INVx1``
+     - 2
+   * - ``NAND2x1``
+     - 2
+   * - ``NOR2x1``
+     - 2
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx2``
+     - 1 each
+   * - ``SDFHx1`` (scan flip-flop), ``ICGx1`` (clock gate)
+     - 1 each
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+The groups stand on a grid over each level's standard-cell area, so that every
+unit's logic lies within 40 um of a group in a partition and 60 um at the top.
+That puts 35 groups (490 cells, 0.9% of the partition's cells) in a partition and
+15 groups (210 cells, 1.0%) at the top, one in the hub, the band and each station
+row. :doc:`floorplan` gives the grid and the distances. Spares are not counted
+against the cell estimates of the statement of work.
+
+Every spare instance and net carries the prefix ``spare_``. The groups are
+inserted after the scan stitch, so no spare joins a chain. The inputs of a spare
+are tied to its group's tie cells, the clock pins of its flip-flop and clock gate
+included, so that neither is a sink of the clock tree. Its outputs are open.
+Spares are dont_touch, except the flip-flop and the clock gate. The flow's
+scripts and the project's checks that walk flip-flops, clock gates or tie cells
+leave spares out and count them apart. A spare in use, one whose output drives a
+load or whose input hangs on anything but its group's ties, stops the flow and
+fails the checks of a base layout. On a layout changed by a metal ECO, the spares
+that the ECO uses are listed by the ECO and are in use by design (:doc:`eco`).
+
+The revision field of ``ID`` (see Identification above) is the other provision
+for metal changes. Its tie pairs are dont_touch from synthesis on, and each pair
+is placed abutting by the placement stage and checked on the routed top.
