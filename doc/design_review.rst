@@ -9,7 +9,9 @@ review of the clock and power plan after the first full layout pass. The fourth
 (EC-1 to EC-4) is the review of the release 1.1 change, the clipped-sum flag
 made as an ECO on the released top; its checks ran at 85b2acd, whose tree holds
 the ECO flow (:doc:`eco`). The fifth (CG-1 to CG-4) is the review of release 2.0,
-clock gating throughout on a new base layout. The last column names the test or
+clock gating throughout on a new base layout, and the sixth (MO-1 to MO-5) that
+of releases 2.1 and 2.2, spare cells and a revision field in a new base layout,
+then a metal-only ECO on its routed top. The last column names the test or
 run; its state is given in :doc:`verification` and in the run records.
 
 .. list-table::
@@ -293,3 +295,72 @@ run; its state is given in :doc:`verification` and in the run records.
        and the specification say so.
      - Bench run ``align`` (partition 4 stopped after sample 85,000 and enabled
        after 87,000) on the RTL and the netlists.
+   * - MO-1
+     - medium
+     - Bounding the sum at six times 32,767 misses that a partition's output is
+       17 bits: the NCO's rotation of a full-scale sample reaches about 46,341,
+       six parts reach 278,040, and that clips even at a shift of 3. A
+       full-scale case would fail the generator's own check or the bench.
+     - The reason for the reset value 3 is that the sum clips only above about
+       262,140, against 65,535 at 1, so six parts of up to 43,689 pass.
+       ``ERROR[19]`` can still be set at the reset value. The new case
+       ``reset_shift`` states its largest part (43,689) and largest shifted sum
+       (32,766) from the model.
+     - Release 2.2's bench run ``reset_shift`` on the patched RTL and the ECO
+       netlist (the sign-off of ``txdfe_eco2``); the specification's
+       ``SUM_SHIFT`` paragraph in the patch; the case fails on the unpatched
+       RTL (:doc:`../runs/txdfe_eco2-01-bench`).
+   * - MO-2
+     - medium
+     - A register's synthesized name carries a suffix that encodes its reset
+       value, so ``sum_shift[1]`` is renamed by the patched synthesis. Pairing
+       by exact name would see one register added and one removed and hang the
+       bit on a spare flip-flop with a tied clock and no chain.
+     - Registers are paired by their RTL names without the suffix. The changed
+       register keeps its instance, clock and chain, and only its D cone is
+       patched. The ECO's cones stage fails on a register added or removed.
+     - ``make eco2-check-negative`` (the cones stage on a renamed and on an
+       unnamed changed register); the ``[frozen]`` check of ``txdfe_eco2``
+       with cells added, removed, moved and resized 0; equivalence of the ECO
+       netlist with the patched RTL; scan shift on the ECO'd top.
+   * - MO-3
+     - medium
+     - The flow takes every flip-flop, clock gate and tie as live. The gate
+       reports call on a spare gate's output net, which has none; the scan
+       stitch chains every scan flip-flop present, and the floorplan check fails
+       an unchained one; the leaf search beside the SRAMs takes a spare's tie
+       cell for a leaf buffer.
+     - Spares carry the prefix ``spare_`` and are inserted after the scan
+       stitch. Every script and check that walks flip-flops, gates or ties
+       skips the prefix and counts spares apart; a spare in use stops the flow
+       and fails the checks. At the top every group joins a placement region,
+       since the tree builder otherwise put the hub's gated trees outside the
+       hub.
+     - The final stage and project checks of both 2.1 levels; ``make
+       check-spares-negative`` (a spare driving a load and a spare flip-flop on
+       the clock must fail the floorplan, chain and gating checks);
+       :doc:`../runs/spares-01-grid`.
+   * - MO-4
+     - low
+     - The placement stage's tie repair deletes each tie cell that drives a
+       net and places a new one beside its load, skipping only dont_touch
+       cells. A revision bit's connected tie would move to the read logic
+       while its partner stays, so the one-via change becomes a long route.
+       The four-state run has a model only for the clock gate.
+     - The wrapper's cells and nets are dont_touch from synthesis on; each pair
+       is placed abutting by the top's placement stage and checked on the
+       routed top; the four-state run has models of both tie cells.
+     - The floorplan check of the routed top (8 abutting pairs, seen to fail on
+       a copy with two bits swapped); ``make check-xprop``;
+       :doc:`../runs/txdfe-08-revision-ties`; the 2.2 ECO's rerouted revision
+       nets.
+   * - MO-5
+     - low
+     - Release 1.1's ECO copies only the RTL, bench and model, and its design
+       file reads cases from the tree, so a case made by the patched model has
+       no home. The bench, already over its 40 s, gains a run.
+     - The patch extends the case generator, make writes the case into the
+       patched copy (``make eco2-src``), and the ECO's design file reads its
+       cases there. The record gives the bench's time against 40 s.
+     - ``make bench-test-eco2`` and the sign-off of ``txdfe_eco2``;
+       :doc:`../runs/txdfe_eco2-01-bench` (seven runs, 73.4 s).
