@@ -1,7 +1,7 @@
 # txdfe build: synthesis and layout of each level under build/<level>/
 LEVELS := subband txdfe
 STAGES := synth floorplan grid scan place cts groute route eco final gds picture
-CHECKS := check-floorplan check-slvt early final-timing
+CHECKS := check-floorplan check-floorplan-negative check-slvt early final-timing
 VIEWS := views
 
 # levels run one at a time, each with its own thread limit
@@ -13,6 +13,7 @@ all: place-subband
 help:
 	@echo "targets: <stage>-<level> for stage in $(STAGES) and level in $(LEVELS)"
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
+	@echo "         check-floorplan-negative-<level>: the floorplan check on the checked DEF and on damaged copies"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
@@ -23,6 +24,8 @@ help:
 	@echo "         eco2-src, model-test-eco2, bench-test-eco2: release 2.2's patched copy, its model and its bench"
 	@echo "         eco2: release 2.2, the metal-only ECO on release 2.1's top (eco2-check, eco2-check-negative,"
 	@echo "         eco2-touched, eco2-picture, equiv-txdfe_eco2, signoff-txdfe_eco2)"
+	@echo "         check-icg-model: the clock gate's simulation model against the cell's Liberty, and damaged copies"
+	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -53,8 +56,9 @@ flat-timing check-clock port-budgets:
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  equiv-subband equiv-txdfe flat-timing check-clock check-project eco2-check eco2-check-negative equiv-txdfe_eco2
+TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project eco2-check eco2-check-negative \
+  equiv-txdfe_eco2
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -83,7 +87,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
-  check-gating-txdfe check-gating-negative \
+  check-gating-txdfe check-gating-negative check-icg-model \
   eco2 eco2-check signoff-txdfe_eco2 flat-timing-eco2 check-clock-eco2 check-project-eco2 check-floorplan-eco2 \
   check-slvt-eco2 signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
@@ -142,6 +146,14 @@ release-1.1-build:
 readme-picture: picture-txdfe
 	convert build/txdfe/txdfe.png -colors 64 PNG8:doc/txdfe.png
 
+# the floorplan and chain checks of each level on damaged copies of its placed
+# design: a spare in use, and at the top a revision pair pulled apart
+SPARE_NEGATIVE_CHECKS := $(foreach level,$(LEVELS),check-floorplan-negative-$(level) check-scan-negative-$(level))
+.PHONY: check-spares-negative
+check-spares-negative:
+	@status=0; for check in $(SPARE_NEGATIVE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
@@ -160,6 +172,44 @@ check-fir:
 	build/checks/fir/obj/Vtb +sweep +samples=560 > build/checks/fir/sweep.log 2>&1 || { tail -20 build/checks/fir/sweep.log; exit 1; }
 	grep -h "checked" build/checks/fir/run.log build/checks/fir/sweep.log
 
+# the clock gate's simulation model, which the FIR unit bench, the four-state run
+# and the scan shift runs take, against the cell's Liberty statetable over every sequence of three input
+# steps; then damaged copies of the model, each of which must fail, and a table
+# that can't be read
+ICG_CELL := ICGx1_ASAP7_75t_R
+ICG_MODEL := sim/cells/$(ICG_CELL).v
+ICG_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+ICG_DIR := build/checks/icg
+.PHONY: check-icg-model
+check-icg-model:
+	@mkdir -p $(ICG_DIR)
+	scripts/icg_vectors --liberty $(ICG_LIBERTY) --cell $(ICG_CELL) --out $(ICG_DIR)/steps.txt
+	@sed 's/if (!CLK)/if (CLK)/' $(ICG_MODEL) > $(ICG_DIR)/open_high.v
+	@sed 's/ENA | SE/ENA/' $(ICG_MODEL) > $(ICG_DIR)/no_test_enable.v
+	@sed 's/if (!CLK) begin/begin/' $(ICG_MODEL) > $(ICG_DIR)/no_latch.v
+	@sed 's/H - - : - : N/H - - : - : X/' $(ICG_LIBERTY) > $(ICG_DIR)/bad_table.lib
+	@status=0; \
+	run() { \
+	  verilator --binary --timing --build-jobs 4 -Wno-fatal --top-module icg_model_tb -Mdir $(ICG_DIR)/$$1 \
+	    $$2 tests/icg/icg_model_tb.sv > $(ICG_DIR)/$$1.build.log 2>&1 || { tail -5 $(ICG_DIR)/$$1.build.log; return 2; }; \
+	  $(ICG_DIR)/$$1/Vicg_model_tb +steps=$(ICG_DIR)/steps.txt > $(ICG_DIR)/$$1.log 2>&1; \
+	}; \
+	if run model $(ICG_MODEL) && grep -q "^ICG MODEL PASS" $(ICG_DIR)/model.log; then \
+	  echo "passed as it must: $$(grep -h "ICG MODEL" $(ICG_DIR)/model.log)"; \
+	else echo "FAIL: $(ICG_MODEL) differs from the cell"; head -10 $(ICG_DIR)/model.log; status=1; fi; \
+	for damaged in open_high no_test_enable no_latch; do \
+	  if cmp -s $(ICG_DIR)/$$damaged.v $(ICG_MODEL); then echo "FAIL: $$damaged is not damaged"; status=1; continue; fi; \
+	  run $$damaged $(ICG_DIR)/$$damaged.v; result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q "ICG MODEL FAIL" $(ICG_DIR)/$$damaged.log; then \
+	    echo "failed as it must: $$damaged: $$(grep -o "ICG MODEL FAIL.*" $(ICG_DIR)/$$damaged.log)"; \
+	  else echo "FAIL: $$damaged gave exit $$result"; status=1; fi; \
+	done; \
+	scripts/icg_vectors --liberty $(ICG_DIR)/bad_table.lib --cell $(ICG_CELL) --out $(ICG_DIR)/bad_steps.txt \
+	  > $(ICG_DIR)/bad_table.log 2>&1; result=$$?; \
+	if [ $$result -eq 2 ]; then echo "failed as it must: bad_table: $$(tail -1 $(ICG_DIR)/bad_table.log)"; \
+	else echo "FAIL: bad_table gave exit $$result"; status=1; fi; \
+	exit $$status
+
 # clock gating coverage of each level's synthesized netlist against the
 # specification's clock gate table; the top reads the partition's timing view
 GATING_DIR := build/checks/gating
@@ -172,8 +222,8 @@ check-gating-subband check-gating-txdfe:
 
 # the check on a small netlist as it stands, then on damaged copies, each of
 # which must fail for its own reason: the listed bank renamed, the accumulator
-# with its addend tied low (so that it holds), the netlist cut short and a table
-# row that cannot be read
+# with its addend tied low (so that it holds), the spare flop on the clock, the
+# netlist cut short and a table row that cannot be read
 NEGATIVE_DIR := $(GATING_DIR)/negative
 check-gating-negative:
 	@mkdir -p $(NEGATIVE_DIR)
@@ -183,6 +233,7 @@ check-gating-negative:
 	@echo "passed as it must: intact: $$(tail -1 $(NEGATIVE_DIR)/intact.log)"
 	@sed 's/u_hold\.data_q/u_hold.spare_q/' tests/gating/gating.v > $(NEGATIVE_DIR)/renamed.v
 	@sed "s/\.B(accumulate)/.B(1'b0)/" tests/gating/gating.v > $(NEGATIVE_DIR)/no_addend.v
+	@sed 's/spare_g0_sdfh (\.CLK(spare_g0_low)/spare_g0_sdfh (.CLK(clk)/' tests/gating/gating.v > $(NEGATIVE_DIR)/spare_clocked.v
 	@head -n 40 tests/gating/gating.v > $(NEGATIVE_DIR)/truncated.v
 	@sed 's/^     - 9$$/     - nine/' tests/gating/specification.rst > $(NEGATIVE_DIR)/bad_row.rst
 	@status=0; \
@@ -194,6 +245,7 @@ check-gating-negative:
 	}; \
 	expect $(NEGATIVE_DIR)/renamed.v tests/gating/gating.v $(NEGATIVE_DIR)/renamed.v tests/gating/specification.rst 1 "u_hold.spare_q .*NOT LISTED"; \
 	expect $(NEGATIVE_DIR)/no_addend.v tests/gating/gating.v $(NEGATIVE_DIR)/no_addend.v tests/gating/specification.rst 1 "u_acc.total_q .*NOT LISTED"; \
+	expect $(NEGATIVE_DIR)/spare_clocked.v tests/gating/gating.v $(NEGATIVE_DIR)/spare_clocked.v tests/gating/specification.rst 1 "spare_g0_sdfh.CLK is on net clk"; \
 	expect $(NEGATIVE_DIR)/truncated.v tests/gating/gating.v $(NEGATIVE_DIR)/truncated.v tests/gating/specification.rst 2 "ends inside module"; \
 	expect $(NEGATIVE_DIR)/bad_row.rst tests/gating/specification.rst tests/gating/gating.v $(NEGATIVE_DIR)/bad_row.rst 2 "is not a count"; \
 	exit $$status

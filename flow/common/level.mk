@@ -54,8 +54,10 @@ $(eval $(call stage_stamp,scan,$(BUILD_DIR)/3_grid.odb $(LOAD) flow/common/scan_
 $(BUILD_DIR)/4_scan.odb: $(STAMPS)/scan.sha
 	$(call pnr_run,flow/common/scan_swap.tcl,$(BUILD_DIR)/logs/4_scan.log)
 
+SPARE_SCRIPTS := flow/common/spare_cells.tcl flow/common/report_spares.tcl
 $(eval $(call stage_stamp,place,$(BUILD_DIR)/4_scan.odb $(LOAD) flow/common/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
+  flow/common/spares.tcl $(SPARE_SCRIPTS) flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) \
+  $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call pnr_run,flow/common/place.tcl,$(BUILD_DIR)/logs/5_place.log)
 	scripts/slvt_share $(BUILD_DIR)/5_place.v > $(BUILD_DIR)/reports/5_place_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/5_place_slvt.txt
@@ -73,14 +75,14 @@ gds: $(BUILD_DIR)/$(DESIGN_TOP).gds
 picture: $(BUILD_DIR)/$(DESIGN_TOP).png
 
 ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common/extract.tcl flow/common/report_timing.tcl \
-  flow/common/report_clock.tcl $(CONFIG) $(SDC_FILE)
+  flow/common/report_clock.tcl $(SPARE_SCRIPTS) $(CONFIG) $(SDC_FILE)
 
 # a level may build its tree with a script of its own; its tap balance and its
 # reports across the levels follow it through the later stages
 CTS_SCRIPT ?= flow/common/cts.tcl
 LEVEL_REPORTS := $(wildcard $(FLOW_LEVEL_DIR)/report_levels.tcl $(FLOW_LEVEL_DIR)/report_band.tcl \
   $(FLOW_LEVEL_DIR)/balance.tcl)
-$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb $(CTS_SCRIPT) \
+$(eval $(call stage_stamp,cts,$(BUILD_DIR)/5_place.odb $(CTS_SCRIPT) flow/common/clock_branch.tcl \
   $(wildcard $(FLOW_LEVEL_DIR)/clock_trunk.tcl) $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sha
 	$(call layout_run,$(CTS_SCRIPT),$(BUILD_DIR)/logs/6_cts.log)
@@ -99,7 +101,8 @@ $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)
 
 $(eval $(call stage_stamp,final,$(BUILD_DIR)/9_eco.odb flow/common/final.tcl flow/common/report_gate.tcl \
-  $(LEVEL_REPORTS) $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+  flow/common/report_gates.tcl flow/common/report_branches.tcl flow/common/clock_branch.tcl $(LEVEL_REPORTS) \
+  $(SCAN_SDC_FILE) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/10_final.odb: $(STAMPS)/final.sha
 	$(call layout_run,flow/common/final.tcl,$(BUILD_DIR)/logs/10_final.log)
 	scripts/slvt_share $(BUILD_DIR)/10_final.v > $(BUILD_DIR)/reports/10_final_slvt.txt; test $$? -lt 2 && cat $(BUILD_DIR)/reports/10_final_slvt.txt
@@ -234,6 +237,32 @@ CHECK_DEF ?= $(BUILD_DIR)/5_place.def
 check-floorplan: $(CHECK_DEF)
 	DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E "^(pass|pending|FAIL|check_floorplan)" $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+
+# the floorplan check on the checked DEF as it stands, then on damaged copies,
+# each of which must fail for its own reason: a spare's output on its group's
+# tie net, a spare register's clock pin on the clock net and, where the level
+# has revision tie pairs, two bits' tie-low cells swapped
+FLOORPLAN_NEGATIVE_DIR := $(BUILD_DIR)/checks/floorplan_negative
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(CHECK_DEF)
+	@mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	@sed 's/^    - spare_g0_high /&( spare_g0_inv_0 Y ) /' $< > $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def
+	@sed -e 's/ ( spare_g0_sdfh CLK )//' -e 's/^    - clk ( PIN clk )/& ( spare_g0_sdfh CLK )/' $< \
+	  > $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def
+	$(if $(REVISION_BITS),@sed -e 's/g_bit\\\[0\\\]\.u_low/SWAPPED/g' -e 's/g_bit\\\[1\\\]\.u_low/g_bit\\[0\\].u_low/g' \
+	  -e 's/SWAPPED/g_bit\\[1\\].u_low/g' $< > $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def)
+	@status=0; \
+	expect() { \
+	  if [ $$1 != $< ] && cmp -s $$1 $<; then echo "FAIL: $$1 is not damaged"; status=1; return; fi; \
+	  DEF_FILE=$$1 $(OPENROAD) scripts/check_floorplan.tcl > $$1.log 2>&1; result=$$?; \
+	  if [ $$result -eq $$2 ] && grep -q "$$3" $$1.log; then echo "$$4 as it must: $$(basename $$1): $$(grep -m1 "$$3" $$1.log)"; \
+	  else echo "FAIL: $$1 gave exit $$result without /$$3/"; status=1; fi; \
+	}; \
+	expect $< 0 "^check_floorplan: all passed" passed; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def 1 "FAIL: spare spare_g0_inv_0/Y drives" failed; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed; \
+	$(if $(REVISION_BITS),expect $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def 1 "FAIL: revision bit 0: .* do not abut" failed;) \
+	exit $$status
 
 # share of SLVT cells in the placed netlist, or in another stage's
 SLVT_STAGE ?= 5_place
