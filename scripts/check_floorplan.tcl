@@ -276,7 +276,8 @@ foreach index [dict get $census incomplete] { lappend spare_faults "group $index
 if {![dict get $census groups]} { lappend spare_faults "no spare groups" }
 foreach fault $spare_faults { fail spares "spare $fault" }
 if {![llength $spare_faults]} {
-  pass "[dict get $census groups] spare groups of [dict get $census cells] cells, none used"
+  set used [llength [spares_used]]
+  pass "[dict get $census groups] spare groups of [dict get $census cells] cells, [expr {$used ? "$used used by an ECO" : "none used"}]"
 }
 set far {}
 foreach row [spare_distances $block $groups] {

@@ -241,7 +241,9 @@ check-floorplan: $(CHECK_DEF)
 # the floorplan check on the checked DEF as it stands, then on damaged copies,
 # each of which must fail for its own reason: a spare's output on its group's
 # tie net, a spare register's clock pin on the clock net and, where the level
-# has revision tie pairs, two bits' tie-low cells swapped
+# has revision tie pairs, two bits' tie-low cells swapped. The spare register
+# on the clock net passes where an ECO's list of used spares names it, and
+# fails where the list names another
 FLOORPLAN_NEGATIVE_DIR := $(BUILD_DIR)/checks/floorplan_negative
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(CHECK_DEF)
@@ -251,15 +253,20 @@ check-floorplan-negative: $(CHECK_DEF)
 	  > $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def
 	$(if $(REVISION_BITS),@sed -e 's/g_bit\\\[0\\\]\.u_low/SWAPPED/g' -e 's/g_bit\\\[1\\\]\.u_low/g_bit\\[0\\].u_low/g' \
 	  -e 's/SWAPPED/g_bit\\[1\\].u_low/g' $< > $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def)
+	@echo "SDFHx1_ASAP7_75t_R spare_g0_sdfh" > $(FLOORPLAN_NEGATIVE_DIR)/used.txt
+	@echo "SDFHx1_ASAP7_75t_R spare_g1_sdfh" > $(FLOORPLAN_NEGATIVE_DIR)/used_other.txt
 	@status=0; \
 	expect() { \
 	  if [ $$1 != $< ] && cmp -s $$1 $<; then echo "FAIL: $$1 is not damaged"; status=1; return; fi; \
-	  DEF_FILE=$$1 $(OPENROAD) scripts/check_floorplan.tcl > $$1.log 2>&1; result=$$?; \
+	  SPARES_USED=$$5 DEF_FILE=$$1 $(OPENROAD) scripts/check_floorplan.tcl > $$1.log 2>&1; result=$$?; \
 	  if [ $$result -eq $$2 ] && grep -q "$$3" $$1.log; then echo "$$4 as it must: $$(basename $$1): $$(grep -m1 "$$3" $$1.log)"; \
 	  else echo "FAIL: $$1 gave exit $$result without /$$3/"; status=1; fi; \
 	}; \
 	expect $< 0 "^check_floorplan: all passed" passed; \
 	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_output.def 1 "FAIL: spare spare_g0_inv_0/Y drives" failed; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 0 "1 used by an ECO" passed $(FLOORPLAN_NEGATIVE_DIR)/used.txt; \
+	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed \
+	  $(FLOORPLAN_NEGATIVE_DIR)/used_other.txt; \
 	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed; \
 	$(if $(REVISION_BITS),expect $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def 1 "FAIL: revision bit 0: .* do not abut" failed;) \
 	exit $$status

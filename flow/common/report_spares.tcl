@@ -9,6 +9,7 @@ set faults [spare_faults $groups]
 
 set out [open $build/reports/$stage.spares.txt w]
 puts $out "groups [dict get $census groups] cells [dict get $census cells]"
+if {[llength [spares_used]]} { puts $out "used by an ECO: [join [spares_used] {, }]" }
 dict for {master count} [dict get $census kinds] { puts $out [format "  %-24s %5d" $master $count] }
 
 set problems {}

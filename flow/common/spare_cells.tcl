@@ -46,8 +46,18 @@ proc spare_census {groups} {
 }
 
 # a spare is used once an output drives a load, or an input (a clock pin among
-# them) hangs on anything but its own group's tie cells
+# them) hangs on anything but its own group's tie cells; the spares that an ECO
+# names in the file SPARES_USED, last word of each line, may be
+proc spares_used {} {
+  if {![info exists ::env(SPARES_USED)] || $::env(SPARES_USED) eq ""} { return {} }
+  set file [open $::env(SPARES_USED)]
+  set names [lmap line [split [string trim [read $file]] \n] { lindex $line end }]
+  close $file
+  return $names
+}
+
 proc spare_faults {groups} {
+  set used [spares_used]
   set faults {}
   dict for {index insts} $groups {
     if {$index eq "none"} {
@@ -55,6 +65,7 @@ proc spare_faults {groups} {
       continue
     }
     foreach inst $insts {
+      if {[$inst getName] in $used} continue
       set tie [spare_is_tie $inst]
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
