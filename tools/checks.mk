@@ -64,7 +64,8 @@ $(CHECKS_DIR)/cells.v: $(CELL_MODELS)
 .PHONY: check-scan
 check-scan: $(CHECKS_DIR)/cells.v
 	@for netlist in $(NETLISTS); do test -f $$netlist || { echo "SCAN FAIL: no netlist $$netlist"; exit 1; }; done
-	scripts/netlist_walk chains --top $(DESIGN_TOP) $(CELL_LEFS) --plusargs $(CHECKS_DIR)/scan.plusargs $(NETLISTS) \
+	scripts/netlist_walk chains --top $(DESIGN_TOP) $(CELL_LEFS) --plusargs $(CHECKS_DIR)/scan.plusargs \
+	  $(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(NETLISTS) \
 	  > $(CHECKS_DIR)/scan_chains.txt 2>&1 || { cat $(CHECKS_DIR)/scan_chains.txt; exit 1; }
 	@tail -1 $(CHECKS_DIR)/scan_chains.txt
 	$(SIMULATOR) -nospecify $< $(wildcard sim/macros/*.sv) $(NETLISTS) tests/scan/scan_shift.sv \
@@ -74,7 +75,9 @@ check-scan: $(CHECKS_DIR)/cells.v
 	  test $$status -eq 0 && grep -q "^SCAN PASS" $(CHECKS_DIR)/scan_shift.log
 
 # the chain walk on a copy of the level's netlist with a spare register's clock
-# pin moved from its tie cell to the clock port, which it must fail
+# pin moved from its tie cell to the clock port, which it must fail, then on the
+# same copy with an ECO's list of used spares: it passes where the list names
+# that register and fails where it names another
 .PHONY: check-scan-negative
 check-scan-negative:
 	@test -f $(BUILD_DIR)/$(CHECK_STAGE).v || { echo "SCAN FAIL: no netlist $(BUILD_DIR)/$(CHECK_STAGE).v"; exit 1; }
@@ -87,6 +90,16 @@ check-scan-negative:
 	  result=$$?; line=$$(grep -m1 "spare_g0_sdfh/CLK is on net clk" $(CHECKS_DIR)/scan_negative/spare_clock.log); \
 	  if [ $$result -eq 2 ] && [ -n "$$line" ]; then echo "failed as it must: spare_clock.v: $$line"; \
 	  else echo "FAIL: spare_clock.v gave exit $$result"; tail -3 $(CHECKS_DIR)/scan_negative/spare_clock.log; exit 1; fi
+	@echo "SDFHx1_ASAP7_75t_R spare_g0_sdfh" > $(CHECKS_DIR)/scan_negative/used.txt
+	@echo "SDFHx1_ASAP7_75t_R spare_g1_sdfh" > $(CHECKS_DIR)/scan_negative/used_other.txt
+	@for list in used used_other; do \
+	  scripts/netlist_walk chains --top $(DESIGN_TOP) $(CELL_LEFS) --spares-used $(CHECKS_DIR)/scan_negative/$$list.txt \
+	    $(CHECKS_DIR)/scan_negative/spare_clock.v $(if $(PARTITION),$(PARTITION_BUILD_DIR)/$(CHECK_STAGE).v) \
+	    > $(CHECKS_DIR)/scan_negative/$$list.log 2>&1; echo "$$list $$?"; \
+	done > $(CHECKS_DIR)/scan_negative/lists.txt
+	@if grep -qx "used 0" $(CHECKS_DIR)/scan_negative/lists.txt && grep -qx "used_other 2" $(CHECKS_DIR)/scan_negative/lists.txt; \
+	  then echo "as it must: spare_clock.v passes where the ECO's list names the spare, and fails where it names another"; \
+	  else echo "FAIL: the list of used spares: $$(tr '\n' ' ' < $(CHECKS_DIR)/scan_negative/lists.txt)"; exit 1; fi
 
 # register stages from every partition's output register to the top's, in the
 # synthesized netlist and in the layout's
