@@ -393,9 +393,13 @@ foreach entry $used {
   lassign $entry master spare distance group
   note [format "  %-22s %-24s %-20s %8.2f" $master $spare $group $distance]
 }
-note "cells replaced [llength $replaced], each with its inputs on a spare tie:"
-foreach entry $replaced { note "  [join $entry {  }]" }
-note "nets removed [llength $removed_nets]: [join $removed_nets {, }]"
+if {[llength $replaced]} {
+  note "cells replaced [llength $replaced], each with its inputs on a spare tie:"
+  foreach entry $replaced { note "  [join $entry {  }]" }
+} else {
+  note "cells replaced 0"
+}
+note "nets removed [llength $removed_nets][expr {[llength $removed_nets] ? ": [join $removed_nets {, }]" : ""}]"
 note "nets to route [llength $routed]: [join $routed {, }]"
 if {[llength $open]} { note "outputs left open on [join $open {, }]" }
 set left {}
