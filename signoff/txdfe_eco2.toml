@@ -18,7 +18,9 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 2.2 changes metal only: the spares and revision ties are wired again on M2 to M4, with the vias from M1"
 
 # no cell added, removed, moved or resized; the nets routed again stay at the
-# trial run's count, the changed nets and their spares' tie nets
+# trial run's count of six: the two revision bits' nets, the changed register's
+# old and new data nets, the reset net that the spare reads and the spare
+# group's tie net
 [[goal]]
 figure = "cells_added"
 max = 0
