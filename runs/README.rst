@@ -416,3 +416,12 @@ standard-cell area without taps, in um2.
      - 1
      - 0 (router)
      - 3,085.3
+   * - :doc:`txdfe_eco2-02-layout`
+     - txdfe_eco2
+     - release 2.2 on release 2.1's top: one spare XOR2 and two revision bits, six nets routed again on M2 to M4; frozen, equiv and rtl pass
+     - 15.7
+     - 0.0
+     - 8.6
+     - not globally routed
+     - 0 (router)
+     - 3,033.4
