@@ -194,13 +194,23 @@ which must fail: a used spare renamed, one of another kind, an unused spare on a
 used spare's net, a revision tie one site from its partner, bit 0's loads on its
 other tie, a moved cell, a cell of another size and a moved trunk wire.
 
+Release 2.1's spare checks fail on a spare in use: the spare report of every
+stage, the floorplan check and the chain walk of the scan check. The edit writes
+the spares that it used, and any spare tie that holds replaced logic, to
+``eco/spares_used.txt``, and the ECO's final stage and its checks pass that file
+as ``SPARES_USED``. A spare that the file names is then counted as used by the
+ECO, and any other spare in use still fails (``make check-spares-negative``).
+
 The sign-off configuration ``signoff/txdfe_eco2.toml`` includes the top's locked
 limits. Its ``[frozen]`` table starts from release 2.1's final DEF and keeps the
 base layers (the same cells in the same places, fill too), placement, ports,
-pins and outline, and the layers that the ECO's wires do not use. Its goals hold
+pins and outline, and the layers that the ECO's wires do not use, V4 to M9. M1
+changes, because the new vias on the spares' pins reach it. Its goals hold
 the cells added, removed, moved and resized at 0 and the nets routed again at
 the trial run's count. Equivalence is proved against the patched RTL's synthesis
 onto the spares, and the patched bench runs on the patched RTL. ``make signoff``
 signs off the partition, release 2.1's top and then the ECO, with the project's
 own checks on the ECO's layout (flat timing, the clock, scan shift, the
 four-state run, stages and channels, floorplan and SLVT share).
+
+The trial run and its figures are recorded in :doc:`../runs/txdfe_eco2-02-layout`.
