@@ -2,7 +2,6 @@ set build $::env(BUILD_DIR)
 read_db $::env(ECO2_START_DB)
 source $build/eco/patch.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(SPARE_PREFIX)
@@ -34,7 +33,7 @@ proc output_of {inst} {
 }
 
 # dont_touch is lifted from every cell and net that the edit changes, and set
-# again at the end, so that later stages keep them as the release did
+# again before the database is written
 set untouched {}
 proc lift {object} {
   if {[$object isDoNotTouch]} {
@@ -106,15 +105,20 @@ set before {}
 dict for {master insts} $free { dict set before $master [llength $insts] }
 note "free spares at the start: [join [lmap {master count} $before { list $master $count }] {, }]"
 
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "eco: no cell $name" }
+  return $inst
+}
+
 proc net_of {reference} {
   set block [ord::get_db_block]
   lassign $reference kind name pin
   switch $kind {
     inst {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-      if {$inst eq "NULL"} { error "eco: no cell $name" }
-      set net [[$inst findITerm $pin] getNet]
+      set net [[[find_cell $name] findITerm $pin] getNet]
       if {$net eq "NULL"} { error "eco: $name/$pin drives no net" }
       return $net
     }
@@ -128,21 +132,6 @@ proc net_of {reference} {
   }
 }
 
-proc find_cell {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-  if {$inst eq "NULL"} { error "eco: no cell $name" }
-  return $inst
-}
-
-proc find_register {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-  if {$inst eq "NULL"} { error "eco: no register $name" }
-  return $inst
-}
 
 # revision bits: each changed bit's net, with its loads and its name, is
 # driven by the other tie of its pair, and the first tie takes that tie's open
@@ -176,7 +165,7 @@ foreach move $eco_revision {
 set register_of {}
 foreach register $eco_registers {
   lassign $register name data
-  if {[lindex $data 0] eq "new"} { dict set register_of [lindex $data 1] [find_register $name] }
+  if {[lindex $data 0] eq "new"} { dict set register_of [lindex $data 1] [find_cell $name] }
 }
 set chosen {}
 proc wanted_place {cell} {
@@ -327,7 +316,7 @@ foreach cell $eco_cells {
 set dead_nets {}
 foreach register $eco_registers {
   lassign $register name data
-  set inst [find_register $name]
+  set inst [find_cell $name]
   set iterm [$inst findITerm D]
   set old_net [$iterm getNet]
   lift $inst
