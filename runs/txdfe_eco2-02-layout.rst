@@ -125,6 +125,19 @@ touched paths (``make eco2-touched``), worst slack in ps:
 
 The revision and tie nets carry no timed path.
 
+Flat timing of both levels (``make flat-timing-eco2``) gave the same figures on
+release 2.1's top and on the ECO's:
+
+::
+
+   func slow setup wns 14.0 ps tns 0.0 ps hold wns 24.0 ps tns 0.0 ps
+   func fast setup wns 205.3 ps tns 0.0 ps hold wns 3.5 ps tns 0.0 ps
+   scan_shift slow setup wns 2613.8 ps tns 0.0 ps hold wns 24.0 ps tns 0.0 ps
+   scan_shift fast setup wns 2791.9 ps tns 0.0 ps hold wns 6.2 ps tns 0.0 ps
+
+``make check-clock-eco2`` passed (insertion 556.8 ps and skew 56.8 ps at SS,
+346.7 ps and 38.7 ps at FF).
+
 Checks and sign-off trial
 -------------------------
 
@@ -187,5 +200,15 @@ final stage and failed its scan and floorplan checks. They now accept the
 spares named in the ECO's ``eco/spares_used.txt`` and still fail on any other,
 as ``make check-spares-negative`` shows on both levels.
 
+The hand-off views of the ECO's top were built and checked against a sign-off
+run of the slack check alone (``signoff run ... --only slack``), since the full
+run's report did not exist yet:
+
+::
+
+   pass: txdfe timing: func setup SS 15.7 ps against 15.7 ps (+0.0) at u_coef_synth.u_sincos.p2b_low_s4[19]$_DFF_P_/D;
+     hold FF 7.8 ps against 8.6 ps (-0.8) at u_sum6.smp_q[1]$_SDFF_PP0_/SI; margin 25 ps
+   check_handoff: txdfe all passed
+
 Not run: the ECO's full sign-off (bench, gate-level runs, power, drop, DRC and
-LVS among them) and its hand-off views.
+LVS among them), and ``make signoff`` from a clean clone.
