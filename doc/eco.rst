@@ -160,7 +160,8 @@ inputs changes (``flow/txdfe/eco2/stages.mk``).
        special wiring, shape for shape, so that the router keeps it. The
        changed nets are routed on M2 to M4, or up to the lowest pin shape of
        a partition pin that one of them reaches, and their wiring is spliced
-       into the edited DEF.
+       into the edited DEF. ``reports/eco2_route_layers.txt`` gives each
+       net's wire length and layers before and after.
    * - load, final, gds
      - The spliced DEF becomes the stage database ``9_eco.odb``, and the
        release's final stage and GDS merge run on it unchanged.

@@ -78,11 +78,14 @@ $(BUILD_DIR)/eco2_1_edit.odb: $(STAMPS)/edit.sha
 ECO2_MIN_LAYER := M2
 ECO2_MAX_LAYER := M4
 $(eval $(call stage_stamp,route,$(BUILD_DIR)/eco2_1_edit.odb $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/splice.py \
-  $(CONFIG),TOOL_VERSIONS ECO2_MIN_LAYER ECO2_MAX_LAYER))
+  $(ECO2_SCRIPTS)/net_layers.py $(CONFIG),TOOL_VERSIONS ECO2_MIN_LAYER ECO2_MAX_LAYER))
 $(BUILD_DIR)/eco2_2_route.def: $(STAMPS)/route.sha
 	$(call layout_run,$(ECO2_SCRIPTS)/route.tcl,$(BUILD_DIR)/logs/eco2_2_route.log)
 	python3 $(ECO2_SCRIPTS)/splice.py --edit $(BUILD_DIR)/eco2_1_edit.def --routed $(BUILD_DIR)/eco/route_scratch.def \
 	  --nets $(BUILD_DIR)/eco/changed_nets.txt --out $@
+	python3 $(ECO2_SCRIPTS)/net_layers.py --start $(ECO2_START_DEF) --final $@ --nets $(BUILD_DIR)/eco/changed_nets.txt \
+	  > $(BUILD_DIR)/reports/eco2_route_layers.txt
+	tail -1 $(BUILD_DIR)/reports/eco2_route_layers.txt
 
 # the spliced layout takes the place of the routed repair stage's database, so
 # that the final stage reports the ECO as it reports the release
