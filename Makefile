@@ -57,8 +57,8 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project eco2-check eco2-check-negative \
-  equiv-txdfe_eco2
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project model-test-eco2 bench-test-eco2 \
+  eco2-check eco2-check-negative equiv-txdfe_eco2
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -88,8 +88,8 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
   check-gating-txdfe check-gating-negative check-icg-model \
-  eco2 eco2-check signoff-txdfe_eco2 flat-timing-eco2 check-clock-eco2 check-project-eco2 check-floorplan-eco2 \
-  check-slvt-eco2 signoff-pending
+  eco2 eco2-check eco2-check-negative equiv-txdfe_eco2 signoff-txdfe_eco2 flat-timing-eco2 check-clock-eco2 \
+  check-project-eco2 check-floorplan-eco2 check-slvt-eco2 signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
