@@ -16,8 +16,9 @@ ECO2_CHECKS := $(ECO2_LEVEL) -f tools/checks.mk CHECK_STAGE=10_final SLVT_STAGE=
 synth-txdfe_eco2: eco2-src views-subband
 	+$(MAKE) --no-print-directory $(ECO2_STAGES) synth
 
-# the ECO starts from release 2.1's final database
-eco2: final-txdfe synth-txdfe_eco2
+# the ECO starts from release 2.1's final database; its GDS merge takes the
+# partition's layout, which CI's flow does not stream on its own
+eco2: final-txdfe gds-subband synth-txdfe_eco2
 	+$(MAKE) --no-print-directory $(ECO2_STAGES) gds
 
 eco2-check: eco2
