@@ -9,9 +9,11 @@ north edge. ``clk`` enters at the southwest corner. The function behind the port
 is given in :doc:`specification` and the ports and registers in :doc:`interface`.
 These notes give what the chip must provide around the block.
 
-Figures that rest on a run are those of the run records named beside them. Both
-levels are signed off in release 2.0 (:doc:`release_notes`), whose clock gates
-change none of the ports' timing or function.
+Figures that rest on a run are those of the run records named beside them. The
+current release is 2.2, a metal-only ECO on the base layout of release 2.1; both
+levels and the ECO's top are signed off (:doc:`release_notes`). Neither release
+changed the ports' timing, and 2.2 changes only the reset value of
+``SUM_SHIFT`` and the revision field of ``ID``.
 
 Outline and pins
 ----------------
@@ -112,14 +114,14 @@ the constraints reserve (20 ps for setup, 8 ps for hold).
    * - transition at the pin from a BUFx4, SS and FF
      - 26 ps and 12 ps
      - 34 ps and 16 ps
-   * - insertion to the latest register, SS and FF, limit 650 ps (run release 2.0)
-     - 560.1 ps and 354.8 ps
+   * - insertion to the latest register, SS and FF, limit 650 ps (run release 2.1)
+     - 556.8 ps and 346.7 ps
      -
-   * - skew across both levels, SS and FF, limit 120 ps (run release 2.0)
-     - 55.0 ps and 42.4 ps
+   * - skew across both levels, SS and FF, limit 120 ps (run release 2.1)
+     - 56.8 ps and 38.7 ps
      -
-   * - mean arrival at the top's registers, SS (run release 2.0)
-     - 489.6 ps
+   * - mean arrival at the top's registers, SS (run release 2.1)
+     - 493.0 ps
      -
 
 In scan shift both clocks run at 200 MHz from the tester.
@@ -287,15 +289,16 @@ The longest chain takes 2,393 shifts, 12.0 us at 200 MHz.
 Power
 -----
 
-The block draws 404.3 mW at the typical corner while it computes the
-testbench's sustained workload, six subbands at 30.72 Msps, of which 200.1 mW in
-the SRAM macros (run release 2.0; release 1.1: 442.9 mW), about 580 mA on each
-rail at 0.7 V. With three subbands at 7.68 to 30.72 Msps and three partitions
-disabled it draws 264.2 mW, of which 197.4 mW in the SRAM macros. The SRAM share
+The block draws 403.4 mW at the typical corner while it computes the
+testbench's sustained workload, six subbands at 30.72 Msps, of which 200.0 mW in
+the SRAM macros (run release 2.1; release 2.0: 404.3 mW, release 1.1: 442.9 mW),
+about 580 mA on each rail at 0.7 V. With three subbands at 7.68 to 30.72 Msps and
+three partitions disabled it draws 263.5 mW, of which 197.4 mW in the SRAM
+macros. The spare cells only leak, 0.4 uW in all. The SRAM share
 is the macros' model figure, charged on every clock edge whatever the chip
 enable, and an estimate. Eight blocks draw about 3.2 W at full load, 4.6 A a
 rail. The sign-off's own power check, averaged over the whole workload run with
-its setup and idle time, gives 308.3 mW.
+its setup and idle time, gives 307.5 mW.
 
 The static drop analysis assumes bumps on the M9 straps. Each rail's bumps stand
 on a square grid of 50 um, the other rail's grid is offset by 25 um in both
@@ -311,10 +314,10 @@ match this grid or the drop must be analysed again.
      - measured
    * - partition, from its M6 supply pins to its cells
      - 0.75%
-     - 0.37% on VDD and 0.39% on VSS (run release 2.0)
+     - 0.35% on VDD and 0.37% on VSS (run release 2.1)
    * - top, from the bump pads to the partitions' pins and its own cells
      - 2.25%
-     - 0.64% on VDD and 0.72% on VSS (run release 2.0)
+     - 0.79% on VDD and 0.81% on VSS (run release 2.1)
    * - the chip, above the bump pads
      - none
      -
@@ -344,10 +347,29 @@ summation. Every ``smp_`` pin is driven from a register of the summation, and
    * - ``sym_sync`` sampled to ``smp_mark`` at the east edge (``T_OUT``)
      - 99,313
 
+Spare cells and metal changes
+-----------------------------
+
+Both levels carry groups of spare cells for changes in metal only: 35 groups in
+each partition and 15 at the top, each with two inverters, two NAND2, two NOR2,
+an AOI22, an OAI22, an XOR2, a buffer, a scan flip-flop, a clock gate and its own
+tie cells, all RVT. Every unit lies within 40 um of a group in a partition and
+60 um at the top. Spare instances and nets carry the prefix ``spare_``; their
+inputs are tied, their outputs open, and they stand on no scan chain and no clock
+tree, so a test program and a power analysis of the chip can leave them out. The
+grid and distances are in :doc:`floorplan`, section Spare cells.
+
+``ID[7:0]`` is the revision, driven from a pair of abutting tie cells a bit, so
+that one via or wire sets it. It reads 0x01 on release 2.1's base layout and 0x02
+in release 2.2. A part's ``ID`` therefore tells software which metal revision it
+is. Release 2.2's GDS, netlist and views replace 2.1's top; the partition's are
+2.1's in both. The ECO flow and its checks are described in :doc:`eco`.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
+and release 2.2's top to ``build/handoff/txdfe_eco2/``,
 the partition first, since the top's timing models hold the partition's. It
 brings each level's layout up to date through its GDS stage, then copies the
 final database (``10_final``) beside the views and runs the flow's own view
@@ -424,7 +446,7 @@ check, and any failure fails the target.
      - the top, timed from its netlist, SPEF and functional constraints with
        the partition's slow and fast models and the SRAM models, gives a worst
        setup slack at the slow corner and a worst hold slack at the fast corner
-       each within 25 ps of the sign-off run's ``setup/func/SS`` and
+       each within 10 ps of the sign-off run's ``setup/func/SS`` and
        ``hold/func/FF`` in ``build/signoff/txdfe/report.json``
 
 The views carry one set of parasitics for every corner and the port budgets as
@@ -433,10 +455,14 @@ parasitics at each corner and resolves the budgets itself. Before the final
 stage took its parasitics from the sign-off's extractor, on the layout of run
 txdfe 05, the sign-off's worst setup slack stood 17.6 ps under the final stage's
 (-11.9 ps against 5.7 ps). In release 1.0 the views gave the sign-off's worst
-setup slack exactly and its worst hold slack 1.8 ps lower. The margin of 25 ps
-covers the earlier gap, with room for the partition's model, which stands in for
-the partition's netlist in both timings. A figure outside it means that a view
-differs from what was signed off or that the sign-off run is of another layout.
+setup slack exactly and its worst hold slack 1.8 ps lower, and no later release
+has differed by more (release 2.1: 0.0 ps and 0.8 ps). The margin was 25 ps until
+release 2.1, whose damaged copy with every SPEF capacitance a thousand times too
+small moved the slack by only 22.4 ps and 22.7 ps and passed. It is now 10 ps,
+which leaves room for the partition's model, which stands in for the partition's
+netlist in both timings, and catches that copy. A figure outside it means that a
+view differs from what was signed off or that the sign-off run is of another
+layout.
 
 ``make check-handoff-negative`` builds and checks the views, then runs each
 check on a copy of its view damaged as below, and passes only when every check
@@ -471,8 +497,9 @@ Open items
    * - item
      - state
    * - sign-off of the block
-     - closed: ``SIGNOFF PASS`` for both levels and every project check in
-       release 2.0; nothing is pending
+     - closed: ``SIGNOFF PASS`` for both levels and release 2.2's top, and
+       every project check, in the run of releases 2.1 and 2.2; nothing is
+       pending
    * - bump plan
      - the 50 um grid of 16 um pads is an assumption until the chip confirms it
    * - SRAM figures

@@ -46,10 +46,11 @@ handoff_partition_lib = $(if $(PARTITION),$(HANDOFF_ROOT)/$(PARTITION)/$(PARTITI
 handoff_macro_libs = $(filter-out $(PARTITION_LIB),$(MACRO_LIB_FILES)) $(call handoff_partition_lib,$(1))
 
 # the top's worst slack, timed from its views alone, against its sign-off run;
-# the margin covers the sign-off's own extraction at each corner and its own
-# resolution of the port budgets
+# the views have stayed within 1.8 ps of the sign-off in every release since the
+# final stage took the sign-off's extraction, and at 25 ps a SPEF with every
+# capacitance a thousand times too small passed on release 2.1's top (22.7 ps)
 HANDOFF_SIGNOFF_REPORT := build/signoff/$(DESIGN_TOP)/report.json
-HANDOFF_SLACK_MARGIN := 25
+HANDOFF_SLACK_MARGIN := 10
 HANDOFF_CHECK = SRAM_LIB_FILES="$(filter-out $(PARTITION_LIB),$(MACRO_LIB_FILES))" $(PYTHON_EXE) scripts/check_handoff \
   $(HANDOFF_DIR) $(DESIGN_TOP) $(if $(PARTITION),--partition $(HANDOFF_ROOT)/$(PARTITION) \
   --signoff $(HANDOFF_SIGNOFF_REPORT) --margin $(HANDOFF_SLACK_MARGIN))
