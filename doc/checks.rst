@@ -74,10 +74,24 @@ Project checks
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
-placed layouts and ``make signoff`` on the routed ones.
+placed layouts and ``make signoff`` on the routed ones. From release 2.1 it also
+holds the spare groups: every group whole, none in use but those that an ECO
+lists (``eco/spares_used.txt`` of the ECO's build), and every unit within the
+level's distance of a group. At the top it requires the eight revision tie pairs
+to abut in one row. ``check-floorplan-negative-<level>`` runs it on damaged
+copies of the checked layout (a spare output driving a net, a spare flip-flop's
+clock on ``clk``, at the top a revision pair pulled apart), and
+``check-scan-negative-<level>`` runs the chain walk on a netlist in which a spare
+flip-flop joins a chain; each must fail. ``check-spares-negative`` runs all four,
+and shows that a spare listed as used by an ECO passes while another fails.
 
 Release 1.1's top was held to the same checks on its own layout by targets that
-stand at 85b2acd with its ECO flow (:doc:`eco`).
+stand at 85b2acd with its ECO flow (:doc:`eco`). Release 2.2's top is held to
+them by ``check-floorplan-eco2``, ``check-slvt-eco2``, ``check-project-eco2``,
+``flat-timing-eco2`` and ``check-clock-eco2``, which read the ECO's final
+layout, and by the ECO's own checks, ``eco2-check`` and ``eco2-check-negative``
+(:doc:`eco`). ``equiv-txdfe_eco2`` proves the ECO's final netlist equal to the
+patched RTL.
 
 The gating check decides a hold from the logic, not from names: a flop holds
 when its next state, as a function of its own output and of the other inputs of

@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only ECO on release 2.1's routed top. ``SUM_SHIFT`` now
+resets to 3, so that the block leaves reset at the shift with the most headroom
+and a subband enabled before software sets the shift is scaled down rather than
+clipped. ``ID`` reads 0x7D5E0602. Nothing else changed: ports, registers, their
+other reset values and every case that writes ``SUM_SHIFT`` behave as in 2.1,
+and the partition is 2.1's.
+
+- The change is ``eco/release-2.2.patch`` (register file, specification,
+  interface, model, case generator and testbench), applied by make to a copy.
+  The testbench's expected reset values follow the patch, and a new case,
+  ``reset_shift``, plays six subbands without writing ``SUM_SHIFT`` at the
+  largest part that cannot clip at 3 (43,689; largest shifted sum 32,766).
+- The layout change is one spare XOR2 (``spare_g12_xor2``, 9.5 um from the
+  register) that gives ``sum_shift[1]`` its new data input, and the two revision
+  bits moved to the other tie of their abutting pairs. Six nets were routed again
+  on M2 to M4 with every other net held. No cell was added, removed, moved or
+  resized, and the layers V4 to M9 are 2.1's.
+- The changed register's setup slack went from 196.9 to 131.2 ps at SS and its
+  hold from 68.4 to 83.8 ps at FF. The block's worst paths are 2.1's.
+
+It was built and judged in the same run as release 2.1, recorded in
+:doc:`../runs/release-2.2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/txdfe_eco2.toml``
+     - ``SIGNOFF PASS txdfe_eco2`` (30 passed), the lock compared: frozen
+       check with cells added, removed, moved and resized 0 and 6 nets routed
+       again; setup +15.7 ps (SS), hold +8.6 ps (FF)
+   * - equivalence
+     - the sign-off's check against the patched synthesis; the project's proof
+       of the ECO's netlist against the patched RTL
+   * - the patched bench
+     - seven runs on the patched RTL, its synthesis and the ECO's netlist,
+       ``reset_shift`` included
+   * - project checks on the ECO's top
+     - flat timing, the clock across both levels, scan shift, the four-state
+       run, stages, channels, floorplan and SLVT: all passed
+   * - ECO checks
+     - ``make eco2-check`` passed and ``make eco2-check-negative`` caught 10
+       of 10 damaged copies
+
+Known weaknesses: release 2.1's. The bench's seven runs of the patched copy take
+about 73 s against the budget of 40 s.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new base layout of both levels with spare cells and a revision
+field that one via per bit can set, so that a fix after the base masks needs
+metal masks only. Function, ports, registers and the testbench are release
+2.0's, and ``ID`` still reads 0x7D5E0601.
+
+- Both levels carry groups of 14 spare cells (inverters, NAND2, NOR2, AOI22,
+  OAI22, XOR2, a buffer, a scan flip-flop, a clock gate and their tie cells):
+  35 groups and 490 cells in a partition (0.90% of its cells), 15 groups and 210
+  cells at the top (0.97%). Every unit lies within 36.0 um of a group in a
+  partition and 45.1 um at the top (limits 40 and 60 um). Spares are inserted
+  after the scan stitch, join no chain and no clock tree, and only leak.
+- ``ID[7:0]``, the revision, comes from a pair of tie cells a bit, kept from
+  synthesis on and placed abutting in the hub.
+- At the top each spare group joins a placement region, because the tree
+  builder put the hub's gated trees outside the hub while some registers stood
+  outside every region (:doc:`../runs/spares-01-grid`).
+- Power at TT, everything but the SRAM macros: 203.35 mW on the full workload
+  and 66.14 mW on the partial load (2.0: 204.20 and 66.86).
+
+It was built and judged by one run of ``make signoff SIGNOFF_RECORD=1`` in a clean
+clone of ``df082da`` (120 minutes, ``sign-off: 25 passed, 0 failed``, release 2.2
+included), then ``make handoff`` and ``make check-handoff-negative`` in the same
+clone at ``33a756c``, whose changes after ``df082da`` are the hand-off check's
+margin, a make prerequisite of the ECO and documents. It is recorded in
+:doc:`../runs/release-2.1`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/subband.toml``
+     - ``SIGNOFF PASS subband`` (28 passed): setup +6.5 ps (SS), hold +9.8 ps
+       (FF), static drop 0.37%, utilization 60.6%
+   * - ``signoff run signoff/txdfe.toml``
+     - ``SIGNOFF PASS txdfe`` (29 passed), the lock compared: setup +15.7 ps
+       (SS), hold +8.6 ps (FF), static drop 0.81%
+   * - flat timing of both levels
+     - functional setup +14.0 ps (SS), hold +3.5 ps (FF); scan shift setup
+       +2,613.8 ps
+   * - clock across both levels
+     - insertion 556.8 ps, skew 56.8 ps at SS
+   * - project checks
+     - all passed, with the spare groups, the revision pairs, the gating
+       coverage of both levels and SLVT 13.3% and 14.1%
+   * - hand-off
+     - views of the partition, 2.1's top and 2.2's top built and checked; each
+       top timed from its views alone gives setup +15.7 ps (sign-off +15.7)
+       and hold +7.8 ps (sign-off +8.6); ``make check-handoff-negative``
+       caught 5 of 5, 7 of 7 and 7 of 7 damaged views, once the timing check's
+       margin went from 25 to 10 ps (at 25 ps a SPEF with every capacitance a
+       thousand times too small passed, 22.7 ps off)
+
+Known weaknesses: release 2.0's stand. The bench's six runs take 72 to 77 s
+against the budget of 40 s; the cause is measured (:doc:`../runs/bench-01-profile`)
+and is the simulator's cost of about 620 gated clocks. Flat hold at FF fell
+from 8.8 to 3.5 ps, on a symbol input into the top's steering.
+
 Release 2.0
 -----------
 

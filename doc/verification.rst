@@ -804,3 +804,27 @@ and a sixth run, ``+test=workload +case=rewrite +last=4999``, now catches both
        and enables the other five and fails at samples 3,017 to 3,019 with the
        mutant in partition 1.
 
+
+Releases 2.1 and 2.2
+--------------------
+
+Release 2.1 changes no function, so the bench is release 2.0's, held equal to
+the locked copy, and passes unchanged on the RTL and on both levels' final
+netlists. ``ID`` reads 0x7D5E0601 through the revision wrapper's tie cells, which
+the simulator takes from their models in ``sim/cells``. The four-state run
+elaborates the wrapper with those models and checks ``ID`` after each reset
+order. The partition's mutant draw caught 28 of 30 (one proved equivalent, one
+set aside by the command's rule for an SRAM's idle pins) and 18 of 20, the top's
+29 of 30 and 20 of 20. Every survivor is one of 2.0's and is analysed above. The
+spare cells are added in the layout only, so no simulation on RTL sees them; the
+gate-level runs of the final netlists carry them with tied inputs, and the
+equivalence proof of each routed netlist (``make equiv-subband``,
+``equiv-txdfe``) passes with them present.
+
+Release 2.2's bench, model and case generator are changed by the patch, and the
+patched copy's own document "txdfe verification" describes its new case
+``reset_shift`` and the changed reset checks. The sign-off of ``txdfe_eco2`` runs
+the seven runs of the patched bench on the patched RTL, on its synthesis onto
+the spare kinds and on the ECO's final netlist. The figures are in the run
+record "Release 2.2", and the case's failure on the unpatched RTL in the run
+record "txdfe_eco2-01".

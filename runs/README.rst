@@ -425,3 +425,21 @@ standard-cell area without taps, in um2.
      - not globally routed
      - 0 (router)
      - 3,033.4
+   * - :doc:`release-2.1`
+     - both
+     - release 2.1 signed off from a clean clone of df082da (partition / top)
+     - 6.5 / 15.7
+     - 0.0
+     - 9.8 / 8.6
+     - 6 / 3
+     - 0
+     - 8,181.4 / 3,033.4
+   * - :doc:`release-2.2`
+     - txdfe_eco2
+     - release 2.2, the ECO on 2.1's top, signed off in the same run
+     - 15.7
+     - 0.0
+     - 8.6
+     - not globally routed
+     - 0 (router)
+     - 3,033.4

@@ -48,11 +48,8 @@ With the spares in, the top's first tree pass built the trees behind its clock
 gates with their buffers outside the hub: every buffer of the 839-register tree
 behind ``u_coef_synth.u_sincos_gate`` stood west of the hub, in the band or in
 the row channel, with 2,372 um of wire against 1,084 um without spares, 297 ps of
-slew at a register and 104 ps of skew.
-
-::
-
-   [INFO CTS-0901]  Latency 224.4 - 328.5 ps, skew 104.1 ps, largest slew at a register 297.1 ps, wire 2372 um
+slew at a register and 104 ps of skew (the tree builder's own summary gave a
+latency of 224.4 to 328.5 ps for that tree).
 
 The placement of that bank was the same within a few tenths of a micron in both
 runs. Trial runs of the tree pass alone on the placed top showed the cause. The

@@ -163,7 +163,7 @@ Checks and sign-off trial
    caught clock: FAIL: clock net clk_trunk_root_net changed its wiring or sinks
 
 The project's checks on the ECO's layout passed: equivalence of its netlist
-with the patched RTL (``EQUIVALENT (exit 0)``), the four-state runs, scan shift
+with the patched RTL (the proof passed), the four-state runs, scan shift
 (``SCAN PASS: 28 chains, 7344 shifts``), stages and channels, the floorplan
 check (``15 spare groups of 210 cells, 1 used by an ECO``, every pair abutting)
 and the SLVT share (14.1%).
@@ -190,7 +190,7 @@ the frozen check failed on those layers. The stages cannot keep them there,
 because the register's data pin always leaves that net, but nets wired on M5 to
 M7 now cost 100 um in the search. When the scratch script put spares on a stand-in, the
 same routing session with M4 as the top layer stopped on a partition pin that
-one of its nets reached only on M5 (GRT-0029), so the top layer is now raised
+one of its nets reached only on M5, and the global router stopped there, so the top layer is now raised
 to such a pin. The first frozen trial listed M1, whose
 changes were the new vias on the spares' pins, and it was taken out of the kept
 layers.
