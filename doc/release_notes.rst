@@ -50,7 +50,7 @@ It was built and judged in the same run as release 2.1, recorded in
        of 10 damaged copies
 
 Known weaknesses: release 2.1's. The bench's seven runs of the patched copy take
-about 73 s against the budget of 40 s.
+69 s in the release run (73 s in the first trial) against the budget of 40 s.
 
 Release 2.1
 -----------
@@ -108,7 +108,7 @@ margin, a make prerequisite of the ECO and documents. It is recorded in
        margin went from 25 to 10 ps (at 25 ps a SPEF with every capacitance a
        thousand times too small passed, 22.7 ps off)
 
-Known weaknesses: release 2.0's stand. The bench's six runs take 72 to 77 s
+Known weaknesses: release 2.0's stand. The bench's six runs took 75 and 77 s
 against the budget of 40 s; the cause is measured (:doc:`../runs/bench-01-profile`)
 and is the simulator's cost of about 620 gated clocks. Flat hold at FF fell
 from 8.8 to 3.5 ps, on a symbol input into the top's steering.
