@@ -1,7 +1,7 @@
 diff -ruN a/doc/checks.rst b/doc/checks.rst
 --- a/doc/checks.rst
 +++ b/doc/checks.rst
-@@ -188,7 +188,7 @@
+@@ -211,7 +211,7 @@
       - limit
     * - four-state reset run
       - no unknown control output in the three runs (``both``, ``clk_first``,
@@ -96,12 +96,13 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -797,3 +797,33 @@
-        and enables the other five and fails at samples 3,017 to 3,019 with the
-        mutant in partition 1.
- 
-+Release 2.2
-+-----------
+@@ -828,3 +828,34 @@
+ the spare kinds and on the ECO's final netlist. The figures are in the run
+ record "Release 2.2", and the case's failure on the unpatched RTL in the run
+ record "txdfe_eco2-01".
++
++Release 2.2: the patched bench
++------------------------------
 +
 +Release 2.2 resets ``SUM_SHIFT`` to 3, and ``ID`` reads 0x7D5E0602. The bench
 +expects 3 among the ``regs`` run's reset values and in the register check after
