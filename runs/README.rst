@@ -443,3 +443,12 @@ standard-cell area without taps, in um2.
      - not globally routed
      - 0 (router)
      - 3,033.4
+   * - :doc:`release-2.2`
+     - both
+     - repeat of the release run at 1d119e2 after CI's failure, figures compared
+     - 6.5 / 15.7
+     - 0.0
+     - 9.8 / 8.6
+     - 6 / 3
+     - 0
+     - 8,181.4 / 3,033.4

@@ -211,3 +211,30 @@ On the unpatched RTL the run fails at sample 0 (output at the rail, 32,767
 against 11,998), as do the reset checks of ``align`` and ``regs``
 (:doc:`txdfe_eco2-01-bench`).
 
+
+Repeat at 1d119e2
+-----------------
+
+CI failed on ``677d4fe``: the verification plan had gained a section after the
+patch was made, so the patch's hunk for that document no longer applied, and the
+patched model, bench, ECO checks and proof could not run. ``1d119e2`` rebases
+that hunk onto the document's new last section and changes nothing else. In a
+clean clone of ``1d119e2`` beside the locked limits, ``.ci/run`` with an empty
+``HOME`` passed (``19 passed, 0 failed``, 35 minutes), and then ``make signoff``,
+without ``SIGNOFF_RECORD``, so that each level's ``record`` check compares its
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS subband: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txdfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS txdfe_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   sign-off: 25 passed, 0 failed
+
+The run took 110 minutes. The three final DEFs (sha256 ``a0e06674…``,
+``9bcdb13a…``, ``a6f4d279…``) equal the release run's byte for byte, and the
+sign-off slacks are the same: partition +6.5 / +9.8 ps, top and ECO top +15.7 /
++8.6 ps. The bench's runs took 68 s (partition's configuration), 66 s (top's)
+and 64 s (the ECO's seven), still over the 40 s goal. ``make handoff`` and
+``make check-handoff-negative`` then passed in the same clone (5 of 5, 7 of 7
+and 7 of 7 damaged views caught).

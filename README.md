@@ -30,25 +30,28 @@ power method in [doc/checks.rst](doc/checks.rst) and the release notes in
 ## Status
 
 The block is **signed off**. The current release is **2.2**, a metal-only ECO on
-the base layout of release **2.1**, both built and signed off by one run at
-commit `df082da`. Release 2.1 adds spare cell groups to both levels and drives the
-revision field of `ID` from tie pairs; release 2.2 changes the reset value of
-`SUM_SHIFT` from 1 to 3 and the revision from 0x01 to 0x02 with one spare XOR2
-and six rerouted nets, no cell added, removed, moved or resized. From a clean
-clone of `df082da`, with the locked limits beside it, `make signoff
-SIGNOFF_RECORD=1` gave `SIGNOFF PASS subband`, `SIGNOFF PASS txdfe` and
-`SIGNOFF PASS txdfe_eco2`, with every project check passing (`sign-off: 25
-passed, 0 failed`, 120 minutes). `make handoff` and `make check-handoff-negative`
-then built and checked the views of the partition, 2.1's top and 2.2's top in the
-same clone at `33a756c`, whose hand-off timing check allows 10 ps instead of 25
-(run records [runs/release-2.1.rst](runs/release-2.1.rst) and
+the base layout of release **2.1**. Release 2.1 adds spare cell groups to both
+levels and drives the revision field of `ID` from tie pairs; release 2.2 changes
+the reset value of `SUM_SHIFT` from 1 to 3 and the revision from 0x01 to 0x02
+with one spare XOR2 and six rerouted nets, no cell added, removed, moved or
+resized. From a clean clone of `1d119e2`, with the locked limits beside it
+(lock compared), `make signoff` gave `SIGNOFF PASS subband` (29 passed),
+`SIGNOFF PASS txdfe` (30) and `SIGNOFF PASS txdfe_eco2` (31), with every project
+check passing (`sign-off: 25 passed, 0 failed`, 110 minutes), and each level's
+`record` check found its figures within those that the release run wrote into
+[runs/signoff.csv](runs/signoff.csv). `make handoff` and `make
+check-handoff-negative` then passed in the same clone (views of the partition,
+2.1's top and 2.2's top; 5 of 5, 7 of 7 and 7 of 7 damaged views caught). The
+release run, `make signoff SIGNOFF_RECORD=1` in a clean clone of `df082da`, had
+given the same verdicts and final DEFs byte for byte equal to these (run records
+[runs/release-2.1.rst](runs/release-2.1.rst) and
 [runs/release-2.2.rst](runs/release-2.2.rst), release notes
 [doc/release_notes.rst](doc/release_notes.rst)). [signoff/pending](signoff/pending)
-is empty. The figures below are from that run and the checks of the same
-layouts, whose final DEFs were byte for byte those of the working tree at that
-commit, unless another run is named. The commits after `df082da` change the
-hand-off check's margin, a make prerequisite of the ECO for CI, records and
-documents; none changes a layout.
+is empty. The figures below are from the release run at `df082da` and the checks
+of the same layouts, unless another run is named. The commits after `df082da`
+change the hand-off check's margin, a make prerequisite of the ECO for CI, the
+documents' hunk of release 2.2's patch, records and documents; none changes a
+layout.
 
 Spares take 0.90% of a partition's cells and 0.97% of the top's, and every unit
 lies within 36.0 um of a group in a partition (limit 40) and 45.1 um at the top
@@ -128,11 +131,11 @@ scan shift through every chain, stage count, channels), and release 2.2: the
 patched model and bench, the ECO with its own checks and their damaged copies,
 and the proof of the ECO's netlist against the patched RTL. `make help` lists the
 stage targets of each level (`synth` to `final`, `gds`, `views`). From a clean
-clone of commit `67ae847`, with an empty `HOME`, `.ci/run` took 32 minutes and
-ended `19 passed, 0 failed`; the later commits change the hand-off check's
-margin, which CI does not run, records and documents. The run at `df082da` had
-failed three steps, because the ECO's GDS merge needed the partition's GDS,
-which CI's flow does not stream; `67ae847` builds it first.
+clone of commit `1d119e2`, with an empty `HOME`, `.ci/run` took 35 minutes and
+ended `19 passed, 0 failed`. CI had failed at `677d4fe` in the patched model and
+bench, the ECO's checks and its proof, because release 2.2's patch no longer
+applied to the verification plan after that document gained a section;
+`1d119e2` rebases the hunk.
 
     make signoff
 
