@@ -21,9 +21,6 @@ help:
 	@echo "         handoff: each level's views for chip integration, built from the final databases and checked"
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
-	@echo "         eco2-src, model-test-eco2, bench-test-eco2: release 2.2's patched copy, its model and its bench"
-	@echo "         eco2: release 2.2, the metal-only ECO on release 2.1's top (eco2-check, eco2-check-negative,"
-	@echo "         eco2-touched, eco2-picture, equiv-txdfe_eco2, signoff-txdfe_eco2)"
 	@echo "         check-icg-model: the clock gate's simulation model against the cell's Liberty, and damaged copies"
 	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
@@ -57,8 +54,7 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project model-test-eco2 bench-test-eco2 \
-  eco2-check eco2-check-negative equiv-txdfe_eco2
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -87,9 +83,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
-  check-gating-txdfe check-gating-negative check-icg-model \
-  eco2 eco2-check eco2-check-negative equiv-txdfe_eco2 signoff-txdfe_eco2 flat-timing-eco2 check-clock-eco2 \
-  check-project-eco2 check-floorplan-eco2 check-slvt-eco2 signoff-pending
+  check-gating-txdfe check-gating-negative check-icg-model signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
@@ -157,8 +151,6 @@ check-spares-negative:
 include tools/checks.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
-include flow/txdfe/eco2/patch.mk
-include flow/txdfe/eco2/layout.mk
 
 # the FIR alone against its formula: lengths, rates, swaps and withdrawn swaps
 FIR_FILES := rtl/txdfe_pkg.sv sim/macros/fakeram7_64x256.sv sim/cells/ICGx1_ASAP7_75t_R.v rtl/common/sram_64x256.sv \

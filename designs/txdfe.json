@@ -82,7 +82,8 @@
       "+test=regs +verilator+rand+reset+2 +verilator+seed+9 +seed=9",
       "+test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=workload +case=partial +last=20792",
-      "+test=workload +case=rewrite +last=4999"
+      "+test=workload +case=rewrite +last=4999",
+      "+test=workload +case=reset_shift +last=2999"
     ]
   },
   "spec": "doc/specification.rst",

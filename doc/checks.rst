@@ -211,7 +211,7 @@ from their typical views:
      - limit
    * - four-state reset run
      - no unknown control output in the three runs (``both``, ``clk_first``,
-       ``hclk_first``); ``ID`` read as 0x7D5E0601
+       ``hclk_first``); ``ID`` read as 0x7D5E0602
      - none unknown
    * - partition chains
      - 4 chains of 2,392, 2,393, 2,393 and 2,393 flops, three inverting

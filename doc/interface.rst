@@ -231,9 +231,9 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D5E0601
+     - 0x7D5E0602
      - [31:16] block code 0x7D5E, [15:8] subband count 6, [7:0] revision
-       0x01, set in the layout by one via or wire per bit
+       0x02, set in the layout by one via or wire per bit
    * - 0x004
      - ``CTRL``
      - RW
@@ -261,8 +261,8 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
    * - 0x014
      - ``SUM_SHIFT``
      - RW
-     - 1
-     - [1:0] output shift of the summation
+     - 3
+     - [1:0] output shift of the summation (reset 1 before release 2.2)
    * - 0x018
      - ``SYNTH``
      - RW1S

@@ -35,7 +35,7 @@ on numpy ``int64`` arrays.
    * - NCO and mixer
      - ``subframe_marks``, ``samples_since_mark``, ``nco_phase``, ``mix``
    * - summation
-     - ``sum6``
+     - ``sum6``, ``part_limit``
 
 ``block_output`` gives the top output for any set of output sample numbers. It
 takes one ``Partition`` per subband, the symbols and ``SUM_SHIFT``. A partition
@@ -57,6 +57,16 @@ clipped-sum flag:
 of its clear stays set. Its self-tests cover the thresholds at shifts 0, 1 and
 3, a set against a clear, the clip run's stimulus, and that no committed case
 clips, and ``gen_cases.py`` stops if a case would.
+
+In release 2.2 ``SUM_SHIFT`` resets to 3 and ``ID`` reads 0x7D5E0602, which the
+model holds as ``SUM_SHIFT_RESET`` and ``BLOCK_ID``. ``block_output`` and
+``block_clipped`` take the reset value when no shift is given, and a case that
+never writes ``SUM_SHIFT`` is computed at it. ``part_limit`` gives the largest
+part for which no sum of six parts can clip at a shift: 5,461 at 0, 10,922 at 1
+and 43,689 at the reset value. The self-tests check these limits, that the
+``reset_shift`` case writes no ``SUM_SHIFT`` and keeps every part within the
+limit, that one step more on any of its levels would exceed it, and that
+the generator stops the case when it is given a shift of 1 or a lower limit.
 
 Running
 -------

@@ -397,6 +397,15 @@ hub together. ``sum6`` forms the 20-bit sums of I and Q and
 ``smp = sat16(round_sh(sum))`` with ``sh`` = ``SUM_SHIFT`` (0 to 3; no rounding
 when 0). ``smp_mark`` at the east edge is the partitions' ``smp_mark``.
 
+``SUM_SHIFT`` resets to 3 from release 2.2, and to 1 before. A partition's
+output is 17 bits, because the NCO's rotation of a full-scale sample reaches about
+46,341, so six partitions can sum to about 278,040 and no shift rules out
+clipping. At a shift of 1 the sum clips from 65,535 up, which two full-scale
+partitions reach. At 3 it clips only from 262,140 up, so six partitions of up to
+43,689 each pass. The block therefore leaves reset at the shift with the most
+headroom, and a subband that is enabled before software sets the shift is scaled
+down rather than clipped. ``ERROR[19]`` can still be set at the reset value.
+
 From release 1.1 the summation also flags a clipped sample. A valid output
 sample is clipped when ``round_sh(sum)`` of I or of Q lies outside -32,768 to
 32,767, so that ``sat16`` changed it. The flag is registered with the sample and
@@ -439,7 +448,7 @@ and the revision in bits 7:0 (values in :doc:`interface`). The block code and th
 subband count are constants of the RTL. The revision tells apart parts that share
 the base layers. It is 0x01 on release 2.1's base layout and steps by one with
 every metal-only change of that layout, so software can tell a fixed part from
-the first.
+the first. Release 2.2, the first such change, reads 0x02.
 
 Each revision bit is driven by one of two tie cells, a tie-high and a tie-low
 that stand side by side, and the other stays open. A bit is therefore set in the

@@ -828,3 +828,34 @@ the seven runs of the patched bench on the patched RTL, on its synthesis onto
 the spare kinds and on the ECO's final netlist. The figures are in the run
 record "Release 2.2", and the case's failure on the unpatched RTL in the run
 record "txdfe_eco2-01".
+
+Release 2.2: the patched bench
+------------------------------
+
+Release 2.2 resets ``SUM_SHIFT`` to 3, and ``ID`` reads 0x7D5E0602. The bench
+expects 3 among the ``regs`` run's reset values and in the register check after
+every reset of ``align``, and 0x7D5E0602 in every read of ``ID``, including the
+first access after each reset. The four-state reset run reads ``ID`` as
+0x7D5E0602 too. The writes of ``SUM_SHIFT`` in ``regs`` and ``clip`` stay as
+they were.
+
+The release's RTL, bench, model and cases are a patched copy under the build
+folder. The bench reads its cases from the folder that ``+cases`` names
+(``tests/cases`` by default), and the ECO's design file passes the copy's
+folder to every run. Every committed case writes ``SUM_SHIFT`` at setup, so
+their outputs do not change. The patched generator writes one more case into
+the copy, which a seventh run plays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it checks
+     - design review
+   * - ``+test=workload +case=reset_shift +last=2999``
+     - Six subbands at 30.72 Msps that never write ``SUM_SHIFT``, each a
+       carrier at the largest level for which six parts cannot clip at the
+       reset value, in phase every 256 samples. Bit-exact from sample 0 to
+       2,999, and ``ERROR[19]`` must stay clear. With any other reset value
+       the samples differ from sample 0 on, so the run fails.
+     - MO-1, MO-5

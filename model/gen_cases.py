@@ -82,7 +82,8 @@ class Case:
     name: str
     summary: str
     partitions: list
-    sum_shift: int = 1
+    # None leaves SUM_SHIFT unwritten, at its reset value
+    sum_shift: int = None
     symbols: list = field(default_factory=list)
     setup_filters: dict = field(default_factory=dict)
     filter_updates: list = field(default_factory=list)
@@ -96,10 +97,16 @@ class Case:
     noisy_tags: bool = False
     seed: int = 1
     slack: int = 0
+    # bound on every partition's part in I and Q
+    part_limit: int = None
 
     @property
     def syncs(self):
         return (0, self.resync_half) if self.resync_half else (0,)
+
+    @property
+    def shift(self):
+        return model.SUM_SHIFT_RESET if self.sum_shift is None else self.sum_shift
 
 
 # symbols
@@ -547,13 +554,55 @@ def case_rewrite():
     return case
 
 
-CASES = [case_workload, case_align, case_first_filter, case_partial, case_rewrite]
+def carrier_symbol(size, level):
+    words = np.zeros(size, dtype=np.int64)
+    words[0] = model.join_words(level, level)
+    return words
+
+
+def highest_level(config, n, limit):
+    """Largest carrier level at which the partition's part stays within limit."""
+    low, high = 0, 32767
+    while low < high:
+        level = (low + high + 1) // 2
+        symbol = model.Symbol(0, 0, 0, carrier_symbol(config.size, level))
+        real, imag = model.partition_output(config, [symbol], n)
+        if max(np.abs(real).max(), np.abs(imag).max()) <= limit:
+            low = level
+        else:
+            high = level - 1
+    return low
+
+
+def case_reset_shift():
+    # each partition plays a carrier at bin 0 through an unscaled transform and a narrow filter,
+    # which barely overshoots its start; the NCO words lie 128 apart, so that the six phases
+    # agree at every 256th sample and the parts add in phase there
+    specs = []
+    for k in range(6):
+        mu, size = ((1, 1024), (2, 512))[k % 2]
+        specs.append((mu, size, 2, 16 + 128 * k, size.bit_length() - 1))
+    partitions, filters = base_partitions(specs, bandwidth=0x1000)
+    limit = model.part_limit(model.SUM_SHIFT_RESET)
+    case = Case("reset_shift", "six subbands at 30.72 Msps with SUM_SHIFT left at its reset value, each a "
+                "carrier at the largest level for which six parts cannot clip there, in phase every "
+                "256 samples", partitions, setup_filters=filters, seed=16, part_limit=limit)
+    count = 3000
+    n = np.arange(count)
+    for k, config in enumerate(partitions):
+        level = highest_level(config, n, limit)
+        case.symbols.append(model.Symbol(k, 0, 0, carrier_symbol(config.size, level)))
+    case.windows = [(0, count)]
+    return case
+
+
+CASES = [case_workload, case_align, case_first_filter, case_partial, case_rewrite, case_reset_shift]
 
 
 # output
 
 def register_writes(case):
-    writes = [(SETUP, SUM_SHIFT_ADDRESS, case.sum_shift)]
+    writes = [] if case.sum_shift is None else [(SETUP, SUM_SHIFT_ADDRESS, case.sum_shift)]
     for k, config in enumerate(case.partitions):
         writes.append((SETUP, mode_address(k), config.mode_word() if config.enable else 0))
         if not config.enable:
@@ -629,11 +678,15 @@ def build(case):
     played = [s for s in case.symbols if s.played]
     symbols, early = symbol_records(case, np.random.default_rng(case.seed + 1000))
     parts = model.block_parts(case.partitions, played, n, case.syncs)
-    real, imag = model.sum6(*parts, case.sum_shift)
+    real, imag = model.sum6(*parts, case.shift)
     # the bench expects ERROR[19] clear at the end of every case
-    clipped = int(np.sum(model.sum6_clipped(*parts, case.sum_shift)))
+    clipped = int(np.sum(model.sum6_clipped(*parts, case.shift)))
     if clipped:
         raise RuntimeError(f"{case.name}: {clipped} clipped samples in the windows")
+    largest_part = int(np.abs(np.array(parts)).max())
+    if case.part_limit is not None and largest_part > case.part_limit:
+        raise RuntimeError(f"{case.name}: a part reaches {largest_part}, over {case.part_limit}")
+    largest_sum = int(max(np.abs(total).max() for total in model.shifted_sums(*parts, case.shift)))
     last = int(n[-1])
     return {
         "regs": register_writes(case),
@@ -644,6 +697,8 @@ def build(case):
         "marks": model.mark_positions(last),
         "last": last,
         "saturated": int(np.sum((np.abs(real) >= 32767) | (np.abs(imag) >= 32767))),
+        "largest_part": largest_part,
+        "largest_sum": largest_sum,
     }
 
 
@@ -714,7 +769,8 @@ def main(argv=None):
                      data["last"], cycles))
         print(f"{case.name}: {len(data['symbols'])} symbol words, {len(data['expect'])} samples, "
               f"n_last {data['last']}, {cycles} cycles, {data['saturated']} saturated, "
-              f"slack {case.slack} cycles")
+              f"slack {case.slack} cycles, largest part {data['largest_part']}, "
+              f"largest shifted sum {data['largest_sum']}")
     if not args.cases:
         outputs[args.into / "cases.inc"] = table_text(rows)
 

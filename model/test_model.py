@@ -359,8 +359,59 @@ def test_cases_never_clip():
         data = gen_cases.build(case)
         played = [s for s in case.symbols if s.played]
         n = np.arange(data["last"] + 1)
-        clipped = model.block_clipped(case.partitions, played, n, case.sum_shift, case.syncs)
+        clipped = model.block_clipped(case.partitions, played, n, case.shift, case.syncs)
         assert not clipped.any(), case.name
+
+
+# the reset value of SUM_SHIFT and the case that plays at it
+
+def test_reset_shift_headroom():
+    limit = model.part_limit(model.SUM_SHIFT_RESET)
+    assert limit == 43689 and model.part_limit(1) == 10922 and model.part_limit(0) == EDGE_LEVEL
+    parts = np.full((6, 1), limit)
+    assert not model.sum6_clipped(parts, -parts, model.SUM_SHIFT_RESET).any()
+    assert model.sum6_clipped(parts + 1, parts, model.SUM_SHIFT_RESET).any()
+    assert model.sum6_clipped(parts, parts, 1).any()
+
+
+def test_reset_shift_case():
+    import gen_cases
+    case = gen_cases.case_reset_shift()
+    data = gen_cases.build(case)
+    limit = model.part_limit(model.SUM_SHIFT_RESET)
+    assert case.sum_shift is None and case.shift == model.SUM_SHIFT_RESET
+    assert all(address != gen_cases.SUM_SHIFT_ADDRESS for _, address, _ in data["regs"])
+    assert data["largest_part"] <= limit and data["largest_sum"] <= 32767
+    n = np.arange(data["last"] + 1)
+    assert model.block_clipped(case.partitions, case.symbols, n, 1).any()
+
+
+def test_reset_shift_levels_are_highest():
+    import gen_cases
+    case = gen_cases.case_reset_shift()
+    limit = model.part_limit(model.SUM_SHIFT_RESET)
+    n = np.arange(case.windows[-1][0] + case.windows[-1][1])
+    for symbol in case.symbols:
+        config = case.partitions[symbol.partition]
+        level = int(model.split_words(symbol.words[0])[0])
+        for step in (0, 1):
+            carrier = model.Symbol(0, 0, 0, gen_cases.carrier_symbol(config.size, level + step))
+            real, imag = model.partition_output(config, [carrier], n)
+            assert (max(np.abs(real).max(), np.abs(imag).max()) <= limit) == (step == 0)
+
+
+def test_reset_shift_check_detects_clip():
+    import gen_cases
+    limit = model.part_limit(model.SUM_SHIFT_RESET)
+    for name, value, reason in (("sum_shift", 1, "clipped"), ("part_limit", limit - 1, "over")):
+        case = gen_cases.case_reset_shift()
+        setattr(case, name, value)
+        try:
+            gen_cases.build(case)
+        except RuntimeError as error:
+            assert reason in str(error)
+        else:
+            raise AssertionError(f"the case passed with {name} {value}")
 
 
 # the clip run of the testbench: six equal partitions at 60 kHz and 256 points, each playing a

@@ -18,6 +18,10 @@ SUBFRAME_OUTPUTS = 2 * HALF_SUBFRAME_OUTPUTS
 T_ALIGN = 99300
 T_OUT = 99313
 
+# register values at reset
+BLOCK_ID = 0x7D5E0602
+SUM_SHIFT_RESET = 3
+
 # subband numerologies: (mu, N) -> cycles per subband sample
 SUPPORTED = {
     (0, 512): 192,
@@ -361,6 +365,11 @@ def sum6(real_parts, imag_parts, shift):
     return sat16(real), sat16(imag)
 
 
+def part_limit(shift, parts=6):
+    """Largest part magnitude for which no sum of the parts can clip at the shift."""
+    return ((32767 << shift) + (1 << shift >> 1) - 1) // parts
+
+
 def outside16(value):
     value = as_array(value)
     return (value < -32768) | (value > 32767)
@@ -536,7 +545,7 @@ def block_parts(partitions, symbols, n, syncs=(0,), fir_mults=FIR_MULTS):
     return np.array(real_parts), np.array(imag_parts)
 
 
-def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
+def block_output(partitions, symbols, n, sum_shift=SUM_SHIFT_RESET, syncs=(0,), fir_mults=FIR_MULTS):
     """Top output (smp_i, smp_q) for output sample numbers n (array).
 
     syncs lists the half subframes, counted from the first sym_sync, at which a
@@ -545,7 +554,7 @@ def block_output(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_
     return sum6(*block_parts(partitions, symbols, n, syncs, fir_mults), sum_shift)
 
 
-def block_clipped(partitions, symbols, n, sum_shift=1, syncs=(0,), fir_mults=FIR_MULTS):
+def block_clipped(partitions, symbols, n, sum_shift=SUM_SHIFT_RESET, syncs=(0,), fir_mults=FIR_MULTS):
     """Clipped flag of the top output for output sample numbers n, which sets ERROR[19]."""
     return sum6_clipped(*block_parts(partitions, symbols, n, syncs, fir_mults), sum_shift)
 

@@ -11,8 +11,8 @@ HANDOFF_TARGETS := $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 HANDOFF_NEGATIVE_TARGETS := $(foreach level,$(HANDOFF_LEVELS),check-handoff-negative-$(level))
 
 .PHONY: handoff check-handoff-negative $(HANDOFF_TARGETS) $(HANDOFF_NEGATIVE_TARGETS)
-handoff: $(HANDOFF_TARGETS) handoff-txdfe_eco2
-check-handoff-negative: $(HANDOFF_NEGATIVE_TARGETS) check-handoff-negative-txdfe_eco2
+handoff: $(HANDOFF_TARGETS)
+check-handoff-negative: $(HANDOFF_NEGATIVE_TARGETS)
 
 handoff-txdfe: handoff-subband
 

@@ -146,7 +146,7 @@ module reg_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       run <= 1'b0;
-      sum_shift <= 2'd1;
+      sum_shift <= 2'd3;
       synth_pending <= '0;
       synth_active <= '0;
     end else begin
@@ -265,7 +265,7 @@ module reg_bank
 
   revision_ties #(
     .WIDTH(8),
-    .VALUE(8'h01)
+    .VALUE(8'h02)
   ) u_revision (
     .value(revision)
   );
