@@ -231,9 +231,10 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D5E0602
+     - 0x7D5E0603
      - [31:16] block code 0x7D5E, [15:8] subband count 6, [7:0] revision
-       0x02, set in the layout by one via or wire per bit
+       0x03 (release 3.0; 0x01 in 2.1, 0x02 in 2.2), each bit set in the
+       layout by one via or wire
    * - 0x004
      - ``CTRL``
      - RW
@@ -251,7 +252,8 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
      - W1C
      - 0
      - [5:0] late symbol, [11:6] protocol error, [17:12] configuration error,
-       [18] bad subband index, [19] clipped sum (release 1.1; reads 0 in 1.0)
+       [18] bad subband index, [19] clipped sum (release 1.1; reads 0 in 1.0),
+       [25:20] alignment error of partition k (release 3.0; reads 0 before)
    * - 0x010
      - ``TIME``
      - RO
@@ -327,7 +329,12 @@ when it serves a request.
      - ERROR response
    * - ``ERROR`` bit written with 1 in the cycle that sets it again
      - the set wins, so the bit reads 1; this holds for a clipped sum (bit
-       19) as for the others
+       19) and an alignment error (bits 25:20) as for the others
+   * - ``MODE``\ *k* written, ``CTRL.run`` cleared or ``sym_sync`` pulsed while
+       partition *k*'s alignment check is armed
+     - the check is disarmed at once and armed again at the next reference
+       mark after the event (see the specification's alignment check); no
+       bit is set by the event itself
    * - register write against a synthesizer write on the ``cw_`` bus
      - the bus takes one write every 4 cycles; the synthesizer goes first and
        the order of the two is free

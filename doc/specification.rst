@@ -412,6 +412,76 @@ sample is clipped when ``round_sh(sum)`` of I or of Q lies outside -32,768 to
 sets ``ERROR[19]`` in the cycle after. Release 1.0 has no flag and reads the bit
 as 0.
 
+Alignment check
+^^^^^^^^^^^^^^^
+
+From release 3.0 the hub checks every partition's ``smp_mark`` and
+``smp_first`` against the top's own timing, and flags partition *k* in
+``ERROR[20+k]``. Each partition's ``smp_first`` travels on its sample bus as a
+third flag beside ``smp_valid`` and ``smp_mark``, through the same stations and
+delay registers, so it reaches the hub input register in the same cycle as its
+sample, and all six paths keep their 6 stages.
+
+The reference is a single counter in the hub, started from ``timing_gen``'s
+count. Its mark is the cycle in which the hub input register holds sample 0 of a
+half subframe, which is ``T_HUB`` = 99,310 cycles after the cycle that samples
+``sym_sync`` high, and then every 737,280 cycles. The figure follows from the
+timing figures of :doc:`interface`. ``sym_sync`` reaches every partition's strobe
+register 7 cycles after it is sampled, the partition loads sample 0 with its mark
+into its ``smp_`` register ``T_ALIGN`` = 99,300 cycles later, and two band
+stations (or two delay registers) and the hub input register add 3. That is
+7 + 99,300 + 3 = 99,310, which equals ``T_OUT`` = 99,313 less the three stages of
+the summation behind the hub input register.
+
+Slot starts are counted from the reference mark. Slot 0 starts at 0, and slot
+*j* (from 1) at 768 + *j*·``L`` cycles, with ``L`` = 26,304 at 60 kHz
+(μ = 2), 52,608 at 30 kHz (μ = 1) and 105,216 at 15 kHz (μ = 0). The three
+lengths nest, so one count of 60 kHz slots serves all six partitions. A 60 kHz
+slot start with index *i* is a slot start at 30 kHz when *i* is even and at
+15 kHz when *i* is a multiple of 4. μ = 3 has no slot starts.
+
+While the check of partition *k* is armed, ``ERROR[20+k]`` is set when, at the
+hub input register:
+
+* the partition's mark (``smp_mark`` with ``smp_valid``) is present in a cycle
+  other than the reference mark,
+* the mark is absent in the cycle of the reference mark, or
+* ``smp_first`` is present in a cycle that is not a slot start of the spacing
+  in ``MODE``\ *k*.
+
+A slot start without ``smp_first`` is no error, since a slot with no symbol plays
+nothing. The bit is sticky and write-one-to-clear like the other bits of
+``ERROR``. In correct operation no bit is ever set, so a set bit means that a
+partition's timing has slipped against the top's, which would misalign its
+samples at the sum.
+
+The check of partition *k* is disarmed in every cycle in which one of these
+holds:
+
+* the timing is stopped (``CTRL.run`` clear, or ``timing_gen`` not yet started
+  by ``sym_sync``), because the partitions' own counts run on while the
+  reference stops,
+* ``MODE``\ *k* has its enable clear,
+* ``sym_sync`` restarts the timing (its pulse reaches ``timing_gen``),
+* a write to ``MODE``\ *k* is taken, and until that write, forwarded over the
+  ``cw_`` bus, has certainly reached the partition (the forward has left the
+  register bank, plus a fixed settling time that covers the arbiter and the bus
+  stations, given in :doc:`microarchitecture`).
+
+It is armed again at the first reference mark at which none of these holds, and
+that mark is itself checked. A partition's marks come from its own count, which
+every strobe restarts, and its queue of due first samples is emptied when it is
+disabled or its count is moved, so its flags are right from the first mark
+after any of these events, even though its samples lag its input timing by
+about 99,300 cycles. A ``MODE`` write that leaves the enable set is ignored by
+the register bank and the partition alike, so the spacing that the check uses is
+always the one that the partition plays.
+
+``rst_n`` disarms every check and clears the six bits. ``hresetn`` alone changes
+neither, since the check and ``ERROR`` are in the ``clk`` domain. After
+``rst_n`` the first check is armed at the first reference mark, 99,310 cycles
+after the first ``sym_sync`` that follows a write of ``CTRL.run``.
+
 Coefficient synthesizer
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -445,10 +515,12 @@ Identification
 
 ``ID`` holds the block code in bits 31:16, the number of subbands in bits 15:8
 and the revision in bits 7:0 (values in :doc:`interface`). The block code and the
-subband count are constants of the RTL. The revision tells apart parts that share
-the base layers. It is 0x01 on release 2.1's base layout and steps by one with
-every metal-only change of that layout, so software can tell a fixed part from
-the first. Release 2.2, the first such change, reads 0x02.
+subband count are constants of the RTL. The revision numbers the releases of the
+top from release 2.1 on, and steps by one with every release, whether it is a new
+base layout or a metal-only change of one, so software can tell every part from
+the others. Release 2.1 reads 0x01, release 2.2 (a metal change of 2.1) 0x02 and
+release 3.0 (a new base layout of the top) 0x03. A new base layout sets its value
+at synthesis, and a metal change sets it in the layout.
 
 Each revision bit is driven by one of two tie cells, a tie-high and a tie-low
 that stand side by side, and the other stays open. A bit is therefore set in the
