@@ -108,6 +108,14 @@ patch is ``eco/release-2.2.patch``, which ``make eco2-src`` applies to a copy
 under ``build/eco2/src`` (``flow/txdfe/eco2/patch.mk``). The layout's scripts are
 in ``flow/txdfe/eco2`` and its targets in ``flow/txdfe/eco2/layout.mk``.
 
+Release 3.0 folded the change into the RTL, testbench and model and builds a new
+top from synthesis, so the ECO's patch, scripts, design file and sign-off
+configuration (``signoff/txdfe_eco2.toml``) left the tree, as release 1.1's did
+at 2.0. This section describes the flow as it stands at df082da, where the
+release was signed off, and at 1d119e2, where ``make signoff`` built and signed
+it off again; :doc:`../runs/txdfe_eco2-02-layout` and :doc:`../runs/release-2.2`
+keep its results.
+
 Stages of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~
 
