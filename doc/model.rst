@@ -36,6 +36,9 @@ on numpy ``int64`` arrays.
      - ``subframe_marks``, ``samples_since_mark``, ``nco_phase``, ``mix``
    * - summation
      - ``sum6``, ``part_limit``
+   * - alignment check
+     - ``slot_grid``, ``reference_marks``, ``reference_count``, ``hub_flags``,
+       ``armed_windows``, ``check_alignment``, ``alignment_errors``
 
 ``block_output`` gives the top output for any set of output sample numbers. It
 takes one ``Partition`` per subband, the symbols and ``SUM_SHIFT``. A partition
@@ -58,8 +61,8 @@ of its clear stays set. Its self-tests cover the thresholds at shifts 0, 1 and
 3, a set against a clear, the clip run's stimulus, and that no committed case
 clips, and ``gen_cases.py`` stops if a case would.
 
-In release 2.2 ``SUM_SHIFT`` resets to 3 and ``ID`` reads 0x7D5E0602, which the
-model holds as ``SUM_SHIFT_RESET`` and ``BLOCK_ID``. ``block_output`` and
+In release 2.2 ``SUM_SHIFT`` resets to 3, which the model holds as
+``SUM_SHIFT_RESET``. ``block_output`` and
 ``block_clipped`` take the reset value when no shift is given, and a case that
 never writes ``SUM_SHIFT`` is computed at it. ``part_limit`` gives the largest
 part for which no sum of six parts can clip at a shift: 5,461 at 0, 10,922 at 1
@@ -67,6 +70,65 @@ and 43,689 at the reset value. The self-tests check these limits, that the
 ``reset_shift`` case writes no ``SUM_SHIFT`` and keeps every part within the
 limit, that one step more on any of its levels would exceed it, and that
 the generator stops the case when it is given a shift of 1 or a lower limit.
+
+Release 3.0 adds the alignment check of ``ERROR[25:20]``, whose rule is given
+in the section "Alignment check" of :doc:`specification`, and ``ID`` reads
+0x7D5E0603 (``BLOCK_ID``). A ``Timing`` holds the events of a run in cycles
+counted from the cycle that samples the first ``sym_sync``: the ``sym_sync``
+pulses, the cycles at which ``CTRL.run`` is cleared and set again, the timed
+``MODE`` writes and the last cycle that counts.
+
+``hub_flags`` places a partition's ``smp_mark`` and ``smp_first`` at the hub
+input register. The marks come from the partition's own count, ``T_HUB`` =
+99,310 cycles after every ``sym_sync`` that moves the count and every 737,280
+cycles after, and go on while ``CTRL.run`` is clear. Each played slot gives a
+first at its half subframe's mark plus the slot's start from ``slot_grid``, and
+a first due after a strobe has moved the count is lost with the partition's
+queue. ``reference_marks`` and ``reference_count`` give the hub's reference,
+which runs only while the timing runs and holds its count while ``CTRL.run`` is
+clear. ``armed_windows`` gives the cycles in which a partition's check is armed,
+and ``check_alignment`` applies the rule within them to any lists of mark and
+first cycles, so that a self-test can move or delete one. ``alignment_errors``
+does both for the played symbols of a case.
+
+The model disarms a check in the cycle in which its event is issued. It takes a
+``MODE`` write to have reached the partition ``MODE_REACH`` = 3,000 cycles after
+it is issued, the bound that the schedule check below allows, so after a write
+issued within 3,000 cycles before a reference mark it may arm one mark later
+than the hardware. No committed case has such a write.
+
+``gen_cases.py`` computes the bits of every case up to the cycle of its last
+checked sample and prints them as ``align_error``. It stops if any bit is set,
+because the testbench expects ``ERROR[25:20]`` to read 0 at the end of every
+case. The case files do not carry the bits.
+
+.. list-table:: Alignment check in the committed cases
+   :header-rows: 1
+
+   * - case
+     - armed (cycles)
+     - ``ERROR[25:20]``
+   * - ``workload``, ``first_filter``, ``partial``, ``reset_shift``
+     - every enabled partition from 99,310 to the end
+     - 0x00
+   * - ``align``
+     - 99,310 to the restart at 737,280 and from 836,590 to the end,
+       partition 4 only to its ``MODE`` write at 354,313
+     - 0x00
+   * - ``rewrite``
+     - from 99,310, partitions 0, 1, 2, 3 and 5 to their ``MODE`` writes at
+       102,313, partition 4 to the end
+     - 0x00
+
+The self-tests move one partition's mark 3 cycles (one output sample) late,
+move a first 3 cycles off its slot start or put it on a 60 kHz slot start of a
+30 or 15 kHz partition, and delete a mark, and expect exactly that partition's
+bit, for each of the six in turn. A slot start without a first gives 0. The
+review's case of a cleared ``CTRL.run`` (the partitions' counts running on, a
+60 kHz first at cycle 1,021,486 against a count held at 262,720), a restart and
+a ``MODE`` write each hold a fault off, while the same fault after the check is
+armed again sets the bit, and a fault on the arming mark sets it too. The
+committed cases give 0, and the generator stops on a damaged copy of the flags.
 
 Running
 -------

@@ -660,6 +660,13 @@ def hex_text(case, records, digits):
     return "\n".join(lines) + "\n"
 
 
+def case_timing(case, last):
+    """The case's sym_sync pulses and timed MODE writes in cycles, up to its last checked sample."""
+    syncs = [half * model.HALF_SUBFRAME_CYCLES for half in case.syncs]
+    writes = [(model.T_OUT + 3 * when, partition, word) for partition, when, word in case.mode_updates]
+    return model.Timing(syncs, [], writes, model.T_OUT + 3 * last)
+
+
 def build(case):
     apply_modes(case)
     plays = check_schedule(case)
@@ -683,6 +690,10 @@ def build(case):
     clipped = int(np.sum(model.sum6_clipped(*parts, case.shift)))
     if clipped:
         raise RuntimeError(f"{case.name}: {clipped} clipped samples in the windows")
+    # and ERROR[25:20] clear as well
+    align_error = model.alignment_errors(case.partitions, case.symbols, case_timing(case, int(n[-1])))
+    if align_error:
+        raise RuntimeError(f"{case.name}: alignment error 0x{align_error:02x}")
     largest_part = int(np.abs(np.array(parts)).max())
     if case.part_limit is not None and largest_part > case.part_limit:
         raise RuntimeError(f"{case.name}: a part reaches {largest_part}, over {case.part_limit}")
@@ -699,6 +710,7 @@ def build(case):
         "saturated": int(np.sum((np.abs(real) >= 32767) | (np.abs(imag) >= 32767))),
         "largest_part": largest_part,
         "largest_sum": largest_sum,
+        "align_error": align_error,
     }
 
 
@@ -770,7 +782,7 @@ def main(argv=None):
         print(f"{case.name}: {len(data['symbols'])} symbol words, {len(data['expect'])} samples, "
               f"n_last {data['last']}, {cycles} cycles, {data['saturated']} saturated, "
               f"slack {case.slack} cycles, largest part {data['largest_part']}, "
-              f"largest shifted sum {data['largest_sum']}")
+              f"largest shifted sum {data['largest_sum']}, align_error 0x{data['align_error']:02x}")
     if not args.cases:
         outputs[args.into / "cases.inc"] = table_text(rows)
 

@@ -644,6 +644,192 @@ def test_tags():
     assert tags[0] == 0x5B and tags[1] == 0x33 and tags[2] == 3
 
 
+# alignment check at the hub
+
+HALF = model.HALF_SUBFRAME_CYCLES
+
+
+def alignment_run(syncs=(0,), pauses=(), mode_writes=(), end=model.T_HUB + 3 * HALF - 1):
+    """Six partitions in the SPACINGS order, each playing every slot, and their flags at the hub."""
+    partitions = [model.Partition(True, mu, size) for mu, size in SPACINGS]
+    timing = model.Timing(list(syncs), list(pauses), list(mode_writes), end)
+    marks = []
+    firsts = []
+    for config in partitions:
+        played = [(half, slot) for half in range(8) for slot in range(model.slots_per_half(config.mu))]
+        mark, first = model.hub_flags(config.mu, timing, played)
+        marks.append(mark)
+        firsts.append(first)
+    return partitions, timing, marks, firsts
+
+
+def changed(flags, k, remove=(), add=()):
+    result = [list(cycles) for cycles in flags]
+    result[k] = sorted(set(result[k]) - set(remove) | set(add))
+    return result
+
+
+def test_hub_reference_constant():
+    assert model.T_HUB == 99310 == 7 + model.T_ALIGN + 3 == model.T_OUT - 3
+
+
+def test_slot_grid_follows_slots():
+    for mu, size in NUMEROLOGIES:
+        starts = [slot_start_cycles(mu, size, 0, slot) for slot in range(model.slots_per_half(mu))]
+        assert model.slot_grid(mu) == starts
+    assert model.slot_grid(2)[1] == 768 + 26304 and model.slot_grid(0)[1] == 768 + 105216
+    assert model.slot_grid(1) == model.slot_grid(2)[::2]
+    assert model.slot_grid(0) == model.slot_grid(2)[::4]
+    assert model.slot_grid(3) == []
+
+
+def test_alignment_flags_of_a_correct_run():
+    for syncs in ((0,), (0, HALF)):
+        partitions, timing, marks, firsts = alignment_run(syncs)
+        assert model.reference_marks(timing) == [99310, 99310 + HALF, 99310 + 2 * HALF]
+        assert all(mark == model.reference_marks(timing) for mark in marks)
+        assert all(len(first) == 3 * model.slots_per_half(config.mu) for config, first in zip(partitions, firsts))
+        assert model.check_alignment(partitions, timing, marks, firsts) == 0
+
+
+def test_alignment_late_mark():
+    partitions, timing, marks, firsts = alignment_run()
+    mark = 99310 + HALF
+    for k in range(6):
+        late = changed(marks, k, [mark], [mark + 3])
+        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+
+
+def test_alignment_first_off_grid():
+    partitions, timing, marks, firsts = alignment_run()
+    for k in range(6):
+        moved = changed(firsts, k, [firsts[k][1]], [firsts[k][1] + 3])
+        assert model.check_alignment(partitions, timing, marks, moved) == 1 << k
+
+    # a 60 kHz slot start is off the grid of a partition at 30 or 15 kHz
+    mark = 99310 + HALF
+    for k, config in enumerate(partitions):
+        other = changed(firsts, k, add=[mark + model.slot_grid(2)[1]])
+        assert model.check_alignment(partitions, timing, marks, other) == (0 if config.mu == 2 else 1 << k)
+
+
+def test_alignment_missing_mark():
+    partitions, timing, marks, firsts = alignment_run()
+    for k in range(6):
+        missing = changed(marks, k, [99310 + HALF])
+        assert model.check_alignment(partitions, timing, missing, firsts) == 1 << k
+
+
+def test_alignment_slot_start_without_first():
+    partitions, timing, marks, firsts = alignment_run()
+    for k in range(6):
+        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k][1::2])) == 0
+        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k])) == 0
+
+
+def test_alignment_held_off_while_stopped():
+    # the failing case of the review: CTRL.run cleared at 1,000,000 and set again, then a new
+    # sym_sync at 1,200,000 that moves every partition's count
+    stop, again, sync = 1000000, 1100000, 1200000
+    partitions, timing, marks, firsts = alignment_run((0, sync), [(stop, again)])
+    assert model.reference_count(timing, 1021486) == 262720
+    assert model.reference_marks(timing) == [99310, 99310 + HALF, sync + 99310, sync + 99310 + HALF]
+    assert model.armed_windows(0, partitions[0], timing) == [(99310, stop), (sync + 99310, timing.end + 1)]
+
+    # the partitions run on, so a 60 kHz first comes at 1,021,486, off the held count's grid
+    assert 1021486 in firsts[2] and (262720 - 99310) not in model.slot_grid(2)
+    assert all(any(stop <= cycle < sync for cycle in first) for first in firsts)
+    assert model.check_alignment(partitions, timing, marks, firsts) == 0
+
+    for k in range(6):
+        held = changed(marks, k, add=[stop + 50000])
+        assert model.check_alignment(partitions, timing, held, firsts) == 0
+        armed = changed(marks, k, add=[sync + 99310 + 50000])
+        assert model.check_alignment(partitions, timing, armed, firsts) == 1 << k
+
+
+def test_alignment_held_off_after_restart():
+    sync = 1000000
+    partitions, timing, marks, firsts = alignment_run((0, sync))
+    arming = sync + 99310
+    assert model.armed_windows(3, partitions[3], timing) == [(99310, sync), (arming, timing.end + 1)]
+    assert not any(sync <= cycle < arming for first in firsts for cycle in first)
+    assert model.check_alignment(partitions, timing, marks, firsts) == 0
+
+    for k in range(6):
+        held_marks = changed(marks, k, add=[sync + 50000])
+        held_firsts = changed(firsts, k, add=[sync + 50001])
+        assert model.check_alignment(partitions, timing, held_marks, held_firsts) == 0
+
+        # the arming mark is itself checked
+        late = changed(marks, k, [arming], [arming + 3])
+        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+
+
+def test_alignment_held_off_after_mode_write():
+    write = 400000
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word()
+        other = word & ~3 | (SPACINGS[k][0] + 1) % 3
+        for writes in ([(write, k, word)], [(write, k, word & ~0x10), (write + 20000, k, word)],
+                       [(write, k, other)]):
+            partitions, timing, marks, firsts = alignment_run(mode_writes=writes)
+            assert model.armed_windows(k, partitions[k], timing)[1][0] == 99310 + HALF
+            assert model.configured_spacing(k, partitions[k], timing, timing.end) == SPACINGS[k][0]
+            held = changed(marks, k, add=[write + 100000])
+            assert model.check_alignment(partitions, timing, held, firsts) == 0
+            armed = changed(marks, k, add=[99310 + HALF + 100000])
+            assert model.check_alignment(partitions, timing, armed, firsts) == 1 << k
+
+        # disabled for good, the check stays disarmed
+        partitions, timing, marks, firsts = alignment_run(mode_writes=[(write, k, word & ~0x10)])
+        assert model.armed_windows(k, partitions[k], timing) == [(99310, write)]
+        late = changed(marks, k, [99310 + HALF], [99310 + HALF + 3])
+        assert model.check_alignment(partitions, timing, late, firsts) == 0
+
+        # a write that has not certainly reached the partition at a mark leaves that mark unchecked
+        near = 99310 + HALF - model.MODE_REACH + 1
+        partitions, timing, marks, firsts = alignment_run(mode_writes=[(near, k, word)])
+        late = changed(marks, k, [99310 + HALF], [99310 + HALF + 3])
+        assert model.check_alignment(partitions, timing, late, firsts) == 0
+        late = changed(marks, k, [99310 + 2 * HALF], [99310 + 2 * HALF + 3])
+        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+
+
+def test_cases_have_no_alignment_error():
+    import gen_cases
+    for builder in gen_cases.CASES:
+        case = builder()
+        data = gen_cases.build(case)
+        timing = gen_cases.case_timing(case, data["last"])
+        assert data["align_error"] == 0
+        assert model.alignment_errors(case.partitions, case.symbols, timing) == 0, case.name
+
+        # every enabled partition has its first mark checked
+        for k, config in enumerate(case.partitions):
+            windows = model.armed_windows(k, config, timing)
+            assert (windows[:1] and windows[0][0] == model.T_HUB) or not config.enable, (case.name, k)
+
+
+def test_case_alignment_check_stops_generator():
+    import gen_cases
+    saved = model.hub_flags
+
+    def late_firsts(mu, timing, played):
+        marks, firsts = saved(mu, timing, played)
+        return marks, [cycle + 3 for cycle in firsts]
+
+    model.hub_flags = late_firsts
+    try:
+        gen_cases.build(gen_cases.case_workload())
+    except RuntimeError as error:
+        assert "alignment error 0x3f" in str(error)
+    else:
+        raise AssertionError("the case passed with every first 3 cycles late")
+    finally:
+        model.hub_flags = saved
+
+
 # committed cases
 
 def test_cases_are_current():

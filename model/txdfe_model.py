@@ -17,9 +17,10 @@ HALF_SUBFRAME_OUTPUTS = HALF_SUBFRAME_CYCLES // CYCLES_PER_OUTPUT
 SUBFRAME_OUTPUTS = 2 * HALF_SUBFRAME_OUTPUTS
 T_ALIGN = 99300
 T_OUT = 99313
+T_HUB = T_OUT - 3
 
 # register values at reset
-BLOCK_ID = 0x7D5E0602
+BLOCK_ID = 0x7D5E0603
 SUM_SHIFT_RESET = 3
 
 # subband numerologies: (mu, N) -> cycles per subband sample
@@ -581,3 +582,180 @@ def symbol_tags(partition, half, slot, size):
     tags[0] = (slot & 0xF) << 4 | 1 << 3 | partition
     tags[1] = ((slot >> 4) & 1) << 5 | (half & 1) << 4 | partition
     return tags
+
+
+# alignment check at the hub
+
+FIRST_SLOT_EXTRA = 768
+SLOT_CYCLES = {0: 105216, 1: 52608, 2: 26304}
+# a MODE write is taken to have reached its partition this many cycles after it is
+# issued, the bound that the cases' schedule check allows for it
+MODE_REACH = 3000
+
+
+def slot_grid(mu):
+    """Cycles from a reference mark to every slot start of a spacing."""
+    if mu not in SLOT_CYCLES:
+        return []
+    return [0] + [FIRST_SLOT_EXTRA + j * SLOT_CYCLES[mu] for j in range(1, slots_per_half(mu))]
+
+
+@dataclass
+class Timing:
+    """Events of a run in cycles counted from the cycle that samples the first sym_sync.
+
+    pauses holds (clear, set) cycles of CTRL.run, with set None when it stays
+    clear. mode_writes holds (cycle, partition, word) of the MODE writes issued
+    after the setup, and end the last cycle that counts.
+    """
+
+    syncs: list = field(default_factory=lambda: [0])
+    pauses: list = field(default_factory=list)
+    mode_writes: list = field(default_factory=list)
+    end: int = 0
+
+    def run_clear(self, cycle):
+        return any(clear <= cycle and (again is None or cycle < again) for clear, again in self.pauses)
+
+    def started_syncs(self):
+        """The sym_sync pulses that timing_gen takes, which are those with CTRL.run set."""
+        return sorted(s for s in self.syncs if not self.run_clear(s) and s <= self.end)
+
+    def stop_after(self, cycle):
+        """First cycle after the given one at which CTRL.run clears, or the cycle after the end."""
+        clears = [clear for clear, _ in self.pauses if clear > cycle]
+        return min(clears + [self.end + 1])
+
+
+def reference_marks(timing):
+    """Cycles of the reference mark, which runs only while the timing runs."""
+    syncs = timing.started_syncs()
+    marks = []
+    for index, sync in enumerate(syncs):
+        stop = timing.stop_after(sync)
+        if index + 1 < len(syncs):
+            stop = min(stop, syncs[index + 1])
+        marks += range(sync + T_HUB, stop, HALF_SUBFRAME_CYCLES)
+    return marks
+
+
+def reference_count(timing, cycle):
+    """timing_gen's count in a cycle, held while CTRL.run is clear; None before the first start."""
+    syncs = [s for s in timing.started_syncs() if s <= cycle]
+    if not syncs:
+        return None
+    sync = syncs[-1]
+    return (min(cycle, timing.stop_after(sync)) - sync) % HALF_SUBFRAME_CYCLES
+
+
+def partition_marks(timing):
+    """Hub cycles of a partition's marks, each with the cycle at which a strobe next moves its count.
+
+    A partition's count runs on while CTRL.run is clear, and a strobe moves it
+    only when it comes at another point of the count.
+    """
+    moves = []
+    for sync in timing.started_syncs():
+        if not moves or (sync - moves[-1]) % HALF_SUBFRAME_CYCLES:
+            moves.append(sync)
+    moves.append(timing.end + 1)
+    marks = []
+    for start, stop in zip(moves, moves[1:]):
+        marks += [(cycle, stop) for cycle in range(start + T_HUB, min(stop, timing.end + 1), HALF_SUBFRAME_CYCLES)]
+    return marks
+
+
+def hub_flags(mu, timing, played):
+    """Hub cycles of a partition's smp_mark and smp_first.
+
+    played lists (half, slot) of every slot in which the partition plays a
+    symbol, with half counting the partition's own half subframes from 0 at its
+    first mark. A first that falls after a strobe has moved the count is lost
+    with the queue of due times.
+    """
+    marks = partition_marks(timing)
+    grid = slot_grid(mu)
+    firsts = []
+    for half, slot in played:
+        if half >= len(marks):
+            continue
+        mark, moved = marks[half]
+        cycle = mark + grid[slot]
+        if cycle < moved and cycle <= timing.end:
+            firsts.append(cycle)
+    return [mark for mark, _ in marks], sorted(firsts)
+
+
+def armed_windows(partition, config, timing, mode_reach=MODE_REACH):
+    """[first, stop) cycle ranges in which the check of a partition is armed."""
+    events = [(s, 0, None) for s in timing.started_syncs()]
+    events += [(clear, 0, None) for clear, _ in timing.pauses]
+    events += [(cycle, 0, word) for cycle, k, word in timing.mode_writes if k == partition]
+    events += [(mark, 1, None) for mark in reference_marks(timing)]
+    enabled = config.enable
+    ready = None
+    start = None
+    windows = []
+
+    # a disarming event sorts ahead of a reference mark in its own cycle
+    for cycle, kind, word in sorted(events, key=lambda event: event[:2]):
+        if cycle > timing.end:
+            break
+        if kind == 0:
+            if start is not None:
+                windows.append((start, cycle))
+                start = None
+            reach = cycle + 1
+            if word is not None:
+                enabled = bool(word & 0x10)
+                reach = cycle + mode_reach
+            ready = reach if ready is None else max(ready, reach)
+        elif start is None and enabled and ready is not None and cycle >= ready:
+            start = cycle
+    if start is not None:
+        windows.append((start, timing.end + 1))
+    return windows
+
+
+def configured_spacing(partition, config, timing, cycle):
+    """μ in MODE k in a cycle; a write that leaves the enable set is ignored."""
+    mu = config.mu
+    enabled = config.enable
+    for when, k, word in sorted(timing.mode_writes):
+        if k == partition and when <= cycle and not (enabled and word & 0x10):
+            enabled = bool(word & 0x10)
+            mu = word & 3
+    return mu
+
+
+def within(cycles, window):
+    first, stop = window
+    return {cycle for cycle in cycles if first <= cycle < stop}
+
+
+def check_alignment(partitions, timing, marks, firsts, mode_reach=MODE_REACH):
+    """ERROR[25:20] at the end of a run, from each partition's mark and first cycles at the hub."""
+    reference = reference_marks(timing)
+    bits = 0
+    for k, config in enumerate(partitions):
+        for window in armed_windows(k, config, timing, mode_reach):
+            wrong = within(marks[k], window) != within(reference, window)
+            for cycle in within(firsts[k], window):
+                mu = configured_spacing(k, config, timing, cycle)
+                position = (reference_count(timing, cycle) - T_HUB) % HALF_SUBFRAME_CYCLES
+                wrong |= position not in slot_grid(mu)
+            if wrong:
+                bits |= 1 << k
+    return bits
+
+
+def alignment_errors(partitions, symbols, timing, mode_reach=MODE_REACH):
+    """ERROR[25:20] after a run that plays the given symbols under the given timing."""
+    marks = []
+    firsts = []
+    for k, config in enumerate(partitions):
+        played = sorted((s.half, s.slot) for s in symbols if s.partition == k and s.played)
+        mark, first = hub_flags(config.mu, timing, played)
+        marks.append(mark)
+        firsts.append(first)
+    return check_alignment(partitions, timing, marks, firsts, mode_reach)
