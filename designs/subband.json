@@ -47,6 +47,7 @@
     "files": [
       "rtl/common/revision_ties.sv",
       "rtl/top/ahb_slave.sv",
+      "rtl/top/align_check.sv",
       "rtl/top/coef_synth.sv",
       "rtl/top/cw_arbiter.sv",
       "rtl/top/reg_bank.sv",

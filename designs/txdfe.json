@@ -29,6 +29,7 @@
     "rtl/subband/symbol_path.sv",
     "rtl/subband/subband.sv",
     "rtl/top/ahb_slave.sv",
+    "rtl/top/align_check.sv",
     "rtl/top/bus_station.sv",
     "rtl/top/coef_synth.sv",
     "rtl/top/cw_arbiter.sv",

@@ -188,7 +188,7 @@ reset.
    * - station B and hub south half
      - ``u_reset_hub``
      - every ``u_sta_b_*`` and ``u_hub_*`` station, ``u_sum6``, ``u_timing_gen``,
-       ``u_reg_bank``, ``u_coef_synth``, ``u_cw_arbiter``
+       ``u_align_check``, ``u_reg_bank``, ``u_coef_synth``, ``u_cw_arbiter``
    * - hub north end
      - ``u_reset_ahb``
      - ``u_ahb_slave``
@@ -235,9 +235,12 @@ partitions and 10 um channels).
 Bus plan and latency
 ^^^^^^^^^^^^^^^^^^^^
 
-The sample bus carries ``smp_valid``, ``smp_mark`` and the 17-bit I and Q of each
-partition (36 bits, ``smp_first`` stays at the partition). It has two registers
-before the hub input register of ``sum6`` for every partition.
+The sample bus carries ``smp_valid``, ``smp_mark``, ``smp_first`` and the 17-bit I
+and Q of each partition (37 bits). The three flags are bits 0 to 2 and are
+clocked in every cycle. The payload is clocked only with ``smp_valid``, so
+``smp_first`` must be a flag, or a held word would repeat it. The bus has two
+registers before the hub input register of ``sum6`` for every partition, and
+``smp_first`` reaches that register in the same cycle as its sample.
 
 .. list-table:: Registers from the partition's ``smp_`` register to ``sum6``
    :header-rows: 1
@@ -355,6 +358,137 @@ Summation
 An input register keeps its partition's last sample while the valid is low, so
 the zero for that partition is applied after the register, at the pair-sum adder,
 from the registered valid.
+
+The hub input register also holds ``mark_q`` (the mark with its valid) and
+``first_q`` (``smp_first`` as it arrives, without the valid) for each partition,
+and passes both to ``align_check``.
+
+Alignment check
+^^^^^^^^^^^^^^^
+
+``align_check`` (``u_align_check``) compares ``mark_q`` and ``first_q`` of every
+partition with a reference taken from ``timing_gen`` and sends a one-cycle pulse
+per partition to ``reg_bank``, which sets ``ERROR[25:20]`` with it. The unit is
+in the hub's south half on ``u_reset_hub``.
+
+``timing_gen``'s count equals the number of cycles since the port sampled
+``sym_sync``, because it is loaded with 4 when ``sync_hub`` holds the pulse. The
+reference mark is therefore the cycle in which the count holds ``T_HUB`` = 99,310
+while the timing runs. ``reference`` is set on the edge at which the count steps
+from 99,309 to 99,310 and cleared on every other edge of the count, a restart
+included, so the check reads a register and not a 20-bit compare. ``timing_gen``
+gives its ``sync_hub`` register to the unit as ``restart``.
+
+The slot count ``slot_left`` is loaded with 27,071 at the reference mark and with
+26,303 at every later 60 kHz slot start, and counts down to 0 in the cycle before
+the next start. ``slot_start`` is set in each start cycle and ``slot_index`` counts
+the 60 kHz slots modulo 4, which is all that the three spacings need. A partition's
+slot starts are the cycles with ``slot_start`` set and, for μ = 1, an even index, or
+for μ = 0 an index of 0. The count is loaded again at every reference mark, where
+slot 27 ends, so it cannot drift from one half subframe to the next. These registers
+are clocked by ``u_reference_gate`` with the enable of the count's own gate, so they
+step with the count and stand still while it stands.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - register
+     - flops
+     - clock
+     - content
+   * - ``reference``
+     - 1
+     - ``u_reference_gate``
+     - the reference mark
+   * - ``slot_start``
+     - 1
+     - ``u_reference_gate``
+     - a 60 kHz slot start
+   * - ``slot_left``
+     - 15
+     - ``u_reference_gate``
+     - cycles to the next slot start, less one
+   * - ``slot_index``
+     - 2
+     - ``u_reference_gate``
+     - 60 kHz slot index modulo 4
+   * - ``settle[k]``
+     - 6 x 4
+     - ``u_settle_gate``
+     - settling time after a ``MODE``\ *k* forward
+   * - ``armed``
+     - 6
+     - free
+     - the check of each partition is armed
+   * - ``align_error``
+     - 6
+     - free
+     - error pulses to ``reg_bank``
+
+The check of partition *k* runs in a cycle when it is not disarmed and either
+``armed[k]`` or ``reference`` is set, and ``armed[k]`` takes that value on the
+next edge. A reference mark at which nothing disarms the check is thus checked
+itself. It is disarmed while ``CTRL.run`` is clear, ``running`` is clear or
+``restart`` is set, while ``MODE``\ *k* has its enable clear, in the cycle of
+every write access to ``MODE``\ *k*, taken or ignored, while that write's forward
+waits in the buffer of ``reg_bank`` (``fwd_valid`` with ``fwd_mask[k]`` and
+address 0), and while ``settle[k]`` is not zero. ``reg_bank`` supplies the enable,
+μ and write pulse of each ``MODE`` register. The pulse of partition *k* is
+registered from a cycle in which the check runs and ``mark_q[k]`` differs from
+``reference``, or ``first_q[k]`` is set outside that partition's slot starts.
+
+A forward leaves the buffer in a cycle F in which ``fwd_valid`` and ``fwd_ready``
+are set. ``settle[k]`` is loaded with 15 in every cycle in which the forward
+waits, so it holds 15 in cycle F + 1 and keeps the check disarmed through cycle
+F + 15. The bound that it must cover follows from the registers of the write bus
+and of the partition. A write that clears the enable stops ``sb_timing``, which
+empties the queue of due first samples, and the last ``first`` under the old
+mode is loaded on the edge at which ``run`` falls. It then takes the partition's
+``smp_`` register and three more registers to ``first_q``. The table gives the
+cycle in which each register first holds the new state.
+
+.. list-table:: ``MODE`` forward to the last ``first_q`` of the old mode, from cycle F
+   :header-rows: 1
+
+   * - register
+     - partitions 0, 3
+     - partitions 1, 4
+     - partitions 2, 5
+   * - ``u_cw_arbiter`` ``cw_valid``
+     - F + 1
+     - F + 1
+     - F + 1
+   * - ``u_sta_b_cw``, ``u_sta_a_cw``
+     - F + 2, F + 3
+     - F + 2
+     -
+   * - partition ``cw_valid_q``
+     - F + 4
+     - F + 3
+     - F + 2
+   * - ``sb_regs`` ``mode_enable``
+     - F + 5
+     - F + 4
+     - F + 3
+   * - ``sb_timing`` ``run``, and the last ``first`` of the old mode
+     - F + 6
+     - F + 5
+     - F + 4
+   * - the last ``first_q`` of the old mode
+     - F + 10
+     - F + 9
+     - F + 8
+
+The bound is therefore 10 cycles after F, and the count of 15 leaves 5 cycles of
+margin. The margin costs nothing in operation, since a check is only armed at a
+reference mark. A write that sets the enable needs no bound of its own, because
+the partition's first samples then come from slots that it plays under the new
+mode, and a write of the enable while it is set is ignored by both sides.
+
+``u_settle_gate`` opens while ``fwd_valid`` is set or any ``settle[k]`` is not
+zero. ``armed`` and ``align_error`` stay on the free clock. The pulses load in
+every cycle, and the six armed bits would need the whole disarm condition as an
+enable.
 
 Coefficient synthesizer
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1295,7 +1429,9 @@ registers open on macro reads, word moves and samples. ``y_tick`` opens the NCO'
 phase and, while ``ticking`` is set, the interpolator's first stage. The later
 stages, the mixer and the NCO's ``sincos`` follow their own valids. In the top the
 valids open the station payloads and the stages of ``sum6``, a granted write opens
-the write bus word, and the register bank's accesses open its registers.
+the write bus word, and the register bank's accesses open its registers. The
+alignment check's slot count follows the gate of the common count, and its
+settling counts open while a register forward waits or a count runs.
 
 A partition whose subband is disabled clocks only its register file, its input
 and timing units, its port registers, the NCO's phase and step with the

@@ -463,10 +463,11 @@ holds:
   reference stops,
 * ``MODE``\ *k* has its enable clear,
 * ``sym_sync`` restarts the timing (its pulse reaches ``timing_gen``),
-* a write to ``MODE``\ *k* is taken, and until that write, forwarded over the
-  ``cw_`` bus, has certainly reached the partition (the forward has left the
-  register bank, plus a fixed settling time that covers the arbiter and the bus
-  stations, given in :doc:`microarchitecture`).
+* a write to ``MODE``\ *k* is taken by the register bank, including one that
+  leaves the enable set and is therefore ignored, and until that write,
+  forwarded over the ``cw_`` bus, has certainly reached the partition (the
+  forward has left the register bank, plus a fixed settling time that covers
+  the arbiter and the bus stations, given in :doc:`microarchitecture`).
 
 It is armed again at the first reference mark at which none of these holds, and
 that mark is itself checked. A partition's marks come from its own count, which
@@ -1080,15 +1081,25 @@ cycles after ``run`` falls.
      - ``u_timing_gen.u_number_gate``
      - the end of a count, or a ``sym_sync``
    * - ``txdfe``
+     - ``u_align_check.slot_left``
+     - 15
+     - ``u_align_check.u_reference_gate``
+     - the common count running or restarting, as at ``u_timing_gen.u_count_gate``, with ``reference``, ``slot_start`` and ``slot_index`` (19 flops). A counter
+   * - ``txdfe``
+     - ``u_align_check.settle[*]``
+     - 24
+     - ``u_align_check.u_settle_gate``
+     - a register forward waiting, or any settle count not zero; 6 counts of 4 flops. Counters
+   * - ``txdfe``
      - ``u_reg_bank.addr_q``
      - 10
      - ``u_reg_bank.u_copy_gate``
-     - a synchronized request while idle, with ``write_q`` and ``wdata_q`` (33 flops)
+     - a synchronized request while idle, with ``write_q`` and ``wdata_q`` (37 flops)
    * - ``txdfe``
      - ``u_reg_bank.error_q``
-     - 20
+     - 26
      - ``u_reg_bank.u_error_gate``
-     - any error event, or a register write. Each bit is a sticky flag with write-one-to-clear, so the bank keeps its multiplexer
+     - any error event, the alignment check's pulses included, or a register write. Each bit is a sticky flag with write-one-to-clear, so the bank keeps its multiplexer
    * - ``txdfe``
      - ``u_reg_bank.filter``
      - 132
@@ -1181,7 +1192,7 @@ cycles after ``run`` falls.
      - an address phase that starts a transfer (``hclk``), with ``req_write`` (11 flops). The enable comes from the AHB-Lite input ports, since the address phase lasts one ``hclk`` cycle, with 1,000 ps of the 2,000 ps period. The load condition stays, so that the request holds through an ``hresetn`` reset
    * - ``txdfe``
      - ``u_ahb_slave.req_wdata``
-     - 22
+     - 26
      - ``u_ahb_slave.u_data_gate``
      - the data phase of a write (``hclk``); the load condition stays, as for ``req_addr``
    * - ``txdfe``

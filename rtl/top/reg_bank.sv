@@ -24,6 +24,7 @@ module reg_bank
   input  logic [5:0]  sts_cfg_error,
   input  logic        bad_index,
   input  logic        sum_clipped,
+  input  logic [5:0]  align_error,
 
   // timing and synthesizer
   output logic        run,
@@ -41,7 +42,12 @@ module reg_bank
   output logic [5:0]  fwd_mask,
   output logic [7:0]  fwd_addr,
   output logic [31:0] fwd_data,
-  input  logic        fwd_ready
+  input  logic        fwd_ready,
+
+  // alignment check
+  output logic [5:0]  mode_enable,
+  output logic [1:0]  mode_mu [6],
+  output logic [5:0]  mode_write
 );
 
   // request synchronizer
@@ -129,17 +135,17 @@ module reg_bank
   assign stall = write_q && forwarded && fwd_valid;
 
   // registers
-  logic [19:0] error_q;
+  logic [25:0] error_q;
   logic [5:0]  synth_pending;
   logic [5:0]  synth_active;
   logic [4:0]  mode [6];
   logic [14:0] nco [6];
   logic [9:0]  scale [6];
-  logic [19:0] error_set;
+  logic [25:0] error_set;
   logic        write_global;
   logic        write_sub;
 
-  assign error_set = {sum_clipped, bad_index, sts_cfg_error, sts_error, sts_late};
+  assign error_set = {align_error, sum_clipped, bad_index, sts_cfg_error, sts_error, sts_late};
   assign write_global = access && write_q && global_space;
   assign write_sub = access && write_q && sub_space;
 
@@ -177,7 +183,7 @@ module reg_bank
     if (rst)
       error_q <= '0;
     else if (write_global && addr_q[2:0] == 3'd3)
-      error_q <= (error_q & ~wdata_q[19:0]) | error_set;
+      error_q <= (error_q & ~wdata_q[25:0]) | error_set;
     else
       error_q <= error_q | error_set;
   end
@@ -220,6 +226,15 @@ module reg_bank
   end
 
   assign synth_req = synth_pending;
+
+  // mode as the check reads it, and its writes, taken or not
+  always_comb begin
+    for (int k = 0; k < NUM_SUBBANDS; k++) begin
+      mode_enable[k] = mode[k][4];
+      mode_mu[k] = mode[k][1:0];
+      mode_write[k] = write_sub && sub_index == 3'(k) && sub_reg == 3'd0;
+    end
+  end
 
   // forward
   always_ff @(posedge clk) begin
@@ -265,7 +280,7 @@ module reg_bank
 
   revision_ties #(
     .WIDTH(8),
-    .VALUE(8'h02)
+    .VALUE(8'h03)
   ) u_revision (
     .value(revision)
   );
@@ -279,7 +294,7 @@ module reg_bank
       3'd0: global_value = {ID_BLOCK_CODE, ID_SUBBANDS, revision};
       3'd1: global_value = {31'd0, run};
       3'd2: global_value = {6'd0, synth_busy, running, sts_bank_ok, sts_pending, sts_bank, sts_loaded};
-      3'd3: global_value = {12'd0, error_q};
+      3'd3: global_value = {6'd0, error_q};
       3'd4: global_value = {4'd0, time_value};
       3'd5: global_value = {30'd0, sum_shift};
       3'd6: global_value = {26'd0, synth_pending | synth_active};

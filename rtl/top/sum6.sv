@@ -4,6 +4,7 @@ module sum6 (
   input  logic        scan_en,
   input  logic [5:0]  in_valid,
   input  logic [5:0]  in_mark,
+  input  logic [5:0]  in_first,
   input  logic [16:0] in_i [6],
   input  logic [16:0] in_q [6],
   input  logic [1:0]  sum_shift,
@@ -11,13 +12,14 @@ module sum6 (
   output logic        smp_mark,
   output logic [15:0] smp_i,
   output logic [15:0] smp_q,
-  output logic        sum_clipped
+  output logic        sum_clipped,
+  output logic [5:0]  mark_q,
+  output logic [5:0]  first_q
 );
 
   // hub input register, one gate a partition. A partition counts only with its
   // valid, so its zero is put in after the register.
   logic [5:0]         valid_q;
-  logic [5:0]         mark_q;
   logic signed [16:0] i_in [6];
   logic signed [16:0] q_in [6];
 
@@ -25,9 +27,12 @@ module sum6 (
     if (rst) begin
       valid_q <= '0;
       mark_q <= '0;
+      first_q <= '0;
     end else begin
       valid_q <= in_valid;
       mark_q <= in_valid & in_mark;
+      // not qualified by the valid, so that the check also sees a stray first
+      first_q <= in_first;
     end
   end
 

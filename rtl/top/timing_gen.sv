@@ -9,6 +9,7 @@ module timing_gen
   output logic        tim_strobe,
   output logic        tim_subframe,
   output logic        running,
+  output logic        restart,
   output logic [27:0] time_value
 );
 
@@ -96,5 +97,6 @@ module timing_gen
   end
 
   assign time_value = {number, count};
+  assign restart = sync_hub;
 
 endmodule

@@ -70,7 +70,7 @@ module txdfe
   logic [5:0]  sb_cw_valid;
   logic [39:0] sb_cw_word [6];
   logic [1:0]  sb_tim [6];
-  logic [35:0] sb_smp [6];
+  logic [36:0] sb_smp [6];
   logic [6:0]  sb_sts [6];
   logic [5:0]  sb_free;
 
@@ -118,8 +118,8 @@ module txdfe
   logic [1:0]  tim_h1;
   logic [1:0]  tim_b14;
   logic [1:0]  tim_h25;
-  logic [35:0] smp_mid [6];
-  logic [35:0] smp_hub [6];
+  logic [36:0] smp_mid [6];
+  logic [36:0] smp_hub [6];
   logic [6:0]  sts_a [6];
   logic [6:0]  sts_b [6];
   logic [6:0]  sts_hub [6];
@@ -255,8 +255,8 @@ module txdfe
 
   // sample buses, two registers each before the hub input register
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_a_smp0 (
     .clk(clk),
@@ -269,8 +269,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_b_smp0 (
     .clk(clk),
@@ -283,8 +283,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_a_smp3 (
     .clk(clk),
@@ -297,8 +297,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_b_smp3 (
     .clk(clk),
@@ -311,8 +311,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_b_smp1 (
     .clk(clk),
@@ -325,8 +325,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp1 (
     .clk(clk),
@@ -339,8 +339,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_sta_b_smp4 (
     .clk(clk),
@@ -353,8 +353,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp4 (
     .clk(clk),
@@ -367,8 +367,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp2_0 (
     .clk(clk),
@@ -381,8 +381,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp2_1 (
     .clk(clk),
@@ -395,8 +395,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp5_0 (
     .clk(clk),
@@ -409,8 +409,8 @@ module txdfe
   );
 
   bus_station #(
-    .WIDTH(36),
-    .FLAGS(2),
+    .WIDTH(37),
+    .FLAGS(3),
     .VALIDS(1)
   ) u_hub_smp5_1 (
     .clk(clk),
@@ -670,9 +670,9 @@ module txdfe
     .tim_strobe(sb_tim[0][0]),
     .tim_subframe(sb_tim[0][1]),
     .smp_valid(sb_smp[0][0]),
-    .smp_i(sb_smp[0][18:2]),
-    .smp_q(sb_smp[0][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[0][19:3]),
+    .smp_q(sb_smp[0][36:20]),
+    .smp_first(sb_smp[0][2]),
     .smp_mark(sb_smp[0][1]),
     .sts_free(sb_free[0]),
     .sts_loaded(sb_sts[0][3]),
@@ -700,9 +700,9 @@ module txdfe
     .tim_strobe(sb_tim[1][0]),
     .tim_subframe(sb_tim[1][1]),
     .smp_valid(sb_smp[1][0]),
-    .smp_i(sb_smp[1][18:2]),
-    .smp_q(sb_smp[1][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[1][19:3]),
+    .smp_q(sb_smp[1][36:20]),
+    .smp_first(sb_smp[1][2]),
     .smp_mark(sb_smp[1][1]),
     .sts_free(sb_free[1]),
     .sts_loaded(sb_sts[1][3]),
@@ -730,9 +730,9 @@ module txdfe
     .tim_strobe(sb_tim[2][0]),
     .tim_subframe(sb_tim[2][1]),
     .smp_valid(sb_smp[2][0]),
-    .smp_i(sb_smp[2][18:2]),
-    .smp_q(sb_smp[2][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[2][19:3]),
+    .smp_q(sb_smp[2][36:20]),
+    .smp_first(sb_smp[2][2]),
     .smp_mark(sb_smp[2][1]),
     .sts_free(sb_free[2]),
     .sts_loaded(sb_sts[2][3]),
@@ -760,9 +760,9 @@ module txdfe
     .tim_strobe(sb_tim[3][0]),
     .tim_subframe(sb_tim[3][1]),
     .smp_valid(sb_smp[3][0]),
-    .smp_i(sb_smp[3][18:2]),
-    .smp_q(sb_smp[3][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[3][19:3]),
+    .smp_q(sb_smp[3][36:20]),
+    .smp_first(sb_smp[3][2]),
     .smp_mark(sb_smp[3][1]),
     .sts_free(sb_free[3]),
     .sts_loaded(sb_sts[3][3]),
@@ -790,9 +790,9 @@ module txdfe
     .tim_strobe(sb_tim[4][0]),
     .tim_subframe(sb_tim[4][1]),
     .smp_valid(sb_smp[4][0]),
-    .smp_i(sb_smp[4][18:2]),
-    .smp_q(sb_smp[4][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[4][19:3]),
+    .smp_q(sb_smp[4][36:20]),
+    .smp_first(sb_smp[4][2]),
     .smp_mark(sb_smp[4][1]),
     .sts_free(sb_free[4]),
     .sts_loaded(sb_sts[4][3]),
@@ -820,9 +820,9 @@ module txdfe
     .tim_strobe(sb_tim[5][0]),
     .tim_subframe(sb_tim[5][1]),
     .smp_valid(sb_smp[5][0]),
-    .smp_i(sb_smp[5][18:2]),
-    .smp_q(sb_smp[5][35:19]),
-    .smp_first(),
+    .smp_i(sb_smp[5][19:3]),
+    .smp_q(sb_smp[5][36:20]),
+    .smp_first(sb_smp[5][2]),
     .smp_mark(sb_smp[5][1]),
     .sts_free(sb_free[5]),
     .sts_loaded(sb_sts[5][3]),
@@ -861,6 +861,7 @@ module txdfe
   // summation and output register
   logic [5:0]  sum_valid;
   logic [5:0]  sum_mark;
+  logic [5:0]  sum_first;
   logic [16:0] sum_i [6];
   logic [16:0] sum_q [6];
   logic [1:0]  sum_shift;
@@ -869,12 +870,15 @@ module txdfe
     for (int p = 0; p < NUM_SUBBANDS; p++) begin
       sum_valid[p] = smp_hub[p][0];
       sum_mark[p] = smp_hub[p][1];
-      sum_i[p] = smp_hub[p][18:2];
-      sum_q[p] = smp_hub[p][35:19];
+      sum_first[p] = smp_hub[p][2];
+      sum_i[p] = smp_hub[p][19:3];
+      sum_q[p] = smp_hub[p][36:20];
     end
   end
 
-  logic sum_clipped;
+  logic       sum_clipped;
+  logic [5:0] hub_mark;
+  logic [5:0] hub_first;
 
   sum6 u_sum6 (
     .clk(clk),
@@ -882,6 +886,7 @@ module txdfe
     .scan_en(scan_en),
     .in_valid(sum_valid),
     .in_mark(sum_mark),
+    .in_first(sum_first),
     .in_i(sum_i),
     .in_q(sum_q),
     .sum_shift(sum_shift),
@@ -889,12 +894,15 @@ module txdfe
     .smp_mark(smp_mark),
     .smp_i(smp_i),
     .smp_q(smp_q),
-    .sum_clipped(sum_clipped)
+    .sum_clipped(sum_clipped),
+    .mark_q(hub_mark),
+    .first_q(hub_first)
   );
 
   // common timing
   logic        run;
   logic        running;
+  logic        restart;
   logic [27:0] time_value;
 
   timing_gen u_timing_gen (
@@ -906,6 +914,7 @@ module txdfe
     .tim_strobe(tim_hub[0]),
     .tim_subframe(tim_hub[1]),
     .running(running),
+    .restart(restart),
     .time_value(time_value)
   );
 
@@ -927,6 +936,10 @@ module txdfe
   logic [7:0]  fwd_addr;
   logic [31:0] fwd_data;
   logic        fwd_ready;
+  logic [5:0]  align_error;
+  logic [5:0]  mode_enable;
+  logic [1:0]  mode_mu [6];
+  logic [5:0]  mode_write;
 
   reg_bank u_reg_bank (
     .clk(clk),
@@ -948,6 +961,7 @@ module txdfe
     .sts_cfg_error(sts_cfg_error),
     .bad_index(event_b[1]),
     .sum_clipped(sum_clipped),
+    .align_error(align_error),
     .run(run),
     .running(running),
     .time_value(time_value),
@@ -961,7 +975,30 @@ module txdfe
     .fwd_mask(fwd_mask),
     .fwd_addr(fwd_addr),
     .fwd_data(fwd_data),
-    .fwd_ready(fwd_ready)
+    .fwd_ready(fwd_ready),
+    .mode_enable(mode_enable),
+    .mode_mu(mode_mu),
+    .mode_write(mode_write)
+  );
+
+  // alignment check of the six partitions' marks and first samples
+  align_check u_align_check (
+    .clk(clk),
+    .rst(rst_hub),
+    .scan_en(scan_en),
+    .run(run),
+    .running(running),
+    .restart(restart),
+    .count(time_value[19:0]),
+    .mode_enable(mode_enable),
+    .mode_mu(mode_mu),
+    .mode_write(mode_write),
+    .fwd_valid(fwd_valid),
+    .fwd_mask(fwd_mask),
+    .fwd_addr(fwd_addr),
+    .mark(hub_mark),
+    .first(hub_first),
+    .align_error(align_error)
   );
 
   // coefficient synthesizer and write bus
