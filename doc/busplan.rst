@@ -117,8 +117,8 @@ Counted from the RTL, the wires that cross into the hub through the band are:
 
    * - bus
      - wires
-   * - samples, 36 bits from each of six partitions
-     - 216
+   * - samples, 37 bits from each of six partitions
+     - 222
    * - status, 7 bits from each of six partitions
      - 42
    * - write bus, shared 40 bits and 6 valids
@@ -130,7 +130,7 @@ Counted from the RTL, the wires that cross into the hub through the band are:
    * - ``rst_n``, ``scan_en``
      - 2
    * - sum
-     - 314
+     - 320
 
 The 25.92 um band offers these tracks. The band's M6 straps (a VDD and VSS pair
 every 5.4 um, 0.288 um wide) take 10 straps of about 6 tracks each, and the
@@ -141,7 +141,7 @@ router keeps 25% of every layer free.
    M4: 25.92 / 0.048 = 540 tracks, x 0.75             = 405
    M6: 25.92 / 0.064 = 405 tracks, less 60 for straps = 345, x 0.75 = 259
    M4 and M6 after straps and adjustment                = 664
-   314 hub-bound wires / 664                            = 47%, within 60%
+   320 hub-bound wires / 664                            = 48%, within 60%
 
 The first global route of the top (preliminary partition view, first placement)
 counts the nets that cross each cut through the band, by layer:
@@ -551,6 +551,53 @@ south row on M7, which the partitions leave free.
 top's up to each partition's pin and 150 ps the partition's own. Routed and timed
 flat, it reaches the reset synchronizer of ``u_subband2`` in 482.8 ps at the slow
 corner, 373.6 ps of them up to the partition's pin.
+
+First-sample wire
+^^^^^^^^^^^^^^^^^
+
+From release 3.0 each sample bus carries the partition's ``smp_first`` to the
+hub, for the alignment check. It is the third flag of every sample station (bit
+2, beside ``smp_valid`` in bit 0 and ``smp_mark`` in bit 1, with ``smp_i`` in
+bits 19 to 3 and ``smp_q`` in bits 36 to 20), so it passes the same stations as
+its samples and reaches the hub input register (``u_sum6``) in the same cycle.
+It takes the layers and repeaters of its bus. Every station of a sample bus is
+one register wider (37 bits), and no station, stage or partition pin is added.
+
+The bus plan's segment report names the wire's own segments under ``first``, from
+the partition's ``smp_first`` pin and then from flag 2 of each station. The
+final slack is that of the top alone, routed and extracted, with the partition
+timed by its views. The flat slack is that of both levels timed as one netlist,
+the worse of the slow and the fast corner in functional mode. Both come from the
+first routed top of release 3.0 (release 2.1's floorplan).
+
+.. list-table:: Slack of the ``smp_first`` wires, setup and hold (ps)
+   :header-rows: 1
+
+   * - segment
+     - final, top alone
+     - flat
+   * - p3, p0 to station a
+     - 201.7 and 63.8
+     - 203.5 and 63.9
+   * - station a to station b
+     - 228.9 and 114.6
+     - 228.9 and 112.0
+   * - station b to hub, for p3 and p0
+     - 74.4 and 181.9
+     - 74.4 and 180.3
+   * - p4, p1 to station b
+     - 193.8 and 50.8
+     - 195.7 and 49.7
+   * - station b to hub, for p4 and p1
+     - 82.5 and 174.8
+     - 82.6 and 172.8
+   * - p5, p2 to hub
+     - 271.6 and 85.5
+     - 273.6 and 81.6
+
+From station b into the hub the ``smp_first`` wire carries the sample bus's
+worst setup path (74.4 ps and 82.6 ps flat, the same as the bus's own rows).
+Every other segment of the wire has more setup slack than its bus.
 
 Port budgets
 ------------

@@ -398,7 +398,7 @@ before legalization; left out, they were pushed to the nearest free rows, up to
    * - hub south
      - 599.08 to 636.34, 1.08 to 177.12
      - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
-       ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
+       ``u_align_check``, ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
      - 32.5%
    * - hub north
      - 599.08 to 636.34, 277.52 to 317.52
@@ -411,6 +411,15 @@ crowded the hub's west edge, where global routing ran short by 135 tracks. The
 south hub region reaches up to the north row, so that ``u_subband2``'s buses can
 enter it from the row channel. Utilization counts every cell whose centre lies in
 the region against the region's rows, and is held below 70%.
+
+Every unit with registers must be named here. The alignment check of release 3.0
+was not at first, and its registers joined the hub by their loads, but its two
+clock gates, whose clock nets have more than 16 pins, stood in no region. The
+tree builder then put the hub's trees outside the hub, as it did for the spare
+flip-flops (see section Spare cells). Clock pin slew reached 136 ps, the top's
+registers spread over 94 ps, and the taps' balance put three or four stages
+ahead of every partition, to an insertion of 619 ps across both levels. Named, the
+unit leaves the clock pin slew at 44 ps and the insertion at 554 ps.
 
 Pins
 ^^^^
@@ -804,6 +813,103 @@ tie cells. The scan stitch and the chain checks, the clock gate placement and
 reports, the clock tree's search for leaf buffers beside the SRAMs, the clock
 reports and the floorplan, channel and gating checks leave spares out and count
 them apart.
+
+Spare bus repeaters
+^^^^^^^^^^^^^^^^^^^
+
+From release 3.0 the top also carries groups of spare repeaters for the
+partition-to-top buses, so that a metal-only fix on a bus segment finds a buffer
+of the bus's own size nearby. A group holds four BUFx3 SLVT buffers, two INVx2
+SLVT inverters, a tie-high and a tie-low cell, 2.05 um side by side in one row.
+The buffers and the first inverter are held low and the second inverter high, so
+that each tie cell holds an input. The groups are numbered on from the units'
+groups and named like them (``spare_g20_buf_3``, ``spare_g20_high``), are
+inserted in the same step after the scan stitch, and are dont_touch.
+
+The buffer is the repair's own repeater of the buses. In the routed top of
+release 2.1 the placement and routing repair had added 2,073 buffers on the nets
+of the partitions' bus pins, and 775 of them drive more than 60 um of net. Of
+those, 244 are BUFx3 SLVT and 126 BUFx3 RVT, ahead of BUFx6f SLVT (87) and
+BUFx12f SLVT (62). A metal-only fix cannot change a cell's threshold, so the
+spare takes the repair's flavour as well as its size.
+
+The repeaters are put in by the repair after placement, after the clock tree, on
+the global routes and on the routed wires, wherever the router takes each bus,
+and their places change from run to run. The groups are therefore placed
+along the strips that the bus routes can take, not at the repeaters of one run.
+The strips are found from the partition placements and pins:
+
+* the band, from the core's west edge to the partitions' east edge, under the
+  south row
+* each channel between two partitions that starts below the lower edge of the
+  partitions' highest bus pin, which takes the three row channels and the two
+  column channels of the south row (the north row's pins face the row channel,
+  so its column channels carry no bus)
+* the hub beside the partitions, from the core's south edge up to that pin, which
+  holds the hub's stations and the channel east of the partitions
+
+Each strip takes its groups on its middle line, evenly spaced, so many that no
+point of the strip lies farther than 60 um less the group's width from a
+group's middle. A strip of length L and width W therefore takes
+ceil(L / (2 (60 - 2.05 - W / 2))) groups. Each group stands at the free place on
+the row sites nearest its point, clear of taps and other spares, and joins the
+placement region around it or gets one of its own, as the units' groups do.
+
+.. list-table:: Groups of spare bus repeaters
+   :header-rows: 1
+
+   * - strip
+     - length and width (um)
+     - groups each
+     - spacing (um)
+   * - band
+     - 596.9 by 24.8
+     - 7
+     - 85.3
+   * - hub
+     - 176.0 by 38.3
+     - 3
+     - 58.7
+   * - row channels (three)
+     - 192.8 by 9.7
+     - 2
+     - 96.4
+   * - south column channels (two)
+     - 141.5 by 9.8
+     - 2
+     - 70.7
+
+The top has 20 such groups, 160 cells and 11.1 um2, 0.7% of its cells. A
+bus's repeaters and stations are found by query. The stations are the cells of
+the ``bus_station`` instances (``u_sta_*`` and ``u_hub_*``), and the repeaters
+are the buffers and inverters on every net that reaches a partition's bus pin
+(``sym_``, ``cw_``, ``tim_``, ``smp_`` or ``sts_``) or a data pin of a station
+register through buffers and inverters only. The distance is taken from a
+cell's centre to the centre of the nearest spare BUFx3 of a bus repeaters'
+group, along x plus y. Every stage from placement on reports it for each bus
+(``reports/<stage>.spares.txt``), and the floorplan check prints the table and
+fails where a repeater or station stands over 60 um away
+(``SPARE_BUS_DISTANCE_MAX``). The floorplan check's negative test moves the
+groups' buffers to the die's corner and must fail.
+
+.. list-table:: Bus repeaters and stations against the spare buffers, top of release 3.0
+   :header-rows: 1
+
+   * - stage
+     - repeaters
+     - station cells
+     - farthest from a spare BUFx3
+   * - placement
+     - 3,213
+     - 826
+     - 53.5 um (a ``cw`` repeater), limit 60 um
+   * - final
+     - 5,304
+     - 826
+     - 53.5 um (the same repeater), limit 60 um
+
+In release 2.1 a repeater in the row channel stood 190 um from the nearest spare
+group, and no group held a buffer of the bus's size.
 
 Revision tie pairs
 ^^^^^^^^^^^^^^^^^^

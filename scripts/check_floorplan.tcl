@@ -277,7 +277,10 @@ if {![dict get $census groups]} { lappend spare_faults "no spare groups" }
 foreach fault $spare_faults { fail spares "spare $fault" }
 if {![llength $spare_faults]} {
   set used [llength [spares_used]]
-  pass "[dict get $census groups] spare groups of [dict get $census cells] cells, [expr {$used ? "$used used by an ECO" : "none used"}]"
+  set bus_groups [expr {[info exists ::env(SPARE_BUS_GROUP)] ?
+    " and [dict get $census bus_groups] bus repeaters' groups of [dict get $census bus_cells]" : ""}]
+  pass "[dict get $census groups] spare groups of [dict get $census cells] cells$bus_groups,\
+    [expr {$used ? "$used used by an ECO" : "none used"}]"
 }
 set far {}
 foreach row [spare_distances $block $groups] {
@@ -292,6 +295,38 @@ if {[llength $far]} {
   lassign [lindex [lsort -real -index 0 $far] end] distance unit
   if {$distance <= $::env(SPARE_DISTANCE_MAX)} {
     pass [format "every unit within %.1f um of a spare group (%s; limit %s um)" $distance $unit $::env(SPARE_DISTANCE_MAX)]
+  }
+}
+
+# spare bus repeaters: every repeater and station cell of a partition-to-top bus
+# within SPARE_BUS_DISTANCE_MAX of a spare SPARE_BUS_BUFFER, with each bus's
+# table in the report
+if {[info exists ::env(SPARE_BUS_GROUP)]} {
+  if {![dict get $census bus_groups]} { fail bus_spares "no groups of spare bus repeaters" }
+  puts [format "%-20s %7s %11s  %s" "bus, kind" cells "farthest um" cell]
+  set counts {repeater 0 station 0}
+  set over 0
+  foreach row [spare_bus_distances $block $groups] {
+    lassign $row name kind count distance cell
+    puts [format "%-20s %7d %11.1f  %s" [string trim "$name $kind"] $count $distance $cell]
+    if {$name eq "every bus"} {
+      set farthest [list $distance $cell]
+      continue
+    }
+    dict incr counts $kind $count
+    if {$distance > $::env(SPARE_BUS_DISTANCE_MAX)} {
+      fail bus_spares [format "bus %s %s %s is %.1f um from a spare %s, over %s um" $name $kind $cell $distance \
+        $::env(SPARE_BUS_BUFFER) $::env(SPARE_BUS_DISTANCE_MAX)]
+      incr over
+    }
+  }
+  if {![dict get $counts station]} {
+    fail bus_spares "no station cell matches $::env(SPARE_BUS_STATIONS)"
+  } elseif {!$over} {
+    lassign $farthest distance cell
+    pass [format "%d repeaters and %d station cells of the buses within %.1f um of a spare %s (%s; limit %s um)" \
+      [dict get $counts repeater] [dict get $counts station] $distance $::env(SPARE_BUS_BUFFER) $cell \
+      $::env(SPARE_BUS_DISTANCE_MAX)]
   }
 }
 

@@ -240,10 +240,11 @@ check-floorplan: $(CHECK_DEF)
 
 # the floorplan check on the checked DEF as it stands, then on damaged copies,
 # each of which must fail for its own reason: a spare's output on its group's
-# tie net, a spare register's clock pin on the clock net and, where the level
-# has revision tie pairs, two bits' tie-low cells swapped. The spare register
-# on the clock net passes where an ECO's list of used spares names it, and
-# fails where the list names another
+# tie net, a spare register's clock pin on the clock net, where the level has
+# revision tie pairs, two bits' tie-low cells swapped and, where it has bus
+# repeaters' groups, their spare buffers moved to the die's corner. The spare
+# register on the clock net passes where an ECO's list of used spares names it,
+# and fails where the list names another
 FLOORPLAN_NEGATIVE_DIR := $(BUILD_DIR)/checks/floorplan_negative
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(CHECK_DEF)
@@ -253,6 +254,8 @@ check-floorplan-negative: $(CHECK_DEF)
 	  > $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def
 	$(if $(REVISION_BITS),@sed -e 's/g_bit\\\[0\\\]\.u_low/SWAPPED/g' -e 's/g_bit\\\[1\\\]\.u_low/g_bit\\[0\\].u_low/g' \
 	  -e 's/SWAPPED/g_bit\\[1\\].u_low/g' $< > $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def)
+	$(if $(SPARE_BUS_GROUP),@sed 's/^\(    - $(SPARE_PREFIX)g[0-9]*_[a-z]*_[0-9]* $(SPARE_BUS_BUFFER) .*\)PLACED . [0-9]* [0-9]* ./\1PLACED ( 0 0 )/' \
+	  $< > $(FLOORPLAN_NEGATIVE_DIR)/bus_spares_away.def)
 	@echo "SDFHx1_ASAP7_75t_R spare_g0_sdfh" > $(FLOORPLAN_NEGATIVE_DIR)/used.txt
 	@echo "SDFHx1_ASAP7_75t_R spare_g1_sdfh" > $(FLOORPLAN_NEGATIVE_DIR)/used_other.txt
 	@status=0; \
@@ -269,6 +272,8 @@ check-floorplan-negative: $(CHECK_DEF)
 	  $(FLOORPLAN_NEGATIVE_DIR)/used_other.txt; \
 	expect $(FLOORPLAN_NEGATIVE_DIR)/spare_clock.def 1 "FAIL: spare spare_g0_sdfh/CLK is on net clk" failed; \
 	$(if $(REVISION_BITS),expect $(FLOORPLAN_NEGATIVE_DIR)/revision_apart.def 1 "FAIL: revision bit 0: .* do not abut" failed;) \
+	$(if $(SPARE_BUS_GROUP),expect $(FLOORPLAN_NEGATIVE_DIR)/bus_spares_away.def 1 \
+	  "FAIL: bus .* um from a spare $(SPARE_BUS_BUFFER)" failed;) \
 	exit $$status
 
 # share of SLVT cells in the placed netlist, or in another stage's

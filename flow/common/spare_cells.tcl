@@ -22,18 +22,55 @@ proc spare_groups {block} {
   return $groups
 }
 
-# kinds and counts against the group of the platform settings
-proc spare_census {groups} {
+# a group's masters and counts from its setting, MASTER:COUNT each
+proc spare_wanted {setting} {
   set wanted {}
-  foreach entry $::env(SPARE_GROUP) {
+  foreach entry $setting {
     lassign [split $entry :] master count
     dict set wanted $master $count
   }
+  return $wanted
+}
+
+# a level with SPARE_BUS_GROUP also has groups of spare repeaters for its
+# buses, told from the units' groups by a master that only they hold
+proc spare_bus_masters {} {
+  if {![info exists ::env(SPARE_BUS_GROUP)]} { return {} }
+  set unit [dict keys [spare_wanted $::env(SPARE_GROUP)]]
+  lmap master [dict keys [spare_wanted $::env(SPARE_BUS_GROUP)]] { if {$master in $unit} continue; set master }
+}
+
+proc spare_is_bus_group {insts} {
+  set masters [spare_bus_masters]
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] in $masters} { return 1 }
+  }
+  return 0
+}
+
+# kinds and counts against the group of the platform settings, and the bus
+# repeaters' groups against theirs
+proc spare_census {groups} {
+  set wanted [spare_wanted $::env(SPARE_GROUP)]
+  set bus_wanted [expr {[info exists ::env(SPARE_BUS_GROUP)] ? [spare_wanted $::env(SPARE_BUS_GROUP)] : {}}]
   set kinds {}
   set incomplete {}
   set cells 0
+  set bus_kinds {}
+  set bus_groups 0
+  set bus_cells 0
   dict for {index insts} $groups {
     set found {}
+    if {$index ne "none" && [spare_is_bus_group $insts]} {
+      foreach inst $insts {
+        dict incr found [[$inst getMaster] getName]
+        dict incr bus_kinds [[$inst getMaster] getName]
+        incr bus_cells
+      }
+      incr bus_groups
+      if {[lsort -stride 2 $found] ne [lsort -stride 2 $bus_wanted]} { lappend incomplete $index }
+      continue
+    }
     foreach inst $insts {
       dict incr found [[$inst getMaster] getName]
       dict incr kinds [[$inst getMaster] getName]
@@ -41,8 +78,9 @@ proc spare_census {groups} {
     }
     if {$index eq "none" || [lsort -stride 2 $found] ne [lsort -stride 2 $wanted]} { lappend incomplete $index }
   }
-  return [list groups [llength [lsearch -all -inline -not [dict keys $groups] none]] cells $cells kinds $kinds \
-    incomplete $incomplete]
+  set unit_groups [expr {[llength [lsearch -all -inline -not [dict keys $groups] none]] - $bus_groups}]
+  return [list groups $unit_groups cells $cells kinds $kinds incomplete $incomplete \
+    bus_groups $bus_groups bus_cells $bus_cells bus_kinds $bus_kinds]
 }
 
 # a spare is used once an output drives a load, or an input (a clock pin among
@@ -100,11 +138,12 @@ proc spare_faults {groups} {
 
 # each unit's farthest cell from the middle of its nearest group, in um, as
 # unit, cells, farthest and cell name; units are the first part of the cell
-# names, and "every cell" covers the unnamed logic too
+# names, and "every cell" covers the unnamed logic too. The bus repeaters'
+# groups hold no logic, so they count for no unit
 proc spare_distances {block groups} {
   set middles {}
   dict for {index insts} $groups {
-    if {$index eq "none"} continue
+    if {$index eq "none" || [spare_is_bus_group $insts]} continue
     set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
     foreach inst $insts {
       set box [$inst getBBox]
@@ -146,4 +185,126 @@ proc spare_distances {block groups} {
     lappend rows [list $unit $count [ord::dbu_to_microns [expr {round($distance)}]] $cell]
   }
   return [lsort -index 0 $rows]
+}
+
+# the partition-to-top buses: the station cells (SPARE_BUS_STATIONS), and the
+# buffers and inverters on every net that joins, through buffers and
+# inverters only, a partition's bus pin (SPARE_BUS_PINS) or a station
+# register's data pin. Each stands under its bus, the name of the pin group or
+# station (sym, smp, free and so on); a chain that joins two takes the first
+# by name
+proc spare_bus_objects {block} {
+  set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : ""}]
+  set stations {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] ne "CORE" || [string match $::env(SPARE_PREFIX)* $name]} continue
+    foreach pattern $::env(SPARE_BUS_STATIONS) {
+      if {[string match $pattern $name]} {
+        set bus [lindex [split $name .] 0]
+        regexp {_([a-z]+)[0-9_]*$} $bus -> bus
+        dict set stations $inst $bus
+        break
+      }
+    }
+  }
+
+  # the bus of each net that a bus pin or a station register's data pin is on
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $partition} {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach pattern $::env(SPARE_BUS_PINS) {
+          if {[string match $pattern $pin]} {
+            dict lappend seeds $net [lindex [split $pin _] 0]
+            break
+          }
+        }
+      }
+    } elseif {[dict exists $stations $inst] && [regexp {^(SDF|DFF)} [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q QN}} continue
+        dict lappend seeds $net [dict get $stations $inst]
+      }
+    }
+  }
+
+  set repeaters {}
+  set seen {}
+  dict for {start buses} $seeds {
+    if {[dict exists $seen $start]} continue
+    set queue [list $start]
+    dict set seen $start 1
+    set chain {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seeds $net]} { lappend buses {*}[dict get $seeds $net] }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]] ||
+            [dict exists $stations $inst] || [dict exists $chain $inst]} continue
+        dict set chain $inst 1
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || [dict exists $seen $next]} continue
+          dict set seen $next 1
+          lappend queue $next
+        }
+      }
+    }
+    set bus [lindex [lsort $buses] 0]
+    foreach inst [dict keys $chain] { dict set repeaters $inst $bus }
+  }
+  return [list stations $stations repeaters $repeaters]
+}
+
+# each bus's repeaters and stations, with the farthest from the nearest spare
+# buffer of SPARE_BUS_BUFFER in a bus repeaters' group (x plus y, um, between
+# cell middles): rows of bus, kind, cells, farthest and cell name, the worst
+# of all last under "every bus"; no spare buffer gives Inf
+proc spare_bus_distances {block groups} {
+  set spares {}
+  dict for {index insts} $groups {
+    if {$index eq "none" || ![spare_is_bus_group $insts]} continue
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] ne $::env(SPARE_BUS_BUFFER)} continue
+      set box [$inst getBBox]
+      lappend spares [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+
+  set objects [spare_bus_objects $block]
+  set far {}
+  foreach {kind label} {repeaters repeater stations station} {
+    dict for {inst bus} [dict get $objects $kind] {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest Inf
+      foreach {spare_x spare_y} $spares {
+        set nearest [expr {min($nearest, abs($x - $spare_x) + abs($y - $spare_y))}]
+      }
+      foreach key [list "$bus $label" "every bus"] {
+        if {![dict exists $far $key]} { dict set far $key [list 0 -1 ""] }
+        lassign [dict get $far $key] count distance cell
+        incr count
+        if {$nearest > $distance} { set distance $nearest; set cell [$inst getName] }
+        dict set far $key [list $count $distance $cell]
+      }
+    }
+  }
+  set rows {}
+  foreach key [concat [lsort [lsearch -all -inline -not [dict keys $far] "every bus"]] [list "every bus"]] {
+    if {![dict exists $far $key]} continue
+    lassign [dict get $far $key] count distance cell
+    set distance [expr {$distance == Inf ? Inf : [ord::dbu_to_microns [expr {round($distance)}]]}]
+    lappend rows [list {*}[expr {$key eq "every bus" ? [list "every bus" ""] : $key}] $count $distance $cell]
+  }
+  return $rows
 }

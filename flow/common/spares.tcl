@@ -166,9 +166,12 @@ foreach site $sites {
   }
   $high setDoNotTouch 1
   $low setDoNotTouch 1
-  lappend placed $name $x_start $y
+  lappend placed $name $x_start $y $group_width
   incr index
 }
+
+# a level's groups of spare bus repeaters
+if {[info exists ::env(SPARE_BUS_GROUP)]} { source $::env(FLOW_LEVEL_DIR)/bus_spares.tcl }
 global_connect
 
 # at a level with placement regions the tree builder keeps its buffers in their
@@ -180,8 +183,8 @@ set regions [$block getRegions]
 if {[llength $regions]} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set margin [ord::microns_to_dbu 0.5]
-  foreach {name x y} $placed {
-    set middle_x [expr {$x + $group_width / 2}]
+  foreach {name x y width} $placed {
+    set middle_x [expr {$x + $width / 2}]
     set middle_y [expr {$y + $row_height / 2}]
     set home NULL
     foreach region $regions {
@@ -194,7 +197,7 @@ if {[llength $regions]} {
     if {$home eq "NULL"} {
       set home [odb::dbRegion_create $block $name]
       odb::dbBox_create $home [expr {max($x - $margin, [$core xMin])}] [expr {max($y - $row_height, [$core yMin])}] \
-        [expr {min($x + $group_width + $margin, [$core xMax])}] [expr {min($y + 2 * $row_height, [$core yMax])}]
+        [expr {min($x + $width + $margin, [$core xMax])}] [expr {min($y + 2 * $row_height, [$core yMax])}]
       $home setRegionType INCLUSIVE
     }
     foreach inst [$block getInsts] {

@@ -61,6 +61,16 @@ GATE_BANK_DISTANCE := 50
 SPARE_PITCH := 60
 SPARE_DISTANCE_MAX := 60
 
+# spare bus repeaters (flow/txdfe/bus_spares.tcl): groups of SPARE_BUS_GROUP
+# along the band, the channels and the hub, so that every repeater and station
+# of a bus lies within SPARE_BUS_DISTANCE_MAX um of a spare SPARE_BUS_BUFFER,
+# the cell that repair puts on the buses' long wires
+SPARE_BUS_BUFFER := BUFx3_ASAP7_75t_SL
+SPARE_BUS_GROUP := $(SPARE_BUS_BUFFER):4 INVx2_ASAP7_75t_SL:2 TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+SPARE_BUS_DISTANCE_MAX := 60
+SPARE_BUS_PINS := sym_* cw_* tim_* smp_* sts_*
+SPARE_BUS_STATIONS := u_sta_* u_hub_*
+
 # the revision field: REVISION_BITS pairs of tie cells under REVISION_TIES, each
 # placed abutting by flow/txdfe/revision.tcl
 REVISION_TIES := u_reg_bank.u_revision

@@ -33,7 +33,7 @@ set regions [list \
   station_a [list [expr {$station_a - $station_width / 2}] $core_bottom [expr {$station_a + $station_width / 2}] $band_top] {u_sta_a_*} \
   station_b [list [expr {$station_b - $station_width / 2}] $core_bottom [expr {$station_b + $station_width / 2}] $band_top] {u_sta_b_*} \
   hub_south [list $hub_left $core_bottom $core_right $hub_middle] \
-    {u_sum6.* u_timing_gen.* u_reg_bank.* u_coef_synth.* u_cw_arbiter.* u_reset_hub.* u_hub_*} \
+    {u_sum6.* u_timing_gen.* u_reg_bank.* u_align_check.* u_coef_synth.* u_cw_arbiter.* u_reset_hub.* u_hub_*} \
   hub_north [list $hub_left [expr {$core_top - $hub_north}] $core_right $core_top] {u_ahb_slave.* u_reset_ahb.*}]
 
 # registers join their region by name

@@ -6,7 +6,8 @@ proc cells {pattern} { get_cells -quiet $pattern }
 proc pins {patterns} { get_pins -quiet $patterns }
 
 # bus, segment, and its two ends: a unit's cells, or partition pins with the
-# partitions in braces
+# partitions in braces. The sample bus's smp_first wire (flag 2 of its
+# stations) also has segments of its own, under first
 set segments {
   sym   "steer to p0 p3"           {cell u_steer.*}        {pin u_subband{0,3}/sym_*}
   sym   "steer to station a"       {cell u_steer.*}        {cell u_sta_a_sym.*}
@@ -32,6 +33,12 @@ set segments {
   smp   "p1 p4 to station b"       {pin u_subband{1,4}/smp_*} {cell u_sta_b_smp{1,4}*}
   smp   "station b to hub, p1 p4"  {cell u_sta_b_smp{1,4}*} {cell u_hub_smp{1,4}*}
   smp   "p2 p5 to hub"             {pin u_subband{2,5}/smp_*} {cell u_hub_smp{2,5}_0*}
+  first "p0 p3 to station a"       {pin u_subband{0,3}/smp_first} {cell u_sta_a_smp*}
+  first "station a to station b"   {cell u_sta_a_smp*.g_plain.flag_q\[2\]*} {cell u_sta_b_smp{0,3}*}
+  first "station b to hub, p0 p3"  {cell u_sta_b_smp{0,3}*.g_plain.flag_q\[2\]*} {cell u_sum6.*}
+  first "p1 p4 to station b"       {pin u_subband{1,4}/smp_first} {cell u_sta_b_smp{1,4}*}
+  first "station b to hub, p1 p4"  {cell u_sta_b_smp{1,4}*.g_plain.flag_q\[2\]*} {cell u_hub_smp{1,4}*}
+  first "p2 p5 to hub"             {pin u_subband{2,5}/smp_first} {cell u_hub_smp{2,5}_0*}
   sts   "p0 p3 to station a"       {pin u_subband{0,3}/sts_*} {cell u_sta_a_sts*}
   sts   "station a to station b"   {cell u_sta_a_sts*}     {cell u_sta_b_sts{0,3}*}
   sts   "station b to hub"         {cell u_sta_b_sts*}     {cell u_hub_sts*}
