@@ -22,6 +22,9 @@ help:
 	@echo "         check-gating-<level>: clock gating coverage of the level's synthesized netlist against the specification"
 	@echo "         check-gating-negative: the coverage check on a small netlist and on damaged copies of it"
 	@echo "         check-icg-model: the clock gate's simulation model against the cell's Liberty, and damaged copies"
+	@echo "         check-align-forced, check-align-forced-negative: alignment faults forced at a partition's output"
+	@echo "         port (ALIGN_NETLIST=1 on the routed top; check-align-netlist), and the same runs unforced"
+	@echo "         check-align-mutant: the partition's smp_first mutant, caught by the top's testbench"
 	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
 # one sub-make per level, so that each reads its own settings
@@ -54,7 +57,8 @@ flat-timing check-clock port-budgets:
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
 TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
-  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project
+  check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project check-align-forced \
+  check-align-forced-negative check-align-mutant
 .PHONY: test model-test bench-test $(TEST_STEPS)
 test:
 	@pass=0; fail=0; \
@@ -83,7 +87,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
-  check-gating-txdfe check-gating-negative check-icg-model signoff-pending
+  check-gating-txdfe check-gating-negative check-icg-model check-align-netlist signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
@@ -102,6 +106,11 @@ signoff-build:
 signoff-subband signoff-txdfe:
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$(@:signoff-%=%).log
 	@tail -1 build/signoff-$(@:signoff-%=%).log | grep -q "^SIGNOFF PASS"
+
+# the forced alignment faults on the routed top, whose partitions run from their RTL
+.PHONY: check-align-netlist
+check-align-netlist:
+	+$(MAKE) --no-print-directory check-align-forced ALIGN_NETLIST=1
 
 # an open item passes a project check but is no sign-off
 signoff-pending:
@@ -149,6 +158,7 @@ check-spares-negative:
 	exit $$status
 
 include tools/checks.mk
+include tests/align/align.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
 

@@ -859,3 +859,331 @@ the copy, which a seventh run plays.
        2,999, and ``ERROR[19]`` must stay clear. With any other reset value
        the samples differ from sample 0 on, so the run fails.
      - MO-1, MO-5
+
+Release 3.0
+-----------
+
+Release 3.0 checks every partition's marks at the hub and flags partition *k*
+in ``ERROR[20+k]`` (see the specification's section "Alignment check"). ``ID``
+reads 0x7D5E0603. The bench is release 2.2's patched bench, now in ``tb/``, and
+every check that it made stays. Every read of ``ID`` expects 0x7D5E0603, in the
+four-state reset run as well.
+
+Alignment flags in every run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench follows the arming rule from the register writes and ``sym_sync``
+pulses that it makes itself. A ``sym_sync`` sampled at edge *S* with
+``CTRL.run`` set starts the reference, whose marks lie at *S* + 99,310 +
+737,280\ *j*. A write of 0 to ``CTRL.run`` stops it until the next ``sym_sync``.
+A write to ``MODE``\ *k*, taken or not, keeps partition *k* disarmed up to the
+first mark that comes more than 64 cycles after the write's transfer ends, which
+covers the forward over the ``cw_`` bus with margin. A disabled partition stays
+disarmed, and ``rst_n`` clears the whole state. At the end of every case, before
+``ERROR`` is read, the bench prints for each partition the edge from which it is
+armed, and it fails when no partition has been armed for at least 16 cycles.
+``ERROR[25:20]`` must read 0 there, as the case end check already required of
+bits 31:20. The ``clip`` run reads the whole of ``ERROR`` at each of its checks.
+
+The table gives the arming in the runs of the results below. Edges count from
+time 0 of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - last ``sym_sync`` edge
+     - armed from edge
+     - last edge
+     - armed at the end
+   * - ``workload``
+     - 43,636
+     - 142,946
+     - 151,976
+     - all six
+   * - ``align``
+     - 808,013 (the second, 737,280 after the first)
+     - 907,323
+     - 911,894
+     - all six, partition 4 again after its ``MODE`` writes at samples 85,000
+       and 87,000
+   * - ``regs``
+     - 43,267 (``first_filter``)
+     - 142,577
+     - 175,625
+     - 0, 1, 2 and 4; 3 and 5 disabled
+   * - ``clip``
+     - 5,248, then 146,722 after ``CTRL.run`` was cleared and set
+     - 104,558, then 246,032
+     - 328,762
+     - 0 to 4, partition 2 at its new spacing; 5 disabled
+   * - ``partial``
+     - 16,281
+     - 115,591
+     - 177,996
+     - 0, 2 and 4; 1, 3 and 5 never enabled
+   * - ``rewrite``
+     - 5,249
+     - 104,559
+     - 119,584
+     - partition 4 only; the other five were written after sample 3,000 and
+       are armed again from 841,839, past the end
+   * - ``reset_shift``
+     - 7,139
+     - 106,449
+     - 115,473
+     - all six
+
+Stopped timing, a new spacing and thresholds in ``clip``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``clip`` now stops and restarts the timing and closes the weakness of its
+thresholds. After the clear sweep, with every check armed and before the first
+samples of slot 1 (output sample 9,024) reach the hub, it clears ``CTRL.run``,
+and ``STATUS[24]`` must read 0. The partitions play on, so the rest of the run
+sees the same output, and the first samples of slot 1 of all six partitions
+reach the hub while the reference stands still (AL-1). Partition 2 has also
+played slots 2 and 3 at 60 kHz.
+
+After the run's former checks, ``MODE`` of partition 2 is cleared and written
+with 30 kHz of 256 points, partition 5 is disabled, ``NCO`` is set to 0 in
+partitions 0 to 4, and the new symbols are sent once the stopped count has
+passed its last slot start. ``CTRL.run`` is then set and ``sym_sync`` pulsed a
+whole number of output samples after the first (141,474 cycles). The sample
+checker moves to the new grid and takes the old count's samples up to the new
+sample 0, on the same grid and without a mark.
+
+In the first three 60 kHz slots of the new half subframe, partitions 0, 1, 3 and
+4 play constant levels, which the unscaled transform, the filter of DC gain 1
+and NCO 0 pass unchanged, and partition 2 plays a symbol of zeros. Each slot is
+watched from 3,000 cycles after its start to 3,000 cycles before the next,
+because the symmetric filter moves toward the next level half its length ahead.
+``ERROR[19]`` is cleared at the start of the window and read at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - parts in I
+     - parts in Q
+     - output in the window
+     - ``ERROR[19]``
+   * - 0
+     - 8,192, 8,192, 8,191, 8,192 (32,767)
+     - four of -8,192 (-32,768)
+     - I 32,767, Q -32,768
+     - must stay 0
+   * - 1
+     - four of 8,192 (32,768)
+     - four of -8,192 (-32,768)
+     - I 32,767, Q -32,768
+     - must be set
+   * - 2
+     - as in slot 0 (32,767)
+     - three of -8,192 and -8,193 (-32,769)
+     - I 32,767, Q -32,768
+     - must be set
+
+The output is the same in the three slots, so only the flag tells the sum at a
+threshold from one beyond it. The run ends 3,000 cycles after the fourth 60 kHz
+slot start, 79,680 cycles after the new reference mark, and reads ``ERROR`` as
+0 with partitions 0 to 4 armed. It takes 328,762 cycles against 141,203 before.
+
+The bench assumes two rules that the specification leaves open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - question
+     - rule of the bench
+   * - output while ``CTRL.run`` is clear
+     - unchanged, since the partitions play on
+   * - output samples after a ``sym_sync`` that comes a whole number of
+       samples after the previous one, before the new sample 0
+     - on the same grid, with no ``smp_mark``
+
+Forced faults
+^^^^^^^^^^^^^
+
+A correct design never sets ``ERROR[25:20]``. A partition's marks come from its
+own count, which the same strobe restarts as the reference, and its samples
+travel in the same stations as its flags. A fault forced at the partition's
+output port is therefore the only way to reach the bits, and the sign-off
+command's bench may not reach into the design. ``tests/align/align_force.sv`` is
+a second top-level module, built with the bench only for two runs that the
+sign-off configuration does not list. It forces partition 2 (``+force_partition``)
+at its port, between falling edges, for one output sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - forced fault
+     - the bench expects
+   * - ``+test=force_first``
+     - ``smp_first`` high in the partition's output sample 100, which is a slot
+       start at no spacing
+     - ``ERROR`` reads exactly bit 22 after sample 3,000
+   * - ``+test=force_mark``
+     - ``smp_mark`` low in output sample 0 and high in sample 1, one output
+       sample late
+     - the same, and ``smp_mark`` at output samples 0 and 1, since the block's
+       mark is the OR of the six (AL-3); every other mark check stays
+
+Each run plays the ``workload`` case to sample 3,000. The bit is then cleared by
+a write of 1, must read 0, and must still read 0 one half subframe (737,280
+cycles) later, after the next reference mark. ``tests/align/align.mk`` holds the
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``check-align-forced``
+     - both runs on the RTL of ``designs/txdfe.json``; with ``ALIGN_NETLIST=1``
+       on the routed top (``build/txdfe/10_final.v``) with the partitions from
+       their RTL
+   * - ``check-align-forced-negative``
+     - both runs without the forcing module, and the late mark forced on
+       partition 3 where partition 2 is expected; each must end with BENCH
+       FAIL
+   * - ``check-align-mutant``
+     - the mutant below, on a copy of the RTL
+
+The netlist runs take the kit's combinational cell models and its ``dff.v``.
+The kit's other sequential models rest on UDP tables, which the simulator does
+not run as registers: with them the netlist lost the twiddle load and put its
+first output sample one cycle early. ``tests/align/seq_cells.v`` gives the scan
+flip-flops, the flip-flop with set and reset and the clock gates in their place,
+with the kit models' functions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - result
+   * - ``force_first``, RTL
+     - 889,320
+     - 54
+     - pass, bit 22 set, cleared and not set again
+   * - ``force_mark``, RTL
+     - 889,320
+     - 53
+     - pass, marks at output samples 0 and 1
+   * - both, without the forcing module
+     - 152,020
+     - 8 to 10
+     - BENCH FAIL, as they must: ``ERROR reads 00000000 ... expected 00400000``,
+       and for ``force_mark`` also ``output sample 1 smp_mark 0, expected 1``
+   * - ``force_mark`` on partition 3
+     - 152,020
+     - 10
+     - BENCH FAIL, as it must: ``ERROR reads 00800000``
+   * - ``force_mark``, release 2.1's routed top
+     - 152,020
+     - 11
+     - BENCH FAIL, as it must on a top without the check; the 3,001 samples
+       and both marks matched
+
+The runs on release 3.0's routed top belong to its run record.
+
+The partition's ``smp_first`` mutant
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant of ``sb_timing`` that inverts bit 1 of the constant in
+``due_write + 3'd1`` steps the write pointer of the queue of due first samples
+by 3. The queue has four entries, read in order 0, 1, 2 and 3, while the writes
+go to 0, 3, 2 and 1, and a read waits until the count equals its entry. Entry 1
+is written only by the fourth played slot after the pointers are cleared (by
+reset, a stop of the partition or a strobe that moves its count), and until
+then holds the value that reset loaded. The first pulse of slot 0 is right, and
+the pulses after it wait for entry 1. An entry of the same partition and
+spacing holds one of its own slot starts, so a stale one fires on the grid and
+only drops pulses, which is no error. The reset value fires a few hundred
+cycles before a reference mark, almost a half subframe after the first pulse.
+Only ``align`` runs that long, and there it falls after the restart, while the
+check is disarmed.
+
+``clip`` catches it because partition 2 plays slots 0 to 3 at 60 kHz, which
+leaves entry 1 holding the count of slot 3. At 30 kHz after the restart, the
+first pulse of slot 0 is right, and the next one comes from entry 1 at 79,680
+cycles after the reference mark, a 60 kHz slot start that is none at 30 kHz.
+``make check-align-mutant`` applies the edit to a copy of ``rtl/`` (and fails if
+it changes other than that one line), builds the bench on it and plays
+``clip``:
+
+.. code-block:: text
+
+   BENCH FAIL: register 00c read 00400000, expected 00000000 (mask ffffffff) (edge 328762, time 222901000)
+   caught by +test=clip +verilator+rand+reset+2 +verilator+seed+5 +seed=5
+
+The other six runs pass with the mutant.
+
+Weaknesses of the runs
+^^^^^^^^^^^^^^^^^^^^^^
+
+The clip thresholds at exactly 32,767 and -32,768 are now tested in ``clip``
+(above). Bit 1 of the half-subframe number still reaches no port but ``TIME``,
+and first shows 1,474,556 cycles after a ``sym_sync``. ``regs`` with
+``+halves=2`` reads it, but that run took 27 s on its own, more than the budget
+leaves, so the ``timing_gen`` mutant of that bit stays a listed survivor.
+
+The bits of ``ERROR[25:20]`` are set only by a forced fault, which no sign-off
+run makes. The sign-off command's coverage therefore sees no set of a flag,
+and its mutants that only keep a flag from being set survive; the forced runs
+cover both outside it.
+
+Results
+^^^^^^^
+
+One run of the sign-off command's bench group on the RTL, four runs at a time
+on a shared machine (load average about 3.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - result
+   * - ``workload``
+     - 151,976
+     - 7.9
+     - pass, ``FIGURE output_msps 491.520000``
+   * - ``align``
+     - 911,894
+     - 48.3
+     - pass
+   * - ``regs``
+     - 175,625
+     - 7.6
+     - pass
+   * - ``clip``
+     - 328,762
+     - 12.9
+     - pass
+   * - ``workload``, ``partial``
+     - 177,996
+     - 10.9
+     - pass
+   * - ``workload``, ``rewrite``
+     - 119,584
+     - 5.4
+     - pass
+   * - ``workload``, ``reset_shift``
+     - 115,473
+     - 5.7
+     - pass
+   * - all seven
+     -
+     - 98.7
+     -
+
+An earlier run of the same cycles at a lower load took 82.6 s, with ``clip`` at
+11.3 s, where release 2.2's seven runs had taken 77.2 s and ``clip`` 5.9 s. The
+bench stays over its budget of 40 s. The partition's sign-off runs the same
+seven runs through ``txdfe_tb.dut.u_subband0`` to ``u_subband5``, and they pass
+there too.
