@@ -11,8 +11,10 @@ made as an ECO on the released top; its checks ran at 85b2acd, whose tree holds
 the ECO flow (:doc:`eco`). The fifth (CG-1 to CG-4) is the review of release 2.0,
 clock gating throughout on a new base layout, and the sixth (MO-1 to MO-5) that
 of releases 2.1 and 2.2, spare cells and a revision field in a new base layout,
-then a metal-only ECO on its routed top. The last column names the test or
-run; its state is given in :doc:`verification` and in the run records.
+then a metal-only ECO on its routed top. The seventh (AL-1 to AL-4) is the
+review of release 3.0, the first-sample alignment check at the hub on a new top
+with the partition reused. The last column names the test or run; its state is
+given in :doc:`verification` and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +366,58 @@ run; its state is given in :doc:`verification` and in the run records.
        cases there. The record gives the bench's time against 40 s.
      - ``make bench-test-eco2`` and the sign-off of ``txdfe_eco2``;
        :doc:`../runs/txdfe_eco2-01-bench` (seven runs, 73.4 s).
+   * - AL-1
+     - high
+     - Clearing ``CTRL.run`` stops the reference count, while each partition's
+       own count, marks and first samples run on. Six subbands started at
+       cycle 0 and ``CTRL`` cleared at cycle 1,000,000 (count frozen at
+       262,720): partition 0 at 60 kHz brings ``smp_first`` to the hub at
+       1,021,486, where the frozen reference has no slot start, so every
+       enabled partition's bit would be set.
+     - Every check is disarmed while the timing is stopped, and armed again
+       at the first reference mark after the next start.
+     - Bench run ``clip``, which clears ``CTRL.run`` in traffic with every
+       check armed, lets the first samples of slot 1 of all six partitions
+       reach the hub while the reference stands, then sets ``CTRL.run``
+       again, pulses ``sym_sync`` and reads ``ERROR[25:20]`` as 0 with the
+       checks armed again; the model's self-test of the same case.
+   * - AL-2
+     - high
+     - Arming each check at the second reference mark after a start, restart
+       or ``MODE`` write (for the 99,300-cycle lag of the samples) leaves the
+       first symbols after every start unchecked. Armed at S + 836,590, no
+       bench run would ever arm (``workload`` ends at 151,976 cycles), and a
+       forced run would need about 1.62 million cycles.
+     - Armed at the first reference mark after the event, and after a
+       ``MODE`` write at the first mark that the forwarded write has
+       certainly reached (the forward has left the register bank plus 15
+       settling cycles). The arming mark is itself checked.
+     - Every traffic run of the bench reads ``ERROR[25:20]`` as 0 at its end
+       with the check armed from S + 99,310, the arming edge of each run given
+       in :doc:`verification`; the forced runs on the RTL and on the routed
+       top (``make check-align-forced`` and ``check-align-netlist``), each of
+       about 889,000 cycles.
+   * - AL-3
+     - low
+     - The block's ``smp_mark`` is the OR of the six partitions' marks, so a
+       mark forced one output sample late on one partition puts an extra
+       output mark on sample 1 of that half subframe, and the bench's check
+       of the marks against the case fails there.
+     - The forced-mark run expects that extra output mark and keeps every
+       other check of the marks.
+     - The run ``force_mark`` of ``make check-align-forced`` (only the forced
+       partition's bit set, cleared by a write of 1, not set again in the
+       next half subframe, output marks at samples 0 and 1);
+       ``check-align-forced-negative``, in which the unforced runs and a fault
+       on another partition fail.
+   * - AL-4
+     - low
+     - The specification defined the revision as 0x01 on release 2.1's base,
+       stepped for each metal-only change of that base. A new base with a new
+       function reading 0x03 would read as 2.1 with two metal fixes.
+     - The revision numbers every release of the top, base layout or metal
+       change, and the specification's rule is restated; 3.0 reads
+       0x7D5E0603, set at synthesis.
+     - Every read of ``ID`` in the bench (``regs`` and each reset of
+       ``align``) and in the four-state reset run; the specification's
+       Identification section.

@@ -452,3 +452,21 @@ standard-cell area without taps, in um2.
      - 6 / 3
      - 0
      - 8,181.4 / 3,033.4
+   * - :doc:`txdfe-09-bus-spares`
+     - txdfe
+     - final, release 3.0 with bus spares, routed setup margin 5 ps
+     - -2.8
+     - -2.8
+     - 10.1
+     - 5
+     - 0
+     - 3,177.3
+   * - :doc:`txdfe-09-bus-spares`
+     - txdfe
+     - final, routed setup margin 25 ps
+     - 12.6
+     - 0.0
+     - 10.1
+     - 5
+     - 0
+     - 3,178.9

@@ -11,7 +11,7 @@ source flow/common/report_timing.tcl
 # the level's own edits on the routed design, if it has any, then repair on the
 # extracted wires; each round routes and extracts again and is undone if it loses
 if {[file exists $::env(FLOW_LEVEL_DIR)/eco.tcl]} { source $::env(FLOW_LEVEL_DIR)/eco.tcl }
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -repair_args {-skip_pin_swap} -hold_args [list -skip_pin_swap]
 
 filler_placement $::env(FILL_CELLS)

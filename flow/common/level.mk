@@ -5,6 +5,9 @@ include flow/common/platform.mk
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 
+# the routed repair's setup margin, where a level sets none of its own
+ROUTED_SETUP_MARGIN ?= $(SETUP_MARGIN)
+
 DESIGN_JSON ?= designs/$(LEVEL).json
 DESIGN_TOP := $(shell jq -r .top $(DESIGN_JSON))
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
