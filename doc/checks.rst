@@ -86,12 +86,29 @@ flip-flop joins a chain; each must fail. ``check-spares-negative`` runs all four
 and shows that a spare listed as used by an ECO passes while another fails.
 
 Release 1.1's top was held to the same checks on its own layout by targets that
-stand at 85b2acd with its ECO flow (:doc:`eco`). Release 2.2's top is held to
-them by ``check-floorplan-eco2``, ``check-slvt-eco2``, ``check-project-eco2``,
-``flat-timing-eco2`` and ``check-clock-eco2``, which read the ECO's final
-layout, and by the ECO's own checks, ``eco2-check`` and ``eco2-check-negative``
-(:doc:`eco`). ``equiv-txdfe_eco2`` proves the ECO's final netlist equal to the
-patched RTL.
+stand at 85b2acd with its ECO flow (:doc:`eco`), and release 2.2's top by the
+``-eco2`` targets and the ECO's own checks that stand at df082da and 1d119e2.
+
+From release 3.0 the top's floorplan check also measures every repeater and
+station of a partition-to-top bus (the ``u_sta_*`` and ``u_hub_*`` stations and
+the buffers that repair put on their nets to and from partition pins) to its
+nearest spare bus buffer, prints a table a bus, and fails over 60 um (x plus
+y) or when the layout has no bus spare group. Its negative test moves the
+spare bus buffers to the die's corner and must see it fail.
+
+``check-align-forced`` forces one partition's ``smp_first`` off the slot grid,
+or its ``smp_mark`` one output sample late, at the partition's output port, in
+the testbench's runs ``force_first`` and ``force_mark`` on the RTL, and with
+``ALIGN_NETLIST=1`` (``check-align-netlist``) on the routed top with the
+partitions as RTL. The netlist run takes the project's own models of the kit's
+sequential cells (``tests/align/seq_cells.v``), because the simulator does not
+run the kit's table-based models as registers; the models were written from the
+cells' functions and are not proved against them.
+``check-align-forced-negative`` runs the same tests without the forcing, and
+with the fault on another partition, and each must fail.
+``check-align-mutant`` builds the bench on a copy of the RTL in which
+``sb_timing``'s queue pointer steps by 3, which changes only ``smp_first``, and
+passes only when a run of the bench fails (see :doc:`verification`).
 
 The gating check decides a hold from the logic, not from names: a flop holds
 when its next state, as a function of its own output and of the other inputs of
@@ -211,7 +228,7 @@ from their typical views:
      - limit
    * - four-state reset run
      - no unknown control output in the three runs (``both``, ``clk_first``,
-       ``hclk_first``); ``ID`` read as 0x7D5E0602
+       ``hclk_first``); ``ID`` read as 0x7D5E0603
      - none unknown
    * - partition chains
      - 4 chains of 2,392, 2,393, 2,393 and 2,393 flops, three inverting

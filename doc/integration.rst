@@ -10,10 +10,11 @@ is given in :doc:`specification` and the ports and registers in :doc:`interface`
 These notes give what the chip must provide around the block.
 
 Figures that rest on a run are those of the run records named beside them. The
-current release is 2.2, a metal-only ECO on the base layout of release 2.1; both
-levels and the ECO's top are signed off (:doc:`release_notes`). Neither release
-changed the ports' timing, and 2.2 changes only the reset value of
-``SUM_SHIFT`` and the revision field of ``ID``.
+current release is 3.0, a new base layout of the top around release 2.1's
+partition, which is reused unchanged (:doc:`release_notes`). It adds the
+alignment check (``ERROR[25:20]``), folds in release 2.2's reset value of
+``SUM_SHIFT`` (3), reads ``ID`` 0x7D5E0603 and carries spare repeaters along the
+buses. No port, pin or port budget changed in any release since 2.0.
 
 Outline and pins
 ----------------
@@ -255,6 +256,19 @@ answers every transfer with ERROR, and ``sym_ready`` and ``sym_free`` are low
 until the stations behind them are out of reset. What each reset clears is given
 in :doc:`specification`, section Resets.
 
+Alignment flags
+---------------
+
+From release 3.0 ``ERROR[20+k]`` is set when partition *k*'s marks or first
+samples reach the hub off the top's own timing, which would misalign its
+samples at the sum. Correct hardware never sets it. The check of a partition
+starts 99,310 ``clk`` cycles after the ``sym_sync`` pulse that starts or
+restarts the timing, and after a write of its ``MODE`` at the next half
+subframe's mark. It stays off while ``CTRL.run`` is clear and while the
+partition is disabled, so software may stop, reconfigure and restart the block
+without clearing the bits first. A set bit is cleared by writing 1 to it. The
+rule is given in :doc:`specification`, section Alignment check.
+
 Scan
 ----
 
@@ -359,17 +373,25 @@ inputs are tied, their outputs open, and they stand on no scan chain and no cloc
 tree, so a test program and a power analysis of the chip can leave them out. The
 grid and distances are in :doc:`floorplan`, section Spare cells.
 
+From release 3.0 the top also carries groups of spare repeaters along the
+partition-to-top buses, in the band, the hub strip and the channels between
+partitions: four ``BUFx3`` buffers of the repair's SLVT flavour (the size that
+repair puts on the buses' long wires), two inverters and a tie pair a group.
+Every repeater and station of a bus lies within 60 um (x plus y) of a spare
+buffer, so that a metal-only fix of a bus segment has a buffer at hand
+(:doc:`floorplan`).
+
 ``ID[7:0]`` is the revision, driven from a pair of abutting tie cells a bit, so
-that one via or wire sets it. It reads 0x01 on release 2.1's base layout and 0x02
-in release 2.2. A part's ``ID`` therefore tells software which metal revision it
-is. Release 2.2's GDS, netlist and views replace 2.1's top; the partition's are
-2.1's in both. The ECO flow and its checks are described in :doc:`eco`.
+that one via or wire sets it. It numbers the releases of the top: 0x01 for
+release 2.1's base layout, 0x02 for release 2.2 (a metal change of it) and 0x03
+for release 3.0, a new base layout whose value is set at synthesis. A part's
+``ID`` therefore tells software which release it is. The ECO flows of releases
+1.1 and 2.2 are described in :doc:`eco`.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
-and release 2.2's top to ``build/handoff/txdfe_eco2/``,
 the partition first, since the top's timing models hold the partition's. It
 brings each level's layout up to date through its GDS stage, then copies the
 final database (``10_final``) beside the views and runs the flow's own view

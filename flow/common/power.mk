@@ -2,7 +2,7 @@
 # for each instance, and one of the top for its own cells, summed by
 # scripts/power_sum; POWER_BUILD and POWER_SOURCE name the layouts and sources
 # measured, so that an earlier release's databases can be read as well
-POWER_RELEASE ?= 2.1
+POWER_RELEASE ?= 3.0
 POWER_BUILD ?= build
 POWER_SOURCE ?= .
 POWER_JOBS ?= 2
