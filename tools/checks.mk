@@ -102,7 +102,8 @@ check-scan-negative:
 	  else echo "FAIL: the list of used spares: $$(tr '\n' ' ' < $(CHECKS_DIR)/scan_negative/lists.txt)"; exit 1; fi
 
 # register stages from every partition's output register to the top's, in the
-# synthesized netlist and in the layout's
+# synthesized netlist and in the layout's; smp_first ends at the alignment
+# check's hub input register, which it must reach with its sample's valid
 STAGE_NETLISTS ?= 1_synth $(CHECK_STAGE)
 .PHONY: check-stages
 check-stages:
@@ -110,6 +111,7 @@ check-stages:
 	@status=0; for stage in $(sort $(STAGE_NETLISTS)); do \
 	  echo "$$stage:"; \
 	  scripts/netlist_walk stages --top $(DESIGN_TOP) --partition $(PARTITION) --pattern 'smp_*' --limit 8 \
+	    --side 'smp_first@u_sum6.first_q*=smp_valid@u_sum6.valid_q*' \
 	    $(CELL_LEFS) $(BUILD_DIR)/$$stage.v $(PARTITION_BUILD_DIR)/$$stage.v > $(CHECKS_DIR)/stages_$$stage.txt 2>&1 \
 	    || status=1; \
 	  cat $(CHECKS_DIR)/stages_$$stage.txt; \
