@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of the top around release 2.1's partition,
+which is rebuilt from the same files to the same final DEF. It adds a check
+of the six partitions' timing at the hub and spare repeaters along the buses,
+and folds in release 2.2.
+
+- Each partition's ``smp_first`` now travels with its samples through the
+  stations to the hub (37 wires a sample bus), and the alignment check compares
+  every partition's marks and first samples with the top's own timing.
+  ``ERROR[20+k]`` flags partition *k*, write-one-to-clear like the other bits.
+  Correct hardware never sets it. The rule, its arming and what each reset does
+  are in :doc:`specification`, section Alignment check.
+- ``SUM_SHIFT`` resets to 3, as in release 2.2, and ``ID`` reads 0x7D5E0603.
+  The revision now numbers every release of the top.
+- The top carries 20 groups of spare bus repeaters (four ``BUFx3`` SLVT
+  buffers, two inverters and a tie pair each) in the band, the hub strip and
+  the channels, beside its 15 groups of unit spares. Every repeater and station
+  of a partition-to-top bus lies within 60 um of a spare buffer.
+- No port, pin, budget or partition changed. The checker adds 57 cells and the
+  first flags 18 registers, and the top's routed repair now aims 25 ps above
+  zero, the measured gap between the router's extraction and the sign-off's on
+  the long bus wires plus 10 ps (:doc:`../runs/txdfe-09-bus-spares`).
+- Release 2.2's patch, ECO scripts and configuration left the tree, and the
+  testbench is release 2.2's patched bench with the new checks
+  (:doc:`verification`, section Release 3.0).
+
+It was built and judged by one run of ``make signoff SIGNOFF_RECORD=1`` in a clean
+clone, recorded in :doc:`../runs/release-3.0`.
+
 Release 2.2
 -----------
 

@@ -71,9 +71,9 @@ reason = "a transfer starts on htrans[1], so the slave serves NONSEQ and SEQ ali
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the widest register field, a subband's filter setting, has 22 bits"
+names = ["ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]"]
+reason = "the widest written register, ERROR with the alignment flags in bits 25:20, has 26 bits"
 
 # raw resets, each released through the reset_sync of its region or partition
 [[crossing]]
