@@ -543,6 +543,14 @@ unit name was placed with the registers that it drives. While it followed all
 its neighbours, part of that logic stood in station a, and the path ran 150 um
 there and back and missed by 25 ps.
 
+On the final layouts of release 3.0 (run record "Release 3.0", with the spare
+bus repeaters in the band and the channels), every segment meets flat. The
+least setup slack is on the symbol word from station b to partitions 2 and 5
+(11.4 ps), whose route runs from the band to the hub's west edge and up the east
+channel, then on the symbol word from the west end to partitions 0 and 3
+(17.4 ps). The least hold slack is on the samples from partitions 1 and 4 to
+station b (41.4 ps). The record gives every segment.
+
 No partition carries a feedthrough. Every bus reaches the north row over the
 south row on M7, which the partitions leave free.
 
@@ -568,7 +576,7 @@ the partition's ``smp_first`` pin and then from flag 2 of each station. The
 final slack is that of the top alone, routed and extracted, with the partition
 timed by its views. The flat slack is that of both levels timed as one netlist,
 the worse of the slow and the fast corner in functional mode. Both come from the
-first routed top of release 3.0 (release 2.1's floorplan).
+routed top of release 3.0's sign-off (run record "Release 3.0").
 
 .. list-table:: Slack of the ``smp_first`` wires, setup and hold (ps)
    :header-rows: 1
@@ -583,20 +591,20 @@ first routed top of release 3.0 (release 2.1's floorplan).
      - 228.9 and 114.6
      - 228.9 and 112.0
    * - station b to hub, for p3 and p0
-     - 74.4 and 181.9
-     - 74.4 and 180.3
+     - 73.4 and 181.9
+     - 73.5 and 180.3
    * - p4, p1 to station b
      - 193.8 and 50.8
-     - 195.7 and 49.7
+     - 195.6 and 49.7
    * - station b to hub, for p4 and p1
-     - 82.5 and 174.8
-     - 82.6 and 172.8
+     - 80.3 and 174.8
+     - 80.3 and 172.8
    * - p5, p2 to hub
-     - 271.6 and 85.5
-     - 273.6 and 81.6
+     - 271.3 and 85.5
+     - 273.3 and 81.6
 
 From station b into the hub the ``smp_first`` wire carries the sample bus's
-worst setup path (74.4 ps and 82.6 ps flat, the same as the bus's own rows).
+worst setup path (73.5 ps and 80.3 ps flat, the same as the bus's own rows).
 Every other segment of the wire has more setup slack than its bus.
 
 Port budgets
