@@ -1186,4 +1186,6 @@ An earlier run of the same cycles at a lower load took 82.6 s, with ``clip`` at
 11.3 s, where release 2.2's seven runs had taken 77.2 s and ``clip`` 5.9 s. The
 bench stays over its budget of 40 s. The partition's sign-off runs the same
 seven runs through ``txdfe_tb.dut.u_subband0`` to ``u_subband5``, and they pass
-there too.
+there too. In the release run the seven runs took 79 s in the top's sign-off
+(``align`` 39.1 s) and 84 s in the partition's, and both forced runs passed on
+the routed top (run record "Release 3.0").

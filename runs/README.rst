@@ -470,3 +470,12 @@ standard-cell area without taps, in um2.
      - 5
      - 0
      - 3,178.9
+   * - :doc:`release-3.0`
+     - both
+     - release 3.0, ``make signoff SIGNOFF_RECORD=1`` at 8343cf6, partition 2.1's
+     - 6.5 / 12.6
+     - 0.0
+     - 9.8 / 10.1
+     - 6 / 5
+     - 0
+     - 8,184.8 / 3,185.2
