@@ -333,8 +333,10 @@ when it serves a request.
    * - ``MODE``\ *k* written, ``CTRL.run`` cleared or ``sym_sync`` pulsed while
        partition *k*'s alignment check is armed
      - the check is disarmed at once and armed again at the next reference
-       mark after the event (see the specification's alignment check); no
-       bit is set by the event itself
+       mark after the event; no bit is set by the event itself. After a
+       ``MODE`` write a mark 4 to 19 ``clk`` cycles after the data phase is
+       never checked and one from cycle 28 always is; between them the order
+       is free (see the specification's alignment check for the cycle count)
    * - register write against a synthesizer write on the ``cw_`` bus
      - the bus takes one write every 4 cycles; the synthesizer goes first and
        the order of the two is free

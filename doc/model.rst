@@ -38,7 +38,8 @@ on numpy ``int64`` arrays.
      - ``sum6``, ``part_limit``
    * - alignment check
      - ``slot_grid``, ``reference_marks``, ``reference_count``, ``hub_flags``,
-       ``armed_windows``, ``check_alignment``, ``alignment_errors``
+       ``ModeWrite``, ``mode_disarm``, ``armed_windows``, ``check_alignment``,
+       ``alignment_errors``
 
 ``block_output`` gives the top output for any set of output sample numbers. It
 takes one ``Partition`` per subband, the symbols and ``SUM_SHIFT``. A partition
@@ -91,11 +92,20 @@ and ``check_alignment`` applies the rule within them to any lists of mark and
 first cycles, so that a self-test can move or delete one. ``alignment_errors``
 does both for the played symbols of a case.
 
-The model disarms a check in the cycle in which its event is issued. It takes a
-``MODE`` write to have reached the partition ``MODE_REACH`` = 3,000 cycles after
-it is issued, the bound that the schedule check below allows, so after a write
-issued within 3,000 cycles before a reference mark it may arm one mark later
-than the hardware. No committed case has such a write.
+The model disarms a check in the cycle in which its event is issued, except
+for a ``MODE`` write, which follows the bounds of the specification's section
+"Arming after a ``MODE`` write". A ``ModeWrite`` gives the cycle before the
+specification's cycle 1 of the write (``anchor``), the partition, the word and,
+where a simulation of the RTL has seen them, the cycle in which the write is
+taken and the cycle F in which its forward leaves the buffer. With F the check
+is armed from F + 16. Without it a mark 4 to 19 cycles after the anchor is not
+checked, one from cycle 28 is, and one between them may be either.
+``armed_windows`` gives the windows that are armed for certain, or with
+``longest=False`` every window that may be armed, and ``check_alignment`` and
+``alignment_errors`` return two masks: the bits that must be set and the bits
+that may be set. For a case the anchor is taken at the cycle in which the
+testbench issues the write, and no reference mark of a committed case comes
+within 3,000 cycles after one, so the second mask is 0 for every case.
 
 ``gen_cases.py`` computes the bits of every case up to the cycle of its last
 checked sample and prints them as ``align_error``. It stops if any bit is set,

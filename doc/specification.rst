@@ -466,8 +466,8 @@ holds:
 * a write to ``MODE``\ *k* is taken by the register bank, including one that
   leaves the enable set and is therefore ignored, and until that write,
   forwarded over the ``cw_`` bus, has certainly reached the partition (the
-  forward has left the register bank, plus a fixed settling time that covers
-  the arbiter and the bus stations, given in :doc:`microarchitecture`).
+  forward has left the register bank, plus 15 settling cycles that cover the
+  arbiter and the bus stations, given in :doc:`microarchitecture`).
 
 It is armed again at the first reference mark at which none of these holds, and
 that mark is itself checked. A partition's marks come from its own count, which
@@ -482,6 +482,52 @@ always the one that the partition plays.
 neither, since the check and ``ERROR`` are in the ``clk`` domain. After
 ``rst_n`` the first check is armed at the first reference mark, 99,310 cycles
 after the first ``sym_sync`` that follows a write of ``CTRL.run``.
+
+Arming after a ``MODE`` write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seen from the bus, a ``MODE``\ *k* write disarms the check of partition *k*
+and lets it be armed again within fixed bounds. They are counted in ``clk``
+cycles from the ``hclk`` edge at which the AHB-Lite slave takes the write data
+and raises its request (cycle 1 begins at the first ``clk`` edge after it).
+That edge ends the first cycle of the write's data phase when the previous
+transfer completed at least 4 ``hclk`` cycles earlier. Behind a closer transfer
+the slave waits for the previous handshake to clear and raises the request at
+most 3 ``hclk`` cycles (9 ``clk`` cycles) later, and the bounds move with it.
+
+The bounds follow from the latencies of :doc:`microarchitecture`. The request
+crosses ``sync_2ff`` in 2 or 3 edges, since the edge that first samples it may
+come too close to the ``hclk`` edge. The register bank copies the request on
+the next edge and takes the write in the cycle after, which is cycle 3 or 4.
+The forward waits in the one-entry buffer, which is always empty at that point,
+because the previous transfer completed only after its acknowledge had crossed
+back to ``hclk``, which takes longer than the previous forward's wait. The
+arbiter grants it 1 to 8 cycles after the write is taken, 8 when the
+synthesizer has just been granted and wins the next slot as well, so the forward
+leaves in a cycle F from 4 to 12. The check stays disarmed through F + 15 and
+can be armed from F + 16.
+
+.. list-table:: Reference mark of partition *k* after a ``MODE``\ *k* write, by cycle
+   :header-rows: 1
+
+   * - cycle of the reference mark
+     - checked
+   * - 1 or 2
+     - as before the write
+   * - 3
+     - either, since the write is taken in cycle 3 or 4
+   * - 4 to 19
+     - never; the earliest bound is cycle 20
+   * - 20 to 27
+     - either; the order of the arming and the mark is free
+   * - 28 and later
+     - always, unless another event disarms it; the latest bound is cycle 28
+
+A reference mark between the bounds may be checked or not, and both outcomes
+are correct. Where the exact cycle F is known, as in a simulation of the RTL,
+the mark is checked exactly when it comes in cycle F + 16 or later. A write
+that leaves the enable clear disarms the check from the cycle in which it is
+taken, so a mark in that cycle is not checked.
 
 Coefficient synthesizer
 ^^^^^^^^^^^^^^^^^^^^^^^

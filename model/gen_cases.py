@@ -661,7 +661,11 @@ def hex_text(case, records, digits):
 
 
 def case_timing(case, last):
-    """The case's sym_sync pulses and timed MODE writes in cycles, up to its last checked sample."""
+    """The case's sym_sync pulses and timed MODE writes in cycles, up to its last checked sample.
+
+    A MODE write is given the cycle in which the testbench issues it, which is
+    ahead of its anchor by the bus's latency.
+    """
     syncs = [half * model.HALF_SUBFRAME_CYCLES for half in case.syncs]
     writes = [(model.T_OUT + 3 * when, partition, word) for partition, when, word in case.mode_updates]
     return model.Timing(syncs, [], writes, model.T_OUT + 3 * last)
@@ -690,10 +694,12 @@ def build(case):
     clipped = int(np.sum(model.sum6_clipped(*parts, case.shift)))
     if clipped:
         raise RuntimeError(f"{case.name}: {clipped} clipped samples in the windows")
-    # and ERROR[25:20] clear as well
-    align_error = model.alignment_errors(case.partitions, case.symbols, case_timing(case, int(n[-1])))
+    # and ERROR[25:20] clear as well, with no bit left to the order of a MODE write and a mark
+    must, may = model.alignment_errors(case.partitions, case.symbols, case_timing(case, int(n[-1])))
+    align_error = must | may
     if align_error:
-        raise RuntimeError(f"{case.name}: alignment error 0x{align_error:02x}")
+        raise RuntimeError(f"{case.name}: alignment error 0x{must:02x}, and 0x{may:02x} by the order "
+                           f"of a MODE write and a mark")
     largest_part = int(np.abs(np.array(parts)).max())
     if case.part_limit is not None and largest_part > case.part_limit:
         raise RuntimeError(f"{case.name}: a part reaches {largest_part}, over {case.part_limit}")

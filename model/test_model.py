@@ -649,9 +649,9 @@ def test_tags():
 HALF = model.HALF_SUBFRAME_CYCLES
 
 
-def alignment_run(syncs=(0,), pauses=(), mode_writes=(), end=model.T_HUB + 3 * HALF - 1):
+def alignment_run(syncs=(0,), pauses=(), mode_writes=(), end=model.T_HUB + 3 * HALF - 1, disabled=()):
     """Six partitions in the SPACINGS order, each playing every slot, and their flags at the hub."""
-    partitions = [model.Partition(True, mu, size) for mu, size in SPACINGS]
+    partitions = [model.Partition(k not in disabled, mu, size) for k, (mu, size) in enumerate(SPACINGS)]
     timing = model.Timing(list(syncs), list(pauses), list(mode_writes), end)
     marks = []
     firsts = []
@@ -689,7 +689,7 @@ def test_alignment_flags_of_a_correct_run():
         assert model.reference_marks(timing) == [99310, 99310 + HALF, 99310 + 2 * HALF]
         assert all(mark == model.reference_marks(timing) for mark in marks)
         assert all(len(first) == 3 * model.slots_per_half(config.mu) for config, first in zip(partitions, firsts))
-        assert model.check_alignment(partitions, timing, marks, firsts) == 0
+        assert model.check_alignment(partitions, timing, marks, firsts) == (0, 0)
 
 
 def test_alignment_late_mark():
@@ -697,34 +697,34 @@ def test_alignment_late_mark():
     mark = 99310 + HALF
     for k in range(6):
         late = changed(marks, k, [mark], [mark + 3])
-        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+        assert model.check_alignment(partitions, timing, late, firsts) == (1 << k, 0)
 
 
 def test_alignment_first_off_grid():
     partitions, timing, marks, firsts = alignment_run()
     for k in range(6):
         moved = changed(firsts, k, [firsts[k][1]], [firsts[k][1] + 3])
-        assert model.check_alignment(partitions, timing, marks, moved) == 1 << k
+        assert model.check_alignment(partitions, timing, marks, moved) == (1 << k, 0)
 
     # a 60 kHz slot start is off the grid of a partition at 30 or 15 kHz
     mark = 99310 + HALF
     for k, config in enumerate(partitions):
         other = changed(firsts, k, add=[mark + model.slot_grid(2)[1]])
-        assert model.check_alignment(partitions, timing, marks, other) == (0 if config.mu == 2 else 1 << k)
+        assert model.check_alignment(partitions, timing, marks, other) == (0 if config.mu == 2 else 1 << k, 0)
 
 
 def test_alignment_missing_mark():
     partitions, timing, marks, firsts = alignment_run()
     for k in range(6):
         missing = changed(marks, k, [99310 + HALF])
-        assert model.check_alignment(partitions, timing, missing, firsts) == 1 << k
+        assert model.check_alignment(partitions, timing, missing, firsts) == (1 << k, 0)
 
 
 def test_alignment_slot_start_without_first():
     partitions, timing, marks, firsts = alignment_run()
     for k in range(6):
-        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k][1::2])) == 0
-        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k])) == 0
+        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k][1::2])) == (0, 0)
+        assert model.check_alignment(partitions, timing, marks, changed(firsts, k, firsts[k])) == (0, 0)
 
 
 def test_alignment_held_off_while_stopped():
@@ -739,13 +739,13 @@ def test_alignment_held_off_while_stopped():
     # the partitions run on, so a 60 kHz first comes at 1,021,486, off the held count's grid
     assert 1021486 in firsts[2] and (262720 - 99310) not in model.slot_grid(2)
     assert all(any(stop <= cycle < sync for cycle in first) for first in firsts)
-    assert model.check_alignment(partitions, timing, marks, firsts) == 0
+    assert model.check_alignment(partitions, timing, marks, firsts) == (0, 0)
 
     for k in range(6):
         held = changed(marks, k, add=[stop + 50000])
-        assert model.check_alignment(partitions, timing, held, firsts) == 0
+        assert model.check_alignment(partitions, timing, held, firsts) == (0, 0)
         armed = changed(marks, k, add=[sync + 99310 + 50000])
-        assert model.check_alignment(partitions, timing, armed, firsts) == 1 << k
+        assert model.check_alignment(partitions, timing, armed, firsts) == (1 << k, 0)
 
 
 def test_alignment_held_off_after_restart():
@@ -754,16 +754,16 @@ def test_alignment_held_off_after_restart():
     arming = sync + 99310
     assert model.armed_windows(3, partitions[3], timing) == [(99310, sync), (arming, timing.end + 1)]
     assert not any(sync <= cycle < arming for first in firsts for cycle in first)
-    assert model.check_alignment(partitions, timing, marks, firsts) == 0
+    assert model.check_alignment(partitions, timing, marks, firsts) == (0, 0)
 
     for k in range(6):
         held_marks = changed(marks, k, add=[sync + 50000])
         held_firsts = changed(firsts, k, add=[sync + 50001])
-        assert model.check_alignment(partitions, timing, held_marks, held_firsts) == 0
+        assert model.check_alignment(partitions, timing, held_marks, held_firsts) == (0, 0)
 
         # the arming mark is itself checked
         late = changed(marks, k, [arming], [arming + 3])
-        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+        assert model.check_alignment(partitions, timing, late, firsts) == (1 << k, 0)
 
 
 def test_alignment_held_off_after_mode_write():
@@ -777,23 +777,143 @@ def test_alignment_held_off_after_mode_write():
             assert model.armed_windows(k, partitions[k], timing)[1][0] == 99310 + HALF
             assert model.configured_spacing(k, partitions[k], timing, timing.end) == SPACINGS[k][0]
             held = changed(marks, k, add=[write + 100000])
-            assert model.check_alignment(partitions, timing, held, firsts) == 0
+            assert model.check_alignment(partitions, timing, held, firsts) == (0, 0)
             armed = changed(marks, k, add=[99310 + HALF + 100000])
-            assert model.check_alignment(partitions, timing, armed, firsts) == 1 << k
+            assert model.check_alignment(partitions, timing, armed, firsts) == (1 << k, 0)
 
         # disabled for good, the check stays disarmed
         partitions, timing, marks, firsts = alignment_run(mode_writes=[(write, k, word & ~0x10)])
-        assert model.armed_windows(k, partitions[k], timing) == [(99310, write)]
+        assert model.armed_windows(k, partitions[k], timing) == [(99310, write + 3)]
+        assert model.armed_windows(k, partitions[k], timing, False) == [(99310, write + 4)]
         late = changed(marks, k, [99310 + HALF], [99310 + HALF + 3])
-        assert model.check_alignment(partitions, timing, late, firsts) == 0
+        assert model.check_alignment(partitions, timing, late, firsts) == (0, 0)
 
         # a write that has not certainly reached the partition at a mark leaves that mark unchecked
-        near = 99310 + HALF - model.MODE_REACH + 1
+        near = 99310 + HALF - 19
         partitions, timing, marks, firsts = alignment_run(mode_writes=[(near, k, word)])
         late = changed(marks, k, [99310 + HALF], [99310 + HALF + 3])
-        assert model.check_alignment(partitions, timing, late, firsts) == 0
+        assert model.check_alignment(partitions, timing, late, firsts) == (0, 0)
         late = changed(marks, k, [99310 + 2 * HALF], [99310 + 2 * HALF + 3])
-        assert model.check_alignment(partitions, timing, late, firsts) == 1 << k
+        assert model.check_alignment(partitions, timing, late, firsts) == (1 << k, 0)
+
+
+def late_at(marks, k, mark):
+    return changed(marks, k, [mark], [mark + 3])
+
+
+def mode_write_outcome(write, k, disabled=(), mark=99310 + HALF):
+    """(must, may) with partition k's mark late by 3 cycles at a reference mark after a write."""
+    partitions, timing, marks, firsts = alignment_run(mode_writes=[write], disabled=disabled)
+    assert model.check_alignment(partitions, timing, marks, firsts) == (0, 0)
+    return model.check_alignment(partitions, timing, late_at(marks, k, mark), firsts)
+
+
+def test_mode_write_enable_checked_from_cycle_28():
+    mark = 99310 + HALF
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word()
+
+        # enabled by a write whose first mark is in cycle 29
+        partitions, timing, marks, firsts = alignment_run(mode_writes=[(mark - 29, k, word)], disabled=[k])
+        assert model.armed_windows(k, partitions[k], timing) == [(mark, timing.end + 1)]
+        assert model.armed_windows(k, partitions[k], timing, False) == [(mark, timing.end + 1)]
+        assert mode_write_outcome((mark - 29, k, word), k, [k]) == (1 << k, 0)
+        assert mode_write_outcome((mark - 28, k, word), k, [k]) == (1 << k, 0)
+
+        # a mark in cycle 19 is not checked, the next one is
+        assert mode_write_outcome((mark - 19, k, word), k, [k]) == (0, 0)
+        partitions, timing, marks, firsts = alignment_run(mode_writes=[(mark - 19, k, word)], disabled=[k])
+        next_mark = mark + HALF
+        assert model.check_alignment(partitions, timing, late_at(marks, k, next_mark), firsts) == (1 << k, 0)
+
+
+def test_mode_write_either_between_bounds():
+    mark = 99310 + HALF
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word()
+        for cycle in range(4, 20):
+            assert mode_write_outcome((mark - cycle, k, word), k, [k]) == (0, 0), cycle
+        for cycle in range(20, 28):
+            assert mode_write_outcome((mark - cycle, k, word), k, [k]) == (0, 1 << k), cycle
+            partitions, timing, marks, firsts = alignment_run(mode_writes=[(mark - cycle, k, word)], disabled=[k])
+            assert model.armed_windows(k, partitions[k], timing) == [(mark + HALF, timing.end + 1)]
+            assert model.armed_windows(k, partitions[k], timing, False) == [(mark, timing.end + 1)]
+
+            # a first off the grid in the half that such a mark opens
+            first = mark + model.slot_grid(SPACINGS[k][0])[1]
+            moved = changed(firsts, k, [first], [first + 3])
+            assert model.check_alignment(partitions, timing, marks, moved) == (0, 1 << k), cycle
+
+
+def test_mode_write_known_forward():
+    mark = 99310 + HALF
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word()
+        for offset in range(4, 13):
+            for taken in (None, 3, 4):
+                if taken is not None and not 1 <= offset - taken <= 8:
+                    continue
+                for cycle, expected in ((15, (0, 0)), (16, (1 << k, 0))):
+                    anchor = mark - cycle - offset
+                    write = (anchor, k, word, anchor + offset, None if taken is None else anchor + taken)
+                    assert mode_write_outcome(write, k, [k]) == expected, (offset, taken, cycle)
+
+
+def test_mode_write_disable_from_taken_cycle():
+    mark = 99310 + HALF
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word() & ~0x10
+
+        # a mark in the cycle after the write is taken in cycle 3
+        assert mode_write_outcome((mark - 4, k, word, None, mark - 1), k) == (0, 0)
+        assert mode_write_outcome((mark - 4, k, word), k) == (0, 0)
+
+        # a mark in the cycle in which the write is taken
+        for cycle in (3, 4):
+            assert mode_write_outcome((mark - cycle, k, word, None, mark), k) == (0, 0), cycle
+            assert mode_write_outcome((mark - cycle, k, word, mark + 8, mark), k) == (0, 0), cycle
+
+        # unknown taken cycle, a mark in cycle 3 may be checked and one in cycle 2 is
+        assert mode_write_outcome((mark - 3, k, word), k) == (0, 1 << k)
+        assert mode_write_outcome((mark - 2, k, word), k) == (1 << k, 0)
+        assert mode_write_outcome((mark - 1, k, word), k) == (1 << k, 0)
+
+
+def test_mode_write_ignored_still_disarms():
+    mark = 99310 + HALF
+    for k in range(6):
+        word = model.Partition(True, *SPACINGS[k]).mode_word()
+        other = word & ~3 | (SPACINGS[k][0] + 1) % 3
+        for write_word in (word, other):
+            expected = {1: (1 << k, 0), 2: (1 << k, 0), 3: (0, 1 << k), 28: (1 << k, 0), 29: (1 << k, 0)}
+            expected.update({cycle: (0, 0) for cycle in range(4, 20)})
+            expected.update({cycle: (0, 1 << k) for cycle in range(20, 28)})
+            for cycle, outcome in expected.items():
+                assert mode_write_outcome((mark - cycle, k, write_word), k) == outcome, (write_word, cycle)
+
+            anchor = mark - 20
+            partitions, timing, marks, firsts = alignment_run(mode_writes=[(anchor, k, write_word)])
+            end = timing.end + 1
+            assert model.armed_windows(k, partitions[k], timing) == [(99310, anchor + 3), (mark + HALF, end)]
+            assert model.armed_windows(k, partitions[k], timing, False) == [(99310, anchor + 4), (mark, end)]
+            assert model.configured_spacing(k, partitions[k], timing, timing.end) == SPACINGS[k][0]
+
+            for cycle, outcome in ((15, (0, 0)), (16, (1 << k, 0))):
+                forward = mark - cycle
+                assert mode_write_outcome((forward - 8, k, write_word, forward), k) == outcome, cycle
+
+
+def test_mode_write_cycles_outside_ranges():
+    for write in ((0, 0, 0x10, None, 5), (0, 0, 0x10, None, 2), (0, 0, 0x10, 13), (0, 0, 0x10, 3),
+                  (0, 0, 0x10, 4, 4), (0, 0, 0x10, 12, 3)):
+        try:
+            model.Timing([0], [], [write], 1000)
+        except ValueError:
+            continue
+        raise AssertionError(f"MODE write {write} taken")
+    timing = model.Timing([0], [], [(0, 0, 0x10, 12, 4), (0, 1, 0x10, 4, 3), (0, 2, 0x10)], 1000)
+    assert timing.mode_writes == [model.ModeWrite(0, 0, 0x10, 12, 4), model.ModeWrite(0, 1, 0x10, 4, 3),
+                                  model.ModeWrite(0, 2, 0x10, None, None)]
 
 
 def test_cases_have_no_alignment_error():
@@ -803,7 +923,7 @@ def test_cases_have_no_alignment_error():
         data = gen_cases.build(case)
         timing = gen_cases.case_timing(case, data["last"])
         assert data["align_error"] == 0
-        assert model.alignment_errors(case.partitions, case.symbols, timing) == 0, case.name
+        assert model.alignment_errors(case.partitions, case.symbols, timing) == (0, 0), case.name
 
         # every enabled partition has its first mark checked
         for k, config in enumerate(case.partitions):

@@ -7,6 +7,7 @@ numpy int64 and two's complement throughout.
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
+from typing import NamedTuple, Optional
 
 import numpy as np
 
@@ -588,9 +589,12 @@ def symbol_tags(partition, half, slot, size):
 
 FIRST_SLOT_EXTRA = 768
 SLOT_CYCLES = {0: 105216, 1: 52608, 2: 26304}
-# a MODE write is taken to have reached its partition this many cycles after it is
-# issued, the bound that the cases' schedule check allows for it
-MODE_REACH = 3000
+
+# MODE write, in cycles after its anchor
+MODE_TAKEN = (3, 4)
+MODE_FORWARD = (4, 12)
+MODE_GRANT = (1, 8)
+MODE_SETTLE = 15
 
 
 def slot_grid(mu):
@@ -600,19 +604,48 @@ def slot_grid(mu):
     return [0] + [FIRST_SLOT_EXTRA + j * SLOT_CYCLES[mu] for j in range(1, slots_per_half(mu))]
 
 
+class ModeWrite(NamedTuple):
+    """A MODE write, in the cycles of Timing.
+
+    anchor is the cycle before cycle 1 of the specification's count, so that a
+    reference mark in cycle anchor + n comes in its cycle n. taken is the cycle
+    in which the register bank takes the write and forward the cycle F in which
+    its forward leaves the buffer, each None when unknown.
+    """
+
+    anchor: int
+    partition: int
+    word: int
+    forward: Optional[int] = None
+    taken: Optional[int] = None
+
+
 @dataclass
 class Timing:
     """Events of a run in cycles counted from the cycle that samples the first sym_sync.
 
     pauses holds (clear, set) cycles of CTRL.run, with set None when it stays
-    clear. mode_writes holds (cycle, partition, word) of the MODE writes issued
-    after the setup, and end the last cycle that counts.
+    clear. mode_writes holds the MODE writes issued after the setup, each a
+    ModeWrite or a tuple of its fields (anchor, partition, word[, forward[,
+    taken]]), and end is the last cycle that counts.
     """
 
     syncs: list = field(default_factory=lambda: [0])
     pauses: list = field(default_factory=list)
     mode_writes: list = field(default_factory=list)
     end: int = 0
+
+    def __post_init__(self):
+        self.mode_writes = [ModeWrite(*write) for write in self.mode_writes]
+        for write in self.mode_writes:
+            taken = None if write.taken is None else write.taken - write.anchor
+            forward = None if write.forward is None else write.forward - write.anchor
+            if taken is not None and taken not in MODE_TAKEN:
+                raise ValueError(f"MODE write taken in its cycle {taken}")
+            if forward is not None and not MODE_FORWARD[0] <= forward <= MODE_FORWARD[1]:
+                raise ValueError(f"MODE forward in its cycle {forward}")
+            if None not in (taken, forward) and not MODE_GRANT[0] <= forward - taken <= MODE_GRANT[1]:
+                raise ValueError(f"MODE forward {forward - taken} cycles after the write is taken")
 
     def run_clear(self, cycle):
         return any(clear <= cycle and (again is None or cycle < again) for clear, again in self.pauses)
@@ -686,34 +719,47 @@ def hub_flags(mu, timing, played):
     return [mark for mark, _ in marks], sorted(firsts)
 
 
-def armed_windows(partition, config, timing, mode_reach=MODE_REACH):
-    """[first, stop) cycle ranges in which the check of a partition is armed."""
-    events = [(s, 0, None) for s in timing.started_syncs()]
-    events += [(clear, 0, None) for clear, _ in timing.pauses]
-    events += [(cycle, 0, word) for cycle, k, word in timing.mode_writes if k == partition]
-    events += [(mark, 1, None) for mark in reference_marks(timing)]
-    enabled = config.enable
-    ready = None
-    start = None
-    windows = []
+def mode_disarm(write, longest):
+    """[first, stop) cycles in which a MODE write keeps its check disarmed.
 
-    # a disarming event sorts ahead of a reference mark in its own cycle
-    for cycle, kind, word in sorted(events, key=lambda event: event[:2]):
-        if cycle > timing.end:
-            break
-        if kind == 0:
-            if start is not None:
-                windows.append((start, cycle))
-                start = None
-            reach = cycle + 1
-            if word is not None:
-                enabled = bool(word & 0x10)
-                reach = cycle + mode_reach
-            ready = reach if ready is None else max(ready, reach)
-        elif start is None and enabled and ready is not None and cycle >= ready:
-            start = cycle
-    if start is not None:
-        windows.append((start, timing.end + 1))
+    An unknown taken or forward cycle is put at the end of its range that makes
+    the span longest, or else shortest.
+    """
+    taken = write.taken
+    if taken is None:
+        taken = write.anchor + MODE_TAKEN[0 if longest else 1]
+    forward = write.forward
+    if forward is None:
+        forward = write.anchor + MODE_FORWARD[1 if longest else 0]
+    return taken, forward + MODE_SETTLE + 1
+
+
+def armed_windows(partition, config, timing, longest=True):
+    """[first, stop) cycle ranges in which the check of a partition is armed.
+
+    longest takes every MODE write's disarm at its longest, which gives the
+    cycles that are checked for certain, and otherwise at its shortest, which
+    gives every cycle that may be checked.
+    """
+    spans = [(s, s + 1) for s in timing.started_syncs()]
+    spans += [(clear, clear + 1) for clear, _ in timing.pauses]
+    enables = []
+    for write in timing.mode_writes:
+        if write.partition == partition:
+            span = mode_disarm(write, longest)
+            spans.append(span)
+            enables.append((span[0], bool(write.word & 0x10)))
+
+    # a disarm covers a reference mark in its own cycle
+    windows = []
+    for mark in reference_marks(timing):
+        if mark > timing.end or (windows and mark < windows[-1][1]):
+            continue
+        enabled = ([config.enable] + [enable for first, enable in sorted(enables) if first <= mark])[-1]
+        if not enabled or any(first <= mark < stop for first, stop in spans):
+            continue
+        stop = min([first for first, _ in spans if first > mark] + [timing.end + 1])
+        windows.append((mark, stop))
     return windows
 
 
@@ -721,10 +767,11 @@ def configured_spacing(partition, config, timing, cycle):
     """μ in MODE k in a cycle; a write that leaves the enable set is ignored."""
     mu = config.mu
     enabled = config.enable
-    for when, k, word in sorted(timing.mode_writes):
-        if k == partition and when <= cycle and not (enabled and word & 0x10):
-            enabled = bool(word & 0x10)
-            mu = word & 3
+    for write in sorted(timing.mode_writes, key=lambda write: write.anchor):
+        taken = write.anchor + MODE_TAKEN[0] if write.taken is None else write.taken
+        if write.partition == partition and taken < cycle and not (enabled and write.word & 0x10):
+            enabled = bool(write.word & 0x10)
+            mu = write.word & 3
     return mu
 
 
@@ -733,24 +780,37 @@ def within(cycles, window):
     return {cycle for cycle in cycles if first <= cycle < stop}
 
 
-def check_alignment(partitions, timing, marks, firsts, mode_reach=MODE_REACH):
-    """ERROR[25:20] at the end of a run, from each partition's mark and first cycles at the hub."""
+def partition_misaligned(k, config, timing, marks, firsts, longest):
+    """Whether a check of partition k finds a wrong mark or first while armed."""
     reference = reference_marks(timing)
-    bits = 0
+    wrong = False
+    for window in armed_windows(k, config, timing, longest):
+        wrong |= within(marks, window) != within(reference, window)
+        for cycle in within(firsts, window):
+            mu = configured_spacing(k, config, timing, cycle)
+            position = (reference_count(timing, cycle) - T_HUB) % HALF_SUBFRAME_CYCLES
+            wrong |= position not in slot_grid(mu)
+    return wrong
+
+
+def check_alignment(partitions, timing, marks, firsts):
+    """ERROR[25:20] at the end of a run, from each partition's mark and first cycles at the hub.
+
+    Gives (must, may), the bits that are set for certain and those that may be
+    set or not, because a MODE write's unknown cycles leave it free whether a
+    wrong mark or first is checked.
+    """
+    must = may = 0
     for k, config in enumerate(partitions):
-        for window in armed_windows(k, config, timing, mode_reach):
-            wrong = within(marks[k], window) != within(reference, window)
-            for cycle in within(firsts[k], window):
-                mu = configured_spacing(k, config, timing, cycle)
-                position = (reference_count(timing, cycle) - T_HUB) % HALF_SUBFRAME_CYCLES
-                wrong |= position not in slot_grid(mu)
-            if wrong:
-                bits |= 1 << k
-    return bits
+        if partition_misaligned(k, config, timing, marks[k], firsts[k], True):
+            must |= 1 << k
+        elif partition_misaligned(k, config, timing, marks[k], firsts[k], False):
+            may |= 1 << k
+    return must, may
 
 
-def alignment_errors(partitions, symbols, timing, mode_reach=MODE_REACH):
-    """ERROR[25:20] after a run that plays the given symbols under the given timing."""
+def alignment_errors(partitions, symbols, timing):
+    """ERROR[25:20] as (must, may) after a run that plays the given symbols under the given timing."""
     marks = []
     firsts = []
     for k, config in enumerate(partitions):
@@ -758,4 +818,4 @@ def alignment_errors(partitions, symbols, timing, mode_reach=MODE_REACH):
         mark, first = hub_flags(config.mu, timing, played)
         marks.append(mark)
         firsts.append(first)
-    return check_alignment(partitions, timing, marks, firsts, mode_reach)
+    return check_alignment(partitions, timing, marks, firsts)
