@@ -4,6 +4,8 @@
 ALIGN_DIR ?= build/align
 ALIGN_JOBS ?= 4
 ALIGN_TESTS := force_first force_mark
+ALIGN_MODE_CASES := enable_late enable_early enable_taken disable_taken
+ALIGN_FORCED_RUNS := $(ALIGN_TESTS) $(addprefix mode_force:,$(ALIGN_MODE_CASES))
 ALIGN_SEED ?= 3
 
 # ALIGN_NETLIST=1 runs the forced tests on the routed top, whose partitions are hard
@@ -25,7 +27,7 @@ ALIGN_CELL_MODELS := $(filter-out $(wildcard $(ALIGN_CELL_DIR)/asap7sc7p5t_SEQ_*
   $(ALIGN_CELL_DIR)/dff.v $(ALIGN_CELL_DIR)/empty.v tests/align/seq_cells.v
 
 ifeq ($(ALIGN_VARIANT),netlist)
-ALIGN_DESIGN := $(ALIGN_DIR)/cells.v $(ALIGN_MACRO_MODELS) $(ALIGN_NETLIST_FILE) $(ALIGN_PARTITION_RTL)
+ALIGN_DESIGN := -DALIGN_NETLIST $(ALIGN_DIR)/cells.v $(ALIGN_MACRO_MODELS) $(ALIGN_NETLIST_FILE) $(ALIGN_PARTITION_RTL)
 else
 ALIGN_DESIGN := $(wildcard sim/cells/*.v) $(ALIGN_MACRO_MODELS) $(ALIGN_RTL)
 endif
@@ -45,7 +47,7 @@ $(ALIGN_DIR)/cells.v: $(ALIGN_CELL_MODELS)
 	@mkdir -p $(@D)
 	for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@
 
-.PHONY: check-align-forced check-align-forced-negative check-align-mutant
+.PHONY: check-align-forced check-align-forced-negative check-align-mutant check-align-mode check-align-mode-mutants
 .PHONY: align-build-forced align-build-plain
 
 align-build-forced: $(if $(ALIGN_NETLIST),$(ALIGN_DIR)/cells.v)
@@ -61,30 +63,47 @@ align-build-plain: $(if $(ALIGN_NETLIST),$(ALIGN_DIR)/cells.v)
 	  $(ALIGN_BENCH) > $(ALIGN_DIR)/$(ALIGN_VARIANT)/build_plain.log 2>&1 \
 	  || { tail -20 $(ALIGN_DIR)/$(ALIGN_VARIANT)/build_plain.log; exit 1; }
 
+# a run is named by its test, or by test:case for the MODE write cases
+align_args = +test=$(firstword $(subst :, ,$(1))) $(addprefix +mode=,$(word 2,$(subst :, ,$(1)))) $(ALIGN_RUN_ARGS) \
+  +period_ns=$(ALIGN_PERIOD)
+align_log = $(subst :,_,$(1)).log
+
 # each forced test must see only the forced partition's bit, its clear, and no new flag in
-# the half subframe after it; the runs go side by side
+# the half subframe after it; each MODE write case must see the bit only where the mark must
+# be checked; the runs go side by side
 check-align-forced: align-build-forced
-	@for test in $(ALIGN_TESTS); do \
-	  $(ALIGN_DIR)/$(ALIGN_VARIANT)/forced/bench +test=$$test $(ALIGN_RUN_ARGS) +period_ns=$(ALIGN_PERIOD) \
-	    > $(ALIGN_DIR)/$(ALIGN_VARIANT)/$$test.log 2>&1 & \
-	done; wait
-	@status=0; for test in $(ALIGN_TESTS); do \
-	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/$$test.log; \
-	  grep -E "^align_force|after the forced fault: alignment|BENCH FAIL|^test .*cycles" $$log | head -12; \
-	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) $$test: BENCH PASS"; \
-	  else echo "$(ALIGN_VARIANT) $$test: failed, see $$log"; status=1; fi; \
+	@$(foreach run,$(ALIGN_FORCED_RUNS),$(ALIGN_DIR)/$(ALIGN_VARIANT)/forced/bench $(call align_args,$(run)) \
+	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/$(call align_log,$(run)) 2>&1 & ) wait
+	@status=0; for run in $(subst :,_,$(ALIGN_FORCED_RUNS)); do \
+	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/$$run.log; \
+	  grep -E "^align_force: [^r]|after the forced fault: alignment|^MODE|^reference mark|BENCH FAIL|^test .*cycles" $$log | head -12; \
+	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) $$run: BENCH PASS"; \
+	  else echo "$(ALIGN_VARIANT) $$run: failed, see $$log"; status=1; fi; \
+	done; exit $$status
+
+# the MODE write cases unforced, on the bench alone: ERROR[25:20] must read 0
+check-align-mode: align-build-plain
+	@$(foreach case,$(ALIGN_MODE_CASES),$(ALIGN_DIR)/$(ALIGN_VARIANT)/plain/bench $(call align_args,mode:$(case)) \
+	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$(case).log 2>&1 & ) wait
+	@status=0; for case in $(ALIGN_MODE_CASES); do \
+	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$$case.log; \
+	  grep -E "^MODE|^reference mark|^ERROR reads|BENCH FAIL|^test .*cycles" $$log | head -8; \
+	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) mode $$case: BENCH PASS"; \
+	  else echo "$(ALIGN_VARIANT) mode $$case: failed, see $$log"; status=1; fi; \
 	done; exit $$status
 
 # the same tests without the forcing module, and with the late mark on another partition,
-# must fail
+# must fail; so must the late mark that the first MODE case expects, when nothing forces it
 check-align-forced-negative: align-build-forced align-build-plain
 	@for test in $(ALIGN_TESTS); do \
 	  $(ALIGN_DIR)/$(ALIGN_VARIANT)/plain/bench +test=$$test $(ALIGN_RUN_ARGS) +period_ns=$(ALIGN_PERIOD) \
 	    > $(ALIGN_DIR)/$(ALIGN_VARIANT)/negative_$$test.log 2>&1 & \
 	done; \
+	$(ALIGN_DIR)/$(ALIGN_VARIANT)/plain/bench $(call align_args,mode_force:enable_late) \
+	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/negative_mode.log 2>&1 & \
 	$(ALIGN_DIR)/$(ALIGN_VARIANT)/forced/bench +test=force_mark +force_partition=2 +force_at=3 $(ALIGN_RUN_ARGS) \
 	  +period_ns=$(ALIGN_PERIOD) > $(ALIGN_DIR)/$(ALIGN_VARIANT)/negative_other.log 2>&1; wait
-	@status=0; for run in $(ALIGN_TESTS) other; do \
+	@status=0; for run in $(ALIGN_TESTS) mode other; do \
 	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/negative_$$run.log; \
 	  grep "BENCH FAIL" $$log | head -3; \
 	  if $(call align_failed,$$log); then echo "as it must: $$run fails"; \
@@ -115,3 +134,38 @@ check-align-mutant:
 	  if $(call align_failed,$$log); then echo "caught by $$(echo $$run | tr '~' ' ')"; caught=1; \
 	  else echo "not caught by $$(echo $$run | tr '~' ' '): $$(grep -v '^- ' $$log | tail -1)"; fi; \
 	done; test $$caught -eq 1
+
+# two mutants of align_check on copies of the RTL, each of which some forced MODE write case
+# must catch: a settling count one short, and the forward's wait dropped from the disarming
+ALIGN_MODE_MUTANTS := settle_short forward_kept
+ALIGN_MODE_EDIT_settle_short := s/MODE_SETTLE_CYCLES = 4'd15;/MODE_SETTLE_CYCLES = 4'd14;/
+ALIGN_MODE_EDIT_forward_kept := s/~mode_enable | mode_write | forward_waiting | settling;/~mode_enable | mode_write | settling;/
+
+check-align-mode-mutants:
+	@status=0; for mutant in $(ALIGN_MODE_MUTANTS); do \
+	  dir=$(ALIGN_DIR)/mode_mutant/$$mutant; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  case $$mutant in settle_short) edit="$(ALIGN_MODE_EDIT_settle_short)";; *) edit="$(ALIGN_MODE_EDIT_forward_kept)";; esac; \
+	  sed -i "$$edit" $$dir/rtl/top/align_check.sv; \
+	  changed=$$(diff rtl/top/align_check.sv $$dir/rtl/top/align_check.sv | grep -c '^>'); \
+	  if [ "$$changed" != 1 ] || ! diff -r -q rtl $$dir/rtl | grep -q "^Files .*align_check.sv differ$$" \
+	    || [ "$$(diff -r -q rtl $$dir/rtl | wc -l)" != 1 ]; then \
+	    echo "FAIL: the $$mutant edit changed $$changed lines"; status=1; continue; fi; \
+	done; exit $$status
+	@$(foreach mutant,$(ALIGN_MODE_MUTANTS),$(ALIGN_VERILATOR) --Mdir $(ALIGN_DIR)/mode_mutant/$(mutant)/obj -o bench \
+	  $(wildcard sim/cells/*.v) $(ALIGN_MACRO_MODELS) $(patsubst rtl/%,$(ALIGN_DIR)/mode_mutant/$(mutant)/rtl/%,$(ALIGN_RTL)) \
+	  $(ALIGN_BENCH) tests/align/align_force.sv > $(ALIGN_DIR)/mode_mutant/$(mutant)/build.log 2>&1 \
+	  || { tail -20 $(ALIGN_DIR)/mode_mutant/$(mutant)/build.log; exit 1; } &) wait
+	@$(foreach mutant,$(ALIGN_MODE_MUTANTS),test -x $(ALIGN_DIR)/mode_mutant/$(mutant)/obj/bench \
+	  || { echo "FAIL: the $(mutant) bench was not built"; exit 1; };)
+	@$(foreach mutant,$(ALIGN_MODE_MUTANTS),$(foreach case,$(ALIGN_MODE_CASES), \
+	  $(ALIGN_DIR)/mode_mutant/$(mutant)/obj/bench $(call align_args,mode_force:$(case)) \
+	  > $(ALIGN_DIR)/mode_mutant/$(mutant)/$(case).log 2>&1 &)) wait
+	@status=0; for mutant in $(ALIGN_MODE_MUTANTS); do \
+	  caught=0; for case in $(ALIGN_MODE_CASES); do \
+	    log=$(ALIGN_DIR)/mode_mutant/$$mutant/$$case.log; \
+	    if $(call align_failed,$$log); then echo "$$mutant caught by $$case: $$(grep -m1 'BENCH FAIL' $$log)"; caught=1; \
+	    elif $(call align_passed,$$log); then echo "$$mutant not caught by $$case"; \
+	    else echo "FAIL: $$mutant $$case ended without a verdict, see $$log"; status=1; fi; \
+	  done; \
+	  if [ $$caught = 0 ]; then echo "FAIL: $$mutant survives every MODE write case"; status=1; fi; \
+	done; exit $$status

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // a second top beside txdfe_tb: it forces one partition's smp_first or smp_mark at the
-// partition's output port, for +test=force_first and +test=force_mark
+// partition's output port, for +test=force_first, +test=force_mark and +test=mode_force
 module align_force;
 
   wire [5:0] valid = {txdfe_tb.dut.u_subband5.smp_valid, txdfe_tb.dut.u_subband4.smp_valid,
@@ -88,10 +88,27 @@ module align_force;
     release_first(k);
   endtask
 
+`ifndef ALIGN_NETLIST
+  // the RTL's access and forward of the bench's MODE write, and the reference marks, which a
+  // netlist keeps under other names; the sample at the falling edge belongs to the cycle that
+  // began at the edge whose count is one less
+  wire [5:0] forward_mask = txdfe_tb.dut.u_reg_bank.fwd_mask;
+
+  always @(negedge txdfe_tb.clk) begin
+    if (txdfe_tb.dut.u_reg_bank.mode_write[txdfe_tb.mode_partition] === 1'b1)
+      txdfe_tb.mode_taken_edge = longint'(txdfe_tb.cycle) - 1;
+    if (txdfe_tb.dut.u_reg_bank.fwd_valid === 1'b1 && txdfe_tb.dut.u_reg_bank.fwd_ready === 1'b1
+        && forward_mask[txdfe_tb.mode_partition] === 1'b1 && txdfe_tb.dut.u_reg_bank.fwd_addr === 8'h00)
+      txdfe_tb.mode_forward_edge = longint'(txdfe_tb.cycle) - 1;
+    if (txdfe_tb.dut.u_align_check.reference === 1'b1)
+      $display("align_force: reference mark in the cycle of edge %0d", longint'(txdfe_tb.cycle) - 1);
+  end
+`endif
+
   initial begin
     string test;
     int    target;
-    if ($value$plusargs("test=%s", test) && (test == "force_first" || test == "force_mark")) begin
+    if ($value$plusargs("test=%s", test) && (test == "force_first" || test == "force_mark" || test == "mode_force")) begin
       // the bench reads its plusargs at time 0; +force_at aims the force elsewhere
       #1;
       target = txdfe_tb.force_partition;
@@ -101,7 +118,7 @@ module align_force;
         @(negedge txdfe_tb.clk);
       while (!(valid[target] === 1'b1 && mark[target] === 1'b1));
       $display("align_force: partition %0d marks sample 0 at its port at edge %0d", target, txdfe_tb.cycle);
-      if (test == "force_mark")
+      if (test == "force_mark" || test == "mode_force")
         move_mark(target);
       else
         add_first(target, txdfe_tb.FORCE_FIRST_SAMPLE);
