@@ -396,7 +396,14 @@ given in :doc:`verification` and in the run records.
        with the check armed from S + 99,310, the arming edge of each run given
        in :doc:`verification`; the forced runs on the RTL and on the routed
        top (``make check-align-forced`` and ``check-align-netlist``), each of
-       about 889,000 cycles.
+       about 889,000 cycles. From release 3.0.1 the specification bounds the
+       arming after a ``MODE`` write (cycles 20 and 28 after the slave's
+       request), and four ``MODE`` write runs put the first reference mark at
+       cycle 29, 19 and 4 of an enabling write and in the cycle of a
+       disabling write, unforced (``check-align-mode``) and with a late mark
+       forced on the RTL and the routed top; the ``align_check`` mutants of
+       the settling count and of the waiting forward are caught
+       (``check-align-mode-mutants``).
    * - AL-3
      - low
      - The block's ``smp_mark`` is the OR of the six partitions' marks, so a

@@ -63,7 +63,9 @@ align-build-plain: $(if $(ALIGN_NETLIST),$(ALIGN_DIR)/cells.v)
 	  $(ALIGN_BENCH) > $(ALIGN_DIR)/$(ALIGN_VARIANT)/build_plain.log 2>&1 \
 	  || { tail -20 $(ALIGN_DIR)/$(ALIGN_VARIANT)/build_plain.log; exit 1; }
 
-# a run is named by its test, or by test:case for the MODE write cases
+# a run is named by its test, or by test:case for the MODE write cases, and its wall time is
+# kept beside its log
+ALIGN_TIME := /usr/bin/time -f %e
 align_args = +test=$(firstword $(subst :, ,$(1))) $(addprefix +mode=,$(word 2,$(subst :, ,$(1)))) $(ALIGN_RUN_ARGS) \
   +period_ns=$(ALIGN_PERIOD)
 align_log = $(subst :,_,$(1)).log
@@ -72,23 +74,25 @@ align_log = $(subst :,_,$(1)).log
 # the half subframe after it; each MODE write case must see the bit only where the mark must
 # be checked; the runs go side by side
 check-align-forced: align-build-forced
-	@$(foreach run,$(ALIGN_FORCED_RUNS),$(ALIGN_DIR)/$(ALIGN_VARIANT)/forced/bench $(call align_args,$(run)) \
+	@$(foreach run,$(ALIGN_FORCED_RUNS),$(ALIGN_TIME) -o $(ALIGN_DIR)/$(ALIGN_VARIANT)/$(call align_log,$(run)).time \
+	  $(ALIGN_DIR)/$(ALIGN_VARIANT)/forced/bench $(call align_args,$(run)) \
 	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/$(call align_log,$(run)) 2>&1 & ) wait
 	@status=0; for run in $(subst :,_,$(ALIGN_FORCED_RUNS)); do \
 	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/$$run.log; \
 	  grep -E "^align_force: [^r]|after the forced fault: alignment|^MODE|^reference mark|BENCH FAIL|^test .*cycles" $$log | head -12; \
-	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) $$run: BENCH PASS"; \
+	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) $$run: BENCH PASS in $$(cat $$log.time) s"; \
 	  else echo "$(ALIGN_VARIANT) $$run: failed, see $$log"; status=1; fi; \
 	done; exit $$status
 
 # the MODE write cases unforced, on the bench alone: ERROR[25:20] must read 0
 check-align-mode: align-build-plain
-	@$(foreach case,$(ALIGN_MODE_CASES),$(ALIGN_DIR)/$(ALIGN_VARIANT)/plain/bench $(call align_args,mode:$(case)) \
+	@$(foreach case,$(ALIGN_MODE_CASES),$(ALIGN_TIME) -o $(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$(case).log.time \
+	  $(ALIGN_DIR)/$(ALIGN_VARIANT)/plain/bench $(call align_args,mode:$(case)) \
 	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$(case).log 2>&1 & ) wait
 	@status=0; for case in $(ALIGN_MODE_CASES); do \
 	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$$case.log; \
 	  grep -E "^MODE|^reference mark|^ERROR reads|BENCH FAIL|^test .*cycles" $$log | head -8; \
-	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) mode $$case: BENCH PASS"; \
+	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) mode $$case: BENCH PASS in $$(cat $$log.time) s"; \
 	  else echo "$(ALIGN_VARIANT) mode $$case: failed, see $$log"; status=1; fi; \
 	done; exit $$status
 
