@@ -3,6 +3,9 @@
 # start a stage of it
 
 SIMULATOR := poppy sim --threads 4
+
+# the cell model check's four-state runs (tests/cells/cells.mk), without the models' timing
+CELLS_FOUR_STATE := poppy sim --threads 4 -nospecify
 OPENROAD_CHECK := openroad -no_splash -exit
 
 ifeq ($(filter flow/common/level.mk,$(MAKEFILE_LIST)),)
