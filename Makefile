@@ -27,6 +27,7 @@ help:
 	@echo "         check-align-mutant: the partition's smp_first mutant, caught by the top's testbench"
 	@echo "         check-align-mode: MODE writes placed against a reference mark, unforced"
 	@echo "         check-align-mode-mutants: two mutants of the check's arming, caught by the forced MODE write runs"
+	@echo "         check-cell-models: every cell kind of the routed netlists in each set of models that a run takes, against the kit's Liberty"
 	@echo "         check-time-long, check-time-mutant: TIME read across bit 21's changes, and its timing_gen mutant"
 	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
 
@@ -59,7 +60,7 @@ flat-timing check-clock port-budgets:
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-gating-subband check-gating-txdfe \
+TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-cell-models check-gating-subband check-gating-txdfe \
   check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project check-align-forced \
   check-align-mode check-align-forced-negative check-align-mutant
 .PHONY: test model-test bench-test $(TEST_STEPS)
@@ -90,7 +91,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
-  check-gating-txdfe check-gating-negative check-icg-model check-align-forced check-align-mode \
+  check-gating-txdfe check-gating-negative check-icg-model check-cell-models check-align-forced check-align-mode \
   check-align-mode-mutants check-align-netlist check-time-long check-time-mutant signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
@@ -164,6 +165,7 @@ check-spares-negative:
 include tools/checks.mk
 include tests/align/align.mk
 include tests/time/time.mk
+include tests/cells/cells.mk
 include tools/equiv.mk
 include flow/common/handoff.mk
 

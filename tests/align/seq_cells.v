@@ -15,6 +15,11 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
     else
       QN <= ~D;
   end
+
+  // RESETN still low when SETN is released sets QN, as the table's levels do
+  always @(posedge SETN)
+    if (!RESETN)
+      QN <= 1'b1;
 endmodule
 
 module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
