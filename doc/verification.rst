@@ -492,10 +492,11 @@ frozen RTL, whose cells a partition-level bench would need to cover.
        for thousands of cycles in ``regs`` and ``align``, with the bench passing
        on the mutant
    * - ``sincos``, bit 0 of ``rb_low_s8`` stuck at 0 in ``rb_sum``
-     - equivalent in the partition, whose NCO drives ``theta`` with a 0 in its
-       lowest bit, so that ``tb_s7`` is even and ``rb_low_s8[0]`` is always 0;
-       the coefficient synthesizer in the top uses odd phases and keeps the
-       unmutated module
+     - equivalent in every instance. The other addends have 0 in bit 0, so the
+       bit makes no carry and changes only ``rb_sum[0]``, and ``ca_s9`` reads
+       only ``rb_sum[30:14]``. The command's proof of it took about 18.5 s of
+       its 20 s of CPU time in two runs, as its log's times show, so a busy run
+       can leave it undecided and list it as a survivor
    * - ``ifft_butterfly``, the ``!phase[0]`` load of ``cosine`` stuck at 1, so
        that it loads in every cycle
      - equivalent. While the transform is busy the twiddle table is read only in

@@ -4,9 +4,20 @@ Runs
 Each row is a run that decided something; its record is the file named in the
 first column. Slack is in ps at the slow corner (SS, 0.63 V, 100 C) with the 5%
 derates and the clock uncertainty, with ideal clocks before the clock tree. From
-the clock tree on, hold is the worse of the slow and the fast corner (FF), and
-overflow counts the global routes' edges without a free track. Area is the
-standard-cell area without taps, in um2.
+the clock tree on, hold is the worse of the slow and the fast corner (FF). Area
+is the standard-cell area without taps, in um2.
+
+The two routing figures come from the first global route of the global route
+stage, before the repair on its wires. The global router's capacity on a gcell
+edge is the layer's tracks less the share that the flow keeps back for detailed
+routing. Overflow is the router's total overflow, the tracks by which demand
+exceeds that capacity summed over all edges, and is zero when no edge is over
+it. An edge over the capacity can still have free tracks, so the edges without
+a free track, whose demand takes every track of the layer, are counted apart.
+For an ECO both figures are those of the global route of the ECO's own nets.
+Where the log is gone, a figure noted at the time is kept or marked not
+recorded. The early rows noted edges without a free track, and later rows a
+count of edges over the capacity (edges over) from a route that was not noted.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +29,7 @@ standard-cell area without taps, in um2.
      - setup TNS
      - hold WNS
      - overflow
+     - edges without a free track
      - DRC
      - area
    * - :doc:`subband-01-placement`
@@ -26,6 +38,7 @@ standard-cell area without taps, in um2.
      - -74.9
      - -1,990.2
      - 9.3
+     - not routed
      - not routed
      - not routed
      - 6,705.0
@@ -37,10 +50,12 @@ standard-cell area without taps, in um2.
      - 20.6
      - not routed
      - not routed
+     - not routed
      - 6,700.6
    * - :doc:`subband-02-slvt`
      - subband
      - synthesis, default leakage price
+     - 
      - 
      - 
      - 
@@ -55,6 +70,7 @@ standard-cell area without taps, in um2.
      - 20.6
      - not routed
      - not routed
+     - not routed
      - 6,700.6
    * - :doc:`subband-04-grid`
      - subband
@@ -62,6 +78,7 @@ standard-cell area without taps, in um2.
      - 11.7
      - 0.0
      - 20.6
+     - not routed
      - not routed
      - not routed
      - 6,700.6
@@ -73,6 +90,7 @@ standard-cell area without taps, in um2.
      - 23.2
      - not routed
      - not routed
+     - not routed
      - 7,109.7
    * - :doc:`txdfe-01-placement`
      - txdfe
@@ -82,6 +100,7 @@ standard-cell area without taps, in um2.
      - 29.0
      - not routed
      - not routed
+     - not routed
      - 2,586.3
    * - :doc:`txdfe-01-placement`
      - txdfe
@@ -89,6 +108,7 @@ standard-cell area without taps, in um2.
      - -1.8
      - -1.8
      - 19.2
+     - not routed
      - not routed
      - not routed
      - 2,612.7
@@ -101,12 +121,14 @@ standard-cell area without taps, in um2.
      - 
      - 
      - 
+     - 
    * - :doc:`subband-06-clock-tree`
      - subband
      - detailed route and routed repair, SRAM clock buffers
      - -9.8
      - -144.6
      - 9.1
+     - not recorded
      - 0
      - 0
      - 7,375.4
@@ -116,6 +138,7 @@ standard-cell area without taps, in um2.
      - 3.2
      - 0.0
      - 4.0
+     - not recorded
      - 0
      - 0
      - 7,402.1
@@ -125,6 +148,7 @@ standard-cell area without taps, in um2.
      - 9.0
      - 0.0
      - 8.9
+     - 4 edges over
      - 0
      - 0
      - 8,223.8
@@ -136,6 +160,7 @@ standard-cell area without taps, in um2.
      - 21.0
      - not routed
      - not routed
+     - not routed
      - 7,878.9
    * - :doc:`equiv-01`
      - txdfe
@@ -145,6 +170,7 @@ standard-cell area without taps, in um2.
      - 21.6
      - not routed
      - not routed
+     - not routed
      - 2,721.0
    * - :doc:`subband-08-signoff`
      - subband
@@ -152,6 +178,7 @@ standard-cell area without taps, in um2.
      - 10.0
      - 0.0
      - 11.8
+     - not recorded
      - 0
      - 0
      - 8,224.1
@@ -161,6 +188,7 @@ standard-cell area without taps, in um2.
      - 1.2
      - 0.0
      - 6.7
+     - not recorded
      - 0
      - 0
      - 8,216.5
@@ -170,6 +198,7 @@ standard-cell area without taps, in um2.
      - 2.6
      - 0.0
      - 7.9
+     - not recorded
      - 0
      - 0
      - 8,216.8
@@ -179,6 +208,7 @@ standard-cell area without taps, in um2.
      - -61.0
      - -663.8
      - 9.5
+     - not recorded
      - 0
      - 0
      - 3,077.7
@@ -188,6 +218,7 @@ standard-cell area without taps, in um2.
      - 5.7
      - 0.0
      - 6.5
+     - 4
      - 0
      - 0
      - 3,057.3
@@ -197,6 +228,7 @@ standard-cell area without taps, in um2.
      - 7.4
      - 0.0
      - 7.8
+     - not recorded
      - 0
      - 0
      - 
@@ -206,6 +238,7 @@ standard-cell area without taps, in um2.
      - -3.3
      - -9.8
      - 3.4
+     - not recorded
      - 0
      - 0
      - 
@@ -215,6 +248,7 @@ standard-cell area without taps, in um2.
      - -11.9
      - -394.1
      - 9.3
+     - not recorded
      - 0
      - 0
      - 3,079.1
@@ -224,6 +258,7 @@ standard-cell area without taps, in um2.
      - -19.8
      - -241.7
      - 9.4
+     - not recorded
      - 0
      - 0
      - 3,057.3
@@ -233,7 +268,8 @@ standard-cell area without taps, in um2.
      - 6.2
      - 0.0
      - 10.3
-     - 12
+     - 12 edges over
+     - not recorded
      - 0
      - 
    * - :doc:`txdfe-06-clock-power`
@@ -242,12 +278,14 @@ standard-cell area without taps, in um2.
      - 6.2
      - 0.0
      - 7.1
-     - 12
+     - 12 edges over
+     - not recorded
      - 0
      - 
    * - :doc:`checks-02-outline`
      - both
      - floorplan check of the outline, and a turned partition outline that fails it
+     - 
      - 
      - 
      - 
@@ -260,7 +298,8 @@ standard-cell area without taps, in um2.
      - 3.6
      - 0.0
      - 10.4
-     - 
+     - not recorded
+     - not recorded
      - 0
      - 8,230.1
    * - :doc:`release-1.0`
@@ -269,7 +308,8 @@ standard-cell area without taps, in um2.
      - 3.6
      - 0.0
      - 10.4
-     - 
+     - 0
+     - 0
      - 0
      - 8,230.1
    * - :doc:`release-1.0`
@@ -278,7 +318,8 @@ standard-cell area without taps, in um2.
      - 6.2
      - 0.0
      - 10.3
-     - 
+     - not recorded
+     - not recorded
      - 0
      - 3,096
    * - :doc:`checks-03-flow-gate`
@@ -288,6 +329,7 @@ standard-cell area without taps, in um2.
      - 0.0
      - 8.5
      - 
+     - 
      - 0
      - 
    * - :doc:`txdfe_eco1-01-trial`
@@ -296,6 +338,7 @@ standard-cell area without taps, in um2.
      - 11.2
      - 0.0
      - 10.3
+     - 0 (the ECO's 147 nets)
      - 0
      - 0
      - 3,099.3
@@ -305,6 +348,7 @@ standard-cell area without taps, in um2.
      - 11.2
      - 0.0
      - 10.3
+     - 0 (the ECO's 147 nets)
      - 0
      - 0
      - 3,099.3
@@ -317,13 +361,15 @@ standard-cell area without taps, in um2.
      - 
      - 
      - 
+     - 
    * - :doc:`subband-11-gated`
      - subband
      - release 2.0 partition, 100 gates, first layout
      - 5.3
      - 0.0
      - 7.9
-     - 
+     - not recorded
+     - not recorded
      - 0
      - 
    * - :doc:`subband-11-gated`
@@ -332,7 +378,8 @@ standard-cell area without taps, in um2.
      - 9.1
      - 0.0
      - 7.1
-     - 8
+     - 8 edges over
+     - not recorded
      - 0
      - 8,165.3
    * - :doc:`txdfe-07-gated-clock`
@@ -341,7 +388,8 @@ standard-cell area without taps, in um2.
      - -34.8
      - -638.2
      - -14.3
-     - 
+     - not recorded
+     - not recorded
      - 0
      - 
    * - :doc:`txdfe-07-gated-clock`
@@ -350,7 +398,8 @@ standard-cell area without taps, in um2.
      - 16.8
      - 0.0
      - 9.3
-     - 3
+     - 3 edges over
+     - not recorded
      - 0
      - 3,077.9
    * - :doc:`release-2.0`
@@ -359,7 +408,8 @@ standard-cell area without taps, in um2.
      - 9.1 / 16.8
      - 0.0
      - 7.1 / 9.3
-     - 8 / 3
+     - 8 / 3 edges over
+     - not recorded
      - 0
      - 8,165.3 / 3,077.9
    * - :doc:`txdfe-08-revision-ties`
@@ -368,12 +418,14 @@ standard-cell area without taps, in um2.
      - 3.4
      - 0.0
      - 10.2
-     - 2
+     - 2 edges over
+     - not recorded
      - 0
      - 3,078.0
    * - :doc:`txdfe_eco2-01-bench`
      - txdfe
      - release 2.2 patch on RTL: model and seven bench runs pass (73.4 s), the new case fails on the unpatched RTL
+     - 
      - 
      - 
      - 
@@ -389,13 +441,15 @@ standard-cell area without taps, in um2.
      - 
      - 
      - 
+     - 
    * - :doc:`spares-01-grid`
      - subband
      - 35 spare groups, final stage; sign-off slack check
      - 6.5
      - 0.0
      - 9.8
-     - 1
+     - 6
+     - 0
      - 0 (router)
      - 8,181.4
    * - :doc:`spares-01-grid`
@@ -404,7 +458,8 @@ standard-cell area without taps, in um2.
      - -1.8
      - -1.8
      - 4.5
-     - 8
+     - 8 edges over
+     - not recorded
      - 0 (router)
      - 3,201.3
    * - :doc:`spares-01-grid`
@@ -413,7 +468,8 @@ standard-cell area without taps, in um2.
      - 5.2
      - 0.0
      - 7.6
-     - 1
+     - 1 edge over
+     - not recorded
      - 0 (router)
      - 3,085.3
    * - :doc:`txdfe_eco2-02-layout`
@@ -422,7 +478,8 @@ standard-cell area without taps, in um2.
      - 15.7
      - 0.0
      - 8.6
-     - not globally routed
+     - 0 (the ECO's six nets)
+     - 0
      - 0 (router)
      - 3,033.4
    * - :doc:`release-2.1`
@@ -431,7 +488,8 @@ standard-cell area without taps, in um2.
      - 6.5 / 15.7
      - 0.0
      - 9.8 / 8.6
-     - 6 / 3
+     - 6 / not recorded (3 edges over)
+     - 0 / not recorded
      - 0
      - 8,181.4 / 3,033.4
    * - :doc:`release-2.2`
@@ -440,7 +498,8 @@ standard-cell area without taps, in um2.
      - 15.7
      - 0.0
      - 8.6
-     - not globally routed
+     - 0 (the ECO's six nets)
+     - 0
      - 0 (router)
      - 3,033.4
    * - :doc:`release-2.2`
@@ -449,7 +508,8 @@ standard-cell area without taps, in um2.
      - 6.5 / 15.7
      - 0.0
      - 9.8 / 8.6
-     - 6 / 3
+     - 6 / not recorded (3 edges over)
+     - 0 / not recorded
      - 0
      - 8,181.4 / 3,033.4
    * - :doc:`txdfe-09-bus-spares`
@@ -460,6 +520,7 @@ standard-cell area without taps, in um2.
      - 10.1
      - 5
      - 0
+     - 0
      - 3,177.3
    * - :doc:`txdfe-09-bus-spares`
      - txdfe
@@ -469,6 +530,7 @@ standard-cell area without taps, in um2.
      - 10.1
      - 5
      - 0
+     - 0
      - 3,178.9
    * - :doc:`release-3.0`
      - both
@@ -477,5 +539,6 @@ standard-cell area without taps, in um2.
      - 0.0
      - 9.8 / 10.1
      - 6 / 5
+     - 0 / 0
      - 0
      - 8,184.8 / 3,185.2

@@ -60,9 +60,16 @@ utilization 60.6%, static drop 0.37%, port registers within 17.9 ps of their
 mean. Its bench now plays the seven runs of release 3.0. Its coverage is 99.8%
 of lines and branches, and its mutant draws caught 28 of 30 (one proved
 equivalent, one set aside by the command's rule) and 19 of 20 (2.1: 28 and 18).
-The stopped run at ``8662283`` caught 29 of 30 in the same draw: it also caught
-the ``sincos`` adder's low bit (survivor 9 here), which this run left as a
-survivor; the cause of the difference was not examined.
+The stopped run at ``8662283`` gave 29 of 30 and did not list the ``sincos``
+adder's low bit (survivor 9 here) as a survivor. That mutant is equivalent,
+because it changes only ``rb_sum[0]``, which nothing reads. The command gives
+its proof of a mutant 20 s of CPU time. The same proof ended ``Networks are
+equivalent`` 18.3 s and 18.7 s after it started in two earlier runs of the
+partition, and in this run, with eight jobs beside it, its log ends without a
+verdict, so the mutant stayed a survivor. With the mutant applied by
+hand, all seven runs of the bench pass with the unmutated bench's text, from
+both starts and in six repetitions, so the bench plays no part in the
+difference.
 The top's final DEF has the sha256 ``930a43084253…``. Its static drop is 0.73%
 (limit 2.25%), its port registers stand at most 11.5 ps from their mean (limit
 33.9 ps), and its coverage is 99.7% of lines and 99.1% of branches, with 29 of
