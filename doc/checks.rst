@@ -64,13 +64,28 @@ Project checks
      - ``tests/gating/``
    * - ``check-icg-model``
      - the clock gate's simulation model (``sim/cells``), which the FIR unit
-       bench, the four-state run and the scan shift runs take, gives
+       bench, the four-state run and the testbench's RTL runs take, gives
        the cell's output after every sequence of three input steps, with the
        enables changing after the clock as they do from a flip-flop; damaged
        copies (latch open while ``CLK`` is high, ``SE`` ignored, no latch) and
        a statetable that can't be read must fail
      - the kit's Liberty statetable and ``state_function`` of
        ``ICGx1_ASAP7_75t_R``, ``tests/icg/icg_model_tb.sv``
+   * - ``check-cell-models``
+     - every cell kind of both routed netlists, in each set of models that a
+       run takes (the alignment runs' ``build/align/cells.v``, the kit's own
+       models that the scan shift runs take, ``sim/cells``), gives the
+       function of the kit's Liberty at SS, TT and FF for every input
+       combination, and for cells with state after every sequence of three
+       input steps; eight damaged copies (models, a missing model, a
+       statetable and a function that can't be read) must fail
+     - ``build/txdfe/10_final.v``, ``build/subband/10_final.v``, the kit's
+       Liberty and Verilog, ``scripts/cell_models``, ``tests/cells``
+   * - ``check-time-long``, ``check-time-mutant``
+     - ``regs`` with ``+halves=4`` reads ``TIME[21]`` at 0, 1 and 0; on a copy
+       of the RTL whose ``timing_gen`` holds that bit at 0 the run fails on a
+       ``TIME`` read
+     - the RTL, ``tests/time``
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the
@@ -100,12 +115,19 @@ spare bus buffers to the die's corner and must see it fail.
 or its ``smp_mark`` one output sample late, at the partition's output port, in
 the testbench's runs ``force_first`` and ``force_mark`` on the RTL, and with
 ``ALIGN_NETLIST=1`` (``check-align-netlist``) on the routed top with the
-partitions as RTL. The netlist run takes the project's own models of the kit's
-sequential cells (``tests/align/seq_cells.v``), because the simulator does not
-run the kit's table-based models as registers; the models were written from the
-cells' functions and are not proved against them.
-``check-align-forced-negative`` runs the same tests without the forcing, and
-with the fault on another partition, and each must fail.
+partitions as RTL. From release 3.0.1 it also plays the four ``MODE`` write
+cases (``mode_force``) with a late mark forced at the first reference mark, and
+``check-align-mode`` plays them without a fault on the bench alone. The netlist
+run takes the project's own models of the kit's sequential cells
+(``tests/align/seq_cells.v``), because the simulator does not run the kit's
+table-based models as registers; from release 3.0.1 ``check-cell-models`` holds
+them to the cells' Liberty functions.
+``check-align-forced-negative`` runs the same tests without the forcing, the
+first ``MODE`` case without its forced mark, and the fault on another
+partition, and each must fail. ``check-align-mode-mutants`` builds the forced
+bench on two copies of the RTL whose ``align_check`` settles one cycle short or
+leaves the waiting forward out of its disarming, and passes only when a forced
+``MODE`` case fails on each.
 ``check-align-mutant`` builds the bench on a copy of the RTL in which
 ``sb_timing``'s queue pointer steps by 3, which changes only ``smp_first``, and
 passes only when a run of the bench fails (see :doc:`verification`).

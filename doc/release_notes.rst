@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 updates the verification of release 3.0 and leaves its layout as
+it is. The RTL, constraints and flow are those of ``8343cf6``, both final DEFs
+are 3.0's byte for byte, and the GDS, netlists and views of 3.0.1 are 3.0's.
+
+- The specification now bounds the arming of the alignment check after a
+  ``MODE`` write (section "Arming after a ``MODE`` write"). Counted in ``clk``
+  cycles from the ``hclk`` edge at which the slave raises its request, a
+  reference mark in cycles 4 to 19 is never checked, one from cycle 28 always
+  is, and between them the order is free. The model takes the same rule, with
+  the cycle of the forward where a simulation has seen it, and the constant of
+  3,000 cycles is gone.
+- Four new runs put a ``MODE`` write against the first reference mark after
+  ``sym_sync``: a partition enabled so that the mark falls in cycle 29, 19 or 4
+  of the write, and one disabled by a write taken in the mark's own cycle.
+  Unforced, each reads ``ERROR[25:20]`` as 0; with a late mark forced at that
+  reference mark, only the first sets its bit, on the RTL and on the routed top.
+  Two mutants of ``align_check`` (one settling cycle short, the waiting forward
+  left out of the disarming) are caught.
+- ``TIME[21]`` is read at 0, 1 and 0 in a long run of ``regs``, which catches
+  ``timing_gen``'s mutant of that bit.
+- Every cell model that a run takes is held to the kit's Liberty functions over
+  every cell kind of the routed netlists. The check found that the project's
+  model of ``DFFASRHQNx1`` kept its output when ``SETN`` rose with ``RESETN``
+  low; the model now follows the cell. No instance reaches that case, because
+  each ties ``RESETN`` high.
+- The partition's mutant draw differed between two runs because the sign-off
+  command's proof of an equivalent mutant ends close to its CPU limit; the bench
+  is not the cause.
+- The run table now gives the global router's overflow and, in a column of its
+  own, the edges without a free track.
+
+It was judged by one run of ``make signoff SIGNOFF_RECORD=1`` in a clean clone,
+recorded in :doc:`../runs/release-3.0.1`.
+
 Release 3.0
 -----------
 

@@ -542,3 +542,14 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0 / 0
      - 0
      - 8,184.8 / 3,185.2
+   * - :doc:`release-3.0.1`
+     - both
+     - release 3.0.1, ``make signoff SIGNOFF_RECORD=1`` at 3ae7464, 3.0's final
+       DEFs rebuilt
+     - 6.5 / 12.6
+     - 0.0
+     - 9.8 / 10.1
+     - 6 / 5
+     - 0 / 0
+     - 0
+     - 8,184.8 / 3,185.2
