@@ -443,8 +443,10 @@ shows 1,474,556 cycles after a ``sym_sync``. ``regs`` with ``+halves=2`` reads
 copy of ``timing_gen``, with ``TIME reads half subframe 0 cycle 1009, expected
 half subframe 2 cycle 999 to 1021``. That run takes 1,518,654 cycles and 27 s,
 more than the three runs together, because the simulator spends about as long
-on a cycle with every partition idle as on one in play. The sign-off runs
-therefore leave ``+halves`` out.
+on a cycle with every partition idle as on one in play. The sign-off command's
+runs therefore leave ``+halves`` out, and from release 3.0.1 ``make signoff``
+plays ``regs`` with ``+halves=4`` as a step of its own (section "The long run
+of TIME" below).
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +454,9 @@ therefore leave ``+halves`` out.
    * - mutant
      - reason
    * - ``timing_gen``, bit 1 of the half-subframe number stuck at 0
-     - caught only by ``regs`` with ``+halves=2``
+     - caught only by ``regs`` with ``+halves=2`` or more, which the sign-off
+       command does not play; ``make check-time-mutant`` shows it caught from
+       release 3.0.1
    * - ``fir_schedule``, the load of ``phase`` on every cycle without
        ``x_valid`` instead of with it
      - equivalent, because the sample count changes only after ``x_valid`` and
@@ -1127,10 +1131,10 @@ Weaknesses of the runs
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The clip thresholds at exactly 32,767 and -32,768 are now tested in ``clip``
-(above). Bit 1 of the half-subframe number still reaches no port but ``TIME``,
-and first shows 1,474,556 cycles after a ``sym_sync``. ``regs`` with
-``+halves=2`` reads it, but that run took 27 s on its own, more than the budget
-leaves, so the ``timing_gen`` mutant of that bit stays a listed survivor.
+(above). Bit 1 of the half-subframe number reaches no port but ``TIME``, and
+first shows 1,474,556 cycles after a ``sym_sync``. In release 3.0 no run read
+it, so the ``timing_gen`` mutant of that bit was a listed survivor; release
+3.0.1 reads it in a long run outside the command's bench (below).
 
 The bits of ``ERROR[25:20]`` are set only by a forced fault, which no sign-off
 run makes. The sign-off command's coverage therefore sees no set of a flag,
@@ -1190,3 +1194,220 @@ seven runs through ``txdfe_tb.dut.u_subband0`` to ``u_subband5``, and they pass
 there too. In the release run the seven runs took 79 s in the top's sign-off
 (``align`` 39.1 s) and 84 s in the partition's, and both forced runs passed on
 the routed top (run record "Release 3.0").
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes the model, the bench, the project's checks and the
+documents, and leaves the RTL, the constraints and the layouts of release 3.0
+as they are. Every check that the bench made in 3.0 stays.
+
+Arming after a ``MODE`` write
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In 3.0 the model armed a check 3,000 cycles after a ``MODE`` write, and the RTL
+arms it at the first reference mark at least 16 cycles after the forward has
+left the register bank, so the earliest arming that the RTL allows had never
+been exercised. The specification now gives both bounds, counted in ``clk``
+cycles from the ``hclk`` edge at which the slave raises its request (section
+"Arming after a ``MODE`` write"): a reference mark in cycles 4 to 19 is never
+checked, one from cycle 28 always is, and one in cycles 20 to 27 may be either.
+The model takes the same rule and returns the bits that must be set apart from
+those that may be set; it uses the cycle of the forward where it is given one.
+
+The bench's test ``mode`` (``+mode=`` names the case) plays ``partial`` to the
+first reference mark after ``sym_sync`` and issues one ``MODE`` write against
+it. To put the mark in an exact cycle of the write's count, the bench delays
+``sym_sync`` by up to 31 cycles until an ``hclk`` edge falls inside the right
+``clk`` cycle at least 60 ps from both of its edges, posts the write two and a
+half ``hclk`` cycles before that edge, and fails when the transfer lands in
+another cycle. In a run of the RTL, ``tests/align/align_force.sv`` reports the
+cycles in which ``reg_bank`` takes the write and its forward leaves the buffer,
+and the bench judges the mark exactly from them (checked from F + 16) and fails
+when they lie outside the specification's bounds. On a netlist it judges by the
+bounds. ``mode_force`` is the same run with the partition's mark forced one
+output sample late at that reference mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - write
+     - mark in cycle
+     - taken, forward (RTL)
+     - the mark
+   * - ``enable_late``
+     - ``MODE3`` = 0x12, enabling
+     - 29, just after the latest bound
+     - 3, 4
+     - checked
+   * - ``enable_early``
+     - ``MODE3`` = 0x12, enabling
+     - 19, just before the earliest bound
+     - 3, 4
+     - not checked
+   * - ``enable_taken``
+     - ``MODE3`` = 0x12, enabling
+     - 4, the cycle after the write is taken
+     - 3, 4
+     - not checked
+   * - ``disable_taken``
+     - ``MODE0`` = 0, disabling
+     - 3, the cycle in which the write is taken
+     - 3, 4
+     - not checked (either by the bounds)
+
+In the release run of 3.0.1 every case put its mark in the planned cycle, and
+the RTL took each write in cycle 3 and let its forward leave in cycle 4, so the
+earliest arming that the RTL allows (cycle 20) lay one cycle after the mark of
+``enable_early``. The netlist runs took the same cycles, since the bench's
+stimulus does not depend on the design, and judged ``disable_taken`` by the
+bounds, which accept either outcome for a mark in cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - unforced, RTL
+     - forced, RTL
+     - forced, routed top
+   * - ``enable_late``
+     - ``ERROR`` 0, 5.5 s
+     - ``ERROR[23]`` alone, 7.7 s
+     - ``ERROR[23]`` alone, 7.3 s
+   * - ``enable_early``
+     - 0, 5.4 s
+     - 0, 7.8 s
+     - 0, 7.1 s
+   * - ``enable_taken``
+     - 0, 5.8 s
+     - 0, 8.0 s
+     - 0, 8.2 s
+   * - ``disable_taken``
+     - 0, 6.0 s
+     - 0, 6.6 s
+     - 0, 7.9 s
+
+Each run takes about 115,800 cycles, and the runs go side by side with the
+two forced runs of release 3.0, which took 62.8 and 60.2 s on the RTL and 67.4
+and 67.5 s on the routed top. In ``make check-align-forced-negative``, which CI
+runs (CI at ``3ae7464``), ``mode_force`` of ``enable_late`` without the forcing module
+fails, as it must, with ``output sample 1 smp_mark 0, expected
+1`` and ``ERROR reads 00000000 after the MODE3 write (late mark forced),
+alignment flags expected 001000``.
+
+``make check-align-mode-mutants`` builds the forced bench on two copies of the
+RTL, each changed in one line of ``align_check``, and plays the four forced
+cases on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+     - first failure
+   * - ``MODE_SETTLE_CYCLES`` 15 to 14 (``settle_short``)
+     - ``enable_early``
+     - ``ERROR reads 00800000 after the MODE3 write (late mark forced),
+       alignment flags expected 000000``
+   * - ``forward_waiting`` left out of ``disarm`` (``forward_kept``)
+     - ``enable_taken``
+     - the same line
+
+A shorter count arms the check at cycle 19 after a forward in cycle 4, where
+``enable_early`` puts its mark. Without ``forward_waiting`` the check runs in
+the cycle after the write is taken, the first in which the forward waits and
+before ``settle`` is loaded, where ``enable_taken`` puts its mark. The other
+three cases pass on each mutant. A count set to 0 or any value below 15 is
+caught the same way as 14.
+
+The bench's arming tracker, which prints the arming edge at the end of every
+case, now takes the latest bound from the end of the write's transfer (the
+request is raised before it) instead of 64 cycles, and no run's arming edges
+changed. The model's 71 self-tests include the four cases, the bounds, a known
+forward at F + 15 and F + 16, and an ignored write.
+
+The long run of ``TIME``
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-time-long`` plays ``regs`` with ``+halves=4`` on the RTL, which
+reads ``TIME`` in half subframes 0 to 4, so bit 21 reads 0, then 1 from half
+subframe 2 and 0 again in half subframe 4. The target fails unless the log
+shows both changes, and shows its read check failing on a copy of the log
+without the last read. The run takes 2,993,408 cycles and took 163 s in the
+release run. ``make check-time-mutant`` holds bit 1 of the number in
+``timing_gen`` at 0 on a copy of ``rtl/``, as the sign-off command's surviving
+mutant does, and the same run then fails at the read after the second boundary
+(171 s):
+
+.. code-block:: text
+
+   BENCH FAIL: TIME reads half subframe 0 cycle 1009, expected half subframe 2 cycle 999 to 1021 (edge 1518849, time 1029780000)
+
+Both run in ``make signoff`` only, since together they add about eight minutes.
+
+Cell models
+^^^^^^^^^^^
+
+``make check-cell-models`` (``tests/cells``) holds every cell model that a run
+takes to the cell's function in the kit's Liberty of its flavour at SS, TT and
+FF. Release 3.0's routed netlists place 255 kinds, 102 cells in up to three
+flavours: 209 combinational (AND, AO, AOI, BUF, CKINVDC, FA, INV, MAJ, NAND,
+NOR, OA, OAI, OR, TIEHI, TIELO, XNOR and XOR), 24 with state (``DFFASRHQNx1``,
+``DFFHQNx1``, ``SDFHx1`` to ``SDFHx3`` and eight clock gates) and 22 filler,
+decap and tap cells. The 1,299,556 vectors give every input combination, and
+every sequence of three steps from each state with the data before the clock
+and with the clock first. Four model sets are run: the alignment runs' models
+(``build/align/cells.v``, with ``tests/align/seq_cells.v``) in Verilator, the
+kit's own models with their UDP tables, which the scan shift runs take, in the
+four-state simulator, and ``sim/cells`` in both.
+
+The first run found that ``DFFASRHQNx1`` of ``tests/align/seq_cells.v`` held
+``QN`` at 0 when ``SETN`` was released while ``RESETN`` stayed low, where the
+cell and the kit's model give 1 (42,864 of the vectors). No run reached this,
+because every instance ties ``RESETN`` high. The model now sets ``QN`` on that
+edge, and all four sets pass. Each of eight damaged copies fails for its own
+reason (listed in ``tests/cells/README.rst``), for example:
+
+.. code-block:: text
+
+   failed as it must: scan_mux: SDFHx1_ASAP7_75t_L: from IQN unknown, CLK D SE SI 0000 0011 1011: QN 1, the Liberty 0
+   failed as it must: set_reset: DFFASRHQNx1_ASAP7_75t_L: from IQN 0, CLK D RESETN SETN 0000 0000 0000 0000 0001: QN 0, the Liberty 1
+
+The check takes about a minute and runs in CI and in ``make signoff``. It
+applies only 0 and 1, not unknown inputs, and leaves the models' timing out.
+``check-icg-model`` stays beside it; its bench sets the enables with
+nonblocking assignments in an ``initial`` block, which Verilator runs as
+blocking, so its "enables after the clock" ordering is not what runs there,
+while the new check orders them in a separate process.
+
+The partition's mutant draw
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's draw caught 29 of 30 at ``8662283`` and 28 of 30 at
+``8343cf6``, with mutant 9 (bit 0 of ``rb_low_s8`` stuck at 0 in the
+``sincos`` sum) the survivor that differed. That mutant is equivalent (see the
+survivor table above). Applied by hand to a copy of ``8343cf6``, the seven runs
+of the bench from the command's two starts passed with the unmutated bench's
+text in all 84 runs, three repetitions one at a time and three four at a time,
+at CPU times 3.8 to 6 times below the command's limit for each run (``align``
+49.4 to 65.9 s against 254 s). The bench therefore depends only on its inputs.
+The command proves a mutant equivalent under a limit of 20 s of CPU time, and
+the proof of mutant 9 took about 18.5 s in two earlier runs of the partition,
+while in the release run of 3.0, beside eight jobs, its log ends without a
+verdict. The draw is the same in every run, and a mutant whose proof ends in
+time is replaced by the next draw. In the release run of 3.0.1 mutant 9 was
+proved and replaced by mutant 32, the ``count_phase`` compare of ``sb_timing``,
+which the survivor table above shows equivalent, so the count stayed 28 of 30
+with survivors 3 and 32. The difference lies in the command's time limit, not
+in the project.
+
+Weaknesses that remain
+^^^^^^^^^^^^^^^^^^^^^^
+
+The bench's seven runs still take 91 to 92 s in the sign-off against its goal
+of 40 s. The ``MODE`` write cases never hold the forward behind synthesizer
+traffic, so the arbiter's wait of up to 8 cycles, and with it the latest bound,
+rests on the specification's derivation and not on a run; every case saw the
+forward in the cycle after the write was taken. The netlist runs judge
+``disable_taken`` by the bounds, which accept either outcome. The partition's
+``smp_first`` mutant is still caught by ``clip`` alone.

@@ -233,5 +233,9 @@ Not run
 -------
 
 ``make check-align-forced-negative`` is not a step of ``make signoff``; CI runs
-it. The cell model check applies only 0 and 1, and the ``MODE`` cases never put
+it. ``.ci/run`` from a clean clone of ``3ae7464`` with an empty ``HOME`` took 40
+minutes and ended ``19 passed, 0 failed``; there the negative step saw
+``mode_force`` of ``enable_late`` fail without the forcing module, as it must
+(``ERROR reads 00000000 after the MODE3 write (late mark forced), alignment
+flags expected 001000``). The cell model check applies only 0 and 1, and the ``MODE`` cases never put
 the forward behind synthesizer traffic.

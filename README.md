@@ -31,46 +31,54 @@ power method in [doc/checks.rst](doc/checks.rst) and the release notes in
 
 ## Status
 
-The current release is **3.0**, a new base layout of the top around release
-2.1's partition. It carries each partition's `smp_first` to the hub and checks
-every partition's marks and first samples against the top's own timing there
-(`ERROR[25:20]`, write-one-to-clear), folds in release 2.2 (`SUM_SHIFT` resets
-to 3), reads `ID` 0x7D5E0603 and adds 20 groups of spare repeaters along the
-partition-to-top buses. The partition's RTL, constraints and scripts are
-release 2.1's, and its final DEF is 2.1's byte for byte (sha256 `a0e06674…`).
+The current release is **3.0.1**, a verification update of release 3.0 with
+3.0's layouts, GDS, netlists and views. Release 3.0 is a new base layout of the
+top around release 2.1's partition. It carries each partition's `smp_first` to
+the hub and checks every partition's marks and first samples against the top's
+own timing there (`ERROR[25:20]`, write-one-to-clear), folds in release 2.2
+(`SUM_SHIFT` resets to 3), reads `ID` 0x7D5E0603 and adds 20 groups of spare
+repeaters along the partition-to-top buses. Release 3.0.1 bounds the check's
+arming after a `MODE` write in the specification (a reference mark 4 to 19
+`clk` cycles after the slave's request is never checked, one from cycle 28
+always is, and the order is free between), runs `MODE` writes against those
+bounds with and without a forced fault, reads `TIME[21]` in a long run, holds
+every cell model of the netlist runs to the kit's Liberty, and corrects the run
+table's overflow column. The RTL, constraints and flow are those of `8343cf6`.
 
-The block is **signed off** at release 3.0. From a clean clone of `8343cf6`,
+The block is **signed off** at release 3.0.1. From a clean clone of `3ae7464`,
 with the locked limits beside it (lock compared) and an empty `HOME`, `make
 signoff SIGNOFF_RECORD=1` gave `SIGNOFF PASS subband` (28 passed) and `SIGNOFF
-PASS txdfe` (29 passed), with every project check passing (`sign-off: 16
-passed, 0 failed`, 80 minutes), and wrote its figures into
-[runs/signoff.csv](runs/signoff.csv). `make handoff` and `make
-check-handoff-negative` then passed in the same clone (5 of 5 and 7 of 7 damaged
-views caught). An earlier run at `8662283` had failed only the top's structure
-check, whose configuration still listed `ahb_hwdata[25:22]` as unread; the final
-DEFs of both runs are equal. The run record is
-[runs/release-3.0.rst](runs/release-3.0.rst), the release notes are in
+PASS txdfe` (29 passed), with every project check passing (`sign-off: 22
+passed, 0 failed`, 102 minutes). Both final DEFs are 3.0's byte for byte
+(sha256 `a0e06674…` and `930a4308…`), and the figures written to
+[runs/signoff.csv](runs/signoff.csv) are 3.0's. `make handoff` and `make check-handoff-negative` then passed in the same clone
+(top from its views: setup +12.6 ps, hold +8.6 ps; 5 of 5 and 7 of 7 damaged
+views caught). The run record is
+[runs/release-3.0.1.rst](runs/release-3.0.1.rst), the release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and
 [signoff/pending](signoff/pending) is empty. The figures below are from that run
 and the checks of the same layouts, unless another run is named. The commits
-after `8343cf6` change records, documents and the README picture; none changes
-a layout or a check.
+after `3ae7464` change records, documents and the README.
 
 Nothing is open against a target. These are listed, not closed:
 
-- The bench's seven runs took 84 s (partition's configuration) and 79 s (top's)
+- The bench's seven runs took 92 s (partition's configuration) and 91 s (top's)
   against the command's goal of 40 s, which it notes and passes; `align` alone
-  takes 39 s. The cause is profiled in
+  takes about 39 s. The cause is profiled in
   [runs/bench-01-profile.rst](runs/bench-01-profile.rst).
-- Bit 1 of the half-subframe number (`TIME[21]`) is still untested, since it
-  needs 1,474,556 cycles after a `sym_sync`. The clip thresholds at exactly
-  32,767 and -32,768 are now tested in `clip`.
-- The partition's `smp_first` mutant is caught by `clip` alone. The forced
-  alignment runs on the routed top use the project's own models of the kit's
-  sequential cells, which are not proved against the kit's. The model arms a
-  check 3,000 cycles after a `MODE` write, where the RTL arms it 15 cycles after
-  the forward, so a case with a reference mark between the two would differ; no
-  case has one.
+- The `MODE` write runs never hold the forward behind synthesizer traffic, so
+  the latest arming bound (cycle 28) rests on the specification's derivation; on
+  the routed top the run whose write is taken in the mark's own cycle is judged
+  by the bounds, which accept either outcome there.
+- The partition's `smp_first` mutant is caught by `clip` alone. The cell model
+  check applies 0 and 1 only. The sign-off command's own mutant runs leave
+  `timing_gen`'s bit-1 mutant as a survivor; `make check-time-mutant` catches
+  it. The partition's draw lists different equivalent survivors from run to run,
+  because the command's proof of the `sincos` low-bit mutant ends close to its
+  CPU limit ([runs/release-3.0.1.rst](runs/release-3.0.1.rst)).
+- The global route of both levels ends a few tracks over the router's reduced
+  capacity (6 on the partition, 5 at the top, each edge with free tracks), and
+  detailed routing starts from 7 and 3; it ends with 0 violations.
 - Flat hold at FF is +8.6 ps against the 8 ps uncertainty, and the top's setup
   path, the symbol bus from station b to partition 2, is held at +12.6 ps by the
   routed repair's margin ([runs/txdfe-09-bus-spares.rst](runs/txdfe-09-bus-spares.rst)).
@@ -78,33 +86,36 @@ Nothing is open against a target. These are listed, not closed:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock setup, SS with 5% OCV, partition | 678 ps | +6.5 ps (TT +63.3, FF +91.5), a symbol input; 2.1's layout | release-3.0, sign-off of subband |
-| main clock setup, SS with 5% OCV, top | 678 ps | +12.6 ps (TT +135.6, FF +190.1), the symbol bus from station b to partition 2 | release-3.0, sign-off of txdfe |
-| hold, partition and top | 8 ps uncertainty | partition +24.2 / +16.1 / +9.8 ps, top +30.7 / +20.0 / +10.1 ps (SS / TT / FF) | release-3.0 |
-| setup and hold, both levels flat with parasitics, every mode | 678 ps and 5 ns | functional: setup +11.4 ps (SS), +200.4 ps (FF); hold +24.1 ps (SS), +8.6 ps (FF). Scan shift: setup +2,608.7 ps, hold +12.1 ps (FF) | release-3.0, `make flat-timing` |
-| clock insertion across both levels | 650 ps | 554.1 ps (SS), 344.8 ps (FF) | release-3.0, `make check-clock` |
-| clock skew across both levels | 120 ps | 72.6 ps (SS), 48.4 ps (FF) | release-3.0, `make check-clock` |
-| port registers from the mean clock arrival | 33.9 ps | partition 17.9 ps, top 11.5 ps, worst over SS, TT and FF | release-3.0, sign-off clocks |
-| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six; `smp_first` reaches the hub input register in 3, with its sample | release-3.0, `check-stages` |
-| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760, also on both netlists (gate simulation); alignment flags 0 with the check armed in every traffic run | release-3.0, bench run `align` |
-| alignment check | a partition off the top's timing is flagged, and only that one | `smp_first` forced off the slot grid and `smp_mark` forced one sample late on partition 2, on the RTL and on the routed top: only `ERROR[22]` set, cleared by a write of 1, not set again in the next half subframe; the unforced runs fail | release-3.0, `check-align-forced`, `check-align-netlist` |
-| clock gating throughout | no unlisted bank of 8 or more flops holding through a multiplexer | none at either level; 9,156 of 9,618 partition registers and 3,137 of 3,565 top registers behind gates | release-3.0, `make check-gating-subband`, `check-gating-txdfe` |
-| spare cells | about 1% of cells; every unit within 40 um of a group in a partition, 60 um at the top | 490 in 35 groups (0.90%), farthest unit cell 36.0 um; 210 in 15 groups at the top (0.94%), 48.4 um | release-3.0, `check-floorplan` |
-| spare bus repeaters | every repeater and station of a bus within 60 um (x plus y) of a spare buffer | 160 cells in 20 groups (0.71% of the top's cells), 6,130 repeaters and station cells, farthest 53.5 um | release-3.0, `check-floorplan-txdfe` |
+| main clock setup, SS with 5% OCV, partition | 678 ps | +6.5 ps (TT +63.3, FF +91.5), a symbol input; 2.1's layout | release-3.0.1, sign-off of subband |
+| main clock setup, SS with 5% OCV, top | 678 ps | +12.6 ps (TT +135.6, FF +190.1), the symbol bus from station b to partition 2 | release-3.0.1, sign-off of txdfe |
+| hold, partition and top | 8 ps uncertainty | partition +24.2 / +16.1 / +9.8 ps, top +30.7 / +20.0 / +10.1 ps (SS / TT / FF) | release-3.0.1 |
+| setup and hold, both levels flat with parasitics, every mode | 678 ps and 5 ns | functional: setup +11.4 ps (SS), +200.4 ps (FF); hold +24.1 ps (SS), +8.6 ps (FF). Scan shift: setup +2,608.7 ps, hold +12.1 ps (FF) | release-3.0.1, `make flat-timing` |
+| clock insertion across both levels | 650 ps | 554.1 ps (SS), 344.8 ps (FF) | release-3.0.1, `make check-clock` |
+| clock skew across both levels | 120 ps | 72.6 ps (SS), 48.4 ps (FF) | release-3.0.1, `make check-clock` |
+| port registers from the mean clock arrival | 33.9 ps | partition 17.9 ps, top 11.5 ps, worst over SS, TT and FF | release-3.0.1, sign-off clocks |
+| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six; `smp_first` reaches the hub input register in 3, with its sample | release-3.0.1, `check-stages` |
+| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760, also on both netlists (gate simulation); alignment flags 0 with the check armed in every traffic run | release-3.0.1, bench run `align` |
+| alignment check | a partition off the top's timing is flagged, and only that one | `smp_first` forced off the slot grid and `smp_mark` forced one sample late on partition 2, on the RTL and on the routed top: only `ERROR[22]` set, cleared by a write of 1, not set again in the next half subframe; the unforced runs fail | release-3.0.1, `check-align-forced`, `check-align-netlist` |
+| alignment check after a `MODE` write | a mark from cycle 28 of the write always checked, one in cycles 4 to 19 never | late mark forced at cycle 29 of an enabling write: `ERROR[23]` alone; at cycles 19 and 4, and in the cycle a disabling write is taken: `ERROR` 0; unforced all 0; on the RTL and the routed top; mutants of the settling count and of the waiting forward caught | release-3.0.1, `check-align-forced`, `check-align-mode`, `check-align-mode-mutants`, `check-align-netlist` |
+| `TIME[21]` | read through both changes | read at 0, 1 and 0 over 2,993,408 cycles; its `timing_gen` mutant fails on the read after the second boundary | release-3.0.1, `check-time-long`, `check-time-mutant` |
+| cell models of the netlist runs | equal to the kit's cells | 255 kinds of both routed netlists, 1,299,556 vectors at SS, TT and FF: all model sets equal; 8 damaged copies fail | release-3.0.1, `check-cell-models` |
+| clock gating throughout | no unlisted bank of 8 or more flops holding through a multiplexer | none at either level; 9,156 of 9,618 partition registers and 3,137 of 3,565 top registers behind gates | release-3.0.1, `make check-gating-subband`, `check-gating-txdfe` |
+| spare cells | about 1% of cells; every unit within 40 um of a group in a partition, 60 um at the top | 490 in 35 groups (0.90%), farthest unit cell 36.0 um; 210 in 15 groups at the top (0.94%), 48.4 um | release-3.0.1, `check-floorplan` |
+| spare bus repeaters | every repeater and station of a bus within 60 um (x plus y) of a spare buffer | 160 cells in 20 groups (0.71% of the top's cells), 6,130 repeaters and station cells, farthest 53.5 um | release-3.0.1, `check-floorplan-txdfe` |
 | logic power at TT, full workload | not above 1.1's 244.65 mW | 203.59 mW (2.1: 203.35), the alignment check's own cells 0.07 mW; with SRAM 403.63 mW | `make power` on 3.0's layouts |
 | logic power at TT, partial load | at least 40% below 1.1's 163.54 mW | 66.31 mW (-59.5%; 2.1: 66.14), the check 0.07 mW; with SRAM 263.68 mW | `make power` on 3.0's layouts |
-| static IR drop | 0.75% partition, 2.25% top | 0.37% partition, 0.73% top | release-3.0 |
-| outline | 192.78 x 141.48 um, 637.416 x 318.6 um | as drawn, 203,080.7 um2 die, 2.0:1 | release-3.0, sign-off goals and `check-floorplan` |
-| partition utilization | 62% routed | 60.6% | release-3.0 |
-| channels between partitions | 10 um | 9.828 and 9.72 um | release-3.0, `check-channels` |
-| routing layers | M1 to M6 partition, M7 top | as set; 0 router violations | release-3.0 |
-| SLVT share | 25% of cells | 13.3% partition, 18.1% top | release-3.0, `check-slvt` |
-| scan shift at 200 MHz | every chain | 28 chains: 2,404 in a partition's four; 1,159, 1,160, 1,160 and 74 at the top | release-3.0, `check-scan` |
-| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | release-3.0, bench run `workload` |
-| coverage | 90% lines and branches | top 99.7% lines, 99.1% branches; partition 99.8% and 99.8% | release-3.0 |
-| mutants | 85% of 30, 70% of 20 | top 96.7% and 100%; partition 96.7% and 95% | release-3.0 |
-| DRC and LVS | clean | 0 violations, LVS clean, both levels | release-3.0 |
-| cells | 144,000 partition, 96,000 top after synthesis | 45,604 and 15,123 after synthesis; 54,148 in a partition's final layout and 22,384 at the top, spares included | release-3.0 |
+| static IR drop | 0.75% partition, 2.25% top | 0.37% partition, 0.73% top | release-3.0.1 |
+| outline | 192.78 x 141.48 um, 637.416 x 318.6 um | as drawn, 203,080.7 um2 die, 2.0:1 | release-3.0.1, sign-off goals and `check-floorplan` |
+| partition utilization | 62% routed | 60.6% | release-3.0.1 |
+| channels between partitions | 10 um | 9.828 and 9.72 um | release-3.0.1, `check-channels` |
+| routing layers | M1 to M6 partition, M7 top | as set; 0 router violations | release-3.0.1 |
+| SLVT share | 25% of cells | 13.3% partition, 18.1% top | release-3.0.1, `check-slvt` |
+| scan shift at 200 MHz | every chain | 28 chains: 2,404 in a partition's four; 1,159, 1,160, 1,160 and 74 at the top | release-3.0.1, `check-scan` |
+| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | release-3.0.1, bench run `workload` |
+| coverage | 90% lines and branches | top 99.7% lines, 99.1% branches; partition 99.8% and 99.8% | release-3.0.1 |
+| mutants | 85% of 30, 70% of 20 | top 96.7% and 100%; partition 93.3% and 95% (28 of 30, every survivor equivalent or gating-only) | release-3.0.1 |
+| DRC and LVS | clean | 0 violations, LVS clean, both levels | release-3.0.1 |
+| cells | 144,000 partition, 96,000 top after synthesis | 45,604 and 15,123 after synthesis; 54,148 in a partition's final layout and 22,384 at the top, spares included | release-3.0.1 |
 
 The outline is the one fixed at RTL freeze: a partition of 192.78 um by
 141.48 um and a die of 637.416 um by 318.6 um (203,080.7 um2, 2.0:1).
@@ -113,7 +124,8 @@ The outline is the one fixed at RTL freeze: a partition of 192.78 um by
 
 | release | commit | content | how to build |
 |---|---|---|---|
-| 3.0 | `8343cf6` | the alignment check at the hub (`ERROR[25:20]`), `smp_first` carried to it, spare repeaters along the buses, 2.2 folded in; new base layout of the top, 2.1's partition | `make signoff` in this tree |
+| 3.0.1 | `3ae7464` | verification update of 3.0: arming bounds after a `MODE` write and their runs, the long `TIME` run, the cell model check, the run table's overflow; 3.0's layouts | `make signoff` in this tree |
+| 3.0 | `8343cf6` | the alignment check at the hub (`ERROR[25:20]`), `smp_first` carried to it, spare repeaters along the buses, 2.2 folded in; new base layout of the top, 2.1's partition | `make signoff` in this tree (the same layouts) or `git checkout 8343cf6 && make signoff` |
 | 2.2 | `df082da` | `SUM_SHIFT` resets to 3 and `ID` reads 0x7D5E0602, a metal-only ECO on 2.1's routed top | `git checkout 1d119e2 && make signoff` (builds 2.1, then the ECO) |
 | 2.1 | `df082da` | spare cell groups in both levels and the revision field's tie pairs, new base layout of both levels | `git checkout 1d119e2 && make signoff-build` |
 | 2.0 | `ca56f5b` | clock gating throughout, new base layout of both levels, the clipped-sum flag in the RTL | `git checkout ca56f5b && make signoff` |
@@ -134,13 +146,17 @@ checks and the flow gate, the gating coverage of both synthesized netlists
 against the specification's clock gate table, the spare and chain checks on
 damaged copies, the equivalence proofs of both routed netlists, flat timing and
 the clock across both levels, the project's own checks (four-state reset run,
-scan shift through every chain, stage count, channels), and the alignment
-check's forced faults on the RTL, the same runs unforced (which must fail) and
-the partition's `smp_first` mutant caught by the bench. `make help` lists the
+scan shift through every chain, stage count, channels), every cell model of the
+netlist runs against the kit's Liberty, and the alignment check's forced faults
+and `MODE` write runs on the RTL, the same runs unforced (the forced
+expectations must then fail) and the partition's `smp_first` mutant caught by
+the bench. `make help` lists the
 stage targets of each level (`synth` to `final`, `gds`, `views`). From a clean
-clone of commit `cee5dac`, with an empty `HOME`, `.ci/run` took 35 minutes and
-ended `17 passed, 0 failed`; the commits after it change records and documents
-only. Release 2.2's ECO steps left the test command with the ECO.
+clone of commit `3ae7464`, with an empty `HOME`, `.ci/run` took 40 minutes and
+ended `19 passed, 0 failed` (it adds the cell model check and the unforced
+`MODE` write runs to 3.0's 17 steps, and the forced `MODE` write runs to the
+forced alignment step); the commits after it change records and documents only.
+Release 2.2's ECO steps left the test command with the ECO.
 
     make signoff
 
@@ -149,7 +165,9 @@ on the partition and then on the top, and then the project's own checks on the
 routed layouts (flat timing and the clock across both levels, scan shift through
 every chain, four-state reset run, stage count, channels, SLVT share, floorplan
 and outline with the spare groups, bus spares and revision pairs, gating
-coverage, and the alignment check's forced faults on the routed top). It fails if
+coverage, the cell models, the alignment check's forced faults and `MODE`
+write runs on the RTL and the routed top with the check's two arming mutants,
+and the long `TIME` run with its mutant). It fails if
 any step fails or cannot run, or if [signoff/pending](signoff/pending) lists an
 open item. `SIGNOFF_RECORD=1` writes the runs' figures to
 [runs/signoff.csv](runs/signoff.csv), against which a later run is compared.
@@ -182,7 +200,7 @@ with their versions and steps in [tools/README.rst](tools/README.rst).
 | sim/ | simulation models of the SRAM macros, the clock-gate cell and the two tie cells, and the power window's probe |
 | tb/ | the top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
-| tests/ | testbench cases (generated by `model/gen_cases.py`), the FIR unit bench, scan and four-state benches, the gating check's test netlist, the alignment check's forced faults |
+| tests/ | testbench cases (generated by `model/gen_cases.py`), the FIR unit bench, scan and four-state benches, the gating check's test netlist, the alignment check's forced faults and `MODE` write runs, the long `TIME` run, the cell model check's bench |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, extraction, report, power and hand-off scripts by level |
 | tools/ | tool-specific make includes, synthesis script, equivalence job and the tool table |
