@@ -231,9 +231,9 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D5E0603
+     - 0x7D5E0604
      - [31:16] block code 0x7D5E, [15:8] subband count 6, [7:0] revision
-       0x03 (release 3.0; 0x01 in 2.1, 0x02 in 2.2), each bit set in the
+       0x04 (release 3.1; 0x01 in 2.1, 0x02 in 2.2, 0x03 in 3.0), each bit set in the
        layout by one via or wire
    * - 0x004
      - ``CTRL``

@@ -566,7 +566,8 @@ subband count are constants of the RTL. The revision numbers the releases of the
 top from release 2.1 on, and steps by one with every release, whether it is a new
 base layout or a metal-only change of one, so software can tell every part from
 the others. Release 2.1 reads 0x01, release 2.2 (a metal change of 2.1) 0x02 and
-release 3.0 (a new base layout of the top) 0x03. A new base layout sets its value
+release 3.0 (a new base layout of the top) 0x03 and release 3.1 (another new
+base layout of the top) 0x04. A new base layout sets its value
 at synthesis, and a metal change sets it in the layout.
 
 Each revision bit is driven by one of two tie cells, a tie-high and a tie-low

@@ -6,7 +6,7 @@ module txdfe_xprop_tb;
   localparam int RESET_HCLK_CYCLES = 8;
   localparam int RUN_CLK_CYCLES = 3000;
   localparam int WAIT_LIMIT = 256;
-  localparam logic [31:0] ID_VALUE = 32'h7D5E0603;
+  localparam logic [31:0] ID_VALUE = 32'h7D5E0604;
   localparam realtime DRIVE_DELAY = 0.001;
 
   logic        clk = 1'b0;
