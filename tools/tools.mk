@@ -18,5 +18,8 @@ pnr_run = $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 LAYOUT_THREADS := 8
 PNR_LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# the router's own commands, as steps that the layout scripts call by name
+LAYOUT_STEPS := tools/layout_steps.tcl
+
 # $(call layout_run,script,log)
 layout_run = $(PNR_LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
