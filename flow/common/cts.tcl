@@ -17,8 +17,7 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 
 # each SRAM clock pin gets a buffer of its own beside it, fed from the net ahead
 # of the nearest leaf buffer of the free tree, so that it is clocked at the

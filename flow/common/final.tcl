@@ -31,7 +31,7 @@ foreach category [$block getMarkerCategories] {
 set out [open $build/reports/10_final.layout.txt w]
 puts $out "router_violations [dict get $counts DRC]"
 puts $out "global_route_overflow_edges [dict get $counts {Global route}]"
-puts $out "wiring_faults [check_wiring]"
+puts $out "wiring_faults [wiring_faults]"
 close $out
 puts [exec cat $build/reports/10_final.layout.txt]
 

@@ -77,7 +77,7 @@ final: $(BUILD_DIR)/10_final.odb
 gds: $(BUILD_DIR)/$(DESIGN_TOP).gds
 picture: $(BUILD_DIR)/$(DESIGN_TOP).png
 
-ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl flow/common/extract.tcl flow/common/report_timing.tcl \
+ROUTED_SCRIPTS := flow/common/corners.tcl flow/common/open_stage.tcl $(LAYOUT_STEPS) flow/common/extract.tcl flow/common/report_timing.tcl \
   flow/common/report_clock.tcl $(SPARE_SCRIPTS) $(CONFIG) $(SDC_FILE)
 
 # a level may build its tree with a script of its own; its tap balance and its

@@ -1,6 +1,7 @@
 # a stage from the clock tree on: both corners, the constraints, propagated clocks
 # once the tree is built, and the level's routing layers
 source flow/common/corners.tcl
+source $::env(LAYOUT_STEPS)
 read_db $build/$input_stage.odb
 if {![info exists tree_built]} { set tree_built 1 }
 set ::clock_tree_built $tree_built

@@ -1,6 +1,6 @@
 set input_stage 7_groute
 source flow/common/open_stage.tcl
-set_extraction_rules_file $::env(RCX_RULES)
+extraction_rules
 
 detailed_route -output_drc $build/reports/8_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/8_route_antennas.txt
@@ -9,7 +9,7 @@ check_antennas -report_file $build/reports/8_route_antennas.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/reports/8_route_drc.rpt
+check_routes $build/reports/8_route_drc.rpt
 set stage 8_route
 source flow/common/report_spares.tcl
 

@@ -20,10 +20,9 @@ foreach inst [$block getInsts] {
   if {[[[$inst findITerm CLK] getNet] getName] ni [concat $trunk_register_nets $hclk_net]} continue
   lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
 }
-clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
-clock_tree_synthesis -clk_nets [concat $trunk_register_nets $hclk_net] -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+build_clock_tree -clk_nets [concat $trunk_register_nets $hclk_net] -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS)
 detailed_placement
 
 # the taps are balanced on global routes, since the placement's estimate put the
