@@ -1,6 +1,8 @@
 # placement regions of the top's own logic, found by the unit names of its cells;
 # logic that synthesis left without a unit name follows its registers
 
+source $::env(FLOW_LEVEL_DIR)/station_drivers.tcl
+
 set block [ord::get_db_block]
 set halo $::env(MACRO_PLACE_HALO)
 proc edge {name side} {
