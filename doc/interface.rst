@@ -338,8 +338,9 @@ when it serves a request.
        never checked and one from cycle 28 always is; between them the order
        is free (see the specification's alignment check for the cycle count)
    * - register write against a synthesizer write on the ``cw_`` bus
-     - the bus takes one write every 4 cycles; the synthesizer goes first and
-       the order of the two is free
+     - the bus takes one write every 4 cycles, and when both wait in the same
+       cycle the synthesizer goes first; the order in which the two reach the
+       partition is otherwise free
 
 Partition ports
 ---------------

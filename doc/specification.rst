@@ -504,8 +504,11 @@ because the previous transfer completed only after its acknowledge had crossed
 back to ``hclk``, which takes longer than the previous forward's wait. The
 arbiter grants it 1 to 8 cycles after the write is taken, 8 when the
 synthesizer has just been granted and wins the next slot as well, so the forward
-leaves in a cycle F from 4 to 12. The check stays disarmed through F + 15 and
-can be armed from F + 16.
+leaves in a cycle F from 4 to 12. A synthesizer write granted in cycle 4 holds
+the forward back to cycle 8, whether the write is taken in cycle 3 (both wait in
+the same cycle and the synthesizer goes first) or in cycle 4 (the forward waits
+for the next slot). The check stays disarmed through F + 15 and can be armed
+from F + 16.
 
 .. list-table:: Reference mark of partition *k* after a ``MODE``\ *k* write, by cycle
    :header-rows: 1
@@ -557,6 +560,12 @@ length of the idle bank and sets COEF_PTR to 0, then the ``M``/2 coefficient pai
 in order, then the swap request. Before that, if the partition's swap is still
 pending, it withdraws it and waits 64 cycles for the status to settle.
 
+A job that starts with no other job in progress, at least 100 cycles after the
+previous job's swap request, and with no swap of its partition pending, requests
+the write bus for its coefficient pair *i* (counted from 0) exactly 64 + 40·\ *i*
+cycles after the cycle in which the register bank takes the ``SYNTH`` write. The
+bus grants it in that cycle unless the slot is taken.
+
 Identification
 --------------
 
@@ -565,7 +574,7 @@ and the revision in bits 7:0 (values in :doc:`interface`). The block code and th
 subband count are constants of the RTL. The revision numbers the releases of the
 top from release 2.1 on, and steps by one with every release, whether it is a new
 base layout or a metal-only change of one, so software can tell every part from
-the others. Release 2.1 reads 0x01, release 2.2 (a metal change of 2.1) 0x02 and
+the others. Release 2.1 reads 0x01, release 2.2 (a metal change of 2.1) 0x02,
 release 3.0 (a new base layout of the top) 0x03 and release 3.1 (another new
 base layout of the top) 0x04. A new base layout sets its value
 at synthesis, and a metal change sets it in the layout.

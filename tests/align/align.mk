@@ -4,7 +4,7 @@
 ALIGN_DIR ?= build/align
 ALIGN_JOBS ?= 4
 ALIGN_TESTS := force_first force_mark
-ALIGN_MODE_CASES := enable_late enable_early enable_taken disable_taken
+ALIGN_MODE_CASES := enable_late enable_early enable_taken disable_taken enable_wait_checked enable_wait_unchecked
 ALIGN_FORCED_RUNS := $(ALIGN_TESTS) $(addprefix mode_force:,$(ALIGN_MODE_CASES))
 ALIGN_SEED ?= 3
 
@@ -79,7 +79,7 @@ check-align-forced: align-build-forced
 	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/$(call align_log,$(run)) 2>&1 & ) wait
 	@status=0; for run in $(subst :,_,$(ALIGN_FORCED_RUNS)); do \
 	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/$$run.log; \
-	  grep -E "^align_force: [^r]|after the forced fault: alignment|^MODE|^reference mark|BENCH FAIL|^test .*cycles" $$log | head -12; \
+	  grep -E "^align_force: [^r]|after the forced fault: alignment|^MODE|^SYNTH|^synthesizer|^reference mark|BENCH FAIL|^test .*cycles" $$log | head -14; \
 	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) $$run: BENCH PASS in $$(cat $$log.time) s"; \
 	  else echo "$(ALIGN_VARIANT) $$run: failed, see $$log"; status=1; fi; \
 	done; exit $$status
@@ -91,7 +91,7 @@ check-align-mode: align-build-plain
 	  > $(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$(case).log 2>&1 & ) wait
 	@status=0; for case in $(ALIGN_MODE_CASES); do \
 	  log=$(ALIGN_DIR)/$(ALIGN_VARIANT)/mode_$$case.log; \
-	  grep -E "^MODE|^reference mark|^ERROR reads|BENCH FAIL|^test .*cycles" $$log | head -8; \
+	  grep -E "^MODE|^SYNTH|^forward and|^reference mark|^ERROR reads|BENCH FAIL|^test .*cycles" $$log | head -10; \
 	  if $(call align_passed,$$log); then echo "$(ALIGN_VARIANT) mode $$case: BENCH PASS in $$(cat $$log.time) s"; \
 	  else echo "$(ALIGN_VARIANT) mode $$case: failed, see $$log"; status=1; fi; \
 	done; exit $$status
@@ -140,7 +140,8 @@ check-align-mutant:
 	done; test $$caught -eq 1
 
 # two mutants of align_check on copies of the RTL, each of which some forced MODE write case
-# must catch: a settling count one short, and the forward's wait dropped from the disarming
+# must catch: a settling count one short, and the forward's wait dropped from the disarming;
+# the cases of one mutant run side by side, the mutants one after the other
 ALIGN_MODE_MUTANTS := settle_short forward_kept
 ALIGN_MODE_EDIT_settle_short := s/MODE_SETTLE_CYCLES = 4'd15;/MODE_SETTLE_CYCLES = 4'd14;/
 ALIGN_MODE_EDIT_forward_kept := s/~mode_enable | mode_write | forward_waiting | settling;/~mode_enable | mode_write | settling;/
@@ -163,7 +164,7 @@ check-align-mode-mutants:
 	  || { echo "FAIL: the $(mutant) bench was not built"; exit 1; };)
 	@$(foreach mutant,$(ALIGN_MODE_MUTANTS),$(foreach case,$(ALIGN_MODE_CASES), \
 	  $(ALIGN_DIR)/mode_mutant/$(mutant)/obj/bench $(call align_args,mode_force:$(case)) \
-	  > $(ALIGN_DIR)/mode_mutant/$(mutant)/$(case).log 2>&1 &)) wait
+	  > $(ALIGN_DIR)/mode_mutant/$(mutant)/$(case).log 2>&1 &) wait;)
 	@status=0; for mutant in $(ALIGN_MODE_MUTANTS); do \
 	  caught=0; for case in $(ALIGN_MODE_CASES); do \
 	    log=$(ALIGN_DIR)/mode_mutant/$$mutant/$$case.log; \

@@ -88,18 +88,55 @@ module align_force;
     release_first(k);
   endtask
 
-`ifndef ALIGN_NETLIST
-  // the RTL's access and forward of the bench's MODE write, and the reference marks, which a
-  // netlist keeps under other names; the sample at the falling edge belongs to the cycle that
-  // began at the edge whose count is one less
-  wire [5:0] forward_mask = txdfe_tb.dut.u_reg_bank.fwd_mask;
+  // the write bus at the partitions' cw_ pins, which keep their names in the routed top since
+  // the partitions are hard macros
+  wire [5:0] write_valid = {txdfe_tb.dut.u_subband5.cw_valid, txdfe_tb.dut.u_subband4.cw_valid,
+                            txdfe_tb.dut.u_subband3.cw_valid, txdfe_tb.dut.u_subband2.cw_valid,
+                            txdfe_tb.dut.u_subband1.cw_valid, txdfe_tb.dut.u_subband0.cw_valid};
+  wire [47:0] write_addr = {txdfe_tb.dut.u_subband5.cw_addr, txdfe_tb.dut.u_subband4.cw_addr,
+                            txdfe_tb.dut.u_subband3.cw_addr, txdfe_tb.dut.u_subband2.cw_addr,
+                            txdfe_tb.dut.u_subband1.cw_addr, txdfe_tb.dut.u_subband0.cw_addr};
+  wire [47:0] write_data = {txdfe_tb.dut.u_subband5.cw_data[7:0], txdfe_tb.dut.u_subband4.cw_data[7:0],
+                            txdfe_tb.dut.u_subband3.cw_data[7:0], txdfe_tb.dut.u_subband2.cw_data[7:0],
+                            txdfe_tb.dut.u_subband1.cw_data[7:0], txdfe_tb.dut.u_subband0.cw_data[7:0]};
+
+  // the bench's MODE forward at its partition's pins, and the coefficient pair of the bench's
+  // synthesizer job that it names, counted from the job's COEF_PTR write; the sample at the
+  // falling edge belongs to the cycle that began at the edge whose count is one less
+  int pair_pointer = 0;
 
   always @(negedge txdfe_tb.clk) begin
+    int mode_index;
+    int synth_index;
+    mode_index = txdfe_tb.mode_partition;
+    synth_index = txdfe_tb.SYNTH_PARTITION;
+    if (write_valid[mode_index] === 1'b1 && write_addr[8 * mode_index +: 8] === 8'h00)
+      txdfe_tb.mode_pin_edge = longint'(txdfe_tb.cycle) - 1;
+    if (write_valid[synth_index] === 1'b1 && write_addr[8 * synth_index +: 8] === 8'h06)
+      pair_pointer = int'(write_data[8 * synth_index +: 8]);
+    if (write_valid[synth_index] === 1'b1 && write_addr[8 * synth_index +: 8] === 8'h80) begin
+      if (pair_pointer == txdfe_tb.synth_pair_index)
+        txdfe_tb.synth_pin_edge = longint'(txdfe_tb.cycle) - 1;
+      pair_pointer++;
+    end
+  end
+
+`ifndef ALIGN_NETLIST
+  // the RTL's access and forward of the bench's MODE write, the synthesizer's last grant before
+  // that forward, and the reference marks, which a netlist keeps under other names
+  wire [5:0] forward_mask = txdfe_tb.dut.u_reg_bank.fwd_mask;
+  longint    synth_grant_edge = -1;
+
+  always @(negedge txdfe_tb.clk) begin
+    if (txdfe_tb.dut.u_cw_arbiter.synth_ready === 1'b1)
+      synth_grant_edge = longint'(txdfe_tb.cycle) - 1;
     if (txdfe_tb.dut.u_reg_bank.mode_write[txdfe_tb.mode_partition] === 1'b1)
       txdfe_tb.mode_taken_edge = longint'(txdfe_tb.cycle) - 1;
     if (txdfe_tb.dut.u_reg_bank.fwd_valid === 1'b1 && txdfe_tb.dut.u_reg_bank.fwd_ready === 1'b1
-        && forward_mask[txdfe_tb.mode_partition] === 1'b1 && txdfe_tb.dut.u_reg_bank.fwd_addr === 8'h00)
+        && forward_mask[txdfe_tb.mode_partition] === 1'b1 && txdfe_tb.dut.u_reg_bank.fwd_addr === 8'h00) begin
       txdfe_tb.mode_forward_edge = longint'(txdfe_tb.cycle) - 1;
+      txdfe_tb.mode_synth_grant_edge = synth_grant_edge;
+    end
     if (txdfe_tb.dut.u_align_check.reference === 1'b1)
       $display("align_force: reference mark in the cycle of edge %0d", longint'(txdfe_tb.cycle) - 1);
   end
@@ -118,10 +155,12 @@ module align_force;
         @(negedge txdfe_tb.clk);
       while (!(valid[target] === 1'b1 && mark[target] === 1'b1));
       $display("align_force: partition %0d marks sample 0 at its port at edge %0d", target, txdfe_tb.cycle);
-      if (test == "force_mark" || test == "mode_force")
+      if (test == "force_mark" || test == "mode_force") begin
         move_mark(target);
-      else
+        txdfe_tb.mark_forced = 1'b1;
+      end else begin
         add_first(target, txdfe_tb.FORCE_FIRST_SAMPLE);
+      end
       $display("align_force: %s forced on partition %0d, done at edge %0d", test, target, txdfe_tb.cycle);
     end
   end
