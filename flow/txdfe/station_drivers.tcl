@@ -32,7 +32,7 @@ proc split_driver {block inst prefix} {
   set name [string trimleft [string map {/ _ . _ \[ _ \] {}} [$out_net getName]] _]
   dict for {partition iterms} $branches {
     set driver [odb::dbInst_create $block $master ${prefix}_${partition}_$name]
-    set net [odb::dbNet_create $block ${prefix}_${partition}_$name]
+    set net [odb::dbNet_create $block ${prefix}_${partition}_${name}_net]
     [$driver findITerm $in_pin] connect $in_net
     [$driver findITerm $out_pin] connect $net
     foreach iterm $iterms {
