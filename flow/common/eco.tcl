@@ -12,6 +12,9 @@ source flow/common/report_timing.tcl
 if {[file exists $::env(FLOW_LEVEL_DIR)/eco.tcl]} { source $::env(FLOW_LEVEL_DIR)/eco.tcl }
 repair_routed
 
+# the level's own pass on the sign-off extraction, if it has one
+if {[file exists $::env(FLOW_LEVEL_DIR)/eco_signoff.tcl]} { source $::env(FLOW_LEVEL_DIR)/eco_signoff.tcl }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -99,6 +99,7 @@ $(BUILD_DIR)/8_route.odb: $(STAMPS)/route.sha
 	$(call layout_run,flow/common/route.tcl,$(BUILD_DIR)/logs/8_route.log)
 
 $(eval $(call stage_stamp,eco,$(BUILD_DIR)/8_route.odb flow/common/eco.tcl $(wildcard $(FLOW_LEVEL_DIR)/eco.tcl) \
+  $(wildcard $(FLOW_LEVEL_DIR)/eco_signoff.tcl) \
   $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)

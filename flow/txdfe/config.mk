@@ -111,11 +111,5 @@ HOLD_MARGIN := 8
 SETUP_MARGIN := 5
 ROUTED_HOLD_MARGIN := 6
 
-# the routed repair times the wires with the router's own extraction, which
-# gives the long bus wires up to about 14 ps less delay than the sign-off
-# extraction of the final stage (station b to p2 at +15.3 ps in the repair and
-# +1.1 ps at the end), so the top's routed repair aims 10 ps above that gap
-ROUTED_SETUP_MARGIN := 25
-
 # global route: share of each layer's tracks kept back from the global router
 ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
