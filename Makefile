@@ -30,6 +30,8 @@ help:
 	@echo "         check-cell-models: every cell kind of the routed netlists in each set of models that a run takes, against the kit's Liberty"
 	@echo "         check-time-long, check-time-mutant: TIME read across bit 21's changes, and its timing_gen mutant"
 	@echo "         check-spares-negative: the floorplan and chain checks on damaged copies of each level"
+	@echo "         check-coupling: every bus segment timed flat with the coupling estimate (late x2, early x0, clock x1)"
+	@echo "         check-coupling-negative: the coupling check on damaged SPEF and report copies"
 
 # one sub-make per level, so that each reads its own settings
 define level_stage
@@ -53,8 +55,8 @@ flow-ci:
 # timing of the top and its partitions flat, on both levels' final netlists and
 # SPEF, one session a mode, and the clock across both levels; they read the
 # routed databases as they stand and build nothing
-.PHONY: flat-timing check-clock port-budgets
-flat-timing check-clock port-budgets:
+.PHONY: flat-timing check-clock port-budgets coupling-timing check-coupling check-coupling-negative
+flat-timing check-clock port-budgets coupling-timing check-coupling check-coupling-negative:
 	+$(MAKE) --no-print-directory -j 2 -f flow/common/level.mk LEVEL=txdfe $@
 
 # the project's test command: model, bench and mutants, the flow at full size,
@@ -92,7 +94,8 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-build signoff-subband signoff-txdfe flat-timing check-clock check-project \
   check-floorplan-subband check-floorplan-txdfe check-slvt-subband check-slvt-txdfe check-gating-subband \
   check-gating-txdfe check-gating-negative check-icg-model check-cell-models check-align-forced check-align-mode \
-  check-align-mode-mutants check-align-netlist check-time-long check-time-mutant signoff-pending
+  check-align-mode-mutants check-align-netlist check-time-long check-time-mutant check-coupling check-coupling-negative \
+  signoff-pending
 SIGNOFF_CHECK_VARS := CHECK_STAGE=10_final SLVT_STAGE=10_final 'CHECK_DEF=$$(BUILD_DIR)/10_final.def'
 .PHONY: signoff signoff-build signoff-subband signoff-txdfe signoff-pending
 signoff:
@@ -112,10 +115,11 @@ signoff-subband signoff-txdfe:
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-$(@:signoff-%=%).log
 	@tail -1 build/signoff-$(@:signoff-%=%).log | grep -q "^SIGNOFF PASS"
 
-# the forced alignment faults on the routed top, whose partitions run from their RTL
+# the alignment runs on the routed top, whose partitions run from their RTL: the
+# forced faults and the MODE cases unforced
 .PHONY: check-align-netlist
 check-align-netlist:
-	+$(MAKE) --no-print-directory check-align-forced ALIGN_NETLIST=1
+	+$(MAKE) --no-print-directory check-align-forced check-align-mode ALIGN_NETLIST=1
 
 # an open item passes a project check but is no sign-off
 signoff-pending:

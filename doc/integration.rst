@@ -361,6 +361,135 @@ summation. Every ``smp_`` pin is driven from a register of the summation, and
    * - ``sym_sync`` sampled to ``smp_mark`` at the east edge (``T_OUT``)
      - 99,313
 
+Crosstalk on the buses
+----------------------
+
+The buses between the partitions and the top run side by side for one column
+pitch or more, and every bit of a segment is launched by the same clock edge.
+The sign-off timing counts each coupling capacitance once, as a load to ground,
+so a wire whose neighbours switch the other way in the same cycle is slower than
+timed at setup, and one whose neighbours switch with it is faster than timed at
+hold. The coupling check measures this on every bus segment with an estimate.
+
+The estimate
+^^^^^^^^^^^^
+
+The check times both levels flat in functional mode as ``make flat-timing``
+does, with the constraints' clock uncertainties and derates and the partition's
+SRAM derate, from copies of each level's final SPEF. In each copy every
+coupling capacitance is turned into grounded capacitance on each of its two
+nets, times that net's factor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - setup, at SS (late copy)
+     - hold, at FF (early copy)
+   * - signal net
+     - 2
+     - 0
+   * - clock net
+     - 1
+     - 1
+
+The same sessions on the unscaled files give the slack without the estimate.
+Factors of 2 and 0 are the usual estimate for neighbours that switch in the same
+window with equal transitions, in the opposite and in the same direction, which
+is the case of the bits of one bus segment. The check is therefore an estimate
+for equal transitions throughout and not a bound.
+
+Clock nets keep their coupling once. Each level's SPEF holds its clock tree, and
+the launch and capture branches of a bus path share only the feed, so factors of
+2 and 0 on the clock leaves would shift the two branches against each other by
+about 30 ps (:doc:`design_review`, XT-1) whatever the bus wires do. The timer's
+own coupling factor applies to a whole SPEF and cannot spare the clock, which is
+why the check writes copies of its own. The clock's insertion and skew come from
+the unscaled files (``make check-clock``), and the check fails if the clock
+latency under the estimate differs from that of the unscaled files.
+
+A clock net is a net driven by a pin that the timer places on the network of
+``clk`` or ``hclk`` under the functional constraints, or a net driven by a port
+whose loads are on that network (``clk`` inside each partition). They are found
+on the netlists before any parasitics are read. Release 3.0 has 335 clock nets
+at the top and 485 in the partition.
+
+Criterion
+^^^^^^^^^
+
+Every segment of every partition-to-top bus of :doc:`busplan`, from the
+launching register to the capturing register with the partition's ports
+included, in both directions, must have a setup slack and a hold slack of at
+least 0 under the estimate. Away from the buses a doubled coupling without
+timing windows overstates the effect, so the worst slack under the estimate
+outside the buses (the partitions' own paths, the hub, the synthesizer) is
+reported and not held to 0.
+
+The check fails on a missing or unparsed SPEF line, a coupling that only one of
+its two nets lists, a clock net without parasitics, a missing report or segment,
+and a parasitic annotation or clock latency under the estimate that differs from
+the unscaled files'. A segment with negative slack fails it unless
+``signoff/pending`` lists ``txdfe.coupling``.
+
+What the estimate leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Timing windows. Every neighbour is taken to switch in the victim's window.
+  Neighbours that switch earlier, later or not at all, including the wires of
+  the next stage of the same path, make the estimate pessimistic.
+* Unequal transitions. Repeaters of neighbouring bits stand at different places,
+  so a fresh edge can run beside the slow end of a neighbour's stage, and the
+  switch factor can then lie outside 0 to 2. The estimate can be optimistic
+  there.
+* Noise glitches on quiet nets. A net that holds its value while its neighbours
+  switch sees a glitch, which is not analysed.
+* The clock nets' own coupling. The clock tree keeps its coupling once, so its
+  neighbours' effect on insertion and skew is not counted.
+* The partition's own nets beyond its port paths. The partition's internal
+  paths are timed with the same factors, but only the paths through its bus
+  ports are held to the criterion.
+
+Running the check
+^^^^^^^^^^^^^^^^^
+
+``make check-coupling`` runs the check on ``build/txdfe`` and ``build/subband``
+and prints the table of every segment, and ``make coupling-timing`` writes and
+prints the same reports without the verdict on slack. Both read the final
+databases as they stand and build nothing. The clock net listing takes under a
+minute and each of the four timing sessions 5 to 6.5 minutes and up to 5.7 GB,
+two at a time with two threads each, about 12.5 minutes in all. ``make check-coupling-negative`` runs the check on
+damaged copies, each of which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``COUPLING_DIR``
+     - ``build/txdfe/coupling``
+     - reports, logs and the scaled SPEF copies
+   * - ``COUPLING_TOP_NETLIST``, ``COUPLING_TOP_SPEF``
+     - ``build/txdfe/10_final.v``, ``.spef``
+     - the top's files, for another layout
+   * - ``COUPLING_PARTITION_NETLIST``, ``COUPLING_PARTITION_SPEF``
+     - ``build/subband/10_final.v``, ``.spef``
+     - the partition's files
+   * - ``COUPLING_THREADS``
+     - 2
+     - threads of each timing session
+   * - ``COUPLING_FAILING_DIR``
+     - none
+     - reports of layouts that miss, on which ``check-coupling-negative``
+       expects the verdict to fail on slack
+
+The reports in ``COUPLING_DIR`` are one summary a session (``setup_plain.txt``,
+``setup_estimate.txt``, ``hold_plain.txt``, ``hold_estimate.txt``) and, under
+``reports/``, each session's segment table, the worst path of every segment with
+its nets, and the clock latency. On release 3.0's layouts nine segments miss
+setup under the estimate, by up to 90.7 ps, and every segment meets hold (run
+coupling 01).
+
 Spare cells and metal changes
 -----------------------------
 

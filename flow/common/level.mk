@@ -156,7 +156,8 @@ FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_MODES := func scan_shift
 flat_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(SCAN_SDC_FILE))
 FLAT_INPUTS := $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef build/$(PARTITION)/10_final.v \
-  build/$(PARTITION)/10_final.spef scripts/flat_timing.tcl $(FLOW_LEVEL_DIR)/report_segments.tcl $(SDC_FILE) $(SCAN_SDC_FILE)
+  build/$(PARTITION)/10_final.spef scripts/flat_timing.tcl $(FLOW_LEVEL_DIR)/report_segments.tcl \
+  $(wildcard $(FLOW_LEVEL_DIR)/segments.tcl) $(SDC_FILE) $(SCAN_SDC_FILE)
 CLOCK_INSERTION_MAX ?= 650
 CLOCK_SKEW_MAX ?= 120
 
@@ -233,6 +234,8 @@ $(foreach mode,$(FLAT_MODES),$(PORT_BUDGET_DIR)/$(mode).txt): $(PORT_BUDGET_DIR)
 .PHONY: port-budgets
 port-budgets: $(foreach mode,$(FLAT_MODES),$(PORT_BUDGET_DIR)/$(mode).txt)
 	@cat $^
+
+include flow/common/coupling.mk
 
 # floorplan and scan targets on the placed design
 OPENROAD ?= openroad -no_splash -exit
