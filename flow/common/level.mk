@@ -94,12 +94,13 @@ $(eval $(call stage_stamp,groute,$(BUILD_DIR)/6_cts.odb flow/common/groute.tcl $
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute.sha
 	$(call layout_run,flow/common/groute.tcl,$(BUILD_DIR)/logs/7_groute.log)
 
-$(eval $(call stage_stamp,route,$(BUILD_DIR)/7_groute.odb flow/common/route.tcl $(ROUTED_SCRIPTS),TOOL_VERSIONS))
+$(eval $(call stage_stamp,route,$(BUILD_DIR)/7_groute.odb flow/common/route.tcl \
+  $(wildcard $(FLOW_LEVEL_DIR)/bus_rules.tcl $(FLOW_LEVEL_DIR)/segments.tcl) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/8_route.odb: $(STAMPS)/route.sha
 	$(call layout_run,flow/common/route.tcl,$(BUILD_DIR)/logs/8_route.log)
 
 $(eval $(call stage_stamp,eco,$(BUILD_DIR)/8_route.odb flow/common/eco.tcl $(wildcard $(FLOW_LEVEL_DIR)/eco.tcl) \
-  $(wildcard $(FLOW_LEVEL_DIR)/eco_signoff.tcl) \
+  $(wildcard $(FLOW_LEVEL_DIR)/eco_signoff.tcl $(FLOW_LEVEL_DIR)/segments.tcl) scripts/coupling_spef \
   $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)

@@ -111,5 +111,21 @@ HOLD_MARGIN := 8
 SETUP_MARGIN := 5
 ROUTED_HOLD_MARGIN := 6
 
+# the router's routed repair times its rounds on its own extraction, which still
+# reads the reset's path into the hub's clock gates up to 22 ps faster than the
+# final stage's, so it aims 10 ps higher than the partition. The pass after it
+# (flow/txdfe/eco_signoff.tcl) repairs on the final stage's extraction, with the
+# coupling estimate on the bus nets, to SIGNOFF_PASS_MARGIN; with buffering the
+# third round was the best of four (runs/txdfe-12-coupling.rst)
+ROUTED_SETUP_MARGIN := 15
+SIGNOFF_PASS_ROUNDS := 3
+SIGNOFF_PASS_MARGIN := 5
+SIGNOFF_PASS_BUFFERING := 1
+
 # global route: share of each layer's tracks kept back from the global router
 ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# the bus segments' long runs under a wider spacing (flow/txdfe/bus_rules.tcl):
+# the layers of the rule, and the shortest net, as half the perimeter of its pins
+BUS_RULE_LAYERS := M4 M5 M6 M7
+BUS_RULE_MIN_SPAN := 40
