@@ -13,7 +13,8 @@ clock gating throughout on a new base layout, and the sixth (MO-1 to MO-5) that
 of releases 2.1 and 2.2, spare cells and a revision field in a new base layout,
 then a metal-only ECO on its routed top. The seventh (AL-1 to AL-4) is the
 review of release 3.0, the first-sample alignment check at the hub on a new top
-with the partition reused. The last column names the test or run; its state is
+with the partition reused, and the eighth (XT-1 to XT-5) that of release 3.1,
+the coupling estimate on the buses and a new top. The last column names the test or run; its state is
 given in :doc:`verification` and in the run records.
 
 .. list-table::
@@ -428,3 +429,64 @@ given in :doc:`verification` and in the run records.
      - Every read of ``ID`` in the bench (``regs`` and each reset of
        ``align``) and in the four-state reset run; the specification's
        Identification section.
+   * - XT-1
+     - high
+     - The timer's coupling factor applies to a whole SPEF, and each level's
+       final SPEF holds its clock tree. The timing strobe from the hub to
+       partitions 2 and 5 has 37.9 ps of flat setup slack, and its launch and
+       capture clock paths share only the feed, about 300 ps on each side. A
+       minimum-spaced M4 wire has 9.29e-5 of coupling per side against 3.84e-5
+       to ground, so factors of 2 and 0 put 1.7 and 0.3 times its capacitance
+       on the clock leaves, and a 5% shift each way takes about 30 ps before any
+       data wire counts.
+     - The check writes a late and an early copy of each level's SPEF in which
+       every coupling becomes grounded capacitance on both of its nets, by each
+       net's factor: 2 and 0 for signal nets, 1 for clock nets. Insertion and
+       skew come from the unscaled files.
+     - ``make check-coupling`` on release 3.0's layouts (the failing input) and
+       on release 3.1's, and ``make check-coupling-negative``.
+   * - XT-2
+     - medium
+     - The 14 ps between the routed repair's timing and the final stage's on the
+       symbol bus lies between the router's own extractor and OpenROAD's, not in
+       the selection of nets that are priced: both use the same rules file.
+       Exact pricing would leave the gap and the 25 ps margin, and a change to
+       the shared repair script would move the partition's layout.
+     - The gap is traced per net on the 100 worst paths; a top-only pass after
+       the routed repair times on OpenROAD's extraction and resizes; the
+       partition's commands run unchanged and its DEF's sha256 is recorded.
+     - The correlation table before and after in :doc:`../runs/txdfe-11-extraction`;
+       the partition's final DEF in the release record.
+   * - XT-3
+     - medium
+     - The forward's cycle F is probed only on the RTL. On the routed top a mark
+       in cycles 20 to 27 is judged by the bounds' free window, and a forward
+       held behind synthesizer writes puts the F + 15 mark in that window, so
+       the netlist run cannot fail.
+     - On the routed top F is taken from the partition's ``cw_valid`` and
+       ``cw_addr`` pins less the write bus's fixed stages, and the run is judged
+       by the exact F.
+     - ``enable_wait_checked`` and ``enable_wait_unchecked`` in
+       ``make check-align-mode``, ``check-align-forced`` and
+       ``check-align-netlist``; a copy of the bench with one stage too few
+       fails.
+   * - XT-4
+     - medium
+     - Neighbouring bits' repeaters stand at different places, so a fresh edge
+       can run beside the slow end of a neighbour's stage. With unequal
+       transitions the switch factor ranges beyond 0 to 2, so factors of 2 and 0
+       are no bound, and notes that called them one would mislead the chip
+       team.
+     - The check is called an estimate for equal transitions throughout, and
+       unequal transitions are listed among what it leaves out.
+     - :doc:`integration`, section on the coupling estimate, and the check's
+       own description in ``flow/common/coupling.mk``.
+   * - XT-5
+     - low
+     - The four-state reset run's bench expects ``ID`` 0x7D5E0603 and failed
+       this way at release 2.2; the interface's ``ID`` row and the model's
+       document also state it.
+     - The revision change names every place that states ``ID``: the RTL's
+       value, the top's bench, the four-state bench, the model, the
+       specification, the interface and the model's document.
+     - The four-state reset run and the ``regs`` run, which read 0x7D5E0604.
