@@ -1411,3 +1411,174 @@ rests on the specification's derivation and not on a run; every case saw the
 forward in the cycle after the write was taken. The netlist runs judge
 ``disable_taken`` by the bounds, which accept either outcome. The partition's
 ``smp_first`` mutant is still caught by ``clip`` alone.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new base layout of the top with release 2.1's partition. The
+RTL changes only in the revision, so ``ID`` reads 0x7D5E0604, and every read of
+``ID`` in the bench (``regs``, each reset of ``align``) and in the four-state
+reset run expects that value. The bench gains the two ``MODE`` cases below, the
+netlist runs take the forward's cycle from the partition's pins, and the
+coupling check (:doc:`integration`, section "Crosstalk on the buses") joins the
+project's checks. Every run and check of release 3.0.1 stays.
+
+``MODE`` writes behind the synthesizer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 3.0.1 every ``MODE`` write found the write bus idle, so its forward
+left in cycle 4 and no run came near the latest arming bound. Two cases now hold
+the forward behind a synthesizer write. Before ``sym_sync`` the bench sets
+``FILTER1`` to ``LEN`` 8 (64 coefficient pairs). Between ``sym_sync`` and the
+``MODE3`` write it writes bit 1 of ``SYNTH``, timed so that one pair of the job
+is granted in cycle 4 of the ``MODE`` write. Partition 1 is disabled in
+``partial``, so the job and its swap change no output. The synthesizer wins the
+tie and the forward takes the next slot, so it leaves in cycle F = 8 whether the
+write is taken in cycle 3 or 4. The bench delays ``sym_sync`` until one ``hclk``
+edge falls inside the cycle planned for each of the two requests, at least 60 ps
+from both ``clk`` edges, and fails when either transfer lands in another cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - write
+     - mark in cycle
+     - forward F
+     - the mark
+   * - ``enable_wait_checked``
+     - ``MODE3`` = 0x12, enabling, behind a ``COEF_DATA`` write to partition 1
+       granted in cycle 4
+     - 24, F + 16
+     - 8
+     - checked
+   * - ``enable_wait_unchecked``
+     - the same
+     - 23, F + 15
+     - 8
+     - not checked
+
+Both marks lie between the bounds, where either outcome is accepted, so the two
+cases are judged by the exact F. On the RTL F comes from the probe of
+``reg_bank``, as before. On the routed top it is the cycle in which the write
+(``cw_valid`` with ``cw_addr`` 0x00) is at the ``cw_`` pins of the partition's
+instance, less the fixed stages between the arbiter's grant and those pins. The
+pins keep their names through layout, because the partition is a hard macro. The
+stages are the hub's write bus register in ``u_cw_arbiter`` and the bus
+stations of the bus plan (section Segments):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partitions
+     - registers from the grant to the pins
+     - stages
+   * - 0, 3
+     - hub, station b, station a
+     - 3
+   * - 1, 4
+     - hub, station b
+     - 2
+   * - 2, 5
+     - hub
+     - 1
+
+The synthesizer's pair is found the same way at partition 1's pins, counted
+from the job's ``COEF_PTR`` write. On the RTL the bench also requires the pins
+less these stages to give the probed forward and the probed grant of the
+synthesizer, which confirms the counts. The bench fails when the pair is not
+granted in cycle 4 or the forward does not leave in cycle 8, and a forced run
+fails when a mark that must be checked was never forced. Every enabling
+``MODE`` case on the routed top is now judged by F from the pins.
+``disable_taken`` depends on the cycle in which the write is taken, which the
+netlist does not show, and is still judged there by the bounds. The unforced
+runs of ``make check-align-mode`` build the bench without ``tests/align``, so
+they see neither probe nor pins and judge by the bounds, and ``ERROR`` must read
+0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - unforced, RTL
+     - forced, RTL
+     - unforced, routed top
+     - forced, routed top
+   * - ``enable_late``
+     - 0, 5.4 s
+     - ``ERROR[23]`` alone, 8.3 s
+     - 0, 11.3 s
+     - ``ERROR[23]`` alone, 9.2 s
+   * - ``enable_early``
+     - 0, 5.4 s
+     - 0, 8.2 s
+     - 0, 8.2 s
+     - 0, 8.7 s
+   * - ``enable_taken``
+     - 0, 6.6 s
+     - 0, 7.8 s
+     - 0, 9.9 s
+     - 0, 7.7 s
+   * - ``disable_taken``
+     - 0, 6.1 s
+     - 0, 6.8 s
+     - 0, 8.1 s
+     - 0, 9.4 s
+   * - ``enable_wait_checked``
+     - 0, 5.9 s
+     - ``ERROR[23]`` alone, 6.1 s
+     - 0, 9.2 s
+     - ``ERROR[23]`` alone, 10.6 s
+   * - ``enable_wait_unchecked``
+     - 0, 6.3 s
+     - 0, 8.0 s
+     - 0, 11.1 s
+     - 0, 8.6 s
+
+In every wait run the ``SYNTH`` write raised its request at the planned edge,
+pair 3 left in cycle 187 of the ``SYNTH`` write and cycle 4 of the ``MODE``
+write, the ``MODE`` write was taken in cycle 3 (RTL), and its forward left in
+cycle 8 and reached partition 3's pins in cycle 11. The forced runs of release
+3.0 passed beside them (RTL 69.4 and 63.2 s, routed top 76.2 and 76.0 s). The
+routed top of these runs is release 3.0's final netlist.
+
+Each new check was seen to fail. With the stage count of partitions 0 and 3
+set to 2 in a copy of the bench, the forced netlist run of
+``enable_wait_checked`` took F as 9 and failed:
+
+.. code-block:: text
+
+   BENCH FAIL: the forward left in cycle 9, not behind the synthesizer's write in cycle 8
+   BENCH FAIL: ERROR reads 00800000 after the MODE3 write (late mark forced), alignment flags expected 000000
+
+On a copy of the RTL whose arbiter lets a waiting forward win the tie, both
+forced wait cases failed with the forward in cycle 4 and the pair in cycle 8.
+In ``make check-align-mode-mutants`` the short settling count is now caught by
+``enable_wait_unchecked`` as well as by ``enable_early``. The mutant that drops
+the waiting forward from the disarming is still caught only by
+``enable_taken``, since both wait marks come well after the wait. The target
+now plays the cases of one mutant side by side and the two mutants one after
+the other, so that at most six runs go at once. In
+``make check-align-forced-negative`` the forced ``enable_late`` without the
+forcing module now also reports ``the late mark of partition 3 was never
+forced``.
+
+``make check-align-netlist`` now runs the ``MODE`` cases unforced on the routed
+top as well as the forced runs.
+
+Weaknesses that remain
+^^^^^^^^^^^^^^^^^^^^^^
+
+The bench's seven runs still take about 90 s in the sign-off against its goal
+of 40 s. ``disable_taken`` is judged on the routed top by the bounds, which
+accept either outcome. The mutant that leaves the waiting forward out of the
+disarming is caught by ``enable_taken`` alone, since both wait marks come well
+after the wait. The unforced ``MODE`` runs see neither probe nor pins and judge
+by the bounds; the forced runs of the same seed confirm the exact cycles. The
+partition's ``smp_first`` mutant is still caught by ``clip`` alone, and the cell
+model check applies 0 and 1 only. ``make flat-timing`` defines the slow scene
+before the fast one on one set of parasitics, and its hold figures at FF read
+up to 4.0 ps (1.4 ps on average) below those of a session of the fast corner
+alone, as the coupling check times it (8.56 against 10.13 ps on
+``u_coef_synth.window_q[12]/SI`` on release 3.0's layouts). The flat hold figure
+is therefore the more pessimistic of the two, and it is kept as measured.
