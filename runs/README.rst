@@ -553,3 +553,85 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0 / 0
      - 0
      - 8,184.8 / 3,185.2
+   * - :doc:`coupling-01-release-3.0`
+     - both
+     - coupling check on release 3.0's final layouts, worst bus segment under the
+       estimate (plain 11.4 ps)
+     - -90.7
+     - 
+     - 22.9
+     - 6 / 5
+     - 0 / 0
+     - 0
+     - 8,184.8 / 3,185.2
+   * - :doc:`txdfe-10-station-b`
+     - txdfe
+     - final, station b's drivers split, routed margin 25 ps
+     - 11.8
+     - 0.0
+     - 10.4
+     - 0
+     - 0
+     - 0
+     - 3,168.6
+   * - :doc:`txdfe-11-extraction`
+     - txdfe
+     - final, pass on OpenROAD's extraction, routed margin 5 ps, sizing
+     - -5.3
+     - -10.6
+     - 10.4
+     - 0
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`txdfe-12-coupling`
+     - txdfe
+     - final, spacing rule at global route on 1,217 nets
+     - -201.4
+     - -11,458.0
+     - 10.2
+     - 1
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`txdfe-12-coupling`
+     - txdfe
+     - final, spacing rule before detailed routing (1,410 nets), margin 25 ps
+     - 20.1
+     - 0.0
+     - 10.1
+     - 0 (1 under the rule)
+     - 0
+     - 0
+     - 3,168.1
+   * - :doc:`txdfe-12-coupling`
+     - txdfe
+     - final, and the pass sizing on the estimate, margin 15 ps
+     - 7.6
+     - 0.0
+     - 10.1
+     - 0 (1 under the rule)
+     - 0
+     - 0
+     - 3,172.1
+   * - :doc:`txdfe-12-coupling`
+     - txdfe
+     - final, the pass sizing and buffering, three rounds (the release's
+       settings); flat worst bus segment under the estimate -22.7 ps
+     - 7.2
+     - 0.0
+     - 10.2
+     - 0 (1 under the rule)
+     - 0
+     - 0
+     - 3,295.6
+   * - :doc:`txdfe-12-coupling`
+     - txdfe
+     - final, the rule's nets kept to M4 to M7
+     - 5.3
+     - 0.0
+     - 10.2
+     - 0 (2 under the rule)
+     - 0
+     - 0
+     - 3,170.5
