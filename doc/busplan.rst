@@ -35,7 +35,8 @@ the two columns that it serves.
      - x 177.87 to 197.87, band
      - partitions 0 and 3; symbol bus of 1 and 4
    * - b
-     - ``u_sta_b_*``
+     - ``u_sta_b_*``, and from release 3.1 the symbol word's drivers
+       ``u_sta_b_drive_*``
      - x 370.54 to 390.54, band
      - partitions 1 and 4; symbol bus of 2 and 5
    * - hub
@@ -550,6 +551,37 @@ least setup slack is on the symbol word from station b to partitions 2 and 5
 channel, then on the symbol word from the west end to partitions 0 and 3
 (17.4 ps). The least hold slack is on the samples from partitions 1 and 4 to
 station b (41.4 ps). The record gives every segment.
+
+Coupling estimate
+^^^^^^^^^^^^^^^^^
+
+From release 3.1 every segment is also timed flat with the coupling estimate of
+``make check-coupling`` (:doc:`integration`, section "Crosstalk on the buses"):
+each coupling counted twice at setup and not at all at hold on signal nets. In
+release 3.0 nine segments missed under it, by up to 90.7 ps
+(:doc:`../runs/coupling-01-release-3.0`). Release 3.1's top closes all but one
+in the top's routing (:doc:`../runs/txdfe-12-coupling`):
+
+- Station b's symbol word leaves through one inverter for each of partitions 2
+  and 5, placed in the station (``flow/txdfe/station_drivers.tcl``), so no cell
+  of that segment stands at the hub.
+- The runs of over 40 um on the 13 segments that missed on the first build take
+  a spacing rule of one free track beside the wire on M4 to M7
+  (``bus_spacing``, ``flow/txdfe/bus_rules.tcl``), applied before detailed
+  routing. M2 and M3 keep their spacing for the pins in the stations.
+- The pass after the routed repair times every bus net with the estimate at the
+  slow corner and sizes and buffers its repeaters
+  (``flow/txdfe/eco_signoff.tcl``).
+
+The write bus from the hub to partitions 2 and 5 still misses under the
+estimate: its last 25 ps lie in the partition's own input buffer, which the
+reused partition keeps, and it is listed as open. The table gives each
+segment's slack without and with the estimate, the layers of its worst
+estimated setup path and how many of that path's top-level nets take the rule,
+as ``scripts/segment_layers`` wrote it from the release run's coupling check and
+final DEF.
+
+SEGMENT_TABLE
 
 No partition carries a feedthrough. Every bus reaches the north row over the
 south row on M7, which the partitions leave free.

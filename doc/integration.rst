@@ -488,7 +488,12 @@ The reports in ``COUPLING_DIR`` are one summary a session (``setup_plain.txt``,
 ``reports/``, each session's segment table, the worst path of every segment with
 its nets, and the clock latency. On release 3.0's layouts nine segments miss
 setup under the estimate, by up to 90.7 ps, and every segment meets hold (run
-coupling 01).
+coupling 01). On release 3.1's layouts one segment misses, the write bus from
+the hub to partitions 2 and 5, and it is open in ``signoff/pending``; the bus
+plan's table gives every segment (:doc:`busplan`, section "Coupling estimate").
+A chip team that times the block with its own crosstalk analysis should expect
+that segment to need attention first: its partition input drives 21 fF of the
+partition's own wire through a small buffer.
 
 Spare cells and metal changes
 -----------------------------
