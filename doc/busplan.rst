@@ -581,7 +581,361 @@ estimated setup path and how many of that path's top-level nets take the rule,
 as ``scripts/segment_layers`` wrote it from the release run's coupling check and
 final DEF.
 
-SEGMENT_TABLE
+.. list-table:: Segments under the coupling estimate, release 3.1 (flat, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - bus
+     - segment
+     - setup (ps)
+     - setup, estimate (ps)
+     - hold (ps)
+     - hold, estimate (ps)
+     - layers of the worst path (um)
+     - nets under the spacing rule
+   * - sym
+     - steer to p0 p3
+     - 54.7
+     - 25.1
+     - 78.7
+     - 68.0
+     - M4 10, M5 8, M6 333, M7 146
+     - 0 of 9
+   * - sym
+     - steer to station a
+     - 83.3
+     - 34.4
+     - 78.9
+     - 66.3
+     - M2 40, M3 10, M4 128
+     - 0 of 8
+   * - sym
+     - station a to p1 p4
+     - 90.7
+     - 40.8
+     - 83.0
+     - 67.6
+     - M2 21, M3 77, M4 129, M5 92, M6 9
+     - 5 of 7
+   * - sym
+     - station a to station b
+     - 92.3
+     - 26.1
+     - 62.2
+     - 48.5
+     - M2 169, M3 29, M4 65
+     - 3 of 8
+   * - sym
+     - station b to p2 p5
+     - 89.7
+     - 28.1
+     - 88.0
+     - 72.0
+     - M2 51, M3 155, M4 10, M5 8
+     - 2 of 7
+   * - ready
+     - p0 p3 to steer
+     - 107.5
+     - 103.2
+     - 82.5
+     - 77.2
+     - M2 19, M4 14, M5 7, M7 150
+     - 0 of 12
+   * - ready
+     - p1 p4 to station a
+     - 134.0
+     - 89.3
+     - 65.2
+     - 54.9
+     - M2 15, M3 94, M4 76, M5 58, M6 14, M7 29
+     - 0 of 10
+   * - ready
+     - p2 p5 to station b
+     - 158.2
+     - 132.6
+     - 53.4
+     - 43.2
+     - M3 48, M4 22, M5 34, M6 66, M7 79
+     - 0 of 8
+   * - cw
+     - hub to p2 p5
+     - 45.8
+     - -22.7
+     - 105.5
+     - 91.1
+     - M2 195, M3 30, M4 64, M5 7, M6 30, M7 144
+     - 4 of 13
+   * - cw
+     - hub to station b
+     - 160.6
+     - 80.6
+     - 84.8
+     - 67.0
+     - M2 107, M3 7, M4 55, M5 79, M6 34, M7 18
+     - 5 of 9
+   * - cw
+     - station b to p1 p4
+     - 76.9
+     - 15.1
+     - 131.5
+     - 118.4
+     - M2 49, M3 12, M4 143, M5 11, M6 85, M7 144
+     - 5 of 10
+   * - cw
+     - station b to station a
+     - 146.8
+     - 63.8
+     - 75.6
+     - 62.1
+     - M2 113, M4 18, M6 55
+     - 0 of 6
+   * - cw
+     - station a to p0 p3
+     - 92.3
+     - 20.8
+     - 113.9
+     - 79.2
+     - M3 8, M4 71, M6 41, M7 144
+     - 0 of 7
+   * - tim
+     - hub to station b
+     - 174.5
+     - 81.6
+     - 155.2
+     - 105.4
+     - M2 48, M3 60, M4 51, M5 35, M6 106
+     - 5 of 8
+   * - tim
+     - station b to station a
+     - 207.3
+     - 115.5
+     - 106.4
+     - 77.8
+     - M2 148, M4 29, M6 29
+     - 3 of 6
+   * - tim
+     - station a to p0 p3
+     - 147.1
+     - 111.5
+     - 109.1
+     - 89.4
+     - M2 10, M3 6, M4 48, M6 125, M7 147
+     - 0 of 9
+   * - tim
+     - station b to p1 p4
+     - 131.2
+     - 89.3
+     - 110.4
+     - 92.1
+     - M2 72, M4 26, M5 8, M6 111, M7 146
+     - 0 of 9
+   * - tim
+     - hub to p2 p5
+     - 95.1
+     - 26.9
+     - 128.4
+     - 97.6
+     - M2 29, M3 105, M4 66, M5 58
+     - 0 of 8
+   * - smp
+     - p0 p3 to station a
+     - 181.1
+     - 92.8
+     - 55.5
+     - 43.0
+     - M3 79, M4 33, M5 80, M6 31
+     - 0 of 5
+   * - smp
+     - station a to station b
+     - 156.9
+     - 41.5
+     - 84.7
+     - 63.3
+     - M2 116, M3 9, M4 75, M6 19
+     - 2 of 7
+   * - smp
+     - station b to hub, p0 p3
+     - 146.8
+     - 44.2
+     - 82.0
+     - 71.4
+     - M2 150, M3 23, M4 47
+     - 2 of 7
+   * - smp
+     - p1 p4 to station b
+     - 140.7
+     - 54.2
+     - 46.5
+     - 30.0
+     - M2 15, M3 59, M4 64, M5 101
+     - 0 of 5
+   * - smp
+     - station b to hub, p1 p4
+     - 110.6
+     - 39.1
+     - 79.8
+     - 73.1
+     - M2 191, M3 8, M4 6
+     - 0 of 8
+   * - smp
+     - p2 p5 to hub
+     - 106.0
+     - 54.8
+     - 76.0
+     - 44.9
+     - M2 24, M3 30, M4 19, M5 162, M6 81, M7 74
+     - 4 of 16
+   * - first
+     - p0 p3 to station a
+     - 218.9
+     - 172.0
+     - 73.5
+     - 64.3
+     - M2 25, M5 114, M6 47, M7 44
+     - 0 of 5
+   * - first
+     - station a to station b
+     - 180.0
+     - 100.8
+     - 125.0
+     - 89.9
+     - M2 100, M3 6, M4 67, M6 49
+     - 3 of 7
+   * - first
+     - station b to hub, p0 p3
+     - 160.6
+     - 62.8
+     - 178.1
+     - 136.1
+     - M3 65, M4 88, M5 23, M6 108, M7 24
+     - 4 of 7
+   * - first
+     - p1 p4 to station b
+     - 222.2
+     - 169.6
+     - 61.4
+     - 34.4
+     - M2 26, M3 54, M4 50, M5 104, M6 6
+     - 0 of 5
+   * - first
+     - station b to hub, p1 p4
+     - 160.7
+     - 42.6
+     - 154.8
+     - 104.3
+     - M2 45, M3 8, M4 82, M5 9, M6 69, M7 8
+     - 0 of 7
+   * - first
+     - p2 p5 to hub
+     - 175.3
+     - 128.2
+     - 89.8
+     - 85.9
+     - M2 55, M3 10, M4 36, M5 87, M6 6
+     - 1 of 10
+   * - sts
+     - p0 p3 to station a
+     - 159.6
+     - 62.4
+     - 60.5
+     - 37.9
+     - M2 26, M3 97, M4 8, M5 61, M6 51
+     - 0 of 6
+   * - sts
+     - station a to station b
+     - 178.2
+     - 61.8
+     - 97.9
+     - 66.2
+     - M2 167, M3 5, M4 29, M6 15
+     - 0 of 7
+   * - sts
+     - station b to hub
+     - 70.8
+     - 34.9
+     - 155.0
+     - 106.6
+     - M2 14, M3 12, M4 97, M6 124, M7 88
+     - 4 of 13
+   * - sts
+     - p1 p4 to station b
+     - 182.2
+     - 87.2
+     - 48.1
+     - 34.3
+     - M2 31, M3 69, M4 29, M5 40, M6 23, M7 49
+     - 0 of 5
+   * - sts
+     - p2 p5 to hub
+     - 165.6
+     - 41.5
+     - 82.4
+     - 68.4
+     - M2 70, M3 151, M4 6, M5 10, M6 10
+     - 3 of 6
+   * - free
+     - p0 p3 to steer
+     - 270.0
+     - 246.7
+     - 72.1
+     - 56.8
+     - M2 17, M3 6, M4 6, M6 80, M7 153
+     - 0 of 4
+   * - free
+     - p1 p4 to station a
+     - 172.5
+     - 131.1
+     - 121.3
+     - 85.0
+     - M2 35, M3 54, M4 48, M5 105, M6 47
+     - 0 of 6
+   * - free
+     - p2 p5 to station b
+     - 215.1
+     - 182.9
+     - 103.8
+     - 63.6
+     - M2 47, M3 9, M4 61, M6 11
+     - 0 of 4
+   * - free
+     - station b to station a
+     - 198.1
+     - 127.6
+     - 131.5
+     - 102.4
+     - M2 154, M4 51
+     - 0 of 6
+   * - free
+     - station a to steer
+     - 344.0
+     - 334.4
+     - 49.2
+     - 39.1
+     - M4 159
+     - 0 of 4
+   * - event
+     - steer to station a
+     - 295.3
+     - 251.3
+     - 93.9
+     - 84.4
+     - M2 65, M4 71, M6 24
+     - 0 of 5
+   * - event
+     - station a to station b
+     - 232.1
+     - 159.5
+     - 110.2
+     - 86.4
+     - M2 117, M4 74, M6 23
+     - 0 of 6
+   * - event
+     - station b to hub
+     - 144.3
+     - 100.8
+     - 137.2
+     - 109.2
+     - M2 18, M3 25, M4 69, M5 42, M6 196, M7 564
+     - 0 of 29
 
 No partition carries a feedthrough. Every bus reaches the north row over the
 south row on M7, which the partitions leave free.

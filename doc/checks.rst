@@ -86,6 +86,14 @@ Project checks
        of the RTL whose ``timing_gen`` holds that bit at 0 the run fails on a
        ``TIME`` read
      - the RTL, ``tests/time``
+   * - ``check-coupling``, ``check-coupling-negative``
+     - every bus segment of the bus plan meets setup at SS and hold at FF,
+       timed flat with every signal net's coupling counted twice (setup) or not
+       at all (hold) and the clock nets' once; the check fails on damaged SPEF
+       copies and reports (:doc:`integration`, section "Crosstalk on the
+       buses")
+     - both levels' final netlists and SPEF, ``scripts/coupling_spef``,
+       ``scripts/coupling_timing.tcl``
 
 Partition utilization and each level's outline are held by the floorplan check
 (``check-floorplan-subband``, ``check-floorplan-txdfe``), which CI runs on the

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is a new base layout of the top around release 2.1's partition,
+whose RTL, constraints and settings are unchanged. The RTL changes only in the
+revision: ``ID`` reads 0x7D5E0604.
+
+- The coupling check (``make check-coupling``, in ``make signoff``) times both
+  levels flat with every signal net's coupling counted twice at setup and not at
+  all at hold, and the clock nets' once, and holds every bus segment to 0. It is
+  an estimate for equal transitions, not a bound (:doc:`integration`). Release
+  3.0 missed it on nine segments by up to 90.7 ps; release 3.1 misses it on one,
+  the write bus from the hub to partitions 2 and 5, by 22.7 ps, which stays
+  open with its cause in the partition's own input path.
+- Station b's symbol word leaves through one inverter for each of partitions 2
+  and 5, placed in the station, in place of one inverter at the hub's west edge.
+  That segment's setup rose from +12.6 to about +70 ps, the steer inputs kept
+  their slack, and the global route now ends with no overflow at its first
+  route and after its repair.
+- The long runs of 13 bus segments take a spacing rule of one free track on M4
+  to M7, and a pass after the routed repair times the design on OpenROAD's
+  extraction, as the sign-off does, with the estimate on the bus nets, and sizes
+  and buffers. The 14 ps between the router's extraction and OpenROAD's was
+  traced to where each puts a long wire's coupling. The router's repair margin
+  is 15 ps (25 ps in 3.0), derived from the 22 ps that remain on the reset's
+  paths into the hub's clock gates.
+- The router's own commands now stand in ``tools/layout_steps.tcl`` and the
+  layout scripts call them by name. The partition's final DEF is release 2.1's.
+- Two ``MODE`` write runs hold the forward behind a synthesizer write, with the
+  reference mark at F + 16 (checked) and F + 15 (not), and the routed top's runs
+  take F from the partition's pins and judge by it.
+
+
 Release 3.0.1
 -------------
 

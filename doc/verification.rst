@@ -1540,7 +1540,11 @@ pair 3 left in cycle 187 of the ``SYNTH`` write and cycle 4 of the ``MODE``
 write, the ``MODE`` write was taken in cycle 3 (RTL), and its forward left in
 cycle 8 and reached partition 3's pins in cycle 11. The forced runs of release
 3.0 passed beside them (RTL 69.4 and 63.2 s, routed top 76.2 and 76.0 s). The
-routed top of these runs is release 3.0's final netlist.
+routed top of these runs is release 3.0's final netlist. In the release run of
+3.1 the same cases passed on release 3.1's routed top (forced 9.2 to 10.6 s,
+unforced 10.0 to 10.9 s), where ``enable_wait_checked`` took the forward's
+cycle 8 from partition 3's pins in cycle 11 less 3 stages, and ``ERROR`` read
+00800000 for the mark at F + 16 and 0 for the mark at F + 15.
 
 Each new check was seen to fail. With the stage count of partitions 0 and 3
 set to 2 in a copy of the bench, the forced netlist run of

@@ -635,3 +635,15 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0
      - 0
      - 3,170.5
+   * - :doc:`release-3.1`
+     - both
+     - release 3.1, ``make signoff SIGNOFF_RECORD=1`` at d5e30bf, partition 2.1's;
+       SIGNOFF PASS at both levels, ``signoff-pending`` fails on
+       ``txdfe.coupling`` (cw hub to p2 p5 -22.7 ps under the estimate)
+     - 6.5 / 7.3
+     - 0.0
+     - 9.8 / 10.2
+     - 6 / 0
+     - 0 / 0
+     - 0
+     - 8,184.8 / 3,302.0

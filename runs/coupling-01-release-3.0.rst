@@ -1,7 +1,7 @@
 Coupling 01: release 3.0's buses under the coupling estimate
 ============================================================
 
-The coupling check (``make check-coupling``, :doc:`/integration`, section
+The coupling check (``make check-coupling``, :doc:`../doc/integration`, section
 Crosstalk on the buses) was run on release 3.0's final layouts, to learn what
 the new top of release 3.1 must recover. The four input variables named copies
 of both levels' final netlists and SPEF:

@@ -16,19 +16,19 @@ subband,timed_endpoints,41020
 subband,wire_length_um,322047
 txdfe,bench_cycles,151976
 txdfe,bench_output_msps,491.52
-txdfe,cell_area_um2,3185.21
+txdfe,cell_area_um2,3301.98
 txdfe,core_area_um2,201020
 txdfe,die_area_um2,203081
 txdfe,excepted_endpoints,342
 txdfe,exceptions,19
-txdfe,hold_slack_ns,0.01013
+txdfe,hold_slack_ns,0.010194
 txdfe,max_delays_ns,8.206
 txdfe,period_ns,0.678
-txdfe,power_mw,307.532
-txdfe,setup_slack_ns,0.012613
-txdfe,synth_cells,15123
+txdfe,power_mw,307.634
+txdfe,setup_slack_ns,0.007276
+txdfe,synth_cells,15193
 txdfe,timed_endpoints,15456
-txdfe,wire_length_um,325488
+txdfe,wire_length_um,322073
 txdfe_eco1,bench_cycles,151976
 txdfe_eco1,bench_output_msps,491.52
 txdfe_eco1,cell_area_um2,3099.3
