@@ -57,7 +57,23 @@ Sign-off
    * - ``signoff/pending``
      - ``txdfe.coupling``, so ``signoff-pending`` fails
 
-RELEASE_RUN_LINES
+The whole run took 141 minutes and ended ``sign-off: 23 passed, 1 failed``, the
+one failure being ``signoff-pending``, which lists ``txdfe.coupling``. A
+continuous integration run (``.ci/run``) shared the machine during its first 50
+minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS subband: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS txdfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   settle_short caught by enable_early: BENCH FAIL: ERROR reads 00800000 after the MODE3 write (late mark forced), alignment flags expected 000000 (edge 115813, time 78521000)
+   forward_kept caught by enable_taken: BENCH FAIL: ERROR reads 00800000 after the MODE3 write (late mark forced), alignment flags expected 000000 (edge 115813, time 78521000)
+   check-time-long: BENCH PASS, TIME[21] read at 0, 1 and 0
+   check-time-mutant: caught by a TIME read
+   FAIL: segment cw hub to p2 p5 setup -22.7 ps under the estimate
+   pending: txdfe.coupling
+   sign-off step failed: signoff-pending
+   sign-off: 23 passed, 1 failed
 
 Figures
 -------
@@ -165,7 +181,60 @@ Flat hold at FF is least on a symbol input into the steering logic:
 plain session of the fast corner alone read that path at 6.1 ps on the same
 layout, and the sign-off's top at FF reads +10.2 ps.
 
-RELEASE_COUPLING
+Coupling check
+--------------
+
+``make check-coupling`` on the run's layouts: 42 of the 43 bus segments meet
+setup and hold under the estimate. The table of every segment, with the layers
+of its worst path and the nets under the spacing rule, is in :doc:`../doc/busplan`,
+section "Coupling estimate". Against release 3.0 (:doc:`coupling-01-release-3.0`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - release 3.0
+     - release 3.1
+   * - segments that miss under the estimate
+     - 9
+     - 1
+   * - worst bus segment, setup under the estimate
+     - -90.7 (cw hub to p2 p5)
+     - -22.7 (cw hub to p2 p5)
+   * - sym station b to p2 p5, setup plain / estimate
+     - 11.4 / -78.0
+     - 89.7 / 28.1
+   * - sym steer to p0 p3, setup plain / estimate
+     - 17.4 / -62.6
+     - 54.7 / 25.1
+   * - cw station b to p1 p4, setup plain / estimate
+     - 30.0 / -52.0
+     - 76.9 / 15.1
+   * - sts station b to hub, setup plain / estimate
+     - 67.3 / -41.7
+     - 70.8 / 34.9
+   * - worst bus hold under the estimate
+     - 23.4
+     - 30.0 (smp p1 p4 to station b)
+   * - worst setup under the estimate outside the buses (reported)
+     - -86.4
+     - -77.0 (``u_reg_bank.fwd_valid`` to ``u_cw_arbiter.cw_data[6]``)
+   * - worst hold under the estimate outside the buses (reported)
+     - 0.8
+     - 0.8 (inside a partition)
+
+.. code-block:: text
+
+   cw     hub to p2 p5                    45.8     -22.7     105.5      91.1
+   FAIL: segment cw hub to p2 p5 setup -22.7 ps under the estimate
+   setup_estimate slow setup wns -77.0 ps tns -1830.9 ps
+   hold_estimate fast hold wns 0.8 ps tns 0.0 ps
+   pending: txdfe.coupling
+
+``check-coupling-negative`` then failed, as it must, on a SPEF whose coupling
+line was cut short, one with a coupling on one net only, a clock net missing
+from the SPEF, a segment removed from a report and a report removed. The open
+segment's cause is in :doc:`txdfe-12-coupling`.
 
 Changes from release 3.0.1
 --------------------------

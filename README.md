@@ -60,7 +60,7 @@ documents and the README.
 Open against a target:
 
 - The coupling check: the write bus from the hub to partitions 2 and 5 misses
-  setup by RELEASE_CW ps under the estimate; every other segment meets setup and
+  setup by -22.7 ps under the estimate; every other segment meets setup and
   hold under it. Three attempts moved it (the spacing rule, sizing and then
   buffering on the estimate, the upper layers only) and what remains lies in
   the partition's own input path, two hold buffers and a small input buffer
@@ -105,7 +105,7 @@ Listed, not closed:
 | alignment check after a `MODE` write | a mark from cycle 28 of the write always checked, one in cycles 4 to 19 never | late mark forced at cycle 29 of an enabling write: `ERROR[23]` alone; at cycles 19 and 4, and in the cycle a disabling write is taken: `ERROR` 0; with the forward held behind a synthesizer write to cycle F = 8, a mark at F + 16 checked (`ERROR[23]` alone) and one at F + 15 not, F taken on the routed top from the partition's `cw_` pins; unforced all 0; on the RTL and the routed top; mutants of the settling count and of the waiting forward caught | release-3.1, `check-align-forced`, `check-align-mode`, `check-align-mode-mutants`, `check-align-netlist` |
 | `TIME[21]` | read through both changes | read at 0, 1 and 0 over 2,993,408 cycles; its `timing_gen` mutant fails on the read after the second boundary | release-3.1, `check-time-long`, `check-time-mutant` |
 | cell models of the netlist runs | equal to the kit's cells | 259 kinds of both routed netlists, 1,155,001 vectors at SS, TT and FF: all model sets equal; 8 damaged copies fail | release-3.1, `check-cell-models` |
-| bus segments under the coupling estimate | setup and hold at least 0 on every segment | 42 of 43 meet; cw hub to p2 p5 setup RELEASE_CW ps (open); worst hold under the estimate RELEASE_HOLD ps | release-3.1, `check-coupling` |
+| bus segments under the coupling estimate | setup and hold at least 0 on every segment | 42 of 43 meet; cw hub to p2 p5 setup -22.7 ps (open); worst hold under the estimate +30.0 ps | release-3.1, `check-coupling` |
 | clock gating throughout | no unlisted bank of 8 or more flops holding through a multiplexer | none at either level; 9,156 of 9,618 partition registers and 3,137 of 3,565 top registers behind gates | release-3.1, `make check-gating-subband`, `check-gating-txdfe` |
 | spare cells | about 1% of cells; every unit within 40 um of a group in a partition, 60 um at the top | 490 in 35 groups (0.90%), farthest unit cell 36.0 um; 210 in 15 groups at the top (0.90%), 51.9 um | release-3.1, `check-floorplan` |
 | spare bus repeaters | every repeater and station of a bus within 60 um (x plus y) of a spare buffer | 160 cells in 20 groups (0.69% of the top's cells), 6,232 repeaters and station cells, farthest 53.4 um | release-3.1, `check-floorplan-txdfe` |
