@@ -257,4 +257,17 @@ The coupling check stays open for one segment (above). ``make signoff`` does
 not run ``make power``, which was run on the working tree's layouts, whose top
 DEF equals this run's. ``.ci/run`` does not run the coupling check.
 
-RELEASE_HANDOFF
+Hand-off
+--------
+
+``make handoff`` and ``make check-handoff-negative`` then passed in the same
+clone (4 minutes): the views of both levels were built and checked, the top
+timed from its views alone gives setup +7.3 ps at SS (sign-off +7.3) and hold
++8.8 ps at FF (sign-off +10.2, on ``u_steer.free_q[0]``), and 5 of 5 and 7 of 7
+damaged views were caught.
+
+.. code-block:: text
+
+   pass: txdfe timing: func setup SS 7.3 ps against 7.3 ps (+0.0) at u_coef_synth.u_sincos_gate.u_icg/ENA; hold FF 8.8 ps against 10.2 ps (-1.4) at u_steer.free_q[0]$_DFF_P_/D; margin 10 ps
+   check_handoff: 5 of 5 damaged views caught
+   check_handoff: 7 of 7 damaged views caught

@@ -53,8 +53,10 @@ txdfe` (29 passed), and every project check passed except `signoff-pending`,
 which fails because [signoff/pending](signoff/pending) lists `txdfe.coupling`.
 The partition's final DEF is 2.1's byte for byte (sha256 `a0e06674…`); the
 top's is `71b0db53…`. The run record is
-[runs/release-3.1.rst](runs/release-3.1.rst). The figures below are from that
-run unless another run is named; the commits after `d5e30bf` change records,
+[runs/release-3.1.rst](runs/release-3.1.rst). `make handoff` and `make
+check-handoff-negative` then passed in the same clone (top from its views: setup
++7.3 ps, hold +8.8 ps; 5 of 5 and 7 of 7 damaged views caught). The figures below
+are from that run unless another run is named; the commits after `d5e30bf` change records,
 documents and the README.
 
 Open against a target:
