@@ -62,7 +62,7 @@ documents and the README.
 Open against a target:
 
 - The coupling check: the write bus from the hub to partitions 2 and 5 misses
-  setup by -22.7 ps under the estimate; every other segment meets setup and
+  setup by 22.7 ps under the estimate (slack -22.7 ps); every other segment meets setup and
   hold under it. Three attempts moved it (the spacing rule, sizing and then
   buffering on the estimate, the upper layers only) and what remains lies in
   the partition's own input path, two hold buffers and a small input buffer
