@@ -89,8 +89,9 @@ Listed, not closed:
   the routed top judges `disable_taken` by the bounds; the partition's
   `smp_first` mutant is caught by `clip` alone; the cell model check applies 0
   and 1 only ([doc/verification.rst](doc/verification.rst)).
-- `.ci/run` runs the test command without the coupling check, which takes about
-  12.5 minutes and does not fit the 45 minutes; `make signoff` runs it.
+- `.ci/run` took 47 minutes, over the 45 asked, and runs the test command
+  without the coupling check, which takes about 12.5 minutes more; `make
+  signoff` runs it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -162,10 +163,12 @@ and `MODE` write runs on the RTL, the same runs unforced (the forced
 expectations must then fail) and the partition's `smp_first` mutant caught by
 the bench. `make help` lists the
 stage targets of each level (`synth` to `final`, `gds`, `views`). From a clean
-clone of commit `3ae7464`, with an empty `HOME`, `.ci/run` took 40 minutes and
-ended `19 passed, 0 failed` (it adds the cell model check and the unforced
-`MODE` write runs to 3.0's 17 steps, and the forced `MODE` write runs to the
-forced alignment step); the commits after it change records and documents only.
+clone of commit `8bbab2c` (flow and RTL as at `d5e30bf`), with an empty `HOME`
+and the machine to itself, `.ci/run` took 47
+minutes and ended `19 passed, 0 failed`; that is over the 45 minutes asked and
+stays listed (3.0.1: 40 minutes). The flow's new routing rule and repair pass
+and the two new `MODE` cases add to it; a run beside the release run took 52
+minutes.
 Release 2.2's ECO steps left the test command with the ECO.
 
     make signoff
