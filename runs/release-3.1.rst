@@ -255,7 +255,10 @@ Not run or not closed
 
 The coupling check stays open for one segment (above). ``make signoff`` does
 not run ``make power``, which was run on the working tree's layouts, whose top
-DEF equals this run's. ``.ci/run`` does not run the coupling check.
+DEF equals this run's. ``.ci/run`` does not run the coupling check. From a
+clean clone of ``8bbab2c`` with an empty ``HOME`` and the machine to itself,
+``.ci/run`` took 47 minutes 14 seconds and ended ``19 passed, 0 failed``, over
+the 45 minutes asked (52 minutes beside this run).
 
 Hand-off
 --------
