@@ -15,6 +15,7 @@ help:
 	@echo "         check-floorplan-<level>, check-slvt-<level>, early-<level>, views-<level>"
 	@echo "         check-floorplan-negative-<level>: the floorplan check on the checked DEF and on damaged copies"
 	@echo "         flow-ci: every level through the final stage, its checks and the gate"
+	@echo "         check-flow-gate-negative: the gate on copies of the final reports, as built and damaged"
 	@echo "         flat-timing, check-clock: both levels' final netlists and SPEF timed flat"
 	@echo "         port-budgets: the partition's port groups against its budgets, alone and in each placement"
 	@echo "         signoff: both levels to GDS, the sign-off command on each, and the project's checks"
@@ -52,6 +53,11 @@ CI_TARGETS := $(foreach level,$(LEVELS),$(foreach step,final final-timing check-
 flow-ci:
 	+$(MAKE) -k $(CI_TARGETS); status=$$?; scripts/flow_gate $(LEVELS) && exit $$status
 
+# the gate on copies of the final reports, as built and with damaged layout reports
+.PHONY: check-flow-gate-negative
+check-flow-gate-negative:
+	scripts/flow_gate_negative $(LEVELS)
+
 # timing of the top and its partitions flat, on both levels' final netlists and
 # SPEF, one session a mode, and the clock across both levels; they read the
 # routed databases as they stand and build nothing
@@ -62,7 +68,7 @@ flat-timing check-clock port-budgets coupling-timing check-coupling check-coupli
 # the project's test command: model, bench and mutants, the flow at full size,
 # equivalence, flat timing and the project's own checks; every step runs, then
 # the count
-TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-cell-models check-gating-subband check-gating-txdfe \
+TEST_STEPS := model-test check-fir check-icg-model bench-test check-gating-negative flow-ci check-flow-gate-negative check-cell-models check-gating-subband check-gating-txdfe \
   check-spares-negative equiv-subband equiv-txdfe flat-timing check-clock check-project check-align-forced \
   check-align-mode check-align-forced-negative check-align-mutant
 .PHONY: test model-test bench-test $(TEST_STEPS)

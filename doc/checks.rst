@@ -45,9 +45,23 @@ Project checks
        corner, timed in sta as the sign-off times them, for the flow gate
      - the level's final netlist and SPEF, the partition's views at the top
    * - ``scripts/flow_gate``
-     - no negative slack in those reports, matched constraints, legal macros
-       and connected supply pins, unless ``signoff/pending`` lists the item
-     - the final stage's reports
+     - no negative slack in those reports, matched constraints, legal macros,
+       connected supply pins, no router violation and no net with open wiring,
+       unless ``signoff/pending`` lists the item (``LEVEL.setup``,
+       ``LEVEL.hold``, ``LEVEL.unmatched_sdc``, ``LEVEL.unconstrained``,
+       ``LEVEL.illegal_macros``, ``LEVEL.supply_pins``, ``LEVEL.router_drc``,
+       ``LEVEL.open_nets``); a report that is missing, unreadable or older
+       than the database that the final stage started from fails
+     - the final stage's reports (``10_final.sta_func.txt``,
+       ``10_final.sta_scan_shift.txt``, ``10_final.gate.txt``,
+       ``10_final.layout.txt``)
+   * - ``check-flow-gate-negative``
+     - the gate passes copies of both levels' final reports as built, passes
+       router violations that ``signoff/pending`` lists, and fails on router
+       violations, open wiring, a missing layout report or count, an unparsed
+       line and a report older than its database
+     - copies of the final stage's reports, with an empty stand-in of the
+       database that carries its date
    * - ``check-gating-subband``, ``check-gating-txdfe``
      - every bank of 8 or more flops that still holds through a multiplexer
        from its own output, on the free clock or behind a gate, has a row in
