@@ -21,7 +21,7 @@ T_OUT = 99313
 T_HUB = T_OUT - 3
 
 # register values at reset
-BLOCK_ID = 0x7D5E0604
+BLOCK_ID = 0x7D5E0605
 SUM_SHIFT_RESET = 3
 
 # subband numerologies: (mu, N) -> cycles per subband sample

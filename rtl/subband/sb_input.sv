@@ -32,6 +32,7 @@ module sb_input (
   logic [9:0]  last;
   logic [31:0] held;
   logic        open_next;
+  logic        room;
   logic        held_clk;
   logic        count_clk;
 
@@ -84,15 +85,17 @@ module sb_input (
     end
   end
 
-  // ready looks one cycle ahead, so the closing word of a symbol is seen
+  // room for a start word looks one cycle ahead, so the closing word of a
+  // symbol is seen; any other word needs no buffer and is taken at once
   assign open_next = start || (open && !fill_done);
+  assign sym_ready = room || (accept && !(sym_valid && sym_tag[3]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sym_ready <= 1'b0;
+      room <= 1'b0;
       error <= 1'b0;
     end else begin
-      sym_ready <= accept && (open_next || (|empty));
+      room <= accept && (open_next || (|empty));
       error <= (start && open) || stray;
     end
   end

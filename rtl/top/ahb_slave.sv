@@ -57,10 +57,19 @@ module ahb_slave (
 
   always_ff @(posedge hclk) begin
     if (rst) begin
-      state <= IDLE;
-      ready_q <= 1'b1;
-      ahb_hresp <= 1'b0;
       req <= 1'b0;
+      // an address phase sampled in reset is refused, the last reset edge
+      // included, since the bus may start a transfer one edge after hresetn
+      // rises
+      if (start) begin
+        ready_q <= 1'b0;
+        ahb_hresp <= 1'b1;
+        state <= ERROR1;
+      end else begin
+        ready_q <= 1'b1;
+        ahb_hresp <= 1'b0;
+        state <= IDLE;
+      end
     end else begin
       case (state)
         WAIT: begin
@@ -98,8 +107,8 @@ module ahb_slave (
     end
   end
 
-  // no transfer is taken while this side is in reset
-  assign ahb_hreadyout = ready_q & ~rst;
+  // high from the assertion of hresetn, as the bus asks of every slave in reset
+  assign ahb_hreadyout = ready_q | rst;
 
   // held request; no reset, so a request that reached the clk domain stays
   // readable. The gates are open through a reset, so each half keeps its load

@@ -280,7 +280,7 @@ module reg_bank
 
   revision_ties #(
     .WIDTH(8),
-    .VALUE(8'h04)
+    .VALUE(8'h05)
   ) u_revision (
     .value(revision)
   );
