@@ -10,11 +10,8 @@ is given in :doc:`specification` and the ports and registers in :doc:`interface`
 These notes give what the chip must provide around the block.
 
 Figures that rest on a run are those of the run records named beside them. The
-current release is 3.0, a new base layout of the top around release 2.1's
-partition, which is reused unchanged (:doc:`release_notes`). It adds the
-alignment check (``ERROR[25:20]``), folds in release 2.2's reset value of
-``SUM_SHIFT`` (3), reads ``ID`` 0x7D5E0603 and carries spare repeaters along the
-buses. No port, pin or port budget changed in any release since 2.0.
+current release, its sign-off state and its open items are given in the
+repository's README and in :doc:`release_notes`.
 
 Outline and pins
 ----------------
@@ -253,15 +250,19 @@ synchronous resets, so the clock must run while a reset is asserted.
 
 Either reset may be asserted alone. While ``rst_n`` is low the AHB-Lite slave
 answers every transfer with ERROR, and ``sym_ready`` and ``sym_free`` are low
-until the stations behind them are out of reset. What each reset clears is given
-in :doc:`specification`, section Resets.
+until the stations behind them are out of reset. ``ahb_hreadyout`` is high while
+``hresetn`` is low and until the slave leaves its reset. A transfer that the
+master starts in the first ``hclk`` cycle after ``hresetn`` rises is refused with
+the two-cycle ERROR response, so the chip's master must leave one idle ``hclk``
+cycle after ``hresetn`` rises before its first transfer to the block, or repeat a
+transfer that is refused then. What each reset clears is given in
+:doc:`specification`, section Resets.
 
 Alignment flags
 ---------------
 
-From release 3.0 ``ERROR[20+k]`` is set when partition *k*'s marks or first
-samples reach the hub off the top's own timing, which would misalign its
-samples at the sum. Correct hardware never sets it. The check of a partition
+``ERROR[20+k]`` is set when partition *k*'s marks or first samples reach the
+hub off the top's own timing, which would misalign its samples at the sum. Correct hardware never sets it. The check of a partition
 starts 99,310 ``clk`` cycles after the ``sym_sync`` pulse that starts or
 restarts the timing, and after a write of its ``MODE`` at the next half
 subframe's mark. It stays off while ``CTRL.run`` is clear and while the
@@ -411,8 +412,7 @@ latency under the estimate differs from that of the unscaled files.
 A clock net is a net driven by a pin that the timer places on the network of
 ``clk`` or ``hclk`` under the functional constraints, or a net driven by a port
 whose loads are on that network (``clk`` inside each partition). They are found
-on the netlists before any parasitics are read. Release 3.0 has 335 clock nets
-at the top and 485 in the partition.
+on the netlists before any parasitics are read.
 
 Criterion
 ^^^^^^^^^
@@ -486,14 +486,9 @@ damaged copies, each of which must fail.
 The reports in ``COUPLING_DIR`` are one summary a session (``setup_plain.txt``,
 ``setup_estimate.txt``, ``hold_plain.txt``, ``hold_estimate.txt``) and, under
 ``reports/``, each session's segment table, the worst path of every segment with
-its nets, and the clock latency. On release 3.0's layouts nine segments miss
-setup under the estimate, by up to 90.7 ps, and every segment meets hold (run
-coupling 01). On release 3.1's layouts one segment misses, the write bus from
-the hub to partitions 2 and 5, and it is open in ``signoff/pending``; the bus
-plan's table gives every segment (:doc:`busplan`, section "Coupling estimate").
-A chip team that times the block with its own crosstalk analysis should expect
-that segment to need attention first: its partition input drives 21 fF of the
-partition's own wire through a small buffer.
+its nets, and the clock latency. The bus plan's table gives the slack of every
+segment under the estimate (:doc:`busplan`, section "Coupling estimate"), and a
+segment that misses is listed with the release's open items.
 
 Spare cells and metal changes
 -----------------------------
@@ -507,20 +502,19 @@ inputs are tied, their outputs open, and they stand on no scan chain and no cloc
 tree, so a test program and a power analysis of the chip can leave them out. The
 grid and distances are in :doc:`floorplan`, section Spare cells.
 
-From release 3.0 the top also carries groups of spare repeaters along the
-partition-to-top buses, in the band, the hub strip and the channels between
-partitions: four ``BUFx3`` buffers of the repair's SLVT flavour (the size that
+The top also carries groups of spare repeaters along the partition-to-top
+buses, in the band, the hub strip and the channels between partitions: four ``BUFx3`` buffers of the repair's SLVT flavour (the size that
 repair puts on the buses' long wires), two inverters and a tie pair a group.
 Every repeater and station of a bus lies within 60 um (x plus y) of a spare
 buffer, so that a metal-only fix of a bus segment has a buffer at hand
 (:doc:`floorplan`).
 
 ``ID[7:0]`` is the revision, driven from a pair of abutting tie cells a bit, so
-that one via or wire sets it. It numbers the releases of the top: 0x01 for
-release 2.1's base layout, 0x02 for release 2.2 (a metal change of it) and 0x03
-for release 3.0, a new base layout whose value is set at synthesis. A part's
-``ID`` therefore tells software which release it is. The ECO flows of releases
-1.1 and 2.2 are described in :doc:`eco`.
+that one via or wire sets it. It steps by one with every release of the top,
+whether a new base layout, whose value is set at synthesis, or a metal change,
+so a part's ``ID`` tells software which release it is (values in
+:doc:`interface`, Register map). The ECO flows of releases 1.1 and 2.2 are
+described in :doc:`eco`.
 
 Hand-off views
 --------------
@@ -607,18 +601,16 @@ check, and any failure fails the target.
 
 The views carry one set of parasitics for every corner and the port budgets as
 the final stage resolves them at two corners. The sign-off extracts its own
-parasitics at each corner and resolves the budgets itself. Before the final
-stage took its parasitics from the sign-off's extractor, on the layout of run
-txdfe 05, the sign-off's worst setup slack stood 17.6 ps under the final stage's
-(-11.9 ps against 5.7 ps). In release 1.0 the views gave the sign-off's worst
-setup slack exactly and its worst hold slack 1.8 ps lower, and no later release
-has differed by more (release 2.1: 0.0 ps and 0.8 ps). The margin was 25 ps until
-release 2.1, whose damaged copy with every SPEF capacitance a thousand times too
-small moved the slack by only 22.4 ps and 22.7 ps and passed. It is now 10 ps,
-which leaves room for the partition's model, which stands in for the partition's
-netlist in both timings, and catches that copy. A figure outside it means that a
-view differs from what was signed off or that the sign-off run is of another
-layout.
+parasitics at each corner and resolves the budgets itself, so the final stage
+takes its parasitics from the sign-off's extractor. On the layout of run txdfe
+05, before it did, the sign-off's worst setup slack stood 17.6 ps under the
+final stage's (-11.9 ps against 5.7 ps). On release
+2.1's layouts the views gave the sign-off's worst slacks within 0.0 ps (setup)
+and 0.8 ps (hold), and a copy with every SPEF capacitance a thousand times too
+small moved them by 22.4 ps and 22.7 ps. The margin of 10 ps leaves room for the
+partition's model, which stands in for the partition's netlist in both timings,
+and catches that copy. A figure outside it means that a view differs from what
+was signed off or that the sign-off run is of another layout.
 
 ``make check-handoff-negative`` builds and checks the views, then runs each
 check on a copy of its view damaged as below, and passes only when every check
@@ -652,10 +644,6 @@ Open items
 
    * - item
      - state
-   * - sign-off of the block
-     - closed: ``SIGNOFF PASS`` for both levels and release 2.2's top, and
-       every project check, in the run of releases 2.1 and 2.2; nothing is
-       pending
    * - bump plan
      - the 50 um grid of 16 um pads is an assumption until the chip confirms it
    * - SRAM figures

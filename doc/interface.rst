@@ -178,24 +178,31 @@ the timing. Each symbol is exactly ``N`` words for its partition, starting with 
 start word. The words of one symbol may be interleaved with words of other
 subbands.
 
+On its way to a partition a word passes stations of two words each: one at the
+port, one more for partitions 1 and 4, two more for partitions 2 and 5, and one
+at the partition's input. A word that waits in a station holds the words behind
+it.
+
 .. list-table:: Requests that meet at the symbol input
    :header-rows: 1
 
    * - case
      - outcome
-   * - word for a partition that is not ready
-     - the input holds (``sym_ready`` low) until that partition takes it
-   * - start word while ``sym_free[k]`` is clear
-     - taken when the partition has an EMPTY buffer; the input holds until then
+   * - start word while ``sym_free[k]`` is clear and no symbol of ``k`` is open
+     - waits in the input station of partition ``k`` until a buffer of ``k`` is
+       EMPTY and is then taken. The input holds (``sym_ready`` low) once the
+       stations before it are full
    * - start word before the previous symbol's ``N`` words
-     - the partial symbol is discarded, the new one starts, protocol error flagged
+     - the partial symbol is discarded and the new one starts in its buffer at
+       once, protocol error flagged
    * - other word with no symbol open
-     - accepted and dropped, protocol error flagged
+     - taken and dropped without waiting for a buffer, protocol error flagged
    * - symbol that arrives after its slot has started
      - played nowhere; discarded at the next slot start, late flag
    * - symbol for a disabled or unprogrammed partition
-     - ``sym_free`` stays clear and the partition does not take words; the
-       input holds
+     - ``sym_free[k]`` stays clear and the partition takes no word. The input
+       takes at most 6 words into its stations (2 for partitions 0 and 3, 4 for
+       1 and 4, 6 for 2 and 5) and then holds until the partition takes them
 
 Sample output
 ^^^^^^^^^^^^^
@@ -208,12 +215,18 @@ cycle that samples the starting ``sym_sync`` (value in the timing table below).
 AHB-Lite
 ^^^^^^^^
 
-Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are served;
-any other size gets an ERROR response. Reads of unmapped addresses return 0 and
-writes to them are ignored with an OKAY response. ``ahb_hburst`` and ``ahb_hprot``
-are not used. Every transfer to a register crosses to the ``clk`` domain and takes
-wait states. While the ``clk`` domain is in reset every transfer gets an ERROR
-response.
+Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are served,
+and any other size gets an ERROR response, at every address. A 32-bit read of an
+unmapped address returns 0 and a 32-bit write to one is ignored, both with an
+OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are not used. Every transfer to a
+register crosses to the ``clk`` domain and takes wait states. While the ``clk``
+domain is in reset every transfer gets an ERROR response.
+
+``ahb_hreadyout`` is high while ``hresetn`` is low and until the slave leaves its
+reset, on the second rising ``hclk`` edge after ``hresetn`` rises. A transfer
+that the master starts in the first ``hclk`` cycle after ``hresetn`` rises is
+sampled on that edge and refused (see the table of requests below). No transfer
+may start while ``hresetn`` is low.
 
 Register map
 ------------
@@ -231,10 +244,10 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D5E0604
+     - 0x7D5E0605
      - [31:16] block code 0x7D5E, [15:8] subband count 6, [7:0] revision
-       0x04 (release 3.1; 0x01 in 2.1, 0x02 in 2.2, 0x03 in 3.0), each bit set in the
-       layout by one via or wire
+       0x05 (release 3.2; 0x01 in 2.1, 0x02 in 2.2, 0x03 in 3.0, 0x04 in 3.1),
+       each bit set in the layout by one via or wire
    * - 0x004
      - ``CTRL``
      - RW
@@ -244,9 +257,9 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
      - ``STATUS``
      - RO
      -
-     - [5:0] twiddles loaded, [11:6] active bank, [17:12] swap pending,
-       [23:18] a bank swapped in since reset, [24] timing running,
-       [25] synthesizer busy
+     - [5:0] twiddles loaded, [11:6] active bank (0 after reset), [17:12] swap
+       pending, [23:18] a bank swapped in since reset, [24] timing running,
+       [25] synthesizer busy (a filter job, or the twiddle table after ``rst_n``)
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -285,7 +298,7 @@ Registers are 32 bits at byte addresses; unused bits read as 0.
      - ``FILTER``\ k
      - RW
      - 0
-     - [15:0] BW, [21:16] LEN (1 to 32; 0 is taken as 1)
+     - [15:0] BW, [21:16] LEN (1 to 32; 0 is taken as 1 and 33 to 63 as 32)
    * - 0x10C + 0x20·k
      - ``SCALE``\ k
      - RW
@@ -327,6 +340,11 @@ when it serves a request.
      - taken at the next subband sample
    * - AHB transfer during a ``clk`` reset
      - ERROR response
+   * - AHB transfer whose address phase the slave samples on the edge at
+       which its own reset ends (started in the first ``hclk`` cycle after
+       ``hresetn`` rises)
+     - two-cycle ERROR response, and the transfer has no effect. A transfer
+       started one cycle later is served
    * - ``ERROR`` bit written with 1 in the cycle that sets it again
      - the set wins, so the bit reads 1; this holds for a clipped sum (bit
        19) and an alignment error (bits 25:20) as for the others
@@ -462,3 +480,92 @@ Timing figures
      - 7
    * - ``T_OUT``: ``sym_sync`` sampled to top ``smp_mark``
      - 99,313
+
+Latest symbol for a slot
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Cycles in this section are counted as ``TIME`` counts them. Cycle 0 begins
+with the edge that samples ``sym_sync`` high, so a word offered in the cycle of
+the pulse is taken in cycle -1. Half subframe ``h`` is counted from 0 at that
+pulse, and the tag carries its parity.
+
+A partition makes the slot decision for slot 0 of half subframe ``h`` and reads
+``x[0]`` in cycle 7 + E(S) + 737,280·h, which is E(S) cycles after its boundary
+register holds ``tim_strobe``. Slot ``l`` starts D(l) cycles later, with D(0) = 0
+and D(l) = 768 + l·105,216/2^μ for ``l`` ≥ 1. A buffer plays in the slot if it is
+READY in that cycle. For partitions 2 and 5 the buffer is READY K·(N + 12) + 7
+cycles after its last word is taken at the port, with K = log2 N. Partitions 1 and
+4 need one cycle less, and partitions 0 and 3 two cycles less. The last word of a
+symbol for slot ``l`` of half subframe ``h`` must therefore be taken no later
+than cycle
+
+.. code-block:: text
+
+   W(l, h) = W0 + 737,280·h + D(l)
+   W0 = E(S) - K·(N + 12)
+
+in every partition. Partitions 1 and 4 can take it one cycle later, and
+partitions 0 and 3 two cycles later. A symbol whose last word is taken later is
+discarded at the next slot start, with ``sts_late`` at the partition and its bit
+in ``ERROR[5:0]``. A negative W lies before the ``sym_sync`` pulse. This is
+allowed, because the partitions take symbols before their first strobe.
+
+.. list-table:: Latest cycle for the last word of a slot-0 symbol
+   :header-rows: 1
+
+   * - N
+     - spacing
+     - S
+     - E(S)
+     - K·(N + 12)
+     - W0
+   * - 256
+     - 30 kHz
+     - 192
+     - 273
+     - 2,144
+     - -1,871
+   * - 256
+     - 60 kHz
+     - 96
+     - 49,761
+     - 2,144
+     - 47,617
+   * - 512
+     - 15 kHz
+     - 192
+     - 273
+     - 4,716
+     - -4,443
+   * - 512
+     - 30 kHz
+     - 96
+     - 49,761
+     - 4,716
+     - 45,045
+   * - 512
+     - 60 kHz
+     - 48
+     - 74,505
+     - 4,716
+     - 69,789
+   * - 1,024
+     - 15 kHz
+     - 96
+     - 49,761
+     - 10,360
+     - 39,401
+   * - 1,024
+     - 30 kHz
+     - 48
+     - 74,505
+     - 10,360
+     - 64,145
+
+The pace of the words does not matter, because a partition takes a body word
+in the cycle in which it arrives. The figure assumes that no earlier word is
+waiting in the stations, which holds while every start word finds an EMPTY
+buffer. It also assumes that the partition took its previous symbol's last word
+at least K·(N + 12) + 2 cycles earlier. A symbol that follows sooner waits for
+the previous transform and is READY K·(N + 12) + 2 cycles after the previous
+buffer.

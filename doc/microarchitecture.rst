@@ -596,10 +596,17 @@ seen ``req`` low after reset. A request that was raised before a ``clk`` reset i
 therefore never served after it. The slave answers with the two-cycle ERROR
 response while it sees ``alive`` low and ends a waiting transfer the same way when
 ``alive`` falls. It sees ``alive`` again within 3 ``hclk`` cycles after ``rst_n``
-rises. ``ahb_hreadyout`` is low while the slave's own reset
-is asserted, so no address phase is taken then. The held request has no reset, so
-a write that ``reg_bank`` saw before an ``hresetn`` reset completes with the value
-that was written.
+rises. The held request has no reset, so a write that ``reg_bank`` saw before an
+``hresetn`` reset completes with the value that was written.
+
+``ahb_hreadyout`` is ``ready_q`` or the slave's reset, so it is high from the
+assertion of ``hresetn``, as AHB asks of every slave in reset. An address phase
+that the slave samples while its reset is asserted raises no ``req`` and starts
+the ERROR response. The reset ends on the second rising ``hclk`` edge after
+``hresetn`` rises, and a master that starts its first transfer in the cycle after
+``hresetn`` rises presents it on that edge, so that transfer gets the whole
+two-cycle ERROR response. On an earlier edge of the reset, which a master in
+reset does not use, the held ``ahb_hreadyout`` hides the response's first cycle.
 
 Revision field
 ^^^^^^^^^^^^^^
@@ -625,11 +632,11 @@ into one of two buffers, transforms the buffer in place and plays it with its
 cyclic prefix in the slot that its tag names. It contains ``sb_input``,
 ``symbol_buffer`` with the four 256x64 macros, ``ifft`` with the twiddle macro and
 ``ifft_butterfly``, and ``cp_insert``. Its ports are those listed in the table of
-signals between the groups, with ``clk`` and ``rst``. ``sym_ready``, ``free``,
-``late``, ``error`` and the ``x_`` outputs come from registers, ``late`` and
-``error`` are one-cycle pulses, and ``x_i`` and ``x_q`` are zero whenever
-``x_play`` is low. ``rate`` is not used, because ``x_tick`` alone paces the
-output.
+signals between the groups, with ``clk`` and ``rst``. ``free``, ``late``,
+``error`` and the ``x_`` outputs come from registers, and ``sym_ready`` is decoded
+from registers (see Symbol input). ``late`` and ``error`` are one-cycle pulses,
+and ``x_i`` and ``x_q`` are zero whenever ``x_play`` is low. ``rate`` is not used,
+because ``x_tick`` alone paces the output.
 
 Buffers
 ^^^^^^^
@@ -688,11 +695,18 @@ transform is stopped and the output pipeline is cleared. The twiddle count is ke
 Symbol input
 ^^^^^^^^^^^^
 
-``sym_ready`` is registered and looks one cycle ahead. It is set for the next cycle
-when ``accept`` is high and, after the current cycle's word, a buffer is still
-FILLING or one is EMPTY. A closing word that leaves no such buffer therefore clears
-it in time. ``sym_valid`` is the partition's own valid from the steering, so the
-subband index bits of ``sym_tag`` are not checked.
+Only a start word needs a buffer, so ``sym_ready`` is high for every other word
+while ``accept`` is high. A body word of the open symbol is written, and a word
+with no symbol open is dropped and pulses ``error``. A start word is taken while
+the register ``room`` is set, which looks one cycle ahead. ``room`` is set for the
+next cycle when ``accept`` is high and, after the current cycle's word, a buffer
+is still FILLING or one is EMPTY, so a closing word that leaves no such buffer
+clears it in time. ``sym_ready`` is decoded from ``room``, ``accept`` and the
+word that the partition's input skid station offers (``word_valid`` and the start
+bit of ``word_tag``), all registers. A start word that finds ``room`` clear stays
+in the station, and the partition's port ``sym_ready`` falls behind it (see
+Boundary and reset). ``sym_valid`` is the partition's own valid from the
+steering, so the subband index bits of ``sym_tag`` are not checked.
 
 A start word takes the lowest-numbered EMPTY buffer and starts the word count. The
 even bin of each pair is held in a register and written together with the odd bin,

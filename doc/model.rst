@@ -74,7 +74,7 @@ the generator stops the case when it is given a shift of 1 or a lower limit.
 
 Release 3.0 adds the alignment check of ``ERROR[25:20]``, whose rule is given
 in the section "Alignment check" of :doc:`specification`. ``ID`` reads
-0x7D5E0604 (``BLOCK_ID``) from release 3.1 (0x7D5E0603 in 3.0). A ``Timing`` holds the events of a run in cycles
+the value in :doc:`interface` (``BLOCK_ID``). A ``Timing`` holds the events of a run in cycles
 counted from the cycle that samples the first ``sym_sync``: the ``sym_sync``
 pulses, the cycles at which ``CTRL.run`` is cleared and set again, the timed
 ``MODE`` writes and the last cycle that counts.

@@ -56,7 +56,7 @@ Rates and symbol timing
 
 The output rate is the clock over three, 491.52 Msps. A subband of ``N`` points at
 spacing 15·2^μ kHz runs at ``N``·15·2^μ ksps, which is one subband sample every
-``S`` = 98,304 / (``N``·2^μ) cycles. Only the six combinations below are supported.
+``S`` = 98,304 / (``N``·2^μ) cycles. Only the seven combinations below are supported.
 A partition programmed with another combination stays idle and flags a
 configuration error.
 
@@ -126,6 +126,13 @@ partitions, with ``tim_subframe`` set when the half-subframe number is even. Bot
 reach every partition in the same cycle (see :doc:`floorplan`). A partition
 restarts its own half-subframe count on every strobe and free-runs between them.
 
+A later pulse, or a pulse that starts the timing again after ``CTRL.run`` was
+cleared, leaves the partitions' timing unchanged only at the start of an even
+half subframe, a multiple of 1,474,560 cycles after the first pulse. A start or
+restart at any other time keeps every READY buffer, which is judged against the
+new slot numbers at the next slot start. The samples that a partition plays
+before that slot start are free.
+
 Alignment rule
 ^^^^^^^^^^^^^^
 
@@ -144,9 +151,12 @@ output sample that is a whole number of cycles after ``smp_mark``, the same for 
 six partitions. ``smp_first`` marks the output sample at the position of a played
 symbol's first prefix sample.
 
-A partition therefore feeds ``x[0]`` to its FIR ``E(S)`` cycles after the strobe,
-where ``E(S)`` is fixed by the pipeline latencies below and listed in
-:doc:`interface`. A symbol must be in its buffer and transformed before its slot's
+A partition therefore makes the slot decision for slot 0 and reads ``x[0]``
+``E(S)`` cycles after the cycle in which its boundary register holds the strobe,
+where ``E(S)`` follows from ``T_ALIGN``, the FIR's group delay and the fixed
+latencies from that read to the ``smp_`` register, and is listed in
+:doc:`interface` together with the latest cycle at which a symbol's last word
+can be taken for its slot. A symbol must be in its buffer and transformed before its slot's
 first prefix sample is read.
 
 Partition data path
@@ -384,10 +394,18 @@ The source sends a symbol for subband ``k`` only while ``sym_free[k]`` is set. A
 set flag means that partition ``k`` can take the whole symbol without stalling.
 ``steer`` clears ``sym_free[k]`` when it accepts a start word for ``k``, and keeps
 it clear for the round trip of the stations (32 cycles) before it follows the
-partition's ``sts_free`` again, so a stale flag cannot admit a second symbol.
-``sym_ready`` is the word handshake. A word for a partition that cannot take it
-holds the input. A word whose subband index is 6 or 7 is accepted and dropped, and
-flagged in ``ERROR``.
+partition's ``sts_free`` again, so a stale flag cannot admit a second symbol. A
+start word sent while the flag is clear can leave it set for a few cycles before
+that word claims the freed buffer.
+
+``sym_ready`` is the word handshake. A partition that is able to take symbols
+takes every word at once except a start word while none of its buffers is EMPTY
+and no symbol is open, because only a start word needs a buffer. Such a start
+word waits in the partition's input station until a buffer is EMPTY. A partition
+that is not able to take symbols takes no word. A word that its partition does
+not take holds the words behind it in the stations, up to the input (see
+:doc:`interface`). A word whose subband index is 6 or 7 is accepted and dropped,
+and flagged in ``ERROR``.
 
 Summation
 ^^^^^^^^^
@@ -574,10 +592,8 @@ and the revision in bits 7:0 (values in :doc:`interface`). The block code and th
 subband count are constants of the RTL. The revision numbers the releases of the
 top from release 2.1 on, and steps by one with every release, whether it is a new
 base layout or a metal-only change of one, so software can tell every part from
-the others. Release 2.1 reads 0x01, release 2.2 (a metal change of 2.1) 0x02,
-release 3.0 (a new base layout of the top) 0x03 and release 3.1 (another new
-base layout of the top) 0x04. A new base layout sets its value
-at synthesis, and a metal change sets it in the layout.
+the others. A new base layout sets its value at synthesis, and a metal change
+sets it in the layout.
 
 Each revision bit is driven by one of two tie cells, a tie-high and a tie-low
 that stand side by side, and the other stays open. A bit is therefore set in the
@@ -623,8 +639,12 @@ is in reset, and for the handshake's settling time after, the slave answers ever
 transfer with an ERROR response; a transfer that was waiting on the handshake when
 the reset came ends with ERROR. An ``hresetn`` reset alone leaves all ``clk`` logic
 running; a register write whose request had reached the ``clk`` domain completes,
-and no other is started. ``sym_ready`` and ``sym_free`` are held low while
-``rst_n`` is low and until the stations behind them are out of reset.
+and no other is started. ``ahb_hreadyout`` is high from the assertion of
+``hresetn`` until the slave leaves reset, and an address phase that the slave
+samples while it is in reset, the edge that ends the reset included, gets an
+ERROR response and is not performed (see :doc:`interface`, AHB-Lite).
+``sym_ready`` and ``sym_free`` are held low while ``rst_n`` is low and until the
+stations behind them are out of reset.
 
 After ``rst_n`` the top computes and broadcasts the twiddle table (about 2,000
 cycles), and each partition zeros its history. Nothing is played before the first
