@@ -68,7 +68,7 @@ if {[file exists $::env(FLOW_LEVEL_DIR)/regions.tcl]} {
   if {![llength [$block getRegions]]} {
     fail regions "no placement regions in $::env(DEF_FILE)"
   } else {
-    source $::env(FLOW_LEVEL_DIR)/report_regions.tcl
+    source flow/common/report_regions.tcl
     foreach entry $regions_over { fail regions "region $entry (limit $::env(REGION_UTILIZATION_MAX)%)" }
     if {![llength $regions_over]} {
       pass "[expr {[llength [$block getRegions]] - $spare_regions}] regions within $::env(REGION_UTILIZATION_MAX)%"

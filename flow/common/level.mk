@@ -59,7 +59,7 @@ $(BUILD_DIR)/4_scan.odb: $(STAMPS)/scan.sha
 
 SPARE_SCRIPTS := flow/common/spare_cells.tcl flow/common/report_spares.tcl
 $(eval $(call stage_stamp,place,$(BUILD_DIR)/4_scan.odb $(LOAD) flow/common/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/spares.tcl $(SPARE_SCRIPTS) flow/common/report_timing.tcl flow/common/report_gate.tcl $(LEVEL_SCRIPTS) \
+  flow/common/spares.tcl $(SPARE_SCRIPTS) flow/common/report_timing.tcl flow/common/report_gate.tcl flow/common/report_regions.tcl $(LEVEL_SCRIPTS) \
   $(CONFIG) $(SDC_FILE) $(SCAN_SDC_FILE),TOOL_VERSIONS))
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call pnr_run,flow/common/place.tcl,$(BUILD_DIR)/logs/5_place.log)

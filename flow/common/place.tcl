@@ -60,9 +60,8 @@ check_placement -verbose
 estimate_parasitics -placement
 set stage 5_place
 source flow/common/report_timing.tcl
-foreach script {report_segments.tcl report_regions.tcl} {
-  if {[file exists $::env(FLOW_LEVEL_DIR)/$script]} { source $::env(FLOW_LEVEL_DIR)/$script }
-}
+if {[file exists $::env(FLOW_LEVEL_DIR)/report_segments.tcl]} { source $::env(FLOW_LEVEL_DIR)/report_segments.tcl }
+if {[llength [[ord::get_db_block] getRegions]]} { source flow/common/report_regions.tcl }
 
 source flow/common/report_spares.tcl
 

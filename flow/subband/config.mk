@@ -23,8 +23,10 @@ SCAN_CHAINS := 4
 SCAN_EXCLUDE := *u_reset_sync*
 FLOW_FREE_PORTS := scan_en
 
-# placement
+# placement; the port registers' regions at the south edge
+# (flow/subband/regions.tcl) are held to the partition's utilization
 PLACE_DENSITY := 0.62
+REGION_UTILIZATION_MAX := 62
 
 # a clock gate farther than this (um) from the middle of its bank is moved there
 GATE_BANK_DISTANCE := 0

@@ -80,7 +80,7 @@ MAX_ROUTING_LAYER := M7
 
 # floorplan targets held by scripts/check_floorplan.tcl; utilization there counts
 # the partitions, so the top's own regions are held to REGION_UTILIZATION_MAX
-# as well (flow/txdfe/report_regions.tcl)
+# as well (flow/common/report_regions.tcl)
 OUTLINE_WIDTH := 637.416
 OUTLINE_HEIGHT := 318.6
 UTILIZATION_MAX := 85
