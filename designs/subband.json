@@ -55,6 +55,7 @@
       "rtl/top/sum6.sv",
       "rtl/top/timing_gen.sv",
       "rtl/top/txdfe.sv",
+      "tb/ahb_bus.sv",
       "tb/ahb_master.sv",
       "tb/sample_checker.sv",
       "tb/symbol_source.sv",

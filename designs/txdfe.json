@@ -67,6 +67,7 @@
   "bench": {
     "top": "txdfe_tb",
     "files": [
+      "tb/ahb_bus.sv",
       "tb/ahb_master.sv",
       "tb/sample_checker.sv",
       "tb/symbol_source.sv",

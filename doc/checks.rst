@@ -21,7 +21,10 @@ Project checks
      - reads
    * - ``check-xprop``
      - no control output is unknown after each reset, in a four-state
-       simulation of the RTL that starts with every register and memory unknown
+       simulation of the RTL that starts with every register and memory unknown;
+       with ``ahb_hready`` from a bus model, ``ahb_hreadyout`` is high at every
+       falling ``hclk`` edge of ``hresetn`` and a read in the first ``hclk``
+       cycle after ``hresetn`` ends with ERROR and no unknown value
      - the RTL with the cell models of ``sim/cells``,
        ``tests/xprop/txdfe_xprop_tb.sv``
    * - ``check-scan-subband``, ``check-scan-txdfe``

@@ -14,8 +14,9 @@ of releases 2.1 and 2.2, spare cells and a revision field in a new base layout,
 then a metal-only ECO on its routed top. The seventh (AL-1 to AL-4) is the
 review of release 3.0, the first-sample alignment check at the hub on a new top
 with the partition reused, and the eighth (XT-1 to XT-5) that of release 3.1,
-the coupling estimate on the buses and a new top. The last column names the test or run; its state is
-given in :doc:`verification` and in the run records.
+the coupling estimate on the buses and a new top. PF-1 to PF-3 are faults seen
+at the ports of release 3.1 and mended in release 3.2. The last column names the
+test or run; its state is given in :doc:`verification` and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +66,12 @@ given in :doc:`verification` and in the run records.
      - A port takes a word on the edge at which reset clears its station, and an
        AHB transfer waits forever on a ``clk`` domain in reset.
      - ``sym_ready`` and ``sym_free`` low in reset; AHB ERROR response while the
-       ``clk`` domain is in reset.
-     - Bench run ``align``: each reset alone and together in mid-transfer, swept
-       over an AHB transfer, and an access in the first cycle after each.
+       ``clk`` domain is in reset, and for an address phase that the slave
+       samples in its own reset (PF-1).
+     - Bench runs ``align`` and ``regs``, with ``ahb_hready`` from the bus
+       model: each reset alone and together in mid-transfer, swept over an AHB
+       transfer, and an access in the first ``hclk`` cycle after each (ERROR
+       after ``hresetn``, ERROR or the right data after ``rst_n`` alone).
    * - DR-6
      - medium
      - One reset synchronizer at the corner cannot release flops 800 um away in
@@ -490,3 +494,47 @@ given in :doc:`verification` and in the run records.
        value, the top's bench, the four-state bench, the model, the
        specification, the interface and the model's document.
      - The four-state reset run and the ``regs`` run, which read 0x7D5E0604.
+   * - PF-1
+     - high
+     - ``hresetn`` low for 8 ``hclk`` cycles, then a NONSEQ write of ``FILTER0``
+       driven in the first cycle after the release. The slave samples it on
+       the edge at which its own reset ends, drops it and answers OKAY, so the
+       write is lost; a read in that place ends OKAY with the data of the last
+       read before the reset.
+     - An address phase that the slave samples in its own reset gets ERROR and
+       has no effect. On the edge that ends the reset, the only one that an
+       AHB-Lite master can reach, the response has both its cycles. Every later
+       address phase is served.
+     - Bench run ``regs`` (the write, a read, both resets released together,
+       and the write one cycle later, which must land); ``align``, whose first
+       access after ``hresetn`` must get ERROR in every step; the four-state
+       reset run, whose read in the first cycle after ``hresetn`` must get ERROR
+       with no unknown value. All fail on release 3.1's RTL.
+   * - PF-2
+     - medium
+     - ``ahb_hreadyout`` is low from the first ``hclk`` edge of ``hresetn`` until
+       the second edge after its release, where the AMBA AHB protocol
+       specification (section Reset) asks every slave to hold HREADYOUT high.
+       A bench that ties ``ahb_hready`` to ``ahb_hreadyout`` then stretches the
+       first address phase past the slave's reset and cannot show PF-1.
+     - ``ahb_hreadyout`` is high from the assertion of ``hresetn``. Both benches
+       drive ``ahb_hready`` from a bus model, as an interconnect does.
+     - The bus model's checks in every bench run, among them ``hresetn`` in a
+       write's wait states in ``regs`` and swept over a write in ``align``; the
+       four-state reset run at every falling ``hclk`` edge of ``hresetn``. All
+       fail on release 3.1's RTL.
+   * - PF-3
+     - high
+     - Subbands 0 and 1 at 60 kHz with 256 points, both buffers of subband 0
+       holding symbols for slots 3 and 4, then a word of subband 0 with its start
+       bit clear. The partition's ready waits for an EMPTY buffer whatever the
+       word, so the word stays in the top's stations and holds the whole symbol
+       input until one of those buffers has played, which can take most of a
+       half subframe (155,000 cycles in the ``regs`` case). Subband 1's symbol
+       waits and is late, and ``ERROR[6]`` is set only when the hold ends.
+     - A word that is not a start word needs no buffer and is taken at once: a
+       body word of the open symbol, or a stray word, which is dropped with
+       the protocol error flagged. Only a start word waits for a buffer.
+     - Bench run ``regs``: the stray word taken within 16 cycles, ``ERROR[6]``
+       within 64 and subband 1's 256 words within 600; fails on release 3.1's
+       RTL.

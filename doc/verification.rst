@@ -19,8 +19,23 @@ Testbench
    * - ``txdfe_tb``
      - clocks, resets, the case flow, the port checks and the runs
    * - ``ahb_master``
-     - AHB-Lite master with a request queue, which issues transfers back to back
-       and checks the protocol of the slave's answers
+     - AHB-Lite master with a request queue. It drives an address phase only on
+       an ``hclk`` edge at which ``ahb_hready`` is high and holds it while
+       ``ahb_hready`` is low, goes idle when ``hresetn`` falls and abandons its
+       transfers, and drives a transfer posted while ``hresetn`` is low on the
+       first edge after the release. It puts a transfer to another slave ahead
+       of 12% of its transfers, but never ahead of the first after a reset or
+       of one whose address phase a test has timed. It checks the two-cycle
+       ERROR response and unknown values in a data phase.
+   * - ``ahb_bus``
+     - the bus model. It decodes each address phase from ``ahb_hsel`` and
+       ``ahb_htrans``, holds the owner of the data phase in a register that
+       ``hresetn`` clears, and drives the master's ``HREADY``, ``HRESP`` and
+       ``HRDATA`` and the slave's ``ahb_hready`` from that owner: the slave's
+       ``ahb_hreadyout`` in its own data phases, another slave with 0 to 3 wait
+       states drawn from the run's seed, and otherwise the default slave, which
+       is always ready with OKAY. It also checks the slave's ``ahb_hreadyout``
+       and ``ahb_hresp`` outside the slave's data phases.
    * - ``symbol_source``
      - sends symbol words in file order or from one queue per subband, and can
        pass from the first to the second during a run. It offers a start word
@@ -39,9 +54,11 @@ register and memory of the design from random values.
 
 Every run begins with both resets at their minimum length, ``rst_n`` low over 16
 rising ``clk`` edges and ``hresetn`` low over 8 rising ``hclk`` edges, each released
-at a random phase. Inputs change 1 ps after the clock edge, so that a flop on a
-gated clock, whose edge comes a delta later, samples the value from before the
-edge in every simulator. A reset changes at least 10 ps away from either
+at a random phase. The first transfer of a run leaves two ``hclk`` edges after
+the release of ``hresetn``, since the slave refuses an address phase that it
+samples in its own reset. Inputs change 1 ps after the clock edge, so that a
+flop on a gated clock, whose edge comes a delta later, samples the value from
+before the edge in every simulator. A reset changes at least 10 ps away from either
 ``clk`` edge, where its order against the checks would be free.
 
 Case flow
@@ -96,8 +113,11 @@ Checks in every run
      - ``sym_free[k]`` never set, and no word for subband *k* taken, while
        partition *k* has not been enabled since the last ``rst_n``
    * - AHB-Lite
-     - ERROR in two cycles, an idle slave ready with OKAY, at most 256 wait
-       states, and no X in a data phase
+     - ERROR in two cycles, at most 256 wait states, and no X in a data phase.
+       The slave's ``ahb_hreadyout`` high while ``hresetn`` is low, looked at
+       1 ps after the assertion, after each ``hclk`` edge and after each change.
+       ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY at every ``hclk`` edge at
+       which the slave owns no data phase, from the release of ``hresetn`` on
    * - watchdog
      - a cycle limit derived from the case length, and a stop after 40 failures
 
@@ -134,9 +154,21 @@ time 0 and include the resets, the twiddle load, the filter synthesis and
        play, late and early symbols, a partition stopped and enabled again, a
        saturated FIR and ``hresetn`` swept while the case plays. The checks of
        the case are listed in the second table below.
-     - DR-1 to DR-5, R2-1 to R2-5
+     - DR-1 to DR-5, R2-1 to R2-5, PF-1, PF-2
    * - ``+test=regs +verilator+rand+reset+2``
-     - Reset value of every register, writable bits, distinct values in all six
+     - Reset value of every register. ``hresetn`` alone from an idle bus,
+       three times: a write of ``FILTER0`` driven in the first ``hclk`` cycle
+       after the release, with reads of ``FILTER0`` and ``ID`` behind it (the
+       write must get ERROR and leave ``FILTER0`` as it was, the reads OKAY
+       with the right data); a read of ``FILTER0`` in that cycle after a read of
+       ``ID`` (ERROR, never OKAY with the data of the read before the reset);
+       the write one cycle later (OKAY, with its effect). The bench fails when
+       an address phase is not sampled on the planned edge. ``hresetn`` then
+       falls in the wait states of a write, and both resets are released
+       together with the same write in the first cycle, which must get ERROR;
+       the reads behind it may get ERROR while the ``clk`` side is not yet
+       alive, and ``FILTER0`` must read its reset value once the registers
+       answer. Writable bits, distinct values in all six
        partitions against aliasing (written while the twiddle table loads, so
        that forwarded writes meet the synthesizer's writes on the ``cw_`` bus),
        ``MODE`` written while enabled, read-only
@@ -164,6 +196,12 @@ time 0 and include the resets, the twiddle load, the filter synthesis and
        The sequence runs twice, the second time with the second ``sym_sync`` one
        cycle later, so that the word stays in the skid entry for an odd and an
        even number of cycles.
+       Partitions 0 and 1 are then enabled at 60 kHz with 256 points (partition
+       1 with a new filter), ``sym_sync`` restarts the count, and partition 0
+       takes symbols for slots 3 and 4, so that both its buffers wait. 200
+       cycles later a word of subband 0 with its start bit clear must be taken
+       within 16 cycles and set ``ERROR[6]`` within 64, and a symbol of
+       partition 1 must then be taken whole within 600 cycles.
        A start word for a disabled partition must hold the input.
        After an ``rst_n`` reset, which clears every bank, the run plays the
        ``first_filter`` case. Partition 4 is enabled with no bank and gets its
@@ -172,7 +210,7 @@ time 0 and include the resets, the twiddle load, the filter synthesis and
        to 10,999, around the start of partition 4's first symbol at 9,024.
        ``TIME`` must then read half subframe 0 and a cycle between the bench's
        counts from the ``sym_sync`` edge at the start and end of the read.
-     - DR-3, DR-4, DR-5
+     - DR-3, DR-4, DR-5, PF-1 to PF-3
 
 The ``align`` run applies the resets in this order before it plays its case.
 Traffic here means the setup writes of the case without the wait for ``SYNTH``,
@@ -194,15 +232,17 @@ order has its bank, and the run waits for 300 of them before each reset.
    * - both resets in traffic
      - Both resets together at their minimum lengths in traffic, then their
        start swept over one register write, with a read driven in the first
-       ``hclk`` cycle after ``hresetn``. In every other step ``rst_n`` is held past
-       the end of ``hresetn``, so that the read meets a ``clk`` side still in
-       reset and must get ERROR.
+       ``hclk`` cycle after ``hresetn``, which the slave samples in its own reset
+       and must answer with ERROR. In every other step ``rst_n`` is held past
+       the end of ``hresetn``, so that the transfers behind the read meet a
+       ``clk`` side still in reset.
    * - ``hresetn`` while the case plays
      - After sample 100,000, clear of the case's timed writes, ``hresetn`` alone
        at 8 cycles, its start swept in half ``hclk`` cycles over one register
-       write, with a read driven in the first cycle after each reset. The read
-       must get OKAY with the old or the new value, and the same value 64 cycles
-       later. The case around it stays bit-exact.
+       write, with two reads of ``FILTER0`` driven from the first cycle after
+       each reset. The first must get ERROR, the second OKAY with the old or the
+       new value, and the same value 64 cycles later. The case around it stays
+       bit-exact.
 
 The case then runs as its procedure states. It is compared from sample 0 to
 84,999, from 86,000 to 105,999, from 174,616 to 177,615 and from 244,260 to
@@ -300,8 +340,6 @@ rule given.
        correct OKAY
    * - a transfer in flight when ``rst_n`` falls
      - ERROR or OKAY, never lost, and a write must not land after the reset
-   * - an access in the first ``hclk`` cycle after ``hresetn`` alone
-     - OKAY with the correct data, after any number of wait states
    * - ``MODE`` written while enabled, with enable still set
      - the register keeps its value, as the write does not take effect
    * - ``STATUS`` bit 25 while the twiddles are computed after reset
@@ -1586,3 +1624,128 @@ up to 4.0 ps (1.4 ps on average) below those of a session of the fast corner
 alone, as the coupling check times it (8.56 against 10.13 ps on
 ``u_coef_synth.window_q[12]/SI`` on release 3.0's layouts). The flat hold figure
 is therefore the more pessimistic of the two, and it is kept as measured.
+
+Release 3.2
+-----------
+
+Release 3.2 changes the AHB-Lite slave and the partition's symbol input, and
+``ID`` reads 0x7D5E0605. Every check of release 3.1 stays, and the first access
+after ``hresetn`` now expects ERROR, as the interface specifies.
+
+The bus model
+^^^^^^^^^^^^^
+
+Both benches take ``ahb_hready`` from a bus model instead of tying it to
+``ahb_hreadyout``. In ``txdfe_tb`` it is ``ahb_bus`` (table above), and the
+four-state bench carries the same decoding with another slave of two wait
+states. With the default slave's HREADY high after reset, an address phase that
+the master drives on the first ``hclk`` edge after ``hresetn`` rises is sampled on
+the second, where the slave is still in its own reset, as on a bus. Transfers
+to another slave go ahead of 12% of the master's transfers in every run, so the
+slave also sees its address phases held by another slave's wait states.
+
+New checks
+^^^^^^^^^^
+
+Each check below failed on release 3.1's RTL (``949d3d4``) with the new bench,
+and passes on release 3.2's. Each also failed on a copy of release 3.2's RTL
+with its own fault put back alone, while the other checks passed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where
+     - first failure on release 3.1's RTL
+   * - an address phase in the first ``hclk`` cycle after ``hresetn`` gets ERROR
+       and has no effect, the transfers behind it are served, and one in the
+       second cycle is served with its effect
+     - ``regs`` (``hresetn`` alone and with ``rst_n`` released together);
+       ``align``, the first access of every ``hresetn`` step; the four-state
+       run, which reads ``ID`` in the first cycle after each ``hresetn``
+     - ``write of FILTER0 in the first hclk cycle after hresetn ended with
+       code 0, not ERROR``; ``read of FILTER0 in the first hclk cycle after
+       hresetn ended OKAY with 7d5e0604``; four-state: ``read in the first hclk
+       cycle after hresetn ended with hresp 0``
+   * - ``ahb_hreadyout`` high while ``hresetn`` is low, also from an assertion
+       in the slave's wait states, and high with OKAY when the slave owns no
+       data phase
+     - the bus model in every run; ``regs`` asserts ``hresetn`` in a write's
+       wait states; the four-state run at every falling ``hclk`` edge
+     - ``slave hreadyout 0 hresp 0 with no data phase of its own`` at the
+       first ``hclk`` edge after the first release in all seven runs;
+       ``slave hreadyout 0 while hresetn is low, asserted in its data phase``
+   * - a word with no symbol open is taken at once and flagged while both
+       buffers of its partition wait, and the other subbands flow
+     - ``regs``
+     - ``ERROR reads 00000000 81 cycles after the stray word was taken,
+       expected 00000040``; ``1 of partition 1's 256 words taken in 600 cycles
+       after the stray word``
+
+On release 3.2's RTL the stray word was taken 2 cycles after it was offered,
+``ERROR`` read 0x00000040 34 cycles after that, and partition 1's symbol was
+taken in 256 cycles. In ``align`` every first access after
+``hresetn`` got ERROR (21 with both resets, 16 with ``hresetn`` alone), and 20 of
+the 21 first accesses after ``rst_n`` alone had their address phase in the first
+``hclk`` cycle.
+
+Results
+^^^^^^^
+
+One run of the sign-off command's bench, coverage and mutant groups on the RTL,
+four runs at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - transfers to another slave
+   * - ``workload``
+     - 151,988
+     - 6.9
+     - 231
+   * - ``align``
+     - 911,844
+     - 38.8
+     - 190
+   * - ``regs``
+     - 178,424
+     - 6.9
+     - 110
+   * - ``clip``
+     - 328,771
+     - 11.0
+     - 24
+   * - ``workload``, ``partial``
+     - 177,972
+     - 6.9
+     - 82
+   * - ``workload``, ``rewrite``
+     - 119,569
+     - 4.4
+     - 27
+   * - ``workload``, ``reset_shift``
+     - 115,470
+     - 4.0
+     - 29
+   * - all seven
+     -
+     - 79.0
+     -
+
+``regs`` gains 2,800 cycles. Lines were covered at 99.71% (1,746 of 1,751) and
+branches at 99.10% (658 of 664). Mutants: 29 of 30 caught in all modules and 20
+of 20 in control logic; the survivor is ``fir_coef``'s ``!we`` stuck at 1, whose
+analysis is given under release 2.0. The partition's bench (the same seven runs
+through ``txdfe_tb.dut.u_subband0`` to ``u_subband5``) and the four-state reset
+run pass as well.
+
+Weaknesses that remain
+^^^^^^^^^^^^^^^^^^^^^^
+
+The seven runs still take about 80 s against the sign-off command's goal of 40
+s. The four-state bench carries its own copy of the bus model's decoding, since
+its make target builds it from one file. A master that drives an address phase
+while ``hresetn`` is still low is outside AHB-Lite, and no bench makes one.

@@ -6,7 +6,7 @@ module txdfe_xprop_tb;
   localparam int RESET_HCLK_CYCLES = 8;
   localparam int RUN_CLK_CYCLES = 3000;
   localparam int WAIT_LIMIT = 256;
-  localparam logic [31:0] ID_VALUE = 32'h7D5E0604;
+  localparam logic [31:0] ID_VALUE = 32'h7D5E0605;
   localparam realtime DRIVE_DELAY = 0.001;
 
   logic        clk = 1'b0;
@@ -31,6 +31,7 @@ module txdfe_xprop_tb;
   logic [2:0]  ahb_hburst = '0;
   logic [3:0]  ahb_hprot = 4'b0011;
   logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
   logic        ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
@@ -61,7 +62,7 @@ module txdfe_xprop_tb;
     .ahb_hburst   (ahb_hburst),
     .ahb_hprot    (ahb_hprot),
     .ahb_hwdata   (ahb_hwdata),
-    .ahb_hready   (ahb_hreadyout),
+    .ahb_hready   (ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata   (ahb_hrdata),
     .ahb_hresp    (ahb_hresp),
@@ -69,6 +70,39 @@ module txdfe_xprop_tb;
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
+
+  // bus: HREADY is the HREADYOUT of the slave that owns the data phase, the default slave's
+  // high one when none does; a NONSEQ with ahb_hsel low goes to another slave, which adds
+  // OTHER_WAITS wait states
+  localparam int OTHER_WAITS = 2;
+
+  typedef enum logic [1:0] {
+    NONE,
+    SLAVE,
+    OTHER
+  } owner_t;
+
+  owner_t owner = NONE;
+  int     other_waits = 0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      owner <= NONE;
+    end else if (ahb_hready) begin
+      if (ahb_htrans[1] && ahb_hsel) begin
+        owner <= SLAVE;
+      end else if (ahb_htrans[1]) begin
+        owner <= OTHER;
+        other_waits <= OTHER_WAITS;
+      end else begin
+        owner <= NONE;
+      end
+    end else if (owner == OTHER) begin
+      other_waits <= other_waits - 1;
+    end
+  end
+
+  assign ahb_hready = owner == SLAVE ? ahb_hreadyout : owner == OTHER ? other_waits == 0 : 1'b1;
 
   // clocks at their functional periods, hclk slightly off 2 ns so the phase walks
   always #0.339 clk = ~clk;
@@ -110,6 +144,8 @@ module txdfe_xprop_tb;
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail($sformatf("ahb_hreadyout %b, ahb_hresp %b", ahb_hreadyout, ahb_hresp));
     end
+    if (hresetn === 1'b0 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b while hresetn is low", ahb_hreadyout));
   end
 
   // resets at their minimum lengths, asserted between clock edges
@@ -121,30 +157,45 @@ module txdfe_xprop_tb;
     clk_known = 1'b1;
   endtask
 
+  // the read in the first cycle after the release is sampled in the slave's own reset and
+  // must be refused
   task automatic reset_hclk();
+    logic [31:0] data;
+    logic        error;
     @(posedge hclk);
     #0.1 hresetn = 1'b0;
     repeat (RESET_HCLK_CYCLES) @(posedge hclk);
     #0.1 hresetn = 1'b1;
     hclk_known = 1'b1;
+    read(12'h000, data, error, 1'b0);
+    if (error !== 1'b1)
+      fail($sformatf("read in the first hclk cycle after hresetn ended with hresp %b", error));
   endtask
 
-  // one single read; hrdata counts only in an OKAY data phase
-  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic error);
+  // one single read, optionally behind a transfer to another slave; hrdata counts only in an
+  // OKAY data phase
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic error,
+                      input logic behind_other);
     int waits = 0;
     @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) begin
+    while (ahb_hready !== 1'b1) begin
       if (++waits > WAIT_LIMIT) begin
-        fail("slave never ready for an address phase");
+        fail("bus never ready for an address phase");
         return;
       end
+      @(posedge hclk);
+    end
+    if (behind_other) begin
+      ahb_hsel <= #DRIVE_DELAY 1'b0;
+      ahb_haddr <= #DRIVE_DELAY 12'h800;
+      ahb_htrans <= #DRIVE_DELAY 2'b10;
       @(posedge hclk);
     end
     ahb_hsel <= #DRIVE_DELAY 1'b1;
     ahb_haddr <= #DRIVE_DELAY addr;
     ahb_htrans <= #DRIVE_DELAY 2'b10;
     @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) @(posedge hclk);
+    while (ahb_hready !== 1'b1) @(posedge hclk);
     ahb_hsel <= #DRIVE_DELAY 1'b0;
     ahb_htrans <= #DRIVE_DELAY 2'b00;
     waits = 0;
@@ -154,7 +205,7 @@ module txdfe_xprop_tb;
         fail("read never completed");
         return;
       end
-    end while (ahb_hreadyout !== 1'b1);
+    end while (ahb_hready !== 1'b1);
     error = ahb_hresp;
     data = ahb_hrdata;
     if (!error && $isunknown(data))
@@ -190,11 +241,11 @@ module txdfe_xprop_tb;
 
     // a read while the twiddle table is broadcast, and one after
     repeat (100) @(posedge clk);
-    read(12'h000, data, error);
+    read(12'h000, data, error, 1'b1);
     if (error || data !== ID_VALUE)
       fail($sformatf("ID reads %h (error %b)", data, error));
     repeat (RUN_CLK_CYCLES) @(posedge clk);
-    read(12'h008, data, error);
+    read(12'h008, data, error, 1'b1);
     if (error)
       fail("STATUS read ended with ERROR");
 
