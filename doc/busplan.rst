@@ -555,12 +555,12 @@ station b (41.4 ps). The record gives every segment.
 Coupling estimate
 ^^^^^^^^^^^^^^^^^
 
-From release 3.1 every segment is also timed flat with the coupling estimate of
+Every segment is also timed flat with the coupling estimate of
 ``make check-coupling`` (:doc:`integration`, section "Crosstalk on the buses"):
 each coupling counted twice at setup and not at all at hold on signal nets. In
 release 3.0 nine segments missed under it, by up to 90.7 ps
-(:doc:`../runs/coupling-01-release-3.0`). Release 3.1's top closes all but one
-in the top's routing (:doc:`../runs/txdfe-12-coupling`):
+(:doc:`../runs/coupling-01-release-3.0`). The top's routing closes most of them
+(:doc:`../runs/txdfe-12-coupling`):
 
 - Station b's symbol word leaves through one inverter for each of partitions 2
   and 5, placed in the station (``flow/txdfe/station_drivers.tcl``), so no cell
@@ -572,16 +572,20 @@ in the top's routing (:doc:`../runs/txdfe-12-coupling`):
 - The pass after the routed repair times every bus net with the estimate at the
   slow corner and sizes and buffers its repeaters
   (``flow/txdfe/eco_signoff.tcl``).
+- In the partition, the write bus and timing port registers stand at their pins
+  (:doc:`../runs/subband-12-port-registers`).
 
-The write bus from the hub to partitions 2 and 5 still misses under the
-estimate: its last 25 ps lie in the partition's own input buffer, which the
-reused partition keeps, and it is listed as open. The table gives each
-segment's slack without and with the estimate, the layers of its worst
-estimated setup path and how many of that path's top-level nets take the rule,
-as ``scripts/segment_layers`` wrote it from the release run's coupling check and
-final DEF.
+Release 3.2 misses the estimate on seven segments. The write bus from the hub to
+partitions 2 and 5 misses by 12.5 ps on a path in which the partition's input
+buffer and three hold buffers take 106 ps; six others miss by 0.5 to 1.9 ps on top
+paths that the pass leaves, because it stops on the worst endpoint. All are
+listed as open. The table gives each segment's slack without and with the
+estimate, the layers of its worst estimated setup path and how many of that
+path's top-level nets take the rule, as ``scripts/segment_layers`` wrote it from
+the coupling check and final DEF of a build equal to the release run's (both
+final DEFs byte for byte).
 
-.. list-table:: Segments under the coupling estimate, release 3.1 (flat, setup at SS, hold at FF)
+.. list-table:: Segments under the coupling estimate, release 3.2 (flat, setup at SS, hold at FF)
    :header-rows: 1
 
    * - bus
@@ -594,349 +598,348 @@ final DEF.
      - nets under the spacing rule
    * - sym
      - steer to p0 p3
-     - 54.7
-     - 25.1
-     - 78.7
-     - 68.0
-     - M4 10, M5 8, M6 333, M7 146
-     - 0 of 9
+     - 55.7
+     - -1.3
+     - 81.6
+     - 76.7
+     - M3 8, M4 12, M6 334, M7 148
+     - 0 of 10
    * - sym
      - steer to station a
-     - 83.3
-     - 34.4
-     - 78.9
-     - 66.3
-     - M2 40, M3 10, M4 128
-     - 0 of 8
+     - 87.6
+     - 37.8
+     - 77.7
+     - 57.4
+     - M2 14, M3 12, M4 70, M5 7, M6 171
+     - 0 of 14
    * - sym
      - station a to p1 p4
-     - 90.7
-     - 40.8
-     - 83.0
-     - 67.6
-     - M2 21, M3 77, M4 129, M5 92, M6 9
-     - 5 of 7
+     - 104.2
+     - 34.3
+     - 77.8
+     - 74.0
+     - M2 72, M3 160, M4 46, M5 9, M6 26
+     - 3 of 6
    * - sym
      - station a to station b
-     - 92.3
-     - 26.1
-     - 62.2
-     - 48.5
-     - M2 169, M3 29, M4 65
-     - 3 of 8
+     - 108.5
+     - 6.5
+     - 74.4
+     - 60.3
+     - M2 105, M3 25, M4 69, M5 15, M6 30
+     - 1 of 9
    * - sym
      - station b to p2 p5
-     - 89.7
-     - 28.1
-     - 88.0
-     - 72.0
-     - M2 51, M3 155, M4 10, M5 8
-     - 2 of 7
+     - 87.2
+     - 33.8
+     - 82.8
+     - 65.9
+     - M3 58, M4 9, M6 34, M7 100
+     - 2 of 6
    * - ready
      - p0 p3 to steer
-     - 107.5
-     - 103.2
-     - 82.5
-     - 77.2
-     - M2 19, M4 14, M5 7, M7 150
+     - 93.2
+     - 33.7
+     - 84.0
+     - 75.1
+     - M2 26, M3 18, M4 26, M5 20, M6 9, M7 148
      - 0 of 12
    * - ready
      - p1 p4 to station a
-     - 134.0
-     - 89.3
-     - 65.2
-     - 54.9
-     - M2 15, M3 94, M4 76, M5 58, M6 14, M7 29
+     - 117.8
+     - 82.8
+     - 55.7
+     - 48.4
+     - M2 17, M3 32, M4 63, M5 85, M6 16, M7 59
      - 0 of 10
    * - ready
      - p2 p5 to station b
-     - 158.2
-     - 132.6
-     - 53.4
-     - 43.2
-     - M3 48, M4 22, M5 34, M6 66, M7 79
-     - 0 of 8
+     - 141.7
+     - 100.9
+     - 56.3
+     - 45.2
+     - M2 12, M3 50, M4 100, M5 88, M6 7, M7 43
+     - 0 of 9
    * - cw
      - hub to p2 p5
-     - 45.8
-     - -22.7
-     - 105.5
-     - 91.1
-     - M2 195, M3 30, M4 64, M5 7, M6 30, M7 144
-     - 4 of 13
+     - 37.7
+     - -12.5
+     - 94.8
+     - 90.0
+     - M2 236, M3 40, M4 31, M5 6, M6 43, M7 144
+     - 6 of 14
    * - cw
      - hub to station b
-     - 160.6
-     - 80.6
-     - 84.8
-     - 67.0
-     - M2 107, M3 7, M4 55, M5 79, M6 34, M7 18
+     - 146.4
+     - 61.8
+     - 89.0
+     - 71.9
+     - M2 170, M3 90, M4 32, M5 26
      - 5 of 9
    * - cw
      - station b to p1 p4
-     - 76.9
-     - 15.1
-     - 131.5
-     - 118.4
-     - M2 49, M3 12, M4 143, M5 11, M6 85, M7 144
-     - 5 of 10
+     - 56.0
+     - 7.9
+     - 135.5
+     - 103.0
+     - M2 156, M3 15, M4 84, M6 33, M7 143
+     - 3 of 12
    * - cw
      - station b to station a
-     - 146.8
-     - 63.8
-     - 75.6
-     - 62.1
-     - M2 113, M4 18, M6 55
-     - 0 of 6
+     - 126.3
+     - 21.2
+     - 60.5
+     - 49.9
+     - M2 107, M4 86, M6 20
+     - 0 of 7
    * - cw
      - station a to p0 p3
-     - 92.3
-     - 20.8
-     - 113.9
-     - 79.2
-     - M3 8, M4 71, M6 41, M7 144
+     - 92.2
+     - 36.1
+     - 112.7
+     - 95.7
+     - M2 74, M3 13, M6 36, M7 143
      - 0 of 7
    * - tim
      - hub to station b
-     - 174.5
-     - 81.6
-     - 155.2
-     - 105.4
-     - M2 48, M3 60, M4 51, M5 35, M6 106
-     - 5 of 8
+     - 116.5
+     - 20.6
+     - 186.1
+     - 120.1
+     - M2 9, M3 163, M4 37, M5 8, M6 199, M7 84
+     - 5 of 10
    * - tim
      - station b to station a
-     - 207.3
-     - 115.5
-     - 106.4
-     - 77.8
-     - M2 148, M4 29, M6 29
+     - 193.3
+     - 116.6
+     - 122.7
+     - 93.6
+     - M2 155, M4 13, M6 31
      - 3 of 6
    * - tim
      - station a to p0 p3
-     - 147.1
-     - 111.5
-     - 109.1
-     - 89.4
-     - M2 10, M3 6, M4 48, M6 125, M7 147
-     - 0 of 9
+     - 129.5
+     - 91.9
+     - 105.2
+     - 89.1
+     - M2 39, M3 10, M4 16, M6 48, M7 144
+     - 0 of 7
    * - tim
      - station b to p1 p4
-     - 131.2
-     - 89.3
-     - 110.4
-     - 92.1
-     - M2 72, M4 26, M5 8, M6 111, M7 146
+     - 96.5
+     - 56.2
+     - 94.1
+     - 87.0
+     - M2 71, M3 135, M4 75, M5 28, M6 81
      - 0 of 9
    * - tim
      - hub to p2 p5
-     - 95.1
-     - 26.9
-     - 128.4
-     - 97.6
-     - M2 29, M3 105, M4 66, M5 58
-     - 0 of 8
+     - 51.9
+     - -1.3
+     - 99.3
+     - 86.5
+     - M2 13, M3 84, M4 8, M5 70, M6 82, M7 12
+     - 0 of 10
    * - smp
      - p0 p3 to station a
-     - 181.1
-     - 92.8
-     - 55.5
-     - 43.0
-     - M3 79, M4 33, M5 80, M6 31
+     - 172.4
+     - 85.3
+     - 58.1
+     - 39.3
+     - M2 34, M3 70, M5 87, M6 37
      - 0 of 5
    * - smp
      - station a to station b
-     - 156.9
-     - 41.5
-     - 84.7
-     - 63.3
-     - M2 116, M3 9, M4 75, M6 19
-     - 2 of 7
+     - 97.3
+     - -0.5
+     - 111.9
+     - 65.0
+     - M2 174, M3 8, M4 20, M6 21
+     - 2 of 8
    * - smp
      - station b to hub, p0 p3
-     - 146.8
-     - 44.2
-     - 82.0
-     - 71.4
-     - M2 150, M3 23, M4 47
-     - 2 of 7
+     - 130.0
+     - 2.2
+     - 116.8
+     - 83.7
+     - M2 137, M3 17, M4 38, M6 22
+     - 1 of 8
    * - smp
      - p1 p4 to station b
-     - 140.7
-     - 54.2
-     - 46.5
-     - 30.0
-     - M2 15, M3 59, M4 64, M5 101
+     - 153.3
+     - 59.3
+     - 58.8
+     - 43.4
+     - M2 30, M3 32, M4 29, M5 128, M6 23
      - 0 of 5
    * - smp
      - station b to hub, p1 p4
-     - 110.6
-     - 39.1
-     - 79.8
-     - 73.1
-     - M2 191, M3 8, M4 6
-     - 0 of 8
+     - 105.2
+     - -1.3
+     - 75.9
+     - 70.4
+     - M2 115, M3 5, M4 77
+     - 0 of 9
    * - smp
      - p2 p5 to hub
-     - 106.0
-     - 54.8
-     - 76.0
-     - 44.9
-     - M2 24, M3 30, M4 19, M5 162, M6 81, M7 74
-     - 4 of 16
+     - 91.2
+     - 5.3
+     - 78.9
+     - 49.8
+     - M2 36, M3 154, M4 56, M5 38, M6 6, M7 46
+     - 5 of 13
    * - first
      - p0 p3 to station a
-     - 218.9
-     - 172.0
-     - 73.5
-     - 64.3
-     - M2 25, M5 114, M6 47, M7 44
+     - 225.7
+     - 153.5
+     - 58.3
+     - 46.6
+     - M4 31, M5 157, M6 47
      - 0 of 5
    * - first
      - station a to station b
-     - 180.0
-     - 100.8
-     - 125.0
-     - 89.9
-     - M2 100, M3 6, M4 67, M6 49
-     - 3 of 7
-   * - first
-     - station b to hub, p0 p3
-     - 160.6
-     - 62.8
-     - 178.1
-     - 136.1
-     - M3 65, M4 88, M5 23, M6 108, M7 24
+     - 202.9
+     - 118.6
+     - 111.9
+     - 91.1
+     - M2 176, M3 9, M4 32
      - 4 of 7
    * - first
+     - station b to hub, p0 p3
+     - 144.1
+     - 21.0
+     - 184.3
+     - 116.7
+     - M2 135, M3 89, M4 53, M5 35, M6 10
+     - 4 of 8
+   * - first
      - p1 p4 to station b
-     - 222.2
-     - 169.6
-     - 61.4
-     - 34.4
-     - M2 26, M3 54, M4 50, M5 104, M6 6
-     - 0 of 5
+     - 169.1
+     - 84.2
+     - 67.6
+     - 53.4
+     - M2 32, M3 26, M4 10, M5 75, M6 42, M7 55
+     - 0 of 6
    * - first
      - station b to hub, p1 p4
-     - 160.7
-     - 42.6
-     - 154.8
-     - 104.3
-     - M2 45, M3 8, M4 82, M5 9, M6 69, M7 8
-     - 0 of 7
+     - 134.8
+     - 10.6
+     - 159.3
+     - 102.0
+     - M2 104, M3 22, M4 72, M5 40, M6 16, M7 41
+     - 0 of 8
    * - first
      - p2 p5 to hub
-     - 175.3
-     - 128.2
-     - 89.8
-     - 85.9
-     - M2 55, M3 10, M4 36, M5 87, M6 6
-     - 1 of 10
+     - 91.2
+     - 5.3
+     - 103.1
+     - 91.4
+     - M2 36, M3 154, M4 56, M5 38, M6 6, M7 46
+     - 5 of 13
    * - sts
      - p0 p3 to station a
-     - 159.6
-     - 62.4
-     - 60.5
-     - 37.9
-     - M2 26, M3 97, M4 8, M5 61, M6 51
-     - 0 of 6
+     - 200.5
+     - 104.6
+     - 62.7
+     - 43.3
+     - M2 15, M3 48, M4 20, M5 77, M6 54, M7 30
+     - 0 of 4
    * - sts
      - station a to station b
-     - 178.2
-     - 61.8
-     - 97.9
-     - 66.2
-     - M2 167, M3 5, M4 29, M6 15
-     - 0 of 7
+     - 156.3
+     - 27.5
+     - 114.4
+     - 74.6
+     - M2 91, M3 8, M4 107
+     - 0 of 6
    * - sts
      - station b to hub
-     - 70.8
-     - 34.9
-     - 155.0
-     - 106.6
-     - M2 14, M3 12, M4 97, M6 124, M7 88
-     - 4 of 13
+     - 60.7
+     - -1.9
+     - 135.9
+     - 81.9
+     - M2 33, M3 60, M4 54, M5 94, M6 125, M7 236
+     - 6 of 15
    * - sts
      - p1 p4 to station b
-     - 182.2
-     - 87.2
-     - 48.1
-     - 34.3
-     - M2 31, M3 69, M4 29, M5 40, M6 23, M7 49
+     - 197.3
+     - 102.7
+     - 62.4
+     - 42.5
+     - M3 90, M5 37, M6 85, M7 31
      - 0 of 5
    * - sts
      - p2 p5 to hub
-     - 165.6
-     - 41.5
-     - 82.4
-     - 68.4
-     - M2 70, M3 151, M4 6, M5 10, M6 10
-     - 3 of 6
+     - 80.4
+     - -1.5
+     - 88.2
+     - 64.2
+     - M2 14, M3 153, M4 57, M5 63, M6 26, M7 35
+     - 2 of 13
    * - free
      - p0 p3 to steer
-     - 270.0
-     - 246.7
-     - 72.1
-     - 56.8
-     - M2 17, M3 6, M4 6, M6 80, M7 153
-     - 0 of 4
+     - 254.4
+     - 230.9
+     - 79.6
+     - 68.9
+     - M2 19, M5 13, M6 94, M7 147
+     - 0 of 5
    * - free
      - p1 p4 to station a
-     - 172.5
-     - 131.1
-     - 121.3
-     - 85.0
-     - M2 35, M3 54, M4 48, M5 105, M6 47
+     - 192.7
+     - 163.2
+     - 99.3
+     - 51.8
+     - M2 35, M3 37, M4 44, M5 122, M6 50
      - 0 of 6
    * - free
      - p2 p5 to station b
-     - 215.1
-     - 182.9
-     - 103.8
-     - 63.6
-     - M2 47, M3 9, M4 61, M6 11
-     - 0 of 4
+     - 170.7
+     - 87.3
+     - 57.2
+     - 36.9
+     - M2 17, M3 96, M4 109, M5 61, M6 7
+     - 0 of 7
    * - free
      - station b to station a
-     - 198.1
-     - 127.6
-     - 131.5
-     - 102.4
-     - M2 154, M4 51
+     - 211.1
+     - 149.5
+     - 123.2
+     - 87.8
+     - M2 60, M4 91, M6 47
      - 0 of 6
    * - free
      - station a to steer
-     - 344.0
-     - 334.4
-     - 49.2
-     - 39.1
-     - M4 159
+     - 281.5
+     - 269.0
+     - 75.6
+     - 66.4
+     - M2 95, M3 6, M4 17, M6 47
      - 0 of 4
    * - event
      - steer to station a
-     - 295.3
-     - 251.3
-     - 93.9
-     - 84.4
-     - M2 65, M4 71, M6 24
+     - 286.4
+     - 233.4
+     - 83.7
+     - 81.1
+     - M2 63, M4 98
      - 0 of 5
    * - event
      - station a to station b
-     - 232.1
-     - 159.5
-     - 110.2
-     - 86.4
-     - M2 117, M4 74, M6 23
+     - 218.4
+     - 145.4
+     - 101.3
+     - 88.0
+     - M2 60, M4 155
      - 0 of 6
    * - event
      - station b to hub
-     - 144.3
-     - 100.8
-     - 137.2
-     - 109.2
-     - M2 18, M3 25, M4 69, M5 42, M6 196, M7 564
-     - 0 of 29
-
+     - 63.6
+     - 15.9
+     - 155.0
+     - 123.7
+     - M2 13, M3 13, M4 101, M5 96, M6 161, M7 895
+     - 0 of 30
 No partition carries a feedthrough. Every bus reaches the north row over the
 south row on M7, which the partitions leave free.
 

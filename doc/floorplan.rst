@@ -159,6 +159,14 @@ west. The sample output goes east to the hub, beside the interpolator and NCO.
 ``clk`` lands 100.67 um from the west edge, near the middle of the edge, which
 keeps the partition's own tree short in both directions.
 
+The write bus and timing port registers (``cw_valid_q``, ``cw_addr_q``,
+``cw_data_q``, ``strobe_q``, ``subframe_q``) are placed in two inclusive regions
+5.4 um deep along the south edge, over their pins' span and 2 um beyond it.
+Left to the placer, they stood among their loads in ``sb_regs`` up to 60 um
+north, and the input buffer's wire to them carried most of the write bus
+segment's coupling (:doc:`../runs/subband-12-port-registers`). Their outputs
+cross the partition on a path with a whole cycle.
+
 Port budgets
 ------------
 

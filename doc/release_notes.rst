@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 mends three faults at the ports of release 3.1 and lays out both
+levels again. ``ID`` reads 0x7D5E0605.
+
+- The AHB-Lite slave holds ``ahb_hreadyout`` high from the assertion of
+  ``hresetn``. An address phase that it samples while it is in reset, which
+  includes a transfer that a master starts in the first ``hclk`` cycle after
+  ``hresetn`` rises, gets the two-cycle ERROR response and has no effect. In
+  release 3.1 such a transfer ended OKAY without effect, or with the last read's
+  data, and ``ahb_hreadyout`` was low through the reset.
+- A partition takes every symbol word that is not a start word at once: a word
+  with no symbol open is dropped with the protocol error flagged. In release 3.1
+  such a word waited for an EMPTY buffer and held the whole symbol input, for up
+  to most of a half subframe.
+- Both testbenches drive ``ahb_hready`` from a bus model, so the access in the
+  first cycle after each reset runs as on a bus; the ``regs`` run checks the
+  three faults.
+- The flow gate of ``make test`` fails on router violations and open wiring of
+  either level's final layout unless ``signoff/pending`` lists them, and on a
+  missing or stale layout report (``make check-flow-gate-negative``).
+- The partition's write bus and timing port registers stand at their pins.
+  Under the coupling estimate the write bus from the hub to partitions 2 and 5
+  gains about 28 ps against the same top without them, and the check stays
+  open (:doc:`../runs/subband-12-port-registers`, :doc:`../runs/release-3.2`).
+- The interface gives the latest cycle at which a symbol's last word can be
+  taken for its slot, and closes ten points that it left open or stated
+  wrongly.
+
 Release 3.1
 -----------
 

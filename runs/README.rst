@@ -647,3 +647,37 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0 / 0
      - 0
      - 8,184.8 / 3,302.0
+   * - :doc:`bench-02-port-faults`
+     - txdfe
+     - bench of release 3.1's RTL with the bus model: 0 of 7 runs pass; the
+       mended RTL: 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`subband-12-port-registers`
+     - both
+     - final, first layout of the mended RTL (bec9bdf); flat worst bus segment
+       under the estimate -40.6 ps, 9 segments failing
+     - 11.5 / 8.2
+     - 0.0
+     - 10.9 / 10.3
+     - not recorded
+     - not recorded
+     - 0
+     - 8,206.2 / 3,198.1
+   * - :doc:`subband-12-port-registers`
+     - both
+     - final, write bus and timing port registers at the partition's pins
+       (0ecc1f0); flat worst bus segment under the estimate -12.5 ps, 7
+       segments failing
+     - 5.7 / 12.6
+     - 0.0
+     - 7.4 / 10.2
+     - 6 / 1
+     - 0 / 0
+     - 0
+     - 8,221.8 / 3,183.4
