@@ -176,7 +176,10 @@ netlists and their parasitics. ``scripts/power_config`` writes each run's
 configuration from the level's sign-off configuration: the case's run, its window
 and, for the partition, the measured instance. The window spans the case's checked
 output samples (``scripts/power_window`` finds the ``clk`` edges that load the
-first and the last into the output register), the same for every release. Each
+first and the last into the output register). Release 3.2's bench, with its
+AHB-Lite bus model, plays both cases 14 and -24 cycles from where the earlier
+benches played them, so its windows differ by as much from those of release
+1.1 and earlier runs. Each
 case takes six partition runs, one for each instance, and one run of the top, and
 ``scripts/power_sum`` adds the partitions and the top's own cells and shows the
 SRAM macros apart. ``make power-1.1`` does the same on release 1.1's layouts.

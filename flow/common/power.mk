@@ -11,10 +11,16 @@ POWER_ROOT := build/power/$(POWER_RELEASE)
 POWER_CASES := workload partial
 POWER_INSTANCES := u_subband0 u_subband1 u_subband2 u_subband3 u_subband4 u_subband5
 
-# first and last checked sample of each case, from scripts/power_window; the
-# same windows serve every release
+# first and last checked sample of each case, from scripts/power_window. The
+# bus model of release 3.2's bench moves the cases by 14 and -24 cycles; the
+# earlier benches, release 1.1's among them, keep the first pair
+ifeq ($(POWER_RELEASE),1.1)
 WINDOW_workload := 96919.761 103021.761
 WINDOW_partial := 114561.999 120663.999
+else
+WINDOW_workload := 96929.253 103031.253
+WINDOW_partial := 114545.727 120647.727
+endif
 
 .PHONY: power
 power: $(foreach case,$(POWER_CASES),$(POWER_ROOT)/$(case).tsv)
