@@ -681,3 +681,28 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0 / 0
      - 0
      - 8,221.8 / 3,183.4
+   * - :doc:`subband-12-port-registers`
+     - both
+     - final, trial of a 40 ps hold budget on the partition's write bus and
+       timing inputs (functional mode only), not kept; flat worst bus segment
+       under the estimate -6.4 ps, 1 segment failing; partition scan shift hold
+       -16.1 ps
+     - 5.2 / 8.9
+     - 0.0
+     - 8.1 / 6.7
+     - 12 / 3
+     - 0 / 0
+     - 0
+     - 8,218.0 / 3,185.3
+   * - :doc:`release-3.2`
+     - both
+     - release 3.2, ``make signoff SIGNOFF_RECORD=1`` at a52f8ba; SIGNOFF PASS
+       at both levels, ``signoff-pending`` fails on ``txdfe.coupling`` (7
+       segments, cw hub to p2 p5 -12.5 ps under the estimate)
+     - 5.3 / 12.6
+     - 0.0
+     - 6.3 / 10.1
+     - 6 / 1
+     - 0 / 0
+     - 0
+     - 8,225.2 / 3,189.7

@@ -1,34 +1,34 @@
 name,figure,value
-subband,bench_cycles,151976
+subband,bench_cycles,151988
 subband,bench_output_msps,491.52
-subband,cell_area_um2,8184.77
+subband,cell_area_um2,8225.18
 subband,core_area_um2,26557.2
 subband,die_area_um2,27274.5
 subband,excepted_endpoints,8
 subband,exceptions,6
-subband,hold_slack_ns,0.00983
+subband,hold_slack_ns,0.006309
 subband,max_delays_ns,5.15
 subband,period_ns,0.678
-subband,power_mw,50.5415
-subband,setup_slack_ns,0.006503
-subband,synth_cells,45604
+subband,power_mw,50.2051
+subband,setup_slack_ns,0.005318
+subband,synth_cells,46003
 subband,timed_endpoints,41020
-subband,wire_length_um,322047
-txdfe,bench_cycles,151976
+subband,wire_length_um,317581
+txdfe,bench_cycles,151988
 txdfe,bench_output_msps,491.52
-txdfe,cell_area_um2,3301.98
+txdfe,cell_area_um2,3189.7
 txdfe,core_area_um2,201020
 txdfe,die_area_um2,203081
 txdfe,excepted_endpoints,342
 txdfe,exceptions,19
-txdfe,hold_slack_ns,0.010194
+txdfe,hold_slack_ns,0.010148
 txdfe,max_delays_ns,8.206
 txdfe,period_ns,0.678
-txdfe,power_mw,307.634
-txdfe,setup_slack_ns,0.007276
-txdfe,synth_cells,15193
+txdfe,power_mw,305.522
+txdfe,setup_slack_ns,0.012587
+txdfe,synth_cells,15221
 txdfe,timed_endpoints,15456
-txdfe,wire_length_um,322073
+txdfe,wire_length_um,319784
 txdfe_eco1,bench_cycles,151976
 txdfe_eco1,bench_output_msps,491.52
 txdfe_eco1,cell_area_um2,3099.3

@@ -89,3 +89,16 @@ stops on the worst endpoint.
 The hold under the estimate at the twiddle macro is not a bus segment, so the
 check does not judge it. It comes from the port register's new place, 60 um
 from the macro, whose wire the estimate counts without its coupling at hold.
+
+A later trial raised the partition's hold budget of the write bus and timing
+inputs from 0 to 40 ps in functional mode (the top's side, a register and at
+least one repeater, delivers over 90 ps there under the estimate), so that the
+partition needs no hold buffers behind them. Built from ``fa2df67`` with that
+change, the write bus path into partition 2 kept only its input buffer (37 ps)
+and every other segment met under the estimate, but cw hub to p2 p5 still
+missed by 6.4 ps, because the top that was laid out around the new partition
+ran that path 67 ps longer. The worst hold under the estimate fell to -6.2 ps,
+inside partition 2 (``word_data[8]`` to a symbol buffer macro). The partition's own flow gate failed on scan shift
+hold at those inputs (-16.1 ps at FF), whose budget in the scan constraints
+stayed 0. The trial was not kept; a budget change would need both modes and
+the top's hold under the estimate taken into account.
