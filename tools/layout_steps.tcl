@@ -19,6 +19,12 @@ proc repair_routed {} {
     -repair_args {-skip_pin_swap} -hold_args [list -skip_pin_swap]
 }
 
+# setup repair that goes on where its worst end cannot meet, and closes the
+# other ends within reach
+proc repair_every_end {} {
+  set_opt_config -close_reachable 1
+}
+
 # rule check of the routed rows, without routing
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
