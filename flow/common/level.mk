@@ -100,7 +100,7 @@ $(BUILD_DIR)/8_route.odb: $(STAMPS)/route.sha
 	$(call layout_run,flow/common/route.tcl,$(BUILD_DIR)/logs/8_route.log)
 
 $(eval $(call stage_stamp,eco,$(BUILD_DIR)/8_route.odb flow/common/eco.tcl $(wildcard $(FLOW_LEVEL_DIR)/eco.tcl) \
-  $(wildcard $(FLOW_LEVEL_DIR)/eco_signoff.tcl $(FLOW_LEVEL_DIR)/segments.tcl) scripts/coupling_spef \
+  $(wildcard $(FLOW_LEVEL_DIR)/eco_signoff.tcl $(FLOW_LEVEL_DIR)/segments.tcl) scripts/coupling_spef $(PARTITION_ESTIMATE_LIB) \
   $(LEVEL_REPORTS) $(ROUTED_SCRIPTS),TOOL_VERSIONS))
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call layout_run,flow/common/eco.tcl,$(BUILD_DIR)/logs/9_eco.log)
@@ -136,13 +136,14 @@ $(BUILD_DIR)/$(DESIGN_TOP).png: $(BUILD_DIR)/10_final.def flow/common/picture.tc
 # and a timing model for each corner, each written in a session of its own
 VIEW_STAGE ?= 5_place
 VIEW_CORNERS := slow typical fast
-VIEWS := $(BUILD_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_EXTRA_CORNERS ?=
+VIEWS := $(BUILD_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS) $(VIEW_EXTRA_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
 .PHONY: views
 views: $(VIEWS)
 
 VIEW_SPEF := $(if $(filter 10_final,$(VIEW_STAGE)),$(BUILD_DIR)/10_final.spef)
 $(eval $(call stage_stamp,views,$(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEW_SPEF) \
-  flow/common/abstract.tcl flow/common/timing_view.tcl $(CONFIG) $(SDC_FILE),TOOL_VERSIONS VIEW_STAGE))
+  flow/common/abstract.tcl flow/common/timing_view.tcl scripts/coupling_spef $(CONFIG) $(SDC_FILE),TOOL_VERSIONS VIEW_STAGE))
 $(BUILD_DIR)/$(DESIGN_TOP).lef: $(STAMPS)/views.sha
 	$(call pnr_run,flow/common/abstract.tcl,$(BUILD_DIR)/logs/$(VIEW_STAGE)_abstract.log)
 $(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views.sha

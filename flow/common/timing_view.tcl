@@ -5,7 +5,7 @@ set top $::env(DESIGN_TOP)
 # one corner a session: with several loaded, every view takes the slow corner's
 # clock-to-output
 switch $corner {
-  slow { set libs $::env(LIB_FILES) }
+  slow - slow_estimate { set libs $::env(LIB_FILES) }
   typical { set libs $::env(TYPICAL_LIB_FILES) }
   fast { set libs $::env(FAST_LIB_FILES) }
   default { error "no libraries for corner $corner" }
@@ -35,6 +35,24 @@ if {$::env(VIEW_SPEF) ne ""} {
 } else {
   read_sdc $build/${top}_${corner}_view.sdc
   estimate_parasitics -placement
+}
+
+# the estimate's copy of the parasitics: coupling doubled on every signal net and
+# kept on the clock nets, as the coupling check times both levels
+if {$corner eq "slow_estimate"} {
+  set clock_nets {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {[sta::is_clock $pin]} { dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1 }
+  }
+  foreach port [get_ports *] {
+    if {[sta::is_clock [sta::get_port_pin $port]]} { dict set clock_nets [get_full_name [get_nets [get_full_name $port]]] 1 }
+  }
+  set out [open $build/${top}_${corner}_clock_nets.txt w]
+  puts $out [join [lsort [dict keys $clock_nets]] \n]
+  close $out
+  exec scripts/coupling_spef $::env(VIEW_SPEF) --clock-nets $build/${top}_${corner}_clock_nets.txt \
+    --late $build/${top}_${corner}_late.spef --early $build/${top}_${corner}_early.spef >@ stdout 2>@ stderr
+  read_spef $build/${top}_${corner}_late.spef
 }
 
 # scan enable left free, so that the shift paths through the ports have arcs too

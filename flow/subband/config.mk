@@ -76,5 +76,7 @@ ROUTED_HOLD_MARGIN := 6
 # global route: share of each layer's tracks kept back from the global router
 ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 
-# views for the top, from the routed partition
+# views for the top, from the routed partition; the top's last repair also
+# times its bus segments with the slow view under the coupling estimate
 VIEW_STAGE := 10_final
+VIEW_EXTRA_CORNERS := slow_estimate

@@ -5,6 +5,7 @@ PARTITION := subband
 PARTITION_LEF ?= build/subband/subband.lef
 PARTITION_LIB ?= build/subband/subband_slow.lib
 PARTITION_FAST_LIB ?= build/subband/subband_fast.lib
+PARTITION_ESTIMATE_LIB ?= build/subband/subband_slow_estimate.lib
 BLOCK_GDS := build/subband/subband.gds
 MACRO_LEFS += $(PARTITION_LEF)
 MACRO_LIB_FILES += $(PARTITION_LIB)
@@ -115,12 +116,15 @@ ROUTED_HOLD_MARGIN := 6
 # reads the reset's path into the hub's clock gates up to 22 ps faster than the
 # final stage's, so it aims 10 ps higher than the partition. The pass after it
 # (flow/txdfe/eco_signoff.tcl) repairs on the final stage's extraction, with the
-# coupling estimate on the bus nets, to SIGNOFF_PASS_MARGIN; with buffering the
-# third round was the best of four (runs/txdfe-12-coupling.rst)
+# coupling estimate on the bus nets and the partition's view under it, to
+# SIGNOFF_PASS_MARGIN; with buffering the third round was the best of four
+# (runs/txdfe-12-coupling.rst). Each round sets aside up to
+# SIGNOFF_PASS_SET_ASIDE endpoints that its repair cannot mend
 ROUTED_SETUP_MARGIN := 15
 SIGNOFF_PASS_ROUNDS := 3
 SIGNOFF_PASS_MARGIN := 5
 SIGNOFF_PASS_BUFFERING := 1
+SIGNOFF_PASS_SET_ASIDE := 100
 
 # global route: share of each layer's tracks kept back from the global router
 ROUTING_LAYER_ADJUSTMENTS := M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
