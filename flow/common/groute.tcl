@@ -14,6 +14,7 @@ foreach script {report_band.tcl report_levels.tcl} {
 
 # repair on the global routes, then the moved and new cells routed again
 global_route -start_incremental
+if {$::env(GROUTE_REPAIR_EVERY_END)} { repair_every_end }
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)

@@ -7,6 +7,7 @@ include flow/$(LEVEL)/config.mk
 
 # the routed repair's setup margin, where a level sets none of its own
 ROUTED_SETUP_MARGIN ?= $(SETUP_MARGIN)
+GROUTE_REPAIR_EVERY_END ?= 0
 
 DESIGN_JSON ?= designs/$(LEVEL).json
 DESIGN_TOP := $(shell jq -r .top $(DESIGN_JSON))

@@ -21,6 +21,27 @@ proc trunk_cell {name x y} {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set left [expr {[$box xMin] + round(([ord::microns_to_dbu $x] - [$box xMin]) / double($site)) * $site}]
+
+  # the nearest sites that no fixed cell of the row takes, such as a tap
+  set width [[$inst getMaster] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend taken [$other_box xMin] [$other_box xMax]
+    }
+  }
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$left + $step * $site}]
+    set free 1
+    foreach {low high} $taken {
+      if {$low < $candidate + $width && $high > $candidate} { set free 0; break }
+    }
+    if {$free} break
+  }
+  if {!$free} { error "trunk cell $name: no free site near $x $y" }
+  set left $candidate
   $inst setOrient [$row getOrient]
   $inst setLocation $left [$box yMin]
   $inst setPlacementStatus FIRM

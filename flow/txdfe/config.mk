@@ -112,6 +112,10 @@ HOLD_MARGIN := 8
 SETUP_MARGIN := 5
 ROUTED_HOLD_MARGIN := 6
 
+# the repair on the global routes closes every endpoint within reach, also
+# where it cannot mend the worst one
+GROUTE_REPAIR_EVERY_END := 1
+
 # the router's routed repair times its rounds on its own extraction, which still
 # reads the reset's path into the hub's clock gates up to 22 ps faster than the
 # final stage's, so it aims 10 ps higher than the partition. The pass after it

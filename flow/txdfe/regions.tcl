@@ -55,12 +55,32 @@ foreach {name box patterns} $regions {
   if {!$count} { error "region $name: no cell matches $patterns" }
 }
 
-# logic without a unit name joins the region of all the cells that it drives,
-# round by round back from the registers, so that a cone of logic stands with
-# the register that takes its result; joining by every neighbour put the steering
-# logic behind the partitions' ready into station a, 150 um from its registers.
-# Nets of over 16 pins (clock, resets, scan enable and the broadcast buses) are
-# not followed, and logic that drives two regions stays free
+# a partition pin stands in the region of the unit that drives its segment in
+# the bus plan
+source $::env(FLOW_LEVEL_DIR)/segments.tcl
+set pin_regions {}
+foreach {bus name from to} $segments {
+  if {[lindex $from 0] ne "cell" || [lindex $to 0] ne "pin"} continue
+  set region ""
+  foreach cell [objects $from] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [dict exists $members [$inst getName]]} {
+      set region [dict get $members [$inst getName]]
+      break
+    }
+  }
+  if {$region eq ""} { error "segment $bus $name: no register of its unit has a region" }
+  foreach pin [objects $to] { dict set pin_regions [get_full_name $pin] $region }
+}
+
+# logic without a unit name joins the region of all the cells and partition
+# pins that it drives, round by round back from the registers, so that a cone of
+# logic stands with the register that takes its result; joining by every
+# neighbour put the steering logic behind the partitions' ready into station a,
+# 150 um from its registers. Nets of over 16 pins (clock, resets, scan enable
+# and the broadcast buses) are not followed, and logic that drives two regions
+# stays free. A partition joins a region by its own loads like such logic, and
+# its pins off the bus plan stand in that region
 set neighbours {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
@@ -68,7 +88,14 @@ foreach net [$block getNets] {
   set drivers {}
   set loads {}
   foreach iterm $iterms {
-    if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getName] } else { lappend loads [[$iterm getInst] getName] }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && ![$iterm isOutputSignal]} {
+      lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers [$inst getName]
+    } else {
+      lappend loads [$inst getName]
+    }
   }
   foreach name $drivers { dict lappend neighbours $name {*}$loads }
 }
@@ -78,7 +105,13 @@ for {set round 0} {$round < 40} {incr round} {
     if {[dict exists $members $name]} continue
     set found {}
     foreach other $others {
-      if {[dict exists $members $other]} { lappend found [dict get $members $other] }
+      if {[dict exists $members $other]} {
+        lappend found [dict get $members $other]
+      } elseif {[dict exists $pin_regions $other]} {
+        lappend found [dict get $pin_regions $other]
+      } elseif {[dict exists $members [lindex [split $other /] 0]]} {
+        lappend found [dict get $members [lindex [split $other /] 0]]
+      }
     }
     set found [lsort -unique $found]
     if {[llength $found] == 1} { lappend joined $name [lindex $found 0] }
@@ -103,5 +136,5 @@ foreach {name box patterns} $regions {
   }
   puts $out [format "%-10s %8.3f %8.3f %8.3f %8.3f %6d cells" $name {*}$box $count]
 }
-puts $out "logic joined in $round rounds"
+puts $out "logic joined in $round rounds; [dict size $pin_regions] partition pins stand in the regions of their segments' units"
 close $out
