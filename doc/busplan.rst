@@ -569,23 +569,31 @@ release 3.0 nine segments missed under it, by up to 90.7 ps
   a spacing rule of one free track beside the wire on M4 to M7
   (``bus_spacing``, ``flow/txdfe/bus_rules.tcl``), applied before detailed
   routing. M2 and M3 keep their spacing for the pins in the stations.
+- The logic that drives a partition pin of a segment is placed in the region of
+  the unit that drives the segment (``flow/txdfe/regions.tcl``, and
+  :doc:`floorplan`, section Regions). The steering logic's valid decode for
+  partitions 0 and 3 thus stands at the west end, and the write bus decode for
+  partitions 2 and 5 at the hub.
 - The pass after the routed repair times every bus net with the estimate at the
-  slow corner and sizes and buffers its repeaters
-  (``flow/txdfe/eco_signoff.tcl``).
+  slow corner, and the partitions with a slow view of their own under the
+  estimate (``subband_slow_estimate.lib``, written from the partition's final
+  SPEF like the other views), so that a segment that starts or ends inside a
+  partition is judged as the check judges it. It sizes and buffers the
+  repeaters. An endpoint that its repair cannot mend is set aside for the rest
+  of that round's repairs, so that every other endpoint is brought to the pass's
+  margin of 5 ps (``flow/txdfe/eco_signoff.tcl``).
 - In the partition, the write bus and timing port registers stand at their pins
   (:doc:`../runs/subband-12-port-registers`).
 
-Release 3.2 misses the estimate on seven segments. The write bus from the hub to
-partitions 2 and 5 misses by 12.5 ps on a path in which the partition's input
-buffer and three hold buffers take 106 ps; six others miss by 0.5 to 1.9 ps on top
-paths that the pass leaves, because it stops on the worst endpoint. All are
-listed as open. The table gives each segment's slack without and with the
-estimate, the layers of its worst estimated setup path and how many of that
-path's top-level nets take the rule, as ``scripts/segment_layers`` wrote it from
-the coupling check and final DEF of a build equal to the release run's (both
-final DEFs byte for byte).
+Every segment meets the estimate (:doc:`../runs/txdfe-13-every-endpoint`). The
+least setup slack under it is on the write bus from station b to partitions 1
+and 4 and from the hub to partitions 2 and 5. The table gives each segment's
+slack without and with the estimate, the layers of its worst estimated setup
+path and how many of that path's top-level nets take the rule, as
+``scripts/segment_layers`` wrote it from the coupling check and final DEF of the
+release run.
 
-.. list-table:: Segments under the coupling estimate, release 3.2 (flat, setup at SS, hold at FF)
+.. list-table:: Segments under the coupling estimate, release 3.2.1 (flat, setup at SS, hold at FF)
    :header-rows: 1
 
    * - bus
@@ -598,348 +606,349 @@ final DEFs byte for byte).
      - nets under the spacing rule
    * - sym
      - steer to p0 p3
-     - 55.7
-     - -1.3
-     - 81.6
-     - 76.7
-     - M3 8, M4 12, M6 334, M7 148
-     - 0 of 10
+     - 81.4
+     - 36.6
+     - 70.8
+     - 67.9
+     - M2 21, M5 11, M7 142
+     - 0 of 5
    * - sym
      - steer to station a
-     - 87.6
-     - 37.8
-     - 77.7
-     - 57.4
-     - M2 14, M3 12, M4 70, M5 7, M6 171
-     - 0 of 14
+     - 77.1
+     - 18.1
+     - 56.4
+     - 56.3
+     - M2 10, M3 11, M4 36, M5 6, M6 169
+     - 0 of 13
    * - sym
      - station a to p1 p4
-     - 104.2
-     - 34.3
-     - 77.8
-     - 74.0
-     - M2 72, M3 160, M4 46, M5 9, M6 26
-     - 3 of 6
+     - 108.7
+     - 37.6
+     - 61.5
+     - 55.9
+     - M2 29, M3 97, M4 42, M5 61
+     - 2 of 6
    * - sym
      - station a to station b
-     - 108.5
-     - 6.5
-     - 74.4
-     - 60.3
-     - M2 105, M3 25, M4 69, M5 15, M6 30
-     - 1 of 9
+     - 118.7
+     - 11.1
+     - 58.1
+     - 47.4
+     - M2 90, M3 10, M4 97, M6 12
+     - 0 of 8
    * - sym
      - station b to p2 p5
-     - 87.2
-     - 33.8
-     - 82.8
-     - 65.9
-     - M3 58, M4 9, M6 34, M7 100
-     - 2 of 6
+     - 93.2
+     - 6.6
+     - 75.1
+     - 70.8
+     - M3 113, M5 12, M6 45, M7 37
+     - 2 of 4
    * - ready
      - p0 p3 to steer
-     - 93.2
-     - 33.7
-     - 84.0
-     - 75.1
-     - M2 26, M3 18, M4 26, M5 20, M6 9, M7 148
-     - 0 of 12
+     - 143.5
+     - 110.8
+     - 80.3
+     - 71.1
+     - M2 12, M3 10, M4 39, M5 15, M6 9, M7 155
+     - 0 of 9
    * - ready
      - p1 p4 to station a
-     - 117.8
-     - 82.8
-     - 55.7
-     - 48.4
-     - M2 17, M3 32, M4 63, M5 85, M6 16, M7 59
-     - 0 of 10
+     - 112.4
+     - 53.5
+     - 62.7
+     - 56.6
+     - M2 38, M3 34, M4 35, M5 69, M6 49, M7 75
+     - 0 of 9
    * - ready
      - p2 p5 to station b
-     - 141.7
-     - 100.9
-     - 56.3
-     - 45.2
-     - M2 12, M3 50, M4 100, M5 88, M6 7, M7 43
-     - 0 of 9
+     - 120.0
+     - 97.3
+     - 53.2
+     - 40.7
+     - M2 11, M3 42, M4 30, M5 108, M6 57, M7 26
+     - 0 of 12
    * - cw
      - hub to p2 p5
-     - 37.7
-     - -12.5
-     - 94.8
-     - 90.0
-     - M2 236, M3 40, M4 31, M5 6, M6 43, M7 144
-     - 6 of 14
+     - 55.3
+     - 4.7
+     - 116.4
+     - 103.7
+     - M2 12, M3 29, M4 52, M5 130, M6 82, M7 19
+     - 3 of 11
    * - cw
      - hub to station b
-     - 146.4
-     - 61.8
-     - 89.0
-     - 71.9
-     - M2 170, M3 90, M4 32, M5 26
+     - 110.4
+     - 22.6
+     - 119.4
+     - 99.3
+     - M2 166, M3 46, M4 24, M5 107, M6 12
      - 5 of 9
    * - cw
      - station b to p1 p4
-     - 56.0
-     - 7.9
-     - 135.5
-     - 103.0
-     - M2 156, M3 15, M4 84, M6 33, M7 143
-     - 3 of 12
+     - 47.6
+     - 4.6
+     - 108.6
+     - 98.9
+     - M2 106, M3 42, M4 140, M5 71, M6 23, M7 44
+     - 3 of 13
    * - cw
      - station b to station a
-     - 126.3
-     - 21.2
-     - 60.5
-     - 49.9
-     - M2 107, M4 86, M6 20
+     - 102.6
+     - 6.2
+     - 61.0
+     - 51.2
+     - M2 102, M4 73, M6 36
      - 0 of 7
    * - cw
      - station a to p0 p3
-     - 92.2
-     - 36.1
-     - 112.7
-     - 95.7
-     - M2 74, M3 13, M6 36, M7 143
-     - 0 of 7
+     - 90.2
+     - 21.0
+     - 101.7
+     - 87.1
+     - M2 85, M3 10, M4 41, M7 143
+     - 0 of 8
    * - tim
      - hub to station b
-     - 116.5
-     - 20.6
-     - 186.1
-     - 120.1
-     - M2 9, M3 163, M4 37, M5 8, M6 199, M7 84
-     - 5 of 10
+     - 104.5
+     - 6.6
+     - 186.3
+     - 117.5
+     - M2 73, M3 49, M4 115, M5 75, M6 18, M7 28
+     - 3 of 10
    * - tim
      - station b to station a
-     - 193.3
-     - 116.6
-     - 122.7
-     - 93.6
-     - M2 155, M4 13, M6 31
-     - 3 of 6
+     - 180.0
+     - 86.0
+     - 142.1
+     - 93.4
+     - M2 157, M3 6, M4 59
+     - 4 of 6
    * - tim
      - station a to p0 p3
-     - 129.5
-     - 91.9
-     - 105.2
-     - 89.1
-     - M2 39, M3 10, M4 16, M6 48, M7 144
-     - 0 of 7
+     - 168.1
+     - 138.6
+     - 101.1
+     - 85.6
+     - M2 71, M3 12, M4 10, M7 145
+     - 0 of 5
    * - tim
      - station b to p1 p4
-     - 96.5
-     - 56.2
-     - 94.1
-     - 87.0
-     - M2 71, M3 135, M4 75, M5 28, M6 81
-     - 0 of 9
+     - 124.7
+     - 83.5
+     - 122.2
+     - 103.2
+     - M2 35, M3 11, M4 43, M7 143
+     - 0 of 7
    * - tim
      - hub to p2 p5
-     - 51.9
-     - -1.3
-     - 99.3
-     - 86.5
-     - M2 13, M3 84, M4 8, M5 70, M6 82, M7 12
-     - 0 of 10
-   * - smp
-     - p0 p3 to station a
-     - 172.4
-     - 85.3
-     - 58.1
-     - 39.3
-     - M2 34, M3 70, M5 87, M6 37
-     - 0 of 5
-   * - smp
-     - station a to station b
-     - 97.3
-     - -0.5
-     - 111.9
-     - 65.0
-     - M2 174, M3 8, M4 20, M6 21
-     - 2 of 8
-   * - smp
-     - station b to hub, p0 p3
-     - 130.0
-     - 2.2
-     - 116.8
-     - 83.7
-     - M2 137, M3 17, M4 38, M6 22
-     - 1 of 8
-   * - smp
-     - p1 p4 to station b
-     - 153.3
-     - 59.3
-     - 58.8
-     - 43.4
-     - M2 30, M3 32, M4 29, M5 128, M6 23
-     - 0 of 5
-   * - smp
-     - station b to hub, p1 p4
-     - 105.2
-     - -1.3
-     - 75.9
-     - 70.4
-     - M2 115, M3 5, M4 77
-     - 0 of 9
-   * - smp
-     - p2 p5 to hub
-     - 91.2
-     - 5.3
-     - 78.9
-     - 49.8
-     - M2 36, M3 154, M4 56, M5 38, M6 6, M7 46
-     - 5 of 13
-   * - first
-     - p0 p3 to station a
-     - 225.7
-     - 153.5
-     - 58.3
-     - 46.6
-     - M4 31, M5 157, M6 47
-     - 0 of 5
-   * - first
-     - station a to station b
-     - 202.9
-     - 118.6
-     - 111.9
-     - 91.1
-     - M2 176, M3 9, M4 32
-     - 4 of 7
-   * - first
-     - station b to hub, p0 p3
-     - 144.1
-     - 21.0
-     - 184.3
-     - 116.7
-     - M2 135, M3 89, M4 53, M5 35, M6 10
-     - 4 of 8
-   * - first
-     - p1 p4 to station b
-     - 169.1
-     - 84.2
-     - 67.6
-     - 53.4
-     - M2 32, M3 26, M4 10, M5 75, M6 42, M7 55
-     - 0 of 6
-   * - first
-     - station b to hub, p1 p4
-     - 134.8
-     - 10.6
-     - 159.3
-     - 102.0
-     - M2 104, M3 22, M4 72, M5 40, M6 16, M7 41
+     - 112.5
+     - 61.0
+     - 130.4
+     - 112.8
+     - M2 62, M3 16, M4 26, M5 7, M7 143
      - 0 of 8
+   * - smp
+     - p0 p3 to station a
+     - 146.5
+     - 69.7
+     - 56.2
+     - 43.2
+     - M3 90, M4 31, M5 68, M6 42
+     - 0 of 5
+   * - smp
+     - station a to station b
+     - 150.5
+     - 25.1
+     - 97.7
+     - 57.7
+     - M2 140, M4 35, M6 21
+     - 1 of 7
+   * - smp
+     - station b to hub, p0 p3
+     - 79.3
+     - 7.1
+     - 93.2
+     - 75.1
+     - M2 162, M3 11, M4 7, M6 35
+     - 2 of 7
+   * - smp
+     - p1 p4 to station b
+     - 156.1
+     - 29.0
+     - 44.6
+     - 31.9
+     - M2 60, M3 40, M4 15, M5 47, M7 75
+     - 0 of 4
+   * - smp
+     - station b to hub, p1 p4
+     - 120.0
+     - 17.8
+     - 61.4
+     - 49.7
+     - M2 152, M3 78, M4 42, M5 12
+     - 0 of 11
+   * - smp
+     - p2 p5 to hub
+     - 78.5
+     - 7.6
+     - 62.8
+     - 50.7
+     - M2 24, M3 147, M4 12, M5 25, M6 74, M7 34
+     - 3 of 14
+   * - first
+     - p0 p3 to station a
+     - 259.1
+     - 211.5
+     - 58.7
+     - 54.1
+     - M3 87, M4 10, M5 10, M6 71, M7 62
+     - 0 of 4
+   * - first
+     - station a to station b
+     - 208.5
+     - 132.8
+     - 115.8
+     - 77.3
+     - M2 158, M4 45
+     - 4 of 6
+   * - first
+     - station b to hub, p0 p3
+     - 79.3
+     - 17.2
+     - 183.6
+     - 146.9
+     - M2 17, M3 51, M4 77, M5 74, M6 126, M7 110
+     - 5 of 16
+   * - first
+     - p1 p4 to station b
+     - 260.4
+     - 221.9
+     - 59.7
+     - 41.8
+     - M2 13, M3 73, M4 63, M5 5, M6 6, M7 78
+     - 0 of 4
+   * - first
+     - station b to hub, p1 p4
+     - 125.8
+     - 17.8
+     - 163.0
+     - 102.0
+     - M2 152, M3 78, M4 42, M5 12
+     - 0 of 11
    * - first
      - p2 p5 to hub
-     - 91.2
-     - 5.3
-     - 103.1
-     - 91.4
-     - M2 36, M3 154, M4 56, M5 38, M6 6, M7 46
-     - 5 of 13
+     - 283.2
+     - 244.9
+     - 77.4
+     - 50.7
+     - M2 56, M3 19, M4 15
+     - 1 of 6
    * - sts
      - p0 p3 to station a
-     - 200.5
-     - 104.6
-     - 62.7
-     - 43.3
-     - M2 15, M3 48, M4 20, M5 77, M6 54, M7 30
+     - 205.3
+     - 128.2
+     - 61.9
+     - 48.8
+     - M2 18, M3 66, M4 65, M5 54, M6 7, M7 34
      - 0 of 4
    * - sts
      - station a to station b
-     - 156.3
-     - 27.5
-     - 114.4
-     - 74.6
-     - M2 91, M3 8, M4 107
+     - 166.9
+     - 41.9
+     - 103.0
+     - 60.0
+     - M2 100, M4 76, M6 26
      - 0 of 6
    * - sts
      - station b to hub
-     - 60.7
-     - -1.9
-     - 135.9
-     - 81.9
-     - M2 33, M3 60, M4 54, M5 94, M6 125, M7 236
-     - 6 of 15
+     - 59.7
+     - 8.3
+     - 154.4
+     - 114.6
+     - M2 30, M3 10, M4 43, M5 65, M6 167, M7 156
+     - 6 of 14
    * - sts
      - p1 p4 to station b
-     - 197.3
-     - 102.7
-     - 62.4
-     - 42.5
-     - M3 90, M5 37, M6 85, M7 31
+     - 176.8
+     - 69.4
+     - 55.1
+     - 33.9
+     - M2 30, M3 34, M4 27, M5 73, M6 29, M7 50
      - 0 of 5
    * - sts
      - p2 p5 to hub
-     - 80.4
-     - -1.5
-     - 88.2
-     - 64.2
-     - M2 14, M3 153, M4 57, M5 63, M6 26, M7 35
+     - 87.3
+     - 9.8
+     - 68.5
+     - 48.7
+     - M2 10, M3 22, M4 59, M5 158, M6 48, M7 41
      - 2 of 13
    * - free
      - p0 p3 to steer
-     - 254.4
-     - 230.9
-     - 79.6
-     - 68.9
-     - M2 19, M5 13, M6 94, M7 147
-     - 0 of 5
+     - 213.0
+     - 192.5
+     - 80.8
+     - 63.6
+     - M2 46, M3 9, M5 9, M6 52, M7 144
+     - 0 of 6
    * - free
      - p1 p4 to station a
-     - 192.7
-     - 163.2
-     - 99.3
-     - 51.8
-     - M2 35, M3 37, M4 44, M5 122, M6 50
-     - 0 of 6
+     - 217.8
+     - 138.0
+     - 111.5
+     - 62.6
+     - M2 53, M4 22, M6 56
+     - 0 of 4
    * - free
      - p2 p5 to station b
-     - 170.7
-     - 87.3
-     - 57.2
-     - 36.9
-     - M2 17, M3 96, M4 109, M5 61, M6 7
-     - 0 of 7
-   * - free
-     - station b to station a
-     - 211.1
-     - 149.5
-     - 123.2
-     - 87.8
-     - M2 60, M4 91, M6 47
+     - 162.3
+     - 86.3
+     - 93.3
+     - 46.4
+     - M2 35, M3 9, M4 36, M5 150, M6 52
      - 0 of 6
    * - free
+     - station b to station a
+     - 199.1
+     - 150.9
+     - 125.5
+     - 108.7
+     - M2 73, M4 64, M6 75
+     - 0 of 7
+   * - free
      - station a to steer
-     - 281.5
-     - 269.0
-     - 75.6
-     - 66.4
-     - M2 95, M3 6, M4 17, M6 47
+     - 295.1
+     - 284.8
+     - 76.6
+     - 70.2
+     - M2 73, M4 22, M6 64
      - 0 of 4
    * - event
      - steer to station a
-     - 286.4
-     - 233.4
-     - 83.7
-     - 81.1
-     - M2 63, M4 98
-     - 0 of 5
+     - 293.2
+     - 270.2
+     - 86.6
+     - 80.3
+     - M2 80, M4 95
+     - 0 of 4
    * - event
      - station a to station b
-     - 218.4
-     - 145.4
-     - 101.3
-     - 88.0
-     - M2 60, M4 155
-     - 0 of 6
+     - 207.3
+     - 138.1
+     - 110.0
+     - 83.6
+     - M2 88, M4 128
+     - 0 of 7
    * - event
      - station b to hub
-     - 63.6
-     - 15.9
-     - 155.0
-     - 123.7
-     - M2 13, M3 13, M4 101, M5 96, M6 161, M7 895
-     - 0 of 30
+     - 116.0
+     - 78.7
+     - 124.3
+     - 104.4
+     - M2 22, M4 47, M5 19, M6 135, M7 134
+     - 0 of 9
+
 No partition carries a feedthrough. Every bus reaches the north row over the
 south row on M7, which the partitions leave free.
 

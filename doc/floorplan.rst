@@ -376,8 +376,16 @@ joins the region of the cells that it drives, round by round back from the
 registers, where these all lie in one region, so that a cone of logic stands with
 the register that takes its result. Nets of more than 16 pins are not followed,
 so the clock, the resets, the scan enable and the broadcast buses join nothing,
-and logic that drives two regions (the band's repeaters) stays free. Twelve
-rounds settle it.
+and logic that drives two regions (the band's repeaters) stays free. Ten rounds
+settle it.
+
+A partition pin of a bus segment (:doc:`busplan`) counts as standing in the
+region of the unit that drives the segment, 510 pins in all, so the logic that
+drives it stands with that unit. The valid decode of the symbol bus for
+partitions 0 and 3 thus stands at the west end with the steering registers, and
+the write bus decode for partitions 2 and 5 at the hub. A partition's pins off
+the bus plan count as standing in the region that the partition itself joins by
+the loads of its outputs.
 
 An inclusive region keeps out every cell that is not its own. Buffers and sized
 cells that the placement's repair leaves inside a region therefore join it
@@ -394,24 +402,24 @@ before legalization; left out, they were pushed to the nearest free rows, up to
    * - west end
      - 1.08 to 31.08, 1.08 to 24.84
      - ``u_steer``, ``u_reset_west``
-     - 12.1%
+     - 20.1%
    * - station a
      - 187.69 to 207.69, 1.08 to 24.84
      - ``u_sta_a_*``
-     - 25.1%
+     - 29.4%
    * - station b
      - 390.30 to 410.30, 1.08 to 24.84
      - ``u_sta_b_*``
-     - 32.4%
+     - 38.5%
    * - hub south
      - 599.08 to 636.34, 1.08 to 177.12
      - ``u_hub_*``, ``u_sum6``, ``u_timing_gen``, ``u_reg_bank``,
        ``u_align_check``, ``u_coef_synth``, ``u_cw_arbiter``, ``u_reset_hub``
-     - 32.5%
+     - 35.1%
    * - hub north
      - 599.08 to 636.34, 277.52 to 317.52
      - ``u_ahb_slave``, ``u_reset_ahb``
-     - 4.0%
+     - 4.5%
 
 The hub regions take the channel east of the partitions as well as the 30 um hub.
 With the hub alone, the logic without a unit name settled in that channel and
@@ -690,6 +698,13 @@ would count the clock port's driver into every arc, and with the scan enable lef
 free, so that the shift paths through the ports have arcs too. Their derates stay
 in, so that the partition's side of each port path is derated as in the partition
 itself.
+
+A fourth model, ``subband_slow_estimate.lib``, is written the same way at the
+slow corner from a copy of the final SPEF with the coupling estimate of the
+coupling check (:doc:`integration`, section "Crosstalk on the buses"): every
+signal net's coupling counted twice, the clock nets' once. Only the top's pass
+after the routed repair reads it, for the bus segments (:doc:`busplan`, section
+"Coupling estimate"). It is no hand-off view.
 
 Placement
 ^^^^^^^^^

@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Release 3.2.1
+-------------
+
+Release 3.2.1 is a new layout of release 3.2's top around 3.2's partition, whose
+layout and views are unchanged. The RTL and constraints are 3.2's, and ``ID``
+reads 0x7D5E0605.
+
+- Every bus segment meets setup and hold under the coupling estimate, where 3.2
+  missed on seven (:doc:`../runs/txdfe-13-every-endpoint`).
+- The logic that drives a partition's bus pin is placed in the region of the
+  unit that drives the segment (:doc:`floorplan`, section Regions). In 3.2 the
+  valid decode for partitions 0 and 3 stood in station a and the write bus
+  decode for partitions 2 and 5 in station b.
+- The top's pass after the routed repair sets aside an endpoint that it cannot
+  mend and repairs the others, and times the partitions with a slow view of
+  their own under the estimate, which the partition's flow now writes. The
+  top's repair on the global routes closes every endpoint within reach.
+
 Release 3.2
 -----------
 
