@@ -706,3 +706,50 @@ count of edges over the capacity (edges over) from a route that was not noted.
      - 0 / 0
      - 0
      - 8,225.2 / 3,189.7
+   * - :doc:`txdfe-13-every-endpoint`
+     - txdfe
+     - final, the pass after the routed repair working through every endpoint,
+       with the partition's view under the estimate (b0a0c5e); 2 segments
+       failing, cw hub to p2 p5 -9.2 ps and sym steer to p0 p3 -1.3 ps under
+       the estimate
+     - 12.1
+     - 0.0
+     - 10.1
+     - 1
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`txdfe-13-every-endpoint`
+     - txdfe
+     - final, partition pins in the region of their segment's unit, repair on
+       the global routes as before; not kept
+     - -32.1
+     - -107.6
+     - 9.5
+     - 1
+     - 0
+     - not recorded
+     - not recorded
+   * - :doc:`txdfe-13-every-endpoint`
+     - txdfe
+     - final, and every endpoint within reach closed on the global routes
+       (d3e855b); all 43 segments meet under the estimate
+     - 11.7
+     - 0.0
+     - 8.6
+     - 1
+     - 0
+     - 0
+     - 3,180.8
+   * - :doc:`release-3.2.1`
+     - both
+     - release 3.2.1, ``make signoff SIGNOFF_RECORD=1`` at 8c1a72a; SIGNOFF PASS
+       at both levels and every project check passed (``sign-off: 24 passed, 0
+       failed``): signed off; every bus segment meets under the estimate
+     - 5.3 / 12.1
+     - 0.0
+     - 6.3 / 8.7
+     - 6 / 1
+     - 0 / 0
+     - 0
+     - 8,225.2 / 3,187.2

@@ -16,19 +16,19 @@ subband,timed_endpoints,41020
 subband,wire_length_um,317581
 txdfe,bench_cycles,151988
 txdfe,bench_output_msps,491.52
-txdfe,cell_area_um2,3189.7
+txdfe,cell_area_um2,3187.16
 txdfe,core_area_um2,201020
 txdfe,die_area_um2,203081
 txdfe,excepted_endpoints,342
 txdfe,exceptions,19
-txdfe,hold_slack_ns,0.010148
+txdfe,hold_slack_ns,0.008663
 txdfe,max_delays_ns,8.206
 txdfe,period_ns,0.678
-txdfe,power_mw,305.522
-txdfe,setup_slack_ns,0.012587
+txdfe,power_mw,305.735
+txdfe,setup_slack_ns,0.012109
 txdfe,synth_cells,15221
 txdfe,timed_endpoints,15456
-txdfe,wire_length_um,319784
+txdfe,wire_length_um,312210
 txdfe_eco1,bench_cycles,151976
 txdfe_eco1,bench_output_msps,491.52
 txdfe_eco1,cell_area_um2,3099.3
