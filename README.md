@@ -17,7 +17,7 @@ one via a bit, so that a fix after the base masks needs metal masks only. The
 hub checks every partition's marks and first samples against the top's own
 timing and flags a partition that slips in `ERROR[25:20]`.
 
-![routed top level of release 3.2: six partitions in two rows, the band along the south edge and the hub at the east end](doc/txdfe.png)
+![routed top level of release 3.2.1: six partitions in two rows, the band along the south edge and the hub at the east end](doc/txdfe.png)
 
 The specification, with its clock gate table, is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -31,105 +31,98 @@ power method in [doc/checks.rst](doc/checks.rst) and the release notes in
 
 ## Status
 
-The current release is **3.2**, a new base layout of both levels. It mends three
-faults at the ports of release 3.1: the AHB-Lite slave now refuses with the
-two-cycle ERROR response an address phase that it samples in its own reset (a
-transfer started in the first `hclk` cycle after `hresetn` rises, which 3.1
-answered OKAY without effect), and holds `ahb_hreadyout` high from the
-assertion of `hresetn`; and a partition takes a symbol word that is not a start
-word at once, where 3.1 held the whole symbol input behind such a word until a
-buffer had played. Both testbenches drive `ahb_hready` from a bus model, and the
-`regs` run checks all three faults, which fail on 3.1's RTL
-([runs/bench-02-port-faults.rst](runs/bench-02-port-faults.rst)). The flow gate
-of `make test` now fails on router violations and open wiring of either level.
-In the partition, the write bus and timing port registers stand at their pins
-([runs/subband-12-port-registers.rst](runs/subband-12-port-registers.rst)).
-`ID` reads 0x7D5E0605.
+The current release is **3.2.1**, a new layout of release 3.2's top around 3.2's
+partition. It closes the coupling check: every one of the 43 bus segments now
+meets setup and hold under the coupling estimate, where 3.2 missed on seven.
+The valid decode of the symbol bus for partitions 0 and 3 and the write bus
+decode for partitions 2 and 5 had been placed in a station's region, 160 um or
+more from their registers. A partition's bus pin now counts as standing in the
+region of the unit that drives its segment, so the logic behind it stands with
+that unit ([doc/floorplan.rst](doc/floorplan.rst), section Regions). The top's
+pass after the routed repair works through every endpoint that misses, not only
+the worst, and times the partitions with a slow view of their own under the
+estimate, and the top's repair on the global routes closes every endpoint
+within reach
+([runs/txdfe-13-every-endpoint.rst](runs/txdfe-13-every-endpoint.rst)). The RTL,
+the constraints and the partition's layout and views are 3.2's, and `ID` reads
+0x7D5E0605. Release 3.2 mended three faults at the ports of release 3.1
+([doc/release_notes.rst](doc/release_notes.rst)).
 
-Both levels **pass the sign-off command**, but the release is **not signed
-off**: one project check stays open. From a clean clone of `a52f8ba`, with the
-locked limits beside it (lock compared) and an empty `HOME`, `make signoff
+The release is **signed off**. From a clean clone of `8c1a72a`, with the locked
+limits beside it (lock compared) and an empty `HOME`, `make signoff
 SIGNOFF_RECORD=1` gave `SIGNOFF PASS subband` (28 passed) and `SIGNOFF PASS
-txdfe` (29 passed), and every project check passed except `signoff-pending`,
-which fails because [signoff/pending](signoff/pending) lists `txdfe.coupling`.
-The final DEFs are `70614f86…` (partition) and `9c45ab0f…` (top), byte for byte
-those of the working tree's build from which the power and the coupling table
-were measured. The run record is
-[runs/release-3.2.rst](runs/release-3.2.rst). `make handoff` and `make
-check-handoff-negative` then passed in the same clone (top from its views: setup
-+12.6 ps, hold +9.2 ps; 5 of 5 and 7 of 7 damaged views caught). The figures below are from that
-run unless another run is named; the commits after `a52f8ba` change records,
-documents and the power windows.
-
-Open against a target:
-
-- The coupling check: 7 of the 43 bus segments miss setup under the estimate.
-  The write bus from the hub to partitions 2 and 5 misses by 12.5 ps (release
-  3.1: 22.7 ps), on a path in which the partition's input buffer and three hold
-  buffers take 106 ps and the hub's launching register is clocked 77 ps after
-  the capturing one with the derates. Six segments that met in release 3.1 miss
-  by 0.5 to 1.9 ps on top paths that the pass after routing leaves, because it
-  stops on the worst endpoint. Four attempts moved the figures (the spacing
-  rule, sizing and buffering on the estimate, the upper layers only, the port
-  registers at the pins); a fifth, a hold budget of 40 ps on the write bus and
-  timing inputs, left only cw hub to p2 p5 open at -6.4 ps but broke the
-  partition's scan shift hold and was not kept. They are recorded in
-  [runs/txdfe-12-coupling.rst](runs/txdfe-12-coupling.rst) and
-  [runs/subband-12-port-registers.rst](runs/subband-12-port-registers.rst). The
-  estimate is one for equal transitions, not a bound
-  ([doc/integration.rst](doc/integration.rst)).
+txdfe` (29 passed), and every project check passed, the coupling check among
+them, with [signoff/pending](signoff/pending) empty: `sign-off: 24 passed, 0
+failed`. The final DEFs are `70614f86…` (partition, 3.2's) and `1fe9f198…`
+(top), byte for byte those of the working-tree builds of the two layout commits.
+The run record is [runs/release-3.2.1.rst](runs/release-3.2.1.rst). The figures
+below are from that run unless another run is named. `make power`, `make
+handoff` and `make check-handoff-negative` then passed in the same clone (top
+from its views: setup +12.1 ps, hold +7.9 ps; 5 of 5 and 7 of 7 damaged views
+caught). The commits after `8c1a72a` change records and documents only.
 
 Listed, not closed:
 
-- Partition hold at FF is +6.3 ps (3.1: +9.8 ps), on `sym_valid` into the input
-  station's `skid_full`; flat hold at FF is +7.8 ps.
+- Partition hold at FF is +6.3 ps, on `sym_valid` into the input station's
+  `skid_full`; flat hold at FF is +7.8 ps. Top hold at FF is +8.7 ps (3.2:
+  +10.1 ps).
 - The router's repair margin of the top is 15 ps, not the partition's 5 ps
   ([runs/txdfe-11-extraction.rst](runs/txdfe-11-extraction.rst)).
+- In the top's last pass an endpoint that is set aside is not timed by the rest
+  of that round's repairs, which could make it worse unseen until the next
+  round or the final stage times it again. The pass also times hold at the slow
+  corner with the partitions' view under the estimate, which is optimistic for
+  hold; the final stage and the sign-off time hold with the plain views.
 - An address phase sampled on an earlier edge of the slave's reset, which an
   AHB-Lite master in reset cannot present, gets a one-cycle ERROR; no run makes
   it.
 - The bench's seven runs take about 80 s against the command's goal of 40 s;
   the routed top judges `disable_taken` by the bounds; the partition's
   `smp_first` mutant is caught by `clip` alone; the cell model check applies 0
-  and 1 only ([doc/verification.rst](doc/verification.rst)).
+  and 1 only ([doc/verification.rst](doc/verification.rst)). Three mutants of
+  the partition's RTL survived the release run (`fir_schedule` write_pending
+  reset, `sb_timing` phase_next compare, and the control draw's `fir_mac`
+  `tap_delay` reset), and one at the top (`fir_coef` arrive); the draws pass
+  their limits.
 - `.ci/run` runs the test command without the coupling check, which takes about
-  12.5 minutes more; `make signoff` runs it. It took 35.5 minutes, over the 30
-  minutes that CI aims at.
+  13 minutes more; `make signoff` runs it. It took 47.8 minutes alone on the
+  machine, over the 30 minutes that CI aims at and the 45 asked (3.2's flow:
+  35.5 minutes, shared).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock setup, SS with 5% OCV, partition | 678 ps | +5.3 ps (TT +62.9, FF +91.4), `sym_valid` into the input station | release-3.2, sign-off of subband |
-| main clock setup, SS with 5% OCV, top | 678 ps | +12.6 ps (TT +128.1, FF +184.1), the reset's release into `u_sum6` | release-3.2, sign-off of txdfe |
-| hold, partition and top | 8 ps uncertainty | partition +21.5 / +12.7 / +6.3 ps, top +35.4 / +20.5 / +10.1 ps (SS / TT / FF) | release-3.2 |
-| setup and hold, both levels flat with parasitics, every mode | 678 ps and 5 ns | functional: setup +8.6 ps (SS), +196.3 ps (FF); hold +24.1 ps (SS), +7.8 ps (FF). Scan shift: setup +2,607.9 ps, hold +10.2 ps (FF) | release-3.2, `make flat-timing` |
-| clock insertion across both levels | 650 ps | 566.4 ps (SS), 358.1 ps (FF) | release-3.2, `make check-clock` |
-| clock skew across both levels | 120 ps | 64.7 ps (SS), 51.5 ps (FF) | release-3.2, `make check-clock` |
-| port registers from the mean clock arrival | 33.9 ps | partition 23.7 ps, top 13.0 ps, worst over SS, TT and FF | release-3.2, sign-off clocks |
-| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six; `smp_first` reaches the hub input register in 3, with its sample | release-3.2, `check-stages` |
-| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760, also on both netlists (gate simulation); alignment flags 0 with the check armed in every traffic run | release-3.2, bench run `align` |
-| alignment check | a partition off the top's timing is flagged, and only that one | `smp_first` forced off the slot grid and `smp_mark` forced one sample late on partition 2, on the RTL and on the routed top: only `ERROR[22]` set, cleared by a write of 1, not set again in the next half subframe; the unforced runs fail | release-3.2, `check-align-forced`, `check-align-netlist` |
-| alignment check after a `MODE` write | a mark from cycle 28 of the write always checked, one in cycles 4 to 19 never | the six `MODE` cases forced and unforced on the RTL and the routed top, and the two arming mutants caught | release-3.2, `check-align-forced`, `check-align-mode`, `check-align-mode-mutants`, `check-align-netlist` |
-| access in the first cycle after each reset | served, or refused with ERROR | after `hresetn`: ERROR with no effect, the next transfer served; `ahb_hreadyout` high through `hresetn`; a stray symbol word taken in 2 cycles with `ERROR[6]` set | release-3.2, bench runs `regs` and `align`, `check-xprop` |
-| `TIME[21]` | read through both changes | read at 0, 1 and 0 over 2,993,408 cycles; its `timing_gen` mutant fails on the read after the second boundary | release-3.2, `check-time-long`, `check-time-mutant` |
-| cell models of the netlist runs | equal to the kit's cells | 251 kinds of both routed netlists, 1,287,269 vectors at SS, TT and FF: all model sets equal; damaged copies fail | release-3.2, `check-cell-models` |
-| bus segments under the coupling estimate | setup and hold at least 0 on every segment | 36 of 43 meet; cw hub to p2 p5 setup -12.5 ps, six others -0.5 to -1.9 ps (open) | release-3.2, `check-coupling` |
-| clock gating throughout | no unlisted bank of 8 or more flops holding through a multiplexer | none at either level; 9,156 of 9,618 partition registers and 3,137 of 3,565 top registers behind gates | release-3.2, `make check-gating-subband`, `check-gating-txdfe` |
-| spare cells | about 1% of cells; every unit within 40 um of a group in a partition, 60 um at the top | 490 in 35 groups, farthest unit cell 35.5 um; 210 in 15 groups at the top, 49.0 um | release-3.2, `check-floorplan` |
-| spare bus repeaters | every repeater and station of a bus within 60 um (x plus y) of a spare buffer | 160 cells in 20 groups, 6,001 repeaters and station cells, farthest 53.3 um | release-3.2, `check-floorplan-txdfe` |
-| logic power at TT, full workload | not above 1.1's 244.65 mW | 203.70 mW (3.1: 203.63), of it the top's own cells 6.41 mW; with SRAM 401.94 mW | `make power` on 3.2's layouts |
-| logic power at TT, partial load | at least 40% below 1.1's 163.54 mW | 66.49 mW (-59.3%; 3.1: 66.32); with SRAM 263.43 mW | `make power` on 3.2's layouts |
-| static IR drop | 0.75% partition, 2.25% top | 0.37% partition, 0.81% top | release-3.2 |
-| outline | 192.78 x 141.48 um, 637.416 x 318.6 um | as drawn, 203,080.7 um2 die, 2.0:1 | release-3.2, sign-off goals and `check-floorplan` |
-| partition utilization | 62% routed | 60.8% | release-3.2 |
-| channels between partitions | 10 um | 9.828 and 9.72 um | release-3.2, `check-channels` |
-| routing layers | M1 to M6 partition, M7 top | as set; 0 router violations, no open wiring, gated in CI | release-3.2 |
-| SLVT share | 25% of cells | 8.3% partition, 15.4% top | release-3.2, `check-slvt` |
-| scan shift at 200 MHz | every chain | 28 chains: 2,404 in each of a partition's four; 1,159, 1,160, 1,160 and 74 at the top | release-3.2, `check-scan` |
-| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | release-3.2, bench run `workload` |
-| coverage | 90% lines and branches | top 99.7% lines, 99.1% branches; partition 99.8% and 99.8% | release-3.2 |
-| mutants | 85% of 30, 70% of 20 | top 96.7% and 100%; partition 96.7% and 95% (29 of 30 and 19 of 20) | release-3.2 |
-| DRC and LVS | clean | 0 violations, LVS clean, both levels | release-3.2 |
-| cells | 144,000 partition, 96,000 top after synthesis | 46,003 and 15,221 after synthesis; 54,559 in a partition's final layout and 22,402 at the top, spares included | release-3.2 |
+| main clock setup, SS with 5% OCV, partition | 678 ps | +5.3 ps (TT +62.9, FF +91.4), `sym_valid` into the input station | release-3.2.1, sign-off of subband |
+| main clock setup, SS with 5% OCV, top | 678 ps | +12.1 ps (TT +107.3, FF +157.4), `sym_valid` into the steering port's skid | release-3.2.1, sign-off of txdfe |
+| hold, partition and top | 8 ps uncertainty | partition +21.5 / +12.7 / +6.3 ps, top +33.6 / +20.1 / +8.7 ps (SS / TT / FF) | release-3.2.1 |
+| setup and hold, both levels flat with parasitics, every mode | 678 ps and 5 ns | functional: setup +8.6 ps (SS), +178.8 ps (FF); hold +24.1 ps (SS), +7.8 ps (FF). Scan shift: setup +2,607.4 ps, hold +10.2 ps (FF) | release-3.2.1, `make flat-timing` |
+| clock insertion across both levels | 650 ps | 564.4 ps (SS), 356.7 ps (FF) | release-3.2.1, `make check-clock` |
+| clock skew across both levels | 120 ps | 64.3 ps (SS), 51.0 ps (FF) | release-3.2.1, `make check-clock` |
+| port registers from the mean clock arrival | 33.9 ps | partition 23.7 ps, top 10.0 ps, worst over SS, TT and FF | release-3.2.1, sign-off clocks |
+| partition-to-output latency | at most 8 cycles, equal | 6 cycles for all six; `smp_first` reaches the hub input register in 3, with its sample | release-3.2.1, `check-stages` |
+| first symbols of mixed spacings at the sum | same cycle | bit-exact at samples 0, 35,328 and 245,760, also on both netlists (gate simulation); alignment flags 0 with the check armed in every traffic run | release-3.2.1, bench run `align` |
+| alignment check | a partition off the top's timing is flagged, and only that one | `smp_first` forced off the slot grid and `smp_mark` forced one sample late on partition 2, on the RTL and on the routed top: only `ERROR[22]` set, cleared by a write of 1, not set again in the next half subframe; the unforced runs fail | release-3.2.1, `check-align-forced`, `check-align-netlist` |
+| alignment check after a `MODE` write | a mark from cycle 28 of the write always checked, one in cycles 4 to 19 never | the six `MODE` cases forced and unforced on the RTL and the routed top, and the two arming mutants caught | release-3.2.1, `check-align-forced`, `check-align-mode`, `check-align-mode-mutants`, `check-align-netlist` |
+| access in the first cycle after each reset | served, or refused with ERROR | after `hresetn`: ERROR with no effect, the next transfer served; `ahb_hreadyout` high through `hresetn`; a stray symbol word taken in 2 cycles with `ERROR[6]` set | release-3.2.1, bench runs `regs` and `align`, `check-xprop` |
+| `TIME[21]` | read through both changes | read at 0, 1 and 0 over 2,993,408 cycles; its `timing_gen` mutant fails on the read after the second boundary | release-3.2.1, `check-time-long`, `check-time-mutant` |
+| cell models of the netlist runs | equal to the kit's cells | 253 kinds of both routed netlists, 1,287,561 vectors at SS, TT and FF: all model sets equal; damaged copies fail | release-3.2.1, `check-cell-models` |
+| bus segments under the coupling estimate | setup and hold at least 0 on every segment | 43 of 43 meet; least setup 4.6 ps (cw station b to p1 p4), least hold 31.9 ps (smp p1 p4 to station b) | release-3.2.1, `check-coupling` |
+| clock gating throughout | no unlisted bank of 8 or more flops holding through a multiplexer | none at either level; 9,156 of 9,618 partition registers and 3,137 of 3,565 top registers behind gates | release-3.2.1, `make check-gating-subband`, `check-gating-txdfe` |
+| spare cells | about 1% of cells; every unit within 40 um of a group in a partition, 60 um at the top | 490 in 35 groups, farthest unit cell 35.5 um; 210 in 15 groups at the top, 47.6 um | release-3.2.1, `check-floorplan` |
+| spare bus repeaters | every repeater and station of a bus within 60 um (x plus y) of a spare buffer | 160 cells in 20 groups, 6,219 repeaters and station cells, farthest 53.2 um | release-3.2.1, `check-floorplan-txdfe` |
+| logic power at TT, full workload | not above 1.1's 244.65 mW | 204.03 mW (3.2: 203.70), of it the top's own cells 6.75 mW; with SRAM 402.28 mW | `make power` on 3.2.1's layouts |
+| logic power at TT, partial load | at least 40% below 1.1's 163.54 mW | 66.83 mW (-59.1%; 3.2: 66.49); with SRAM 263.77 mW | `make power` on 3.2.1's layouts |
+| static IR drop | 0.75% partition, 2.25% top | 0.37% partition, 0.76% top | release-3.2.1 |
+| outline | 192.78 x 141.48 um, 637.416 x 318.6 um | as drawn, 203,080.7 um2 die, 2.0:1 | release-3.2.1, sign-off goals and `check-floorplan` |
+| partition utilization | 62% routed | 60.8% | release-3.2.1 |
+| channels between partitions | 10 um | 9.828 and 9.72 um | release-3.2.1, `check-channels` |
+| routing layers | M1 to M6 partition, M7 top | as set; 0 router violations, no open wiring, gated in CI | release-3.2.1 |
+| SLVT share | 25% of cells | 8.3% partition, 19.3% top | release-3.2.1, `check-slvt` |
+| scan shift at 200 MHz | every chain | 28 chains: 2,404 in each of a partition's four; 1,159, 1,160, 1,160 and 74 at the top | release-3.2.1, `check-scan` |
+| output rate (`bench_output_msps`) | at least 491.52 | 491.52 | release-3.2.1, bench run `workload` |
+| coverage | 90% lines and branches | top 99.7% lines, 99.1% branches; partition 99.8% and 99.8% | release-3.2.1 |
+| mutants | 85% of 30, 70% of 20 | top 96.7% and 100%; partition 93.3% and 95% (28 of 30 and 19 of 20) | release-3.2.1 |
+| DRC and LVS | clean | 0 violations, LVS clean, both levels | release-3.2.1 |
+| cells | 144,000 partition, 96,000 top after synthesis | 46,003 and 15,221 after synthesis; 54,559 in a partition's final layout and 22,616 at the top, spares included | release-3.2.1 |
 
 The outline is the one fixed at RTL freeze: a partition of 192.78 um by
 141.48 um and a die of 637.416 um by 318.6 um (203,080.7 um2, 2.0:1).
@@ -138,7 +131,8 @@ The outline is the one fixed at RTL freeze: a partition of 192.78 um by
 
 | release | commit | content | how to build |
 |---|---|---|---|
-| 3.2 | `a52f8ba` | AHB-Lite slave refuses an address phase in its reset and holds `ahb_hreadyout` high in reset, a partition takes non-start symbol words at once, the testbenches' bus model, the flow gate on router violations and open wiring, write bus port registers at the partition's pins, `ID` 0x7D5E0605; new base layout of both levels; not signed off (seven bus segments open under the coupling estimate) | `make signoff` in this tree |
+| 3.2.1 | `8c1a72a` | partition bus pins in the region of their segment's unit, the top's last pass working through every missing endpoint with the partitions timed under the coupling estimate, the top's global route repair closing every endpoint within reach; new layout of the top, 3.2's partition, RTL and `ID`; signed off | `make signoff` in this tree |
+| 3.2 | `a52f8ba` | AHB-Lite slave refuses an address phase in its reset and holds `ahb_hreadyout` high in reset, a partition takes non-start symbol words at once, the testbenches' bus model, the flow gate on router violations and open wiring, write bus port registers at the partition's pins, `ID` 0x7D5E0605; new base layout of both levels; not signed off (seven bus segments open under the coupling estimate) | `git checkout a52f8ba && make signoff` |
 | 3.1 | `d5e30bf` | the coupling check on every bus, station b's drivers at the station, a spacing rule on the buses' long runs and a repair pass on the sign-off's extraction with the estimate, the router's own commands in tools/, `ID` 0x7D5E0604; new base layout of the top, 2.1's partition; not signed off (one bus segment open under the estimate) | `git checkout d5e30bf && make signoff` |
 | 3.0.1 | `3ae7464` | verification update of 3.0: arming bounds after a `MODE` write and their runs, the long `TIME` run, the cell model check, the run table's overflow; 3.0's layouts | `git checkout 1e0ca5d && make signoff` (rebuilds 3.0's layouts) |
 | 3.0 | `8343cf6` | the alignment check at the hub (`ERROR[25:20]`), `smp_first` carried to it, spare repeaters along the buses, 2.2 folded in; new base layout of the top, 2.1's partition | `git checkout 8343cf6 && make signoff`, or 3.0.1's commit (the same layouts) |
@@ -170,10 +164,9 @@ and `MODE` write runs on the RTL, the same runs unforced (the forced
 expectations must then fail) and the partition's `smp_first` mutant caught by
 the bench. `make help` lists the
 stage targets of each level (`synth` to `final`, `gds`, `views`). From a clean
-clone of commit `fa2df67` (RTL, flow and bench as at `a52f8ba`), with an empty
-`HOME`, `.ci/run` took 35 minutes 29 seconds and ended `20 passed, 0 failed`,
-within the 45 minutes asked; layout trials and the hand-off run shared the
-machine for about 20 minutes of it.
+clone of commit `530e29f` (flow and RTL as at `8c1a72a`), with an empty `HOME`
+and nothing else running, `.ci/run` took 47 minutes 46 seconds and ended `20
+passed, 0 failed`, over the 45 minutes asked.
 Release 2.2's ECO steps left the test command with the ECO.
 
     make signoff
